@@ -1,0 +1,230 @@
+============================
+Dunbarton-DSER Design Review
+============================
+
+1 Scope
+=======
+
+The block plan was reviewed before design work, together with the requirements
+that it answers and the locked sign-off limits. The review worked concrete
+cases through the plan, recomputed its budgets and recorded only faults that
+could be shown with a failing case. Findings R1 to R17 come from the first
+review of the plan. Findings S1 to S5 come from a second review of the plan
+and are settled in Dunbarton-DSER Block Specification and Dunbarton-DSER
+Interface.
+
+The last column names the testbench run (``test=NAME``) or the flow stage that
+covers each finding, and does not record its result. The flow stages have no
+run record yet, and they and any test still to be written are marked planned.
+
+2 Findings
+==========
+
+The findings are listed below with the failing case, the severity, the fix or
+the reason for none, and the covering run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - A string whose first word is not a multiple of 4 writes banks 2 to 5,
+       then 6, 7, 0 and 1. No half-row is then ever free, and the earlier
+       message drains nothing during the copy. Back-to-back 1 KB strings
+       settle near 16 bytes a cycle. Two slot writes a cycle leave a given
+       half-row free in about a fifth of cycles, and scalar traffic backs up
+       to about 1.6 fields a cycle.
+     - serious
+     - The drain reads each bank in any cycle that decode leaves it free, into
+       a one-row staging register, and sends a half-row once its four words
+       are in. Slot and presence writes pass through a two-entry queue for
+       each bank.
+     - test=workload, rates with the drain running. test=strings, a string
+       whose first word is in bank 2.
+   * - R2
+     - With a 12 KB message held in the arena for ring space, a 6 KB message
+       ran into its words and was ended as an overflow error.
+     - serious
+     - The allocator stalls the decoder, back to ``in_ready``, while undrained
+       messages hold the space. Only a single region over the whole arena is
+       an error (code 6).
+     - test=backpressure, ``wr_ready`` low for 2,500 cycles with no message
+       lost. test=errors, a region over 16 KB.
+   * - R3
+     - The start, end, byte count and type of a beat had no storage beside the
+       256-bit buffer rows. One-beat messages back to back needed 1,920 bits
+       that no memory held, and the decoder had no source for the root type.
+     - serious
+     - A message queue in flops holds the root type, end beat and last byte
+       count of 16 messages, and ``in_ready`` is low while it is full.
+     - test=backpressure, one-beat messages back to back and short last beats.
+   * - R4
+     - The throughput figures had no definition. The second lane stops at each
+       frame end, which gives a 5-field message 1.67 fields a cycle, and LEN
+       overhead puts a 100-byte string at 14 to 25 bytes a cycle. Counting
+       from the first to the last decode gave a 2-field message zero cycles.
+     - serious
+     - Both figures are counted inclusively inside message bodies and inside
+       strings, over a back-to-back workload larger than twice the arena with
+       the drain running. Stalls inside count. Gaps between messages and LEN
+       overhead are separate figures. The goals are unchanged.
+     - test=workload, its figure lines.
+   * - R5
+     - With three lanes, three 15-byte fields from byte 31 reach byte 76, past
+       the window. The recurrence needs three chained steps, and six
+       descriptor banks need about 173 um of the 160 um upper leg.
+     - serious
+     - Two lanes are built. Three are taken only with a new window, floorplan
+       and review. A cell count far from the estimate corrects the planned
+       size instead.
+     - synthesis record with the first cell count (planned). floorplan check
+       (planned).
+   * - R6
+     - The core raised its acknowledge and read data, and ``rst_n`` cleared
+       both before ``reg_clk`` had taken the data, so ``reg_ack`` pulsed with
+       ``reg_rdata`` of 0. With other timing the pulse was shorter than a
+       ``reg_clk`` period and the request was served twice.
+     - serious
+     - Both sides of the crossing are reset only by ``reg_rst_n``, and
+       ``rst_n`` only keeps the core from serving a request.
+     - test=reset_core, ``rst_n`` in each cycle of a read and a write, each
+       access served once and a served read returned with its data.
+       test=reset_min.
+   * - R7
+     - The memory test controller was clock-gated by its run bit, which is
+       itself reset. Its registers therefore got no edge during reset. A test
+       select that powered up at 1 left all macros on the test path in func
+       mode, and in four-state simulation the SRAM inputs and then ``wr_data``
+       were unknown.
+     - serious
+     - The synchronized reset is ORed into each clock-gate enable.
+     - four-state reset simulation with no control output unknown.
+       test=reset_min from a random start. Netlist runs from random and
+       all-ones starts (planned).
+   * - R8
+     - A finished message waiting for ring space was overwritten by March C-
+       and drained as zeros with a good completion. Table writes during the
+       test were acknowledged and lost.
+     - serious
+     - The test starts only with ingress held off and the buffer, arena and
+       completion queue empty. While it runs, table accesses, ``CTRL`` writes
+       and a second start are refused with a status bit.
+     - test=mbist, a start with a message waiting and refused accesses during
+       the test.
+   * - R9
+     - An ``in_start`` inside a message made the new, good message be
+       discarded too. An errored message left its written-word bits set, so
+       the next message there drained stale words. The last word of a string
+       carried the bytes after it. The pipelined reset left ``in_ready``,
+       ``wr_valid`` and ``done_valid`` live for some cycles after ``rst_n``
+       fell.
+     - serious
+     - The new ``in_start`` ends the old message with error 12 and starts the
+       new one. Release clears the map bits. String tail bytes are written as
+       zero. The port handshakes are gated by the asynchronously asserted
+       reset.
+     - test=errors, one case each, with a good message after each error.
+       test=strings, tail bytes. test=reset_core, ports in the first cycle of
+       reset.
+   * - R10
+     - The 90 ps allowed for a flop was optimistic for SDFH at the SS corner,
+       which overstated the logic time of a stage and of the write stream.
+     - minor
+     - The stage and port budgets use the corrected flop time (Dunbarton-DSER
+       Block Specification, section 10).
+     - placement run, stage and port slack (planned).
+   * - R11
+     - The plan named the write stream as the densest edge, but the ingress
+       edge is denser.
+     - minor
+     - Corrected. The ingress pins use M4 and M6.
+     - floorplan check, pin sides and pitch (planned).
+   * - R12
+     - A pop needed the parent's hash seed before its next field could be
+       hashed, and the parent's presence read-back could come before the
+       queued push write of the same word.
+     - minor
+     - The frame entry holds the seed, the read-back is served from the write
+       queue, and pops at one offset are taken one after another.
+     - test=nested.
+   * - R13
+     - Port registers include the scan chain heads and tails, which would have
+       been spread over both legs.
+     - minor
+     - Each chain begins and ends next to its bottom-edge pins, on the port
+       branch of the clock tree.
+     - placement run, chains and skew at port registers (planned).
+   * - R14
+     - Arena writes cross 105 to 260 um, not the 170 um assumed.
+     - minor
+     - The writes are registered near the decoder and again beside each bank
+       pair.
+     - placement run, arena write paths (planned).
+   * - R15
+     - The locked limits named the register port by a pattern that also
+       matched ``reg_clk`` and ``reg_rst_n``, and set no ceiling on crossing
+       bounds.
+     - minor
+     - The handshake and data ports are named one by one, and the crossing
+       bound is capped at one core period.
+     - synthesis record, constraints with no unmatched pattern (planned).
+   * - R16
+     - A hold false path between the two clocks in shift would have removed
+       the hold check across the lockup latch.
+     - minor
+     - The two clocks are timed together in shift.
+     - placement run, hold in shift (planned).
+   * - R17
+     - The locked cell ceiling is twice the estimate, so a netlist well above
+       the planned size would still pass the size check.
+     - minor
+     - Not changed. Synthesis settings alone move the count by about half. The
+       planned size is held by the cell count of the first synthesis and by
+       the outline, which is set from the measured area at RTL freeze.
+     - synthesis record (planned). floorplan check at RTL freeze (planned).
+   * - S1
+     - A nested or string length that runs past ``in_end`` hangs the decoder
+       or consumes the next message.
+     - serious
+     - Each field, skip and copy is also bounded by the message end once it is
+       known, and an ``in_end`` before an open frame or field ends is error 4
+       (Dunbarton-DSER Block Specification, section 5).
+     - test=errors, lengths past the message end and cut fields.
+   * - S2
+     - Ingress beats are accepted and lost while the memory test runs.
+     - serious
+     - ``in_ready`` is low while ``CTRL.enable`` is clear, and the test starts
+       only with the skid buffer, byte buffer and message queue empty
+       (Dunbarton-DSER Interface, sections 2.1 and 3.1).
+     - test=mbist, a beat held at ingress during the test.
+   * - S3
+     - ``reg_rst_n`` asserting asynchronously into the crossing flops of the
+       running core can corrupt a write.
+     - serious
+     - The core side synchronizes both the assertion and the release of
+       ``reg_rst_n`` through two ``clk`` flops, and the held address and data
+       are not reset, so a write completes whole or not at all (Dunbarton-DSER
+       Block Specification, section 6.2).
+     - test=reset_reg, a table write cut by ``reg_rst_n`` in each cycle.
+       test=reset_min, both resets in each cycle of a register transfer.
+   * - S4
+     - The destination ring state after ``rst_n`` alone is undefined, and a
+       held space return corrupts it.
+     - serious
+     - ``rst_n`` clears ``CTRL.enable``, the destination base and the ring
+       state. Space returns are refused until ``DEST_BASE`` is written again,
+       and the scheduler must be done with the old objects first
+       (Dunbarton-DSER Block Specification, section 6.1).
+     - test=reset_core, a space return refused after ``rst_n``.
+   * - S5
+     - Tags of six to ten bytes break the 15-byte bound on a field.
+     - serious
+     - Error 3 for a tag over 5 bytes or with a value of 2^32 or more, flagged
+       in the precomputed lengths (Dunbarton-DSER Block Specification, section
+       5).
+     - test=errors, a six-byte tag and a tag value of 2^32.

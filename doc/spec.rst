@@ -1,0 +1,797 @@
+==================================
+Dunbarton-DSER Block Specification
+==================================
+
+1 Design
+========
+
+Dunbarton-DSER is a schema-driven deserializer for varint-tagged RPC messages.
+It takes messages from a 256-bit byte stream, decodes their fields against a
+type table and a descriptor table, and builds each message as objects in a 16
+KB staging arena. Finished messages are written to memory as 256-bit beats on
+a write stream and reported to the RPC scheduler on a completion port. A
+register port loads the tables, sets up the destination ring and starts the
+memory test. The RPC offload chip carries eight instances, one for each
+receive queue group.
+
+The block is flat, in ASAP7, with 16 SRAM macros and an estimated 50,000
+standard cells. The data path runs on the core clock ``clk`` at 850 MHz. The
+register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``. The
+ports are listed in Dunbarton-DSER Interface, section 1.
+
+The top parameter ``DECODE_LANES`` sets the number of decode lanes. Two lanes
+are built and tested, and the descriptor banks, the field rate and its goal
+follow from that number. Three lanes would need a three-beat window, a
+three-step recurrence and 18 macros, and are taken only with a new window, a
+new floorplan and a new review. If the first synthesis is far from the planned
+cell count, the planned size is corrected and the logic is neither padded nor
+cut.
+
+1.1 Units
+---------
+
+The units are listed below in data-flow order with their instance names and
+planned sizes.
+
+=================== ================ ============================================ =========
+Module              Instance         Function                                     Cells
+=================== ================ ============================================ =========
+ingress_aligner     u_ingress        skid buffer, byte buffer control, message    8,500
+                                     queue, terminator and wire-type marks,
+                                     field lengths, 64-byte window
+field_decoder       u_decoder        next-field recurrence, two decode_lane       18,000
+                                     copies (u_lane0, u_lane1), LEN handling
+descriptor_lookup   u_lookup         hash, two-way compare, type table read       3,000
+frame_stack         u_frames         push, pop, top-of-stack registers            1,500
+arena_writer        u_arena          bump allocator, bank write queues, string    11,000
+                                     packing, presence words, written-word map
+arena_drain         u_drain          bank reads, row staging, zero fill, byte     4,500
+                                     mask, destination ring, write stream
+completion_queue    u_completion     in-order reports                             1,000
+reg_port, reg_file  u_reg_port,      register handshake, crossing, registers,     2,500
+                    u_reg_file       table access
+mbist_controller    u_mbist          March C- on all macros, fail bits            2,500
+wrappers            u_reset_core,    SRAM test multiplexers, clock gates,         1,000
+                    u_reset_reg      synchronizers, reset synchronizers
+=================== ================ ============================================ =========
+
+1.2 Memories
+------------
+
+The 16 macros are listed below. Each macro has its pins on one vertical edge
+(M4) and a one-cycle read latency.
+
+============== ====================================== ================= ======= =============
+Group          Instances                              Macro             Count   Size (um)
+============== ====================================== ================= ======= =============
+byte buffer    u_buffer_bank0, u_buffer_bank1         fakeram7_64x256   2       33.25 x 46.8
+type table     u_type_table                           fakeram7_128x64   1       16.72 x 21.6
+descriptors    u_descriptor_l0w0, u_descriptor_l0w1,  fakeram_256x64    4       16.72 x 42.0
+               u_descriptor_l1w0, u_descriptor_l1w1
+frame stack    u_frame_ram                            fakeram_32x46     1       6.08 x 11.2
+arena          u_arena_bank0 to u_arena_bank7         fakeram_256x64    8       16.72 x 42.0
+============== ====================================== ================= ======= =============
+
+The byte buffer holds 4 KB of beats, interleaved between the two banks by beat
+parity. The descriptor banks hold one copy of the descriptor table for each
+lane, one bank for each way. Arena bank k holds bytes 8k to 8k+7 of each
+64-byte arena row.
+
+2 Normal operation
+==================
+
+2.1 Ingress
+-----------
+
+Beats are accepted on the ingress port into a two-entry skid buffer and
+written to the byte buffer. The buffer banks take one read and one write per
+cycle. A write skid entry moves a write off the parity of the current read and
+serves as the bypass when the buffer is empty. The start, end, byte count and
+root type of a beat do not fit the buffer rows, so a message queue in flops
+holds the root type, the end beat and its byte count for up to 16 messages.
+``in_ready`` is low while the queue or the buffer is full and while
+``CTRL.enable`` is clear.
+
+The aligner marks varint terminators and wire types. For each byte position of
+a 64-byte window (two beats) it precomputes the length of a scalar field or
+LEN header starting there, with a flag for a LEN field, an invalid wire type,
+a varint over 10 bytes and an invalid tag. A third beat is held ahead, so that
+the lengths are ready when the window advances by one beat.
+
+2.2 Field decoding
+------------------
+
+The decoder keeps the position ``p`` of the next field in the window and
+closes the next-field recurrence in one cycle as two lookups and two six-bit
+adds (``q = p + len[p]``, then ``q + len[q]``). Each lane takes one field a
+cycle, which gives two scalar fields a cycle. Because of the field length
+bound (section 3.1), two fields starting in the first beat end within bytes 0
+to 61 of the window. The frame end is held relative to the window, and the
+second lane (``u_lane1``) stops at a frame end. Tag extraction, value decoding
+(varint, zigzag, fixed32, fixed64), hashing, descriptor reads and arena writes
+follow in later pipeline stages and never feed back into the recurrence.
+
+A LEN field also stops the second lane. Its tag and length are decoded in the
+first cycle and the descriptor is read in the second. In the third cycle the
+descriptor is compared and acted on, and a nested type reads the type table.
+The next field is decoded in the fourth cycle. A string is copied at 32 bytes
+a cycle from the window into whole arena words.
+
+2.3 Lookup and frames
+---------------------
+
+Each lane hashes the field number with the seed of the current frame's type
+into a set index, reads both ways of that set from its own descriptor copy and
+compares them (section 3.3). A hit gives the descriptor, and a miss marks an
+unknown field, which is skipped. A nested message pushes a frame with its end
+offset, object base, type and hash seed, and its object is allocated at the
+push. At the frame end the frame pops in two cycles (frame stack and presence
+word read, then the type table read for the parent's object size). Pops at one
+offset are taken one after another.
+
+The presence bits of the open frame are held in a register. They are written
+whole to word 0 of the object when a child is pushed and when the frame pops,
+and read back from word 0 when the child pops. A read-back of a word that is
+still queued for writing is served from the write queue.
+
+2.4 Arena and drain
+-------------------
+
+The arena writer bump-allocates the objects and string copies of each message
+in the arena ring (section 3.8). It takes up to four word writes a cycle, at
+most two to one bank, through a two-entry queue for each bank. The macros have
+no write mask, and each arena write is a whole 64-bit word. A written-word map
+with one flop for each arena word records the words that fields wrote.
+
+A message is drained only after it has finished, while later messages are
+decoded. Decode writes win a bank over the drain. The drain reads each bank of
+its next row in any cycle that leaves that bank free, into a one-row staging
+register, and sends a beat of four words once they are all in. Words that no
+field wrote are sent as zero, and the drain clears the map bits that it
+passes. A string copy on banks 2 to 5 leaves banks 6, 7, 0 and 1 to the drain,
+so copy and drain both run at 32 bytes a cycle.
+
+The allocator stalls the decoder while undrained messages hold the words that
+it needs. The stall backs up through the byte buffer to ``in_ready``. The
+drain waits while a message would overrun ring space that the scheduler has
+not yet returned (section 3.10). A completion is sent after the last beat of
+its message is accepted, in message order.
+
+2.5 Register port and tables
+----------------------------
+
+Register requests cross from ``reg_clk`` to ``clk`` through a four-phase level
+handshake, with request and acknowledge each passed through a two-flop
+synchronizer and the address and data held stable. Tables are accessed only
+while ingress is stopped and the decoder is idle (Dunbarton-DSER Interface,
+section 3.1). A descriptor write goes to the copies of both lanes.
+
+3 Data formats
+==============
+
+3.1 Wire format
+---------------
+
+A field is a tag varint (``field_number << 3 | wire_type``) followed by its
+value. The elements and their limits are listed below. The largest scalar
+field and the largest LEN header are both 15 bytes.
+
+============ ============================================ =======
+Element      Form and limit                               Error
+============ ============================================ =======
+tag          at most 5 bytes, value below 2^32, field     3
+             number not 0
+wire type    0 varint, 1 fixed64, 2 LEN, 5 fixed32        1
+             (3, 4, 6 and 7 are invalid)
+varint       at most 10 bytes, bits above bit 63 dropped  2
+fixed32      4 bytes, little-endian
+fixed64      8 bytes, little-endian
+LEN          length varint (at most 10 bytes), then that  2
+             many payload bytes
+============ ============================================ =======
+
+Repeated occurrences of a field are decoded in order, and the slot value of
+the last one stands. A string or nested message is copied or allocated again
+for each occurrence.
+
+3.2 Type entry
+--------------
+
+The type table holds 128 entries of 64 bits, indexed by the 7-bit type. The
+fields are listed below. A type is valid when its valid bit is set and its
+object size is not 0.
+
+========= ============ ===============================================
+Bits      Field        Meaning
+========= ============ ===============================================
+[63]      valid        entry in use
+[62:19]   reserved     written as 0, read back as written
+[18:8]    size         object size in words, 1 to 2,047
+[7:0]     seed         hash seed of the type's descriptors
+========= ============ ===============================================
+
+3.3 Descriptor
+--------------
+
+The descriptor table holds 512 entries of 64 bits, two ways of 256 sets. Entry
+``e = way * 256 + set``. The fields are listed below.
+
+========= ============= ==============================================
+Bits      Field         Meaning
+========= ============= ==============================================
+[63]      valid         entry in use
+[62:56]   type          message type that owns the field
+[55:27]   field         field number, 29 bits
+[26:24]   kind          value kind (section 3.4)
+[23:13]   slot          word index of the value inside the object
+[12:7]    presence      presence bit number in word 0
+[6:0]     nested        type of the child object (kind 5)
+========= ============= ==============================================
+
+The set index is computed from the field number ``fn`` and the seed of the
+current frame's type::
+
+    set = fn[7:0] ^ fn[15:8] ^ fn[23:16] ^ {3'b0, fn[28:24]} ^ seed
+
+Both ways of the set are read. A way hits when it is valid, its type equals
+the current type and its field number equals ``fn``. If both ways hit, way 0
+is taken. If neither hits, the field is unknown and is skipped.
+
+3.4 Kinds
+---------
+
+The kinds and the wire type that each accepts are listed below. Any other
+pairing is error 7.
+
+====== ================ ============ =========================================
+Kind   Name             Wire type    Slot value
+====== ================ ============ =========================================
+0      uint             0            decoded 64-bit value
+1      sint             0            zigzag decoded, ``(v >> 1) ^ -(v & 1)``
+2      fixed32          5            zero-extended to 64 bits
+3      fixed64          1            64-bit value
+4      string, bytes    2            ``offset << 32 | L`` of the copy
+5      message          2            ``offset << 32 | size`` of the child
+6, 7   reserved         none         always error 7
+====== ================ ============ =========================================
+
+For kinds 4 and 5, ``offset`` is the byte offset from the region start of the
+string copy or child object, ``L`` is the string length in bytes and ``size``
+is the child object size in bytes.
+
+3.5 Frame entry
+---------------
+
+The frame stack (one 32 x 46 macro) holds one entry for each level, with the
+root at level 1. A frame entry holds the fields below. Their order inside the
+word is not visible at any port.
+
+============== ====== ================================================
+Field          Bits   Meaning
+============== ====== ================================================
+end offset     16     byte offset of the frame end in the message
+object base    11     arena word address of the frame's object
+type           7      the frame's message type
+seed           8      hash seed of that type
+spare          4      unused
+============== ====== ================================================
+
+3.6 Object layout
+-----------------
+
+An object is a run of whole 64-bit words, as many as its type's size. Word 0
+is the presence word, in which bit ``p`` is set when a field with presence bit
+``p`` was decoded in that object. Word ``s`` holds the value of the field with
+slot ``s``, for ``1 <= s < size``. A word holds its bytes little-endian, so
+byte ``b`` of a word is bits ``8b+7`` to ``8b``, and region byte ``8w+b`` is
+byte ``b`` of region word ``w``.
+
+3.7 String copy
+---------------
+
+A string or bytes field of length ``L`` takes ``ceil(L/8)`` words at the bump
+position, and none when ``L`` is 0. The string bytes fill the words in order
+from byte 0 of the first word. Bytes of the last word beyond the string are
+written as zero.
+
+3.8 Arena and region layout
+---------------------------
+
+The arena is 2,048 words of 64 bits in eight banks, with bank = word address
+mod 8 and row = word address / 8. It is used as a ring. Each message gets one
+contiguous region of the ring, starting at a word address that is a multiple
+of 4. Words are allocated in this order:
+
+1. The root object, of the size given by the type entry of ``in_type``, at
+   region word 0.
+2. Then, in decode order, the copy of each string field and the object of
+   each nested message field, each at the bump position when the field is
+   decoded.
+
+The region length ``N`` is the number of words allocated. A message whose
+region would outgrow the arena ends with error 6. Words of the region that no
+field wrote are sent as zero.
+
+3.9 Drained beats
+-----------------
+
+A good message is drained as ``ceil(N/4)`` beats of 32 bytes in order. Beat
+``i`` carries region words ``4i`` to ``4i+3``, with word ``4i+j`` in
+``wr_data[64j+63:64j]``. The mask bits of the bytes of words below ``N`` are
+set and all others are clear. The beat address is given in section 3.10.
+
+3.10 Destination ring
+---------------------
+
+The destination ring is set by ``DEST_BASE`` (32-byte aligned) and
+``DEST_SIZE`` (bytes, a multiple of 32, at least 32,768). The ring space is 0
+until ``DEST_BASE`` is written. Writing ``DEST_BASE`` sets the write offset to
+0 and the space to ``DEST_SIZE``.
+
+A good message needs ``B = 32 * ceil(N/4)`` bytes. Its drain starts only when
+the space is at least ``B``, and the space is then reduced by ``B``. Beat
+``i`` goes to::
+
+    wr_addr = DEST_BASE + ((offset + 32 * i) mod DEST_SIZE)
+
+After the message the offset advances by ``B``, modulo ``DEST_SIZE``. The
+scheduler returns space by writing ``DEST_RETURN``, whose value (low 5 bits
+ignored) is added to the space. A return is refused when the ring is unset or
+when the sum would exceed ``DEST_SIZE``. An errored message writes nothing and
+needs no space.
+
+3.11 Completions
+----------------
+
+Each message gives one completion, in message order. A good message's
+completion is offered after its last beat is accepted, with its ring offset
+and a length of ``8 * N`` bytes. An errored message's completion carries the
+ring offset at which the next message would start, a length of 0 and the error
+code. The sequence number is 0 for the first message after ``rst_n`` and
+counts all messages, errored ones included. The completion fields are listed
+in Dunbarton-DSER Interface, section 4.2.
+
+4 Register map
+==============
+
+Registers are 32 bits wide at word addresses on ``reg_addr``. The map is
+listed below with the value of each register after ``rst_n``. The fields and
+access rules are given in Dunbarton-DSER Interface, section 3.
+
+================ ==================== ======= ============ ===============================
+Address          Register             Access  Reset        Content
+================ ==================== ======= ============ ===============================
+0x0000           ID                   RO      0x4453_0002  block code, lane count
+0x0001           CTRL                 RW      0x0000_0000  enable, memory test start
+0x0002           STATUS               RO      0x0000_000F  idle and empty flags, memory
+                                                           test state, ring set
+0x0003           ERROR                RW1C    0x0000_0000  refused accesses
+0x0004           MBIST_FAIL           RO      0x0000_0000  fail bit of each macro
+0x0005           MBIST_CYCLES         RO      0x0000_0000  length of the last memory test
+0x0008           DEST_BASE            RW      0x0000_0000  ring base address
+0x0009           DEST_SIZE            RW      0x0000_8000  ring size in bytes
+0x000A           DEST_RETURN          W, R    0x0000_0000  space return, current space
+0x000B           DEST_OFFSET          RO      0x0000_0000  ring write offset
+0x000C           MSG_COUNT            RO      0x0000_0000  completions and errored messages
+0x0010           PERF_SCALAR_FIELDS   RO      0x0000_0000  scalar fields decoded
+0x0011           PERF_SCALAR_CYCLES   RO      0x0000_0000  cycles of scalar decoding
+0x0012           PERF_STRING_BYTES    RO      0x0000_0000  string bytes copied
+0x0013           PERF_STRING_CYCLES   RO      0x0000_0000  cycles of string copying
+0x0014           PERF_GAP_CYCLES      RO      0x0000_0000  cycles between messages
+0x0015           PERF_LEN_CYCLES      RO      0x0000_0000  cycles of LEN field overhead
+0x0016           PERF_MESSAGES        RO      0x0000_0000  messages decoded
+0x0017           PERF_CLEAR           W       none         clears 0x0010 to 0x0016
+0x1000 to 0x10FF TYPE                 RW      kept         type entries, two words each
+0x2000 to 0x23FF DESC                 RW      kept         descriptors, two words each
+================ ==================== ======= ============ ===============================
+
+Table contents are held in the SRAM macros and are undefined at power-up.
+
+5 Errors
+========
+
+A message ends with an error status when one of the causes below is seen. The
+code is reported in ``done_status``.
+
+====== ============ ======================================================
+Code   Name         Cause
+====== ============ ======================================================
+0      ok           no error
+1      wire_type    tag wire type 3, 4, 6 or 7
+2      varint       a value or LEN length varint over 10 bytes
+3      tag          tag over 5 bytes, tag value of 2^32 or more, or field
+                    number 0
+4      frame        a field, skip, string or nested message crosses its
+                    frame end or the message end, or ``in_end`` comes
+                    inside a field or an open nested message
+5      depth        a push beyond the 32 levels of the frame stack
+6      size         region over 2,048 words, the whole arena
+7      kind         descriptor kind does not match the wire type
+8      slot         slot 0, or slot not below the object size
+9      type         root or nested type whose type entry is not valid
+10     length       message over 65,535 bytes
+11     beat         a beat before ``in_end`` with ``in_bytes`` other than
+                    32, or any beat with ``in_bytes`` of 0 or over 32
+12     restart      ``in_start`` inside a message
+====== ============ ======================================================
+
+One status is reported for each message, chosen by these rules:
+
+1. An ingress error (10, 11 or 12) takes precedence over all other errors.
+2. Error 9 for the root type is found before any field.
+3. Otherwise the status is the error of the first field, in byte order, that
+   has one. A field with several errors reports the lowest code.
+4. A frame still open at the message end, with no field error before it,
+   gives error 4.
+
+Every field, skip and string copy is bounded by its frame end, and also by the
+message end once the ``in_end`` beat has been received. A length that runs
+past the message end therefore ends the message with error 4 and never
+consumes the next message. Tags of 6 to 10 bytes, and 5-byte tags whose fifth
+byte is over 0x0F, are flagged as error 3 in the precomputed lengths, so that
+no field taken by the recurrence breaks the length bound of section 3.1.
+
+After an error the rest of the message up to ``in_end`` is discarded, its
+arena space is released and its written-word map bits are cleared. After error
+10 or 11 the remaining beats of the message are accepted and dropped. An
+``in_start`` inside a message ends the old message with error 12, and the beat
+starts the new message normally. A beat with ``in_start`` clear outside a
+message is accepted and dropped. A beat with both ``in_start`` and ``in_end``
+is a one-beat message.
+
+6 Resets
+========
+
+Each reset asserts asynchronously and is released through a two-flop reset
+synchronizer (``reset_sync``). All other registers have a synchronous reset
+from the synchronized reset, which is distributed through a pipeline of
+registers and ORed into each clock-gate enable, so that gated groups are
+clocked while in reset. ``in_ready``, ``wr_valid``, ``done_valid`` and
+``reg_ack`` are gated by the asynchronously asserted reset of their domain, so
+no port accepts or offers a transfer from the first moment of reset. With
+``test_mode`` set, the synchronizers are bypassed by the reset pins.
+
+The resets and their minimum lengths are listed below. The clock of each
+domain must run during its reset, and ``clk`` must also run during
+``reg_rst_n``.
+
+=========== ========================= ================= ============================
+Reset       Domain                    Minimum length    Length covers
+=========== ========================= ================= ============================
+rst_n       core (clk)                16 clk cycles     synchronizer, reset pipeline,
+                                                        clock-gated groups
+reg_rst_n   register port crossing,   4 reg_clk cycles  reg_clk synchronizer and the
+            both sides                                  two clk flops of the core side
+=========== ========================= ================= ============================
+
+6.1 rst_n alone
+---------------
+
+``rst_n`` clears all core state: the skid and byte buffers, the message queue,
+the decoder, the frames, the arena map and pointers, the completion queue, the
+counters, the memory test state and the registers (``CTRL.enable`` clear,
+``DEST_BASE`` 0 with the ring unset, ``DEST_SIZE`` and ``ERROR`` at their
+reset values). Table contents are kept. Messages in flight are lost without a
+completion, and an offered beat or completion is withdrawn. Beats already
+accepted stay written.
+
+The register crossing is not reset by ``rst_n``. A register request is not
+served while the core is in reset. It waits and is served once the core is out
+of reset. A request already served before ``rst_n`` asserted is acknowledged
+with its data.
+
+After ``rst_n`` the ring is unset, so ``DEST_RETURN`` writes are refused until
+``DEST_BASE`` is written again. A space return held across the reset is
+therefore refused and cannot corrupt the new ring. Before ``DEST_BASE`` is
+written again, the scheduler must have finished with the objects of the old
+ring, because the new ring starts at offset 0 with its whole space free.
+
+6.2 reg_rst_n alone
+-------------------
+
+``reg_rst_n`` resets the ``reg_clk`` side of the crossing and its core side.
+The core side synchronizes both the assertion and the release of ``reg_rst_n``
+through two ``clk`` flops, and the held address and data are not reset. An
+open request is abandoned with no acknowledge. A write in service completes
+whole or not at all. Core registers, tables and traffic are not affected.
+
+7 Modes
+=======
+
+The block has three modes, set as listed below. The memory-test select is an
+internal signal of the memory test controller.
+
+======== ========================= ========== ======== ===================
+Mode     Clocks (section 10.1)     test_mode  scan_en  Memory-test select
+======== ========================= ========== ======== ===================
+func     functional                0          0        0
+shift    shift                     1          1        not used
+mbist    functional                0          0        1
+======== ========================= ========== ======== ===================
+
+In func the memory test controller is clock-gated and its select holds the
+SRAM multiplexers on the functional path.
+
+8 Memory test
+=============
+
+A write of ``CTRL`` with bit 1 set starts the memory test. The start is
+accepted only with ingress held off and the decoder, ingress, arena and
+completion queue idle and empty, so that no message or table write is lost to
+the test. The exact conditions, and the accesses refused while the test runs,
+are given in Dunbarton-DSER Interface, section 3.1.
+
+The test runs March C- on all 16 macros at once, at speed, with one address
+sequence over 0 to 255. A macro takes part only at the addresses below its
+depth. The elements are listed below. Data words are all zeros or all ones.
+
+======== ============ ==============
+Element  Order        Operations
+======== ============ ==============
+1        up           w0
+2        up           r0, w1
+3        up           r1, w0
+4        down         r0, w1
+5        down         r1, w0
+6        down         r0
+======== ============ ==============
+
+Ten operations a word over 256 addresses take 2,560 cycles. With its start and
+finish a test lasts about 2,600 cycles, against the goal of section 13.
+``MBIST_CYCLES`` holds the measured length. Each macro has a sticky fail bit
+in ``MBIST_FAIL``, cleared at the start, in the order listed below. Done and
+pass (no fail bit set) are read in ``STATUS``.
+
+======== ==================================================
+Bits     Macro
+======== ==================================================
+0, 1     byte buffer bank 0, bank 1
+2        type table
+3, 4     descriptors, lane 0, way 0 and way 1
+5, 6     descriptors, lane 1, way 0 and way 1
+7        frame stack
+8 to 15  arena bank 0 to bank 7
+======== ==================================================
+
+Because the test leaves the macro contents undefined, the tables must be
+loaded again after it.
+
+9 Floorplan
+===========
+
+9.1 Outline
+-----------
+
+The outline is an L-shaped polygon die whose bounding box has a 1.6:1 aspect
+ratio. The upper right corner, 40% of the width and 45% of the height, belongs
+to the RPC scheduler and holds no cells, wires or grid of this block. The
+macro area follows from the sizes in section 1.2.
+
+=================== ======= ================= ==============
+Macro               Count   Area each (um2)   Total (um2)
+=================== ======= ================= ==============
+fakeram7_64x256     2       1,556.1           3,112.2
+fakeram7_128x64     1       361.2             361.2
+fakeram_256x64      12      702.2             8,426.9
+fakeram_32x46       1       68.1              68.1
+all macros          16                        11,968.3
+=================== ======= ================= ==============
+
+With about 7,300 um2 of cells and a starting utilization of 53%, counted as
+cells and macros over the area of the L, the outline is derived as follows.
+
+1. The L area is (7,300 + 11,968) / 0.53 = 36,355 um2.
+2. The L is the box less the corner, 1 - 0.40 x 0.45 = 0.82 of the box, so
+   the box area is 36,355 / 0.82 = 44,336 um2.
+3. With width W = 1.6 H, H = sqrt(44,336 / 1.6) = 166.5 um and W = 266.3 um.
+
+The resulting sizes are listed below.
+
+=================== ================= ==================================
+Part                Size (um)         Note
+=================== ================= ==================================
+bounding box        266.3 x 166.5
+lower leg           266.3 x 91.6      full width, 55% of the height
+upper leg           159.8 x 74.9      60% of the width, on the left
+scheduler corner    106.5 x 74.9      keep-out, upper right
+=================== ================= ==================================
+
+These sizes rest on the cell estimate. The outline is set again from the
+measured area at RTL freeze and does not grow after that.
+
+9.2 Pins
+--------
+
+The pins of each interface are placed on one edge, as listed below. The block
+has 825 signal pins.
+
+================== ============================= ====== =========== ===========
+Interface          Edge                          Pins   Edge (um)   Pitch (um)
+================== ============================= ====== =========== ===========
+ingress            left, between the byte        273    72.9        0.27
+                   buffer banks
+write stream       right edge of the lower leg   322    91.6        0.28
+completion         notch, horizontal edge        77     106.5       1.38
+register port      notch, vertical edge          85     74.9        0.88
+scan, test, clocks bottom, between byte buffer   68     38.8        0.57
+                   bank 0 and the arena
+================== ============================= ====== =========== ===========
+
+The ingress edge is the densest and uses both M4 and M6. The bottom edge
+carries ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode``, ``clk`` and
+``rst_n``. The register port edge also carries ``reg_clk`` and ``reg_rst_n``.
+
+9.3 Placement
+-------------
+
+The first placement is listed below, with coordinates from the lower left
+corner. Each macro is placed R0 or MY so that its pin edge faces its logic.
+
+==================== ===========================================================
+Object               Place
+==================== ===========================================================
+byte buffer bank 0   lower left corner, MY, pins east
+byte buffer bank 1   upper left corner, MY, pins east
+aligner              just inside the ingress pins, between the buffer banks
+field decoder        corner of the L, about x 75 to 135 and y 55 to 120
+descriptor banks     top edge of the upper leg above the decoder, one facing
+                     pair (MY and R0 around a logic channel) for each lane
+type table, frames   upper leg next to the notch, beside the register port
+arena banks          bottom edge of the lower leg, x about 72 to 250, four
+                     facing pairs, banks 0 to 7 from left to right
+writer and drain     band above the arena banks, with write request registers
+                     beside each pair
+drain outputs        just inside the write stream pins
+completion queue     below the notch horizontal edge, above the drain
+==================== ===========================================================
+
+Each beat thus runs along the lower leg from the left edge past the arena
+banks to the right edge. The macros on the top edge of the upper leg (bank 1,
+four descriptor banks and the type table) take 116.9 um of its 159.8 um. The
+arena banks take 133.8 um of the bottom edge. The arena banks are 42.0 um
+high, which leaves a band of 49.6 um above them in the lower leg. The decoder
+is within about 50 um of its descriptor banks. Arena writes cross 105 to 260
+um, so they are registered near the decoder and again beside each bank pair.
+Halos and soft blockages keep logic out of the macro channels, except for the
+pin channels.
+
+10 Clocking and timing
+======================
+
+10.1 Clocks
+-----------
+
+The clocks are listed below. The clock targets apply at the SS corner (0.63 V,
+100 C), and hold is checked at FF as well. Setup and hold are signed off at
+both corners with extracted parasitics and 5% OCV. Uncertainty is 35 ps for
+setup and 8 ps for hold on all clocks in all modes.
+
+========= ============================== ========== ===============================
+Clock     Modes                          Period     Entry
+========= ============================== ========== ===============================
+clk       func, mbist                    1.176 ns   bottom edge
+reg_clk   func, mbist                    5.0 ns     notch vertical edge
+both      shift                          10.0 ns    as above, one waveform
+========= ============================== ========== ===============================
+
+``clk`` drives one tree with a clock gate for each register group. The SRAM
+clock pins are leaves of the register tree, with no separate macro tree. The
+port registers on the left, right and notch edges are balanced as leaves of
+one trunk and must reach within 30 ps of the mean arrival. ``reg_clk`` clocks
+about 200 flops next to the notch vertical edge.
+
+In func and mbist, paths between ``clk`` and ``reg_clk`` are bounded by
+``set_max_delay -ignore_clock_latency`` of 1.176 ns and ``set_false_path
+-hold``, and never by clock groups. In shift both clocks have one waveform and
+are timed together, so that hold across the lockup latch is checked.
+
+10.2 Stage budget
+-----------------
+
+At 1,176 ps, uncertainty takes 35 ps, a scan flop 100 to 150 ps (clock to
+output and setup, LVT to RVT) and the OCV derate most of the rest, which
+leaves about 950 ps of logic and wire in a stage. The macros have typical
+views only, so their arcs carry a 10% derate and a stage that starts at an
+SRAM read leaves about 800 ps. Synthesis maps to LVT and RVT, and repair uses
+SLVT where slack needs it, up to 35% of the cells. Figures that rest on the
+SRAM models are estimates.
+
+10.3 Port budgets
+-----------------
+
+Each interface has one external delay, applied to both directions. The budgets
+and what they leave inside the block are listed below. The third column is the
+period less the external delay and the setup uncertainty.
+
+============== ============ ============= ======================================
+Interface      External     Period less   Left for logic and wire
+               delay        delay
+============== ============ ============= ======================================
+ingress        470 ps       671 ps        about 620 ps, pin to register
+write stream   640 ps       501 ps        about 410 ps, register to pin
+completion     530 ps       611 ps        about 520 ps, register to pin
+register port  2.5 ns       2,465 ps      about 2.4 ns, on reg_clk
+============== ============ ============= ======================================
+
+The opposite direction of each interface is one ready signal, which goes from
+a port register or into a skid buffer and so has the same budget with almost
+no logic. The scan and test pins are static in func and mbist, where they get
+half the period as external delay. In shift all ports get 4 ns of the 10 ns
+period. All ports are timed with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF
+load.
+
+11 Power
+========
+
+Macro power is counted as 3 mW for each 64x256 or 256x64 macro and 2 mW for
+each smaller one. That is 14 x 3 + 2 x 2 = 46 mW. The logic adds an estimated
+30 to 50 mW, for a block total of about 76 to 96 mW. Over the L of 36,355 um2
+this is 2.1 to 2.6 W/mm2. At that density the grid is sized from the drop
+analysis and not left at stock settings. These figures are estimates until the
+workload run gives the activity for a power analysis.
+
+The grid has M1 and M2 rails, M5 and M6 straps, M7 straps where signals allow,
+and an M8 and M9 mesh, with the block's power pins on M9 over the whole L. The
+M4 supply pins of each macro are joined by M5 straps over it. Signals use M1
+to M7. The static IR drop must stay within 3% on each rail.
+
+12 Test
+=======
+
+All flops except the reset synchronizers are scan flops (SDFH with QN only, so
+the chains invert). There are 32 chains, balanced within 10 flops, and each
+chain stays within one leg, with the number of chains in each leg set by its
+flops. Each chain begins and ends with a flop next to its bottom-edge pins, on
+the port branch of the clock tree. The ``reg_clk`` flops form the head of one
+chain behind a lockup latch. ``scan_en`` drives the test enable of the clock
+gates and has its own buffer tree. In the RTL ``scan_in`` is unread and
+``scan_out`` is tied to 0, and the chains are stitched by the flow.
+
+The memory test (section 8) runs in mbist mode at speed. It is shown on the
+RTL and on the synthesized and routed netlists in the ``mbist`` run. The macro
+simulation models can flip one stored bit of one macro, and the run uses this
+to show a fail for each macro in turn. In func mode the test logic is held
+static and clock-gated.
+
+13 Throughput
+=============
+
+The testbench prints the figures below, ``mbist_cycles`` from the ``mbist``
+run and the others from the workload run. The workload streams more than 32 KB
+of messages back to back, over twice the arena, so the drain of earlier
+messages runs throughout, with ``in_valid``, ``wr_ready`` and ``done_ready``
+held high. It contains scalar-only messages of 64 fields and messages with
+strings of 1,024 bytes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 52 22
+
+   * - Figure
+     - Definition
+     - Goal
+   * - ``scalar_fields_per_cycle``
+     - Fields decoded in the scalar-only messages, over the cycles from the
+       first to the last field decode of each of those messages, inclusive and
+       summed.
+     - at least 1.0 for each decode lane
+   * - ``decode_lanes``
+     - ``DECODE_LANES`` (2)
+     - none
+   * - ``string_bytes_per_cycle``
+     - String bytes copied in the 1,024-byte strings, over the cycles from the
+       first to the last copy cycle of each string, inclusive and summed.
+     - at least 32.0
+   * - ``mbist_cycles``
+     - ``MBIST_CYCLES`` after a memory test
+     - at most 8,000
+
+A field decode cycle is the cycle in which a lane takes the field from the
+window. All stalls inside a message or a string count against the figure. With
+two lanes the goal leaves no stall cycle in a 64-field message, and a
+1,024-byte string must be copied in 32 cycles. The cycles between messages
+(``PERF_GAP_CYCLES`` over the gaps, as ``message_gap_cycles``) and the
+overhead of a LEN field (``PERF_LEN_CYCLES`` over the LEN fields, as
+``len_overhead_cycles``) are printed as figures of their own, with no goal.
+The ``PERF_`` registers count the corresponding quantities in the block
+(Dunbarton-DSER Interface, section 3.2).
