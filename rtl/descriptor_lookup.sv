@@ -1,0 +1,235 @@
+// ----------------------------------------------------------------------------
+// descriptor_lookup.sv  Descriptor hash, two-way compare and type table
+// ----------------------------------------------------------------------------
+
+module descriptor_lookup (
+  input  logic             clk,
+  input  logic             rst,
+
+  // lane lookups
+  input  logic [1:0]       lookup_valid,
+  input  logic [1:0][28:0] lookup_field,
+  input  logic [6:0]       lookup_type,
+  input  logic [7:0]       lookup_seed,
+  output logic [1:0]       match,
+  output logic [1:0][2:0]  match_kind,
+  output logic [1:0][10:0] match_slot,
+  output logic [1:0][5:0]  match_presence_bit,
+  output logic [6:0]       match_nested_type,
+
+  // type entries
+  input  logic             type_read,
+  input  logic [6:0]       type_read_index,
+  output logic             type_entry_ok,
+  output logic [10:0]      type_entry_size,
+  output logic [7:0]       type_entry_seed,
+
+  // table port
+  input  logic             table_enable,
+  input  logic             tbl_req,
+  input  logic             tbl_write,
+  input  logic             tbl_sel,
+  input  logic [8:0]       tbl_index,
+  input  logic [63:0]      tbl_wdata,
+  output logic             tbl_ack,
+  output logic [63:0]      tbl_rdata,
+
+  // type table macro
+  output logic             type_ce,
+  output logic             type_we,
+  output logic [6:0]       type_addr,
+  output logic [63:0]      type_wdata,
+  input  logic [63:0]      type_rdata,
+
+  // descriptor macros: 0 lane 0 way 0, 1 lane 0 way 1, 2 lane 1 way 0, 3 lane 1 way 1
+  output logic [3:0]       desc_ce,
+  output logic [3:0]       desc_we,
+  output logic [3:0][7:0]  desc_addr,
+  output logic [3:0][63:0] desc_wdata,
+  input  logic [3:0][63:0] desc_rdata
+);
+
+  // --------------------------------------------------------------------------
+  // Set index
+  // --------------------------------------------------------------------------
+  logic [1:0][7:0] set_index;
+
+  always_comb begin
+    for (int l = 0; l < 2; l++) begin
+      set_index[l] = lookup_field[l][7:0] ^ lookup_field[l][15:8] ^ lookup_field[l][23:16]
+                   ^ {3'b0, lookup_field[l][28:24]} ^ lookup_seed;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Compare keys
+  // --------------------------------------------------------------------------
+  // The keys stay with the read data: the macros hold their output until the
+  // next enabled cycle, and the decoder issues no read while a result waits.
+  logic [1:0][28:0] key_field;
+  logic [6:0]       key_type;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      key_field <= '0;
+      key_type  <= '0;
+    end else begin
+      for (int l = 0; l < 2; l++) begin
+        if (lookup_valid[l]) begin
+          key_field[l] <= lookup_field[l];
+        end
+      end
+      if (|lookup_valid) begin
+        key_type <= lookup_type;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Two-way compare
+  // --------------------------------------------------------------------------
+  logic [3:0] way_hit;
+
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      way_hit[b] = desc_rdata[b][63]
+                && desc_rdata[b][62:56] == key_type
+                && desc_rdata[b][55:27] == key_field[b / 2];
+    end
+
+    for (int l = 0; l < 2; l++) begin
+      match[l] = way_hit[2 * l] || way_hit[2 * l + 1];
+      if (way_hit[2 * l]) begin
+        match_kind[l]         = desc_rdata[2 * l][26:24];
+        match_slot[l]         = desc_rdata[2 * l][23:13];
+        match_presence_bit[l] = desc_rdata[2 * l][12:7];
+      end else begin
+        match_kind[l]         = desc_rdata[2 * l + 1][26:24];
+        match_slot[l]         = desc_rdata[2 * l + 1][23:13];
+        match_presence_bit[l] = desc_rdata[2 * l + 1][12:7];
+      end
+    end
+
+    match_nested_type = way_hit[0] ? desc_rdata[0][6:0] : desc_rdata[1][6:0];
+  end
+
+  // --------------------------------------------------------------------------
+  // Table request
+  // --------------------------------------------------------------------------
+  logic        table_pending;
+  logic        table_write;
+  logic        table_sel;
+  logic [8:0]  table_index;
+  logic [63:0] table_data;
+  logic        table_go;
+  logic        table_read_done;
+  logic        table_read_sel;
+  logic        table_read_way;
+  logic        ack_next;
+
+  // Decoder reads take the macros first; register accesses are served only
+  // while the decoder is idle.
+  assign table_go = table_pending && table_enable
+                 && (table_sel ? (lookup_valid == 2'b00) : !type_read);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      table_pending   <= 1'b0;
+      table_write     <= 1'b0;
+      table_sel       <= 1'b0;
+      table_index     <= '0;
+      table_data      <= '0;
+      table_read_done <= 1'b0;
+      table_read_sel  <= 1'b0;
+      table_read_way  <= 1'b0;
+      ack_next        <= 1'b0;
+      tbl_ack         <= 1'b0;
+      tbl_rdata       <= '0;
+    end else begin
+      if (tbl_req) begin
+        table_pending <= 1'b1;
+        table_write   <= tbl_write;
+        table_sel     <= tbl_sel;
+        table_index   <= tbl_index;
+        table_data    <= tbl_wdata;
+      end else if (table_go) begin
+        table_pending <= 1'b0;
+      end
+
+      table_read_done <= table_go && !table_write;
+      table_read_sel  <= table_sel;
+      table_read_way  <= table_index[8];
+      ack_next        <= table_go && table_write;
+
+      tbl_ack <= ack_next || table_read_done;
+      if (table_read_done) begin
+        if (table_read_sel) begin
+          tbl_rdata <= table_read_way ? desc_rdata[1] : desc_rdata[0];
+        end else begin
+          tbl_rdata <= type_rdata;
+        end
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Macro ports
+  // --------------------------------------------------------------------------
+  always_comb begin
+    type_ce    = type_read;
+    type_we    = 1'b0;
+    type_addr  = type_read_index;
+    type_wdata = table_data;
+    if (table_go && !table_sel) begin
+      type_ce   = 1'b1;
+      type_we   = table_write;
+      type_addr = table_index[6:0];
+    end
+
+    for (int b = 0; b < 4; b++) begin
+      desc_ce[b]    = lookup_valid[b / 2];
+      desc_we[b]    = 1'b0;
+      desc_addr[b]  = set_index[b / 2];
+      desc_wdata[b] = table_data;
+      if (table_go && table_sel && table_index[8] == b[0]) begin
+        desc_ce[b]   = table_write || b < 2;
+        desc_we[b]   = table_write;
+        desc_addr[b] = table_index[7:0];
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Type entry result
+  // --------------------------------------------------------------------------
+  // The entry read for the decoder is kept, so a register read of the type
+  // table cannot disturb it.
+  logic        type_fresh;
+  logic        type_held_ok;
+  logic [10:0] type_held_size;
+  logic [7:0]  type_held_seed;
+  logic        type_now_ok;
+
+  assign type_now_ok = type_rdata[63] && type_rdata[18:8] != 11'd0;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      type_fresh     <= 1'b0;
+      type_held_ok   <= 1'b0;
+      type_held_size <= '0;
+      type_held_seed <= '0;
+    end else begin
+      type_fresh <= type_read;
+      if (type_fresh) begin
+        type_held_ok   <= type_now_ok;
+        type_held_size <= type_rdata[18:8];
+        type_held_seed <= type_rdata[7:0];
+      end
+    end
+  end
+
+  assign type_entry_ok   = type_fresh ? type_now_ok      : type_held_ok;
+  assign type_entry_size = type_fresh ? type_rdata[18:8] : type_held_size;
+  assign type_entry_seed = type_fresh ? type_rdata[7:0]  : type_held_seed;
+
+endmodule

@@ -1,0 +1,284 @@
+// ----------------------------------------------------------------------------
+// reg_file.sv  Register map, table access and refusal rules
+// ----------------------------------------------------------------------------
+
+module reg_file #(
+  parameter int DECODE_LANES = 2
+) (
+  input  logic        clk,
+  input  logic        rst,
+
+  // Access from the register port
+  input  logic        core_req,
+  input  logic        core_write,
+  input  logic [15:0] core_addr,
+  input  logic [31:0] core_wdata,
+  output logic        core_ack,
+  output logic [31:0] core_rdata,
+
+  // Control
+  output logic        ctrl_enable,
+
+  // Table port
+  output logic        tbl_req,
+  output logic        tbl_write,
+  output logic        tbl_sel,
+  output logic [8:0]  tbl_index,
+  output logic [63:0] tbl_wdata,
+  input  logic        tbl_ack,
+  input  logic [63:0] tbl_rdata,
+
+  // Destination ring
+  output logic        ring_base_write,
+  output logic [31:0] ring_base,
+  output logic [31:0] ring_size,
+  output logic        ring_return,
+  output logic [31:0] ring_return_bytes,
+  input  logic [31:0] ring_space,
+  input  logic [31:0] ring_offset,
+  input  logic        ring_set,
+
+  // Status
+  input  logic        decoder_idle,
+  input  logic        ingress_empty,
+  input  logic        arena_empty,
+  input  logic        completion_empty,
+  input  logic [15:0] msg_sent,
+  input  logic [15:0] msg_errors,
+
+  // Performance counters
+  input  logic [31:0] perf_scalar_fields,
+  input  logic [31:0] perf_scalar_cycles,
+  input  logic [31:0] perf_string_bytes,
+  input  logic [31:0] perf_string_cycles,
+  input  logic [31:0] perf_gap_cycles,
+  input  logic [31:0] perf_len_cycles,
+  input  logic [31:0] perf_messages,
+  output logic        perf_clear,
+
+  // Memory test
+  output logic        mbist_start,
+  input  logic        mbist_running,
+  input  logic        mbist_done,
+  input  logic        mbist_pass,
+  input  logic [15:0] mbist_fail,
+  input  logic [15:0] mbist_cycles
+);
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] ADDR_ID                 = 16'h0000;
+  localparam logic [15:0] ADDR_CTRL               = 16'h0001;
+  localparam logic [15:0] ADDR_STATUS             = 16'h0002;
+  localparam logic [15:0] ADDR_ERROR              = 16'h0003;
+  localparam logic [15:0] ADDR_MBIST_FAIL         = 16'h0004;
+  localparam logic [15:0] ADDR_MBIST_CYCLES       = 16'h0005;
+  localparam logic [15:0] ADDR_DEST_BASE          = 16'h0008;
+  localparam logic [15:0] ADDR_DEST_SIZE          = 16'h0009;
+  localparam logic [15:0] ADDR_DEST_RETURN        = 16'h000A;
+  localparam logic [15:0] ADDR_DEST_OFFSET        = 16'h000B;
+  localparam logic [15:0] ADDR_MSG_COUNT          = 16'h000C;
+  localparam logic [15:0] ADDR_PERF_SCALAR_FIELDS = 16'h0010;
+  localparam logic [15:0] ADDR_PERF_SCALAR_CYCLES = 16'h0011;
+  localparam logic [15:0] ADDR_PERF_STRING_BYTES  = 16'h0012;
+  localparam logic [15:0] ADDR_PERF_STRING_CYCLES = 16'h0013;
+  localparam logic [15:0] ADDR_PERF_GAP_CYCLES    = 16'h0014;
+  localparam logic [15:0] ADDR_PERF_LEN_CYCLES    = 16'h0015;
+  localparam logic [15:0] ADDR_PERF_MESSAGES      = 16'h0016;
+  localparam logic [15:0] ADDR_PERF_CLEAR         = 16'h0017;
+
+  localparam logic [31:0] ID_VALUE         = 32'h4453_0000 | 32'(DECODE_LANES);
+  localparam logic [31:0] DEST_SIZE_RESET  = 32'd32768;
+
+  logic [31:0] dest_base;
+  logic [31:0] dest_size;
+  logic [1:0]  error;
+  logic [31:0] staging;
+
+  assign ring_base = dest_base;
+  assign ring_size = dest_size;
+
+  // ==========================================================================
+  // Decode and refusal rules
+  // ==========================================================================
+
+  logic        is_type;
+  logic        is_descriptor;
+  logic        is_table;
+  logic        table_entry;
+  logic        table_allowed;
+  logic        start_allowed;
+  logic        ring_locked;
+  logic        size_legal;
+  logic [31:0] return_bytes;
+  logic [32:0] return_total;
+  logic        return_allowed;
+  logic [31:0] read_value;
+
+  // TYPE at 0x1000 to 0x10FF and DESC at 0x2000 to 0x23FF, even word = low half
+  assign is_type       = core_addr[15:8] == 8'h10;
+  assign is_descriptor = core_addr[15:10] == 6'b0010_00;
+  assign is_table      = is_type || is_descriptor;
+  assign table_entry   = is_table && !core_addr[0];
+
+  assign table_allowed = !ctrl_enable && decoder_idle && !mbist_running;
+  assign start_allowed = !core_wdata[0] && table_allowed && ingress_empty && arena_empty && completion_empty;
+
+  assign ring_locked    = ctrl_enable || !arena_empty;
+  assign size_legal     = core_wdata >= DEST_SIZE_RESET && core_wdata[4:0] == 5'd0;
+  assign return_bytes   = {core_wdata[31:5], 5'd0};
+  assign return_total   = {1'b0, ring_space} + {1'b0, return_bytes};
+  assign return_allowed = ring_set && return_total <= {1'b0, dest_size};
+
+  always_comb begin
+    case (core_addr)
+      ADDR_ID:                 read_value = ID_VALUE;
+      ADDR_CTRL:               read_value = {31'd0, ctrl_enable};
+      ADDR_STATUS:             read_value = {24'd0, ring_set, mbist_pass, mbist_done, mbist_running,
+                                             completion_empty, arena_empty, ingress_empty, decoder_idle};
+      ADDR_ERROR:              read_value = {30'd0, error};
+      ADDR_MBIST_FAIL:         read_value = {16'd0, mbist_fail};
+      ADDR_MBIST_CYCLES:       read_value = {16'd0, mbist_cycles};
+      ADDR_DEST_BASE:          read_value = dest_base;
+      ADDR_DEST_SIZE:          read_value = dest_size;
+      ADDR_DEST_RETURN:        read_value = ring_space;
+      ADDR_DEST_OFFSET:        read_value = ring_offset;
+      ADDR_MSG_COUNT:          read_value = {msg_errors, msg_sent};
+      ADDR_PERF_SCALAR_FIELDS: read_value = perf_scalar_fields;
+      ADDR_PERF_SCALAR_CYCLES: read_value = perf_scalar_cycles;
+      ADDR_PERF_STRING_BYTES:  read_value = perf_string_bytes;
+      ADDR_PERF_STRING_CYCLES: read_value = perf_string_cycles;
+      ADDR_PERF_GAP_CYCLES:    read_value = perf_gap_cycles;
+      ADDR_PERF_LEN_CYCLES:    read_value = perf_len_cycles;
+      ADDR_PERF_MESSAGES:      read_value = perf_messages;
+      default:                 read_value = is_table ? staging : 32'd0;
+    endcase
+  end
+
+  // ==========================================================================
+  // Access
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      core_ack          <= 1'b0;
+      core_rdata        <= '0;
+      ctrl_enable       <= 1'b0;
+      tbl_req           <= 1'b0;
+      tbl_write         <= 1'b0;
+      tbl_sel           <= 1'b0;
+      tbl_index         <= '0;
+      tbl_wdata         <= '0;
+      ring_base_write   <= 1'b0;
+      ring_return       <= 1'b0;
+      ring_return_bytes <= '0;
+      perf_clear        <= 1'b0;
+      mbist_start       <= 1'b0;
+      dest_base         <= '0;
+      dest_size         <= DEST_SIZE_RESET;
+      error             <= '0;
+      staging           <= '0;
+    end else begin
+      core_ack        <= 1'b0;
+      tbl_req         <= 1'b0;
+      ring_base_write <= 1'b0;
+      ring_return     <= 1'b0;
+      perf_clear      <= 1'b0;
+      mbist_start     <= 1'b0;
+
+      // Table entry answer
+      if (tbl_ack) begin
+        core_ack <= 1'b1;
+        if (tbl_write) begin
+          core_rdata <= '0;
+        end else begin
+          core_rdata <= tbl_rdata[31:0];
+          staging    <= tbl_rdata[63:32];
+        end
+      end
+
+      // Table entry request
+      if (core_req && table_entry) begin
+        if (table_allowed) begin
+          tbl_req   <= 1'b1;
+          tbl_write <= core_write;
+          tbl_sel   <= is_descriptor;
+          tbl_index <= is_descriptor ? core_addr[9:1] : {2'd0, core_addr[7:1]};
+          tbl_wdata <= {staging, core_wdata};
+        end else begin
+          error[0]   <= 1'b1;
+          core_ack   <= 1'b1;
+          core_rdata <= '0;
+        end
+      end
+
+      // Registers and high halves, answered in the next cycle
+      if (core_req && !table_entry) begin
+        core_ack   <= 1'b1;
+        core_rdata <= core_write ? 32'd0 : read_value;
+      end
+
+      if (core_req && core_write && !table_entry) begin
+        if (is_table) begin
+          staging <= core_wdata;
+        end
+
+        case (core_addr)
+          ADDR_CTRL: begin
+            if (mbist_running) begin
+              error[0] <= 1'b1;
+            end else if (core_wdata[1]) begin
+              if (start_allowed) begin
+                mbist_start <= 1'b1;
+              end else begin
+                error[0] <= 1'b1;
+              end
+            end else begin
+              ctrl_enable <= core_wdata[0];
+            end
+          end
+
+          ADDR_ERROR: begin
+            error <= error & ~core_wdata[1:0];
+          end
+
+          ADDR_DEST_BASE: begin
+            if (ring_locked) begin
+              error[1] <= 1'b1;
+            end else begin
+              dest_base       <= {core_wdata[31:5], 5'd0};
+              ring_base_write <= 1'b1;
+            end
+          end
+
+          ADDR_DEST_SIZE: begin
+            if (ring_locked || !size_legal) begin
+              error[1] <= 1'b1;
+            end else begin
+              dest_size <= core_wdata;
+            end
+          end
+
+          ADDR_DEST_RETURN: begin
+            if (return_allowed) begin
+              ring_return       <= 1'b1;
+              ring_return_bytes <= return_bytes;
+            end else begin
+              error[1] <= 1'b1;
+            end
+          end
+
+          ADDR_PERF_CLEAR: begin
+            perf_clear <= 1'b1;
+          end
+
+          default: begin
+          end
+        endcase
+      end
+    end
+  end
+
+endmodule
