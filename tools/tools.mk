@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------------------
+# tools.mk  Tools, threads and options of the build
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Tools
+# ------------------------------------------------------------------------------
+
+SYNTH    := gatesyn
+PNR      := laypnr
+SIM      := poppy
+EQUIV    := eqcheck
+SIGNOFF  := signoff
+VIEWER   := openroad
+
+# Results must repeat from run to run, so every tool gets the same count.
+THREADS  := 8
+
+# ------------------------------------------------------------------------------
+# Commands
+# ------------------------------------------------------------------------------
+
+# $(call synth_run,TOP,SDC,OUT_DIR,SOURCES)
+synth_run = $(SYNTH) tools/synth.tcl $(1) $(2) $(3) $(THREADS) $(4)
+
+# $(call pnr_run,SCRIPT): a layout script, its variables from the caller
+pnr_run   = $(PNR) -exit $(1)
+
+# $(call viewer_run,SCRIPT)
+viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(1)
+
+# $(call gds_run,SCRIPT,DEF,GDS,LEFS): the GDS merge in KLayout
+gds_run    = klayout -zz -r $(1) -rd def_file=$(2) -rd gds=$(3) -rd lefs="$(4)"
+
+# $(call synth_summary,LOG): the synthesis log's line on cells, area and slack
+synth_summary = grep -h -E 'FLOW-040' $(1) || true
