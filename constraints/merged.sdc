@@ -1,0 +1,39 @@
+# ------------------------------------------------------------------------------
+# merged.sdc  Functional and memory test paths for synthesis and layout
+# ------------------------------------------------------------------------------
+# Times in ps, capacitance in fF. Sign-off reads the three mode files; this one
+# lets synthesis and layout close func and mbist in one pass.
+
+# ------------------------------------------------------------------------------
+# Clocks
+# ------------------------------------------------------------------------------
+
+create_clock -name clk     -period 1176 [get_ports clk]
+create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+
+set_clock_uncertainty -setup 35 [all_clocks]
+set_clock_uncertainty -hold  8  [all_clocks]
+
+# ------------------------------------------------------------------------------
+# Mode
+# ------------------------------------------------------------------------------
+
+# Scan is off: the reset synchronizers are in use and every scan flop takes its
+# functional data.
+set_case_analysis 0 [get_ports test_mode]
+
+# Scan enable is low, which also leaves every clock gate to its own enable.
+set_case_analysis 0 [get_ports scan_en]
+
+# The memory test select is left free, so both sides of every SRAM multiplexer
+# are timed. The select itself holds still in both modes, so its own paths
+# into the multiplexers are not timed.
+set_false_path -from [get_pins {u_mbist.running*/CLK}]
+
+# ------------------------------------------------------------------------------
+# Environment, interfaces and crossings
+# ------------------------------------------------------------------------------
+
+source constraints/environment.sdc
+source constraints/interfaces.sdc
+source constraints/crossings.sdc
