@@ -1,0 +1,145 @@
+# ------------------------------------------------------------------------------
+# Makefile  Synthesis, layout, views and sign-off of the block
+# ------------------------------------------------------------------------------
+
+include tools/tools.mk
+
+TOP     := dser
+BUILD   := build/flow
+SYNTHED := $(BUILD)/synth
+# The sources are those that sign-off reads, in the order it reads them.
+SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+NETLIST ?= $(SYNTHED)/$(TOP).v
+# Synthesis and layout close func and mbist together; sign-off reads each mode.
+SDC     := constraints/merged.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all synth floorplan place cts route final timing picture views signoff early test clean FORCE
+all: place
+
+# Equivalence, scan, four-state and floorplan checks
+include tools/equiv.mk
+include scripts/checks.mk
+
+# ------------------------------------------------------------------------------
+# Content stamps
+# ------------------------------------------------------------------------------
+# A stamp holds the hashes of a step's inputs and is rewritten only when they
+# change, so a step reruns after an edit and not after a touch or a checkout.
+
+define stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+FLOW_COMMON := flow/run.tcl flow/setup.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+$(SYNTHED)/inputs.stamp: $(SOURCES) tools/synth.tcl flow/kit.tcl $(wildcard constraints/*.sdc) FORCE
+	$(stamp)
+
+$(SYNTHED)/$(TOP).v: $(SYNTHED)/inputs.stamp
+	$(call synth_run,$(TOP),$(SDC),$(SYNTHED),$(SOURCES)) > $(SYNTHED)/synth.log 2>&1 \
+		|| (tail -20 $(SYNTHED)/synth.log; exit 1)
+	@$(call synth_summary,$(SYNTHED)/synth.log)
+
+synth: $(SYNTHED)/$(TOP).v
+
+# ------------------------------------------------------------------------------
+# Layout stages
+# ------------------------------------------------------------------------------
+# Each stage starts from the one before it and writes a database and a DEF.
+# The grid comes ahead of the pins, so that no pin lands beside a strap.
+
+# $(call stage,NUMBER_NAME,SCRIPT,INPUT[,MORE_INPUTS[,VARIABLES]])
+define stage
+$(BUILD)/$(1).stamp: $(3) flow/$(2).tcl $(FLOW_COMMON) $(4) FORCE
+	$$(stamp)
+
+$(BUILD)/$(1).odb: $(BUILD)/$(1).stamp
+	FLOW_STAGE=$(2) FLOW_INPUT=$(3) FLOW_OUTPUT=$$@ FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) $(5) \
+		$$(call pnr_run,flow/run.tcl) > $(BUILD)/$(1).log 2>&1 || (tail -20 $(BUILD)/$(1).log; rm -f $$@; exit 1)
+endef
+
+$(eval $(call stage,1_floorplan,floorplan,$(NETLIST)))
+$(eval $(call stage,2_macros,macros,$(BUILD)/1_floorplan.odb))
+$(eval $(call stage,3_grid,grid,$(BUILD)/2_macros.odb))
+$(eval $(call stage,4_pins,pins,$(BUILD)/3_grid.odb))
+$(eval $(call stage,5_scan_swap,scan_hook,$(BUILD)/4_pins.odb,$(wildcard flow/scan_swap.tcl),FLOW_SCAN=scan_swap))
+$(eval $(call stage,6_global_place,place_global,$(BUILD)/5_scan_swap.odb))
+$(eval $(call stage,7_scan_stitch,scan_hook,$(BUILD)/6_global_place.odb,$(wildcard flow/scan_stitch.tcl),FLOW_SCAN=scan_stitch))
+$(eval $(call stage,8_place,place_detail,$(BUILD)/7_scan_stitch.odb))
+$(eval $(call stage,9_cts,cts,$(BUILD)/8_place.odb))
+$(eval $(call stage,10_route,route,$(BUILD)/9_cts.odb))
+$(eval $(call stage,11_final,final,$(BUILD)/10_route.odb))
+
+floorplan: $(BUILD)/4_pins.odb
+place:     $(BUILD)/8_place.odb
+cts:       $(BUILD)/9_cts.odb
+route:     $(BUILD)/10_route.odb
+final:     $(BUILD)/11_final.odb
+
+# ------------------------------------------------------------------------------
+# Timing of a stage in each mode
+# ------------------------------------------------------------------------------
+
+TIMING_STAGE ?= 8_place
+
+$(BUILD)/$(TIMING_STAGE)_timing_%.txt: $(BUILD)/$(TIMING_STAGE).odb flow/report.tcl constraints/%.sdc
+	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc FLOW_THREADS=$(THREADS) \
+		$(call pnr_run,flow/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
+
+timing: $(foreach mode,func mbist shift,$(BUILD)/$(TIMING_STAGE)_timing_$(mode).txt)
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+
+PICTURE_STAGE ?= 8_place
+
+$(BUILD)/$(PICTURE_STAGE).png: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl
+	PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$@ $(call viewer_run,flow/picture.tcl) > $(BUILD)/picture.log 2>&1
+
+picture: $(BUILD)/$(PICTURE_STAGE).png
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+# Netlist, abstract, SDC, SPEF and each corner's Liberty, one run a corner,
+# and the GDS merged from the final DEF.
+
+VIEWS     := build/views
+GDS_LEFS   = $(shell tclsh flow/kit_lefs.tcl)
+
+$(VIEWS)/dser_%.lib: $(BUILD)/11_final.odb flow/views.tcl
+	@mkdir -p $(VIEWS)
+	VIEWS_DB=$< VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) \
+		$(call pnr_run,flow/views.tcl) > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
+
+$(BUILD)/dser.gds: $(BUILD)/11_final.odb flow/gds.py
+	$(call gds_run,flow/gds.py,$(BUILD)/11_final.def,$@,$(GDS_LEFS)) > $(BUILD)/gds.log 2>&1 \
+		|| (tail -20 $(BUILD)/gds.log; exit 1)
+
+views: $(VIEWS)/dser_ss.lib $(VIEWS)/dser_ff.lib $(BUILD)/dser.gds
+	cp $(BUILD)/dser.gds $(VIEWS)/dser.gds
+
+# ------------------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------------------
+
+early: $(BUILD)/8_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/8_place.def
+
+signoff: $(BUILD)/11_final.odb $(BUILD)/dser.gds synth
+	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+
+# The checks that CI runs on the layout through placement
+test:
+	scripts/test.sh
+
+clean:
+	rm -rf $(BUILD)

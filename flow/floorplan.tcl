@@ -1,0 +1,77 @@
+# ------------------------------------------------------------------------------
+# floorplan.tcl  L-shaped die sized from the synthesized netlist
+# ------------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Areas of the netlist
+# ------------------------------------------------------------------------------
+
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# The RPC scheduler owns the upper right corner of the bounding box, so the L
+# keeps 1 - 0.40 x 0.45 of it. The box is 1.6 times as wide as it is high.
+
+set utilization  0.53
+set aspect       1.6
+set notch_width  0.40
+set notch_height 0.45
+
+foreach library [[ord::get_db] getLibs] {
+    set site [$library findSite $site_name]
+    if {$site ne "NULL"} break
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+
+proc snap {value step} {
+    expr {round($value / $step) * $step}
+}
+
+set l_area   [expr {($cell_area + $macro_area) / $utilization}]
+set box_area [expr {$l_area / (1.0 - $notch_width * $notch_height)}]
+set height   [snap [expr {sqrt($box_area / $aspect)}] [expr {2 * $row_height}]]
+set width    [snap [expr {$aspect * $height}] $site_width]
+set notch_x  [snap [expr {(1.0 - $notch_width) * $width}] $site_width]
+set notch_y  [snap [expr {(1.0 - $notch_height) * $height}] [expr {2 * $row_height}]]
+
+puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: box %.3f x %.3f um, notch from x %.3f y %.3f, L %.1f um2" \
+    $width $height $notch_x $notch_y [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]]
+
+# ------------------------------------------------------------------------------
+# Die and rows
+# ------------------------------------------------------------------------------
+# The core is the die itself, so that the macros sit flush with its edges and
+# no short row is left beside them without a tap. Under the notch it stops one
+# row lower: a rail on the notch edge itself gets no via from the straps.
+
+set outline [list 0 0  $width 0  $width $notch_y  $notch_x $notch_y  $notch_x $height  0 $height]
+set core_y  [expr {$notch_y - $row_height}]
+set core    [list 0 0  $width 0  $width $core_y  $notch_x $core_y  $notch_x $height  0 $height]
+initialize_floorplan -die_area $outline -core_area $core -site $site_name
+
+source $platform_dir/openRoad/make_tracks.tcl
+
+# ------------------------------------------------------------------------------
+# Figures for later stages
+# ------------------------------------------------------------------------------
+
+foreach name {width height notch_x notch_y cell_area macro_area} {
+    odb::dbDoubleProperty_create $block $name [set $name]
+}
