@@ -1,0 +1,63 @@
+# ------------------------------------------------------------------------------
+# checks.mk  Scan, four-state and floorplan checks of the block
+# ------------------------------------------------------------------------------
+# Included by the Makefile after BUILD, SYNTHED and NETLIST are set.
+
+CHECKS      := build/dft
+CHAIN_FILE  := $(BUILD)/scan_chains.txt
+PLACED_DEF  := $(BUILD)/8_place.def
+PLACED_V    := $(BUILD)/8_place.v
+FLOW_SETTINGS := flow/floorplan.tcl flow/macros.tcl flow/route.tcl
+
+.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad
+
+# ------------------------------------------------------------------------------
+# Placed netlist
+# ------------------------------------------------------------------------------
+# Every layout stage writes its netlist beside its database.
+
+$(PLACED_V): $(BUILD)/8_place.odb
+
+netlist: $(PLACED_V)
+
+# ------------------------------------------------------------------------------
+# Scan shift through every chain
+# ------------------------------------------------------------------------------
+
+scan-shift: $(PLACED_V)
+	scripts/scan_shift_sim.sh $(PLACED_V) $(CHAIN_FILE) $(CHECKS)/scan_shift
+
+# The same simulation must fail on a chain file that is one flop off and on a
+# netlist with a chain cut.
+scan-shift-fault: $(PLACED_V)
+	tests/faults/scan_shift.sh $(PLACED_V) $(CHAIN_FILE) $(CHECKS)/scan_shift_fault
+
+# ------------------------------------------------------------------------------
+# Control outputs known after reset
+# ------------------------------------------------------------------------------
+
+xprop: $(NETLIST) $(PLACED_V)
+	scripts/xprop_sim.sh rtl $(CHECKS)/xprop/rtl
+	scripts/xprop_sim.sh $(NETLIST) $(CHECKS)/xprop/synth
+	scripts/xprop_sim.sh $(PLACED_V) $(CHECKS)/xprop/place
+
+# ------------------------------------------------------------------------------
+# Floorplan and scan targets
+# ------------------------------------------------------------------------------
+
+floorplan-check: $(BUILD)/8_place.odb
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_FILE) --settings $(FLOW_SETTINGS)
+
+# The check must fail on the hand-made bad case by its figures, not by a fault
+# of its own.
+floorplan-check-bad:
+	@mkdir -p $(CHECKS)
+	@python3 scripts/check_floorplan.py --def tests/cases/floorplan_bad/placed.def \
+		--chains tests/cases/floorplan_bad/scan_chains.txt \
+		--settings tests/cases/floorplan_bad/settings.tcl --pending /dev/null > $(CHECKS)/floorplan_bad.log; \
+	status=$$?; tail -1 $(CHECKS)/floorplan_bad.log; \
+	if [ $$status -eq 1 ] && grep -q '^floorplan check: FAIL' $(CHECKS)/floorplan_bad.log; then \
+		echo "floorplan check: the bad case failed as it must"; \
+	else \
+		echo "floorplan check: the bad case was not failed on its figures"; exit 1; \
+	fi

@@ -1,0 +1,90 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# test.sh  Checks of the block through placement
+# ------------------------------------------------------------------------------
+
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
+export TMPDIR=/tmp
+if [[ -z ${HOME:-} || ! -w ${HOME:-/nonexistent} ]]; then
+    export HOME=$(mktemp -d)
+fi
+mkdir -p build build/ci
+
+passed=0
+failed=0
+failed_steps=()
+
+# ------------------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------------------
+
+# step NAME COMMAND..: runs one step with its output in build/ci/NAME.log and
+# its last lines on the console.
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@" < /dev/null > "build/ci/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "--- $name passed in $((SECONDS - start)) s"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        tail -30 "build/ci/$name.log"
+        echo "--- $name FAILED in $((SECONDS - start)) s"
+    fi
+}
+
+# skip NAME REASON: a step that cannot run counts as failed.
+skip() {
+    failed=$((failed + 1))
+    failed_steps+=("$1")
+    echo "=== $1"
+    echo "--- $1 FAILED: not run, $2"
+}
+
+step_passed() {
+    [[ " ${failed_steps[*]} " != *" $1 "* ]]
+}
+
+# ------------------------------------------------------------------------------
+# Sources and bench
+# ------------------------------------------------------------------------------
+
+signoff_groups=lock,design,bench
+step signoff-bench signoff run signoff/dser.toml --only "$signoff_groups"
+step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
+
+# ------------------------------------------------------------------------------
+# Layout through placement
+# ------------------------------------------------------------------------------
+
+step place make place
+if step_passed place; then
+    step netlist make netlist
+    step equiv make equiv
+    step early make early
+    step floorplan-check make floorplan-check
+    step xprop-netlists make xprop
+    step scan-shift make scan-shift
+    step scan-shift-fault make scan-shift-fault
+else
+    for name in netlist equiv early floorplan-check xprop-netlists scan-shift scan-shift-fault; do
+        skip "$name" "the layout through placement failed"
+    done
+fi
+step floorplan-check-bad make floorplan-check-bad
+
+# ------------------------------------------------------------------------------
+# Summary
+# ------------------------------------------------------------------------------
+
+if (( failed > 0 )); then
+    echo "failed: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+(( failed == 0 ))
