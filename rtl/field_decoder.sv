@@ -129,6 +129,11 @@ module field_decoder (
   logic        scope_open;
   logic [6:0]  end_limit;
 
+  // end of the outermost child frame, checked against the message end
+  logic [15:0] outer_end;
+  logic        outer_late;
+  logic        end_seen;
+
   // message and allocation
   logic [11:0] region_start;
   logic [11:0] alloc_count;
@@ -233,7 +238,10 @@ module field_decoder (
   assign lane0_len      = in_scope[position] && win_is_len[position] && win_bad[position] == 2'd0
                        && fits[position];
   assign lane0_error    = in_scope[position] && (win_bad[position] != 2'd0 || !fits[position]);
-  assign lane0_code     = (win_bad[position] != 2'd0) ? {2'b0, win_bad[position]} : E_FRAME;
+  // A flag counts only when the bytes it rests on are inside the frame and the
+  // message, because a field cut off by either end is error 4.
+  assign lane0_code     = (win_bad[position] != 2'd0 && fits[position]) ? {2'b0, win_bad[position]}
+                                                                       : E_FRAME;
   assign at_frame_end   = scope_open && {1'b0, position} == end_limit;
   assign at_message_end = win_last && {1'b0, position} == win_end;
 
@@ -377,6 +385,17 @@ module field_decoder (
   assign scope_rel_advanced = scope_rel - 18'd32;
   assign limit_same         = (scope_rel[17:7] != 11'd0) ? 7'd127 : scope_rel[6:0];
   assign limit_advanced     = (scope_rel_advanced[17:7] != 11'd0) ? 7'd127 : scope_rel_advanced[6:0];
+
+  // outermost child frame against the message end, for an error inside it;
+  // the compare with the message end is registered and used a cycle later,
+  // because the discard stops the window at the last beat
+  logic [16:0] outer_rel;
+  logic        outer_crosses;
+  logic        outer_inside;
+
+  assign outer_rel     = {1'b0, outer_end} - window_base;
+  assign outer_crosses = outer_rel[16:7] != 10'd0 || outer_rel[6:0] > win_end;
+  assign outer_inside  = outer_rel <= 17'd64;
 
   // --------------------------------------------------------------------------
   // Control
@@ -820,8 +839,23 @@ module field_decoder (
       // ---- drop the rest of an errored message ----
       // The window keeps moving until the ingress status is final, so a long
       // message cannot fill the byte buffer while the decoder waits.
+      // An error inside a child frame waits for the message end first. The
+      // child's LEN field comes earlier in byte order, so a child that runs
+      // past the message end turns the error into error 4. Clearing the frame
+      // stack marks the check as done.
       S_DISCARD: begin
-        if (msg_status_valid) begin
+        if (frame_depth != 5'd0) begin
+          if (end_seen) begin
+            frame_clear = 1'b1;
+            if (outer_late) begin
+              error_code_next = E_FRAME;
+            end
+          end else if (win_valid && !win_last && outer_inside) begin
+            frame_clear = 1'b1;
+          end else if (win_valid && !win_last) begin
+            win_advance = 1'b1;
+          end
+        end else if (msg_status_valid) begin
           state_next = S_END_WAIT;
         end else if (win_valid && (!win_last || win_end > 7'd32)) begin
           win_advance = 1'b1;
@@ -902,6 +936,9 @@ module field_decoder (
       scope_end          <= '0;
       scope_open         <= 1'b0;
       end_limit          <= 7'd127;
+      outer_end          <= '0;
+      outer_late         <= 1'b0;
+      end_seen           <= 1'b0;
       region_start       <= '0;
       alloc_count        <= '0;
       alloc_pointer      <= '0;
@@ -949,6 +986,11 @@ module field_decoder (
       presence           <= presence_next;
       scope_end          <= scope_end_next;
       scope_open         <= scope_open_next;
+      if (frame_push && frame_depth == 5'd0) begin
+        outer_end <= child_end;
+      end
+      outer_late         <= outer_crosses;
+      end_seen           <= state == S_DISCARD && win_valid && win_last;
       if (!scope_open_next) begin
         end_limit <= 7'd127;
       end else begin

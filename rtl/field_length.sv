@@ -63,6 +63,7 @@ module field_length (
   logic [3:0] value_varint_len;
   logic       value_varint_long;
   logic [3:0] value_len;
+  logic [2:0] tag_extent;
   logic       wire_bad;
   logic       uses_varint;
 
@@ -109,20 +110,27 @@ module field_length (
         value_len = 4'd4;
       end
 
-      len[p]    = {1'b0, tag_bytes} + value_len;
-      is_len[p] = wire_type == 3'd2;
+      tag_extent = tag_long ? 3'd5 : tag_bytes;
+      is_len[p]  = wire_type == 3'd2;
 
       // A position with several faults reports the lowest code. A tag without
       // a terminator in five bytes has no value start, so only its wire type
       // can still be checked.
+      // A flagged position gets the length of the bytes that its flag rests on
+      // (the tag, or the tag and ten value bytes), so the decoder can tell a
+      // flag from a field cut off by its frame end or the message end.
       if (wire_bad) begin
         bad[p] = BAD_WIRE_TYPE;
+        len[p] = {1'b0, tag_extent};
       end else if (uses_varint && !tag_long && value_varint_long) begin
         bad[p] = BAD_VARINT;
+        len[p] = {1'b0, tag_bytes} + value_len;
       end else if (tag_long || tag_high || field_zero) begin
         bad[p] = BAD_TAG;
+        len[p] = {1'b0, tag_extent};
       end else begin
         bad[p] = BAD_NONE;
+        len[p] = {1'b0, tag_bytes} + value_len;
       end
     end
   end

@@ -484,6 +484,7 @@ module ingress_aligner (
   logic [5:0]  flight_bytes;
   logic        flight_kill;
   logic        land;
+  logic [255:0] land_raw;
   logic [255:0] land_data;
 
   always_ff @(posedge clk) begin
@@ -514,11 +515,18 @@ module ingress_aligner (
 
   always_comb begin
     if (flight_skid) begin
-      land_data = skid_write_data;
+      land_raw = skid_write_data;
     end else if (flight_bank) begin
-      land_data = buf1_rdata;
+      land_raw = buf1_rdata;
     end else begin
-      land_data = buf0_rdata;
+      land_raw = buf0_rdata;
+    end
+  end
+
+  // Bytes of a last beat past its count read as zero from here on.
+  always_comb begin
+    for (int i = 0; i < 32; i++) begin
+      land_data[8 * i +: 8] = (!flight_last || 6'(i) < flight_bytes) ? land_raw[8 * i +: 8] : 8'd0;
     end
   end
 
@@ -657,7 +665,16 @@ module ingress_aligner (
     end
   end
 
-  assign length_bytes = {next_data[111:0], ahead_data};
+  // After the last beat the next message's bytes lose their continuation
+  // bits, so no length or flag runs on into them. The low bits of those bytes
+  // only reach the flags of a tag that is cut off by in_end, and the decoder
+  // reports such a field as error 4.
+  always_comb begin
+    length_bytes[31:0] = ahead_data;
+    for (int q = 32; q < 46; q++) begin
+      length_bytes[q] = {next_data[8 * (q - 32) + 7] && !ahead_last, next_data[8 * (q - 32) +: 7]};
+    end
+  end
 
   field_length u_length (
     .bytes  (length_bytes),

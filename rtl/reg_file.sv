@@ -123,8 +123,10 @@ module reg_file #(
   assign is_table      = is_type || is_descriptor;
   assign table_entry   = is_table && !core_addr[0];
 
-  assign table_allowed = !ctrl_enable && decoder_idle && !mbist_running;
-  assign start_allowed = !core_wdata[0] && table_allowed && ingress_empty && arena_empty && completion_empty;
+  // A message still in the ingress queue can start decoding after an idle
+  // decoder was seen, so table accesses wait for ingress to drain too.
+  assign table_allowed = !ctrl_enable && decoder_idle && ingress_empty && !mbist_running;
+  assign start_allowed = !core_wdata[0] && table_allowed && arena_empty && completion_empty;
 
   assign ring_locked    = ctrl_enable || !arena_empty;
   assign size_legal     = core_wdata >= DEST_SIZE_RESET && core_wdata[4:0] == 5'd0;
