@@ -170,7 +170,8 @@ refusals are listed below.
      - Refused when
      - Sets
    * - Table access (lo read or lo write of ``TYPE`` or ``DESC``)
-     - ``CTRL.enable`` is set, the decoder is not idle, or a memory test runs
+     - ``CTRL.enable`` is set, the decoder is not idle, ingress is not
+       empty, or a memory test runs
      - ERROR[0]
    * - ``CTRL`` write
      - a memory test runs
@@ -328,8 +329,8 @@ is correct.
    * - Case
      - Outcome
    * - Table access against decoding
-     - A lo read or lo write is refused while ``CTRL.enable`` is set or the
-       decoder is not idle (section 3.1). A table therefore never changes
+     - A lo read or lo write is refused while ``CTRL.enable`` is set, the
+       decoder is not idle or a message waits in ingress (section 3.1). A table therefore never changes
        under a message being decoded. A message accepted after a table write
        has been acknowledged is decoded with the new entry.
    * - ``CTRL.enable`` cleared inside a message
