@@ -492,8 +492,41 @@ def raw_beats(phase, rows):
         phase.beats.append(m.Beat(data, count, start, end, type_id))
 
 
+def filler(length):
+    """Fields 1 (uint, slot 1 of T_CHECKS and T_RECORD) of exactly length bytes."""
+    body = b""
+    while length > 0:
+        width = min(10, length - 1) if length != 12 else 9
+        body += uint_field(1, 1, width)
+        length -= 1 + width
+    return body
+
+
+def bit_tags():
+    """Unknown varint fields whose tag has one field-number bit set, with each
+    such tag at every position of the beat."""
+    shapes = [(j, b) for j in range(1, 5) for b in range(7) if 7 * j + b < 32]
+    wanted = {(p, shape) for p in range(32) for shape in shapes}
+    fields = []
+    while wanted:
+        position = sum(len(field) for field in fields) % 32
+        shape = next((c for c in shapes if (position, c) in wanted), None)
+        if shape is None:
+            step = next(d for d in range(2, 34)
+                        if any(((position + d) % 32, c) in wanted for c in shapes))
+            fields.append(filler(step))
+        else:
+            j, b = shape
+            fields.append(tag(1 << (7 * j + b - 3), 0) + b"\x00")
+            wanted.discard((position, shape))
+    return b"".join(fields)
+
+
 def case_errors():
-    case = Case("errors", 404)
+    schema = common_schema()
+    schema.add_field(T_CHECKS, 15, m.K_STRING, 6, 14)
+    schema.add_field(T_CHECKS, 16, m.K_MESSAGE, 0, 15, T_LEAF)
+    case = Case("errors", 404, schema)
     rng = case.random
     phase = case.phase()
 
@@ -502,6 +535,18 @@ def case_errors():
         case.send(phase, probe_message(rng), T_RECORD)
 
     record_prefix = record_message(rng, [40])
+
+    # An errored message at arena word 0 writes slots 1 to 7 of its root. The
+    # next message fills the arena to its end, so the one after it takes word
+    # 0 again and leaves slots 2 to 6 unwritten, which must drain as zero.
+    body = uint_field(1, 0x1234) + len_field(2, b"abc") + fixed64_field(4, m.MASK64) + \
+        sint_field(6, -3) + fixed32_field(7, 0xFFFFFFFF) + tag(1, 3) + b"\x00"
+    case.send(phase, body, T_RECORD)
+    case.send(phase, len_field(3, random_bytes(rng, 8 * (2048 - 12 - 8))), T_RECORD)
+    case.send(phase, probe_message(rng), T_RECORD)
+
+    # tags with one field-number bit set, at every beat position
+    case.send(phase, bit_tags(), T_RECORD)
 
     # wire type
     for wire_type in (3, 4, 6, 7):
@@ -569,6 +614,52 @@ def case_errors():
     error_then_probe(uint_field(1, 1), T_EMPTY_SIZE)
     error_then_probe(uint_field(1, 1) + len_field(7, b""), T_CHECKS)
     error_then_probe(len_field(8, uint_field(1, 1)), T_CHECKS)
+
+    # LEN slot errors, and skips that run past a message end beyond the window
+    error_then_probe(len_field(15, b"abc"), T_CHECKS)
+    error_then_probe(len_field(16, sint_field(1, 3)), T_CHECKS)
+    error_then_probe(uint_field(1, 1) + tag(15, 2) + varint(300) + random_bytes(rng, 150), T_CHECKS)
+    error_then_probe(uint_field(1, 1) + tag(98, 2) + varint(300) + random_bytes(rng, 150), T_CHECKS)
+
+    # push refused while the child's first fields move the window
+    child = b"".join(uint_field(1, value) for value in range(6))
+    for pad in range(24, 32):
+        error_then_probe(filler(pad) + len_field(7, child), T_CHECKS)
+    for pad in range(18, 26):
+        error_then_probe(uint_field(1, 2) + len_field(12, uint_field(1, 5)) + filler(pad) +
+                         len_field(12, child), T_CHECKS)
+
+    # errors inside a child that ends well before the message end
+    tail = len_field(3, random_bytes(rng, 120)) + uint_field(1, 2)
+    error_then_probe(len_field(5, uint_field(1, 1) + tag(1, 3)) + tail)
+    error_then_probe(record_prefix + len_field(5, len_field(2, tag(2, 6) + b"\x00")) + tail)
+    error_then_probe(len_field(5, node_chain(rng, 32)) + tail)
+
+    # The decoder is far behind ingress here, so idle gaps before a message
+    # let it catch up for the cases below.
+    def send_idle(body, type_id, gap_chance=0.0, idle=3, gap=255):
+        for _ in range(idle):
+            case.send(phase, probe_message(rng), T_RECORD)
+            phase.beats[-1].gap = gap
+        case.send(phase, body, type_id, gap_chance)
+
+    # discard and skip while beats arrive with gaps
+    for length in (40, 77, 300):
+        body = uint_field(1, 5) + len_field(98, random_bytes(rng, length)) + uint_field(9, 6) + \
+            len_field(14, b"kept")
+        send_idle(body, T_CHECKS, 0.6)
+    send_idle(tag(1, 0) + b"\xff" * 10 + b"\x01" + random_bytes(rng, 400), T_RECORD, 0.7)
+    case.send(phase, probe_message(rng), T_RECORD)
+
+    # An errored message is dropped while its reads are still behind, and the
+    # next message's first beat arrives after a swept gap, so that some
+    # arrive in the cycle of the drop.
+    for gap in range(12, 48):
+        for beats in (10, 11):
+            send_idle(scalar_message(rng), T_SCALAR, idle=1, gap=120)
+            case.send(phase, tag(1, 7) + bytes(32 * beats - 1), T_RECORD)
+            case.send(phase, probe_message(rng), T_RECORD)
+            phase.beats[-1].gap = gap
 
     # good messages with unknown fields and checked kinds
     body = uint_field(1, 5) + uint_field(99, 1) + len_field(98, b"skip me") + \

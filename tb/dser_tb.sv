@@ -10,7 +10,7 @@ module dser_tb;
   // Constants
   // --------------------------------------------------------------------------
 
-  localparam int MAX_BEATS       = 8192;
+  localparam int MAX_BEATS       = 16384;
   localparam int MAX_WRITES      = 4096;
   localparam int MAX_COMPLETIONS = 1024;
   localparam int MAX_TABLE       = 2048;
@@ -231,20 +231,31 @@ module dser_tb;
   // Pseudo-random numbers
   // --------------------------------------------------------------------------
 
-  logic [31:0] random_state;
+  // Each process that draws in the same time step has a stream of its own, so
+  // the draws do not depend on the order in which the simulator runs them.
+  localparam int STREAM_TEST     = 0;
+  localparam int STREAM_WRITE    = 1;
+  localparam int STREAM_DONE     = 2;
+  localparam int STREAM_REQUEST  = 3;
 
-  function automatic logic [31:0] random_next();
+  logic [31:0] random_state [0:3];
+
+  function automatic logic [31:0] random_next(int stream);
     logic [31:0] x;
-    x = random_state;
+    x = random_state[stream];
     x = x ^ (x << 13);
     x = x ^ (x >> 17);
     x = x ^ (x << 5);
-    random_state = x;
+    random_state[stream] = x;
     return x;
   endfunction
 
   function automatic int random_below(int limit);
-    return int'(random_next() % limit);
+    return int'(random_next(STREAM_TEST) % limit);
+  endfunction
+
+  function automatic int random_percent(int stream);
+    return int'(random_next(stream) % 100);
   endfunction
 
   // --------------------------------------------------------------------------
@@ -432,7 +443,7 @@ module dser_tb;
   always @(negedge clk) begin
     case (write_mode)
       0:       wr_ready = 1'b1;
-      1:       wr_ready = random_below(100) < write_ready_percent;
+      1:       wr_ready = random_percent(STREAM_WRITE) < write_ready_percent;
       default: wr_ready = 1'b0;
     endcase
     if (checking && rst_n && write_waiting
@@ -486,7 +497,7 @@ module dser_tb;
   always @(negedge clk) begin
     case (done_mode)
       0:       done_ready = 1'b1;
-      1:       done_ready = random_below(100) < done_ready_percent;
+      1:       done_ready = random_percent(STREAM_DONE) < done_ready_percent;
       default: done_ready = 1'b0;
     endcase
     if (checking && rst_n && done_waiting
@@ -561,7 +572,7 @@ module dser_tb;
         REQ_ACKED: begin
           reg_req = 1'b0;
           req_state = REQ_IDLE;
-          if (req_posted && random_below(100) >= req_gap_percent) begin
+          if (req_posted && random_percent(STREAM_REQUEST) >= req_gap_percent) begin
             reg_req = 1'b1;
             reg_write = req_post_write;
             reg_addr = req_post_addr;
@@ -808,7 +819,10 @@ module dser_tb;
     presented_count = 0;
     error_count = 0;
     reported = 0;
-    random_state = 32'h1234_5678;
+    random_state[STREAM_TEST]    = 32'h1234_5678;
+    random_state[STREAM_WRITE]   = 32'h2545_F491;
+    random_state[STREAM_DONE]    = 32'h9E37_79B9;
+    random_state[STREAM_REQUEST] = 32'h6A09_E667;
     fault_sweep_ns = 0;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";

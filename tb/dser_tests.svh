@@ -412,10 +412,14 @@
     phase_setup(2);
     phase_start(2, 1'b0);
     wait (done_index > done_first[2]);
+    // Each mode takes effect at the next falling edge, so a port is only taken
+    // as held after one cycle with its ready low.
     done_mode = 2;
+    wait_clk(1);
     for (int i = 0; i < 20000 && done_valid !== 1'b1; i++)
       wait_clk(1);
     write_mode = 2;
+    wait_clk(1);
     for (int i = 0; i < 20000 && !(wr_valid === 1'b1 && done_valid === 1'b1); i++)
       wait_clk(1);
     if (!(wr_valid === 1'b1 && done_valid === 1'b1))
@@ -552,7 +556,7 @@
     write_ready_percent = 80;
     done_mode = 1;
     done_ready_percent = 80;
-    random_state = 32'h0BAD_5EED;
+    random_state[STREAM_TEST] = 32'h0BAD_5EED;
 
     // rst_n alone from a random state
     phase_setup(0);
@@ -605,6 +609,15 @@
         fail($sformatf("read cut by both resets after %0d cycles returned %08h", step, data));
       reg_expect(REG_DEST_SIZE, 32'd32768, 32'hFFFF_FFFF, "first read after both resets");
     end
+
+    // both resets in test mode, which bypasses the synchronizers
+    test_mode = 1'b1;
+    core_reset(CORE_RESET_MIN);
+    reg_reset(REG_RESET_MIN);
+    wait_reg_clk(3);
+    test_mode = 1'b0;
+    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "first read after the test mode resets");
+    reg_expect(REG_MSG_COUNT, 32'h0, 32'hFFFF_FFFF, "MSG_COUNT after the test mode resets");
     phase_run(5, 1'b1, 100000);
   endtask
 
