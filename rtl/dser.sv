@@ -116,6 +116,7 @@ module dser #(
   logic [63:0][3:0]   win_len;
   logic [63:0]        win_is_len;
   logic [63:0][1:0]   win_bad;
+  logic [63:0]        win_tag_bad;
   logic               win_last;
   logic [6:0]         win_end;
   logic               win_first;
@@ -329,6 +330,7 @@ module dser #(
     .win_len          (win_len),
     .win_is_len       (win_is_len),
     .win_bad          (win_bad),
+    .win_tag_bad      (win_tag_bad),
     .win_last         (win_last),
     .win_end          (win_end),
     .win_first        (win_first),
@@ -348,6 +350,7 @@ module dser #(
     .win_len            (win_len),
     .win_is_len         (win_is_len),
     .win_bad            (win_bad),
+    .win_tag_bad        (win_tag_bad),
     .win_last           (win_last),
     .win_end            (win_end),
     .win_first          (win_first),

@@ -12,6 +12,7 @@ module field_decoder (
   input  logic [63:0][3:0] win_len,
   input  logic [63:0]      win_is_len,
   input  logic [63:0][1:0] win_bad,
+  input  logic [63:0]      win_tag_bad,
   input  logic             win_last,
   input  logic [6:0]       win_end,
   input  logic             win_first,
@@ -197,19 +198,48 @@ module field_decoder (
   // Every position gets its field end and its checks against the frame end
   // and the message end in parallel, so the recurrence below is left with two
   // indexed lookups and a select.
+  logic [6:0]       tag_room;
+  logic [67:0]      tag_inside;
   logic [63:0][6:0] field_end;
   logic [63:0]      in_scope;
   logic [63:0]      fits;
+  logic [63:0]      tag_fits;
+  logic [63:0][1:0] flag_code;
   logic [63:0]      candidate;
   logic [63:0]      advance_ok;
 
   always_comb begin
+    tag_room = (win_last && win_end < end_limit) ? win_end : end_limit;
+    for (int q = 0; q < 68; q++) begin
+      tag_inside[q] = 7'(q) < tag_room;
+    end
     for (int q = 0; q < 64; q++) begin
       field_end[q]  = 7'(q) + {3'b0, win_len[q]};
-      in_scope[q]     = 7'(q) < end_limit && (!win_last || 7'(q) < win_end);
+      in_scope[q]   = 7'(q) < end_limit && (!win_last || 7'(q) < win_end);
       fits[q]       = field_end[q] <= end_limit && (!win_last || field_end[q] <= win_end);
       candidate[q]  = !win_is_len[q] && win_bad[q] == 2'd0 && in_scope[q] && fits[q];
       advance_ok[q] = field_end[q] >= 7'd32 && (!win_last || field_end[q] < win_end);
+
+      // The tag under a varint flag is the length less ten value bytes, so
+      // it fits when its last byte is inside. Its test has its own decode of
+      // the nearer end to keep load off the recurrence.
+      tag_fits[q] = 1'b0;
+      for (int k = 0; k < 5; k++) begin
+        if (win_len[q] == 4'(11 + k)) begin
+          tag_fits[q] = tag_inside[q + k];
+        end
+      end
+
+      // A flag counts only when the bytes it rests on are inside the frame
+      // and the message, because a field cut off by either end is error 4.
+      // A long varint that does not fit leaves the tag fault behind it.
+      if (win_bad[q] != 2'd0 && fits[q]) begin
+        flag_code[q] = win_bad[q];
+      end else if (win_tag_bad[q] && tag_fits[q]) begin
+        flag_code[q] = 2'd3;
+      end else begin
+        flag_code[q] = 2'd0;
+      end
     end
   end
 
@@ -238,10 +268,7 @@ module field_decoder (
   assign lane0_len      = in_scope[position] && win_is_len[position] && win_bad[position] == 2'd0
                        && fits[position];
   assign lane0_error    = in_scope[position] && (win_bad[position] != 2'd0 || !fits[position]);
-  // A flag counts only when the bytes it rests on are inside the frame and the
-  // message, because a field cut off by either end is error 4.
-  assign lane0_code     = (win_bad[position] != 2'd0 && fits[position]) ? {2'b0, win_bad[position]}
-                                                                       : E_FRAME;
+  assign lane0_code     = flag_code[position] != 2'd0 ? {2'b0, flag_code[position]} : E_FRAME;
   assign at_frame_end   = scope_open && {1'b0, position} == end_limit;
   assign at_message_end = win_last && {1'b0, position} == win_end;
 

@@ -6,7 +6,8 @@ module field_length (
   input  logic [45:0][7:0] bytes,
   output logic [31:0][3:0] len,
   output logic [31:0]      is_len,
-  output logic [31:0][1:0] bad
+  output logic [31:0][1:0] bad,
+  output logic [31:0]      tag_bad
 );
 
   localparam logic [1:0] BAD_NONE      = 2'd0;
@@ -119,12 +120,17 @@ module field_length (
       // A flagged position gets the length of the bytes that its flag rests on
       // (the tag, or the tag and ten value bytes), so the decoder can tell a
       // flag from a field cut off by its frame end or the message end.
+      // A long varint behind an invalid tag also marks the tag fault, which
+      // rests on the tag alone (length minus ten), because it still counts
+      // when the end cuts the value.
+      tag_bad[p] = 1'b0;
       if (wire_bad) begin
         bad[p] = BAD_WIRE_TYPE;
         len[p] = {1'b0, tag_extent};
       end else if (uses_varint && !tag_long && value_varint_long) begin
-        bad[p] = BAD_VARINT;
-        len[p] = {1'b0, tag_bytes} + value_len;
+        bad[p]     = BAD_VARINT;
+        len[p]     = {1'b0, tag_bytes} + value_len;
+        tag_bad[p] = tag_high || field_zero;
       end else if (tag_long || tag_high || field_zero) begin
         bad[p] = BAD_TAG;
         len[p] = {1'b0, tag_extent};

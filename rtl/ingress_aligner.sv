@@ -36,6 +36,7 @@ module ingress_aligner (
   output logic [63:0][3:0]  win_len,
   output logic [63:0]       win_is_len,
   output logic [63:0][1:0]  win_bad,
+  output logic [63:0]       win_tag_bad,
   output logic              win_last,
   output logic [6:0]        win_end,
   output logic              win_first,
@@ -631,6 +632,7 @@ module ingress_aligner (
   logic [31:0][3:0]  ahead_len;
   logic [31:0]       ahead_is_len;
   logic [31:0][1:0]  ahead_bad;
+  logic [31:0]       ahead_tag_bad;
 
   logic              window1_free;
 
@@ -677,10 +679,11 @@ module ingress_aligner (
   end
 
   field_length u_length (
-    .bytes  (length_bytes),
-    .len    (ahead_len),
-    .is_len (ahead_is_len),
-    .bad    (ahead_bad)
+    .bytes   (length_bytes),
+    .len     (ahead_len),
+    .is_len  (ahead_is_len),
+    .bad     (ahead_bad),
+    .tag_bad (ahead_tag_bad)
   );
 
   // ==========================================================================
@@ -692,6 +695,7 @@ module ingress_aligner (
   logic [31:0][3:0]  window0_len;
   logic [31:0]       window0_is_len;
   logic [31:0][1:0]  window0_bad;
+  logic [31:0]       window0_tag_bad;
   logic [3:0]        window0_tag;
   logic              window0_first;
   logic              window0_last;
@@ -702,6 +706,7 @@ module ingress_aligner (
   logic [31:0][3:0]  window1_len;
   logic [31:0]       window1_is_len;
   logic [31:0][1:0]  window1_bad;
+  logic [31:0]       window1_tag_bad;
   logic [3:0]        window1_tag;
   logic              window1_first;
   logic              window1_last;
@@ -744,17 +749,19 @@ module ingress_aligner (
   );
 
   always_ff @(posedge window0_clk) begin
-    window0_data   <= window1_data;
-    window0_len    <= window1_len;
-    window0_is_len <= window1_is_len;
-    window0_bad    <= window1_bad;
+    window0_data    <= window1_data;
+    window0_len     <= window1_len;
+    window0_is_len  <= window1_is_len;
+    window0_bad     <= window1_bad;
+    window0_tag_bad <= window1_tag_bad;
   end
 
   always_ff @(posedge window1_clk) begin
-    window1_data   <= ahead_data;
-    window1_len    <= ahead_len;
-    window1_is_len <= ahead_is_len;
-    window1_bad    <= ahead_bad;
+    window1_data    <= ahead_data;
+    window1_len     <= ahead_len;
+    window1_is_len  <= ahead_is_len;
+    window1_bad     <= ahead_bad;
+    window1_tag_bad <= ahead_tag_bad;
   end
 
   always_ff @(posedge clk) begin
@@ -791,13 +798,14 @@ module ingress_aligner (
     end
   end
 
-  assign win_data   = {window1_data, window0_data};
-  assign win_len    = {window1_len, window0_len};
-  assign win_is_len = {window1_is_len, window0_is_len};
-  assign win_bad    = {window1_bad, window0_bad};
-  assign win_first  = window0_first;
-  assign win_last   = window0_last || (window1_same && window1_last);
-  assign win_end    = window0_last ? {1'b0, window0_bytes} : 7'd32 + {1'b0, window1_bytes};
+  assign win_data    = {window1_data, window0_data};
+  assign win_len     = {window1_len, window0_len};
+  assign win_is_len  = {window1_is_len, window0_is_len};
+  assign win_bad     = {window1_bad, window0_bad};
+  assign win_tag_bad = {window1_tag_bad, window0_tag_bad};
+  assign win_first   = window0_first;
+  assign win_last    = window0_last || (window1_same && window1_last);
+  assign win_end     = window0_last ? {1'b0, window0_bytes} : 7'd32 + {1'b0, window1_bytes};
 
   // Read credits cover every entry from the read in flight to the window.
   assign pipeline_count = {2'd0, flight_valid} + {1'b0, landed_count} + {2'd0, ahead_valid}
