@@ -53,7 +53,7 @@ module arena_writer (
 
   localparam int BANKS    = 8;
   localparam int ROWS     = 256;
-  localparam int ENTRIES  = 3;
+  localparam int ENTRIES  = 4;
   localparam int MESSAGES = 4;
 
   // ---------------------------------------------------------------------------
@@ -110,13 +110,13 @@ module arena_writer (
   // Bank write queues
   // ---------------------------------------------------------------------------
 
-  // Three entries a bank, read and written through one-hot pointers. The head
+  // Four entries a bank, read and written through one-hot pointers. The head
   // entry drives the bank in the cycle after it is queued.
   logic [BANKS-1:0][ENTRIES-1:0][7:0]  queue_row;
   logic [BANKS-1:0][ENTRIES-1:0][63:0] queue_data;
   logic [BANKS-1:0][ENTRIES-1:0]       queue_head;
   logic [BANKS-1:0][ENTRIES-1:0]       queue_tail;
-  logic [BANKS-1:0][1:0]               queue_count;
+  logic [BANKS-1:0][2:0]               queue_count;
   logic [BANKS-1:0][ENTRIES-1:0]       queue_held;
   logic [BANKS-1:0]                    queue_write;
   logic [BANKS-1:0][7:0]               head_row;
@@ -129,7 +129,7 @@ module arena_writer (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      queue_write[b] = (queue_count[b] != 2'd0) && !pr_issue[b];
+      queue_write[b] = (queue_count[b] != 3'd0) && !pr_issue[b];
       head_row[b]    = '0;
       head_data[b]   = '0;
       for (int e = 0; e < ENTRIES; e++) begin
@@ -140,9 +140,10 @@ module arena_writer (
       end
 
       case (queue_count[b])
-        2'd0:    queue_held[b] = '0;
-        2'd1:    queue_held[b] = queue_head[b];
-        2'd2:    queue_held[b] = queue_head[b] | rotate(queue_head[b]);
+        3'd0:    queue_held[b] = '0;
+        3'd1:    queue_held[b] = queue_head[b];
+        3'd2:    queue_held[b] = queue_head[b] | rotate(queue_head[b]);
+        3'd3:    queue_held[b] = ~queue_tail[b];
         default: queue_held[b] = '1;
       endcase
     end
@@ -175,7 +176,7 @@ module arena_writer (
       if (rst) begin
         queue_head[b]  <= ENTRIES'(1);
         queue_tail[b]  <= ENTRIES'(1);
-        queue_count[b] <= 2'd0;
+        queue_count[b] <= 3'd0;
       end else begin
         if (queue_write[b]) begin
           queue_head[b] <= rotate(queue_head[b]);
@@ -185,8 +186,8 @@ module arena_writer (
         end else if (has_first[b]) begin
           queue_tail[b] <= rotate(queue_tail[b]);
         end
-        queue_count[b] <= queue_count[b] + {1'b0, has_first[b]} + {1'b0, has_second[b]}
-                          - {1'b0, queue_write[b]};
+        queue_count[b] <= queue_count[b] + {2'b0, has_first[b]} + {2'b0, has_second[b]}
+                          - {2'b0, queue_write[b]};
       end
     end
   end
@@ -282,7 +283,7 @@ module arena_writer (
       arena_wdata[b] = head_data[b];
       if (pr_issue[b]) begin
         arena_addr[b] = pr_word[10:3];
-      end else if (queue_count[b] != 2'd0) begin
+      end else if (queue_count[b] != 3'd0) begin
         arena_addr[b] = head_row[b];
       end else begin
         arena_addr[b] = drain_row[b];
@@ -474,12 +475,12 @@ module arena_writer (
   // Ready and status
   // ---------------------------------------------------------------------------
 
-  // A bank takes up to two writes while its head leaves, so three entries
-  // hold any accepted set when no more than two are queued. A presence read
-  // may hold the head for a cycle, so its bank must then hold at most one.
-  logic [BANKS-1:0][1:0] queue_next;
-  logic [BANKS-1:0]      room_two;
-  logic [BANKS-1:0]      room_three;
+  // A bank takes up to two writes while its head leaves, so four entries
+  // hold any accepted set when no more than three are queued. A presence read
+  // may hold the head for a cycle, so its bank must then hold at most two.
+  logic [BANKS-1:0][2:0] queue_next;
+  logic [BANKS-1:0]      room_read;
+  logic [BANKS-1:0]      room_set;
   logic                  pr_next_active;
   logic [2:0]            pr_next_bank;
   logic [11:0]           alloc_aligned;
@@ -487,16 +488,16 @@ module arena_writer (
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
-      queue_next[b] = queue_count[b] + {1'b0, has_first[b]} + {1'b0, has_second[b]}
-                      - {1'b0, queue_write[b]};
-      room_three[b] = queue_next[b] <= 2'd2;
-      room_two[b]   = queue_next[b] <= 2'd1;
+      queue_next[b] = queue_count[b] + {2'b0, has_first[b]} + {2'b0, has_second[b]}
+                      - {2'b0, queue_write[b]};
+      room_set[b]   = queue_next[b] <= 3'd3;
+      room_read[b]  = queue_next[b] <= 3'd2;
     end
     pr_next_active = pr_req || (pr_active && !pr_issue_any);
     pr_next_bank   = pr_req ? pr_addr[2:0] : pr_bank;
     queues_empty   = 1'b1;
     for (int b = 0; b < BANKS; b++) begin
-      if (queue_count[b] != 2'd0) begin
+      if (queue_count[b] != 3'd0) begin
         queues_empty = 1'b0;
       end
     end
@@ -509,7 +510,7 @@ module arena_writer (
       aw_ready    <= 1'b0;
       arena_empty <= 1'b0;
     end else begin
-      aw_ready    <= (&room_three) && !(pr_next_active && !room_two[pr_next_bank]);
+      aw_ready    <= (&room_set) && !(pr_next_active && !room_read[pr_next_bank]);
       arena_empty <= (release_ptr == alloc_aligned) && (message_count == 3'd0) && queues_empty && !pr_active
                      && !walk_active && drain_idle;
     end
