@@ -42,8 +42,9 @@ the reason for none, and the covering run.
      - serious
      - The drain reads each bank in any cycle that decode leaves it free, into
        a one-row staging register, and sends a half-row once its four words
-       are in. Slot and presence writes pass through a two-entry queue for
-       each bank.
+       are in. Slot and presence writes pass through a queue for each bank,
+       built with four entries because two slot writes to one bank in two
+       cycles running stalled a lane with fewer.
      - test=workload, rates with the drain running. test=strings, a string
        whose first word is in bank 2.
    * - R2

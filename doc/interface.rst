@@ -398,12 +398,19 @@ is correct.
        ``in_end`` beat is received. The message ends with error 4 at that end,
        and the next message is not touched.
    * - ``in_end`` inside a field or an open nested message
-     - The message ends with error 4, unless an ingress error or the error of
-       an earlier field decides its status.
-   * - Tags of 6 to 10 bytes, or tag values of 2^32 or more
-     - The field ends the message with error 3. The flag is set in the
-       precomputed lengths, and no field taken by the decoder breaks the field
-       length bound.
+     - The message ends with error 4, unless an ingress error, the error of
+       an earlier field or a fault of the cut field whose bytes all came
+       before ``in_end`` decides its status (Dunbarton-DSER Block
+       Specification, section 5.1). A field number 0 in a tag received whole
+       thus gives error 3 even when its value is cut.
+   * - Tags over 5 bytes, or tag values of 2^32 or more
+     - The field ends the message with error 3 when its first 5 tag bytes lie
+       inside its frame and the message. A fault with a lower code whose bytes
+       also lie inside decides instead, which is an invalid wire type (1) or,
+       after a tag value of 2^32 or more, a varint over 10 bytes (2). A tag
+       cut before its fifth byte gives error 4. The flag is set in the
+       precomputed lengths, and no field taken by the decoder breaks the
+       field length bound.
    * - Repeated field in one object
      - The slot holds the value of the last occurrence, and each string or
        nested occurrence takes new words (Dunbarton-DSER Block Specification,

@@ -139,7 +139,7 @@ still queued for writing is served from the write queue.
 
 The arena writer bump-allocates the objects and string copies of each message
 in the arena ring (section 3.8). It takes up to four word writes a cycle, at
-most two to one bank, through a two-entry queue for each bank. The macros have
+most two to one bank, through a four-entry queue for each bank. The macros have
 no write mask, and each arena write is a whole 64-bit word. A written-word map
 with one flop for each arena word records the words that fields wrote.
 
@@ -419,17 +419,17 @@ One status is reported for each message, chosen by these rules:
 
 1. An ingress error (10, 11 or 12) takes precedence over all other errors.
 2. Error 9 for the root type is found before any field.
-3. Otherwise the status is the error of the first field, in byte order, that
-   has one. A field with several errors reports the lowest code.
+3. Otherwise the status is that of the first field, in byte order, that has
+   an error (section 5.1). The fields after it are not judged.
 4. A frame still open at the message end, with no field error before it,
    gives error 4.
 
 Every field, skip and string copy is bounded by its frame end, and also by the
 message end once the ``in_end`` beat has been received. A length that runs
 past the message end therefore ends the message with error 4 and never
-consumes the next message. Tags of 6 to 10 bytes, and 5-byte tags whose fifth
-byte is over 0x0F, are flagged as error 3 in the precomputed lengths, so that
-no field taken by the recurrence breaks the length bound of section 3.1.
+consumes the next message. The faults of section 5.1 are flagged in the
+precomputed lengths, so that no field taken by the recurrence breaks the
+length bound of section 3.1.
 
 After an error the rest of the message up to ``in_end`` is discarded, its
 arena space is released and its written-word map bits are cleared. After error
@@ -438,6 +438,47 @@ arena space is released and its written-word map bits are cleared. After error
 starts the new message normally. A beat with ``in_start`` clear outside a
 message is accepted and dropped. A beat with both ``in_start`` and ``in_end``
 is a one-beat message.
+
+5.1 Faults of one field
+-----------------------
+
+The end of a field is its frame end or the message end, whichever comes
+first. The faults of a field are listed below with their codes and the bytes
+that each one rests on.
+
+=========================================== ==== ===================================
+Fault                                       Code Bytes it rests on
+=========================================== ==== ===================================
+no terminator in the first 5 tag bytes      3    the first 5 tag bytes
+5th tag byte over 0x0F                      3    the 5 tag bytes
+field number 0                              3    the tag bytes
+wire type 3, 4, 6 or 7                      1    the tag bytes, or the first 5 tag
+                                                 bytes of a tag with no terminator
+                                                 in them
+value or LEN length varint over 10 bytes    2    the tag bytes and the first 10
+                                                 value bytes
+=========================================== ==== ===================================
+
+A fault counts only when every byte that it rests on lies before the end of
+the field. The status of the field is the lowest code among its counted
+faults. A field with no counted fault is error 4 when its tag and value, or
+its tag, LEN length and payload, run past its end. Otherwise the field has no
+error of its own, and its descriptor is looked up.
+
+Some fields and their status are listed below.
+
+=============================================================== ======
+Field                                                           Status
+=============================================================== ======
+tag with no terminator in 5 bytes and wire type 3, all before   1
+the end
+field number 0 and a value varint over 10 bytes, all before     2
+the end
+field number 0, tag before the end and value cut by the end     3
+5th tag byte over 0x0F, tag before the end and value cut by     3
+the end
+tag of 2 to 5 bytes with wire type 3, cut by the end            4
+=============================================================== ======
 
 6 Resets
 ========

@@ -189,6 +189,78 @@ def read_varint(data, position, end, max_bytes):
     return None, None, LONG
 
 
+class Field:
+    """Wire form of one field and its own status before any lookup."""
+
+    def __init__(self):
+        self.status = OK
+        self.field_number = 0
+        self.wire_type = 0
+        self.value = 0
+        self.length = 0
+        self.payload = 0
+        self.next = 0
+
+
+def read_field(data, start, end):
+    """Field at start, bounded by end (frame end or message end).
+
+    Every fault rests on a set of bytes and counts only when all of them lie
+    before end. The lowest counted code wins. With none counted, a field that
+    runs past end is error 4.
+    """
+    field = Field()
+    faults = []
+    cut = False
+
+    # tag
+    tag, after_tag, problem = read_varint(data, start, end, 5)
+    if problem == CUT:
+        field.status = E_FRAME
+        return field
+    if problem == LONG:
+        faults.append(E_TAG)
+        if data[start] & 7 in (3, 4, 6, 7):
+            faults.append(E_WIRE_TYPE)
+        field.status = min(faults)
+        return field
+    field.field_number = tag >> 3
+    field.wire_type = tag & 7
+    if tag >= 1 << 32 or field.field_number == 0:
+        faults.append(E_TAG)
+    if field.wire_type in (3, 4, 6, 7):
+        field.status = E_WIRE_TYPE
+        return field
+
+    # value or LEN length
+    if field.wire_type in (WT_VARINT, WT_LEN):
+        value, after_value, problem = read_varint(data, after_tag, end, 10)
+        if problem == LONG:
+            faults.append(E_VARINT)
+        elif problem == CUT:
+            cut = True
+        elif field.wire_type == WT_VARINT:
+            field.value = value & MASK64
+            field.next = after_value
+        else:
+            field.length = value & MASK64
+            field.payload = after_value
+            field.next = after_value + field.length
+            cut = field.next > end
+    else:
+        size = 8 if field.wire_type == WT_FIXED64 else 4
+        field.next = after_tag + size
+        cut = field.next > end
+        if not cut:
+            field.value = int.from_bytes(data[after_tag:field.next], "little")
+
+    if faults:
+        field.status = min(faults)
+    elif cut:
+        field.status = E_FRAME
+    return field
+
+
 class Frame:
     def __init__(self, type_id, base, end, size):
         self.type_id = type_id
@@ -246,52 +318,15 @@ def decode_message(data, root_type, tables):
         start = position
         end = frame.end
 
-        # tag
-        tag, after_tag, problem = read_varint(data, position, end, 5)
-        if problem == CUT:
-            return fail(E_FRAME, start)
-        if problem == LONG:
-            return fail(E_TAG, start)
-        field_number = tag >> 3
-        wire_type = tag & 7
-        tag_errors = []
-        if tag >= 1 << 32 or field_number == 0:
-            tag_errors.append(E_TAG)
-        if wire_type in (3, 4, 6, 7):
-            tag_errors.append(E_WIRE_TYPE)
-        if tag_errors:
-            return fail(min(tag_errors), start)
-
-        # value
-        length = None
-        payload = None
-        if wire_type == WT_VARINT:
-            value, position, problem = read_varint(data, after_tag, end, 10)
-            if problem == CUT:
-                return fail(E_FRAME, start)
-            if problem == LONG:
-                return fail(E_VARINT, start)
-            value &= MASK64
-        elif wire_type == WT_FIXED64:
-            if after_tag + 8 > end:
-                return fail(E_FRAME, start)
-            value = int.from_bytes(data[after_tag:after_tag + 8], "little")
-            position = after_tag + 8
-        elif wire_type == WT_FIXED32:
-            if after_tag + 4 > end:
-                return fail(E_FRAME, start)
-            value = int.from_bytes(data[after_tag:after_tag + 4], "little")
-            position = after_tag + 4
-        else:
-            length, payload, problem = read_varint(data, after_tag, end, 10)
-            if problem == CUT:
-                return fail(E_FRAME, start)
-            if problem == LONG:
-                return fail(E_VARINT, start)
-            length &= MASK64
-            if payload + length > end:
-                return fail(E_FRAME, start)
-            position = payload + length
+        field = read_field(data, start, end)
+        if field.status != OK:
+            return fail(field.status, start)
+        field_number = field.field_number
+        wire_type = field.wire_type
+        value = field.value
+        length = field.length
+        payload = field.payload
+        position = field.next
 
         # descriptor
         descriptor = tables.lookup(frame.type_id, field_number)

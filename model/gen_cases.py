@@ -522,6 +522,47 @@ def bit_tags():
     return b"".join(fields)
 
 
+# Faults of one field, alone and together: name, field bytes (tag, value and a
+# terminator past the fault's own bytes) and tag size.
+FIELD_FAULTS = [
+    ("long tag",                   bytes([0x88, 0x80, 0x80, 0x80, 0x80, 0x00]), 5),
+    ("long tag, wire type",        bytes([0x8B, 0x80, 0x80, 0x80, 0x80, 0x00]), 5),
+    ("long tag, field 0",          bytes([0x80, 0x80, 0x80, 0x80, 0x80, 0x00]), 5),
+    ("long tag, field 0, wire",    bytes([0x87, 0x80, 0x80, 0x80, 0x80, 0x00]), 5),
+    ("high tag",                   bytes([0x88, 0x80, 0x80, 0x80, 0x10, 0x00]), 5),
+    ("high tag, fixed64",          bytes([0x89, 0x80, 0x80, 0x80, 0x10]) + bytes(range(8)), 5),
+    ("high tag, wire type",        bytes([0x8C, 0x80, 0x80, 0x80, 0x1F]), 5),
+    ("high tag, varint",           bytes([0x88, 0x80, 0x80, 0x80, 0x10]) + b"\xff" * 10 + b"\x01", 5),
+    ("high tag, length",           bytes([0x8A, 0x80, 0x80, 0x80, 0x10]) + b"\x81" * 10 + b"\x00", 5),
+    ("high tag, low bits 0",       bytes([0x80, 0x80, 0x80, 0x80, 0x10, 0x00]), 5),
+    ("field 0",                    b"\x00\x05", 1),
+    ("field 0, fixed32",           b"\x05" + b"\xff" * 4, 1),
+    ("field 0, fixed64",           b"\x01" + bytes(range(1, 9)), 1),
+    ("field 0, string",            b"\x02\x03abc", 1),
+    ("field 0, 3-byte tag",        bytes([0x80, 0x80, 0x00, 0x07]), 3),
+    ("field 0, wire type",         b"\x03\x00", 1),
+    ("field 0, 3-byte, wire type", bytes([0x83, 0x80, 0x00]), 3),
+    ("field 0, varint",            b"\x00" + b"\xff" * 10 + b"\x01", 1),
+    ("field 0, 2-byte, varint",    bytes([0x80, 0x00]) + b"\x80" * 10 + b"\x00", 2),
+    ("field 0, length",            b"\x02" + b"\x81" * 10 + b"\x00", 1),
+    ("wire type, 2-byte tag",      tag(300, 3), 2),
+    ("wire type, 5-byte tag",      tag(0x1FFFFFFF, 7), 5),
+    ("varint",                     tag(1, 0) + b"\xff" * 10 + b"\x01", 1),
+    ("varint, 2-byte tag",         tag(300, 0) + b"\x80" * 10 + b"\x00", 2),
+    ("length",                     tag(2, 2) + b"\x81" * 10 + b"\x00", 1),
+]
+
+
+def fault_cuts(field, tag_size):
+    """Bytes of the field left before the end: inside the tag, right after it,
+    inside the value and one short of the whole field."""
+    size = len(field)
+    cuts = {1, tag_size - 1, tag_size, tag_size + 1, size - 1}
+    if size > tag_size + 4:
+        cuts.add(tag_size + 5)
+    return sorted(k for k in cuts if 1 <= k < size)
+
+
 def case_errors():
     schema = common_schema()
     schema.add_field(T_CHECKS, 15, m.K_STRING, 6, 14)
@@ -698,6 +739,31 @@ def case_errors():
     case.send(phase, probe_message(rng), T_RECORD)
     raw_beats(phase, [(bytes(range(32)), 32, 0, 0, T_RECORD), (bytes(32), 4, 0, 1, T_RECORD)])
     case.send(phase, record_message(rng, [12, 0]), T_RECORD)
+
+    # Several faults of one field, whole, cut by a child's end and cut by
+    # in_end. The parent bytes after the child end, and the bytes of the last
+    # beat past in_bytes, carry continuation bits, so a check that reads past
+    # its end sees a longer tag or varint.
+    def send_ended(body, type_id):
+        chunks = [body[i:i + 32] for i in range(0, len(body), 32)]
+        rows = [(chunk.ljust(32, b"\xff"), len(chunk), i == 0, i == len(chunks) - 1, type_id)
+                for i, chunk in enumerate(chunks)]
+        raw_beats(phase, rows)
+        case.send(phase, probe_message(rng), T_RECORD)
+
+    for number, (_, field, tag_size) in enumerate(FIELD_FAULTS):
+        lead = filler(number % 24 + 2) if number % 3 else b""
+        error_then_probe(lead + field + uint_field(1, 9))
+        error_then_probe(lead + len_field(5, filler(number % 5 + 2) + field) + b"\xff" * 12 + b"\x01")
+        for cut in fault_cuts(field, tag_size):
+            child = filler((number + cut) % 7 + 2) + field[:cut]
+            error_then_probe(lead + len_field(5, child) + b"\xff" * 12 + b"\x01")
+            send_ended(lead + field[:cut], T_RECORD)
+
+    # whole faults in a child that runs past in_end
+    for field in (b"\x00" + b"\xff" * 10 + b"\x01", bytes([0x8B, 0x80, 0x80, 0x80, 0x80, 0x00])):
+        send_ended(tag(5, 2) + varint(60) + filler(4) + field, T_RECORD)
+        send_ended(tag(5, 2) + varint(60) + filler(4) + field[:3], T_RECORD)
     return case
 
 
@@ -823,6 +889,11 @@ def case_mbist():
 # Main
 # ----------------------------------------------------------------------------
 
+# Sizes of the testbench's case memories
+BENCH_BEATS       = 16384
+BENCH_WRITES      = 4096
+BENCH_COMPLETIONS = 1024
+
 BUILDERS = [case_workload, case_nested, case_strings, case_errors, case_backpressure,
             case_tables, case_reset_core, case_reset_reg, case_reset_min, case_mbist]
 
@@ -837,6 +908,12 @@ def main():
                 statuses[done.status] = statuses.get(done.status, 0) + 1
         if case.name == "errors" and set(statuses) != set(range(13)):
             raise SystemExit("errors case does not reach every status code")
+        for what, count, limit in (
+                ("beats", sum(len(p.beats) for p in case.phases), BENCH_BEATS),
+                ("write beats", sum(len(p.writes) for p in case.phases), BENCH_WRITES),
+                ("completions", sum(len(p.completions) for p in case.phases), BENCH_COMPLETIONS)):
+            if count > limit:
+                raise SystemExit("%s: %d %s, the testbench holds %d" % (case.name, count, what, limit))
         print("%-13s phases %d beats %5d writes %5d completions %4d statuses %s" % (
             case.name, len(case.phases), sum(len(p.beats) for p in case.phases),
             sum(len(p.writes) for p in case.phases),
