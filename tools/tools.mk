@@ -12,6 +12,7 @@ SIM      := poppy
 EQUIV    := eqcheck
 SIGNOFF  := signoff
 VIEWER   := openroad
+IMAGE    := convert
 
 # Results must repeat from run to run, so every tool gets the same count.
 THREADS  := 8
@@ -28,6 +29,9 @@ pnr_run   = $(PNR) -exit $(1)
 
 # $(call viewer_run,SCRIPT)
 viewer_run = QT_QPA_PLATFORM=offscreen $(VIEWER) -exit $(1)
+
+# $(call image_pack,PNG,OUT): a picture with a palette of 32 colours
+image_pack = $(IMAGE) $(1) -colors 32 PNG8:$(2)
 
 # $(call gds_run,SCRIPT,DEF,GDS,LEFS): the GDS merge in KLayout
 gds_run    = klayout -zz -r $(1) -rd def_file=$(2) -rd gds=$(3) -rd lefs="$(4)"
