@@ -14,7 +14,7 @@ NETLIST ?= $(SYNTHED)/$(TOP).v
 SDC     := constraints/merged.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth floorplan place cts route final timing picture views signoff early test clean FORCE
+.PHONY: all synth floorplan place cts route final timing clocks picture views signoff early test clean FORCE
 all: place
 
 # Equivalence, scan, four-state and floorplan checks
@@ -74,12 +74,13 @@ $(eval $(call stage,6_global_place,place_global,$(BUILD)/5_scan_swap.odb))
 $(eval $(call stage,7_scan_stitch,scan_hook,$(BUILD)/6_global_place.odb,$(wildcard flow/scan_stitch.tcl),FLOW_SCAN=scan_stitch))
 $(eval $(call stage,8_place,place_detail,$(BUILD)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,cts,$(BUILD)/8_place.odb))
-$(eval $(call stage,10_route,route,$(BUILD)/9_cts.odb))
+$(eval $(call stage,9_shift_hold,shift_hold,$(BUILD)/9_cts.odb,constraints/shift.sdc,FLOW_SDC=constraints/shift.sdc))
+$(eval $(call stage,10_route,route,$(BUILD)/9_shift_hold.odb))
 $(eval $(call stage,11_final,final,$(BUILD)/10_route.odb))
 
 floorplan: $(BUILD)/4_pins.odb
 place:     $(BUILD)/8_place.odb
-cts:       $(BUILD)/9_cts.odb
+cts:       $(BUILD)/9_shift_hold.odb
 route:     $(BUILD)/10_route.odb
 final:     $(BUILD)/11_final.odb
 
@@ -88,23 +89,42 @@ final:     $(BUILD)/11_final.odb
 # ------------------------------------------------------------------------------
 
 TIMING_STAGE ?= 8_place
+TIMING_SPEF   = $(if $(filter 11_final,$(TIMING_STAGE)),$(BUILD)/11_final.spef)
 
 $(BUILD)/$(TIMING_STAGE)_timing_%.txt: $(BUILD)/$(TIMING_STAGE).odb flow/report.tcl constraints/%.sdc
-	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc FLOW_THREADS=$(THREADS) \
+	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_SPEF=$(TIMING_SPEF) FLOW_THREADS=$(THREADS) \
 		$(call pnr_run,flow/report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
 
 timing: $(foreach mode,func mbist shift,$(BUILD)/$(TIMING_STAGE)_timing_$(mode).txt)
 
 # ------------------------------------------------------------------------------
+# Clock insertion delay and skew by edge
+# ------------------------------------------------------------------------------
+# From the routed stage on, the wires come from its extracted parasitics.
+
+CLOCK_STAGE ?= 9_cts
+CLOCK_SPEF   = $(if $(filter 11_final,$(CLOCK_STAGE)),$(BUILD)/11_final.spef)
+
+$(BUILD)/$(CLOCK_STAGE)_clocks_%.txt: $(BUILD)/$(CLOCK_STAGE).odb scripts/clock_report.tcl constraints/%.sdc
+	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_SPEF=$(CLOCK_SPEF) FLOW_THREADS=$(THREADS) \
+		$(call pnr_run,scripts/clock_report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
+
+clocks: $(foreach mode,func shift,$(BUILD)/$(CLOCK_STAGE)_clocks_$(mode).txt)
+
+# ------------------------------------------------------------------------------
 # Picture
 # ------------------------------------------------------------------------------
 
-PICTURE_STAGE ?= 8_place
+PICTURE_STAGE ?= 11_final
 
 $(BUILD)/$(PICTURE_STAGE).png: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$@ $(call viewer_run,flow/picture.tcl) > $(BUILD)/picture.log 2>&1
 
-picture: $(BUILD)/$(PICTURE_STAGE).png
+# The README's picture is the routed layout in 32 colours, to keep it small.
+doc/layout.png: $(BUILD)/11_final.png
+	$(call image_pack,$<,$@)
+
+picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),doc/layout.png)
 
 # ------------------------------------------------------------------------------
 # Hand-off views

@@ -8,8 +8,8 @@ set block [ord::get_db_block]
 # SRAM clock pins off the tree builder
 # ------------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the flops. Their clock pins leave the clock nets here and join the
-# register tree's nearest leaf net after it is built.
+# ahead of the flops. Their clock pins leave the clock nets here and get leaf
+# buffers of their own on the register tree after it is built.
 
 set macros {}
 foreach inst [$block getInsts] {
@@ -33,8 +33,15 @@ clock_tree_synthesis \
     -balance_levels
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins onto the nearest leaf net
+# SRAM clock pins on leaf buffers of their own
 # ------------------------------------------------------------------------------
+# Each macro gets a leaf buffer beside its clock pin, fed from the net that
+# feeds the nearest register leaf. Hung on a register leaf net directly, a
+# macro took that leaf's load and up to 60 um of wire, and its clock pin came
+# 90 ps late with a slew of 200 ps.
+
+set macro_buffer BUFx4_ASAP7_75t_L
+set buffer_gap   3.0
 
 proc drives_registers {net} {
     foreach term [$net getITerms] {
@@ -46,39 +53,61 @@ proc drives_registers {net} {
 }
 
 # Leaf nets are named after the root net of their tree, so a gated branch is
-# never taken.
-proc leaves {root} {
+# never taken. The name must match whole: a glob on clk also takes reg_clk's
+# leaves, and once put the frame stack on reg_clk.
+proc leaf_buffers {root} {
     set found {}
     foreach inst [[ord::get_db_block] getInsts] {
-        if {![string match clkbuf* [$inst getName]]} continue
-        foreach term [$inst getITerms] {
-            set net [$term getNet]
-            if {[$term isOutputSignal] && $net ne "NULL" && [string match clknet_leaf_*_$root [$net getName]]
-                    && [drives_registers $net]} {
-                lappend found [list {*}[$inst getLocation] $net]
-            }
+        if {![string match clkbuf_leaf_* [$inst getName]]} continue
+        set net [[$inst findITerm Y] getNet]
+        if {$net ne "NULL" && [regexp "^clknet_leaf_\\d+_${root}\$" [$net getName]] && [drives_registers $net]} {
+            lappend found [list {*}[$inst getLocation] $inst]
         }
     }
     return $found
 }
 
+set dbu [$block getDbUnitsPerMicron]
+set master [[ord::get_db] findMaster $macro_buffer]
 foreach entry $macros {
     lassign $entry inst root
     set clock_pin [$inst findITerm clk]
     lassign [$clock_pin getAvgXY] -> pin_x pin_y
-    set nearest [[ord::get_db_block] findNet $root]
+
+    set nearest ""
     set nearest_distance inf
-    foreach leaf [leaves $root] {
-        lassign $leaf x y net
+    foreach leaf [leaf_buffers $root] {
+        lassign $leaf x y buffer
         set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
         if {$distance < $nearest_distance} {
-            set nearest $net
+            set nearest $buffer
             set nearest_distance $distance
         }
     }
-    $clock_pin connect $nearest
-    puts [format "cts: %s clock on %s, %.1f um from its buffer" [$inst getName] [$nearest getName] \
-        [expr {$nearest_distance / double([$block getDbUnitsPerMicron])}]]
+    if {$nearest eq ""} {
+        error "cts: no register leaf of $root for [$inst getName]"
+    }
+    set feed [[$nearest findITerm A] getNet]
+
+    # The buffer stands outside the macro's halo, on the side of its pins.
+    set bbox [$inst getBBox]
+    set gap [expr {round($buffer_gap * $dbu)}]
+    if {2 * $pin_x < [$bbox xMin] + [$bbox xMax]} {
+        set x [expr {[$bbox xMin] - $gap - [$master getWidth]}]
+    } else {
+        set x [expr {[$bbox xMax] + $gap}]
+    }
+    set name [string map {.u_macro ""} [$inst getName]]
+    set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
+    $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
+    $buffer setPlacementStatus PLACED
+    set net [odb::dbNet_create $block clknet_macro_$name]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $clock_pin connect $net
+    puts [format "cts: %s clock from %s beside %s, %.1f um from it" [$inst getName] [$feed getName] \
+        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
 }
 
 # ------------------------------------------------------------------------------

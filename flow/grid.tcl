@@ -24,10 +24,11 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------------------
-# Rails on M1 and M2 under every row, M5 and M6 straps 5.376 um apart (a whole
-# number of tracks on both layers), sparse M7 straps that leave most of M7 to
-# signals, and an M8 and M9 mesh that carries the block's supply pins over the
-# whole L.
+# Rails on M1 and M2 under every row, M5, M6 and M7 straps 5.376 um apart (a
+# whole number of tracks on each layer), and an M8 and M9 mesh that carries the
+# block's supply pins over the whole L. The M7 straps take a fifth of M7.
+# Twice as far apart they left the frame stack, fed sideways over M6 from the
+# nearest M7 strap, 4.6% below the supply in the drop analysis.
 
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 
@@ -35,7 +36,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.120 -spacing 0.384 -pitch 5.376  -offset 1.344
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.384 -pitch 5.376  -offset 1.344
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 10.752 -offset 2.688
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.376  -offset 2.688
 add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 5.440
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 5.440
 

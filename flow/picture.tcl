@@ -12,5 +12,11 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# The grid would hide the cells, so supply nets are left out of the picture.
-save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} $::env(PICTURE_PNG)
+# The grid, the signal wires and the fillers would hide the cells, so the
+# picture shows cells, macros and the clock wires.
+save_image -resolution 0.25 \
+    -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false} \
+    -display_option {Nets/Signal false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
+    $::env(PICTURE_PNG)

@@ -2,8 +2,107 @@
 # place_global.tcl  Timing-driven global placement
 # ------------------------------------------------------------------------------
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ------------------------------------------------------------------------------
+# Logic of each macro pair in its pin channel
+# ------------------------------------------------------------------------------
+# The cells on the signal pins of a facing pair, the arena's write queues of
+# its banks and the drain's staging words keep to the pair: its pin channel and
+# a lane of rows along its inner side. Left free, the read data of a bank drew
+# its logic behind the bank, toward the bank that shares its write stream lane.
+
+set register_lane 12.0
+set pair_halo     2.0
+
+set pairs {
+    arena0      {u_arena_bank0 u_arena_bank1}
+    arena1      {u_arena_bank2 u_arena_bank3}
+    arena2      {u_arena_bank4 u_arena_bank5}
+    arena3      {u_arena_bank6 u_arena_bank7}
+    descriptor0 {u_descriptor_l0w0 u_descriptor_l0w1}
+    descriptor1 {u_descriptor_l1w0 u_descriptor_l1w1}
+}
+
+# Write queue and staging registers of every arena bank. Each array is
+# flattened bank by bank, so a bank holds an equal share of its bits.
+set bank_count 8
+set bank_bits  {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(arena\.queue_data|drain\.stage)\\?\[(\d+)} [$inst getName] -> array bit]} {
+        dict lappend bank_bits $array [list $bit $inst]
+    }
+}
+set bank_registers {}
+dict for {array entries} $bank_bits {
+    set width [expr {[llength $entries] / $bank_count}]
+    foreach entry $entries {
+        lassign $entry bit inst
+        dict lappend bank_registers u_arena_bank[expr {$bit / $width}] $inst
+    }
+}
+
+proc pin_cells {macro} {
+    set cells {}
+    foreach term [$macro getITerms] {
+        set net [$term getNet]
+        if {$net eq "NULL" || [[$term getMTerm] getName] eq "clk" || [$net getSigType] ne "SIGNAL"} continue
+        foreach other [$net getITerms] {
+            set inst [$other getInst]
+            if {$inst ne $macro && ![[$inst getMaster] isBlock]} {
+                dict set cells [$inst getName] $inst
+            }
+        }
+    }
+    dict values $cells
+}
+
+set die_bottom [[$block getDieArea] yMin]
+foreach {name banks} $pairs {
+    set macros [lmap bank $banks { $block findInst $bank.u_macro }]
+    set boxes  [lmap macro $macros { $macro getBBox }]
+    set left   [tcl::mathfunc::min {*}[lmap box $boxes { $box xMin }]]
+    set right  [tcl::mathfunc::max {*}[lmap box $boxes { $box xMax }]]
+    set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
+    set top    [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
+    set lane   [expr {round(($pair_halo + $register_lane) * $dbu)}]
+    if {$bottom == $die_bottom} {
+        set top [expr {$top + $lane}]
+    } else {
+        set bottom [expr {$bottom - $lane}]
+    }
+
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region $left $bottom $right $top
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $block $name]
+    $region addGroup $group
+
+    set members {}
+    foreach macro $macros bank $banks {
+        foreach inst [pin_cells $macro] {
+            dict set members [$inst getName] $inst
+        }
+        if {[dict exists $bank_registers $bank]} {
+            foreach inst [dict get $bank_registers $bank] {
+                dict set members [$inst getName] $inst
+            }
+        }
+    }
+    foreach inst [dict values $members] {
+        $group addInst $inst
+    }
+    puts [format "place: %s holds %d cells in %.1f x %.1f um" $name [dict size $members] \
+        [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]
+}
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
 # The L holds cells at 53%, so a target a little above that spreads them over
 # the legs while the macro channels keep their soft blockages.
+
 set density 0.62
 
 global_placement -timing_driven -density $density -random_seed 1

@@ -1,7 +1,8 @@
 # ------------------------------------------------------------------------------
 # report.tcl  Timing of a saved stage in one mode
 # ------------------------------------------------------------------------------
-# REPORT_DB names the database, REPORT_SDC the mode's constraints.
+# REPORT_DB names the database, REPORT_SDC the mode's constraints and
+# REPORT_SPEF, where given, the extracted parasitics.
 
 source flow/setup.tcl
 
@@ -19,7 +20,14 @@ if {$tree_built} {
 }
 set_parasitics
 
-estimate_parasitics -placement
+# A routed stage is timed on its extracted parasitics, the others on estimates.
+if {[info exists ::env(REPORT_SPEF)] && $::env(REPORT_SPEF) ne ""} {
+    foreach scene {ss ff} {
+        read_spef -corner $scene $::env(REPORT_SPEF)
+    }
+} else {
+    estimate_parasitics -placement
+}
 
 # ------------------------------------------------------------------------------
 # Setup at SS, hold at FF

@@ -6,6 +6,11 @@
 # resistance of M4 and above.
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# ------------------------------------------------------------------------------
+# Global routing
+# ------------------------------------------------------------------------------
+# Global routing stops with an error while any overflow is left.
+
 global_route -congestion_report_file [file rootname $::env(FLOW_OUTPUT)].congestion.rpt
 
 # Repair on global routes, with the routes of moved cells redone in place
@@ -17,9 +22,36 @@ repair_timing -hold -hold_margin 10
 detailed_placement
 global_route -end_incremental
 
+# ------------------------------------------------------------------------------
+# Timing before detailed routing
+# ------------------------------------------------------------------------------
+# The ECO on the routed database closes only a few picoseconds, so a design
+# that misses by more stops here.
+
+set route_setup_floor -20.0
+set route_hold_floor  -5.0
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
+if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
+    error [format "route: setup %.1f ps and hold %.1f ps on global routes, below %.1f and %.1f" \
+        $setup_slack $hold_slack $route_setup_floor $route_hold_floor]
+}
+
+# ------------------------------------------------------------------------------
+# Detailed routing
+# ------------------------------------------------------------------------------
+
 detailed_route -output_drc [file rootname $::env(FLOW_OUTPUT)].drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
 
-filler_placement $filler_cells
+# The kit's technology LEF has no antenna rules and the library no diode, so
+# the check stands in for a repair.
+check_antennas
+
 global_connect
 check_placement
 check_power_grid -net VDD

@@ -34,6 +34,9 @@ set_flow_dont_use
 source flow/$flow_stage.tcl
 
 # Stage scripts share this interpreter, so the names come from the environment.
-write_db $::env(FLOW_OUTPUT)
-write_def [file rootname $::env(FLOW_OUTPUT)].def
-write_verilog [file rootname $::env(FLOW_OUTPUT)].v
+# A stage that wrote its database itself, ahead of extraction, is left as it is.
+if {![info exists ::stage_written]} {
+    write_db $::env(FLOW_OUTPUT)
+    write_def [file rootname $::env(FLOW_OUTPUT)].def
+    write_verilog [file rootname $::env(FLOW_OUTPUT)].v
+}

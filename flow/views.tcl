@@ -14,6 +14,10 @@ read_db $::env(VIEWS_DB)
 set ::clock_tree_built 1
 read_sdc $::env(FLOW_SDC)
 set_propagated_clock [all_clocks]
+
+# The chip level drives the ports itself, and a driving cell of the slow
+# library would enter every arc of the fast view too.
+set_drive 0 [all_inputs]
 set_parasitics
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

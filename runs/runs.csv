@@ -5,3 +5,8 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 04_merged_modes,placement,59172,11391,7955.5,11968.3,24.0,24.0,0.0,-11.2,0.0985,,before: mbist -208.3 (TNS -27768.5) with the layout closing func alone
 05_pin_channels,placement,59172,11391,7955.5,11968.3,47.1,47.1,0.0,-11.2,,,pin channels 14 um and pins on the notch edges; floorplan check misses only macro facing (13 of 16)
 06_latest_rtl,placement,59551,11407,7972.2,11968.3,30.7,30.7,0.0,-11.1,,,worst u_arena.message_release[0] to u_arena.release_ptr[11]; floorplan check misses macro facing (12 of 16)
+07_macro_channels,placement,59575,11409,7955.0,11968.3,-8.0,-8.0,-8.0,-11.2,0.0948,,pair regions; macros facing logic 16 of 16; worst rst_n to wr_valid
+08_clock_tree,cts,59575,11409,7955.0,11968.3,34.0,34.0,0.0,10.0,,,SRAM clocks on own leaf buffers; port registers within 8 ps of the mean; shift hold -152.0 to +10.0 with 402 buffers
+09_route_eco,final,59575,11409,7955.0,11968.3,64.2,64.2,0.0,9.7,0,324,layout tool's extraction; 324 router markers all at the notch pins; 67284 cells with 3.9% SLVT
+10_signoff,signoff,59575,11409,7955.0,11968.3,67.4,67.4,0.0,6.7,0,0,SIGNOFF FAIL: ir 4.66% at the frame stack; scan enable slew 0.340 ns; 64 ports without a buffer; field rate 0.9995; no record row
+11_grid_port_eco,final,63030,12073,8442.1,11968.3,37.1,48.8,0.0,12.0,0,324,M7 straps 5.376 um apart; 242 port buffers and scan enable repair in the ECO; layout tool's extraction

@@ -290,9 +290,7 @@ def check_outline(report, design, settings):
             "notch": (notch_x, notch_y, right, top)}
 
 
-def check_utilization(report, design, masters, outline, settings, tolerance):
-    units = design["units"]
-    area_l = polygon_area(design["die"]) / units ** 2
+def cell_and_macro_area(design, masters):
     cells = macros = scan_extra = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
@@ -311,8 +309,21 @@ def check_utilization(report, design, masters, outline, settings, tolerance):
                 scan_extra += width * height - plain[0] * plain[1]
             elif name.startswith(("scan_lockup_", "scan_out_buffer_")):
                 scan_extra += width * height
+    return cells, macros, scan_extra
+
+
+def check_utilization(report, design, masters, outline, settings, tolerance, start_design=None):
+    units = design["units"]
+    area_l = polygon_area(design["die"]) / units ** 2
+    cells, macros, scan_extra = cell_and_macro_area(design, masters)
     target = 100 * settings.get("utilization", 0.53)
-    start = 100 * (cells + macros - scan_extra) / area_l
+    # The start is the floorplan's netlist where its DEF is given; the placed
+    # design less its scan additions also holds placement's repair buffers.
+    if start_design is not None:
+        start_cells, start_macros, start_scan = cell_and_macro_area(start_design, masters)
+        start = 100 * (start_cells + start_macros - start_scan) / area_l
+    else:
+        start = 100 * (cells + macros - scan_extra) / area_l
     placed = 100 * (cells + macros) / area_l
     report.figure("L area", f"{area_l:.1f} um2", area_l > 0)
     report.figure("cells, macros", f"{cells:.1f}, {macros:.1f} um2", True)
@@ -603,6 +614,7 @@ def check_layers(report, design, settings):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--start-def", default=None)
     parser.add_argument("--chains", required=True)
     parser.add_argument("--settings", nargs="+", required=True)
     parser.add_argument("--lef", nargs="*", default=None)
@@ -624,7 +636,9 @@ def main():
 
         outline = check_outline(report, design, settings)
         if outline:
-            check_utilization(report, design, masters, outline, settings, args.utilization_tolerance)
+            start_design = read_def(args.start_def) if args.start_def else None
+            check_utilization(report, design, masters, outline, settings, args.utilization_tolerance,
+                              start_design)
             check_notch(report, design, masters, outline)
             check_keepouts(report, design, masters, settings)
             check_pins(report, design, outline)

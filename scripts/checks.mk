@@ -46,7 +46,8 @@ xprop: $(NETLIST) $(PLACED_V)
 # ------------------------------------------------------------------------------
 
 floorplan-check: $(BUILD)/8_place.odb
-	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --chains $(CHAIN_FILE) --settings $(FLOW_SETTINGS)
+	python3 scripts/check_floorplan.py --def $(PLACED_DEF) --start-def $(BUILD)/4_pins.def \
+		--chains $(CHAIN_FILE) --settings $(FLOW_SETTINGS)
 
 # The check must fail on the hand-made bad case by its figures, not by a fault
 # of its own.
