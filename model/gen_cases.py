@@ -764,6 +764,29 @@ def case_errors():
     for field in (b"\x00" + b"\xff" * 10 + b"\x01", bytes([0x8B, 0x80, 0x80, 0x80, 0x80, 0x00])):
         send_ended(tag(5, 2) + varint(60) + filler(4) + field, T_RECORD)
         send_ended(tag(5, 2) + varint(60) + filler(4) + field[:3], T_RECORD)
+
+    # Invalid tags of 1 to 5 bytes under a varint over 10 bytes, with the tag
+    # at bytes 2 to 65 of the message, so twice at every byte of a beat and
+    # before and after the first window advance. The child ends right
+    # after the tag, so the tag fault counts (error 3), or one byte short of
+    # it, so nothing counts (error 4). Odd sizes go first in the child, even
+    # ones behind a filler field, to vary where the frame starts.
+    bad_tags = [bytes([0x80] * (size - 1) + [0x00]) for size in range(1, 6)]
+    bad_tags.append(bytes([0x88, 0x80, 0x80, 0x80, 0x10]))
+    for offset in range(2, 66):
+        for number, bad in enumerate(bad_tags):
+            wire_type = 2 if (offset + number) % 2 else 0
+            bad = bytes([bad[0] | wire_type]) + bad[1:]
+            header_width = 2 if offset == 3 else None
+            pad = offset - (3 if offset == 3 else 2)
+            inner = 0 if len(bad) % 2 or pad < 2 or pad == 3 else pad
+            lead = filler(pad - inner)
+            for cut in sorted({len(bad), len(bad) - 1} - {0}):
+                child = filler(inner) + bad[:cut]
+                body = lead + tag(5, 2) + varint(len(child), header_width) + child + \
+                    b"\xff" * 12 + b"\x01"
+                case.send(phase, body, T_RECORD)
+    case.send(phase, probe_message(rng), T_RECORD)
     return case
 
 
@@ -892,7 +915,7 @@ def case_mbist():
 # Sizes of the testbench's case memories
 BENCH_BEATS       = 16384
 BENCH_WRITES      = 4096
-BENCH_COMPLETIONS = 1024
+BENCH_COMPLETIONS = 2048
 
 BUILDERS = [case_workload, case_nested, case_strings, case_errors, case_backpressure,
             case_tables, case_reset_core, case_reset_reg, case_reset_min, case_mbist]

@@ -12,7 +12,7 @@ module dser_tb;
 
   localparam int MAX_BEATS       = 16384;
   localparam int MAX_WRITES      = 4096;
-  localparam int MAX_COMPLETIONS = 1024;
+  localparam int MAX_COMPLETIONS = 2048;
   localparam int MAX_TABLE       = 2048;
   localparam int MAX_META        = 256;
   localparam int MAX_PHASES      = 8;
