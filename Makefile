@@ -152,7 +152,7 @@ views: $(VIEWS)/dser_ss.lib $(VIEWS)/dser_ff.lib $(BUILD)/dser.gds
 # ------------------------------------------------------------------------------
 
 early: $(BUILD)/8_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/8_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/8_place.def -j $(THREADS)
 
 signoff: $(BUILD)/11_final.odb $(BUILD)/dser.gds synth
 	$(SIGNOFF) run $(SIGNOFF_CONFIG)

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# floorplan.tcl  L-shaped die sized from the synthesized netlist
+# floorplan.tcl  L-shaped die of the frozen outline
 # ------------------------------------------------------------------------------
 
 set block [ord::get_db_block]
@@ -43,14 +43,19 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
-set l_area   [expr {($cell_area + $macro_area) / $utilization}]
+# The outline was set at RTL freeze from that netlist's 8,714.2 um2 of cells
+# and 11,968.3 um2 of macros, and never grows: a later netlist is placed in it.
+set frozen_cell_area  8714.2
+set frozen_macro_area 11968.3
+set l_area   [expr {($frozen_cell_area + $frozen_macro_area) / $utilization}]
 set box_area [expr {$l_area / (1.0 - $notch_width * $notch_height)}]
 set height   [snap [expr {sqrt($box_area / $aspect)}] [expr {2 * $row_height}]]
 set width    [snap [expr {$aspect * $height}] $site_width]
 set notch_x  [snap [expr {(1.0 - $notch_width) * $width}] $site_width]
 set notch_y  [snap [expr {(1.0 - $notch_height) * $height}] [expr {2 * $row_height}]]
 
-puts [format "floorplan: cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
+puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline from %.1f and %.1f um2" \
+    $cell_area $macro_area $frozen_cell_area $frozen_macro_area]
 puts [format "floorplan: box %.3f x %.3f um, notch from x %.3f y %.3f, L %.1f um2" \
     $width $height $notch_x $notch_y [expr {$width * $height - ($width - $notch_x) * ($height - $notch_y)}]]
 

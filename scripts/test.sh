@@ -55,8 +55,9 @@ step_passed() {
 # Sources and bench
 # ------------------------------------------------------------------------------
 
-signoff_groups=lock,design,bench
-step signoff-bench signoff run signoff/dser.toml --only "$signoff_groups"
+# Coverage and mutants are held from RTL freeze on.
+signoff_groups=lock,design,bench,coverage,mutants
+step signoff-bench signoff run signoff/dser.toml --only "$signoff_groups" -j 8
 step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
 
 # ------------------------------------------------------------------------------
