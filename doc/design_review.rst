@@ -13,9 +13,9 @@ review of the plan. Findings S1 to S5 come from a second review of the plan
 and are settled in Dunbarton-DSER Block Specification and Dunbarton-DSER
 Interface.
 
-The last column names the testbench run (``test=NAME``) or the flow stage that
-covers each finding, and does not record its result. The flow stages have no
-run record yet, and they and any test still to be written are marked planned.
+The last column names the testbench run (``test=NAME``), the check or the
+run record that covers each finding, and does not record its result. The
+run records are kept in ``runs/``.
 
 2 Findings
 ==========
@@ -83,8 +83,8 @@ the reason for none, and the covering run.
      - Two lanes are built. Three are taken only with a new window, floorplan
        and review. A cell count far from the estimate corrects the planned
        size instead.
-     - synthesis record with the first cell count (planned). floorplan check
-       (planned).
+     - run 01 (first synthesis, 62,670 cells with two lanes). floorplan
+       check.
    * - R6
      - The core raised its acknowledge and read data, and ``rst_n`` cleared
        both before ``reg_clk`` had taken the data, so ``reg_ack`` pulsed with
@@ -106,7 +106,7 @@ the reason for none, and the covering run.
      - The synchronized reset is ORed into each clock-gate enable.
      - four-state reset simulation with no control output unknown.
        test=reset_min from a random start. Netlist runs from random and
-       all-ones starts (planned).
+       all-ones starts in the sign-off's gate simulation (run 12).
    * - R8
      - A finished message waiting for ring space was overwritten by March C-
        and drained as zeros with a good completion. Table writes during the
@@ -138,13 +138,13 @@ the reason for none, and the covering run.
      - minor
      - The stage and port budgets use the corrected flop time (Dunbarton-DSER
        Block Specification, section 10).
-     - placement run, stage and port slack (planned).
+     - runs 07 and 12, stage and port slack.
    * - R11
      - The plan named the write stream as the densest edge, but the ingress
        edge is denser.
      - minor
      - Corrected. The ingress pins use M4 and M6.
-     - floorplan check, pin sides and pitch (planned).
+     - floorplan check, pin sides.
    * - R12
      - A pop needed the parent's hash seed before its next field could be
        hashed, and the parent's presence read-back could come before the
@@ -159,13 +159,14 @@ the reason for none, and the covering run.
      - minor
      - Each chain begins and ends next to its bottom-edge pins, on the port
        branch of the clock tree.
-     - placement run, chains and skew at port registers (planned).
+     - floorplan check (chain ends by their pins), runs 08 and 12 (port
+       registers within 12 ps of the mean arrival).
    * - R14
      - Arena writes cross 105 to 260 um, not the 170 um assumed.
      - minor
      - The writes are registered near the decoder and again beside each bank
        pair.
-     - placement run, arena write paths (planned).
+     - runs 07 and 12, arena write paths.
    * - R15
      - The locked limits named the register port by a pattern that also
        matched ``reg_clk`` and ``reg_rst_n``, and set no ceiling on crossing
@@ -173,13 +174,13 @@ the reason for none, and the covering run.
      - minor
      - The handshake and data ports are named one by one, and the crossing
        bound is capped at one core period.
-     - synthesis record, constraints with no unmatched pattern (planned).
+     - early sign-off on the placed design (sdc check), run 12.
    * - R16
      - A hold false path between the two clocks in shift would have removed
        the hold check across the lockup latch.
      - minor
      - The two clocks are timed together in shift.
-     - placement run, hold in shift (planned).
+     - run 08 (hold in shift repaired), run 12 (hold in every mode).
    * - R17
      - The locked cell ceiling is twice the estimate, so a netlist well above
        the planned size would still pass the size check.
@@ -187,7 +188,8 @@ the reason for none, and the covering run.
      - Not changed. Synthesis settings alone move the count by about half. The
        planned size is held by the cell count of the first synthesis and by
        the outline, which is set from the measured area at RTL freeze.
-     - synthesis record (planned). floorplan check at RTL freeze (planned).
+     - run 01 (first cell count). The outline frozen at RTL freeze
+       (Dunbarton-DSER Block Specification, section 9.1.1).
    * - S1
      - A nested or string length that runs past ``in_end`` hangs the decoder
        or consumes the next message.

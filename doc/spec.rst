@@ -637,8 +637,29 @@ upper leg           159.8 x 74.9      60% of the width, on the left
 scheduler corner    106.5 x 74.9      keep-out, upper right
 =================== ================= ==================================
 
-These sizes rest on the cell estimate. The outline is set again from the
+These sizes rest on the cell estimate. The outline was set again from the
 measured area at RTL freeze and does not grow after that.
+
+9.1.1 Outline at RTL freeze
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The RTL was frozen at commit 9f1145a. Its synthesized netlist has 63,030
+cells and 12,073 registers, with 8,714.2 um2 of cells by their LEF sizes
+and 11,968.3 um2 of macros. At 53% the L holds (8,714.2 + 11,968.3) / 0.53
+= 39,024 um2, and the outline snapped to the row and site grid is listed
+below. The floorplan script holds these areas, so a later netlist is placed
+in the same outline.
+
+=================== =================== ==================================
+Part                Size                Note
+=================== =================== ==================================
+bounding box        275.616 x 172.260   47,477.6 um2, 1.600:1
+notch corner        x 165.348, y 94.500 notch 110.268 x 77.760 um
+L area              38,903.2 um2        53.16% at the start
+=================== =================== ==================================
+
+From RTL freeze on, an RTL change needs a reason from a report, a review
+finding or a failing test.
 
 9.2 Pins
 --------
