@@ -11,3 +11,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 10_signoff,signoff,59575,11409,7955.0,11968.3,67.4,67.4,0.0,6.7,0,0,SIGNOFF FAIL: ir 4.66% at the frame stack; scan enable slew 0.340 ns; 64 ports without a buffer; field rate 0.9995; no record row
 11_grid_port_eco,final,63030,12073,8442.1,11968.3,37.1,48.8,0.0,12.0,0,324,M7 straps 5.376 um apart; 242 port buffers and scan enable repair in the ECO; layout tool's extraction
 12_signoff,signoff,63030,12073,8442.1,11968.3,49.6,58.9,0.0,10.8,0,0,SIGNOFF FAIL: ir 3.54% at the frame stack; gatesim test=errors stops in a case file; all else passed
+13_gatesim,signoff,63030,12073,8442.1,11968.3,,,,,,,gatesim alone on the committed bench: 21 of 21 items; every run passes on both netlists from random and all-ones starts
