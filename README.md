@@ -63,8 +63,9 @@ runs that cover them are in `doc/design_review.rst`; the run history is in
   by test=reset_reg and test=reset_core.
 - Power, IR drop and SRAM path timing rest on the macros' typical views and
   on the specification's macro power figures, so they are estimates.
-- The pin order of each edge is written by the flow to
-  `build/flow/4_pins.pins` and is not yet a committed hand-off document.
+- The pin order of each edge, `doc/pin_order.txt`, is a copy of the flow's
+  listing from the layout of run 12; `make floorplan` writes it again to
+  `build/flow/4_pins.pins`, and no check compares the two yet.
 
 ## Targets
 
