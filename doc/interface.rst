@@ -222,7 +222,8 @@ ERROR              [0]      access_refused     RW1C    a table access, ``CTRL`` 
 ERROR              [1]      ring_refused       RW1C    a ``DEST_`` write was refused
 MBIST_FAIL         [15:0]   fail               RO      sticky fail bit of each macro, cleared at
                                                        the start
-MBIST_CYCLES       [31:0]   cycles             RO      ``clk`` cycles of the last test, start to done
+MBIST_CYCLES       [15:0]   cycles             RO      ``clk`` cycles of the last test, start to done,
+                                                       bits [31:16] read 0
 DEST_BASE          [31:5]   base               RW      ring base address, bits [4:0] read 0
 DEST_SIZE          [31:0]   size               RW      ring size in bytes
 DEST_RETURN        [31:5]   return             W       bytes of space returned, bits [4:0] ignored

@@ -27,6 +27,16 @@ new floorplan and a new review. If the first synthesis is far from the planned
 cell count, the planned size is corrected and the logic is neither padded nor
 cut.
 
+The lane count is fixed at two by the macro set. Each lane reads its own
+512-entry copy of the descriptor table, held in two 256x64 macros, so the two
+lanes take four of the 16 macros. A third lane would add two more, and only
+two lanes keep the specified set of 16. The first synthesis with two lanes
+gave 62,670 cells, and the netlist at RTL freeze 63,030, against the estimate
+of 50,000. The difference is not in the lanes. The written-word map (2,048
+flops, one for each arena word) and the four-entry queues in front of the
+eight arena banks account for most of it, so the planned size was corrected
+and the design was not changed.
+
 1.1 Units
 ---------
 
@@ -552,6 +562,18 @@ mbist    functional                0          0        1
 
 In func the memory test controller is clock-gated and its select holds the
 SRAM multiplexers on the functional path.
+
+The select is the controller's ``running`` register. It rises at the clock
+edge that takes the start and falls at the edge after the last compare. No
+macro is enabled, on either side of the multiplexers, in the cycle that
+follows either change: the first test operation is registered one cycle after
+the select rises, the last one ends two cycles before it falls, and the
+functional side is idle by the start conditions of section 8 on both sides of
+the test. A macro can therefore take the select's new value one cycle late
+without effect, and the layout times the paths from the select to the macros
+as two-cycle paths. A testbench assertion checks the rule at every change of
+the select in every run. The sign-off modes hold the select by case analysis
+(0 in func, 1 in mbist).
 
 8 Memory test
 =============
