@@ -130,7 +130,8 @@ the register port in the same way in the system and in production test, with
 5. Load the tables again (section 6).
 
 The macro order of ``MBIST_FAIL`` is given in Dunbarton-DSER Block
-Specification, section 8.
+Specification, section 8. The algorithm, the interlocks with traffic, the
+length and the timing of the test are given in Dunbarton-DSER Memory Test.
 
 8 Hand-off views
 ================

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk  Scan, four-state and floorplan checks of the block
+# checks.mk  Scan, four-state, memory test and floorplan checks
 # ------------------------------------------------------------------------------
 # Included by the Makefile after BUILD, SYNTHED and NETLIST are set.
 
@@ -9,7 +9,8 @@ PLACED_DEF  := $(BUILD)/8_place.def
 PLACED_V    := $(BUILD)/8_place.v
 FLOW_SETTINGS := flow/floorplan.tcl flow/macros.tcl flow/route.tcl
 
-.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad
+.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad \
+	mbist-gate mbist-gate-bad
 
 # ------------------------------------------------------------------------------
 # Placed netlist
@@ -40,6 +41,33 @@ xprop: $(NETLIST) $(PLACED_V)
 	scripts/xprop_sim.sh rtl $(CHECKS)/xprop/rtl
 	scripts/xprop_sim.sh $(NETLIST) $(CHECKS)/xprop/synth
 	scripts/xprop_sim.sh $(PLACED_V) $(CHECKS)/xprop/place
+
+# ------------------------------------------------------------------------------
+# Memory test on a netlist, with a fault in each macro in turn
+# ------------------------------------------------------------------------------
+# The netlist is not rebuilt here, and a missing one fails the runs.
+
+MBIST_NETLIST ?= $(BUILD)/11_final.v
+MBIST_RUNS    := tests/cases/mbist_gate/macros.txt
+MBIST_BAD     := tests/cases/mbist_gate_bad/macros.txt
+
+mbist-gate:
+	scripts/mbist_gate_sim.sh $(MBIST_NETLIST) $(MBIST_RUNS)
+
+# Every run of the bad list must end as a miss on the fail bits it read, not
+# as a run without a result.
+mbist-gate-bad:
+	@mkdir -p $(CHECKS)
+	@scripts/mbist_gate_sim.sh $(MBIST_NETLIST) $(MBIST_BAD) $(CHECKS)/mbist_gate_bad \
+		> $(CHECKS)/mbist_gate_bad.log 2>&1; \
+	status=$$?; cat $(CHECKS)/mbist_gate_bad.log; \
+	runs=$$(grep -c -v -E '^#|^ *$$' $(MBIST_BAD)); \
+	missed=$$(grep -c -E '^u_\S+ +[0-9a-f]{4} +[0-9a-f]{4} +[0-9]+ +[01] +miss' $(CHECKS)/mbist_gate_bad.log); \
+	if [ $$status -eq 1 ] && [ $$missed -eq $$runs ]; then \
+		echo "mbist gate: the bad list missed in $$missed of $$runs runs as it must"; \
+	else \
+		echo "mbist gate: the bad list missed in $$missed of $$runs runs (exit $$status)"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Floorplan and scan targets

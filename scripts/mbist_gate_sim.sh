@@ -1,0 +1,105 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# mbist_gate_sim.sh  Memory test runs with a fault in each macro
+# ------------------------------------------------------------------------------
+# Usage: scripts/mbist_gate_sim.sh [rtl|NETLIST [RUN_LIST [OUT_DIR]]]
+
+set -uo pipefail
+
+design=${1:-build/flow/11_final.v}
+run_list=${2:-tests/cases/mbist_gate/macros.txt}
+if [[ $design == rtl ]]; then
+    out_dir=${3:-build/dft/mbist_gate/rtl}
+else
+    out_dir=${3:-build/dft/mbist_gate/$(basename "$design" .v)}
+fi
+mkdir -p "$out_dir"
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+names=()
+bits=()
+while read -r name bit rest; do
+    [[ -z $name || $name == \#* ]] && continue
+    if [[ -n $rest || ! $bit =~ ^(-|[0-9]+)$ ]] || { [[ $bit != - ]] && (( bit > 15 )); }; then
+        echo "mbist gate: unparsed line in $run_list: $name $bit $rest"
+        exit 1
+    fi
+    names+=("$name")
+    bits+=("$bit")
+done < "$run_list"
+if (( ${#names[@]} == 0 )); then
+    echo "mbist gate: no runs in $run_list"
+    exit 1
+fi
+
+# ------------------------------------------------------------------------------
+# Models and bench
+# ------------------------------------------------------------------------------
+
+if [[ $design == rtl ]]; then
+    sources=$(ls rtl/*.sv)
+    define=""
+else
+    sources=$design
+    define="+define+GATE_NETLIST"
+fi
+if [[ $design != rtl && ! -f $design ]]; then
+    echo "mbist gate: no netlist $design"
+    exit 1
+fi
+python3 scripts/cell_models.py --out "$out_dir/cells.v" $sources || exit 1
+printf '%s\n' $define "$out_dir/cells.v" macros/*.sv $sources tb/mbist_gate_tb.sv > "$out_dir/files.f"
+
+# The image is built for these inputs alone, so a stale one is never taken.
+rm -rf "$out_dir/image"
+
+# ------------------------------------------------------------------------------
+# Simulation
+# ------------------------------------------------------------------------------
+
+printf '%-18s  %-9s  %-9s  %-6s  %-4s  %s\n' macro fail expected cycles pass result
+misses=0
+for index in "${!names[@]}"; do
+    name=${names[$index]}
+    bit=${bits[$index]}
+    if [[ $bit == - ]]; then
+        expected=0000
+        plusargs=("+expect_fail=$expected")
+    else
+        expected=$(printf '%04x' $(( 1 << bit )))
+        plusargs=("+sram_fault=$name" "+expect_fail=$expected")
+    fi
+
+    log="$out_dir/$name.log"
+    start=$SECONDS
+    tools/fourstate_cached.sh "$out_dir/image" "$out_dir/files.f" mbist_gate_tb "${SEED:-1}" \
+        "${plusargs[@]}" > "$log" 2>&1
+    status=$?
+    seconds=$(( SECONDS - start ))
+
+    line=$(grep -m1 '^mbist result:' "$log")
+    if [[ -z $line ]]; then
+        printf '%-18s  %-9s  %-9s  %-6s  %-4s  %s\n' "$name" - "$expected" - - "no result (exit $status, $log)"
+        misses=$(( misses + 1 ))
+        continue
+    fi
+    read -r fail_bits pass cycles < <(sed -E 's/.* fail ([0-9a-fA-F]+) expected [0-9a-fA-F]+ pass ([01xXzZ]) cycles ([0-9]+).*/\1 \2 \3/' <<< "$line")
+
+    result=ok
+    if (( status != 0 )) || [[ $(grep -c '^BENCH PASS' "$log") -ne 1 ]]; then
+        result="miss ($(grep -m1 '^ERROR' "$log" | cut -c1-80))"
+    elif [[ ${fail_bits,,} != "$expected" ]]; then
+        result=miss
+    fi
+    [[ $result != ok ]] && misses=$(( misses + 1 ))
+    printf '%-18s  %-9s  %-9s  %-6s  %-4s  %s, %d s\n' "$name" "$fail_bits" "$expected" "$cycles" "$pass" "$result" "$seconds"
+done
+
+if (( misses != 0 )); then
+    echo "mbist gate: FAIL, $misses of ${#names[@]} runs missed the expected fail bits, logs in $out_dir"
+    exit 1
+fi
+echo "mbist gate: PASS, ${#names[@]} of ${#names[@]} runs gave the expected fail bits"

@@ -89,7 +89,7 @@ the macros' typical views and are estimates.
 | signal layers | M1 to M7 | M2 to M7 | run 12 (routing) |
 | static IR drop | 3% per rail | VDD 3.54% (miss), VSS 2.6% | run 12 |
 | scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, 14 lower and 18 upper leg | floorplan check, commit 08eb29a |
-| memory test | all macros within 8,000 cycles | 2,563 cycles | bench, run 12 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles | bench, run 12; routed netlist, run 20 |
 | field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | bench, run 12 |
 | string bytes per cycle | at least 32 | 32.0 | bench, run 12 |
 | cells | planned 50,000, at most 100,000 | 63,030 synthesized, 72,182 placed | run 11 |
@@ -120,6 +120,7 @@ closes with a line `N passed, M failed`. CI runs it through `.ci/run`.
 | `make timing`, `clocks`, `picture` | reports of a stage, clock arrivals by edge, the layout picture |
 | `make views` | hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC in `build/views/` |
 | `make signoff` | the whole sign-off run on the final database and GDS |
+| `make mbist-gate` | the memory test on the routed netlist, good and with a fault in each macro (`MBIST_NETLIST` for another netlist) |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
 
 Stages rerun when the content of their inputs changes. `build/` is a link to
@@ -133,12 +134,12 @@ committed.
 | `rtl/` | the RTL, one module per file (top `dser`) |
 | `macros/` | simulation models of the four SRAM macros, with the memory test's fault plusargs |
 | `model/` | reference model and case generator |
-| `tb/` | self-checking testbench, scan shift and four-state benches |
-| `tests/` | generated bench cases, the bad floorplan case and the scan fault scripts |
+| `tb/` | self-checking testbench, scan shift, four-state and memory test benches |
+| `tests/` | generated bench cases, the bad floorplan case, the memory test run lists and the scan fault scripts |
 | `constraints/` | SDC by mode (func, shift, mbist) |
 | `flow/` | the layout scripts, one file a stage |
 | `tools/` | tool include, synthesis script, equivalence and simulation wrappers, tool notes |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, clock report) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, memory test, clock report) |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, review, integration notes |
+| `doc/` | specification, interface, review, integration notes, memory test |
