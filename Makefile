@@ -14,7 +14,8 @@ NETLIST ?= $(SYNTHED)/$(TOP).v
 SDC     := constraints/merged.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth floorplan place cts route final timing clocks picture views signoff early test clean FORCE
+.PHONY: all synth floorplan place cts route final timing clocks picture views signoff early test clean FORCE \
+	abstract-check abstract-check-bad sdc-check-bad liberty-readback liberty-readback-bad
 all: place
 
 # Equivalence, scan, four-state and floorplan checks
@@ -129,23 +130,127 @@ picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),
 # ------------------------------------------------------------------------------
 # Hand-off views
 # ------------------------------------------------------------------------------
-# Netlist, abstract, SDC, SPEF and each corner's Liberty, one run a corner,
-# and the GDS merged from the final DEF.
+# Every view is written from the routed database, the GDS from the DEF written
+# with it. Each session loads one corner, and the SS one also writes the
+# netlist, the abstract and the parasitics.
 
 VIEWS     := build/views
+VIEWS_DB  := $(BUILD)/11_final.odb
+MODES     := func shift mbist
 GDS_LEFS   = $(shell tclsh flow/kit_lefs.tcl)
 
-$(VIEWS)/dser_%.lib: $(BUILD)/11_final.odb flow/views.tcl
+# $(call views_run,CORNER,WRITE,SDC,LOG[,MODE])
+define views_run
 	@mkdir -p $(VIEWS)
-	VIEWS_DB=$< VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$* FLOW_SDC=$(SDC) FLOW_THREADS=$(THREADS) \
-		$(call pnr_run,flow/views.tcl) > $(VIEWS)/views_$*.log 2>&1 || (tail -20 $(VIEWS)/views_$*.log; exit 1)
+	VIEWS_DB=$(VIEWS_DB) VIEWS_DIR=$(VIEWS) VIEWS_CORNER=$(1) VIEWS_WRITE=$(2) VIEWS_SDC=$(3) VIEWS_MODE=$(5) \
+		FLOW_THREADS=$(THREADS) $(call pnr_run,flow/views.tcl) > $(4) 2>&1 || (tail -20 $(4); exit 1)
+endef
 
-$(BUILD)/dser.gds: $(BUILD)/11_final.odb flow/gds.py
+# A chip-level SDC must source nothing and name no installed path. The writer's
+# comment lines are passed over, since they name its version.
+# $(call sdc_sources,SDC): prints the offending lines and succeeds if any
+sdc_sources = grep -v '^[\#]' $(1) | grep -n -E '(^|[^A-Za-z_])source([^A-Za-z_]|$$)|/(opt|usr|root|home)/'
+
+# ------------------------------------------------------------------------------
+# Constraints of each mode
+# ------------------------------------------------------------------------------
+
+$(MODES:%=$(VIEWS)/dser_%.sdc): $(VIEWS)/dser_%.sdc: $(VIEWS_DB) flow/views.tcl constraints/%.sdc
+	$(call views_run,ss,sdc,constraints/$*.sdc,$(VIEWS)/sdc_$*.log,$*)
+	@test -s $@ || (echo "views: $@ is empty"; exit 1)
+	@if $(call sdc_sources,$@); then echo "views: $@ sources a file or names an installed path"; rm -f $@; exit 1; fi
+
+# The timing models are written without the driver of the slow library, which
+# would enter every arc of the fast model and the clock's insertion delay.
+$(VIEWS)/dser_model.sdc: $(VIEWS)/dser_func.sdc
+	grep -v '^set_driving_cell' $< > $@
+
+# The check must fail on the constraints as kept, which source the sign-off
+# command's procedures.
+sdc-check-bad:
+	@if $(call sdc_sources,constraints/interfaces.sdc); then \
+		echo "views: constraints/interfaces.sdc failed the chip-level SDC check as it must"; \
+	else \
+		echo "views: constraints/interfaces.sdc passed the chip-level SDC check"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Timing models, netlist, parasitics and abstract
+# ------------------------------------------------------------------------------
+
+$(VIEWS)/dser_%.lib: $(VIEWS_DB) flow/views.tcl $(VIEWS)/dser_model.sdc
+	$(call views_run,$*,model,$(VIEWS)/dser_model.sdc,$(VIEWS)/model_$*.log)
+
+$(VIEWS)/dser.v $(VIEWS)/dser.spef $(VIEWS)/dser_abstract.lef: $(VIEWS)/dser_ss.lib ;
+
+# The layout tool writes a rectangle, so the notch is cut out of its
+# obstructions afterwards.
+$(VIEWS)/dser.lef: $(VIEWS)/dser_abstract.lef scripts/abstract_outline.py $(VIEWS_DB)
+	python3 scripts/abstract_outline.py --lef $< --def $(BUILD)/11_final.def --out $@
+
+abstract_check = python3 scripts/check_abstract.py --lef $(VIEWS)/dser.lef --def $(BUILD)/11_final.def --netlist $(VIEWS)/dser.v
+
+abstract-check: $(VIEWS)/dser.lef $(VIEWS)/dser.v
+	$(abstract_check)
+
+abstract-check-bad:
+	@mkdir -p $(VIEWS)
+	@python3 scripts/check_abstract.py --lef tests/cases/abstract_bad/dser.lef --def tests/cases/abstract_bad/dser.def \
+		--netlist tests/cases/abstract_bad/dser.v > $(VIEWS)/abstract_bad.log; \
+	status=$$?; cat $(VIEWS)/abstract_bad.log; \
+	if [ $$status -eq 1 ] && [ $$(grep -c -E 'in the notch|ports missing' $(VIEWS)/abstract_bad.log) -eq 3 ]; then \
+		echo "abstract check: the bad case failed as it must"; \
+	else \
+		echo "abstract check: the bad case was not failed on its three faults"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# GDS
+# ------------------------------------------------------------------------------
+
+$(BUILD)/dser.gds: $(VIEWS_DB) flow/gds.py
 	$(call gds_run,flow/gds.py,$(BUILD)/11_final.def,$@,$(GDS_LEFS)) > $(BUILD)/gds.log 2>&1 \
 		|| (tail -20 $(BUILD)/gds.log; exit 1)
 
-views: $(VIEWS)/dser_ss.lib $(VIEWS)/dser_ff.lib $(BUILD)/dser.gds
-	cp $(BUILD)/dser.gds $(VIEWS)/dser.gds
+$(VIEWS)/dser.gds: $(BUILD)/dser.gds
+	@mkdir -p $(VIEWS)
+	cp $< $@
+
+# ------------------------------------------------------------------------------
+# All views
+# ------------------------------------------------------------------------------
+
+views: $(VIEWS)/dser_ss.lib $(VIEWS)/dser_ff.lib $(VIEWS)/dser.v $(VIEWS)/dser.spef $(VIEWS)/dser.lef \
+		$(MODES:%=$(VIEWS)/dser_%.sdc) $(VIEWS)/dser.gds
+	$(abstract_check)
+
+# ------------------------------------------------------------------------------
+# Timing models read back at the chip level
+# ------------------------------------------------------------------------------
+# A stand-in chip instantiates the block from each model, and one input and
+# one output of each interface are held to the port budgets.
+
+liberty-readback: $(VIEWS)/dser_ss.lib $(VIEWS)/dser_ff.lib scripts/liberty_readback.tcl
+	@for corner in ss ff; do \
+		READBACK_LIB=$(VIEWS)/dser_$$corner.lib READBACK_CORNER=$$corner $(call pnr_run,scripts/liberty_readback.tcl) \
+			> $(VIEWS)/readback_$$corner.log 2>&1; status=$$?; \
+		grep '^readback:' $(VIEWS)/readback_$$corner.log; \
+		[ $$status -eq 0 ] || exit 1; \
+	done
+
+# The readback must fail on a model whose setup checks were moved to the
+# falling clock edge.
+liberty-readback-bad: $(VIEWS)/dser_ss.lib scripts/liberty_readback.tcl
+	@mkdir -p $(VIEWS)/bad
+	sed 's/timing_type : setup_rising/timing_type : setup_falling/' $< > $(VIEWS)/bad/dser_ss.lib
+	@READBACK_LIB=$(VIEWS)/bad/dser_ss.lib READBACK_CORNER=ss $(call pnr_run,scripts/liberty_readback.tcl) \
+		> $(VIEWS)/bad/readback.log 2>&1; status=$$?; \
+	grep '^readback:' $(VIEWS)/bad/readback.log; \
+	if [ $$status -eq 1 ] && grep -q 'no setup_rising arc' $(VIEWS)/bad/readback.log; then \
+		echo "readback: the bad model failed as it must"; \
+	else \
+		echo "readback: the bad model was not failed on its setup arcs"; exit 1; \
+	fi
 
 # ------------------------------------------------------------------------------
 # Sign-off

@@ -7,82 +7,143 @@ Dunbarton-DSER Integration Notes
 
 Dunbarton-DSER is a flat ASAP7 block with an L-shaped outline. The RPC offload
 chip places eight instances, one for each receive queue group, each beside its
-RPC scheduler. The function, formats and budgets are given in Dunbarton-DSER
-Block Specification, and the ports, registers and results in Dunbarton-DSER
-Interface.
+RPC scheduler, which takes the notch of the L. The function, formats and
+budgets are given in Dunbarton-DSER Block Specification, and the ports,
+registers and results in Dunbarton-DSER Interface. The figures in these notes
+are from the layout of run 12 and its views (run 21). They are written again
+from the signed-off layout, (closing run).
 
 2 Clocks and resets
 ===================
 
-The chip provides the clocks and resets listed below. Each enters on its own
-pin, and no clock is divided inside the block.
+2.1 Clocks
+----------
 
-============ ============================ ==========================================
-Signal       Edge                         Provide
-============ ============================ ==========================================
-clk          bottom                       core clock, 850 MHz in func and mbist
-reg_clk      notch, vertical edge         register port clock, 200 MHz, any phase
-                                          relation to ``clk``
-rst_n        bottom                       core reset, active low, asynchronous
-reg_rst_n    notch, vertical edge         register port reset, active low,
-                                          asynchronous
-============ ============================ ==========================================
+The chip provides the clocks listed below. Each enters on its own pin, and no
+clock is divided or generated inside the block.
 
-Both resets may assert at any time. They are released inside the block through
-synchronizers, and the chip needs no reset synchronizer for them. Each reset
-must be held for its minimum length (Dunbarton-DSER Block Specification,
-section 6) with its clock running. ``clk`` must also run while ``reg_rst_n``
-is asserted, because the core side of the register crossing takes that reset
-on ``clk``. In scan shift both clocks are driven at 100 MHz from one waveform.
-Outside scan test ``test_mode`` and ``scan_en`` are held at 0.
+========== ====================== ============ ==================================
+Clock      Edge                   Frequency    Relation
+========== ====================== ============ ==================================
+clk        bottom                 850 MHz      core clock, func and mbist
+reg_clk    notch, vertical edge   200 MHz      any phase relation to ``clk``
+both       as above               100 MHz      scan shift, one waveform from the
+                                               tester
+========== ====================== ============ ==================================
 
-After ``rst_n`` the scheduler must expect ``done_seq`` to start again at 0.
-Messages that were in flight get no completion, and the destination ring must
-be set again (section 6).
+The block's clock tree starts at each pin. The insertion delay that the timing
+views give for ``clk`` is 220 to 284 ps at SS and the mean arrival at the
+registers about 252 ps (run 21). The port registers of the left, right and
+notch edges are leaves of one trunk and reach within 30 ps of that mean
+(11.6 ps at most in run 12), so the chip can balance its tree to the pin
+against the mean.
 
-3 Pins
-======
+2.2 Resets
+----------
 
-The pins are placed on the edges listed below. Pin counts and pitches are
-given in Dunbarton-DSER Block Specification, section 9.2. The pin order along
-each edge is fixed by the pin placement and is read from the LEF view.
+Both resets are active low, may assert at any time and are released inside
+the block through reset synchronizers, so the chip needs no synchronizer of
+its own for them. Each reset must be held for the minimum length listed below,
+with the clocks named there running.
 
-===================================== ==============================================
-Edge                                  Ports
-===================================== ==============================================
-left, between the byte buffer banks   ingress (``in_``) from the DMA engine
-right edge of the lower leg           write stream (``wr_``) to the memory fabric
-notch, horizontal edge                completion (``done_``) to the scheduler
-notch, vertical edge                  register port (``reg_``, with ``reg_clk`` and
-                                      ``reg_rst_n``) to the scheduler
-bottom                                ``scan_in``, ``scan_out``, ``scan_en``,
-                                      ``test_mode``, ``clk``, ``rst_n``
-===================================== ==============================================
+=========== ===================== ================== ==========================
+Reset       Domain                Minimum length     Clocks that must run
+=========== ===================== ================== ==========================
+rst_n       core                  16 ``clk`` cycles  ``clk``
+reg_rst_n   register port, both   4 ``reg_clk``      ``reg_clk`` and ``clk``
+            sides of the crossing cycles
+=========== ===================== ================== ==========================
 
-The port budgets assume the external delays, driver and load given in
-Dunbarton-DSER Block Specification, section 10.3. The chip's paths to and from
-each port must fit within its external delay.
+The two resets may be used alone or together. ``rst_n`` alone clears every
+core register and the ring set-up but keeps the table contents. Messages in
+flight are lost without a completion, and the scheduler must expect
+``done_seq`` to start again at 0 and must write the ring again before it
+returns space. A register request that is open while the core is in reset
+waits and is served once the core is out of reset. ``reg_rst_n`` alone
+abandons an open register request with no acknowledge and leaves the core,
+the tables and the traffic as they are. From the first moment of its reset
+each domain offers and accepts no transfer (Dunbarton-DSER Interface, section
+2.3). The full effect of each reset is given in Dunbarton-DSER Block
+Specification, section 6.
+
+Outside scan test ``test_mode`` and ``scan_en`` must be held at 0.
+
+3 Port timing
+=============
+
+Every port is registered at the block edge. The external delays below are the
+chip's share of each cycle, counted from the mean clock arrival at the block's
+registers, with a ``BUFx2_ASAP7_75t_R`` driver and a 10 fF load. The same
+figure applies to both directions of an interface, and every minimum external
+delay is 0. The chip's paths to and from each port must fit within the
+external delay.
+
+=============== ========== =========== ==============================================
+Interface       Clock      External    Margin of the timing views, SS / FF (run 21)
+                           delay
+=============== ========== =========== ==============================================
+ingress         clk        470 ps      ``in_data[0]`` setup 465 / 574 ps,
+                                       ``in_ready`` 227 / 451 ps
+write stream    clk        640 ps      ``wr_ready`` setup 79 / 273 ps,
+                                       ``wr_data[0]`` 319 / 412 ps
+completion      clk        530 ps      ``done_ready`` setup 160 / 385 ps,
+                                       ``done_valid`` 326 / 476 ps
+register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,329 / 2,400 ps,
+                                       ``reg_rdata[0]`` 2,284 / 2,383 ps
+scan and test   clk        588 ps      static in func and mbist
+                (shift)    (4 ns)      at 10 ns in scan shift
+=============== ========== =========== ==============================================
+
+The margin is what is left of the cycle after the external delay, the
+uncertainty (35 ps for setup) and the arc of the timing view. Hold margins of
+the same ports are 23 to 197 ps. The paths between ``clk`` and ``reg_clk``
+are bounded inside the block and need nothing at the chip level. The
+``reg_rst_n`` to ``reg_ack`` path is not timed for setup, because the
+requester ignores ``reg_ack`` while it holds ``reg_rst_n``.
 
 4 Power
 =======
 
-The supply pins ``VDD`` and ``VSS`` are on M9 and cover the whole L. The block
-has one power domain and no power switch. Its static IR drop limit
-(Dunbarton-DSER Block Specification, section 11) is the block's share. The
-drop of the chip grid down to the M9 pins adds to it, and the chip grid must
-be sized for its share on top. The power figures of that section are
-estimates.
+The block has one power domain with the supplies ``VDD`` and ``VSS`` and no
+power switch. Its pins are M9 straps over the whole L, and the chip connects
+to them on M9 only. The block's signals use M1 to M7, and its grid uses M1,
+M2 and M5 to M9.
 
-5 Outline and keep-out
-======================
+The specification's limit of 3% static drop on each rail is the block's own
+share, from its M9 pins to its cells. Drops in a hierarchy add, so the chip
+grid must bring the supply to the block's M9 pins within the chip's total
+budget less this 3%. The block drew 101.6 mW in the workload run at TT, 84.8
+mW of it in the macros, and its own drop was 24.8 mV (3.54%) on ``VDD`` and
+18.5 mV on ``VSS`` (run 12). The ``VDD`` drop is over the block's share at the
+frame stack and is listed as a pending miss until the grid is closed. These
+power and drop figures rest on the typical-only SRAM views and are estimates.
 
-The outline is the L of Dunbarton-DSER Block Specification, section 9.1. The
-upper right corner of the bounding box belongs to the RPC scheduler. The block
-has no cells, wires or grid there, and the scheduler is placed in it against
-the two notch edges, where the completion and register ports face it. Inside
-the L the block's signals use M1 to M7 and its grid uses M1, M2 and M5 to M9.
-The outline is set again at RTL freeze. Until then the sizes in the
-specification are planning figures.
+5 Test
+======
+
+5.1 Scan
+--------
+
+The block has 32 scan chains of 377 or 378 flops (12,069 flops, run 12), 18 in
+the upper leg and 14 in the lower. Chain ``k`` runs from ``scan_in[k]`` to
+``scan_out[k]``, on the bottom edge. The scan flops have only an inverting
+output, so the data inverts from flop to flop along a chain. Chain 14 begins
+with the ``reg_clk`` flops and passes a lockup latch into the ``clk`` flops
+behind them.
+
+Scan shift is set with ``test_mode`` and ``scan_en`` at 1, and both clocks
+are driven from one 100 MHz waveform. ``test_mode`` bypasses the reset
+synchronizers with the reset pins, which the tester holds inactive while it
+shifts. ``scan_en`` also opens every clock gate and has its own buffer tree.
+
+5.2 Memory test
+---------------
+
+The memory test runs March C- on all 16 macros at speed in about 2,600
+``clk`` cycles. It is started and read through the register port in the same
+way in the system and in production test, with ``test_mode`` and ``scan_en``
+at 0. The sequence, the results and the reload of the tables afterwards are
+given in Memory test description.
 
 6 Table loading
 ===============
@@ -112,41 +173,101 @@ writing ``DEST_RETURN`` with ``32 * ceil(done_length / 32)`` bytes for each
 good message. Returns may be grouped, but their sum must not exceed the space
 handed out.
 
-7 Memory test
-=============
+7 Outline and pins
+==================
 
-The memory test runs March C- on all 16 macros at speed. It is started from
-the register port in the same way in the system and in production test, with
-``test_mode`` and ``scan_en`` at 0. It is used as follows:
+7.1 Outline
+-----------
 
-1. Stop the DMA engine and write ``CTRL`` with 0.
-2. Read ``STATUS`` until bits 0 to 3 are set, so that no message or
-   completion is still held.
-3. Write ``CTRL`` with 2 to start the test, and read ``ERROR`` to see that
-   the start was not refused.
-4. Read ``STATUS`` until ``mbist_done`` is set. ``mbist_pass`` gives the
-   result, ``MBIST_FAIL`` names each failing macro and ``MBIST_CYCLES`` the
-   length of the test.
-5. Load the tables again (section 6).
+The outline is the L frozen at RTL freeze (Dunbarton-DSER Block
+Specification, section 9.1.1). Its bounding box is 275.616 x 172.260 um, and
+the notch is the corner above x 165.348 um and y 94.500 um, 110.268 x 77.760
+um. The block has no cells, wires, grid or obstruction there, and the
+scheduler is placed in it against the two notch edges, where the completion
+and register ports face it.
 
-The macro order of ``MBIST_FAIL`` is given in Dunbarton-DSER Block
-Specification, section 8.
+7.2 Pin order
+-------------
+
+The pins of each interface are spread along one stretch of one edge, in the
+port order listed below, lowest bit first within a bus. Neighbouring pins
+alternate between the two layers of their edge, so pins on one layer are two
+pitches apart. Coordinates are from the lower left corner of the bounding
+box, and every pin meets the edge. The full order with each pin's layer and
+position is the pin order listing, which the pin stage writes and which is
+delivered with the views.
+
+============== ========================= ===================================== ======== ======== ======================
+Interface      Edge                      Order                                 Layers   Pitch    Stretch (um)
+============== ========================= ===================================== ======== ======== ======================
+ingress        left, x 0                 ``in_valid``, ``in_ready``,           M4, M6   0.273    y 48.924 to 123.276
+                                         ``in_start``, ``in_end``,
+                                         ``in_bytes``, ``in_type``, to
+                                         ``in_data[255]``
+write stream   right of the lower leg,   ``wr_valid``, ``wr_ready``,           M4, M6   0.281    y 2.316 to 92.368
+               x 275.616                 ``wr_addr``, ``wr_mask``, to
+                                         ``wr_data[255]``
+completion     notch horizontal,         ``done_valid``, ``done_ready``,       M5, M7   1.378    x 168.204 to 272.940
+               y 94.500                  ``done_status``, ``done_type``,
+                                         ``done_seq``, ``done_length``, to
+                                         ``done_offset[31]``
+register port  notch vertical,           ``reg_clk``, ``reg_rst_n``,           M4, M6   0.458    y 96.732 to 135.228
+               x 165.348                 ``reg_req``, ``reg_write``,
+                                         ``reg_ack``, ``reg_addr``,
+                                         ``reg_wdata``, to ``reg_rdata[31]``
+test           bottom, y 0               ``scan_in[0]`` to ``scan_in[31]``,    M5, M7   0.479    x 35.484 to 67.600
+                                         ``scan_en``, ``rst_n``, ``clk``,
+                                         ``test_mode``, ``scan_out[0]`` to
+                                         ``scan_out[31]``
+============== ========================= ===================================== ======== ======== ======================
+
+The pitch is the stretch over the number of pins less one. A pin next to a
+supply strap steps to the nearest free track, so four write stream pins stand
+up to 0.1 um out of order with their neighbour on the other layer (run 12).
 
 8 Hand-off views
 ================
 
-The Makefile builds the views listed below from the routed database. Timing
-views use typical-only SRAM models for the macro arcs, and their macro timing
-is an estimate.
+The views are built with ``make views``, each from the routed database of the
+final stage. Every timing run loads the libraries of one corner alone, so the
+FF view has its own clock-to-output times. The views are listed below.
 
-========= ========================================================================
-View      Content
-========= ========================================================================
-GDS       merged layout of the block
-LEF       abstract with the L outline, signal pins on their edges, ``VDD`` and
-          ``VSS`` on M9, and obstructions over the L
-Liberty   timing model of the block at the SS and FF corners
-netlist   routed Verilog netlist, scan chains included
-SPEF      parasitics extracted from the routed design
-SDC       constraints of the three modes (func, shift, mbist)
-========= ========================================================================
+========= =============================================== ============== ===================================
+View      Written from                                    Corner         Estimates
+========= =============================================== ============== ===================================
+GDS       the routed DEF, merged with the kit's cell      none           none (the SRAMs are empty cells,
+          layouts                                                        since the kit's macros have none)
+LEF       the routed database, with the notch cut out     none           none
+          of every obstruction
+Liberty   the routed database with its extracted wires,   SS (0.63 V,    minimum period, clock tree delay
+          func constraints without the input driver       100 C) and FF  and every arc through an SRAM
+netlist   the routed database, scan chains, fillers and   none           none
+          taps included
+SPEF      extraction of the routed database by the        one RC corner  none
+          layout flow
+SDC       each mode's constraints (func, shift, mbist)    SS             none
+          as the timer resolves them on the routed
+          database
+========= =============================================== ============== ===================================
+
+LEF has no outline statement for a rectilinear block, and the kit's technology
+LEF defines no overlap layer, so the abstract keeps the bounding box as its
+size and draws each layer's obstruction as one L polygon that leaves the notch
+free. OpenROAD reads the polygon as the two legs' rectangles and KLayout keeps
+it whole. Both were seen to read the abstract with nothing in the notch (run
+21). Note that a placer that works on the size alone takes the whole box, so
+the scheduler must be placed into the notch by coordinates.
+
+The timing models carry the block's 5% OCV derate and the 10% derate of the
+SRAM arcs. The SRAMs have typical views only, and the same views serve both
+corners, so every figure that passes through an SRAM is an estimate. The port
+arcs run between port registers and pins and pass no SRAM, but their clock
+tree delay counts the SRAM clock pins' load from those views. The models keep
+the ``reg_rst_n`` to ``reg_ack`` arc that the constraints leave untimed, so
+they are tighter there than the block's own timing.
+
+Each SDC names its port budgets against the clock pin of one register of the
+block that stands at the mean arrival. It sources no file and names no
+installed path, so it is used with the netlist and SPEF views as they are.
+With the Liberty view alone, the chip times the ports with the external delays
+of section 3.

@@ -12,3 +12,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 11_grid_port_eco,final,63030,12073,8442.1,11968.3,37.1,48.8,0.0,12.0,0,324,M7 straps 5.376 um apart; 242 port buffers and scan enable repair in the ECO; layout tool's extraction
 12_signoff,signoff,63030,12073,8442.1,11968.3,49.6,58.9,0.0,10.8,0,0,SIGNOFF FAIL: ir 3.54% at the frame stack; gatesim test=errors stops in a case file; all else passed
 13_gatesim,signoff,63030,12073,8442.1,11968.3,,,,,,,gatesim alone on the committed bench: 21 of 21 items; every run passes on both netlists from random and all-ones starts
+21_views,views,63030,12073,8442.1,11968.3,38.6,48.8,0.0,,,,views of the run 11 layout; SDC views read back at SS with the layout tool's extraction; Liberty readback 10 of 10 arcs at SS and FF

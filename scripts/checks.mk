@@ -9,7 +9,7 @@ PLACED_DEF  := $(BUILD)/8_place.def
 PLACED_V    := $(BUILD)/8_place.v
 FLOW_SETTINGS := flow/floorplan.tcl flow/macros.tcl flow/route.tcl
 
-.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad
+.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad pin-order-check pin-order-check-bad
 
 # ------------------------------------------------------------------------------
 # Placed netlist
@@ -61,4 +61,34 @@ floorplan-check-bad:
 		echo "floorplan check: the bad case failed as it must"; \
 	else \
 		echo "floorplan check: the bad case was not failed on its figures"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Pin order of the hand-off
+# ------------------------------------------------------------------------------
+# The committed listing must equal the one that the pins stage writes, header
+# line included, so a moved, swapped, added or lost pin fails.
+
+PIN_LISTING ?= $(BUILD)/4_pins.pins
+
+# $(call pin_order_diff,COMMITTED,STAGE,LOG)
+pin_order_diff = diff -u --label committed --label stage $(1) $(2) > $(3)
+
+pin-order-check: $(BUILD)/4_pins.odb
+	@mkdir -p $(CHECKS)
+	@if $(call pin_order_diff,doc/pin_order.txt,$(PIN_LISTING),$(CHECKS)/pin_order.diff); then \
+		echo "pin order: doc/pin_order.txt equals $(PIN_LISTING), $$(grep -c -v '^[#]' doc/pin_order.txt) lines"; \
+	else \
+		head -40 $(CHECKS)/pin_order.diff; echo "pin order: FAIL, doc/pin_order.txt differs from $(PIN_LISTING)"; exit 1; \
+	fi
+
+# The bad listing has two pins swapped, so exactly two lines must differ.
+pin-order-check-bad:
+	@mkdir -p $(CHECKS)
+	@$(call pin_order_diff,tests/cases/pin_order_bad/pin_order.txt,tests/cases/pin_order_bad/stage.pins,$(CHECKS)/pin_order_bad.diff); \
+	status=$$?; grep -E '^[-+][a-z]' $(CHECKS)/pin_order_bad.diff; \
+	if [ $$status -eq 1 ] && [ $$(grep -c -E '^[-+][a-z]' $(CHECKS)/pin_order_bad.diff) -eq 4 ]; then \
+		echo "pin order: the bad listing failed as it must"; \
+	else \
+		echo "pin order: the bad listing was not failed on its two swapped pins"; exit 1; \
 	fi

@@ -70,15 +70,19 @@ if step_passed place; then
     step equiv make equiv
     step early make early
     step floorplan-check make floorplan-check
+    step pin-order-check make pin-order-check
     step xprop-netlists make xprop
     step scan-shift make scan-shift
     step scan-shift-fault make scan-shift-fault
 else
-    for name in netlist equiv early floorplan-check xprop-netlists scan-shift scan-shift-fault; do
+    for name in netlist equiv early floorplan-check pin-order-check xprop-netlists scan-shift scan-shift-fault; do
         skip "$name" "the layout through placement failed"
     done
 fi
 step floorplan-check-bad make floorplan-check-bad
+step pin-order-check-bad make pin-order-check-bad
+step abstract-check-bad make abstract-check-bad
+step sdc-check-bad make sdc-check-bad
 
 # ------------------------------------------------------------------------------
 # Summary
