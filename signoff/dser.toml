@@ -34,6 +34,8 @@ gds   = "build/flow/dser.gds"
 # SRAM macros
 # ------------------------------------------------------------------------------
 # The kit ships views of these macros but no simulation model of its own.
+# Each model includes macros/sram_fault.svh by its path from the project root,
+# which the sign-off's simulations have on their include path.
 
 [[macro]]
 name  = "fakeram7_64x256"
