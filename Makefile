@@ -154,8 +154,36 @@ views: $(VIEWS)/dser_ss.lib $(VIEWS)/dser_ff.lib $(BUILD)/dser.gds
 early: $(BUILD)/8_place.odb
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/8_place.def -j $(THREADS)
 
-signoff: $(BUILD)/11_final.odb $(BUILD)/dser.gds synth
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+# The whole sign-off: the command on the final database and GDS, then every
+# check of the project's own on the final layout, in that order. The checks
+# run whatever the verdict, and the target passes only with SIGNOFF PASS and
+# every check passed. SIGNOFF_ARGS goes to the command (for example --record).
+SIGNOFF_ARGS ?=
+
+.PHONY: signoff-command
+
+signoff-command: $(BUILD)/11_final.odb $(BUILD)/dser.gds synth
+	@mkdir -p $(FINAL_CHECKS)
+	@rm -f $(FINAL_CHECKS)/signoff.log $(FINAL_CHECKS)/verdict.txt
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(FINAL_CHECKS)/signoff.log
+	@grep '^SIGNOFF ' $(FINAL_CHECKS)/signoff.log | tail -1 > $(FINAL_CHECKS)/verdict.txt || true
+
+# The command can take most of the machine's memory, so the checks wait for it
+# even under -j.
+.NOTPARALLEL: signoff
+
+signoff: FINAL_KEEP_GOING := 1
+signoff: signoff-command $(FINAL_CHECK_TARGETS)
+	@verdict=$$(cut -d' ' -f1-2 $(FINAL_CHECKS)/verdict.txt 2>/dev/null); passed=0; failed=; \
+	for check in $(FINAL_CHECK_TARGETS); do \
+		if [ "$$(cat $(FINAL_CHECKS)/$$check.status 2>/dev/null)" = pass ]; then \
+			passed=$$((passed + 1)); \
+		else \
+			failed="$$failed $$check"; \
+		fi; \
+	done; \
+	echo "make signoff: $${verdict:-no verdict} from the command, $$passed of $(words $(FINAL_CHECK_TARGETS)) own checks passed$${failed:+, failed:$$failed}"; \
+	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
 
 # The checks that CI runs on the layout through placement
 test:

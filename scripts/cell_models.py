@@ -42,7 +42,7 @@ SEQUENTIAL = [
      "always @(CLK or D) if (!CLK) Q <= D;"),
     (r"DHLx\d", "Q, D, CLK", "output reg Q; input D, CLK;",
      "always @(CLK or D) if (CLK) Q <= D;"),
-    (r"ICGx\d+", "GCLK, ENA, SE, CLK", "output GCLK; input ENA, SE, CLK; reg open;",
+    (r"ICGx\d+(p\d+)?(DC)?", "GCLK, ENA, SE, CLK", "output GCLK; input ENA, SE, CLK; reg open;",
      "always @(CLK or ENA or SE) if (!CLK) open <= ENA | SE;\n"
      "  assign GCLK = CLK & open;"),
 ]

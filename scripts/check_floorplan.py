@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ------------------------------------------------------------------------------
-# check_floorplan.py  Floorplan and scan targets of the placed block
+# check_floorplan.py  Floorplan, scan and routing targets of the block
 # ------------------------------------------------------------------------------
 
 import argparse
@@ -36,6 +36,8 @@ class Report:
         self.misses = []
         self.pending = pending
         self.used = set()
+        self.count = 0
+        self.summary = {}
 
     def figure(self, name, value, passed, target=""):
         key = "floorplan." + re.sub(r"[^a-z0-9]+", "_", name.lower()).strip("_")
@@ -44,6 +46,7 @@ class Report:
             mark = "pending"
             self.used.add(key)
         print(f"{name:<34} {value:<28} {target:<24} {mark}")
+        self.count += 1
         if mark == "MISS":
             self.misses.append(name)
 
@@ -71,9 +74,12 @@ def read_pending(path):
 def read_lefs(paths):
     masters = {}
     sites = {}
+    vias = {}
     for path in paths:
         with open(path) as handle:
             text = handle.read()
+        for match in re.finditer(r"^VIA\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
+            vias[match.group(1)] = re.findall(r"^\s*LAYER\s+(\S+)\s*;", match.group(2), re.M)
         for match in re.finditer(r"^SITE\s+(\S+)(.*?)^END\s+\1", text, re.S | re.M):
             size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", match.group(2))
             if size:
@@ -93,7 +99,7 @@ def read_lefs(paths):
                 "class": kind.group(1) if kind else "CORE",
                 "pins": pins,
             }
-    return masters, sites
+    return masters, sites, vias
 
 
 def section(text, name):
@@ -146,6 +152,9 @@ def read_def(path):
                                 text, re.M)
     design["special"] = routed_shapes(section(text, "SPECIALNETS"), special=True)
     design["wires"] = routed_shapes(section(text, "NETS"), special=False)
+    design["vias"] = {name: re.findall(r"\b(M\d+|V\d+)\b", body)
+                      for name, body in re.findall(r"^\s*-\s+(\S+)(.*?);", section(text, "VIAS"), re.S | re.M)}
+    design["layer_shapes"] = layer_shapes(section(text, "NETS"))
     design["connections"] = net_connections(section(text, "NETS"))
     return design
 
@@ -194,6 +203,25 @@ def routed_shapes(text, special):
                                 max(start[0], x) + across_x, max(start[1], y) + across_y)))
                 last = (x, y)
     return shapes
+
+
+# Wires, patches and vias of the signal and clock nets, counted by layer. A via
+# is counted once, under its name, and its layers are read from its definition.
+def layer_shapes(text):
+    wires = {}
+    vias = {}
+    for segment in re.finditer(r"(?:ROUTED|FIXED|COVER|NEW)\s+(\S+)(.*?)(?=\bNEW\b|\+|;|$)", text, re.S):
+        layer, body = segment.group(1), segment.group(2)
+        if re.search(r"\bRECT\b", body):
+            wires[layer] = wires.get(layer, 0) + 1
+            continue
+        points = re.findall(r"\([^)]*\)", body)
+        if len(points) > 1:
+            wires[layer] = wires.get(layer, 0) + len(points) - 1
+        for name in re.findall(r"\)\s*([A-Za-z_]\w*)", body):
+            if name not in ("MASK", "VIRTUAL"):
+                vias[name] = vias.get(name, 0) + 1
+    return wires, vias
 
 
 def net_connections(text):
@@ -329,6 +357,7 @@ def check_utilization(report, design, masters, outline, settings, tolerance, sta
     report.figure("cells, macros", f"{cells:.1f}, {macros:.1f} um2", True)
     report.figure("utilization at the start", f"{start:.2f}%", abs(start - target) <= tolerance,
                   f"{target:.0f}% +- {tolerance:g}")
+    report.summary["utilization"] = f"start utilization {start:.2f}% ({target:.0f}% +- {tolerance:g})"
     report.figure("utilization placed", f"{placed:.2f}%", True, "scan included")
 
 
@@ -506,6 +535,7 @@ def check_chains(report, design, masters, outline, chain_file, end_distance, cha
     lengths = [length for _, _, length, _ in chains]
     report.figure("scan chain lengths", f"{min(lengths)} to {max(lengths)}", max(lengths) - min(lengths) <= 10,
                   "within 10 flops")
+    report.summary["chains"] = f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({chain_count}, within 10)"
     flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDF"))
     report.figure("scan flops in chains", f"{sum(lengths)} of {flops}", sum(lengths) == flops)
 
@@ -524,17 +554,21 @@ def check_chains(report, design, masters, outline, chain_file, end_distance, cha
         for component, pin in connections:
             pin_net[(component, pin)] = net
 
-    def follow(net, seen=0):
+    # Repair inserts inverter pairs as well as buffers, so a link holds only
+    # with an even number of inverters on it.
+    def follow(net, inverted=False, seen=0):
         ends = []
         for component, pin in loads.get(net, []):
             if component == "PIN":
-                ends.append(("PIN", pin))
+                ends.append(("PIN", pin, inverted))
                 continue
             master = design["components"][component]["master"]
-            if re.match(r"^(BUF|HB)", master) and pin == "A" and seen < 16:
-                ends.extend(follow(pin_net.get((component, "Y")), seen + 1))
+            stage = re.match(r"^(BUF|HB|INV|CKINV)", master)
+            if stage and pin == "A" and seen < 16:
+                flips = stage.group(1) in ("INV", "CKINV")
+                ends.extend(follow(pin_net.get((component, "Y")), inverted != flips, seen + 1))
             else:
-                ends.append((component, pin))
+                ends.append((component, pin, inverted))
         return ends
 
     outside = []
@@ -567,10 +601,10 @@ def check_chains(report, design, masters, outline, chain_file, end_distance, cha
                 net = pin_net.get((source, pin))
             ends = follow(net) if net else []
             if sink == "PIN":
-                ok = ("PIN", f"scan_out[{chain}]") in ends
+                ok = ("PIN", f"scan_out[{chain}]", False) in ends
             else:
                 pin = "D" if design["components"][sink]["master"].startswith("DLL") else "SI"
-                ok = (sink, pin) in ends
+                ok = (sink, pin, False) in ends
             if not ok:
                 broken.append(f"{chain}: {source} to {sink}")
                 break
@@ -598,13 +632,28 @@ def check_chains(report, design, masters, outline, chain_file, end_distance, cha
     report.figure("scan chains per leg", f"{legs['lower']} lower, {legs['upper']} upper", True)
 
 
-def check_layers(report, design, settings):
+def check_layers(report, design, settings, vias):
     layers = settings.get("signal_layers")
     low, high = (layer_number(name) for name in layers) if layers else (None, None)
     report.figure("signal layers in the flow", "-".join(layers) if layers else "not set",
                   low is not None and high is not None and 1 <= low and high <= 7, "within M1-M7")
-    above = [shape for shape in design["wires"] if (layer_number(shape[1]) or 0) > 7]
-    report.figure("signal wires above M7", str(len(above)), not above, "none")
+
+    wires, placed_vias = design["layer_shapes"]
+    counts = dict(wires)
+    unknown = []
+    for name, count in placed_vias.items():
+        metals = [layer for layer in design["vias"].get(name) or vias.get(name, []) if layer_number(layer)]
+        if not metals:
+            unknown.append(name)
+            continue
+        top = max(metals, key=layer_number)
+        counts[top] = counts.get(top, 0) + count
+    above = sum(count for layer, count in counts.items() if (layer_number(layer) or 99) > 7)
+    listing = ", ".join(f"{layer} {counts[layer]}" for layer in sorted(counts, key=lambda name: layer_number(name) or 99))
+    print(f"  signal shapes by top layer: {listing or 'none'}")
+    report.figure("signal vias of unknown layers", str(len(unknown)), not unknown, " ".join(unknown[:3]))
+    report.figure("signal shapes above M7", str(above), above == 0, "none, M1 to M7 only")
+    report.summary["layers"] = f"{above} signal shapes above M7 (none allowed)"
 
 
 # ------------------------------------------------------------------------------
@@ -626,8 +675,9 @@ def main():
     args = parser.parse_args()
 
     report = Report(read_pending(args.pending))
+    subject = os.path.basename(args.def_file)
     try:
-        masters, sites = read_lefs(args.lef if args.lef else sorted(glob.glob(KIT_LEFS)))
+        masters, sites, vias = read_lefs(args.lef if args.lef else sorted(glob.glob(KIT_LEFS)))
         masters["__sites__"] = sites
         design = read_def(args.def_file)
         settings = read_settings(args.settings)
@@ -645,16 +695,22 @@ def main():
             check_macros(report, design, masters, outline, settings)
             check_chains(report, design, masters, outline, args.chains, args.end_distance, args.chain_count,
                          args.leg_tolerance)
-        check_layers(report, design, settings)
+        check_layers(report, design, settings, vias)
     except (OSError, AttributeError, KeyError, ValueError, IndexError) as error:
-        print(f"floorplan check: cannot run: {error!r}")
+        print(f"floorplan check, {subject}: cannot run ({error!r}): FAIL")
         return 1
 
+    # The last line holds the main figures against their targets.
     report.close()
+    figures = ", ".join(report.summary[key] for key in ("utilization", "chains", "layers") if key in report.summary)
+    met = f"{report.count - len(report.misses) - len(report.used)} of {report.count} figures met"
+    if report.used:
+        met += f", {len(report.used)} pending"
     if report.misses:
-        print(f"floorplan check: FAIL, {len(report.misses)} missed: {', '.join(report.misses)}")
+        print(f"floorplan check, {subject}: {figures}, {met}, missed: {', '.join(report.misses)}: FAIL")
         return 1
-    print("floorplan check: PASS")
+    # A listed miss lets work land but is no pass.
+    print(f"floorplan check, {subject}: {figures}, {met}: {'pending' if report.used else 'pass'}")
     return 0
 
 

@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# checks.mk  Scan, four-state and floorplan checks of the block
+# checks.mk  Scan, four-state, floorplan and layout checks of the block
 # ------------------------------------------------------------------------------
 # Included by the Makefile after BUILD, SYNTHED and NETLIST are set.
 
@@ -57,8 +57,100 @@ floorplan-check-bad:
 		--chains tests/cases/floorplan_bad/scan_chains.txt \
 		--settings tests/cases/floorplan_bad/settings.tcl --pending /dev/null > $(CHECKS)/floorplan_bad.log; \
 	status=$$?; tail -1 $(CHECKS)/floorplan_bad.log; \
-	if [ $$status -eq 1 ] && grep -q '^floorplan check: FAIL' $(CHECKS)/floorplan_bad.log; then \
+	if [ $$status -eq 1 ] && tail -1 $(CHECKS)/floorplan_bad.log | grep -q '^floorplan check, .*: FAIL$$' \
+		&& grep -q '^scan chains connected .* MISS$$' $(CHECKS)/floorplan_bad.log \
+		&& grep -q '^signal shapes above M7 .* MISS$$' $(CHECKS)/floorplan_bad.log; then \
 		echo "floorplan check: the bad case failed as it must"; \
 	else \
 		echo "floorplan check: the bad case was not failed on its figures"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Checks of the final layout
+# ------------------------------------------------------------------------------
+# These run on the routed block after its ECO. Each prints one line with its
+# figure against the target and keeps its log in FINAL_CHECKS.
+
+FINAL_CHECKS   := build/final_checks
+FINAL_DEF      := $(BUILD)/11_final.def
+FINAL_V        := $(BUILD)/11_final.v
+FINAL_SPEF     := $(BUILD)/11_final.spef
+SLVT_LIMIT     := 35
+PORT_WINDOW_PS := 30
+
+FINAL_CHECK_TARGETS := final-scan-shift final-xprop final-floorplan-check final-slvt-check final-port-clocks
+
+.PHONY: $(FINAL_CHECK_TARGETS) final-scan-shift-fault xprop-bad slvt-check-bad port-clocks-bad
+
+$(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF): $(BUILD)/11_final.odb
+
+# $(call final_check,NAME,COMMAND): the command's output goes to NAME.log and
+# its last line is printed. Only a zero exit with a last line that ends in
+# ": pass" passes, so a crash or a lost figure fails the check. The outcome is
+# kept for the summary of make signoff, which sets FINAL_KEEP_GOING so that
+# one failed check does not stop the others.
+define final_check
+	@mkdir -p $(FINAL_CHECKS)
+	@rm -f $(FINAL_CHECKS)/$(1).log $(FINAL_CHECKS)/$@.status
+	@{ $(2); } > $(FINAL_CHECKS)/$(1).log 2>&1; status=$$?; line=$$(tail -1 $(FINAL_CHECKS)/$(1).log); \
+	if [ $$status -eq 0 ] && [ "$${line%: pass}" != "$$line" ]; then \
+		echo "$$line"; echo pass > $(FINAL_CHECKS)/$@.status; exit 0; \
+	fi; \
+	case "$$line" in \
+		*": FAIL" | *": pending") echo "$$line" ;; \
+		*) echo "$(1): cannot run (exit $$status), log in $(FINAL_CHECKS)/$(1).log: FAIL" ;; \
+	esac; \
+	echo fail > $(FINAL_CHECKS)/$@.status; $(if $(FINAL_KEEP_GOING),exit 0,exit 1)
+endef
+
+final-scan-shift: $(FINAL_V)
+	$(call final_check,scan_shift,scripts/scan_shift_sim.sh $(FINAL_V) $(CHAIN_FILE) $(FINAL_CHECKS)/scan_shift)
+
+final-xprop: $(FINAL_V)
+	$(call final_check,xprop,scripts/xprop_sim.sh $(FINAL_V) $(FINAL_CHECKS)/xprop)
+
+FINAL_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(BUILD)/4_pins.def \
+	--chains $(CHAIN_FILE) --settings $(FLOW_SETTINGS)
+
+final-floorplan-check: $(FINAL_DEF) $(BUILD)/4_pins.odb
+	$(call final_check,floorplan,$(FINAL_FLOORPLAN))
+
+final-slvt-check: $(FINAL_DEF)
+	$(call final_check,slvt,python3 scripts/check_vt.py $(FINAL_DEF) --limit $(SLVT_LIMIT))
+
+# Arrivals are read from the final database with its extracted parasitics.
+FINAL_CLOCKS = REPORT_DB=$(BUILD)/11_final.odb REPORT_SDC=constraints/func.sdc REPORT_SPEF=$(FINAL_SPEF) \
+	FLOW_THREADS=$(THREADS) $(call pnr_run,scripts/clock_report.tcl) > $(FINAL_CHECKS)/11_final_clocks_func.txt 2>&1
+
+final-port-clocks: $(BUILD)/11_final.odb $(FINAL_SPEF)
+	$(call final_check,port_clocks,$(FINAL_CLOCKS) && python3 scripts/check_port_clocks.py \
+		$(FINAL_CHECKS)/11_final_clocks_func.txt --window $(PORT_WINDOW_PS))
+
+# The scan faults of the placed netlist, cut into the final one
+final-scan-shift-fault: $(FINAL_V)
+	tests/faults/scan_shift.sh $(FINAL_V) $(CHAIN_FILE) $(FINAL_CHECKS)/scan_shift_fault
+
+# ------------------------------------------------------------------------------
+# Bad cases of the layout checks
+# ------------------------------------------------------------------------------
+# Each passes only when its check fails on the case's figure.
+
+# $(call bad_case,NAME,COMMAND,PATTERN): PATTERN must match the last line.
+define bad_case
+	@mkdir -p $(CHECKS)
+	@{ $(2); } > $(CHECKS)/$(1).log 2>&1; status=$$?; line=$$(tail -1 $(CHECKS)/$(1).log); echo "$$line"; \
+	if [ $$status -eq 1 ] && echo "$$line" | grep -q -E '$(3)'; then \
+		echo "$(1): the bad case failed as it must"; \
+	else \
+		echo "$(1): the bad case was not failed on its figure (exit $$status)"; exit 1; \
+	fi
+endef
+
+xprop-bad:
+	$(call bad_case,xprop_bad,scripts/xprop_sim.sh tests/cases/xprop_bad/dser.v $(CHECKS)/xprop_bad,in_ready/wr_valid/done_valid [1-9][0-9]*.*: FAIL$$)
+
+slvt-check-bad:
+	$(call bad_case,slvt_bad,python3 scripts/check_vt.py tests/cases/slvt_bad/cells.def --limit $(SLVT_LIMIT),: 4 of 10 standard cells SLVT .*: FAIL$$)
+
+port-clocks-bad:
+	$(call bad_case,port_clocks_bad,python3 scripts/check_port_clocks.py tests/cases/port_clocks_bad/clocks_func.txt --window $(PORT_WINDOW_PS),: worst port register 40.2 ps .*: FAIL$$)

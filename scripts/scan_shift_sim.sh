@@ -46,8 +46,16 @@ status=0
 tools/fourstate.sh "$out_dir/files.f" scan_shift_tb "$seed" "+seed=$seed" "${plusargs[@]}" \
     > "$out_dir/scan_shift.log" 2>&1 || status=$?
 grep -E "^chain |FIGURE|BENCH|rror" "$out_dir/scan_shift.log" | tail -40
-if (( status != 0 )) || [[ $(grep -c "BENCH PASS" "$out_dir/scan_shift.log") -ne 1 ]]; then
-    echo "scan shift: FAIL (exit $status), log in $out_dir/scan_shift.log"
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+shifted=$(awk '$1 == "FIGURE" && $2 == "scan_chains_shifted" { print $3 }' "$out_dir/scan_shift.log")
+flops=$(awk '!/^#/ && NF { print $3 }' "$chain_file" | sort -n | sed -n '1p;$p' | paste -sd' ')
+name="scan shift, $(basename "$netlist")"
+if (( status != 0 )) || [[ -z $shifted ]] || [[ $(grep -c "BENCH PASS" "$out_dir/scan_shift.log") -ne 1 ]]; then
+    echo "$name: ${shifted:-no count of} of 32 chains shift (exit $status, log in $out_dir/scan_shift.log): FAIL"
     exit 1
 fi
-echo "scan shift: PASS"
+echo "$name: $shifted of 32 chains shift, ${flops/ / to } flops: pass"

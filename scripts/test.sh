@@ -79,6 +79,9 @@ else
     done
 fi
 step floorplan-check-bad make floorplan-check-bad
+step xprop-bad make xprop-bad
+step slvt-check-bad make slvt-check-bad
+step port-clocks-bad make port-clocks-bad
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -34,8 +34,22 @@ printf '%s\n' "$out_dir/cells.v" $sources macros/*.sv tb/xprop_tb.sv > "$out_dir
 status=0
 tools/fourstate.sh "$out_dir/files.f" xprop_tb "${SEED:-1}" > "$out_dir/xprop.log" 2>&1 || status=$?
 grep -E "unknown|in_ready|reg_ack|BENCH|rror" "$out_dir/xprop.log" | tail -20
-if (( status != 0 )) || [[ $(grep -c "BENCH PASS" "$out_dir/xprop.log") -ne 1 ]]; then
-    echo "xprop: FAIL (exit $status), log in $out_dir/xprop.log"
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+counts=$(sed -n 's/^unknown: core outputs \([0-9]*\), reg_ack \([0-9]*\), reg_rdata at reg_ack \([0-9]*\)$/\1 \2 \3/p' \
+    "$out_dir/xprop.log")
+name="four-state, $(basename "$design")"
+if [[ -z $counts ]]; then
+    echo "$name: no count of unknown outputs (exit $status, log in $out_dir/xprop.log): FAIL"
     exit 1
 fi
-echo "xprop: PASS"
+read -r core register data <<< "$counts"
+figure="cycles with a control output unknown after reset: in_ready/wr_valid/done_valid $core, reg_ack $register, reg_rdata at reg_ack $data"
+if (( status != 0 )) || [[ $(grep -c "BENCH PASS" "$out_dir/xprop.log") -ne 1 ]]; then
+    echo "$name: $figure, none allowed (exit $status, log in $out_dir/xprop.log): FAIL"
+    exit 1
+fi
+echo "$name: $figure, none allowed: pass"
