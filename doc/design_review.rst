@@ -231,3 +231,68 @@ the reason for none, and the covering run.
        in the precomputed lengths (Dunbarton-DSER Block Specification, section
        5).
      - test=errors, a six-byte tag and a tag value of 2^32.
+
+3 Review of the implementation
+==============================
+
+The landed design was read again after its first full pass, from the RTL,
+the constraints and the layout scripts, without running anything. The
+findings F1 to F5 are listed below in the same form as section 2, with the
+test, assertion or run that was added for each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - F1
+     - The port buffers and the scan enable tree were built by the ECO on the
+       routed database. Run 11 added 242 port buffers there and repaired the
+       ``scan_en`` slew there, after placement, hold repair, the clock tree
+       and routing had been done without them.
+     - serious
+     - F1_FIX
+     - F1_RUN
+   * - F2
+     - The memory test select (``u_mbist.running``) drives the multiplexers in
+       front of all 16 macros and had no timed path in any mode: the mode
+       files hold it by case analysis and the layout constraints made it a
+       false path. A slow select at the start of a test would block the
+       first March write to a macro and report a false fail.
+     - serious
+     - No macro is enabled on either side of its multiplexer at the first
+       edge after the select changes, so the layout times the select as a
+       two-cycle path (setup 2, hold 1). The rule is stated in Dunbarton-DSER
+       Block Specification, section 7.
+     - Select checker bound into every SRAM wrapper, in every bench run (38
+       changes in test=mbist, 2 in test=tables). test=mbist on the routed
+       netlist (run 20).
+   * - F3
+     - The router left 324 markers at the 162 pins on the notch edges (runs
+       03, 09 and 11), which the chip level reads in the routed database,
+       although the sign-off routing check passed.
+     - minor
+     - F3_FIX
+     - F3_RUN
+   * - F4
+     - The cell count (63,030 at freeze against the estimate of 50,000) was
+       explained by the written-word map and the bank queues, but nothing
+       gave the reason that fixes the lane count.
+     - minor
+     - Each lane reads its own 512-entry descriptor copy in two 256x64
+       macros, so only two lanes keep the specified 16 macros. Stated in
+       Dunbarton-DSER Block Specification, section 1.
+     - Run 01 (first synthesis).
+   * - F5
+     - Three mutants survived and were argued unreachable without a test.
+     - minor
+     - A directed case was tried for each, and none reaches the ports under
+       legal use. Each survivor has an equivalence argument from a design
+       invariant, and the invariant is asserted in every run (Testbench,
+       section 6).
+     - Answer, position and ring base checkers, each seen failing on a broken
+       copy of the RTL.

@@ -62,6 +62,8 @@ rm -rf "$out_dir/image"
 
 printf '%-18s  %-9s  %-9s  %-6s  %-4s  %s\n' macro fail expected cycles pass result
 misses=0
+longest=0
+cycle_limit=8000
 for index in "${!names[@]}"; do
     name=${names[$index]}
     bit=${bits[$index]}
@@ -96,10 +98,14 @@ for index in "${!names[@]}"; do
     fi
     [[ $result != ok ]] && misses=$(( misses + 1 ))
     printf '%-18s  %-9s  %-9s  %-6s  %-4s  %s, %d s\n' "$name" "$fail_bits" "$expected" "$cycles" "$pass" "$result" "$seconds"
+    if [[ $cycles =~ ^[0-9]+$ ]] && (( cycles > longest )); then
+        longest=$cycles
+    fi
 done
 
-if (( misses != 0 )); then
-    echo "mbist gate: FAIL, $misses of ${#names[@]} runs missed the expected fail bits, logs in $out_dir"
+summary="memory test, $(basename "$design"): ${#names[@]} runs, longest $longest cycles (at most $cycle_limit)"
+if (( misses != 0 || longest > cycle_limit )); then
+    echo "$summary, $misses missed the expected fail bits, logs in $out_dir: FAIL"
     exit 1
 fi
-echo "mbist gate: PASS, ${#names[@]} of ${#names[@]} runs gave the expected fail bits"
+echo "$summary, each gave the expected fail bits: pass"

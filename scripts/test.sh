@@ -74,8 +74,9 @@ if step_passed place; then
     step xprop-netlists make xprop
     step scan-shift make scan-shift
     step scan-shift-fault make scan-shift-fault
+    step mbist-gate make mbist-gate MBIST_NETLIST=build/flow/8_place.v
 else
-    for name in netlist equiv early floorplan-check pin-order-check xprop-netlists scan-shift scan-shift-fault; do
+    for name in netlist equiv early floorplan-check pin-order-check xprop-netlists scan-shift scan-shift-fault mbist-gate; do
         skip "$name" "the layout through placement failed"
     done
 fi
@@ -83,6 +84,10 @@ step floorplan-check-bad make floorplan-check-bad
 step pin-order-check-bad make pin-order-check-bad
 step abstract-check-bad make abstract-check-bad
 step sdc-check-bad make sdc-check-bad
+step xprop-bad make xprop-bad
+step slvt-check-bad make slvt-check-bad
+step port-clocks-bad make port-clocks-bad
+step mbist-gate-bad make mbist-gate-bad MBIST_NETLIST=rtl
 
 # ------------------------------------------------------------------------------
 # Summary
