@@ -26,9 +26,12 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # The memory test select is left free, so both sides of every SRAM multiplexer
-# are timed. The select itself holds still in both modes, so its own paths
-# into the multiplexers are not timed.
-set_false_path -from [get_pins {u_mbist.running*/CLK}]
+# are timed. The select gets two cycles: test enables are registered a cycle
+# after sequencing starts, and the select falls only after the enables and
+# reads have been idle. A testbench assertion holds every macro enable idle on
+# both sides of the multiplexers in the cycle after each change of the select.
+set_multicycle_path -setup 2 -from [get_pins {u_mbist.running*/CLK}]
+set_multicycle_path -hold  1 -from [get_pins {u_mbist.running*/CLK}]
 
 # ------------------------------------------------------------------------------
 # Environment, interfaces and crossings
