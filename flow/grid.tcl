@@ -51,18 +51,36 @@ add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ------------------------------------------------------------------------------
-# Macro grid
+# Macro grids
 # ------------------------------------------------------------------------------
 # The SRAMs bring their supply on M4 rails across the whole macro. M5 straps
 # over each macro pick them up and hand them to the core's M6 straps. Its halo
 # is half the rows' one, so the core straps reach the first rail beside it.
 
-define_pdn_grid -name sram -macro -cells $macro_names -halo {1.0 1.0 1.0 1.0} -voltage_domains CORE -grid_over_boundary
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram_256x64} -halo {1.0 1.0 1.0 1.0} \
+    -voltage_domains CORE -grid_over_boundary
 
 add_pdn_stripe -grid sram -layer M5 -width 0.120 -spacing 0.384 -pitch 2.688 -offset 1.344
 
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The frame stack and the type table each draw 4.4 mW through a few square
+# microns, below an M9 strap of each net. Under the large macros' grid the
+# frame stack hung on a few single-cut M4 to M5 and M5 to M6 vias and one M7
+# strap a net, which gave 3.5% drop. These two macros get wide M5 at half the
+# pitch and their own M6 and M7 straps, so that every via level has many cuts.
+define_pdn_grid -name sram_small -macro -cells {fakeram7_128x64 fakeram_32x46} -halo {1.0 1.0 1.0 1.0} \
+    -voltage_domains CORE -grid_over_boundary
+
+add_pdn_stripe -grid sram_small -layer M5 -width 0.312 -spacing 0.360 -pitch 1.344 -offset 0.336
+add_pdn_stripe -grid sram_small -layer M6 -width 0.544 -spacing 0.384 -pitch 2.688 -offset 0.672
+add_pdn_stripe -grid sram_small -layer M7 -width 0.544 -spacing 0.544 -pitch 2.688 -offset 0.672
+
+add_pdn_connect -grid sram_small -layers {M4 M5}
+add_pdn_connect -grid sram_small -layers {M5 M6} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram_small -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid sram_small -layers {M7 M8}
 
 pdngen
 
