@@ -12,8 +12,14 @@ foreach region [[ord::get_db_block] getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Case analysis holds the test pins still in every mode that the flow reads,
+# which keeps repair off their trees. They are left free for this repair, so
+# that scan_en, test_mode and the resets are all buffered as the wide nets
+# they are.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 improve_placement

@@ -98,6 +98,48 @@ foreach {name banks} $pairs {
 }
 
 # ------------------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------------------
+# Every port that reaches other logic gets a buffer beside its pin, so that
+# the chip level sees one known cell behind each pin. The test pins and resets
+# get one too, as the root of the tree that placement repair builds behind it.
+# The scan ports get theirs when the chains are stitched.
+
+set port_buffer BUFx2_ASAP7_75t_R
+
+proc is_buffer {inst} {
+    regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]
+}
+
+set port_buffers 0
+foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
+    set name [get_full_name $port]
+    if {[regexp {^scan_(in|out)\[} $name]} continue
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} continue
+    set bare 0
+    foreach term [$net getITerms] {
+        if {![is_buffer [$term getInst]]} {
+            set bare 1
+        }
+    }
+    if {!$bare} continue
+
+    set box [$bterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    if {[$bterm getIoType] eq "INPUT"} {
+        insert_buffer -buffer_cell $port_buffer -net [get_nets -of_objects $port] -location $location \
+            -buffer_name port_in -net_name port_in
+    } else {
+        insert_buffer -buffer_cell $port_buffer -load_pins $port -location $location \
+            -buffer_name port_out -net_name port_out
+    }
+    incr port_buffers
+}
+puts "place: $port_buffers port buffers"
+
+# ------------------------------------------------------------------------------
 # Global placement
 # ------------------------------------------------------------------------------
 # The L holds cells at 53%, so a target a little above that spreads them over

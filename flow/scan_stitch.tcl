@@ -662,11 +662,17 @@ foreach chain [lsort -integer $by_pin] {
     }
     lappend order {*}$chain_body($chain) $chain_tail($chain)
 
-    set scan_in [[$block findBTerm "scan_in\[$chain\]"] getNet]
-    if {$scan_in eq "NULL"} {
-        set scan_in [odb::dbNet_create $block "scan_in\[$chain\]"]
-        [$block findBTerm "scan_in\[$chain\]"] connect $scan_in
+    set scan_in_port [$block findBTerm "scan_in\[$chain\]"]
+    set port_net [$scan_in_port getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$chain\]"]
+        $scan_in_port connect $port_net
     }
+    set buffer [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] scan_in_buffer_$chain]
+    set scan_in [odb::dbNet_create $block scan_in_buffer_${chain}_y]
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $scan_in
+    place_near $buffer {*}$in_pin($chain)
     set previous ""
     set px [lindex $in_pin($chain) 0]
     set py [lindex $in_pin($chain) 1]
