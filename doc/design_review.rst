@@ -255,8 +255,13 @@ test, assertion or run that was added for each.
        ``scan_en`` slew there, after placement, hold repair, the clock tree
        and routing had been done without them.
      - serious
-     - F1_FIX
-     - F1_RUN
+     - Every port whose net reaches logic gets its buffer before global
+       placement, and each scan input when the chains are stitched. Placement
+       repair runs with ``scan_en`` and ``test_mode`` free, so their trees and
+       the reset trees are built there. The ECO repairs only the last misses
+       on extracted wires and reports what it changed.
+     - Run 14 (718 port buffers before placement; the ECO added 36 hold
+       buffers and resized 8 cells). Closing run, slack and electrical.
    * - F2
      - The memory test select (``u_mbist.running``) drives the multiplexers in
        front of all 16 macros and had no timed path in any mode: the mode
@@ -276,8 +281,13 @@ test, assertion or run that was added for each.
        03, 09 and 11), which the chip level reads in the routed database,
        although the sign-off routing check passed.
      - minor
-     - F3_FIX
-     - F3_RUN
+     - Not fixed. The router blocks the area outside a polygon die on every
+       layer, and each notch pin ends on that boundary. A check-only pass gave
+       324 markers with the L-shaped die and none with its bounding box, so the
+       object is the router's model of the outline and not a blockage of the
+       flow. The pins stay on their edges, and the item is listed as open.
+     - Run 14, the router's check-only passes. The sign-off routing check
+       passes.
    * - F4
      - The cell count (63,030 at freeze against the estimate of 50,000) was
        explained by the written-word map and the bank queues, but nothing

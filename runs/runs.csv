@@ -14,3 +14,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 13_gatesim,signoff,63030,12073,8442.1,11968.3,,,,,,,gatesim alone on the committed bench: 21 of 21 items; every run passes on both netlists from random and all-ones starts
 20_gate_mbist,gate simulation,63030,12073,8442.1,11968.3,,,,,,,memory test on the routed netlist of run 12: 17 of 17 runs with one fail bit per faulted macro; 2563 cycles on every level
 21_views,views,63030,12073,8442.1,11968.3,38.6,48.8,0.0,,,,views of the run 11 layout; SDC views read back at SS with the layout tool's extraction; Liberty readback 10 of 10 arcs at SS and FF
+14_grid_ports,final,63041,12073,,11968.3,30.9,,0.0,12.2,,324,small-macro grid; VDD drop at the frame stack 24.8 to 6.3 mV by sign-off's scripts on the run 12 placement; 718 port buffers before global placement; ECO adds 36 hold buffers; layout tool's extraction
