@@ -273,9 +273,9 @@ test, assertion or run that was added for each.
        edge after the select changes, so the layout times the select as a
        two-cycle path (setup 2, hold 1). The rule is stated in Dunbarton-DSER
        Block Specification, section 7.
-     - Select checker bound into every SRAM wrapper, in every bench run (38
-       changes in test=mbist, 2 in test=tables). test=mbist on the routed
-       netlist (run 20).
+     - Select checker bound into every SRAM wrapper, in the assertion run
+       over every bench run (38 changes in test=mbist, 2 in test=tables).
+       test=mbist on the routed netlist (run 20).
    * - F3
      - The router left 324 markers at the 162 pins on the notch edges (runs
        03, 09 and 11), which the chip level reads in the routed database,
@@ -304,5 +304,5 @@ test, assertion or run that was added for each.
        legal use. Each survivor has an equivalence argument from a design
        invariant, and the invariant is asserted in every run (Testbench,
        section 6).
-     - Answer, position and ring base checkers, each seen failing on a broken
-       copy of the RTL.
+     - Answer, position and ring base checkers in the assertion run, each
+       seen failing on a broken copy of the RTL.

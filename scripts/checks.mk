@@ -136,10 +136,10 @@ FINAL_SPEF     := $(BUILD)/11_final.spef
 SLVT_LIMIT     := 35
 PORT_WINDOW_PS := 30
 
-FINAL_CHECK_TARGETS := final-scan-shift final-xprop final-mbist-gate final-floorplan-check final-slvt-check \
-	final-port-clocks
+FINAL_CHECK_TARGETS := bound-checks final-scan-shift final-xprop final-mbist-gate final-floorplan-check \
+	final-slvt-check final-port-clocks
 
-.PHONY: $(FINAL_CHECK_TARGETS) final-scan-shift-fault xprop-bad slvt-check-bad port-clocks-bad
+.PHONY: $(FINAL_CHECK_TARGETS) final-scan-shift-fault xprop-bad slvt-check-bad port-clocks-bad bound-checks-bad
 
 $(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF): $(BUILD)/11_final.odb
 
@@ -170,6 +170,11 @@ final-xprop: $(FINAL_V)
 
 FINAL_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(BUILD)/4_pins.def \
 	--chains $(CHAIN_FILE) --settings $(FLOW_SETTINGS)
+
+# The assertions bound into the RTL, among them the rule that the two-cycle
+# path of the memory test select rests on, over every run of the bench
+bound-checks:
+	$(call final_check,bound_checks,scripts/bound_checks_sim.sh $(CHECKS)/bound_checks)
 
 final-mbist-gate: $(FINAL_V)
 	$(call final_check,mbist_gate,scripts/mbist_gate_sim.sh $(FINAL_V) $(MBIST_RUNS) $(FINAL_CHECKS)/mbist_gate)
@@ -210,6 +215,9 @@ endef
 
 xprop-bad:
 	$(call bad_case,xprop_bad,scripts/xprop_sim.sh tests/cases/xprop_bad/dser.v $(CHECKS)/xprop_bad,in_ready/wr_valid/done_valid [1-9][0-9]*.*: FAIL$$)
+
+bound-checks-bad:
+	$(call bad_case,bound_checks_bad,scripts/bound_checks_sim.sh $(CHECKS)/bound_checks_bad tests/cases/bound_checks_bad/select_fault.sv,: 2 of 10 runs failed: FAIL$$)
 
 slvt-check-bad:
 	$(call bad_case,slvt_bad,python3 scripts/check_vt.py tests/cases/slvt_bad/cells.def --limit $(SLVT_LIMIT),: 4 of 10 standard cells SLVT .*: FAIL$$)

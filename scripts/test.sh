@@ -59,6 +59,7 @@ step_passed() {
 signoff_groups=lock,design,bench,coverage,mutants
 step signoff-bench signoff run signoff/dser.toml --only "$signoff_groups" -j 8
 step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
+step bound-checks make bound-checks
 
 # ------------------------------------------------------------------------------
 # Layout through placement
@@ -88,6 +89,7 @@ step xprop-bad make xprop-bad
 step slvt-check-bad make slvt-check-bad
 step port-clocks-bad make port-clocks-bad
 step mbist-gate-bad make mbist-gate-bad MBIST_NETLIST=rtl
+step bound-checks-bad make bound-checks-bad
 
 # ------------------------------------------------------------------------------
 # Summary

@@ -4,8 +4,6 @@
 
 `timescale 1ns/1ps
 
-`include "bound_checks.svh"
-
 module dser_tb;
 
   // --------------------------------------------------------------------------
@@ -215,29 +213,7 @@ module dser_tb;
     reported++;
   endtask
 
-  // A netlist is flat, so the bound checkers have no instance in it.
-  task automatic bound_checks_report();
-    if (bound_checks::select_instances == 0)
-      $display("bound checks: no RTL hierarchy in this netlist, select changes and invariants not checked");
-    else if (bound_checks::select_instances != 16 || bound_checks::answer_instances != 1
-             || bound_checks::position_instances != 1 || bound_checks::ring_instances != 1)
-      fail($sformatf("bound checks on %0d macros, %0d crossings, %0d decoders, %0d drains",
-                     bound_checks::select_instances, bound_checks::answer_instances,
-                     bound_checks::position_instances, bound_checks::ring_instances));
-    else begin
-      $display("select changes checked: %0d (%0d rises, %0d falls) on 16 macros",
-               (bound_checks::select_rises + bound_checks::select_falls) / 16,
-               bound_checks::select_rises / 16, bound_checks::select_falls / 16);
-      $display("invariants checked: longest register answer %0d cycles, decoder past byte 31 only at the message end (%0d cycles), %0d DEST_BASE loads with no beat",
-               bound_checks::answer_longest, bound_checks::position_message_end,
-               bound_checks::ring_loads);
-    end
-    if (bound_checks::failures != 0)
-      fail($sformatf("%0d bound checks failed", bound_checks::failures));
-  endtask
-
   task automatic finish_bench();
-    bound_checks_report();
     if (error_count == 0) begin
       $display("checks done at %0.3f ns", $realtime);
       $display("BENCH PASS");

@@ -1,9 +1,10 @@
 // ----------------------------------------------------------------------------
-// bound_checks.svh  Assertions bound into the RTL hierarchy
+// bound_checks.sv  Assertions bound into the RTL hierarchy
 // ----------------------------------------------------------------------------
 
-// Each checker is bound into an RTL module by name. A netlist is flat, so
-// there the checkers have no instance and the testbench says so.
+// Each checker is bound into an RTL module by name. The sign-off bench may not
+// reach inside the design, so these run only in the project's own assertion
+// run (scripts/bound_checks_sim.sh), which adds this file to the bench.
 
 package bound_checks;
   int select_instances;
@@ -221,3 +222,31 @@ bind arena_drain ring_base_check u_ring_check (
   .ring_base_write (ring_base_write),
   .emit            (emit)
 );
+
+// ============================================================================
+// Report
+// ============================================================================
+
+module bound_checks_report;
+
+  final begin
+    if (bound_checks::select_instances != 16 || bound_checks::answer_instances != 1
+        || bound_checks::position_instances != 1 || bound_checks::ring_instances != 1)
+      $display("bound checks: bound on %0d macros, %0d crossings, %0d decoders, %0d drains: FAIL",
+               bound_checks::select_instances, bound_checks::answer_instances,
+               bound_checks::position_instances, bound_checks::ring_instances);
+    else begin
+      $display("select changes checked: %0d (%0d rises, %0d falls) on 16 macros",
+               (bound_checks::select_rises + bound_checks::select_falls) / 16,
+               bound_checks::select_rises / 16, bound_checks::select_falls / 16);
+      $display("invariants checked: longest register answer %0d cycles, decoder past byte 31 only at the message end (%0d cycles), %0d DEST_BASE loads with no beat",
+               bound_checks::answer_longest, bound_checks::position_message_end,
+               bound_checks::ring_loads);
+      $display("bound checks: %0d failed: %s", bound_checks::failures,
+               bound_checks::failures == 0 ? "pass" : "FAIL");
+    end
+  end
+
+endmodule
+
+bind dser_tb bound_checks_report u_bound_checks_report ();
