@@ -112,12 +112,11 @@ proc is_buffer {inst} {
 }
 
 set port_buffers 0
-foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
-    set name [get_full_name $port]
-    if {[regexp {^scan_(in|out)\[} $name]} continue
-    set bterm [$block findBTerm $name]
+foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    if {$name in {clk reg_clk} || [regexp {^scan_(in|out)\[} $name]} continue
     set net [$bterm getNet]
-    if {$net eq "NULL"} continue
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
     set bare 0
     foreach term [$net getITerms] {
         if {![is_buffer [$term getInst]]} {
@@ -126,6 +125,7 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     }
     if {!$bare} continue
 
+    set port [get_ports [string map {[ \\[ ] \\]} $name]]
     set box [$bterm getBBox]
     set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
     if {[$bterm getIoType] eq "INPUT"} {
@@ -138,6 +138,23 @@ foreach port [concat [all_inputs -no_clocks] [all_outputs]] {
     incr port_buffers
 }
 puts "place: $port_buffers port buffers"
+
+# Timing repair may take a buffer out of a late path, and three ready and
+# valid inputs came out bare that way. The net between each input's buffer
+# and its pin is kept from repair, and the buffer itself may still be resized.
+set kept 0
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [$bterm getIoType] ne "INPUT"} continue
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {[string match port_* [$inst getName]]} {
+            $net setDoNotTouch 1
+            incr kept
+        }
+    }
+}
+puts "place: $kept port buffers kept from repair"
 
 # ------------------------------------------------------------------------------
 # Global placement
