@@ -10,8 +10,8 @@ chip places eight instances, one for each receive queue group, each beside its
 RPC scheduler, which takes the notch of the L. The function, formats and
 budgets are given in Dunbarton-DSER Block Specification, and the ports,
 registers and results in Dunbarton-DSER Interface. The figures in these notes
-are from the layout of run 12 and its views (run 21). They are written again
-from the signed-off layout, (closing run).
+are from the closing layout, built and signed off from a clean checkout of
+commit 2eb8156 (run 17), and from its views (run 16).
 
 2 Clocks and resets
 ===================
@@ -31,11 +31,11 @@ both       as above               100 MHz      scan shift, one waveform from the
                                                tester
 ========== ====================== ============ ==================================
 
-The block's clock tree starts at each pin. The insertion delay that the timing
-views give for ``clk`` is 220 to 284 ps at SS and the mean arrival at the
-registers about 252 ps (run 21). The port registers of the left, right and
+The block's clock tree starts at each pin. The mean arrival of ``clk`` at the
+registers that the timing views give is 246.3 ps at SS and 148.4 ps at FF
+(run 16). The port registers of the left, right and
 notch edges are leaves of one trunk and reach within 30 ps of that mean
-(11.6 ps at most in run 12), so the chip can balance its tree to the pin
+(12.1 ps at most, run 17), so the chip can balance its tree to the pin
 against the mean.
 
 2.2 Resets
@@ -79,24 +79,24 @@ delay is 0. The chip's paths to and from each port must fit within the
 external delay.
 
 =============== ========== =========== ==============================================
-Interface       Clock      External    Margin of the timing views, SS / FF (run 21)
+Interface       Clock      External    Margin of the timing views, SS / FF (run 16)
                            delay
 =============== ========== =========== ==============================================
-ingress         clk        470 ps      ``in_data[0]`` setup 465 / 574 ps,
-                                       ``in_ready`` 227 / 451 ps
-write stream    clk        640 ps      ``wr_ready`` setup 79 / 273 ps,
-                                       ``wr_data[0]`` 319 / 412 ps
-completion      clk        530 ps      ``done_ready`` setup 160 / 385 ps,
-                                       ``done_valid`` 326 / 476 ps
-register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,329 / 2,400 ps,
-                                       ``reg_rdata[0]`` 2,284 / 2,383 ps
+ingress         clk        470 ps      ``in_data[0]`` setup 424 / 553 ps,
+                                       ``in_ready`` 275 / 465 ps
+write stream    clk        640 ps      ``wr_ready`` setup 50 / 260 ps,
+                                       ``wr_data[0]`` 239 / 374 ps
+completion      clk        530 ps      ``done_ready`` setup 146 / 371 ps,
+                                       ``done_valid`` 296 / 460 ps
+register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,327 / 2,399 ps,
+                                       ``reg_rdata[0]`` 2,283 / 2,383 ps
 scan and test   clk        588 ps      static in func and mbist
                 (shift)    (4 ns)      at 10 ns in scan shift
 =============== ========== =========== ==============================================
 
 The margin is what is left of the cycle after the external delay, the
 uncertainty (35 ps for setup) and the arc of the timing view. Hold margins of
-the same ports are 23 to 197 ps. The paths between ``clk`` and ``reg_clk``
+the same ports are 25 to 226 ps. The paths between ``clk`` and ``reg_clk``
 are bounded inside the block and need nothing at the chip level. The
 ``reg_rst_n`` to ``reg_ack`` path is not timed for setup, because the
 requester ignores ``reg_ack`` while it holds ``reg_rst_n``.
@@ -112,10 +112,9 @@ M2 and M5 to M9.
 The specification's limit of 3% static drop on each rail is the block's own
 share, from its M9 pins to its cells. Drops in a hierarchy add, so the chip
 grid must bring the supply to the block's M9 pins within the chip's total
-budget less this 3%. The block drew 101.6 mW in the workload run at TT, 84.8
-mW of it in the macros, and its own drop was 24.8 mV (3.54%) on ``VDD`` and
-18.5 mV on ``VSS`` (run 12). The ``VDD`` drop is over the block's share at the
-frame stack and is listed as a pending miss until the grid is closed. These
+budget less this 3%. The block drew 101.9 mW in the workload run at TT, 84.8
+mW of it in the macros, and its own drop was 4.3 mV (0.62%) on ``VDD`` and
+8.7 mV (1.24%) on ``VSS``, both at the frame stack (run 17). These
 power and drop figures rest on the typical-only SRAM views and are estimates.
 
 5 Test
@@ -124,7 +123,7 @@ power and drop figures rest on the typical-only SRAM views and are estimates.
 5.1 Scan
 --------
 
-The block has 32 scan chains of 377 or 378 flops (12,069 flops, run 12), 18 in
+The block has 32 scan chains of 377 or 378 flops (run 17), 18 in
 the upper leg and 14 in the lower. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, on the bottom edge. The scan flops have only an inverting
 output, so the data inverts from flop to flop along a chain. Chain 14 begins
@@ -223,7 +222,7 @@ test           bottom, y 0               ``scan_in[0]`` to ``scan_in[31]``,    M
 
 The pitch is the stretch over the number of pins less one. A pin next to a
 supply strap steps to the nearest free track, so four write stream pins stand
-up to 0.1 um out of order with their neighbour on the other layer (run 12).
+up to 0.1 um out of order with their neighbour on the other layer (run 17).
 
 8 Hand-off views
 ================

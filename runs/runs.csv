@@ -15,3 +15,6 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 20_gate_mbist,gate simulation,63030,12073,8442.1,11968.3,,,,,,,memory test on the routed netlist of run 12: 17 of 17 runs with one fail bit per faulted macro; 2563 cycles on every level
 21_views,views,63030,12073,8442.1,11968.3,38.6,48.8,0.0,,,,views of the run 11 layout; SDC views read back at SS with the layout tool's extraction; Liberty readback 10 of 10 arcs at SS and FF
 14_grid_ports,final,63041,12073,,11968.3,30.9,,0.0,12.2,,324,small-macro grid; VDD drop at the frame stack 24.8 to 6.3 mV by sign-off's scripts on the run 12 placement; 718 port buffers before global placement; ECO adds 36 hold buffers; layout tool's extraction
+15_closing_attempts,signoff,63025,12073,,11968.3,40.2,,0.0,12.0,0,0,SIGNOFF FAIL: ir VSS 6.16% at the frame stack (no VSS M8 strap across it); electrical: 3 input ports without a buffer; first attempt stopped on the bench binding into the design
+16_closing_views,views,,,,11968.3,,,,,,,views of the closing layout; abstract check and Liberty readback 10 of 10 arcs at SS and FF
+17_closing,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,SIGNOFF PASS and 7 of 7 own checks from a clean checkout of 2eb8156; VDD 0.62% VSS 1.24%

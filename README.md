@@ -17,86 +17,75 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The block is **not signed off**. The last whole sign-off (run 12, on the
-layout of the RTL frozen at commit 9f1145a, built by the flow of commit
-6535e52) ended `SIGNOFF FAIL` with 26 checks passed and two failed:
+The block is **signed off**. `make signoff` on a clean checkout of commit
+2eb8156 rebuilt it from synthesis to GDS and ended `SIGNOFF PASS` from the
+sign-off command (28 checks passed, the rest not applicable) with all 7 of
+the project's own checks passing (run 17, recorded in `runs/signoff.csv`).
+The release bars (`signoff run signoff/dser.toml --release`) have not yet
+been judged, and no release is tagged. CI (`make test`) passed 22 of 22
+steps on a clean clone of commit 041a8ac, which differs from 2eb8156 only in
+the layout scripts and the pending list.
 
-- IR drop on VDD is 3.54% against the specification's 3%, local to the frame
-  stack SRAM (VSS and every other macro pass). This is open.
-- The gate-level runs of `test=errors` stopped reading their case file,
-  which the bench sweep enlarged while that run was under way. The gate
-  simulation run alone on the committed bench (run 13) passes every run on
-  both netlists. This is closed.
-
-The IR drop stands in `signoff/pending`. Everything else passed in run 12: bench,
-coverage, mutants, size, equivalence, RTL match, structure, crossings,
-placement, macros, grid, routing, power, DRC, LVS, corners, parasitics,
-slack, clocks, electrical, sdc, constrained, exceptions and the goals. The
-block is flat, so flat timing across a hierarchy does not apply. The
-project's own checks that CI runs (scan shift through all 32 chains and its
-fault cases, the four-state simulation of the RTL and both netlists, the
-floorplan and scan targets and their bad case, equivalence of the placed
-netlist with the RTL, the early sign-off) passed on a clean clone of commit
-08eb29a, 11 of 11 steps in 15 minutes.
-
-The RTL was frozen at commit 9f1145a; the outline was set from that
-netlist (doc/spec.rst, section 9.1.1). Review findings, their fixes and the
-runs that cover them are in `doc/design_review.rst`; the run history is in
-`runs/`.
+Run 17 closed what run 12 had left open: static drop at the frame stack
+(VDD 3.54% to 0.62%, VSS 1.24%) through a grid of the small macros' own and
+M8 straps across them (runs 14 and 15), port buffers placed before global
+placement and kept from repair, a two-cycle path for the memory test select
+with the assertion that it rests on, and shift hold repaired on the routed
+database. `signoff/pending` is empty. The review of the implementation (F1
+to F5) is in `doc/design_review.rst`, section 3.
 
 ### Open items and known weaknesses
 
-- IR drop on VDD at the frame stack, 3.54% against 3% (run 12). One fix was
-  tried (M7 straps at 5.376 um, from 4.66%); denser M5 straps over the small
-  macros is the next one.
-- The cell count is 63,030 at RTL freeze against the plan's estimate of
-  50,000 (inside the locked ceiling of 100,000). The written-word map and the
-  four-entry arena bank queues are most of the difference; the planned size
-  was corrected, not the design.
-- The router reports 324 markers of its own at the 162 notch pins, where it
-  reads the notch as an obstruction. The sign-off routing check does not
-  count them and passes (run 12).
-- Three mutants survive (tb/README.rst, section 6, gives why each cannot be
-  seen at the ports under legal use).
+- The router reports 324 markers of its own at the 162 notch pins. It blocks
+  the area outside an L-shaped die on every layer, and each notch pin ends on
+  that boundary; with the die set to its bounding box the same check reports
+  none (run 14). The sign-off routing and DRC checks pass, and the pins stay
+  on their edges.
+- Three mutants survive. No directed case reaches them under legal use at the
+  ports, and the invariant that makes each one equivalent is asserted in the
+  assertion run (tb/README.rst, section 6).
+- The bound assertions, among them the rule behind the two-cycle path of the
+  memory test select, run only in the project's own assertion run, because
+  the sign-off bench may not reach inside the design.
 - A metastable register crossing is not simulated. The crossing's structure
-  is held by the sign-off crossings check, and the reset and request cases
-  by test=reset_reg and test=reset_core.
+  is held by the sign-off crossings check, and the reset and request cases by
+  test=reset_reg and test=reset_core.
 - Power, IR drop and SRAM path timing rest on the macros' typical views and
   on the specification's macro power figures, so they are estimates.
-- The pin order of each edge, `doc/pin_order.txt`, is a copy of the flow's
-  listing from the layout of run 12; `make floorplan` writes it again to
-  `build/flow/4_pins.pins`, and no check compares the two yet.
+- The cell count is 63,025 at synthesis against the plan's estimate of 50,000
+  (inside the locked ceiling of 100,000). The written-word map and the arena
+  bank queues make most of the difference, and the two lanes are fixed by the
+  macro set (doc/spec.rst, section 1).
 
 ## Targets
 
-The figures below come from the whole sign-off of run 12 unless the source
-column says otherwise; `runs/` holds each run's record. Setup is at SS
-(0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths, power and drop rest on
-the macros' typical views and are estimates.
+The figures below come from run 17, the closing run on commit 2eb8156,
+unless the source column says otherwise; `runs/` holds each run's record.
+Setup is at SS (0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths, power
+and drop rest on the macros' typical views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func | 850 MHz at SS | +49.6 ps | run 12 |
-| core clock, setup, mbist | 850 MHz at SS | +58.9 ps | run 12 |
-| scan shift, setup | 100 MHz | +1,460.7 ps | run 12 |
-| hold, every mode | at FF, 8 ps uncertainty | +10.8 ps | run 12 |
-| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 12 |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 12 |
-| port registers off the mean arrival | within 5% of the period (plan: 30 ps) | 11.6 ps | run 12 |
-| clock skew, insertion delay | none (plan: port registers within 30 ps) | 26.2 ps, 248.4 ps at SS | run 12 |
-| SLVT share | at most 35% of cells | 1.6% | run 11 |
-| starting utilization | 53% | 53.16% | floorplan check, commit 08eb29a |
-| signal layers | M1 to M7 | M2 to M7 | run 12 (routing) |
-| static IR drop | 3% per rail | VDD 3.54% (miss), VSS 2.6% | run 12 |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, 14 lower and 18 upper leg | floorplan check, commit 08eb29a |
-| memory test | all macros within 8,000 cycles | 2,563 cycles | bench, run 12; routed netlist, run 20 |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | bench, run 12 |
-| string bytes per cycle | at least 32 | 32.0 | bench, run 12 |
-| cells | planned 50,000, at most 100,000 | 63,030 synthesized, 72,182 placed | run 11 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 12 |
-| power | none | 101.6 mW (84.8 mW SRAMs, estimate) | run 12 |
-| coverage | 90% lines and branches | 99.9%, 99.7% | bench sweep, commit 2180764 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | bench sweep, commit 2180764 |
+| core clock, setup, func and mbist | 850 MHz at SS | +19.6 ps | run 17, commit 2eb8156 |
+| scan shift, setup | 100 MHz | +1,515.1 ps | run 17, commit 2eb8156 |
+| hold, every mode | at FF, 8 ps uncertainty | +13.1 ps | run 17, commit 2eb8156 |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 17, commit 2eb8156 |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack); 49.8 ps least margin in the timing views | runs 17 and 16, commit 2eb8156 |
+| port registers off the mean arrival | within 30 ps | 12.1 ps (own check), 11.7 ps (sign-off) | run 17, commit 2eb8156 |
+| SLVT share | at most 35% of cells | 1.1% (779 of 74,072) | run 17, commit 2eb8156 |
+| starting utilization | 53% | 53.18% | run 17, commit 2eb8156 |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 17, commit 2eb8156 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 17, commit 2eb8156 |
+| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 17, commit 2eb8156 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 17, commit 2eb8156 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 17, commit 2eb8156 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 17, commit 2eb8156 |
+| string bytes per cycle | at least 32 | 32.0 | run 17, commit 2eb8156 |
+| cells | planned 50,000, at most 100,000 | 63,025 synthesized, 74,072 placed | run 17, commit 2eb8156 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 17, commit 2eb8156 |
+| power | none | 101.9 mW (84.8 mW SRAMs, estimate) | run 17, commit 2eb8156 |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 17, commit 2eb8156 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 17, commit 2eb8156 |
 
 ## Build and test
 
@@ -106,20 +95,38 @@ layout, simulation and equivalence tools named in `tools/README.rst`, which
 also gives their versions and the step that each runs. The ASAP7 platform is
 read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make test`. It runs the sign-off command's lock, design,
-bench and mutant checks, the four-state simulation of the RTL, the flow
-through placement, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed DEF, the floorplan and scan target check, the
-four-state simulation of both netlists and the scan shift simulation, and
-closes with a line `N passed, M failed`. CI runs it through `.ci/run`.
+The test command is `make test`, which CI runs through `.ci/run`. It runs the
+sign-off command's lock, design, bench, coverage and mutant checks, the
+four-state simulation of the RTL, the assertion run, the flow through
+placement, equivalence of the placed netlist with the RTL, the early
+sign-off on the placed DEF, the floorplan and scan target check, the pin
+order check, the four-state simulation of both netlists, the scan shift
+simulation and its fault cases, the memory test on the placed netlist, and
+the bad case of every check of the project's own. It closes with a line
+`N passed, M failed`.
+
+`make signoff` is the whole sign-off. From a clean checkout it synthesizes
+the block and runs every layout stage, the ECO and the GDS merge, then the
+sign-off command on the final database and GDS (extra arguments in
+`SIGNOFF_ARGS`, for example `--record`), then the project's own checks: the
+assertion run, and on the routed netlist and layout the scan shift through
+all 32 chains, the four-state reset simulation, the memory test with a fault
+in each macro, the floorplan, scan and signal layer targets, the SLVT share
+and the clock arrival at the port registers. Every check runs whatever the
+command's verdict, prints one line with its figure and the specification's
+bar, and keeps its log in `build/final_checks/`. The target ends with one
+summary line and passes only with SIGNOFF PASS and every check passing. It
+runs outside CI and takes about 50 minutes and 21 GB.
 
 | target | what it does |
 |---|---|
 | `make synth` | synthesis to `build/flow/synth/dser.v` |
 | `make place`, `cts`, `route`, `final` | the layout stages, each saving a database and a DEF in `build/flow/` |
 | `make timing`, `clocks`, `picture` | reports of a stage, clock arrivals by edge, the layout picture |
-| `make views` | hand-off views: GDS, LEF, Liberty (SS, FF), netlist, SPEF, SDC in `build/views/` |
-| `make signoff` | the whole sign-off run on the final database and GDS |
+| `make views` | hand-off views: GDS, L-shaped LEF, Liberty (SS, FF), netlist, SPEF, SDC by mode in `build/views/` |
+| `make liberty-readback`, `abstract-check` | checks of the timing views and the abstract |
+| `make signoff` | the whole sign-off: build to GDS, the sign-off command and the own checks |
+| `make bound-checks` | the bench runs with the assertions bound into the RTL |
 | `make mbist-gate` | the memory test on the routed netlist, good and with a fault in each macro (`MBIST_NETLIST` for another netlist) |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
 
