@@ -260,8 +260,10 @@ test, assertion or run that was added for each.
        repair runs with ``scan_en`` and ``test_mode`` free, so their trees and
        the reset trees are built there. The ECO repairs only the last misses
        on extracted wires and reports what it changed.
-     - Run 14 (718 port buffers before placement; the ECO added 36 hold
-       buffers and resized 8 cells). Closing run, slack and electrical.
+     - Runs 14 and 17 (718 port buffers before placement; in run 17 the
+       final ECO changed no cell, while the shift hold repair on the routed
+       database added 1,096 hold buffers, listed as a weakness). Run 17,
+       slack and electrical.
    * - F2
      - The memory test select (``u_mbist.running``) drives the multiplexers in
        front of all 16 macros and had no timed path in any mode: the mode

@@ -49,6 +49,14 @@ Cell area                   10,390 um2     10,554 um2
 DRC beyond stock, LVS       0, 7 of 7      0, 7 of 7
 =========================== ============== ==============
 
+On the routed database, the stage that repairs hold in scan shift inserted
+1,096 hold buffers and resized 146 cells, and the final ECO then changed no
+cell. In the layout of run 14, before the M8 mesh moved, the same stage had
+inserted 34. So many late hold buffers mean that the shift hold repair ahead
+of routing (flow/shift_hold.tcl, on placement estimates) leaves most shift
+hold misses to the routed database. That is a weakness of the flow that this
+run did not analyse further, although every hold check passed at sign-off.
+
 The setup margin fell by 30 ps. The worst path now starts at the
 ``wr_ready`` port, whose port buffer timing repair may no longer remove. The
 router's own 324 markers at the notch pins remain (run 14). Power, drop and

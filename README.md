@@ -41,6 +41,9 @@ to F5) is in `doc/design_review.rst`, section 3.
   that boundary; with the die set to its bounding box the same check reports
   none (run 14). The sign-off routing and DRC checks pass, and the pins stay
   on their edges.
+- The shift hold repair on the routed database added 1,096 hold buffers in
+  run 17, so the hold repair ahead of routing leaves most shift hold misses
+  to it. Every hold check passes at sign-off, but the cause was not analysed.
 - Three mutants survive. No directed case reaches them under legal use at the
   ports, and the invariant that makes each one equivalent is asserted in the
   assertion run (tb/README.rst, section 6).
