@@ -1,0 +1,18 @@
+# ------------------------------------------------------------------------------
+# layout_repair.tcl  Timing repair on extracted wires of a routed block
+# ------------------------------------------------------------------------------
+# The layout scripts call repair_on_extracted_wires. It runs the layout tool's
+# own routed repair, which extracts, repairs, reroutes the touched nets and
+# undoes a round that loses.
+
+# repair_on_extracted_wires ROUNDS SETUP_MARGIN HOLD_MARGIN RULES ?design?
+# With design 0 the repair leaves slew and capacitance alone.
+proc repair_on_extracted_wires {rounds setup_margin hold_margin rules {design 1}} {
+    set options [list -rounds $rounds -setup_margin $setup_margin -hold_margin $hold_margin \
+        -extract_args [list -ext_model_file $rules] \
+        -route_args {-bottom_routing_layer M2 -top_routing_layer M7}]
+    if {!$design} {
+        lappend options -skip_design
+    }
+    repair_routed_timing {*}$options
+}
