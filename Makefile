@@ -77,8 +77,8 @@ $(eval $(call stage,8_place,place_detail,$(BUILD)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,cts,$(BUILD)/8_place.odb))
 $(eval $(call stage,9_shift_hold,shift_hold,$(BUILD)/9_cts.odb,constraints/shift.sdc,FLOW_SDC=constraints/shift.sdc))
 $(eval $(call stage,10_route,route,$(BUILD)/9_shift_hold.odb))
-$(eval $(call stage,10_shift_eco,shift_eco,$(BUILD)/10_route.odb,constraints/shift.sdc,FLOW_SDC=constraints/shift.sdc))
-$(eval $(call stage,11_final,final,$(BUILD)/10_shift_eco.odb))
+$(eval $(call stage,10_shift_eco,shift_eco,$(BUILD)/10_route.odb,constraints/shift.sdc tools/layout_repair.tcl,FLOW_SDC=constraints/shift.sdc))
+$(eval $(call stage,11_final,final,$(BUILD)/10_shift_eco.odb,tools/layout_repair.tcl))
 
 floorplan: $(BUILD)/4_pins.odb
 place:     $(BUILD)/8_place.odb

@@ -28,9 +28,8 @@ foreach net [$block getNets] {
 set eco_setup_margin 10
 set eco_hold_margin  12
 
-repair_routed_timing -rounds 3 -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+source tools/layout_repair.tcl
+repair_on_extracted_wires 3 $eco_setup_margin $eco_hold_margin $rules
 
 # ------------------------------------------------------------------------------
 # What the ECO changed

@@ -9,8 +9,7 @@
 
 set rules $platform_dir/rcx_patterns.rules
 
-repair_routed_timing -rounds 2 -hold_margin 12 -skip_design \
-    -extract_args [list -ext_model_file $rules] \
-    -route_args {-bottom_routing_layer M2 -top_routing_layer M7}
+source tools/layout_repair.tcl
+repair_on_extracted_wires 2 0 12 $rules 0
 
 report_worst_slack -min
