@@ -18,3 +18,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 15_closing_attempts,signoff,63025,12073,,11968.3,40.2,,0.0,12.0,0,0,SIGNOFF FAIL: ir VSS 6.16% at the frame stack (no VSS M8 strap across it); electrical: 3 input ports without a buffer; first attempt stopped on the bench binding into the design
 16_closing_views,views,,,,11968.3,,,,,,,views of the closing layout; abstract check and Liberty readback 10 of 10 arcs at SS and FF
 17_closing,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,SIGNOFF PASS and 7 of 7 own checks from a clean checkout of 2eb8156; VDD 0.62% VSS 1.24%
+18_release,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,release bars on 2eb8156: SIGNOFF PASS 29 passed; tagged v1.0

@@ -21,10 +21,10 @@ The block is **signed off**. `make signoff` on a clean checkout of commit
 2eb8156 rebuilt it from synthesis to GDS and ended `SIGNOFF PASS` from the
 sign-off command (28 checks passed, the rest not applicable) with all 7 of
 the project's own checks passing (run 17, recorded in `runs/signoff.csv`).
-The release bars (`signoff run signoff/dser.toml --release`) have not yet
-been judged, and no release is tagged. CI (`make test`) passed 22 of 22
-steps on a clean clone of commit 041a8ac, which differs from 2eb8156 only in
-the layout scripts and the pending list.
+The release bars also passed on that checkout, and the commit is tagged
+`v1.0` (section Release 1.0). CI (`make test`) passed 22 of 22 steps in
+about 18 minutes on a clean clone of commit 4089681, which adds only records
+and documents to 2eb8156.
 
 Run 17 closed what run 12 had left open: static drop at the frame stack
 (VDD 3.54% to 0.62%, VSS 1.24%) through a grid of the small macros' own and
@@ -59,6 +59,17 @@ to F5) is in `doc/design_review.rst`, section 3.
   (inside the locked ceiling of 100,000). The written-word map and the arena
   bank queues make most of the difference, and the two lanes are fixed by the
   macro set (doc/spec.rst, section 1).
+
+## Release 1.0
+
+Release 1.0 is commit 2eb8156, tagged `v1.0`. On a clean clone of it,
+`make signoff` gave `SIGNOFF PASS dser: 28 passed` from the command and 7 of
+7 own checks (run 17), and `signoff run signoff/dser.toml --release` then gave
+`SIGNOFF PASS dser: 29 passed` (run 18). The hand-off views are described in
+`doc/integration.rst`, the memory test in `doc/memory_test.rst` and the pin
+order in `doc/pin_order.txt`. What stays open is listed above. Commit cf3f514,
+after the release, moved the layout tool's own repair command behind the tool
+include, with the same final DEF; the release runs were not repeated on it.
 
 ## Targets
 
