@@ -9,10 +9,10 @@
 # The register handshake crosses through two-flop synchronizers while address
 # and data are held. Its paths are bounded to one core period, so the held
 # words settle before the synchronized request is seen.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks reg_clk] -to [get_clocks clk]
 
 # Acknowledge and read data return through the same handshake, bounded alike.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # The clocks have no phase relation, so hold between them is not checked.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
@@ -26,7 +26,7 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 
 # Both resets assert asynchronously and release through reset synchronizers,
 # so only their wire to the synchronizers is bounded.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 
 # A reset pin has no hold relation to either clock.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]

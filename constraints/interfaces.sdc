@@ -16,10 +16,10 @@ set register_reference [at_mean_arrival reg_clk]
 set ingress_inputs  [get_ports {in_valid in_data[*] in_bytes[*] in_start in_end in_type[*]}]
 set ingress_outputs [get_ports {in_ready}]
 
-set_input_delay  {*}$core_reference -max 470 $ingress_inputs
-set_input_delay  {*}$core_reference -min 0   $ingress_inputs
-set_output_delay {*}$core_reference -max 470 $ingress_outputs
-set_output_delay {*}$core_reference -min 0   $ingress_outputs
+set_input_delay  {*}$core_reference -max $ingress_delay $ingress_inputs
+set_input_delay  {*}$core_reference -min 0              $ingress_inputs
+set_output_delay {*}$core_reference -max $ingress_delay $ingress_outputs
+set_output_delay {*}$core_reference -min 0              $ingress_outputs
 
 # ------------------------------------------------------------------------------
 # clk: write stream to the memory fabric
@@ -28,10 +28,10 @@ set_output_delay {*}$core_reference -min 0   $ingress_outputs
 set write_inputs  [get_ports {wr_ready}]
 set write_outputs [get_ports {wr_valid wr_addr[*] wr_data[*] wr_mask[*]}]
 
-set_input_delay  {*}$core_reference -max 640 $write_inputs
-set_input_delay  {*}$core_reference -min 0   $write_inputs
-set_output_delay {*}$core_reference -max 640 $write_outputs
-set_output_delay {*}$core_reference -min 0   $write_outputs
+set_input_delay  {*}$core_reference -max $write_delay $write_inputs
+set_input_delay  {*}$core_reference -min 0            $write_inputs
+set_output_delay {*}$core_reference -max $write_delay $write_outputs
+set_output_delay {*}$core_reference -min 0            $write_outputs
 
 # ------------------------------------------------------------------------------
 # clk: completion to the RPC scheduler
@@ -40,10 +40,10 @@ set_output_delay {*}$core_reference -min 0   $write_outputs
 set completion_inputs  [get_ports {done_ready}]
 set completion_outputs [get_ports {done_valid done_seq[*] done_offset[*] done_length[*] done_type[*] done_status[*]}]
 
-set_input_delay  {*}$core_reference -max 530 $completion_inputs
-set_input_delay  {*}$core_reference -min 0   $completion_inputs
-set_output_delay {*}$core_reference -max 530 $completion_outputs
-set_output_delay {*}$core_reference -min 0   $completion_outputs
+set_input_delay  {*}$core_reference -max $completion_delay $completion_inputs
+set_input_delay  {*}$core_reference -min 0                 $completion_inputs
+set_output_delay {*}$core_reference -max $completion_delay $completion_outputs
+set_output_delay {*}$core_reference -min 0                 $completion_outputs
 
 # ------------------------------------------------------------------------------
 # clk: scan and test pins held outside scan shift
@@ -52,10 +52,12 @@ set_output_delay {*}$core_reference -min 0   $completion_outputs
 set test_inputs  [get_ports {scan_in[*] scan_en test_mode}]
 set test_outputs [get_ports {scan_out[*]}]
 
-set_input_delay  {*}$core_reference -max 588 $test_inputs
-set_input_delay  {*}$core_reference -min 0   $test_inputs
-set_output_delay {*}$core_reference -max 588 $test_outputs
-set_output_delay {*}$core_reference -min 0   $test_outputs
+set test_delay [expr {$core_period / 2}]
+
+set_input_delay  {*}$core_reference -max $test_delay $test_inputs
+set_input_delay  {*}$core_reference -min 0           $test_inputs
+set_output_delay {*}$core_reference -max $test_delay $test_outputs
+set_output_delay {*}$core_reference -min 0           $test_outputs
 
 # ------------------------------------------------------------------------------
 # reg_clk: register port

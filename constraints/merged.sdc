@@ -8,8 +8,10 @@
 # Clocks
 # ------------------------------------------------------------------------------
 
-create_clock -name clk     -period 1176 [get_ports clk]
-create_clock -name reg_clk -period 5000 [get_ports reg_clk]
+source constraints/grade.sdc
+
+create_clock -name clk     -period $core_period [get_ports clk]
+create_clock -name reg_clk -period 5000         [get_ports reg_clk]
 
 set_clock_uncertainty -setup 35 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
