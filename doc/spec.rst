@@ -570,10 +570,13 @@ follows either change: the first test operation is registered one cycle after
 the select rises, the last one ends two cycles before it falls, and the
 functional side is idle by the start conditions of section 8 on both sides of
 the test. A macro can therefore take the select's new value one cycle late
-without effect, and the layout times the paths from the select to the macros
-as two-cycle paths. A testbench assertion checks the rule at every change of
-the select in every run. The sign-off modes hold the select by case analysis
-(0 in func, 1 in mbist).
+without effect, so the paths from the select to the macro pins are two-cycle
+paths (setup 2, hold 1). The select's other paths keep one cycle. A testbench
+assertion checks the rule at every change of the select in every run. The
+func constraints hold the select at 0 by case analysis. The mbist constraints
+leave it free and carry the two-cycle rule, so the select's changes at the
+start and end of a test are timed at sign-off and in the hand-off views, as in
+the layout.
 
 8 Memory test
 =============
