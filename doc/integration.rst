@@ -268,5 +268,8 @@ they are tighter there than the block's own timing.
 Each SDC names its port budgets against the clock pin of one register of the
 block that stands at the mean arrival. It sources no file and names no
 installed path, so it is used with the netlist and SPEF views as they are.
+The mbist SDC leaves the memory test select free and carries its two-cycle
+paths into the macro pins (Dunbarton-DSER Block Specification, section 7), so
+the start and end of a test are timed with that view, as at sign-off.
 With the Liberty view alone, the chip times the ports with the external delays
 of section 3.

@@ -257,8 +257,10 @@ mbist    clk 1.176 ns,            0          0        1, multiplexers on the
          reg_clk 5.0 ns                               test side
 ======== ======================== ========== ======== ==========================
 
-The select flop has only a QN output, so its case analysis is set on QN (1 in
-func, 0 in mbist). The modes are defined in Dunbarton-DSER Block
+The func constraints hold the select at 0 by case analysis, set on the QN
+output of its flop (1 on QN), which is its only output. The mbist constraints
+leave it free and time it as in section 6.2, so the test's start and end are
+timed as well as its operations. The modes are defined in Dunbarton-DSER Block
 Specification, section 7, and the clocks in section 10.1. In func the
 controller is clock-gated. Its clock gate opens only for the start pulse,
 while the test runs and during reset, so the controller is static and the
@@ -268,10 +270,12 @@ select holds every multiplexer on the functional side.
 ------------------------------
 
 Synthesis and layout close func and mbist in one pass, with the select left
-free so that both sides of every multiplexer are timed at 850 MHz. The path
-from the select register ``u_mbist.running`` through the multiplexers to the
-macro pins is timed as a two-cycle path (setup two cycles, hold at its usual
-edge). This holds because every macro enable is idle on both sides of the
+free so that both sides of every multiplexer are timed at speed. The mbist
+constraints of sign-off and of the hand-off views leave it free in the same
+way. The path from the select register ``u_mbist.running`` through the
+multiplexers to the macro pins is timed as a two-cycle path (setup two
+cycles, hold at its usual edge). Its other paths, into the controller and the
+register file, keep one cycle. This holds because every macro enable is idle on both sides of the
 multiplexers in the cycle in which the select changes and in the cycle
 after, that is, at the edge that launches the change and at the next edge.
 No macro takes an operation while the multiplexer outputs settle.
