@@ -26,15 +26,18 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low, which also leaves every clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# Input pins of the 16 macros
+set select_sinks [get_pins -filter "direction == input" {*.u_macro/*}]
+
 # The memory test select (the controller's running register) is left free, so
 # its changes at the start and end of a test are timed through every SRAM
 # multiplexer, as in the layout. Its paths into the macros get two cycles,
 # because no macro is enabled on either side of the multiplexers in the cycle
-# after the select changes (specification section 7). The assertion of
-# mbist_select_check, bound into every SRAM wrapper, checks that rule at every
-# change of the select. Its other paths keep one cycle.
-set select_sinks [get_pins -filter "direction == input" {*.u_macro/*}]
+# after the select changes (Dunbarton-DSER Block Specification, section 7).
+# The assertion of mbist_select_check, bound into every SRAM wrapper, checks
+# that rule at every change of the select. Its other paths keep one cycle.
 set_multicycle_path -setup 2 -from [get_pins {u_mbist.running*/CLK}] -to $select_sinks
+# Hold stays at the edge that launches the change.
 set_multicycle_path -hold  1 -from [get_pins {u_mbist.running*/CLK}] -to $select_sinks
 
 # ------------------------------------------------------------------------------

@@ -27,14 +27,17 @@ set_case_analysis 0 [get_ports test_mode]
 # Scan enable is low, which also leaves every clock gate to its own enable.
 set_case_analysis 0 [get_ports scan_en]
 
+# Input pins of the 16 macros
+set select_sinks [get_pins -filter "direction == input" {*.u_macro/*}]
+
 # The memory test select is left free, so both sides of every SRAM multiplexer
 # are timed. Its paths into the macros get two cycles: test enables are
 # registered a cycle after sequencing starts, and the select falls only after
 # the enables and reads have been idle. A testbench assertion holds every macro
 # enable idle on both sides of the multiplexers in the cycle after each change
 # of the select. Its other paths keep one cycle.
-set select_sinks [get_pins -filter "direction == input" {*.u_macro/*}]
 set_multicycle_path -setup 2 -from [get_pins {u_mbist.running*/CLK}] -to $select_sinks
+# Hold stays at the edge that launches the change.
 set_multicycle_path -hold  1 -from [get_pins {u_mbist.running*/CLK}] -to $select_sinks
 
 # ------------------------------------------------------------------------------
