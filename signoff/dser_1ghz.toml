@@ -1,0 +1,35 @@
+# ------------------------------------------------------------------------------
+# dser_1ghz.toml  Sign-off configuration of the 1 GHz speed grade
+# ------------------------------------------------------------------------------
+
+include = ["signoff/dser_1ghz.limits.toml", "signoff/dser_block.toml"]
+design  = "build/flow_1ghz/design.json"
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+# The functional and memory test constraints take the core period and port
+# budgets of the grade that DSER_GRADE names. Scan shift has no grade.
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+vars = { DSER_GRADE = "1ghz" }
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+vars = { DSER_GRADE = "1ghz" }
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow_1ghz/synth/dser.v"
+def   = "build/flow_1ghz/11_final.def"
+gds   = "build/flow_1ghz/dser.gds"
