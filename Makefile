@@ -5,16 +5,32 @@
 include tools/tools.mk
 
 TOP     := dser
-BUILD   := build/flow
+
+# ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# GRADE selects the core period and port budgets (850mhz or 1ghz). The 850 MHz
+# grade keeps the unsuffixed folders and configuration of the release, and the
+# 1 GHz grade builds and signs off beside it. Every tool reads the grade from
+# DSER_GRADE, through which the constraints pick their values.
+
+GRADE ?= 850mhz
+ifeq ($(filter $(GRADE),850mhz 1ghz),)
+$(error GRADE must be 850mhz or 1ghz, not $(GRADE))
+endif
+GRADE_SUFFIX := $(if $(filter 850mhz,$(GRADE)),,_$(GRADE))
+export DSER_GRADE := $(GRADE)
+
+BUILD   := build/flow$(GRADE_SUFFIX)
 SYNTHED := $(BUILD)/synth
 # The sources are those that sign-off reads, in the order it reads them.
 SOURCES := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 NETLIST ?= $(SYNTHED)/$(TOP).v
 # Synthesis and layout close func and mbist together; sign-off reads each mode.
 SDC     := constraints/merged.sdc
-SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
 
-.PHONY: all synth floorplan place cts route final timing clocks picture views signoff early test clean FORCE \
+.PHONY: all synth floorplan place cts route final timing clocks picture views signoff early early-synth test clean FORCE \
 	abstract-check abstract-check-bad sdc-check-bad liberty-readback liberty-readback-bad
 all: place
 
@@ -72,7 +88,7 @@ $(eval $(call stage,3_grid,grid,$(BUILD)/2_macros.odb))
 $(eval $(call stage,4_pins,pins,$(BUILD)/3_grid.odb))
 $(eval $(call stage,5_scan_swap,scan_hook,$(BUILD)/4_pins.odb,$(wildcard flow/scan_swap.tcl),FLOW_SCAN=scan_swap))
 $(eval $(call stage,6_global_place,place_global,$(BUILD)/5_scan_swap.odb))
-$(eval $(call stage,7_scan_stitch,scan_hook,$(BUILD)/6_global_place.odb,$(wildcard flow/scan_stitch.tcl),FLOW_SCAN=scan_stitch))
+$(eval $(call stage,7_scan_stitch,scan_hook,$(BUILD)/6_global_place.odb,$(wildcard flow/scan_stitch.tcl),FLOW_SCAN=scan_stitch SCAN_CHAIN_FILE=$(CHAIN_FILE)))
 $(eval $(call stage,8_place,place_detail,$(BUILD)/7_scan_stitch.odb))
 $(eval $(call stage,9_cts,cts,$(BUILD)/8_place.odb))
 $(eval $(call stage,9_shift_hold,shift_hold,$(BUILD)/9_cts.odb,constraints/shift.sdc,FLOW_SDC=constraints/shift.sdc))
@@ -122,11 +138,14 @@ PICTURE_STAGE ?= 11_final
 $(BUILD)/$(PICTURE_STAGE).png: $(BUILD)/$(PICTURE_STAGE).odb flow/picture.tcl
 	PICTURE_DEF=$(BUILD)/$(PICTURE_STAGE).def PICTURE_PNG=$@ $(call viewer_run,flow/picture.tcl) > $(BUILD)/picture.log 2>&1
 
-# The README's picture is the routed layout in 32 colours, to keep it small.
-doc/layout.png: $(BUILD)/11_final.png
+# The README's picture is the routed layout of the 850 MHz grade in 32
+# colours, to keep it small. The 1 GHz grade's goes beside it.
+PICTURE_DOC := doc/layout$(GRADE_SUFFIX).png
+
+$(PICTURE_DOC): $(BUILD)/11_final.png
 	$(call image_pack,$<,$@)
 
-picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),doc/layout.png)
+picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),$(PICTURE_DOC))
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -135,7 +154,7 @@ picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),
 # with it. Each session loads one corner, and the SS one also writes the
 # netlist, the abstract and the parasitics.
 
-VIEWS     := build/views
+VIEWS     := build/views$(GRADE_SUFFIX)
 VIEWS_DB  := $(BUILD)/11_final.odb
 MODES     := func shift mbist
 GDS_LEFS   = $(shell tclsh flow/kit_lefs.tcl)
@@ -257,8 +276,22 @@ liberty-readback-bad: $(VIEWS)/dser_ss.lib scripts/liberty_readback.tcl
 # Sign-off
 # ------------------------------------------------------------------------------
 
-early: $(BUILD)/8_place.odb
+# The 1 GHz configuration reads a copy of the design description with the core
+# clock at the grade's period, which the bench and the power run apply.
+ifneq ($(GRADE_SUFFIX),)
+GRADE_DESIGN := $(BUILD)/design.json
+
+$(GRADE_DESIGN): design.json constraints/grade_$(GRADE).sdc scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py --grade-sdc constraints/grade_$(GRADE).sdc --out $@
+endif
+
+early: $(BUILD)/8_place.odb $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(BUILD)/8_place.def -j $(THREADS)
+
+# The same on the synthesized netlist, before the scan ports exist
+early-synth: $(SYNTHED)/$(TOP).v $(GRADE_DESIGN)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTHED)/$(TOP).v -j $(THREADS)
 
 # The whole sign-off: the command on the final database and GDS, then every
 # check of the project's own on the final layout, in that order. The checks
@@ -268,7 +301,7 @@ SIGNOFF_ARGS ?=
 
 .PHONY: signoff-command
 
-signoff-command: $(BUILD)/11_final.odb $(BUILD)/dser.gds synth
+signoff-command: $(BUILD)/11_final.odb $(BUILD)/dser.gds synth $(GRADE_DESIGN)
 	@mkdir -p $(FINAL_CHECKS)
 	@rm -f $(FINAL_CHECKS)/signoff.log $(FINAL_CHECKS)/verdict.txt
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(FINAL_CHECKS)/signoff.log

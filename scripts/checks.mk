@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
 # checks.mk  Scan, four-state, memory test and layout checks
 # ------------------------------------------------------------------------------
-# Included by the Makefile after BUILD, SYNTHED and NETLIST are set.
+# Included by the Makefile after GRADE_SUFFIX, BUILD, SYNTHED and NETLIST are
+# set. Each grade keeps its results in folders of its own.
 
-CHECKS      := build/dft
+CHECKS      := build/dft$(GRADE_SUFFIX)
 CHAIN_FILE  := $(BUILD)/scan_chains.txt
 PLACED_DEF  := $(BUILD)/8_place.def
 PLACED_V    := $(BUILD)/8_place.v
@@ -52,7 +53,7 @@ MBIST_RUNS    := tests/cases/mbist_gate/macros.txt
 MBIST_BAD     := tests/cases/mbist_gate_bad/macros.txt
 
 mbist-gate:
-	scripts/mbist_gate_sim.sh $(MBIST_NETLIST) $(MBIST_RUNS)
+	scripts/mbist_gate_sim.sh $(MBIST_NETLIST) $(MBIST_RUNS) $(CHECKS)/mbist_gate/$(basename $(notdir $(MBIST_NETLIST)))
 
 # Every run of the bad list must end as a miss on the fail bits it read, not
 # as a run without a result.
@@ -129,7 +130,7 @@ pin-order-check-bad:
 # These run on the routed block after its ECO. Each prints one line with its
 # figure against the target and keeps its log in FINAL_CHECKS.
 
-FINAL_CHECKS   := build/final_checks
+FINAL_CHECKS   := build/final_checks$(GRADE_SUFFIX)
 FINAL_DEF      := $(BUILD)/11_final.def
 FINAL_V        := $(BUILD)/11_final.v
 FINAL_SPEF     := $(BUILD)/11_final.spef
