@@ -1,9 +1,10 @@
 # ------------------------------------------------------------------------------
 # equiv.mk     Placed netlist against the RTL with eqcheck
 # ------------------------------------------------------------------------------
-# Included by the Makefile after BUILD, SYNTHED, SOURCES and TOP are set.
+# Included by the Makefile after GRADE_SUFFIX, BUILD, SYNTHED, SOURCES and TOP
+# are set.
 
-EQUIV_DIR := build/dft/equiv
+EQUIV_DIR := build/dft$(GRADE_SUFFIX)/equiv
 
 .PHONY: equiv
 
