@@ -16,7 +16,10 @@ link_design chip
 # Clocks, driver and load of the constraints
 # ------------------------------------------------------------------------------
 
-set period(clk)     1176
+# The core period and port budgets are those of the grade in DSER_GRADE.
+source constraints/grade.sdc
+
+set period(clk)     $core_period
 set period(reg_clk) 5000
 set setup_uncertainty 35
 set hold_uncertainty  8
@@ -60,18 +63,20 @@ foreach clock {clk reg_clk} {
 # ------------------------------------------------------------------------------
 # External delays of the constraints, in the func mode in which the chip runs.
 
-set samples {
-    ingress      in_data[0]     clk      470
-    ingress      in_ready       clk      470
-    write        wr_ready       clk      640
-    write        wr_data[0]     clk      640
-    completion   done_ready     clk      530
-    completion   done_valid     clk      530
+set test_delay [expr {$core_period / 2}]
+
+set samples [subst -nocommands {
+    ingress      in_data[0]     clk      $ingress_delay
+    ingress      in_ready       clk      $ingress_delay
+    write        wr_ready       clk      $write_delay
+    write        wr_data[0]     clk      $write_delay
+    completion   done_ready     clk      $completion_delay
+    completion   done_valid     clk      $completion_delay
     register     reg_wdata[0]   reg_clk  2500
     register     reg_rdata[0]   reg_clk  2500
-    test         scan_in[0]     clk      588
-    test         scan_out[0]    clk      588
-}
+    test         scan_in[0]     clk      $test_delay
+    test         scan_out[0]    clk      $test_delay
+}]
 
 # The arcs between the clock pin and a port of the block, in ps, by role.
 # Every arc must start at the rising clock edge.
