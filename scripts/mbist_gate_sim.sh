@@ -57,6 +57,18 @@ printf '%s\n' $define "$out_dir/cells.v" macros/*.sv $sources tb/mbist_gate_tb.s
 rm -rf "$out_dir/image"
 
 # ------------------------------------------------------------------------------
+# Core period of the speed grade
+# ------------------------------------------------------------------------------
+
+grade_sdc=constraints/grade_${DSER_GRADE:-850mhz}.sdc
+period_ps=$(sed -n -E 's/^set +core_period +([0-9.]+).*/\1/p' "$grade_sdc" 2>/dev/null || true)
+if [[ -z $period_ps ]]; then
+    echo "mbist gate: no core period in $grade_sdc: FAIL"
+    exit 1
+fi
+clk_period_ns=$(awk "BEGIN { print $period_ps / 1000 }")
+
+# ------------------------------------------------------------------------------
 # Simulation
 # ------------------------------------------------------------------------------
 
@@ -74,6 +86,7 @@ for index in "${!names[@]}"; do
         expected=$(printf '%04x' $(( 1 << bit )))
         plusargs=("+sram_fault=$name" "+expect_fail=$expected")
     fi
+    plusargs+=("+clk_period_ns=$clk_period_ns")
 
     log="$out_dir/$name.log"
     start=$SECONDS

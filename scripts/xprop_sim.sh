@@ -28,11 +28,24 @@ python3 scripts/cell_models.py --out "$out_dir/cells.v" $sources
 printf '%s\n' "$out_dir/cells.v" $sources macros/*.sv tb/xprop_tb.sv > "$out_dir/files.f"
 
 # ------------------------------------------------------------------------------
+# Core period of the speed grade
+# ------------------------------------------------------------------------------
+
+grade_sdc=constraints/grade_${DSER_GRADE:-850mhz}.sdc
+period_ps=$(sed -n -E 's/^set +core_period +([0-9.]+).*/\1/p' "$grade_sdc" 2>/dev/null || true)
+if [[ -z $period_ps ]]; then
+    echo "four-state: no core period in $grade_sdc: FAIL"
+    exit 1
+fi
+clk_period_ns=$(awk "BEGIN { print $period_ps / 1000 }")
+
+# ------------------------------------------------------------------------------
 # Run
 # ------------------------------------------------------------------------------
 
 status=0
-tools/fourstate.sh "$out_dir/files.f" xprop_tb "${SEED:-1}" > "$out_dir/xprop.log" 2>&1 || status=$?
+tools/fourstate.sh "$out_dir/files.f" xprop_tb "${SEED:-1}" "+clk_period_ns=$clk_period_ns" \
+    > "$out_dir/xprop.log" 2>&1 || status=$?
 grep -E "unknown|in_ready|reg_ack|BENCH|rror" "$out_dir/xprop.log" | tail -20
 
 # ------------------------------------------------------------------------------

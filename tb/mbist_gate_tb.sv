@@ -84,13 +84,22 @@ module mbist_gate_tb;
   // Clocks
   // ==========================================================================
 
-  localparam realtime CLK_PERIOD     = 1.176ns;
   localparam realtime REG_CLK_PERIOD = 5.0ns;
+
+  // The core period is the speed grade's (+clk_period_ns), by default that of
+  // the 850 MHz grade. It is set ahead of every initial block.
+  function automatic realtime grade_period();
+    real period_ns = 1.176;
+    void'($value$plusargs("clk_period_ns=%f", period_ns));
+    return period_ns * 1ns;
+  endfunction
+
+  realtime clk_period = grade_period();
 
   initial begin
     clk = 1'b0;
     #0.3ns;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    forever #(clk_period / 2) clk = ~clk;
   end
 
   initial begin

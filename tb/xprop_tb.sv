@@ -71,19 +71,28 @@ module xprop_tb;
   // Clocks
   // ==========================================================================
 
-  localparam realtime CLK_PERIOD     = 1.176ns;
   localparam realtime REG_CLK_PERIOD = 5.0ns;
+
+  // The core period is the speed grade's (+clk_period_ns), by default that of
+  // the 850 MHz grade. It is set ahead of every initial block.
+  function automatic realtime grade_period();
+    real period_ns = 1.176;
+    void'($value$plusargs("clk_period_ns=%f", period_ns));
+    return period_ns * 1ns;
+  endfunction
+
+  realtime clk_period = grade_period();
 
   initial begin
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2) clk = ~clk;
+    forever #(clk_period / 2) clk = ~clk;
   end
 
   // The register clock starts a third of a core period late, so that no
   // edges of the two clocks meet.
   initial begin
     reg_clk = 1'b0;
-    #(CLK_PERIOD / 3);
+    #(clk_period / 3);
     forever #(REG_CLK_PERIOD / 2) reg_clk = ~reg_clk;
   end
 
@@ -136,12 +145,12 @@ module xprop_tb;
     // Both resets at their minimum length, from a start of unknowns
     rst_n     = 1'b0;
     reg_rst_n = 1'b0;
-    #(CLK_PERIOD / 4);
+    #(clk_period / 4);
     checking = 1'b1;
     fork
       begin
         repeat (16) @(posedge clk);
-        #(CLK_PERIOD / 4);
+        #(clk_period / 4);
         rst_n = 1'b1;
       end
       begin
