@@ -81,6 +81,25 @@ else
         skip "$name" "the layout through placement failed"
     done
 fi
+
+# ------------------------------------------------------------------------------
+# Constraints of the 1 GHz grade
+# ------------------------------------------------------------------------------
+# The grade's constraints are held to its locked limits on its synthesized
+# netlist. A placement of the grade and the early run on its DEF would add
+# about ten minutes, against four for these two steps.
+
+step synth-1ghz make synth GRADE=1ghz
+if step_passed synth-1ghz; then
+    step early-1ghz make early-synth GRADE=1ghz
+else
+    skip early-1ghz "the synthesis at 1 GHz failed"
+fi
+
+# ------------------------------------------------------------------------------
+# Bad cases of the checks
+# ------------------------------------------------------------------------------
+
 step floorplan-check-bad make floorplan-check-bad
 step pin-order-check-bad make pin-order-check-bad
 step abstract-check-bad make abstract-check-bad
