@@ -25,6 +25,16 @@ if (( ${#runs[@]} == 0 )); then
     exit 1
 fi
 
+# The bench runs at the core period of the speed grade in DSER_GRADE, as the
+# sign-off runs it at the design description's.
+grade_sdc=constraints/grade_${DSER_GRADE:-850mhz}.sdc
+period_ps=$(sed -n -E 's/^set +core_period +([0-9.]+).*/\1/p' "$grade_sdc" 2>/dev/null || true)
+if [[ -z $period_ps ]]; then
+    echo "bound checks: no core period in $grade_sdc: FAIL"
+    exit 1
+fi
+period_ns=$(awk "BEGIN { print $period_ps / 1000 }")
+
 # ------------------------------------------------------------------------------
 # Runs
 # ------------------------------------------------------------------------------
@@ -35,7 +45,7 @@ for run in "${runs[@]}"; do
     name=$(echo "$run" | sed 's/^+test=//; s/ .*//')
     log="$out_dir/$name.log"
     # shellcheck disable=SC2086
-    tools/fourstate_cached.sh "$out_dir/cache" "$out_dir/files.f" dser_tb 1 $run > "$log" 2>&1
+    tools/fourstate_cached.sh "$out_dir/cache" "$out_dir/files.f" dser_tb 1 $run "+period_ns=$period_ns" > "$log" 2>&1
     status=$?
     verdict=$(grep -E '^bound checks: ' "$log" | tail -1)
     count=$(sed -n 's/^select changes checked: \([0-9]*\).*/\1/p' "$log" | tail -1)
