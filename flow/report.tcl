@@ -48,3 +48,18 @@ report_checks -path_delay min -scenes ff -format slack_only -digits 1
 report_checks -path_delay min -scenes ff -group_path_count 10 -format end -digits 1
 
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# ------------------------------------------------------------------------------
+# Memory test select in mbist
+# ------------------------------------------------------------------------------
+# The select's paths into the macros are two-cycle paths in this mode, so they
+# are listed apart from the paths that bind.
+
+if {[file rootname [file tail $::env(REPORT_SDC)]] eq "mbist"} {
+    set select_start [get_pins {u_mbist.running*/CLK}]
+    set macro_pins   [get_pins -filter "direction == input" {*.u_macro/*}]
+    puts "memory test select to the macros, setup at SS"
+    report_checks -path_delay max -scenes ss -from $select_start -to $macro_pins -group_path_count 5 -format end -digits 1
+    puts "memory test select to the macros, hold at FF"
+    report_checks -path_delay min -scenes ff -from $select_start -to $macro_pins -group_path_count 5 -format end -digits 1
+}
