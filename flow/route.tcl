@@ -13,12 +13,39 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 
 global_route -congestion_report_file [file rootname $::env(FLOW_OUTPUT)].congestion.rpt
 
-# Repair on global routes, with the routes of moved cells redone in place
+# ------------------------------------------------------------------------------
+# Scan shift beside func and mbist
+# ------------------------------------------------------------------------------
+# Shift is timed as a second mode at FF, so that the repair below also keeps
+# the paths that only shift checks. Setup repair of the merged modes takes
+# buffers out of the rst_n net, which in shift is a removal path into the core
+# reset synchronizer, and that loss was otherwise first seen on routed wires.
+# Naming the first mode drops the constraints read before, so the merged ones
+# are read again under it.
+
+set_mode merged
+read_sdc $::env(FLOW_SDC)
+set_propagated_clock [all_clocks]
+
+read_sdc -mode shift constraints/shift.sdc
+set_mode shift
+set_propagated_clock [all_clocks]
+define_scene shift_ff -mode shift -liberty [concat [kit_libraries FF $repair_flavors] $macro_libs]
+set_mode merged
+
+# ------------------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------------------
+# The routes of moved cells are redone in place. Hold gets the margin of the
+# ECOs on the routed database, which then meet only what detailed routing moves.
+
+set route_hold_margin 12
+
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
 repair_timing -setup
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin $route_hold_margin
 detailed_placement
 global_route -end_incremental
 
@@ -35,6 +62,7 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+report_checks -path_delay min -scenes shift_ff -group_path_count 3 -format end -digits 1
 set setup_slack [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold_slack  [sta::time_sta_ui [sta::worst_slack_cmd min]]
 if {$setup_slack < $route_setup_floor || $hold_slack < $route_hold_floor} {
