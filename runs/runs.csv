@@ -19,3 +19,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 16_closing_views,views,,,,11968.3,,,,,,,views of the closing layout; abstract check and Liberty readback 10 of 10 arcs at SS and FF
 17_closing,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,SIGNOFF PASS and 7 of 7 own checks from a clean checkout of 2eb8156; VDD 0.62% VSS 1.24%
 18_release,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,release bars on 2eb8156: SIGNOFF PASS 29 passed; tagged v1.0
+22_shift_hold,final,63025,12073,10486.8,11968.3,23.2,23.2,0.0,12.1,0,324,shift timed beside the merged modes on global routes; shift ECO 6 hold buffers (1096 in run 17); layout tool's extraction; sign-off slack check passed at +22.7 setup and +11.4 hold
