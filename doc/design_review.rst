@@ -308,3 +308,48 @@ test, assertion or run that was added for each.
        section 6).
      - Answer, position and ring base checkers in the assertion run, each
        seen failing on a broken copy of the RTL.
+
+4 Review of release 1.0
+=======================
+
+Release 1.0 was read again as a block hand-off, from the constraints, the
+layout scripts and the run records of its closing run. The findings G1 to G3
+are listed below in the same form as section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - G1
+     - The memory test select was timed as a two-cycle path in synthesis and
+       layout, but the sign-off mode files, and the hand-off SDC views written
+       from them, held it by case analysis (0 in func, 1 in mbist). Neither
+       sign-off nor a chip team timing the views ever timed the select, which
+       switches at speed when a test starts and ends.
+     - serious
+     - The mbist constraints leave the select free and give its paths into
+       the macro pins the layout's rule (setup 2, hold 1), resting on the
+       rule of Dunbarton-DSER Block Specification, section 7, and on the
+       select assertion. Its other paths keep one cycle, in the layout too.
+       Func keeps the case analysis.
+     - SELECT_RUN_PLACEHOLDER
+   * - G2
+     - The shift hold repair on the routed database inserted 1,096 hold
+       buffers and resized 146 cells in run 17, so shift hold was first
+       repaired after detailed routing, as an ECO on routed wires.
+     - minor
+     - HOLD_FIX_PLACEHOLDER
+     - HOLD_RUN_PLACEHOLDER
+   * - G3
+     - The README named release 1.0 by a tag that the landed repository does
+       not hold, so the release could not be found from it.
+     - minor
+     - The README keeps a releases table that names each release by its
+       commit, with its date, both verdict lines and its run record.
+     - README, section Releases.
+

@@ -17,22 +17,14 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The block is **signed off**. `make signoff` on a clean checkout of commit
-2eb8156 rebuilt it from synthesis to GDS and ended `SIGNOFF PASS` from the
-sign-off command (28 checks passed, the rest not applicable) with all 7 of
-the project's own checks passing (run 17, recorded in `runs/signoff.csv`).
-The release bars also passed on that checkout, and the commit is tagged
-`v1.0` (section Release 1.0). CI (`make test`) passed 22 of 22 steps in
-about 18 minutes on a clean clone of commit 4089681, which adds only records
-and documents to 2eb8156.
-
-Run 17 closed what run 12 had left open: static drop at the frame stack
-(VDD 3.54% to 0.62%, VSS 1.24%) through a grid of the small macros' own and
-M8 straps across them (runs 14 and 15), port buffers placed before global
-placement and kept from repair, a two-cycle path for the memory test select
-with the assertion that it rests on, and shift hold repaired on the routed
-database. `signoff/pending` is empty. The review of the implementation (F1
-to F5) is in `doc/design_review.rst`, section 3.
+The 850 MHz grade is **signed off** at release 1.0 (section Releases). The
+changes since then time the memory test select at sign-off in mbist, as the
+layout times it (Dunbarton-DSER Block Specification, section 7), repair scan
+shift hold on global routes before detailed routing (run 22), and add the
+1 GHz speed grade's build and sign-off configuration (`GRADE=1ghz`). The
+1 GHz grade is **not signed off**. `signoff/pending` is empty. The reviews
+are in `doc/design_review.rst`: the implementation in section 3 (F1 to F5),
+release 1.0 in section 4 (G1 to G3).
 
 ### Open items and known weaknesses
 
@@ -41,15 +33,16 @@ to F5) is in `doc/design_review.rst`, section 3.
   that boundary; with the die set to its bounding box the same check reports
   none (run 14). The sign-off routing and DRC checks pass, and the pins stay
   on their edges.
-- The shift hold repair on the routed database added 1,096 hold buffers in
-  run 17, so the hold repair ahead of routing leaves most shift hold misses
-  to it. Every hold check passes at sign-off, but the cause was not analysed.
 - Three mutants survive. No directed case reaches them under legal use at the
   ports, and the invariant that makes each one equivalent is asserted in the
-  assertion run (tb/README.rst, section 6).
+  assertion run (Testbench, section 6).
 - The bound assertions, among them the rule behind the two-cycle path of the
   memory test select, run only in the project's own assertion run, because
   the sign-off bench may not reach inside the design.
+- The last shift hold misses, between scan neighbours behind two different
+  clock gates of the aligner, are still repaired on the routed database
+  (6 to 20 hold buffers). A chain order that keeps each clock gate's
+  registers together would remove them and was not tried (run 22).
 - A metastable register crossing is not simulated. The crossing's structure
   is held by the sign-off crossings check, and the reset and request cases by
   test=reset_reg and test=reset_core.
@@ -58,18 +51,22 @@ to F5) is in `doc/design_review.rst`, section 3.
 - The cell count is 63,025 at synthesis against the plan's estimate of 50,000
   (inside the locked ceiling of 100,000). The written-word map and the arena
   bank queues make most of the difference, and the two lanes are fixed by the
-  macro set (doc/spec.rst, section 1).
+  macro set (Dunbarton-DSER Block Specification, section 1).
 
-## Release 1.0
+## Releases
 
-Release 1.0 is commit 2eb8156, tagged `v1.0`. On a clean clone of it,
-`make signoff` gave `SIGNOFF PASS dser: 28 passed` from the command and 7 of
-7 own checks (run 17), and `signoff run signoff/dser.toml --release` then gave
-`SIGNOFF PASS dser: 29 passed` (run 18). The hand-off views are described in
-`doc/integration.rst`, the memory test in `doc/memory_test.rst` and the pin
-order in `doc/pin_order.txt`. What stays open is listed above. Commit cf3f514,
-after the release, moved the layout tool's own repair command behind the tool
-include, with the same final DEF; the release runs were not repeated on it.
+Each release is named by its commit. The verdict lines come from
+`make signoff SIGNOFF_ARGS=--record` and then `signoff run signoff/dser.toml
+--release`, both on a clean checkout of that commit.
+
+| release | commit | date | make signoff | release bars | record |
+|---|---|---|---|---|---|
+| 1.0 | 2eb8156 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | runs 17, 18 |
+
+A tag `v1.0` was set on the machine of that run but is not part of the
+repository, so the commit is the release's name. The hand-off views are
+described in `doc/integration.rst`, the memory test in `doc/memory_test.rst`
+and the pin order in `doc/pin_order.txt`.
 
 ## Targets
 
@@ -116,7 +113,8 @@ placement, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, the floorplan and scan target check, the pin
 order check, the four-state simulation of both netlists, the scan shift
 simulation and its fault cases, the memory test on the placed netlist, and
-the bad case of every check of the project's own. It closes with a line
+the bad case of every check of the project's own, and the synthesis and
+early sign-off of the 1 GHz grade on its netlist. It closes with a line
 `N passed, M failed`.
 
 `make signoff` is the whole sign-off. From a clean checkout it synthesizes
@@ -143,6 +141,13 @@ runs outside CI and takes about 50 minutes and 21 GB.
 | `make bound-checks` | the bench runs with the assertions bound into the RTL |
 | `make mbist-gate` | the memory test on the routed netlist, good and with a fault in each macro (`MBIST_NETLIST` for another netlist) |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
+
+`GRADE` selects the speed grade: `850mhz`, the default, or `1ghz`. The
+constraints take the grade's core period and port budgets from
+`constraints/grade_GRADE.sdc`. The 1 GHz grade builds in `build/flow_1ghz/`,
+writes its views to `build/views_1ghz/` and its checks to
+`build/final_checks_1ghz/`, and signs off with `signoff/dser_1ghz.toml`, so
+`make signoff GRADE=1ghz` signs it off beside the 850 MHz grade.
 
 Stages rerun when the content of their inputs changes. `build/` is a link to
 a folder under `/var/cache` on the machines that run the flow; it is never
