@@ -337,14 +337,19 @@ are listed below in the same form as section 2.
        rule of Dunbarton-DSER Block Specification, section 7, and on the
        select assertion. Its other paths keep one cycle, in the layout too.
        Func keeps the case analysis.
-     - SELECT_RUN_PLACEHOLDER
+     - Run 23, mbist timing at sign-off and the select's paths in the mbist
+       timing report of the final layout. The mbist SDC view. Select checker
+       in the assertion run.
    * - G2
      - The shift hold repair on the routed database inserted 1,096 hold
        buffers and resized 146 cells in run 17, so shift hold was first
        repaired after detailed routing, as an ECO on routed wires.
      - minor
-     - HOLD_FIX_PLACEHOLDER
-     - HOLD_RUN_PLACEHOLDER
+     - The route stage times scan shift beside the merged modes at FF and
+       repairs hold there at the ECOs' 12 ps margin, and the ECOs on
+       extracted wires repair only the ends under their margin, without the
+       routed repair's padding of ends that meet it narrowly.
+     - Runs 22 and 23, hold buffers by stage.
    * - G3
      - The README named release 1.0 by a tag that the landed repository does
        not hold, so the release could not be found from it.
