@@ -11,7 +11,7 @@ set chain_count 32
 if {[info exists ::env(SCAN_CHAIN_COUNT)]} {
     set chain_count $::env(SCAN_CHAIN_COUNT)
 }
-set chain_file build/flow/scan_chains.txt
+set chain_file [file dirname $::env(FLOW_OUTPUT)]/scan_chains.txt
 if {[info exists ::env(SCAN_CHAIN_FILE)]} {
     set chain_file $::env(SCAN_CHAIN_FILE)
 }
