@@ -1,0 +1,164 @@
+.. ----------------------------------------------------------------------------
+.. speed_grade.rst  Timing closure of the 1 GHz speed grade
+.. ----------------------------------------------------------------------------
+
+=====================================
+Dunbarton-DSER 1 GHz Speed Grade
+=====================================
+
+1 Grade
+=======
+
+The 1 GHz grade is the same block as the 850 MHz grade, for an offload chip
+that clocks the core faster. Function, ports, the 16 macros, the L outline of
+47,478 um2 at most, the pin edges, the modes, scan and the memory test are
+unchanged. So are the per-cycle rates and the two known-risk bounds of
+Dunbarton-DSER Block Specification: the next-field recurrence closes in one
+cycle for two scalar fields, and a length-delimited tag reaches the next
+field's decode in at most four cycles, descriptor read included. Only the core
+clock and the core port budgets change, as listed below.
+
+================================ ============ ============
+Target                           850 MHz      1 GHz
+================================ ============ ============
+``clk`` period, SS and FF        1.176 ns     1.000 ns
+Ingress ``in_*``                 470 ps       400 ps
+Write stream ``wr_*``            640 ps       544 ps
+Completion ``done_*``            530 ps       451 ps
+Crossing and asynchronous bound  1.176 ns     1.000 ns
+SLVT share of the cells          35% at most  35% at most
+================================ ============ ============
+
+The register port (200 MHz), scan shift (100 MHz) and the uncertainty (35 ps
+setup, 8 ps hold) are those of the 850 MHz grade. Each grade has a layout of
+its own from the same RTL. The environment variable ``DSER_GRADE`` (``850mhz``,
+the default, or ``1ghz``) selects the period and budgets in the constraints of
+every mode and the grade's own layout settings in every layout stage, so
+synthesis, layout and the reports of one build all read one grade.
+
+2 Paths of the released layout at 1 GHz
+=======================================
+
+The released 850 MHz layout was timed with the func constraints of the 1 GHz
+grade, on its final database and extracted parasitics. It misses by 158.1 ps
+with a TNS of -106.6 ns, on 2,569 endpoints of 184 registers. The register
+groups fall into the classes listed below, each with the figures of its worst
+path. Logic is the delay of the path's gates other than buffers, and wire is
+the delay of its nets.
+
+=============================== ======== ========= ======= ===== ======== ===================
+Class, worst endpoints          Slack    Logic     Wire    Gates Distance Cause
+=============================== ======== ========= ======= ===== ======== ===================
+Decoder control from the field  -151 ps  880 ps    88 ps   27    11 um    logic depth
+lengths (``end_limit``,
+``d_valid``, ``error_code``,
+``position``,
+``message_fields``)
+Drain ring offset and space     -157 ps  948 ps    35 ps   25    22 um    logic depth
+from ``message_take``
+Type table and frame stack      -158 ps  764 ps    134 ps  20    156 um   macro access across
+addresses                                                                 the upper leg
+Arena write address and         -147 ps  744 ps    41 ps   22    114 um   macro access, read
+allocation pointer from the                                               data of the
+descriptor and type table reads                                           descriptor banks
+Clock-gate enables of the       -124 ps  633 ps    120 ps  20    45 um    skew, gate clocked
+ingress windows                                                           95 ps ahead of its
+                                                                          flops
+Arena bank addresses and map    -132 ps  519 ps    93 ps   13    64 um    fan-out, 381 ps of
+from the presence read-back                                               buffers
+Drain skid and write registers  -57 ps   116 ps    32 ps   4     189 um   port budget, wire
+behind ``wr_ready``                                                       and fan-out
+=============================== ======== ========= ======= ===== ======== ===================
+
+Every class but the last is set by the cells that synthesis chose for a
+period of 1.176 ns, with 750 to 950 ps of logic on paths of 20 to 27 gates.
+At 1 GHz a scan flop and the uncertainty leave about 800 ps for logic and
+wire, so these paths must first be built for the shorter period. The write
+stream paths lose 96 ps to the tighter budget. ``wr_ready`` has 456 ps less
+the setup time to reach the skid buffer's load enables, which span 322 bits
+and 190 um of the lower leg.
+
+3 Paths of the first 1 GHz placement
+====================================
+
+Synthesized at 1 GHz with the flow of the 850 MHz grade, the block has 63,463
+cells (63,041 at 850 MHz), and synthesis estimates a miss of 96 ps. After
+placement and its repair, every mode meets setup with ideal clocks (func and
+mbist +18.5 ps). The nearest classes are listed below.
+
+=============================== ======== ========= ======= ===== ======== ===================
+Class, worst endpoints          Slack    Logic     Wire    Gates Distance Cause
+=============================== ======== ========= ======= ===== ======== ===================
+``rst_n`` to ``wr_valid``       +18.5 ps 73 ps     110 ps  3     226 um   port budget, wire
+                                                                          across the leg
+Decoder ``end_limit``,          +23.5 ps 748 ps    64 ps   25    53 um    logic depth
+``error_code``
+Arena ``aw_ready``              +34.7 ps 716 ps    74 ps   20    50 um    logic depth
+Type table address              +37.8 ps 627 ps    150 ps  20    200 um   macro access
+Arena write address from the    +40.8 ps 598 ps    45 ps   21    108 um   macro access
+descriptor read
+Drain skid address behind       +58.4 ps 104 ps    48 ps   3     199 um   port budget, wire
+``wr_ready``
+=============================== ======== ========= ======= ===== ======== ===================
+
+The logic classes have lost 130 to 200 ps against the released layout, so
+the period is met by synthesis and repair alone at this stage. The margins are
+small, and the clock tree, routing and the write stream budget take the rest.
+
+4 Fixes
+=======
+
+The fixes are taken in the order below, the least disruptive first, and each
+is judged at placement and at the clock tree in func, mbist and shift before
+the layout is routed. A later fix is taken only for a class that the earlier
+ones leave missed.
+
+1. Synthesis at the 1 GHz period. Synthesis maps to LVT and RVT, as for the
+   850 MHz grade. This is the fix at the cause of the logic classes.
+2. Layout repair at the 1 GHz period, with the repair settings of the 850 MHz
+   grade. Placement, the clock tree, global routing and the final ECO each
+   repair setup and hold against the 1 GHz constraints.
+3. SLVT by repair only. Timing repair may swap a cell to SLVT where a path
+   misses, and synthesis maps no SLVT. The share is counted on the final
+   layout over every standard cell except fill, tap and decap cells. Mapping
+   SLVT in synthesis is taken only if repair leaves a logic class missed and
+   the share after routing stays under 35%.
+4. Floorplan and pin changes for the macro access and port classes, taken per
+   grade. The type table and the frame stack would move from the notch
+   toward the decoder, and the ``wr_`` pins would be spread to shorten the
+   skid buffer's enable tree.
+5. Register-bounded ports. Every port is already registered at the edge. A
+   register on ``wr_ready`` ahead of the skid buffer would need a third skid
+   entry to keep the rate, which is an RTL change.
+6. A register moved or added in the RTL, only with the path report that calls
+   for it. The next-field recurrence can take no register, since it must close
+   in one cycle. The type table read of a nested field sits in the third cycle
+   of the four-cycle bound and can take no register either. The drain's ring
+   compare and the arena's presence read-back lie outside both bounds and
+   could take a register. Any RTL change signs off the 850 MHz grade again.
+
+5 Settings per grade
+====================
+
+The layout settings that differ between the grades are listed below. The
+850 MHz grade keeps every setting of its release, so its layout is built as it
+was.
+
+=============================== ============ ==============================
+Setting                         850 MHz      1 GHz
+=============================== ============ ==============================
+Synthesis and layout period     1.176 ns     1.000 ns
+Threshold flavors of synthesis  LVT, RVT     LVT, RVT
+Repair flavors                  LVT, RVT,    LVT, RVT, SLVT
+                                SLVT
+Buffers on write data shared by none         one per macro, beside its pins
+macro pairs
+=============================== ============ ==============================
+
+The descriptor table is written through the register port, and synthesis at
+1 GHz drives the write data of all four descriptor banks and of the type table
+from one buffer a bit. After routing, the repair buffers of those nets stood
+east of lane 0 way 1, whose pins face west, so that macro no longer faced its
+logic. In the 1 GHz grade each macro on a net shared by two pairs gets a
+buffer of its own beside its pins before global placement, which keeps its
+write data in its pin channel.
