@@ -58,6 +58,77 @@ proc pin_cells {macro} {
     dict values $cells
 }
 
+# ------------------------------------------------------------------------------
+# Buffers on nets shared by macro pairs
+# ------------------------------------------------------------------------------
+# Where the grade asks for it, a net that reaches the macros of more than one
+# pair gets a buffer for each macro on it, beside that macro's pins. Each
+# buffer then joins its pair's logic below.
+
+set macro_buffer     BUFx2_ASAP7_75t_R
+set macro_buffer_gap 3.0
+
+if {$shared_macro_buffers} {
+    set pair_of {}
+    foreach {name banks} $pairs {
+        foreach bank $banks {
+            dict set pair_of $bank.u_macro $name
+        }
+    }
+
+    set shared {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set macro_terms {}
+        set groups {}
+        foreach term [$net getITerms] {
+            set inst [$term getInst]
+            if {![[$inst getMaster] isBlock] || ![$term isInputSignal] || [[$term getMTerm] getName] eq "clk"} continue
+            dict lappend macro_terms [$inst getName] $term
+            if {[dict exists $pair_of [$inst getName]]} {
+                dict set groups [dict get $pair_of [$inst getName]] 1
+            }
+        }
+        if {[dict size $groups] > 1} {
+            lappend shared $macro_terms
+        }
+    }
+
+    set macro_buffers 0
+    foreach macro_terms $shared {
+        dict for {name terms} $macro_terms {
+            set bbox [[$block findInst $name] getBBox]
+            lassign [[lindex $terms 0] getAvgXY] -> pin_x pin_y
+            if {2 * $pin_x < [$bbox xMin] + [$bbox xMax]} {
+                set x [expr {double([$bbox xMin]) / $dbu - $macro_buffer_gap}]
+            } else {
+                set x [expr {double([$bbox xMax]) / $dbu + $macro_buffer_gap}]
+            }
+            set pins [lmap term $terms {
+                get_pins [string map {[ \\[ ] \\]} "$name/[[$term getMTerm] getName]"]
+            }]
+            insert_buffer -buffer_cell $macro_buffer -load_pins $pins -location [list $x [expr {double($pin_y) / $dbu}]] \
+                -buffer_name macro_in -net_name macro_in
+
+            # Timing-driven placement drops buffers that it finds inside a
+            # net, so the buffer and its net to the macro are kept.
+            set net [[lindex $terms 0] getNet]
+            $net setDoNotTouch 1
+            foreach term [$net getITerms] {
+                if {[$term isOutputSignal]} {
+                    [$term getInst] setDoNotTouch 1
+                }
+            }
+            incr macro_buffers
+        }
+    }
+    puts "place: $macro_buffers macro buffers on [llength $shared] nets shared by macro pairs"
+}
+
+# ------------------------------------------------------------------------------
+# Regions of the macro pairs
+# ------------------------------------------------------------------------------
+
 set die_bottom [[$block getDieArea] yMin]
 foreach {name banks} $pairs {
     set macros [lmap bank $banks { $block findInst $bank.u_macro }]

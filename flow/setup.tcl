@@ -6,6 +6,18 @@ source flow/kit.tcl
 set_thread_count $::env(FLOW_THREADS)
 
 # ------------------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------------------
+# DSER_GRADE names the grade as in the constraints, 850mhz when it is unset.
+
+if {[info exists ::env(DSER_GRADE)]} {
+    set grade $::env(DSER_GRADE)
+} else {
+    set grade 850mhz
+}
+source flow/grade_$grade.tcl
+
+# ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 # Setup is closed at SS and hold at FF. The macros' typical views serve both.

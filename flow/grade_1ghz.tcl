@@ -1,0 +1,13 @@
+# ------------------------------------------------------------------------------
+# grade_1ghz.tcl  Layout settings of the 1 GHz grade
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Global placement
+# ------------------------------------------------------------------------------
+
+# Synthesis at 1 GHz drives the table write data of all four descriptor banks
+# and the type table from one buffer a bit, which stood on the far side of
+# lane 0 way 1 after routing, so that bank's pins no longer faced its logic.
+# Each macro on such a net gets a buffer of its own in its pin channel.
+set shared_macro_buffers 1
