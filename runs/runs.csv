@@ -19,3 +19,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 16_closing_views,views,,,,11968.3,,,,,,,views of the closing layout; abstract check and Liberty readback 10 of 10 arcs at SS and FF
 17_closing,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,SIGNOFF PASS and 7 of 7 own checks from a clean checkout of 2eb8156; VDD 0.62% VSS 1.24%
 18_release,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,release bars on 2eb8156: SIGNOFF PASS 29 passed; tagged v1.0
+23_released_1ghz,final,63025,12073,10553.8,11968.3,-158.1,,-106596.5,13.9,,,released 850 MHz layout timed at 1 GHz: 2569 endpoints of 184 registers fail; 750 to 950 ps of logic; first 1 GHz placement of 63463 cells meets at +18.5
+24_first_1ghz,final,63463,12073,10521.9,11968.3,11.8,11.8,0.0,10.6,0,324,1 GHz grade with the 850 MHz settings; sign-off slack electrical clocks PASS; floorplan check 34 of 35 (u_descriptor_l0w1 logic east); SLVT 2.8%
