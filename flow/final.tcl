@@ -29,6 +29,16 @@ set eco_setup_margin 10
 set eco_hold_margin  12
 
 source tools/layout_repair.tcl
+
+# Case analysis holds scan_en and test_mode in every step, so their trees are
+# never judged on routed wires. Where the grade asks for it, one round with
+# both pins free repairs their slew before the main rounds.
+if {$test_tree_repair} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_on_extracted_wires 1 $eco_setup_margin $eco_hold_margin $rules
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
+
 repair_on_extracted_wires 3 $eco_setup_margin $eco_hold_margin $rules
 
 # ------------------------------------------------------------------------------

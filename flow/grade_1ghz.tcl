@@ -11,3 +11,13 @@
 # lane 0 way 1 after routing, so that bank's pins no longer faced its logic.
 # Each macro on such a net gets a buffer of its own in its pin channel.
 set shared_macro_buffers 1
+
+# ------------------------------------------------------------------------------
+# Final ECO
+# ------------------------------------------------------------------------------
+
+# Timing-driven placement put one INVx1 of the scan enable tree behind ten
+# scan flops in the crowded ingress area. It read 217 ps there and 363 ps on
+# extracted wires, over the limit of 320 ps, so the final stage repairs the
+# test trees on extracted wires.
+set test_tree_repair 1
