@@ -153,6 +153,8 @@ Repair flavors                  LVT, RVT,    LVT, RVT, SLVT
                                 SLVT
 Buffers on write data shared by none         one per macro, beside its pins
 macro pairs
+Test trees repaired on          no           one round in the final stage
+extracted wires
 =============================== ============ ==============================
 
 The descriptor table is written through the register port, and synthesis at
@@ -162,3 +164,40 @@ east of lane 0 way 1, whose pins face west, so that macro no longer faced its
 logic. In the 1 GHz grade each macro on a net shared by two pairs gets a
 buffer of its own beside its pins before global placement, which keeps its
 write data in its pin channel.
+
+Case analysis holds ``scan_en`` and ``test_mode`` in every layout step, so
+their buffer trees are repaired on estimated wires in placement and never
+judged on routed wires. At 1 GHz one leaf of the scan enable tree in the
+crowded ingress area read 217 ps on estimated wires and 363 ps on extracted
+wires, against a limit of 320 ps. The final stage of the 1 GHz grade frees
+both pins for one round of the repair on extracted wires before its usual
+rounds.
+
+6 Results
+=========
+
+The figures of the 1 GHz layouts are listed below. Setup, hold, electrical
+and clocks are the sign-off command's, with the 1 GHz limits and every mode
+at ``DSER_GRADE=1ghz``. SLVT share, cells and the floorplan check are the
+project's own.
+
+=========================== ================== ==================
+Figure                      First layout       Grade layout
+=========================== ================== ==================
+Setup slack, func and mbist +11.8 ps           +31.5 ps
+Setup slack, shift          +1,442.4 ps        +1,582.1 ps
+Hold slack, every mode (FF) +10.6 ps           +8.7 ps
+Electrical                  pass               pass
+Clocks                      pass               not finished
+SLVT share                  2.8%               5.3%
+Standard cells              73,359             73,381
+Floorplan check             34 of 35           35 of 35
+=========================== ================== ==================
+
+Every timing target of the grade is met by synthesis and layout at the
+1 GHz period, with no RTL, floorplan or pin change and no SLVT in synthesis,
+so fixes 3 to 6 of section 4 were not needed. The worst setup paths of the
+grade layout are logic depth in the drain's ring offset and the decoder's
+skip distance, with 26 to 40 ps to spare by the layout tool. The 850 MHz
+grade was not rebuilt. Its settings select none of the grade's own steps,
+so its flow runs the commands of its release.
