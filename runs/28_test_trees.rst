@@ -1,14 +1,14 @@
 .. ----------------------------------------------------------------------------
-.. 27_test_trees.rst  Test trees repaired on extracted wires
+.. 28_test_trees.rst  Test trees repaired on extracted wires
 .. ----------------------------------------------------------------------------
 
-Run 27: test trees repaired on extracted wires
+Run 28: test trees repaired on extracted wires
 ==============================================
 
 The final stage of the 1 GHz grade now frees ``scan_en`` and ``test_mode``
 from case analysis for one round of the repair on extracted wires, ahead of
 its usual rounds, and holds them again after it. Only the final stage ran
-again, from run 25's routed database. The round found the 11 pins of run 25
+again, from run 26's routed database. The round found the 11 pins of run 26
 and mended them with one resized and one added cell::
 
     Routed: setup slack -2643.836, total -4670505.759, hold slack -5.326, pins at or over limits 11.
@@ -19,14 +19,14 @@ and mended them with one resized and one added cell::
 The setup figures of the free round count paths that only test mode
 enables, which no mode times at the core period, and the round left them
 alone as out of reach. Once the pins were held again the usual rounds found
-nothing to repair. The scan enable leaf of run 25 (``rebuffer1912``) reads
+nothing to repair. The scan enable leaf of run 26 (``rebuffer1912``) reads
 62.4 ps on extracted wires, and the layout tool reports no pin over a slew
 or capacitance limit with the test pins free.
 
 The figures by the layout tool's extraction are listed below.
 
 =========================== ============== ==============
-Figure                      Run 25         Run 27
+Figure                      Run 26         Run 28
 =========================== ============== ==============
 Setup slack, func, mbist    +26.3 ps       +26.3 ps
 Setup slack, shift          +1,532.9 ps    +1,532.9 ps

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
-.. 25_macro_buffers.rst  Own write data buffers of the descriptor banks
+.. 26_macro_buffers.rst  Own write data buffers of the descriptor banks
 .. ----------------------------------------------------------------------------
 
-Run 25: own write data buffers of the descriptor banks
+Run 26: own write data buffers of the descriptor banks
 ======================================================
 
-Run 24 met timing at 1 GHz but left lane 0 way 1 of the descriptor table
+Run 25 met timing at 1 GHz but left lane 0 way 1 of the descriptor table
 facing away from its logic, because the table write data reaches all four
 descriptor banks, and for 36 bits the type table, on one net a bit. In the
 1 GHz grade each macro on a net that reaches more than one macro pair now
@@ -24,8 +24,8 @@ build kept all 324.
 Lane 0 way 1 then has only its own buffers on its write data nets, all on the
 side of its pins::
 
-    run 24, 11_final.def  west 75  east 85 (wd_in)   15 of 16 facing
-    run 25, 11_final.def  west 74  east 0            16 of 16 facing
+    run 25, 11_final.def  west 75  east 85 (wd_in)   15 of 16 facing
+    run 26, 11_final.def  west 74  east 0            16 of 16 facing
 
 The placement of this build misses by 11.5 ps in func and mbist, on the reset
 to ``wr_valid`` port path across the lower leg, which the clock tree stage's
@@ -36,11 +36,11 @@ worst paths of the final layout are now logic depth::
     u_decoder.skip_distance  +36.8  logic 779.8  wire 24.7  21 gates  from u_decoder.child_end
     u_drain.ring_space       +40.0  logic 779.8  wire 35.7  24 gates  from u_arena.message_take
 
-The write stream registers behind ``wr_ready``, worst in run 24, have more
+The write stream registers behind ``wr_ready``, worst in run 25, have more
 than 45 ps. The figures by the layout tool's extraction are listed below.
 
 =========================== ============== ==============
-Figure                      Run 24         Run 25
+Figure                      Run 25         Run 26
 =========================== ============== ==============
 Setup slack, func, mbist    +12.3 ps       +26.3 ps
 Setup slack, shift          +1,397.1 ps    +1,532.9 ps
@@ -65,5 +65,5 @@ failed on the scan enable tree::
 The pins are the ten scan flops and one clock gate behind one INVx1 of the
 scan enable tree (``rebuffer1912``), which timing-driven global placement
 put in the ingress area by the left edge. The clocks check was stopped
-unfinished when run 26 began, so it is not judged here. Run 24's layout,
+unfinished when run 27 began, so it is not judged here. Run 25's layout,
 with other cells there, had passed electrical.

@@ -1,11 +1,11 @@
 .. ----------------------------------------------------------------------------
-.. 24_first_1ghz.rst  First routed layout of the 1 GHz grade
+.. 25_first_1ghz.rst  First routed layout of the 1 GHz grade
 .. ----------------------------------------------------------------------------
 
-Run 24: first routed layout of the 1 GHz grade
+Run 25: first routed layout of the 1 GHz grade
 ==============================================
 
-The placement of run 23 was taken through the clock tree, routing, the shift
+The placement of run 24 was taken through the clock tree, routing, the shift
 hold repairs and the final ECO with the 850 MHz grade's settings and the
 1 GHz constraints in every stage (``DSER_GRADE=1ghz make final
 BUILD=build/flow_1ghz``, 8 threads, about 12 minutes). Synthesis at the
@@ -41,14 +41,14 @@ it against 75 to the west. Each table write data bit reaches all four
 descriptor banks and, for 36 bits, the type table, on one net, so the
 buffers of those nets stand where the other macros pull them. Global
 routing's repair added most of them, since the check still passed after the
-clock tree (71 west, 60 east). The fix is run 25.
+clock tree (71 west, 60 east). The fix is run 26.
 
 The chain listing of this run was written into the 850 MHz grade's build
 folder, since the stitch stage named that folder. It now goes beside the
 stage's own database.
 
 =========================== ================ ================
-Figure                      Run 23 placement Run 24 final
+Figure                      Run 24 placement Run 25 final
 =========================== ================ ================
 Setup slack, func and mbist +18.5 ps         +11.8 ps
 Setup slack, shift          +1,472.2 ps      +1,442.4 ps

@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
-.. 23_released_1ghz.rst  Released layout and first placement at 1 GHz
+.. 24_released_1ghz.rst  Released layout and first placement at 1 GHz
 .. ----------------------------------------------------------------------------
 
-Run 23: released layout and first placement at 1 GHz
+Run 24: released layout and first placement at 1 GHz
 ====================================================
 
 The released 850 MHz layout (final database and its extracted parasitics)
