@@ -50,7 +50,7 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/run.tcl flow/setup.tcl flow/kit.tcl $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/run.tcl flow/setup.tcl flow/kit.tcl $(wildcard flow/grade_*.tcl) $(wildcard constraints/*.sdc)
 
 # ------------------------------------------------------------------------------
 # Synthesis
