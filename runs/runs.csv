@@ -20,6 +20,7 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 17_closing,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,SIGNOFF PASS and 7 of 7 own checks from a clean checkout of 2eb8156; VDD 0.62% VSS 1.24%
 18_release,signoff,63025,12073,10553.8,11968.3,19.6,19.6,0.0,13.1,0,0,release bars on 2eb8156: SIGNOFF PASS 29 passed; tagged v1.0
 22_shift_hold,final,63025,12073,10486.8,11968.3,23.2,23.2,0.0,12.1,0,324,shift timed beside the merged modes on global routes; shift ECO 6 hold buffers (1096 in run 17); layout tool's extraction; sign-off slack check passed at +22.7 setup and +11.4 hold
+23_release_1_1,signoff,63361,12073,10404.0,11968.3,44.0,44.0,0.0,7.8,0,0,SIGNOFF PASS and 7 of 7 own checks from a clean checkout of 56cac79; release bars SIGNOFF PASS 29 passed; shift ECO 20 hold buffers; select timed in mbist
 24_released_1ghz,final,63025,12073,10553.8,11968.3,-158.1,,-106596.5,13.9,,,released 850 MHz layout timed at 1 GHz: 2569 endpoints of 184 registers fail; 750 to 950 ps of logic; first 1 GHz placement of 63463 cells meets at +18.5
 25_first_1ghz,final,63463,12073,10521.9,11968.3,11.8,11.8,0.0,10.6,0,324,1 GHz grade with the 850 MHz settings; sign-off slack electrical clocks PASS; floorplan check 34 of 35 (u_descriptor_l0w1 logic east); SLVT 2.8%
 26_macro_buffers,final,63463,12073,10486.9,11968.3,31.5,31.5,0.0,8.8,0,324,own buffers on the table write data of each macro; floorplan check 35 of 35; sign-off slack PASS; electrical FAIL: 11 scan enable pins 0.363 ns (at most 0.32); SLVT 5.2%; clocks not run
