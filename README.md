@@ -17,12 +17,23 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The 850 MHz grade is **signed off** at release 1.0 (section Releases). The
-changes since then time the memory test select at sign-off in mbist, as the
-layout times it (Dunbarton-DSER Block Specification, section 7), repair scan
-shift hold on global routes before detailed routing (run 22), and add the
-1 GHz speed grade's build and sign-off configuration (`GRADE=1ghz`). The
-1 GHz grade is **not signed off**. `signoff/pending` is empty. The reviews
+The 850 MHz grade is **signed off** at release 1.1, commit 56cac79 (section
+Releases, run 23). Release 1.1 times the memory test select at sign-off in
+mbist, as the layout times it (Dunbarton-DSER Block Specification, section
+7), and repairs scan shift hold on global routes before detailed routing
+(run 22), so the shift ECO on the routed database inserted 20 hold buffers
+where release 1.0 inserted 1,096.
+
+The 1 GHz grade (`GRADE=1ghz`, section 1 GHz grade) is **not signed off**.
+Its layout meets every timing target of the grade (run 29: setup +34.1 ps,
+hold +7.6 ps, SLVT 4.9%, floorplan 35 of 35, commit f4e003d), but the locked
+sign-off bench fails its `reset_reg` run at a core period of exactly
+1.000 ns, a race of the bench's own checker, so its bench, coverage,
+gate-level, mutant and assertion runs stand in `signoff/pending`, and run 29
+ended SIGNOFF FAIL (coverage was listed only after it). `signoff/pending`
+holds only those rows. The 1 GHz release runs and release 2.0 are not done.
+The plan and results are in `doc/speed_grade.rst`, the picture in
+`doc/layout_1ghz.png`. The reviews
 are in `doc/design_review.rst`: the implementation in section 3 (F1 to F5),
 release 1.0 in section 4 (G1 to G3).
 
@@ -48,7 +59,7 @@ release 1.0 in section 4 (G1 to G3).
   test=reset_reg and test=reset_core.
 - Power, IR drop and SRAM path timing rest on the macros' typical views and
   on the specification's macro power figures, so they are estimates.
-- The cell count is 63,025 at synthesis against the plan's estimate of 50,000
+- The cell count is 63,361 at synthesis (run 23) against the plan's estimate of 50,000
   (inside the locked ceiling of 100,000). The written-word map and the arena
   bank queues make most of the difference, and the two lanes are fixed by the
   macro set (Dunbarton-DSER Block Specification, section 1).
@@ -62,6 +73,7 @@ Each release is named by its commit. The verdict lines come from
 | release | commit | date | make signoff | release bars | record |
 |---|---|---|---|---|---|
 | 1.0 | 2eb8156 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | runs 17, 18 |
+| 1.1 | 56cac79 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | run 23 |
 
 A tag `v1.0` was set on the machine of that run but is not part of the
 repository, so the commit is the release's name. The hand-off views are
@@ -70,33 +82,35 @@ and the pin order in `doc/pin_order.txt`.
 
 ## Targets
 
-The figures below come from run 17, the closing run on commit 2eb8156,
-unless the source column says otherwise; `runs/` holds each run's record.
-Setup is at SS (0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths, power
-and drop rest on the macros' typical views and are estimates.
+The figures below come from run 23, the closing run of release 1.1 on a
+clean checkout of commit 56cac79, unless the source column says otherwise;
+`runs/` holds each run's record. Setup is at SS (0.63 V, 100 C) with 5% OCV,
+hold at FF. SRAM paths, power and drop rest on the macros' typical views and
+are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 850 MHz at SS | +19.6 ps | run 17, commit 2eb8156 |
-| scan shift, setup | 100 MHz | +1,515.1 ps | run 17, commit 2eb8156 |
-| hold, every mode | at FF, 8 ps uncertainty | +13.1 ps | run 17, commit 2eb8156 |
-| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 17, commit 2eb8156 |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack); 49.8 ps least margin in the timing views | runs 17 and 16, commit 2eb8156 |
-| port registers off the mean arrival | within 30 ps | 12.1 ps (own check), 11.7 ps (sign-off) | run 17, commit 2eb8156 |
-| SLVT share | at most 35% of cells | 1.1% (779 of 74,072) | run 17, commit 2eb8156 |
-| starting utilization | 53% | 53.18% | run 17, commit 2eb8156 |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 17, commit 2eb8156 |
-| signal layers | M1 to M7 | M2 to M7, none above | run 17, commit 2eb8156 |
-| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 17, commit 2eb8156 |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 17, commit 2eb8156 |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 17, commit 2eb8156 |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 17, commit 2eb8156 |
-| string bytes per cycle | at least 32 | 32.0 | run 17, commit 2eb8156 |
-| cells | planned 50,000, at most 100,000 | 63,025 synthesized, 74,072 placed | run 17, commit 2eb8156 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 17, commit 2eb8156 |
-| power | none | 101.9 mW (84.8 mW SRAMs, estimate) | run 17, commit 2eb8156 |
-| coverage | 90% lines and branches | 99.9%, 99.7% | run 17, commit 2eb8156 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 17, commit 2eb8156 |
+| core clock, setup, func and mbist | 850 MHz at SS | +44.0 ps | run 23, commit 56cac79 |
+| memory test select into the macros, mbist | two-cycle path | +1,116.4 ps setup, +84.6 ps hold (layout tool) | run 23, commit 56cac79 |
+| scan shift, setup | 100 MHz | +1,442.8 ps | run 23, commit 56cac79 |
+| hold, every mode | at FF, 8 ps uncertainty | +7.8 ps | run 23, commit 56cac79 |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 23, commit 56cac79 |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 23, commit 56cac79 |
+| port registers off the mean arrival | within 30 ps | 11.0 ps (own check), 10.3 ps (sign-off) | run 23, commit 56cac79 |
+| SLVT share | at most 35% of cells | 1.5% (1,053 of 72,219) | run 23, commit 56cac79 |
+| starting utilization | 53% | 53.23% | run 23, commit 56cac79 |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 23, commit 56cac79 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 23, commit 56cac79 |
+| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 23, commit 56cac79 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 23, commit 56cac79 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 23, commit 56cac79 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 23, commit 56cac79 |
+| string bytes per cycle | at least 32 | 32.0 | run 23, commit 56cac79 |
+| cells | planned 50,000, at most 100,000 | 63,361 synthesized, 72,219 placed | run 23, commit 56cac79 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 23, commit 56cac79 |
+| power | none | 101.7 mW (84.8 mW SRAMs, estimate) | run 23, commit 56cac79 |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 23, commit 56cac79 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 23, commit 56cac79 |
 
 ## Build and test
 
