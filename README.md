@@ -24,7 +24,7 @@ mbist, as the layout times it (Dunbarton-DSER Block Specification, section
 (run 22), so the shift ECO on the routed database inserted 20 hold buffers
 where release 1.0 inserted 1,096.
 
-The 1 GHz grade (`GRADE=1ghz`, section 1 GHz grade) is **not signed off**.
+The 1 GHz grade (`GRADE=1ghz`) is **not signed off**.
 Its layout meets every timing target of the grade (run 29: setup +34.1 ps,
 hold +7.6 ps, SLVT 4.9%, floorplan 35 of 35, commit f4e003d), but the locked
 sign-off bench fails its `reset_reg` run at a core period of exactly
