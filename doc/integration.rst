@@ -10,8 +10,10 @@ chip places eight instances, one for each receive queue group, each beside its
 RPC scheduler, which takes the notch of the L. The function, formats and
 budgets are given in Dunbarton-DSER Block Specification, and the ports,
 registers and results in Dunbarton-DSER Interface. The figures in these notes
-are from the closing layout, built and signed off from a clean checkout of
-commit 2eb8156 (run 17), and from its views (run 16).
+are those of the 850 MHz grade at release 2.0, built and signed off from a
+clean checkout of commit 45cfb5e (run 30), with its views written on the same
+checkout. Its layout is the same as that of release 1.1. Section 9 gives the
+1 GHz grade.
 
 2 Clocks and resets
 ===================
@@ -32,10 +34,10 @@ both       as above               100 MHz      scan shift, one waveform from the
 ========== ====================== ============ ==================================
 
 The block's clock tree starts at each pin. The mean arrival of ``clk`` at the
-registers that the timing views give is 246.3 ps at SS and 148.4 ps at FF
-(run 16). The port registers of the left, right and
+registers that the timing views give is 257.3 ps at SS and 153.5 ps at FF
+(run 30). The port registers of the left, right and
 notch edges are leaves of one trunk and reach within 30 ps of that mean
-(12.1 ps at most, run 17), so the chip can balance its tree to the pin
+(11.0 ps at most, run 30), so the chip can balance its tree to the pin
 against the mean.
 
 2.2 Resets
@@ -79,24 +81,24 @@ delay is 0. The chip's paths to and from each port must fit within the
 external delay.
 
 =============== ========== =========== ==============================================
-Interface       Clock      External    Margin of the timing views, SS / FF (run 16)
+Interface       Clock      External    Margin of the timing views, SS / FF (run 30)
                            delay
 =============== ========== =========== ==============================================
-ingress         clk        470 ps      ``in_data[0]`` setup 424 / 553 ps,
-                                       ``in_ready`` 275 / 465 ps
-write stream    clk        640 ps      ``wr_ready`` setup 50 / 260 ps,
-                                       ``wr_data[0]`` 239 / 374 ps
-completion      clk        530 ps      ``done_ready`` setup 146 / 371 ps,
-                                       ``done_valid`` 296 / 460 ps
-register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,327 / 2,399 ps,
-                                       ``reg_rdata[0]`` 2,283 / 2,383 ps
+ingress         clk        470 ps      ``in_data[0]`` setup 485 / 579 ps,
+                                       ``in_ready`` 286 / 476 ps
+write stream    clk        640 ps      ``wr_ready`` setup 107 / 281 ps,
+                                       ``wr_data[0]`` 263 / 386 ps
+completion      clk        530 ps      ``done_ready`` setup 152 / 377 ps,
+                                       ``done_valid`` 386 / 500 ps
+register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,355 / 2,413 ps,
+                                       ``reg_rdata[0]`` 2,282 / 2,381 ps
 scan and test   clk        588 ps      static in func and mbist
                 (shift)    (4 ns)      at 10 ns in scan shift
 =============== ========== =========== ==============================================
 
 The margin is what is left of the cycle after the external delay, the
 uncertainty (35 ps for setup) and the arc of the timing view. Hold margins of
-the same ports are 25 to 226 ps. The paths between ``clk`` and ``reg_clk``
+the same ports are 13 to 202 ps. The paths between ``clk`` and ``reg_clk``
 are bounded inside the block and need nothing at the chip level. The
 ``reg_rst_n`` to ``reg_ack`` path is not timed for setup, because the
 requester ignores ``reg_ack`` while it holds ``reg_rst_n``.
@@ -112,9 +114,11 @@ M2 and M5 to M9.
 The specification's limit of 3% static drop on each rail is the block's own
 share, from its M9 pins to its cells. Drops in a hierarchy add, so the chip
 grid must bring the supply to the block's M9 pins within the chip's total
-budget less this 3%. The block drew 101.9 mW in the workload run at TT, 84.8
+budget less this 3%. The block drew 101.7 mW in the workload run at TT, 84.8
 mW of it in the macros, and its own drop was 4.3 mV (0.62%) on ``VDD`` and
-8.7 mV (1.24%) on ``VSS``, both at the frame stack (run 17). These
+8.7 mV (1.24%) on ``VSS``, both at the frame stack (run 30). The 1 GHz grade
+drew 111.2 mW, 91.3 mW of it in the macros, with 4.7 mV (0.67%) and 9.4 mV
+(1.35%) of drop at the same place (run 31). These
 power and drop figures rest on the typical-only SRAM views and are estimates.
 
 5 Test
@@ -123,7 +127,7 @@ power and drop figures rest on the typical-only SRAM views and are estimates.
 5.1 Scan
 --------
 
-The block has 32 scan chains of 377 or 378 flops (run 17), 18 in
+The block has 32 scan chains of 377 or 378 flops (run 30), 18 in
 the upper leg and 14 in the lower. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, on the bottom edge. The scan flops have only an inverting
 output, so the data inverts from flop to flop along a chain. Chain 14 begins
@@ -222,7 +226,8 @@ test           bottom, y 0               ``scan_in[0]`` to ``scan_in[31]``,    M
 
 The pitch is the stretch over the number of pins less one. A pin next to a
 supply strap steps to the nearest free track, so four write stream pins stand
-up to 0.1 um out of order with their neighbour on the other layer (run 17).
+up to 0.1 um out of order with their neighbour on the other layer (run 17; the
+pin stage has not changed since).
 
 8 Hand-off views
 ================
@@ -273,3 +278,24 @@ paths into the macro pins (Dunbarton-DSER Block Specification, section 7), so
 the start and end of a test are timed with that view, as at sign-off.
 With the Liberty view alone, the chip times the ports with the external delays
 of section 3.
+
+9 The 1 GHz grade
+=================
+
+The 1 GHz grade (Dunbarton-DSER 1 GHz Speed Grade) is the same block with its
+own layout: the same ports on the same edges, the same outline, modes, scan
+chains and memory test, with ``clk`` at 1 GHz and the core port budgets of
+that document's section 1 (ingress 400 ps, write stream 544 ps, completion
+451 ps). ``make views GRADE=1ghz`` writes its views to ``build/views_1ghz/``
+in the same forms as section 8, and its SDC views carry the 1 GHz period and
+budgets. On a clean checkout of the release 2.0 commit (run 31), the mean
+arrival of ``clk`` at the registers that its timing views give is 265.6 ps at
+SS and 158.8 ps at FF, against 257.3 ps and 153.5 ps for the 850 MHz views of
+the same commit (run 30). Both grades' timing views were read back on the
+stand-in chip, 10 of 10 arcs at SS and FF, and both abstracts passed their
+check.
+
+The 1 GHz grade is not signed off: its sign-off ends SIGNOFF OPEN on the
+locked bench's ``reset_reg`` run at a core period of exactly 1.000 ns
+(Dunbarton-DSER 1 GHz Speed Grade, section 7). A chip that takes the 1 GHz
+views takes them with that item open.

@@ -31,7 +31,17 @@ SLVT share of the cells          35% at most  35% at most
 
 The register port (200 MHz), scan shift (100 MHz) and the uncertainty (35 ps
 setup, 8 ps hold) are those of the 850 MHz grade. Each grade has a layout of
-its own from the same RTL. The environment variable ``DSER_GRADE`` (``850mhz``,
+its own from the same RTL. One layout could serve both, since a layout that
+meets 1 GHz also meets the longer period and budgets of the 850 MHz grade,
+but two were kept for these reasons:
+
+- The 850 MHz grade keeps the layout of its release. Its final DEF is the
+  same file before and after the 1 GHz settings were added, so its sign-off
+  stands as it was.
+- The 1 GHz layout pays for its speed: synthesis at 1 GHz and repair into
+  SLVT take its SLVT share from 1.5% to about 5% and its power from
+  101.7 mW to about 111 mW, with more leakage at SS. A chip that runs the
+  core at 850 MHz has no use for that cost. The environment variable ``DSER_GRADE`` (``850mhz``,
 the default, or ``1ghz``) selects the period and budgets in the constraints of
 every mode and the grade's own layout settings in every layout stage, so
 synthesis, layout and the reports of one build all read one grade.
@@ -176,28 +186,81 @@ rounds.
 6 Results
 =========
 
-The figures of the 1 GHz layouts are listed below. Setup, hold, electrical
-and clocks are the sign-off command's, with the 1 GHz limits and every mode
-at ``DSER_GRADE=1ghz``. SLVT share, cells and the floorplan check are the
-project's own.
+The figures of the 1 GHz layouts are listed below: the first layout with the
+850 MHz settings (run 25), the grade layout as the working build first read
+it (run 28), and the same layout signed off from a clean checkout of the
+release 2.0 commit 45cfb5e (run 31). Setup, hold, electrical and clocks are
+the sign-off command's, with the 1 GHz limits and every mode at
+``DSER_GRADE=1ghz``. SLVT share, cells and the floorplan check are the
+project's own. The clocks check of run 28 did not finish; run 31 ran every check.
 
-=========================== ================== ==================
-Figure                      First layout       Grade layout
-=========================== ================== ==================
-Setup slack, func and mbist +11.8 ps           +31.5 ps
-Setup slack, shift          +1,442.4 ps        +1,582.1 ps
-Hold slack, every mode (FF) +10.6 ps           +8.7 ps
-Electrical                  pass               pass
-Clocks                      pass               not finished
-SLVT share                  2.8%               5.3%
-Standard cells              73,359             73,381
-Floorplan check             34 of 35           35 of 35
-=========================== ================== ==================
+=========================== ============== ============== ==============
+Figure                      Run 25         Run 28         Run 31
+=========================== ============== ============== ==============
+Setup slack, func and mbist +11.8 ps       +31.5 ps       +34.1 ps
+Setup slack, shift          +1,442.4 ps    +1,582.1 ps    +1,573.7 ps
+Hold slack, every mode (FF) +10.6 ps       +8.7 ps        +7.6 ps
+Electrical                  pass           pass           pass
+Clocks                      pass           not finished   pass
+SLVT share                  2.8%           5.3%           4.9%
+Standard cells              73,359         73,381         73,575
+Floorplan check             34 of 35       35 of 35       35 of 35
+=========================== ============== ============== ==============
 
 Every timing target of the grade is met by synthesis and layout at the
 1 GHz period, with no RTL, floorplan or pin change and no SLVT in synthesis,
-so fixes 3 to 6 of section 4 were not needed. The worst setup paths of the
-grade layout are logic depth in the drain's ring offset and the decoder's
-skip distance, with 26 to 40 ps to spare by the layout tool. The 850 MHz
-grade was not rebuilt. Its settings select none of the grade's own steps,
-so its flow runs the commands of its release.
+so fixes 3 to 6 of section 4 were not needed. Run 31 differs from run 28 in
+the test-tree repair of the final stage, which was committed between them.
+The worst setup paths of run 31 at sign-off, at SS in func, are listed
+below. Each is logic depth, as in section 3.
+
+================================================== ===================================== ========
+Start                                              End                                   Slack
+================================================== ===================================== ========
+``u_arena.message_release[0]``                     ``u_arena.release_ptr[11]``           +34.1 ps
+``u_arena.message_release[0]``                     ``u_arena.release_ptr[9]``            +38.9 ps
+``u_ingress.window1_len[64]``                      ``u_frame_ram.u_macro``               +43.1 ps
+``u_ingress.window1_len[93]``                      ``u_ingress.window0_tag[1]``          +44.4 ps
+``u_ingress.window1_len[64]``                      ``u_type_table.u_macro``              +45.0 ps
+================================================== ===================================== ========
+
+Worst hold, +7.6 ps at FF, is an ingress input into its skid register
+(``in_data[251]`` to ``u_ingress.skid_data[251]``), as in the 850 MHz grade.
+The memory test select reaches the macro pins 1,629.6 ps after its launch
+(``u_arena_bank6.u_macro/wd_in[17]``, layout tool, SS), which meets the
+two-cycle path with +566.5 ps but would miss one cycle; its hold at FF is
++46.2 ps (``u_frame_ram.u_macro/ce_in``).
+
+The 850 MHz grade was not rebuilt for this work. Its settings select none of
+the grade's own steps, so its flow runs the commands of its release, and its
+final DEF on the release 2.0 commit (run 30) is the same file as at release
+1.1.
+
+7 Sign-off of the grade
+=======================
+
+``make signoff GRADE=1ghz`` on a clean checkout of 45cfb5e (run 31) ended::
+
+    SIGNOFF OPEN dser_1ghz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    make signoff: SIGNOFF OPEN from the command, 6 of 7 own checks passed, failed: bound-checks
+
+Every open item, and the failed own check, is one fault of the locked bench.
+Its run ``test=reset_reg`` drops ``reg_rst_n`` a whole number of core
+periods after a register request is presented on a ``reg_clk`` falling edge.
+At a core period of exactly 1.000 ns, and a ``reg_clk`` period of 5 ns, the
+drop can fall on a later falling edge, and the bench's checker on that edge
+reads ``reg_ack`` in the same time step, before the block's asynchronous
+clear of the port reset has reached the pin. The bench then reports
+``reg_ack live in register port reset`` (first at 20,321.370 ns). The same
+run passes at 1.001, 1.02, 1.1 and 1.176 ns, so the failure is set by the
+bench's order of events in one time step, not by the block's timing. The same
+failure stops the gate-level runs of ``reset_reg`` on both netlists from
+every start, the mutant run (whose run without a mutant must pass), the
+coverage run (which counts the failing run as an error) and the project's
+assertion run, whose bound checks held in every run.
+
+The bench is locked, so only the holder of the lock can mend it, and these
+items stand in ``signoff/pending`` with that reason. The release bars of the
+grade fail on the same items, since nothing may be open there (run 31). The
+grade is therefore not signed off at release 2.0, although every timing,
+layout, test and throughput target of section 1 is met.

@@ -27,3 +27,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 27_test_slew,final,63463,12073,10495.5,11968.3,19.6,19.6,0.0,12.1,0,324,placement repair slew margin 20% in the 1 GHz grade: scan enable leaf still 0.364 ns on extracted wires (217 ps estimated); layout tool's figures; taken back
 28_test_trees,final,63463,12073,10487.3,11968.3,31.5,31.5,0.0,8.7,0,324,test trees repaired on extracted wires in the final stage: scan enable leaf 363 to 62 ps; sign-off slack and electrical PASS; floorplan check 35 of 35; SLVT 5.3%; clocks unfinished
 29_signoff_1ghz,signoff,63447,12073,10511,11968.3,34.1,34.1,0.0,7.6,0,0,SIGNOFF FAIL dser_1ghz: only the locked bench's reset_reg race (bench gatesim mutants open; coverage not listed); 6 of 7 own checks; SLVT 4.9%
+30_release_2_0,signoff,63361,12073,10404.0,11968.3,44.0,44.0,0.0,7.8,0,0,release 2.0 850 MHz grade on a clean checkout of 45cfb5e: SIGNOFF PASS and 7 of 7 own checks; release bars SIGNOFF PASS 29 passed; final DEF that of release 1.1
+31_release_2_0_1ghz,signoff,63447,12073,10510.9,11968.3,34.1,34.1,0.0,7.6,0,0,release 2.0 1 GHz grade on a clean checkout of 45cfb5e: SIGNOFF OPEN 24 passed (bench coverage mutants gatesim open on the locked bench race); 6 of 7 own checks; release bars SIGNOFF FAIL 25 passed; SLVT 4.9%

@@ -6,7 +6,7 @@ fields a cycle (or copies 32 string bytes a cycle) against a type table and a
 hashed descriptor table, builds each message as objects in a 16 KB staging
 arena, drains finished objects as 256-bit writes to a destination ring and
 reports each message to the RPC scheduler. It is a flat ASAP7 block at
-850 MHz with 16 SRAM macros, full scan and a March C- memory test, laid out
+850 MHz, with a 1 GHz speed grade beside it, with 16 SRAM macros, full scan and a March C- memory test, laid out
 as an L beside the scheduler's corner.
 
 ![Routed layout](doc/layout.png)
@@ -17,28 +17,39 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-The 850 MHz grade is **signed off** at release 1.1, commit 56cac79 (section
-Releases, run 23). Release 1.1 times the memory test select at sign-off in
-mbist, as the layout times it (Dunbarton-DSER Block Specification, section
-7), and repairs scan shift hold on global routes before detailed routing
-(run 22), so the shift ECO on the routed database inserted 20 hold buffers
-where release 1.0 inserted 1,096.
+Release 2.0 is commit 45cfb5e. It holds two speed grades of the same RTL,
+each with a layout of its own (Dunbarton-DSER 1 GHz Speed Grade, section 1,
+gives why).
 
-The 1 GHz grade (`GRADE=1ghz`) is **not signed off**.
-Its layout meets every timing target of the grade (run 29: setup +34.1 ps,
-hold +7.6 ps, SLVT 4.9%, floorplan 35 of 35, commit f4e003d), but the locked
-sign-off bench fails its `reset_reg` run at a core period of exactly
-1.000 ns, a race of the bench's own checker, so its bench, coverage,
-gate-level, mutant and assertion runs stand in `signoff/pending`, and run 29
-ended SIGNOFF FAIL (coverage was listed only after it). `signoff/pending`
-holds only those rows. The 1 GHz release runs and release 2.0 are not done.
-The plan and results are in `doc/speed_grade.rst`, the picture in
-`doc/layout_1ghz.png`. The reviews
-are in `doc/design_review.rst`: the implementation in section 3 (F1 to F5),
+- The **850 MHz grade is signed off** at release 2.0 (run 30, section
+  Releases). Its layout is that of release 1.1: the final DEF is the same
+  file. Release 1.1 timed the memory test select in mbist as the layout times
+  it (Dunbarton-DSER Block Specification, section 7) and repaired scan shift
+  hold on global routes (run 22).
+- The **1 GHz grade (`GRADE=1ghz`) is not signed off**. Run 31, on the same
+  commit, ended SIGNOFF OPEN: its layout meets every timing, layout and
+  throughput target of the grade (setup +34.1 ps at 1 GHz, hold +7.6 ps, SLVT
+  4.9%, floorplan 35 of 35, DRC, LVS and drop pass), but the locked sign-off
+  bench fails its `reset_reg` run at a core period of exactly 1.000 ns. The
+  bench's own checker on the `reg_clk` falling edge reads `reg_ack` in the
+  same time step in which the test drops `reg_rst_n`; the run passes at
+  1.001, 1.02, 1.1 and 1.176 ns. Its bench, coverage, gate-level and mutant
+  items and the project's assertion run stand in `signoff/pending` with that
+  reason, and only the holder of the lock can mend the bench. The release
+  bars of the grade fail on the same items, since nothing may be open there.
+
+`signoff/pending` holds only those rows. The plan, the path classes and the
+results of the 1 GHz grade are in `doc/speed_grade.rst`, the pictures in
+`doc/layout.png` (850 MHz) and `doc/layout_1ghz.png`. The reviews are in
+`doc/design_review.rst`: the implementation in section 3 (F1 to F5),
 release 1.0 in section 4 (G1 to G3).
 
 ### Open items and known weaknesses
 
+- The 1 GHz grade is not signed off: the locked bench's `reset_reg` race at a
+  core period of exactly 1.000 ns leaves its bench, gate-level, coverage,
+  mutant and assertion runs open (section Status). The mutant and coverage
+  figures of the grade are therefore not measured.
 - The router reports 324 markers of its own at the 162 notch pins. It blocks
   the area outside an L-shaped die on every layer, and each notch pin ends on
   that boundary; with the die set to its bounding box the same check reports
@@ -52,65 +63,103 @@ release 1.0 in section 4 (G1 to G3).
   the sign-off bench may not reach inside the design.
 - The last shift hold misses, between scan neighbours behind two different
   clock gates of the aligner, are still repaired on the routed database
-  (6 to 20 hold buffers). A chain order that keeps each clock gate's
-  registers together would remove them and was not tried (run 22).
+  (20 hold buffers in run 30, 5 in the 1 GHz grade's run 31). A chain order
+  that keeps each clock gate's registers together would remove them and was
+  not tried (run 22).
 - A metastable register crossing is not simulated. The crossing's structure
   is held by the sign-off crossings check, and the reset and request cases by
   test=reset_reg and test=reset_core.
 - Power, IR drop and SRAM path timing rest on the macros' typical views and
   on the specification's macro power figures, so they are estimates.
-- The cell count is 63,361 at synthesis (run 23) against the plan's estimate of 50,000
-  (inside the locked ceiling of 100,000). The written-word map and the arena
-  bank queues make most of the difference, and the two lanes are fixed by the
-  macro set (Dunbarton-DSER Block Specification, section 1).
+- The cell count is 63,361 at synthesis (run 30; 63,447 for the 1 GHz grade,
+  run 31) against the plan's estimate of 50,000 (inside the locked ceiling of
+  100,000). The written-word map and the arena bank queues make most of the
+  difference, and the two lanes are fixed by the macro set (Dunbarton-DSER
+  Block Specification, section 1).
 
 ## Releases
 
 Each release is named by its commit. The verdict lines come from
-`make signoff SIGNOFF_ARGS=--record` and then `signoff run signoff/dser.toml
---release`, both on a clean checkout of that commit.
+`make signoff SIGNOFF_ARGS=--record` and then `signoff run signoff/NAME.toml
+--release`, both on a clean checkout of that commit, for each grade
+(`GRADE=1ghz` and `signoff/dser_1ghz.toml` for the 1 GHz grade).
 
-| release | commit | date | make signoff | release bars | record |
-|---|---|---|---|---|---|
-| 1.0 | 2eb8156 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | runs 17, 18 |
-| 1.1 | 56cac79 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | run 23 |
+| release | grade | commit | date | make signoff | release bars | record |
+|---|---|---|---|---|---|---|
+| 1.0 | 850 MHz | 2eb8156 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | runs 17, 18 |
+| 1.1 | 850 MHz | 56cac79 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | run 23 |
+| 2.0 | 850 MHz | 45cfb5e | 2026-12-24 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | run 30 |
+| 2.0 | 1 GHz | 45cfb5e | 2026-12-24 | SIGNOFF OPEN dser_1ghz: 24 passed; open: bench, coverage, mutants, gatesim; 6 of 7 own checks (bound-checks failed) | SIGNOFF FAIL dser_1ghz: 25 passed; failed: bench, coverage, mutants, gatesim (no item may be open under the release bars) | run 31 |
 
-A tag `v1.0` was set on the machine of that run but is not part of the
+The 1 GHz grade is not signed off at release 2.0: only SIGNOFF PASS is. A
+tag `v1.0` was set on the machine of that run but is not part of the
 repository, so the commit is the release's name. The hand-off views are
-described in `doc/integration.rst`, the memory test in `doc/memory_test.rst`
-and the pin order in `doc/pin_order.txt`.
+described in `doc/integration.rst` (Dunbarton-DSER Integration Notes,
+section 9 for the 1 GHz grade), the
+memory test in `doc/memory_test.rst` and the pin order in
+`doc/pin_order.txt`.
 
 ## Targets
 
-The figures below come from run 23, the closing run of release 1.1 on a
-clean checkout of commit 56cac79, unless the source column says otherwise;
-`runs/` holds each run's record. Setup is at SS (0.63 V, 100 C) with 5% OCV,
-hold at FF. SRAM paths, power and drop rest on the macros' typical views and
-are estimates.
+The figures below come from runs 30 (850 MHz) and 31 (1 GHz), the release
+2.0 runs on clean checkouts of commit 45cfb5e; `runs/` holds each run's
+record. Setup is at SS (0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths,
+power and drop rest on the macros' typical views and are estimates.
+
+### 850 MHz grade (signed off)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 850 MHz at SS | +44.0 ps | run 23, commit 56cac79 |
-| memory test select into the macros, mbist | two-cycle path | +1,116.4 ps setup, +84.6 ps hold (layout tool) | run 23, commit 56cac79 |
-| scan shift, setup | 100 MHz | +1,442.8 ps | run 23, commit 56cac79 |
-| hold, every mode | at FF, 8 ps uncertainty | +7.8 ps | run 23, commit 56cac79 |
-| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 23, commit 56cac79 |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 23, commit 56cac79 |
-| port registers off the mean arrival | within 30 ps | 11.0 ps (own check), 10.3 ps (sign-off) | run 23, commit 56cac79 |
-| SLVT share | at most 35% of cells | 1.5% (1,053 of 72,219) | run 23, commit 56cac79 |
-| starting utilization | 53% | 53.23% | run 23, commit 56cac79 |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 23, commit 56cac79 |
-| signal layers | M1 to M7 | M2 to M7, none above | run 23, commit 56cac79 |
-| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 23, commit 56cac79 |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 23, commit 56cac79 |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 23, commit 56cac79 |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 23, commit 56cac79 |
-| string bytes per cycle | at least 32 | 32.0 | run 23, commit 56cac79 |
-| cells | planned 50,000, at most 100,000 | 63,361 synthesized, 72,219 placed | run 23, commit 56cac79 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 23, commit 56cac79 |
-| power | none | 101.7 mW (84.8 mW SRAMs, estimate) | run 23, commit 56cac79 |
-| coverage | 90% lines and branches | 99.9%, 99.7% | run 23, commit 56cac79 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 23, commit 56cac79 |
+| core clock, setup, func and mbist | 850 MHz at SS | +44.0 ps | run 30, commit 45cfb5e |
+| memory test select into the macros, mbist | two-cycle path | +1,116.4 ps setup, +84.6 ps hold (layout tool) | run 23, commit 56cac79 (same layout) |
+| scan shift, setup | 100 MHz | +1,442.8 ps | run 30, commit 45cfb5e |
+| hold, every mode | at FF, 8 ps uncertainty | +7.8 ps | run 30, commit 45cfb5e |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 30, commit 45cfb5e |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 30, commit 45cfb5e |
+| port registers off the mean arrival | within 30 ps | 11.0 ps (own check), 10.3 ps (sign-off) | run 30, commit 45cfb5e |
+| SLVT share | at most 35% of cells | 1.5% (1,053 of 72,219) | run 30, commit 45cfb5e |
+| starting utilization | 53% | 53.23% | run 30, commit 45cfb5e |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 30, commit 45cfb5e |
+| signal layers | M1 to M7 | M2 to M7, none above | run 30, commit 45cfb5e |
+| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 30, commit 45cfb5e |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 30, commit 45cfb5e |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 30, commit 45cfb5e |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 30, commit 45cfb5e |
+| string bytes per cycle | at least 32 | 32.0 | run 30, commit 45cfb5e |
+| cells | planned 50,000, at most 100,000 | 63,361 synthesized, 72,219 placed | run 30, commit 45cfb5e |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 30, commit 45cfb5e |
+| power | none | 101.7 mW (84.8 mW SRAMs, estimate) | run 30, commit 45cfb5e |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 30, commit 45cfb5e |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 30, commit 45cfb5e |
+
+### 1 GHz grade (not signed off)
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, setup, func and mbist | 1 GHz at SS | +34.1 ps | run 31, commit 45cfb5e |
+| memory test select into the macros, mbist | two-cycle path | +566.5 ps setup, +46.2 ps hold (layout tool) | run 31, commit 45cfb5e |
+| scan shift, setup | 100 MHz | +1,573.7 ps | run 31, commit 45cfb5e |
+| hold, every mode | at FF, 8 ps uncertainty | +7.6 ps | run 31, commit 45cfb5e |
+| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 31, commit 45cfb5e |
+| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 31, commit 45cfb5e |
+| port registers off the mean arrival | within 30 ps | 9.9 ps (own check), 9.5 ps (sign-off) | run 31, commit 45cfb5e |
+| SLVT share | at most 35% of cells | 4.9% (3,587 of 73,575) | run 31, commit 45cfb5e |
+| starting utilization | 53% | 53.30% | run 31, commit 45cfb5e |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 31, commit 45cfb5e |
+| signal layers | M1 to M7 | M2 to M7, none above | run 31, commit 45cfb5e |
+| static IR drop | 3% per rail | VDD 0.67%, VSS 1.35% | run 31, commit 45cfb5e |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 31, commit 45cfb5e |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 31, commit 45cfb5e |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 31, commit 45cfb5e |
+| string bytes per cycle | at least 32 | 32.0 | run 31, commit 45cfb5e |
+| cells | planned 50,000, at most 100,000 | 63,447 synthesized, 73,575 placed | run 31, commit 45cfb5e |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 31, commit 45cfb5e |
+| power | none | 111.2 mW (91.3 mW SRAMs, estimate) | run 31, commit 45cfb5e |
+| locked bench | every run passes | 9 of 10 runs pass; test=reset_reg fails on the bench's race (pending) | run 31, commit 45cfb5e |
+| gate-level runs | every run from every start | 18 of 20 pass; test=reset_reg on both netlists fails on the same race (pending) | run 31, commit 45cfb5e |
+| coverage | 90% lines and branches | not measured: the failing run is counted as an error (pending) | run 31, commit 45cfb5e |
+| mutants | 26 of 30, 14 of 20 | not drawn: the run without a mutant fails (pending) | run 31, commit 45cfb5e |
+| assertion run | every check holds | 9 of 10 runs; test=reset_reg fails on the bench's race (pending) | run 31, commit 45cfb5e |
 
 ## Build and test
 
@@ -142,7 +191,10 @@ and the clock arrival at the port registers. Every check runs whatever the
 command's verdict, prints one line with its figure and the specification's
 bar, and keeps its log in `build/final_checks/`. The target ends with one
 summary line and passes only with SIGNOFF PASS and every check passing. It
-runs outside CI and takes about 50 minutes and 21 GB.
+runs outside CI; from an empty build folder it took 28 minutes for the
+850 MHz grade (run 30) and 27 for the 1 GHz grade (run 31), with up to
+10.8 GB in one process. Two whole sign-offs side by side took 41.8 GB of the
+machine's memory, so run one at a time.
 
 | target | what it does |
 |---|---|
