@@ -339,9 +339,16 @@ module dser_tb;
                      in_ready, wr_valid, done_valid));
   end
 
+  // reg_rst_n clears reg_ack asynchronously. A reset that the test drops on
+  // this edge may reach the checker before the clear has acted in the same
+  // time step, so reg_ack is read 0.05 ns after the edge at which the port
+  // was seen in reset, the settling time that reg_reset_assert allows.
   always @(negedge reg_clk) begin
-    if (checking && !reg_rst_n && reg_ack !== 1'b0)
-      fail("reg_ack live in register port reset");
+    if (checking && !reg_rst_n) begin
+      #(0.05);
+      if (!reg_rst_n && reg_ack !== 1'b0)
+        fail("reg_ack live in register port reset");
+    end
   end
 
   // --------------------------------------------------------------------------
