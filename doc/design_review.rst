@@ -358,3 +358,42 @@ are listed below in the same form as section 2.
        commit, with its date, both verdict lines and its run record.
      - README, section Releases.
 
+
+5 Review of release 2.0
+=======================
+
+Release 2.0 was read again as a hand-off of both speed grades, from the run
+records of its closing runs and the sign-off bench. The finding H1 is listed
+below in the same form as section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - H1
+     - Test ``reset_reg`` at a core period of 1.000 ns failed first at
+       20,321.370 ns with "reg_ack live in register port reset", on the RTL
+       and on both gate-level netlists of the 1 GHz grade, and so did the
+       coverage run, the mutant run and the assertion run that replay it. The
+       test drops ``reg_rst_n`` a whole number of core periods after a
+       register access, which at 1.000 ns falls on a falling ``reg_clk``
+       edge. The bench's checker on that edge read ``reg_ack`` in the same
+       time step as the test's drive, before the asynchronous clear of the
+       port reset had acted. The same run passed at 1.001, 1.02, 1.1 and
+       1.176 ns.
+     - serious
+     - The sign-off bench was mended: when the checker sees ``reg_rst_n``
+       low at a falling ``reg_clk`` edge, it reads ``reg_ack`` 0.05 ns later,
+       the settling time that the checks at a reset's assertion already
+       allow (Testbench, section 1). The test drops the reset at the same
+       times as before. The block and the layouts are unchanged.
+     - The bench at 1.000 ns (1 GHz grade) and at 1.176 ns (850 MHz grade),
+       in every sign-off run of release 2.1. The planted fault
+       ``reg_ack_in_reset``, which raises ``reg_ack`` one ``reg_clk`` edge
+       into a port reset and must fail the bench, in the faults check of
+       both grades.
