@@ -239,28 +239,33 @@ final DEF on the release 2.0 commit (run 30) is the same file as at release
 7 Sign-off of the grade
 =======================
 
-``make signoff GRADE=1ghz`` on a clean checkout of 45cfb5e (run 31) ended::
+The grade is signed off from release 2.1 on. ``make signoff GRADE=1ghz`` on
+a clean checkout of 7133607 (run 33) ended::
 
-    SIGNOFF OPEN dser_1ghz (not signed off): 24 passed; open: bench, coverage, mutants, gatesim; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    make signoff: SIGNOFF OPEN from the command, 6 of 7 own checks passed, failed: bound-checks
+    SIGNOFF PASS dser_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+    make signoff: SIGNOFF PASS from the command, 7 of 7 own checks passed
 
-Every open item, and the failed own check, is one fault of the locked bench.
-Its run ``test=reset_reg`` drops ``reg_rst_n`` a whole number of core
-periods after a register request is presented on a ``reg_clk`` falling edge.
-At a core period of exactly 1.000 ns, and a ``reg_clk`` period of 5 ns, the
-drop can fall on a later falling edge, and the bench's checker on that edge
-reads ``reg_ack`` in the same time step, before the block's asynchronous
-clear of the port reset has reached the pin. The bench then reports
-``reg_ack live in register port reset`` (first at 20,321.370 ns). The same
-run passes at 1.001, 1.02, 1.1 and 1.176 ns, so the failure is set by the
-bench's order of events in one time step, not by the block's timing. The same
-failure stops the gate-level runs of ``reset_reg`` on both netlists from
-every start, the mutant run (whose run without a mutant must pass), the
-coverage run (which counts the failing run as an error) and the project's
-assertion run, whose bound checks held in every run.
+and the release bars on the same checkout gave::
 
-The bench is locked, so only the holder of the lock can mend it, and these
-items stand in ``signoff/pending`` with that reason. The release bars of the
-grade fail on the same items, since nothing may be open there (run 31). The
-grade is therefore not signed off at release 2.0, although every timing,
-layout, test and throughput target of section 1 is met.
+    PASS  record       23 of 23 items passed, 0 s
+    SIGNOFF PASS dser_1ghz: 30 passed; not applicable: frozen, antenna, rebuilt, levels
+
+At release 2.0 (run 31) the same layout ended SIGNOFF OPEN, on one fault of
+the locked bench. Its run ``test=reset_reg`` drops ``reg_rst_n`` a whole
+number of core periods after a register request is presented on a
+``reg_clk`` falling edge, and at a core period of exactly 1.000 ns the drop
+can fall on a later falling edge. The bench's checker on that edge read
+``reg_ack`` in the same time step, before the block's asynchronous clear of
+the port reset had reached the pin, and reported ``reg_ack live in register
+port reset`` (first at 20,321.370 ns). The same run passed at 1.001, 1.02,
+1.1 and 1.176 ns. The failure also stopped the gate-level runs of
+``reset_reg``, the mutant run, the coverage run and the project's assertion
+run, and the release bars failed on the same items.
+
+The bench was mended in the lock: when the checker sees ``reg_rst_n`` low at
+a falling ``reg_clk`` edge, it reads ``reg_ack`` 0.05 ns later (Testbench,
+section 1, and Dunbarton-DSER Design Review, finding H1). The block and the
+layout did not change. In run 33 every run of the bench passes at 1.000 ns,
+on the RTL and on both netlists, coverage is 99.9% of lines and 99.7% of branches, the mutants 28 of 30 and 19 of 20, and
+the planted fault ``reg_ack_in_reset`` fails the bench at 6.420 ns, which
+shows that the mended checker still catches ``reg_ack`` held high in reset.

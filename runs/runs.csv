@@ -29,3 +29,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 29_signoff_1ghz,signoff,63447,12073,10511,11968.3,34.1,34.1,0.0,7.6,0,0,SIGNOFF FAIL dser_1ghz: only the locked bench's reset_reg race (bench gatesim mutants open; coverage not listed); 6 of 7 own checks; SLVT 4.9%
 30_release_2_0,signoff,63361,12073,10404.0,11968.3,44.0,44.0,0.0,7.8,0,0,release 2.0 850 MHz grade on a clean checkout of 45cfb5e: SIGNOFF PASS and 7 of 7 own checks; release bars SIGNOFF PASS 29 passed; final DEF that of release 1.1
 31_release_2_0_1ghz,signoff,63447,12073,10510.9,11968.3,34.1,34.1,0.0,7.6,0,0,release 2.0 1 GHz grade on a clean checkout of 45cfb5e: SIGNOFF OPEN 24 passed (bench coverage mutants gatesim open on the locked bench race); 6 of 7 own checks; release bars SIGNOFF FAIL 25 passed; SLVT 4.9%
+32_release_2_1,signoff,63361,12073,10404.0,11968.3,44.0,44.0,0.0,7.8,0,0,release 2.1 850 MHz grade on a clean checkout of 7133607 with the mended bench: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; planted reset checker fault caught; final DEF that of release 1.1
+33_release_2_1_1ghz,signoff,63447,12073,10510.9,11968.3,34.1,34.1,0.0,7.6,0,0,release 2.1 1 GHz grade on a clean checkout of 7133607 with the mended bench: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20; planted reset checker fault caught; final DEF that of run 31

@@ -17,39 +17,32 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 2.0 is commit 45cfb5e. It holds two speed grades of the same RTL,
+Release 2.1 is commit 7133607. It holds two speed grades of the same RTL,
 each with a layout of its own (Dunbarton-DSER 1 GHz Speed Grade, section 1,
-gives why).
+gives why), and **both grades are signed off** (runs 32 and 33, section
+Releases).
 
-- The **850 MHz grade is signed off** at release 2.0 (run 30, section
-  Releases). Its layout is that of release 1.1: the final DEF is the same
-  file. Release 1.1 timed the memory test select in mbist as the layout times
-  it (Dunbarton-DSER Block Specification, section 7) and repaired scan shift
-  hold on global routes (run 22).
-- The **1 GHz grade (`GRADE=1ghz`) is not signed off**. Run 31, on the same
-  commit, ended SIGNOFF OPEN: its layout meets every timing, layout and
-  throughput target of the grade (setup +34.1 ps at 1 GHz, hold +7.6 ps, SLVT
-  4.9%, floorplan 35 of 35, DRC, LVS and drop pass), but the locked sign-off
-  bench fails its `reset_reg` run at a core period of exactly 1.000 ns. The
-  bench's own checker on the `reg_clk` falling edge reads `reg_ack` in the
-  same time step in which the test drops `reg_rst_n`; the run passes at
-  1.001, 1.02, 1.1 and 1.176 ns. Its bench, coverage, gate-level and mutant
-  items and the project's assertion run stand in `signoff/pending` with that
-  reason, and only the holder of the lock can mend the bench. The release
-  bars of the grade fail on the same items, since nothing may be open there.
+- The **850 MHz grade** has the layout of releases 1.1 and 2.0: the final DEF
+  is the same file. Release 1.1 timed the memory test select in mbist as the
+  layout times it (Dunbarton-DSER Block Specification, section 7) and
+  repaired scan shift hold on global routes (run 22).
+- The **1 GHz grade (`GRADE=1ghz`)** has the layout of release 2.0. At
+  release 2.0 the locked sign-off bench failed its `reset_reg` run at a core
+  period of exactly 1.000 ns, because its checker read `reg_ack` in the same
+  time step in which the test dropped `reg_rst_n`. The bench has been mended
+  in the lock (Dunbarton-DSER Design Review, finding H1), and the grade's
+  bench, gate-level, coverage, mutant and assertion runs pass.
 
-`signoff/pending` holds only those rows. The plan, the path classes and the
-results of the 1 GHz grade are in `doc/speed_grade.rst`, the pictures in
-`doc/layout.png` (850 MHz) and `doc/layout_1ghz.png`. The reviews are in
+`signoff/pending` is empty. A planted fault that holds `reg_ack` high in a
+register port reset (`tests/faults/`) shows in both grades' sign-off that the
+bench catches it. The plan, the path classes and the results of the 1 GHz
+grade are in `doc/speed_grade.rst`, the pictures in `doc/layout.png`
+(850 MHz) and `doc/layout_1ghz.png`. The reviews are in
 `doc/design_review.rst`: the implementation in section 3 (F1 to F5),
-release 1.0 in section 4 (G1 to G3).
+release 1.0 in section 4 (G1 to G3), release 2.0 in section 5 (H1).
 
 ### Open items and known weaknesses
 
-- The 1 GHz grade is not signed off: the locked bench's `reset_reg` race at a
-  core period of exactly 1.000 ns leaves its bench, gate-level, coverage,
-  mutant and assertion runs open (section Status). The mutant and coverage
-  figures of the grade are therefore not measured.
 - The router reports 324 markers of its own at the 162 notch pins. It blocks
   the area outside an L-shaped die on every layer, and each notch pin ends on
   that boundary; with the die set to its bounding box the same check reports
@@ -63,7 +56,7 @@ release 1.0 in section 4 (G1 to G3).
   the sign-off bench may not reach inside the design.
 - The last shift hold misses, between scan neighbours behind two different
   clock gates of the aligner, are still repaired on the routed database
-  (20 hold buffers in run 30, 5 in the 1 GHz grade's run 31). A chain order
+  (20 hold buffers in run 32, 5 in the 1 GHz grade's run 33). A chain order
   that keeps each clock gate's registers together would remove them and was
   not tried (run 22).
 - A metastable register crossing is not simulated. The crossing's structure
@@ -71,8 +64,8 @@ release 1.0 in section 4 (G1 to G3).
   test=reset_reg and test=reset_core.
 - Power, IR drop and SRAM path timing rest on the macros' typical views and
   on the specification's macro power figures, so they are estimates.
-- The cell count is 63,361 at synthesis (run 30; 63,447 for the 1 GHz grade,
-  run 31) against the plan's estimate of 50,000 (inside the locked ceiling of
+- The cell count is 63,361 at synthesis (run 32; 63,447 for the 1 GHz grade,
+  run 33) against the plan's estimate of 50,000 (inside the locked ceiling of
   100,000). The written-word map and the arena bank queues make most of the
   difference, and the two lanes are fixed by the macro set (Dunbarton-DSER
   Block Specification, section 1).
@@ -90,8 +83,11 @@ Each release is named by its commit. The verdict lines come from
 | 1.1 | 850 MHz | 56cac79 | 2026-12-23 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | run 23 |
 | 2.0 | 850 MHz | 45cfb5e | 2026-12-24 | SIGNOFF PASS dser: 28 passed; 7 of 7 own checks | SIGNOFF PASS dser: 29 passed | run 30 |
 | 2.0 | 1 GHz | 45cfb5e | 2026-12-24 | SIGNOFF OPEN dser_1ghz: 24 passed; open: bench, coverage, mutants, gatesim; 6 of 7 own checks (bound-checks failed) | SIGNOFF FAIL dser_1ghz: 25 passed; failed: bench, coverage, mutants, gatesim (no item may be open under the release bars) | run 31 |
+| 2.1 | 850 MHz | 7133607 | 2026-12-24 | SIGNOFF PASS dser: 29 passed; 7 of 7 own checks | SIGNOFF PASS dser: 30 passed | run 32 |
+| 2.1 | 1 GHz | 7133607 | 2026-12-24 | SIGNOFF PASS dser_1ghz: 29 passed; 7 of 7 own checks | SIGNOFF PASS dser_1ghz: 30 passed | run 33 |
 
-The 1 GHz grade is not signed off at release 2.0: only SIGNOFF PASS is. A
+The 1 GHz grade was not signed off at release 2.0, since only SIGNOFF PASS
+is; it is signed off from release 2.1 on. A
 tag `v1.0` was set on the machine of that run but is not part of the
 repository, so the commit is the release's name. The hand-off views are
 described in `doc/integration.rst` (Dunbarton-DSER Integration Notes,
@@ -101,8 +97,8 @@ memory test in `doc/memory_test.rst` and the pin order in
 
 ## Targets
 
-The figures below come from runs 30 (850 MHz) and 31 (1 GHz), the release
-2.0 runs on clean checkouts of commit 45cfb5e; `runs/` holds each run's
+The figures below come from runs 32 (850 MHz) and 33 (1 GHz), the release
+2.1 runs on clean checkouts of commit 7133607; `runs/` holds each run's
 record. Setup is at SS (0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths,
 power and drop rest on the macros' typical views and are estimates.
 
@@ -110,56 +106,58 @@ power and drop rest on the macros' typical views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 850 MHz at SS | +44.0 ps | run 30, commit 45cfb5e |
+| core clock, setup, func and mbist | 850 MHz at SS | +44.0 ps | run 32, commit 7133607 |
 | memory test select into the macros, mbist | two-cycle path | +1,116.4 ps setup, +84.6 ps hold (layout tool) | run 23, commit 56cac79 (same layout) |
-| scan shift, setup | 100 MHz | +1,442.8 ps | run 30, commit 45cfb5e |
-| hold, every mode | at FF, 8 ps uncertainty | +7.8 ps | run 30, commit 45cfb5e |
-| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 30, commit 45cfb5e |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 30, commit 45cfb5e |
-| port registers off the mean arrival | within 30 ps | 11.0 ps (own check), 10.3 ps (sign-off) | run 30, commit 45cfb5e |
-| SLVT share | at most 35% of cells | 1.5% (1,053 of 72,219) | run 30, commit 45cfb5e |
-| starting utilization | 53% | 53.23% | run 30, commit 45cfb5e |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 30, commit 45cfb5e |
-| signal layers | M1 to M7 | M2 to M7, none above | run 30, commit 45cfb5e |
-| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 30, commit 45cfb5e |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 30, commit 45cfb5e |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 30, commit 45cfb5e |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 30, commit 45cfb5e |
-| string bytes per cycle | at least 32 | 32.0 | run 30, commit 45cfb5e |
-| cells | planned 50,000, at most 100,000 | 63,361 synthesized, 72,219 placed | run 30, commit 45cfb5e |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 30, commit 45cfb5e |
-| power | none | 101.7 mW (84.8 mW SRAMs, estimate) | run 30, commit 45cfb5e |
-| coverage | 90% lines and branches | 99.9%, 99.7% | run 30, commit 45cfb5e |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 30, commit 45cfb5e |
+| scan shift, setup | 100 MHz | +1,442.8 ps | run 32, commit 7133607 |
+| hold, every mode | at FF, 8 ps uncertainty | +7.8 ps | run 32, commit 7133607 |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 32, commit 7133607 |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 32, commit 7133607 |
+| port registers off the mean arrival | within 30 ps | 11.0 ps (own check), 10.3 ps (sign-off) | run 32, commit 7133607 |
+| SLVT share | at most 35% of cells | 1.5% (1,053 of 72,219) | run 32, commit 7133607 |
+| starting utilization | 53% | 53.23% | run 32, commit 7133607 |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 32, commit 7133607 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 32, commit 7133607 |
+| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 32, commit 7133607 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 32, commit 7133607 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 32, commit 7133607 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 32, commit 7133607 |
+| string bytes per cycle | at least 32 | 32.0 | run 32, commit 7133607 |
+| cells | planned 50,000, at most 100,000 | 63,361 synthesized, 72,219 placed | run 32, commit 7133607 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 32, commit 7133607 |
+| power | none | 101.7 mW (84.8 mW SRAMs, estimate) | run 32, commit 7133607 |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 32, commit 7133607 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 32, commit 7133607 |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 32, commit 7133607 |
 
-### 1 GHz grade (not signed off)
+### 1 GHz grade (signed off)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 1 GHz at SS | +34.1 ps | run 31, commit 45cfb5e |
-| memory test select into the macros, mbist | two-cycle path | +566.5 ps setup, +46.2 ps hold (layout tool) | run 31, commit 45cfb5e |
-| scan shift, setup | 100 MHz | +1,573.7 ps | run 31, commit 45cfb5e |
-| hold, every mode | at FF, 8 ps uncertainty | +7.6 ps | run 31, commit 45cfb5e |
-| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 31, commit 45cfb5e |
-| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 31, commit 45cfb5e |
-| port registers off the mean arrival | within 30 ps | 9.9 ps (own check), 9.5 ps (sign-off) | run 31, commit 45cfb5e |
-| SLVT share | at most 35% of cells | 4.9% (3,587 of 73,575) | run 31, commit 45cfb5e |
-| starting utilization | 53% | 53.30% | run 31, commit 45cfb5e |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 31, commit 45cfb5e |
-| signal layers | M1 to M7 | M2 to M7, none above | run 31, commit 45cfb5e |
-| static IR drop | 3% per rail | VDD 0.67%, VSS 1.35% | run 31, commit 45cfb5e |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 31, commit 45cfb5e |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 31, commit 45cfb5e |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 31, commit 45cfb5e |
-| string bytes per cycle | at least 32 | 32.0 | run 31, commit 45cfb5e |
-| cells | planned 50,000, at most 100,000 | 63,447 synthesized, 73,575 placed | run 31, commit 45cfb5e |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 31, commit 45cfb5e |
-| power | none | 111.2 mW (91.3 mW SRAMs, estimate) | run 31, commit 45cfb5e |
-| locked bench | every run passes | 9 of 10 runs pass; test=reset_reg fails on the bench's race (pending) | run 31, commit 45cfb5e |
-| gate-level runs | every run from every start | 18 of 20 pass; test=reset_reg on both netlists fails on the same race (pending) | run 31, commit 45cfb5e |
-| coverage | 90% lines and branches | not measured: the failing run is counted as an error (pending) | run 31, commit 45cfb5e |
-| mutants | 26 of 30, 14 of 20 | not drawn: the run without a mutant fails (pending) | run 31, commit 45cfb5e |
-| assertion run | every check holds | 9 of 10 runs; test=reset_reg fails on the bench's race (pending) | run 31, commit 45cfb5e |
+| core clock, setup, func and mbist | 1 GHz at SS | +34.1 ps | run 33, commit 7133607 |
+| memory test select into the macros, mbist | two-cycle path | +566.5 ps setup, +46.2 ps hold (layout tool) | run 31, commit 45cfb5e (same layout) |
+| scan shift, setup | 100 MHz | +1,573.7 ps | run 33, commit 7133607 |
+| hold, every mode | at FF, 8 ps uncertainty | +7.6 ps | run 33, commit 7133607 |
+| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 33, commit 7133607 |
+| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 33, commit 7133607 |
+| port registers off the mean arrival | within 30 ps | 9.9 ps (own check), 9.5 ps (sign-off) | run 33, commit 7133607 |
+| SLVT share | at most 35% of cells | 4.9% (3,587 of 73,575) | run 33, commit 7133607 |
+| starting utilization | 53% | 53.30% | run 33, commit 7133607 |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 33, commit 7133607 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 33, commit 7133607 |
+| static IR drop | 3% per rail | VDD 0.67%, VSS 1.35% | run 33, commit 7133607 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 33, commit 7133607 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 33, commit 7133607 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 33, commit 7133607 |
+| string bytes per cycle | at least 32 | 32.0 | run 33, commit 7133607 |
+| cells | planned 50,000, at most 100,000 | 63,447 synthesized, 73,575 placed | run 33, commit 7133607 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 33, commit 7133607 |
+| power | none | 111.2 mW (91.3 mW SRAMs, estimate) | run 33, commit 7133607 |
+| locked bench | every run passes | 10 of 10 runs pass | run 33, commit 7133607 |
+| gate-level runs | every run from every start | 20 of 20 pass | run 33, commit 7133607 |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 33, commit 7133607 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 33, commit 7133607 |
+| assertion run | every check holds | 10 of 10 runs, 40 select changes | run 33, commit 7133607 |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 33, commit 7133607 |
 
 ## Build and test
 
@@ -191,10 +189,10 @@ and the clock arrival at the port registers. Every check runs whatever the
 command's verdict, prints one line with its figure and the specification's
 bar, and keeps its log in `build/final_checks/`. The target ends with one
 summary line and passes only with SIGNOFF PASS and every check passing. It
-runs outside CI; from an empty build folder it took 28 minutes for the
-850 MHz grade (run 30) and 27 for the 1 GHz grade (run 31), with up to
-10.8 GB in one process. Two whole sign-offs side by side took 41.8 GB of the
-machine's memory, so run one at a time.
+runs outside CI; from an empty build folder it took 31 minutes for each
+grade (runs 32 and 33, with other work on the machine), with up to 8.8 GB in
+one process. Two whole sign-offs side by side took 41.8 GB of the machine's
+memory (run 31), so run one at a time.
 
 | target | what it does |
 |---|---|
