@@ -37,6 +37,7 @@ all: place
 # Equivalence, scan, four-state and floorplan checks
 include tools/equiv.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # ------------------------------------------------------------------------------
 # Content stamps
