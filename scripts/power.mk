@@ -9,7 +9,19 @@ SIGNOFF_REPORT ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
 POWER_LIMITS   := signoff/$(TOP)$(GRADE_SUFFIX).limits.toml
 POWER_TOP      ?= 15
 
-.PHONY: power-groups
+.PHONY: macro-duty macro-duty-bad power-groups
+
+# ------------------------------------------------------------------------------
+# Access duty of every macro in the workload run
+# ------------------------------------------------------------------------------
+
+macro-duty:
+	scripts/macro_duty.sh $(POWER)/macro_duty
+
+# A test name that the bench does not know must fail the script on the
+# bench's verdict.
+macro-duty-bad:
+	$(call bad_case,macro_duty_bad,scripts/macro_duty.sh $(POWER)/macro_duty_bad unknown_workload,test=unknown_workload: BENCH FAIL .*: FAIL$$)
 
 # ------------------------------------------------------------------------------
 # Sign-off power by group, instance, class and unit
