@@ -7,9 +7,10 @@
 POWER          := build/power$(GRADE_SUFFIX)
 SIGNOFF_REPORT ?= build/signoff/$(TOP)$(GRADE_SUFFIX)
 POWER_LIMITS   := signoff/$(TOP)$(GRADE_SUFFIX).limits.toml
+WINDOW_FLOW    ?= $(BUILD)
 POWER_TOP      ?= 15
 
-.PHONY: macro-duty macro-duty-bad power-groups
+.PHONY: macro-duty macro-duty-bad power-groups window-power
 
 # ------------------------------------------------------------------------------
 # Access duty of every macro in the workload run
@@ -29,3 +30,11 @@ macro-duty-bad:
 
 power-groups:
 	python3 scripts/power_groups.py $(SIGNOFF_REPORT) --limits $(POWER_LIMITS) --top $(POWER_TOP)
+
+# ------------------------------------------------------------------------------
+# Power of the sustained-rate window on the routed layout
+# ------------------------------------------------------------------------------
+# The layout is not rebuilt here, and a missing one fails the run.
+
+window-power:
+	THREADS=$(THREADS) scripts/window_power.sh $(WINDOW_FLOW) $(POWER)/window
