@@ -20,6 +20,7 @@ module sram_64x256 (
   input  logic [255:0]   test_wdata
 );
 
+  logic           macro_clk;
   logic           macro_ce;
   logic           macro_we;
   logic [5:0]     macro_addr;
@@ -30,8 +31,20 @@ module sram_64x256 (
   assign macro_addr  = test_select ? test_addr  : addr;
   assign macro_wdata = test_select ? test_wdata : wdata;
 
+  // Clock gate
+  // The macro's clock pin draws power on every edge, enabled or not, so the
+  // macro is clocked only in the cycles in which it is enabled, on either
+  // side of the multiplexer. Its test enable is joined to scan_en at scan
+  // insertion, like that of every clock gate.
+  clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (macro_ce),
+    .test_enable (1'b0),
+    .gated_clk   (macro_clk)
+  );
+
   fakeram7_64x256 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (macro_ce),
     .we_in   (macro_we),
     .addr_in (macro_addr),
