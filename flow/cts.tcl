@@ -5,17 +5,22 @@
 set block [ord::get_db_block]
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins off the tree builder
+# SRAM clock gates off the tree builder
 # ------------------------------------------------------------------------------
 # The tree builder would put the macros on a tree of their own, clocked well
-# ahead of the flops. Their clock pins leave the clock nets here and get leaf
-# buffers of their own on the register tree after it is built.
+# ahead of the flops. Each macro's clock gate leaves the clock net here and is
+# fed from the register tree after it is built.
 
-set macros {}
+set macro_gates {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
-        set clock_pin [$inst findITerm clk]
-        lappend macros [list $inst [[$clock_pin getNet] getName]]
+        set name [string map {.u_macro ""} [$inst getName]]
+        set gate [$block findInst $name.u_clock_gate.u_cell]
+        if {$gate eq "NULL"} {
+            error "cts: no clock gate $name.u_clock_gate.u_cell for [$inst getName]"
+        }
+        set clock_pin [$gate findITerm CLK]
+        lappend macro_gates [list $inst $gate [[$clock_pin getNet] getName]]
         $clock_pin disconnect
     }
 }
@@ -33,15 +38,19 @@ clock_tree_synthesis \
     -balance_levels
 
 # ------------------------------------------------------------------------------
-# SRAM clock pins on leaf buffers of their own
+# SRAM clock gates on the register tree
 # ------------------------------------------------------------------------------
-# Each macro gets a leaf buffer beside its clock pin, fed from the net that
-# feeds the nearest register leaf. Hung on a register leaf net directly, a
-# macro took that leaf's load and up to 60 um of wire, and its clock pin came
-# 90 ps late with a slew of 200 ps.
+# Each gate stands beside its macro's clock pin and takes the place of a leaf
+# buffer: it is fed from the net that feeds a register leaf. Of the leaves
+# near the gate, the one is taken whose registers, with 0.3 ps for each um of
+# feed wire, are clocked closest to the mean arrival at the registers that
+# launch into the macro's pins and capture its read data. The nearest leaf alone
+# left the first byte buffer bank 48 ps ahead of its registers. Hung on a
+# register leaf net directly, a macro took that leaf's load and up to 60 um of
+# wire, and its clock pin came 90 ps late with a slew of 200 ps.
 
-set macro_buffer BUFx4_ASAP7_75t_L
-set buffer_gap   3.0
+set feed_reach  80.0
+set feed_weight 0.3
 
 proc drives_registers {net} {
     foreach term [$net getITerms] {
@@ -67,47 +76,75 @@ proc leaf_buffers {root} {
     return $found
 }
 
-set dbu [$block getDbUnitsPerMicron]
-set master [[ord::get_db] findMaster $macro_buffer]
-foreach entry $macros {
-    lassign $entry inst root
-    set clock_pin [$inst findITerm clk]
-    lassign [$clock_pin getAvgXY] -> pin_x pin_y
+# Mean of the early and late rise at SS, in ps
+proc clock_arrival {pin} {
+    with_output_to_variable text [list report_arrival -scene ss -digits 6 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
 
-    set nearest ""
-    set nearest_distance inf
-    foreach leaf [leaf_buffers $root] {
-        lassign $leaf x y buffer
-        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-        if {$distance < $nearest_distance} {
-            set nearest $buffer
-            set nearest_distance $distance
+proc register_arrival {macro} {
+    set name [string map {[ \\[ ] \\]} [$macro getName]]
+    set inputs {}
+    foreach pin [get_pins -filter "direction == input" $name/*] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend inputs $pin
         }
     }
-    if {$nearest eq ""} {
-        error "cts: no register leaf of $root for [$inst getName]"
+    set outputs [get_pins -filter "direction == output" $name/*]
+    set ends [concat [get_fanin -to $inputs -startpoints_only -flat] [get_fanout -from $outputs -endpoints_only -flat]]
+    set values {}
+    foreach pin $ends {
+        if {[get_property $pin is_port]} continue
+        foreach clock_pin [get_pins -quiet -of_objects [$pin instance] -filter "direction == input"] {
+            if {![sta::is_clock $clock_pin]} continue
+            set value [clock_arrival $clock_pin]
+            if {$value ne ""} {
+                lappend values $value
+            }
+        }
     }
-    set feed [[$nearest findITerm A] getNet]
+    if {![llength $values]} {
+        error "cts: no clocked register at the pins of [$macro getName]"
+    }
+    expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
 
-    # The buffer stands outside the macro's halo, on the side of its pins.
-    set bbox [$inst getBBox]
-    set gap [expr {round($buffer_gap * $dbu)}]
-    if {2 * $pin_x < [$bbox xMin] + [$bbox xMax]} {
-        set x [expr {[$bbox xMin] - $gap - [$master getWidth]}]
-    } else {
-        set x [expr {[$bbox xMax] + $gap}]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+set dbu [$block getDbUnitsPerMicron]
+foreach entry $macro_gates {
+    lassign $entry inst gate root
+    lassign [$gate getLocation] gate_x gate_y
+    set target [register_arrival $inst]
+
+    set chosen ""
+    set chosen_cost inf
+    foreach leaf [leaf_buffers $root] {
+        lassign $leaf x y buffer
+        set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance > $feed_reach} continue
+        set leaf_at [clock_arrival [get_pins [$buffer getName]/Y]]
+        if {$leaf_at eq ""} continue
+        set cost [expr {abs($leaf_at + $feed_weight * $distance - $target)}]
+        if {$cost < $chosen_cost} {
+            set chosen $buffer
+            set chosen_cost $cost
+            set chosen_distance $distance
+            set chosen_at $leaf_at
+        }
     }
-    set name [string map {.u_macro ""} [$inst getName]]
-    set buffer [odb::dbInst_create $block $master clkbuf_macro_$name]
-    $buffer setLocation $x [expr {$pin_y - [$master getHeight] / 2}]
-    $buffer setPlacementStatus PLACED
-    set net [odb::dbNet_create $block clknet_macro_$name]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $feed
-    [$buffer findITerm Y] connect $net
-    $clock_pin connect $net
-    puts [format "cts: %s clock from %s beside %s, %.1f um from it" [$inst getName] [$feed getName] \
-        [$nearest getName] [expr {$nearest_distance / double($dbu)}]]
+    if {$chosen eq ""} {
+        error "cts: no register leaf of $root within $feed_reach um of the gate of [$inst getName]"
+    }
+    set feed [[$chosen findITerm A] getNet]
+    [$gate findITerm CLK] connect $feed
+    [[$gate findITerm GCLK] getNet] setSigType CLOCK
+    puts [format "cts: %s gated clock from %s beside %s, %.1f um away, leaf at %.1f ps, registers at %.1f ps" \
+        [$inst getName] [$feed getName] [$chosen getName] $chosen_distance $chosen_at $target]
 }
 
 # ------------------------------------------------------------------------------

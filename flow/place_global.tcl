@@ -161,12 +161,60 @@ foreach {name banks} $pairs {
             }
         }
     }
+    foreach bank $banks {
+        dict set members $bank.u_clock_gate.u_cell [$block findInst $bank.u_clock_gate.u_cell]
+    }
     foreach inst [dict values $members] {
         $group addInst $inst
     }
     puts [format "place: %s holds %d cells in %.1f x %.1f um" $name [dict size $members] \
         [expr {double($right - $left) / $dbu}] [expr {double($top - $bottom) / $dbu}]]
 }
+
+# ------------------------------------------------------------------------------
+# Macro clock gates beside the clock pins
+# ------------------------------------------------------------------------------
+# Each macro's clock gate stands outside the macro's halo, level with its
+# clock pin, where the gated clock needs no more than a stub of wire. Global
+# placement may move it, so it is put back there once placement ends.
+
+# The RTL's gate is the smallest of the kit, which gave the macro's clock pin
+# a slew of 290 ps and 225 ps of delay, so each macro's gate is the strongest.
+set gate_gap  3.0
+set gate_cell ICGx8DC_ASAP7_75t_L
+
+proc place_macro_gates {gap cell} {
+    set block  [ord::get_db_block]
+    set dbu    [$block getDbUnitsPerMicron]
+    set master [[ord::get_db] findMaster $cell]
+    set placed 0
+    foreach macro [$block getInsts] {
+        if {![[$macro getMaster] isBlock]} continue
+        set name [string map {.u_macro ""} [$macro getName]]
+        set gate [$block findInst $name.u_clock_gate.u_cell]
+        if {$gate eq "NULL"} {
+            error "place: no clock gate $name.u_clock_gate.u_cell for [$macro getName]"
+        }
+        if {[$gate getMaster] ne $master} {
+            $gate swapMaster $master
+        }
+        set width [[$gate getMaster] getWidth]
+        set height [[$gate getMaster] getHeight]
+        lassign [[$macro findITerm clk] getAvgXY] -> pin_x pin_y
+        set bbox [$macro getBBox]
+        if {2 * $pin_x < [$bbox xMin] + [$bbox xMax]} {
+            set x [expr {[$bbox xMin] - round($gap * $dbu) - $width}]
+        } else {
+            set x [expr {[$bbox xMax] + round($gap * $dbu)}]
+        }
+        $gate setLocation $x [expr {$pin_y - $height / 2}]
+        $gate setPlacementStatus PLACED
+        incr placed
+    }
+    return $placed
+}
+
+puts "place: [place_macro_gates $gate_gap $gate_cell] macro clock gates beside their clock pins"
 
 # ------------------------------------------------------------------------------
 # Port buffers
@@ -236,6 +284,7 @@ puts "place: $kept port buffers kept from repair"
 set density 0.62
 
 global_placement -timing_driven -density $density -random_seed 1
+place_macro_gates $gate_gap $gate_cell
 
 estimate_parasitics -placement
 report_worst_slack -max
