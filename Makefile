@@ -128,7 +128,7 @@ $(BUILD)/$(CLOCK_STAGE)_clocks_%.txt: $(BUILD)/$(CLOCK_STAGE).odb scripts/clock_
 	REPORT_DB=$< REPORT_SDC=constraints/$*.sdc REPORT_SPEF=$(CLOCK_SPEF) FLOW_THREADS=$(THREADS) \
 		$(call pnr_run,scripts/clock_report.tcl) > $@ 2>&1 || (tail -20 $@; exit 1)
 
-clocks: $(foreach mode,func shift,$(BUILD)/$(CLOCK_STAGE)_clocks_$(mode).txt)
+clocks: $(foreach mode,func mbist shift,$(BUILD)/$(CLOCK_STAGE)_clocks_$(mode).txt)
 
 # ------------------------------------------------------------------------------
 # Picture

@@ -158,3 +158,80 @@ foreach clock [all_clocks] {
         }
     }
 }
+
+# ------------------------------------------------------------------------------
+# Macro clock gates
+# ------------------------------------------------------------------------------
+# Each macro is clocked through its own gate. The table gives the arrival at
+# the gate and at the macro's clock pin, against the mean arrival of the
+# registers that launch into the macro's pins and of those that capture its
+# read data, and the gate's enable check in this mode.
+
+proc mean_arrival {pins found} {
+    set values {}
+    foreach pin $pins {
+        foreach clock_pin [clock_pins [$pin instance]] {
+            if {[dict exists $found $clock_pin]} {
+                lappend values [dict get $found $clock_pin]
+            }
+        }
+    }
+    if {![llength $values]} {
+        return [list 0 0.0]
+    }
+    list [llength $values] [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+proc pin_arrival {pin scene} {
+    set rise [sta::time_sta_ui [lindex [[lindex [all_clocks] 0] waveform] 0]]
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        return [expr {($early + $late) / 2}]
+    }
+    return ""
+}
+
+proc enable_slack {pin kind scene} {
+    set paths [find_timing_paths -path_delay $kind -to $pin -scenes $scene]
+    if {![llength $paths]} {
+        return "unconstrained"
+    }
+    format %.1f [get_property [lindex $paths 0] slack]
+}
+
+set mode [file rootname [file tail $::env(REPORT_SDC)]]
+set gates {}
+foreach cell [get_cells -quiet {*.u_clock_gate.u_cell}] {
+    set name [string map {.u_clock_gate.u_cell ""} [get_full_name $cell]]
+    if {[llength [get_cells -quiet [string map {[ \\[ ] \\]} $name.u_macro]]]} {
+        lappend gates $cell
+    }
+}
+if {![llength $gates]} {
+    puts "macro clock gates: none in the database"
+} else {
+    set clk [get_clocks clk]
+    puts ""
+    puts [format "%-22s %-6s %8s %8s %9s %9s %9s %9s %9s %9s" \
+        macro scene gate_ps macro_ps launch_ps capture_ps to_launch to_capture setup_ps hold_ps]
+    foreach scene {ss ff} {
+        set found [arrivals $clk $scene]
+        foreach gate [lsort [lmap cell $gates { get_full_name $cell }]] {
+            set name [string map {.u_clock_gate.u_cell ""} $gate]
+            set macro $name.u_macro
+            set inputs  [get_pins -filter "direction == input" [string map {[ \\[ ] \\]} $macro]/*]
+            set outputs [get_pins -filter "direction == output" [string map {[ \\[ ] \\]} $macro]/*]
+            lassign [mean_arrival [get_fanin -to $inputs -startpoints_only -flat] $found] launch_count launch
+            lassign [mean_arrival [get_fanout -from $outputs -endpoints_only -flat] $found] capture_count capture
+            set gate_at  [pin_arrival [get_pins $gate/CLK] $scene]
+            set macro_at [pin_arrival [get_pins $macro/clk] $scene]
+            set enable [get_pins $gate/ENA]
+            puts [format "%-22s %-6s %8.1f %8.1f %9.1f %9.1f %9.1f %9.1f %9s %9s" \
+                $name $scene $gate_at $macro_at $launch $capture \
+                [expr {$macro_at - $launch}] [expr {$macro_at - $capture}] \
+                [expr {$scene eq "ss" ? [enable_slack $enable max $scene] : ""}] \
+                [expr {$scene eq "ff" ? [enable_slack $enable min $scene] : ""}]]
+        }
+    }
+    puts "macro clock gates: [llength $gates] in mode $mode"
+}
