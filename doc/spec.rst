@@ -496,8 +496,9 @@ tag of 2 to 5 bytes with wire type 3, cut by the end            4
 Each reset asserts asynchronously and is released through a two-flop reset
 synchronizer (``reset_sync``). All other registers have a synchronous reset
 from the synchronized reset, which is distributed through a pipeline of
-registers and ORed into each clock-gate enable, so that gated groups are
-clocked while in reset. ``in_ready``, ``wr_valid``, ``done_valid`` and
+registers and ORed into the enable of each register group's clock gate, so
+that gated groups are clocked while in reset. The macros' clock gates follow
+their chip enables alone, since a macro holds no reset state. ``in_ready``, ``wr_valid``, ``done_valid`` and
 ``reg_ack`` are gated by the asynchronously asserted reset of their domain, so
 no port accepts or offers a transfer from the first moment of reset. With
 ``test_mode`` set, the synchronizers are bypassed by the reset pins.
@@ -761,8 +762,12 @@ reg_clk   func, mbist                    5.0 ns     notch vertical edge
 both      shift                          10.0 ns    as above, one waveform
 ========= ============================== ========== ===============================
 
-``clk`` drives one tree with a clock gate for each register group. The SRAM
-clock pins are leaves of the register tree, with no separate macro tree. The
+``clk`` drives one tree with a clock gate for each register group. Each SRAM
+macro has a clock gate of its own, enabled by the macro's chip enable after the
+memory test multiplexer, so a macro is clocked only in the cycles in which it
+is accessed. The gate stands beside the macro's clock pin as a leaf of the
+register tree, with no separate macro tree, and the gated clock must reach the
+macro within the skew of the registers at its pins. The
 port registers on the left, right and notch edges are balanced as leaves of
 one trunk and must reach within 30 ps of the mean arrival. ``reg_clk`` clocks
 about 200 flops next to the notch vertical edge.
@@ -816,6 +821,13 @@ each smaller one. That is 14 x 3 + 2 x 2 = 46 mW. The logic adds an estimated
 this is 2.1 to 2.6 W/mm2. At that density the grid is sized from the drop
 analysis and not left at stock settings. These figures are estimates until the
 workload run gives the activity for a power analysis.
+
+The power of the workload run, as sign-off measures it at TT, must stay within
+76.0 mW in the 850 MHz grade and 83.0 mW in the 1 GHz grade, a quarter below
+the 101.7 and 111.2 mW of release 2.0. The macro views charge their clock pins
+on every edge, enabled or not, and the workload accesses each macro in about
+one cycle in ten, so the macro clock gates of section 10.1 carry most of the
+cut. Dunbarton-DSER Power gives the figures.
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps where signals allow,
 and an M8 and M9 mesh, with the block's power pins on M9 over the whole L. The

@@ -29,3 +29,12 @@ sdc  = ["constraints/mbist.sdc"]
 synth = "build/flow/synth/dser.v"
 def   = "build/flow/11_final.def"
 gds   = "build/flow/dser.gds"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# A quarter below release 2.0 in the workload run, with the macro clock gates
+
+[[goal]]
+figure = "power_mw"
+max    = 76.0

@@ -33,3 +33,12 @@ vars = { DSER_GRADE = "1ghz" }
 synth = "build/flow_1ghz/synth/dser.v"
 def   = "build/flow_1ghz/11_final.def"
 gds   = "build/flow_1ghz/dser.gds"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# A quarter below release 2.0 in the workload run, with the macro clock gates
+
+[[goal]]
+figure = "power_mw"
+max    = 83.0
