@@ -137,7 +137,10 @@ behind them.
 Scan shift is set with ``test_mode`` and ``scan_en`` at 1, and both clocks
 are driven from one 100 MHz waveform. ``test_mode`` bypasses the reset
 synchronizers with the reset pins, which the tester holds inactive while it
-shifts. ``scan_en`` also opens every clock gate and has its own buffer tree.
+shifts. ``scan_en`` also opens every clock gate, those of the 16 macros
+included, and has its own buffer tree. The macros are therefore clocked in
+every shift cycle with the chip enables that the scan flops happen to hold,
+so their contents are not kept across scan.
 
 5.2 Memory test
 ---------------
@@ -145,7 +148,8 @@ shifts. ``scan_en`` also opens every clock gate and has its own buffer tree.
 The memory test runs March C- on all 16 macros at speed in about 2,600
 ``clk`` cycles. It is started and read through the register port in the same
 way in the system and in production test, with ``test_mode`` and ``scan_en``
-at 0. The sequence, the results and the reload of the tables afterwards are
+at 0. Each macro's clock gate opens with the test's chip enable, so the test
+clocks each macro through its gate at speed, as traffic does. The sequence, the results and the reload of the tables afterwards are
 given in Dunbarton-DSER Memory Test.
 
 6 Table loading

@@ -242,8 +242,13 @@ fail bits, and the register polling adds no cycles to the count.
 6.1 Clocks and modes
 --------------------
 
-The controller and every macro run on ``clk``. The SRAM clock pins are leaves
-of the register tree, so the test clocks the macros exactly as traffic does.
+The controller and every macro run on ``clk``. Each macro is clocked through
+its own clock gate, which passes an edge in the cycles in which the macro's
+chip enable after the test multiplexer is high. In mbist the test's enables
+open the gates, so each March operation clocks its macro at speed through the
+gate exactly as traffic does, and a macro that the test is not operating
+gets no edge. The gates are leaves of the register tree beside the macro
+clock pins.
 The register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``,
 and the test needs nothing from it between the start and the reads of the
 result. The test is timed in mbist mode, set as listed below.
@@ -273,8 +278,10 @@ Synthesis and layout close func and mbist in one pass, with the select left
 free so that both sides of every multiplexer are timed at speed. The mbist
 constraints of sign-off and of the hand-off views leave it free in the same
 way. The path from the select register ``u_mbist.running`` through the
-multiplexers to the macro pins is timed as a two-cycle path (setup two
-cycles, hold at its usual edge). Its other paths, into the controller and the
+multiplexers to the macro pins and to the enables of the macros' clock gates
+is timed as a two-cycle path (setup two cycles, hold at its usual edge). A
+gate's enable is the macro's chip enable after the multiplexer, so the rule
+below covers it with the macro pins. Its other paths, into the controller and the
 register file, keep one cycle. This holds because every macro enable is idle on both sides of the
 multiplexers in the cycle in which the select changes and in the cycle
 after, that is, at the edge that launches the change and at the next edge.
