@@ -60,6 +60,7 @@ signoff_groups=lock,design,bench,coverage,mutants
 step signoff-bench signoff run signoff/dser.toml --only "$signoff_groups" -j 8
 step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
 step bound-checks make bound-checks
+step macro-duty make macro-duty
 
 # ------------------------------------------------------------------------------
 # Layout through placement
@@ -109,6 +110,7 @@ step slvt-check-bad make slvt-check-bad
 step port-clocks-bad make port-clocks-bad
 step mbist-gate-bad make mbist-gate-bad MBIST_NETLIST=rtl
 step bound-checks-bad make bound-checks-bad
+step macro-duty-bad make macro-duty-bad
 
 # ------------------------------------------------------------------------------
 # Summary
