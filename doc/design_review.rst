@@ -397,3 +397,43 @@ below in the same form as section 2.
        ``reg_ack_in_reset``, which raises ``reg_ack`` one ``reg_clk`` edge
        into a port reset and must fail the bench, in the faults check of
        both grades.
+
+6 Review of the macro clock gates
+=================================
+
+The clock gate on each macro changes the clock plan of Dunbarton-DSER Block
+Specification, section 10.1, so it was read again from the RTL, the
+constraints and the layout scripts, and worked through the first trial
+layouts of run 34. The findings J1 and J2 are listed below in the same form
+as section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - J1
+     - The wrapper's clock gate is the kit's smallest (``ICGx1``), which
+       took the place of a four-times leaf buffer at each macro clock pin.
+       In the first 1 GHz trial it gave the pin a slew of 290 ps and 225 ps
+       of delay, and setup after the clock tree fell to -81 ps on the reads
+       of the descriptor banks.
+     - serious
+     - The layout swaps each macro's gate for the kit's strongest
+       (``ICGx8DC``) when it places the gate beside the clock pin. The RTL
+       keeps the wrapper of every clock gate.
+     - Run 34, the 1 GHz trials. The macro gate table of the clock report
+       (``make clocks``) in every run.
+   * - J2
+     - Fed from the register leaf nearest to it, the gate of the first byte
+       buffer bank put its macro 48 ps ahead of the registers that launch
+       into its pins, while the other macros stood within 20 ps of theirs.
+     - minor
+     - The gate is fed from the leaf, within 80 um, whose registers are
+       clocked closest to the mean arrival at the macro's own registers,
+       counting 0.3 ps for each um of feed wire.
+     - Run 34. The macro gate table of the clock report.
