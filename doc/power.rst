@@ -192,10 +192,13 @@ Cause. Every macro clock pin is on the register tree and is charged 2.69 pJ
 in every cycle, while the macros are enabled in 8.7% of the cycles of the
 workload run and 46.8% of the window.
 
-Fix. Each wrapper drives its macro's clock through a clock gate of the kit
-(``ICGx1``), enabled by the macro's chip enable after the memory test
-multiplexer. The macro is then clocked only in the cycles in which it is
-enabled, on either side of the multiplexer.
+Fix. Each wrapper drives its macro's clock through a clock gate of the kit,
+enabled by the macro's chip enable after the memory test multiplexer. The
+macro is then clocked only in the cycles in which it is enabled, on either
+side of the multiplexer. The wrapper instantiates the kit's smallest gate
+(``ICGx1``), and the layout swaps it for the strongest (``ICGx8DC``), which
+drives the macro's clock pin as the leaf buffer did (Dunbarton-DSER Design
+Review, section 6).
 
 Saving. Every cycle without an access saves 2.69 pJ. From the counts of
 section 2 this is 33.4 mW of the 101.7 mW of run 30 (14.6 macros' clock
@@ -245,6 +248,7 @@ makes the write enable a timing path into every data pin. The memory test
 drives the other side of the wrapper's multiplexer and is not affected. The
 class is worth at most 1 mW in the window and 0.2 mW over the workload run,
 so it is taken only where a register can hold without new logic.
+It was not taken in release 3.0 (section 5).
 
 3.3 Idle register banks
 -----------------------
@@ -290,6 +294,7 @@ of the tree. Scan neighbours behind two different gates have already needed
 hold repair in scan shift, so the chain order must keep each gate's flops
 together. Each gate takes 0.26 um2 besides its enable logic, and the gates'
 test enable joins ``scan_en``.
+The class was not taken in release 3.0 (section 5).
 
 3.4 Summary
 -----------
@@ -361,4 +366,45 @@ the window set to the whole run, the same script stops at its check of
 5 Results
 =========
 
-The results of the new layouts will be filled in later.
+Release 3.0 takes the macro clock gates of section 3.1 alone. The sign-off
+power of the workload run by group, before and after, is listed below for
+both grades. The figures before come from runs 30 and 31 (commit 45cfb5e),
+those after from run 34 (commit 69a9042).
+
+==================== ========== ========== ========== ==========
+Group (mW)           850 MHz    850 MHz    1 GHz      1 GHz
+                     run 30     run 34     run 31     run 34
+==================== ========== ========== ========== ==========
+total                101.68     68.43      111.19     71.71
+internal             49.03      15.84      57.75      18.33
+switching            4.56       4.49       5.32       5.21
+leakage              2.09       2.10       2.13       2.16
+clock                4.70       4.81       5.57       5.53
+sequential           10.67      10.68      12.55      12.54
+combinational        1.47       1.47       1.73       1.76
+macro                84.84      51.45      91.34      51.88
+fixed macro figure   46.00      46.00      46.00      46.00
+==================== ========== ========== ========== ==========
+
+The targets are 76.0 mW at 850 MHz and 83.0 mW at 1 GHz, and sign-off checks
+them as goals on ``power_mw``. The macros' own Liberty power falls from 38.84
+to 5.45 mW at 850 MHz and from 45.34 to 5.88 mW at 1 GHz, of which 2.06 mW is
+their leakage. The 16 gates draw 0.03 mW, and the logic, clock tree and flops
+are within 0.1 mW of release 2.0. The saving of 33.3 mW at 850 MHz and 39.5 mW
+at 1 GHz matches the 33.4 and 39.4 mW expected in section 3.1.
+
+The sustained-rate window of section 4 on the new layouts (own run, commit
+69a9042) is listed below against release 2.0.
+
+=============================== ========== ========== ========== ==========
+Window (mW)                     850 MHz    850 MHz    1 GHz      1 GHz
+                                run 30     run 34     run 31     run 34
+=============================== ========== ========== ========== ==========
+total, fixed figure included    111.28     92.17      122.88     99.85
+=============================== ========== ========== ========== ==========
+
+The classes of sections 3.2 and 3.3 were not taken. With the macro clock
+gates both grades are under their targets by 7.6 and 11.3 mW, and the two
+classes would add logic to the enable and data paths of every unit for at
+most 1.0 and 5.1 mW in the window. They stay open as the next steps if a
+lower figure is asked for.
