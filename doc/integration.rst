@@ -10,10 +10,9 @@ chip places eight instances, one for each receive queue group, each beside its
 RPC scheduler, which takes the notch of the L. The function, formats and
 budgets are given in Dunbarton-DSER Block Specification, and the ports,
 registers and results in Dunbarton-DSER Interface. The figures in these notes
-are those of the 850 MHz grade at release 2.0, built and signed off from a
-clean checkout of commit 45cfb5e (run 30), with its views written on the same
-checkout. Its layout is the same as that of release 1.1. Section 9 gives the
-1 GHz grade.
+are those of the 850 MHz grade at release 3.0, built and signed off from a
+clean checkout of commit e1c9f13 (run 37), with its views written on the same
+checkout. Section 9 gives the 1 GHz grade.
 
 2 Clocks and resets
 ===================
@@ -34,10 +33,10 @@ both       as above               100 MHz      scan shift, one waveform from the
 ========== ====================== ============ ==================================
 
 The block's clock tree starts at each pin. The mean arrival of ``clk`` at the
-registers that the timing views give is 257.3 ps at SS and 153.5 ps at FF
-(run 30). The port registers of the left, right and
+registers that the timing views give is 248.8 ps at SS and 150.5 ps at FF
+(run 37). The port registers of the left, right and
 notch edges are leaves of one trunk and reach within 30 ps of that mean
-(11.0 ps at most, run 30), so the chip can balance its tree to the pin
+(12.4 ps at most, run 37), so the chip can balance its tree to the pin
 against the mean.
 
 2.2 Resets
@@ -81,24 +80,24 @@ delay is 0. The chip's paths to and from each port must fit within the
 external delay.
 
 =============== ========== =========== ==============================================
-Interface       Clock      External    Margin of the timing views, SS / FF (run 30)
+Interface       Clock      External    Margin of the timing views, SS / FF (run 37)
                            delay
 =============== ========== =========== ==============================================
-ingress         clk        470 ps      ``in_data[0]`` setup 485 / 579 ps,
-                                       ``in_ready`` 286 / 476 ps
-write stream    clk        640 ps      ``wr_ready`` setup 107 / 281 ps,
-                                       ``wr_data[0]`` 263 / 386 ps
-completion      clk        530 ps      ``done_ready`` setup 152 / 377 ps,
-                                       ``done_valid`` 386 / 500 ps
-register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,355 / 2,413 ps,
-                                       ``reg_rdata[0]`` 2,282 / 2,381 ps
+ingress         clk        470 ps      ``in_data[0]`` setup 464 / 569 ps,
+                                       ``in_ready`` 323 / 495 ps
+write stream    clk        640 ps      ``wr_ready`` setup 44 / 269 ps,
+                                       ``wr_data[0]`` 317 / 409 ps
+completion      clk        530 ps      ``done_ready`` setup 156 / 366 ps,
+                                       ``done_valid`` 331 / 474 ps
+register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,358 / 2,413 ps,
+                                       ``reg_rdata[0]`` 2,282 / 2,383 ps
 scan and test   clk        588 ps      static in func and mbist
                 (shift)    (4 ns)      at 10 ns in scan shift
 =============== ========== =========== ==============================================
 
 The margin is what is left of the cycle after the external delay, the
 uncertainty (35 ps for setup) and the arc of the timing view. Hold margins of
-the same ports are 13 to 202 ps. The paths between ``clk`` and ``reg_clk``
+the same ports are 13 to 206 ps. The paths between ``clk`` and ``reg_clk``
 are bounded inside the block and need nothing at the chip level. The
 ``reg_rst_n`` to ``reg_ack`` path is not timed for setup, because the
 requester ignores ``reg_ack`` while it holds ``reg_rst_n``.
@@ -114,12 +113,16 @@ M2 and M5 to M9.
 The specification's limit of 3% static drop on each rail is the block's own
 share, from its M9 pins to its cells. Drops in a hierarchy add, so the chip
 grid must bring the supply to the block's M9 pins within the chip's total
-budget less this 3%. The block drew 101.7 mW in the workload run at TT, 84.8
-mW of it in the macros, and its own drop was 4.3 mV (0.62%) on ``VDD`` and
-8.7 mV (1.24%) on ``VSS``, both at the frame stack (run 30). The 1 GHz grade
-drew 111.2 mW, 91.3 mW of it in the macros, with 4.7 mV (0.67%) and 9.4 mV
-(1.35%) of drop at the same place (run 31). These
-power and drop figures rest on the typical-only SRAM views and are estimates.
+budget less this 3%. Each macro is clocked through its own clock gate only in
+the cycles in which it is accessed (Dunbarton-DSER Power). The block drew
+68.4 mW in the workload run at TT, 51.5 mW of it in the macros (46 mW of that
+the specification's fixed figure), and its own drop was 2.7 mV (0.39%) on
+``VDD`` and 4.2 mV (0.60%) on ``VSS`` (run 37). The 1 GHz grade drew
+71.7 mW, 51.9 mW of it in the macros, with 3.4 mV (0.48%) and 4.2 mV (0.60%)
+of drop (run 36). In a sustained-rate window of the workload, with the
+stream running, the block draws 92.2 mW at 850 MHz and 99.9 mW at 1 GHz
+(own figure, no target). These power and drop figures rest on the
+typical-only SRAM views and are estimates.
 
 5 Test
 ======
@@ -127,7 +130,7 @@ power and drop figures rest on the typical-only SRAM views and are estimates.
 5.1 Scan
 --------
 
-The block has 32 scan chains of 377 or 378 flops (run 30), 18 in
+The block has 32 scan chains of 377 or 378 flops (run 37), 18 in
 the upper leg and 14 in the lower. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, on the bottom edge. The scan flops have only an inverting
 output, so the data inverts from flop to flop along a chain. Chain 14 begins
@@ -292,14 +295,12 @@ chains and memory test, with ``clk`` at 1 GHz and the core port budgets of
 that document's section 1 (ingress 400 ps, write stream 544 ps, completion
 451 ps). ``make views GRADE=1ghz`` writes its views to ``build/views_1ghz/``
 in the same forms as section 8, and its SDC views carry the 1 GHz period and
-budgets. On a clean checkout of the release 2.0 commit (run 31), the mean
-arrival of ``clk`` at the registers that its timing views give is 265.6 ps at
-SS and 158.8 ps at FF, against 257.3 ps and 153.5 ps for the 850 MHz views of
-the same commit (run 30). Both grades' timing views were read back on the
+budgets. On a clean checkout of the release 3.0 commit (run 36), the mean
+arrival of ``clk`` at the registers that its timing views give is 264.8 ps at
+SS and 160.6 ps at FF, against 248.8 ps and 150.5 ps for the 850 MHz views of
+the same commit (run 37). Both grades' timing views were read back on the
 stand-in chip, 10 of 10 arcs at SS and FF, and both abstracts passed their
 check.
 
-The 1 GHz grade is not signed off: its sign-off ends SIGNOFF OPEN on the
-locked bench's ``reset_reg`` run at a core period of exactly 1.000 ns
-(Dunbarton-DSER 1 GHz Speed Grade, section 7). A chip that takes the 1 GHz
-views takes them with that item open.
+The 1 GHz grade is signed off from release 2.1 on (Dunbarton-DSER 1 GHz
+Speed Grade, section 7).

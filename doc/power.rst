@@ -369,11 +369,12 @@ the window set to the whole run, the same script stops at its check of
 Release 3.0 takes the macro clock gates of section 3.1 alone. The sign-off
 power of the workload run by group, before and after, is listed below for
 both grades. The figures before come from runs 30 and 31 (commit 45cfb5e),
-those after from run 34 (commit 69a9042).
+those after from the release 3.0 runs 37 (850 MHz) and 36 (1 GHz), commit
+e1c9f13, whose figures equal those of the layouts of run 34.
 
 ==================== ========== ========== ========== ==========
 Group (mW)           850 MHz    850 MHz    1 GHz      1 GHz
-                     run 30     run 34     run 31     run 34
+                     run 30     run 37     run 31     run 36
 ==================== ========== ========== ========== ==========
 total                101.68     68.43      111.19     71.71
 internal             49.03      15.84      57.75      18.33

@@ -269,3 +269,9 @@ layout did not change. In run 33 every run of the bench passes at 1.000 ns,
 on the RTL and on both netlists, coverage is 99.9% of lines and 99.7% of branches, the mutants 28 of 30 and 19 of 20, and
 the planted fault ``reg_ack_in_reset`` fails the bench at 6.420 ns, which
 shows that the mended checker still catches ``reg_ack`` held high in reset.
+
+Release 3.0 gave the grade a new layout, with a clock gate on each macro
+clock (Dunbarton-DSER Power). It is signed off in run 36 at +40.7 ps of
+setup and +9.1 ps of hold, and draws 71.7 mW in the workload run against
+111.2 mW at release 2.0. The figures of sections 5 and 6 are those of the
+release 2.0 layout.

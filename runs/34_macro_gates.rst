@@ -79,10 +79,14 @@ Grade    Mode     Worst enable setup      Worst enable hold
 1 GHz    mbist    +113.4 ps               +74.2 ps
 ======== ======== ======================= =======================
 
-The sign-off command's checks were run on both layouts of this commit before
-the release runs, as groups of ``--only``. At 1 GHz slack passed at +40.7 ps
-setup and +9.1 ps hold, and power at 71.7 mW. At 850 MHz slack passed at
-+14.8 ps setup and +10.4 ps hold, and power at 68.4 mW. At 850 MHz the
+The sign-off command's checks were run on these layouts before the release
+runs, as groups of ``--only``. At 1 GHz every check of the configuration
+passed in those groups: slack at +40.7 ps setup and +9.1 ps hold, power at
+71.7 mW, and the bench, coverage, mutants, faults, gate-level runs,
+equivalence, electrical, clocks, DRC, LVS and drop among the rest. At 850 MHz
+only slack (+14.8 ps setup, +10.4 ps hold) and power (68.4 mW) were run, and
+the electrical check was not. The first release run of the grade then failed
+it on the scan enable tree (run 35, in the record of runs 35 to 37). At 850 MHz the
 placement misses by 8.1 ps on the estimates (run 30: +38.7 ps), because the
 gates' enables are timed there against ideal clocks. After the tree the worst
 setup is +59.0 ps (run 30: +34.8 ps), and after routing +19.7 ps in the layout
@@ -96,5 +100,7 @@ skid data, through the two hold buffers that hold on that input needs::
     rebuffer6642/Y (BUFx4_ASAP7_75t_R)    1183.8  fanout 25
     u_drain.skid_data[235]$_DFFE_PP_/D    1326.9  slack +19.7
 
-No macro is on that path. The release runs of both grades give the sign-off
-figures of this layout (runs 35 and 36).
+No macro is on that path. The release runs give the sign-off figures of
+these layouts: run 36 for the 1 GHz grade, whose final DEF is this run's,
+and run 37 for the 850 MHz grade, whose final stage also repairs the scan
+enable tree.

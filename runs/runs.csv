@@ -31,3 +31,7 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 31_release_2_0_1ghz,signoff,63447,12073,10510.9,11968.3,34.1,34.1,0.0,7.6,0,0,release 2.0 1 GHz grade on a clean checkout of 45cfb5e: SIGNOFF OPEN 24 passed (bench coverage mutants gatesim open on the locked bench race); 6 of 7 own checks; release bars SIGNOFF FAIL 25 passed; SLVT 4.9%
 32_release_2_1,signoff,63361,12073,10404.0,11968.3,44.0,44.0,0.0,7.8,0,0,release 2.1 850 MHz grade on a clean checkout of 7133607 with the mended bench: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; planted reset checker fault caught; final DEF that of release 1.1
 33_release_2_1_1ghz,signoff,63447,12073,10510.9,11968.3,34.1,34.1,0.0,7.6,0,0,release 2.1 1 GHz grade on a clean checkout of 7133607 with the mended bench: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20; planted reset checker fault caught; final DEF that of run 31
+34_macro_gates,route,63430,12073,10495.3,11968.3,30.5,30.5,0.0,12.2,0,0,1 GHz trial layout with a clock gate on each macro (layout tool figures); sign-off --only groups passed every check: setup +40.7 ps hold +9.1 ps power 71.7 mW; 850 MHz layout +14.8 ps setup and 68.4 mW with electrical not run
+35_release_3_0_b2da6b4,signoff,63575,12073,,11968.3,14.8,14.8,0.0,10.4,0,0,first release 3.0 candidate b2da6b4 850 MHz grade: SIGNOFF FAIL 28 passed; failed electrical on 10 scan enable pins at 360 ps slew; 7 of 7 own checks; release bars stopped
+36_release_3_0_1ghz,signoff,63414,12073,10495.3,11968.3,40.7,40.7,0.0,9.1,0,0,release 3.0 1 GHz grade on a clean checkout of e1c9f13: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; power 71.7 mW (goal at most 83.0); coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20
+37_release_3_0,signoff,63575,12073,10374.9,11968.3,13.0,13.0,0.0,10.4,0,0,release 3.0 850 MHz grade on a clean checkout of e1c9f13: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; power 68.4 mW (goal at most 76.0); coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20

@@ -17,29 +17,49 @@ notes for chip integration in `doc/integration.rst`.
 
 ## Status
 
-Release 2.1 is commit 7133607. It holds two speed grades of the same RTL,
-each with a layout of its own (Dunbarton-DSER 1 GHz Speed Grade, section 1,
-gives why), and **both grades are signed off** (runs 32 and 33, section
-Releases).
+Release 3.0 is commit e1c9f13. It holds two speed grades of the same RTL, each
+with a layout of its own (Dunbarton-DSER 1 GHz Speed Grade, section 1, gives
+why), and **both grades are signed off** (runs 36 and 37, section Releases).
+Release 3.0 clocks each SRAM macro through a clock gate of its own, enabled in
+the cycles in which the macro is accessed, and so cuts the power of the
+workload run by a third in both grades:
 
-- The **850 MHz grade** has the layout of releases 1.1 and 2.0: the final DEF
-  is the same file. Release 1.1 timed the memory test select in mbist as the
-  layout times it (Dunbarton-DSER Block Specification, section 7) and
-  repaired scan shift hold on global routes (run 22).
-- The **1 GHz grade (`GRADE=1ghz`)** has the layout of release 2.0. At
-  release 2.0 the locked sign-off bench failed its `reset_reg` run at a core
-  period of exactly 1.000 ns, because its checker read `reg_ack` in the same
-  time step in which the test dropped `reg_rst_n`. The bench has been mended
-  in the lock (Dunbarton-DSER Design Review, finding H1), and the grade's
-  bench, gate-level, coverage, mutant and assertion runs pass.
+| grade | release 2.0 | target | release 3.0 |
+|---|---|---|---|
+| 850 MHz | 101.7 mW (run 30, commit 45cfb5e) | at most 76.0 mW | 68.4 mW (run 37, commit e1c9f13) |
+| 1 GHz | 111.2 mW (run 31, commit 45cfb5e) | at most 83.0 mW | 71.7 mW (run 36, commit e1c9f13) |
+
+The targets are sign-off goals of each grade. The gates, their placement and
+clock tree, the figures by group and the power of a sustained-rate window are
+described in `doc/power.rst` and run 34; the memory test and scan pass through
+the gates (`doc/memory_test.rst`, `doc/integration.rst`). Release 2.1
+(commit 7133607) stays buildable from its commit.
 
 `signoff/pending` is empty. A planted fault that holds `reg_ack` high in a
 register port reset (`tests/faults/`) shows in both grades' sign-off that the
-bench catches it. The plan, the path classes and the results of the 1 GHz
-grade are in `doc/speed_grade.rst`, the pictures in `doc/layout.png`
+bench catches it. The plan, the path classes and the 1 GHz grade's first
+results are in `doc/speed_grade.rst`, the pictures in `doc/layout.png`
 (850 MHz) and `doc/layout_1ghz.png`. The reviews are in
 `doc/design_review.rst`: the implementation in section 3 (F1 to F5),
-release 1.0 in section 4 (G1 to G3), release 2.0 in section 5 (H1).
+release 1.0 in section 4 (G1 to G3), release 2.0 in section 5 (H1) and the
+macro clock gates in section 6 (J1, J2).
+
+### Power by group
+
+The sign-off power of the workload run at TT is listed below by group, before
+(release 2.0) and after (release 3.0). The macro group holds the
+specification's fixed 46 mW for the 16 macros.
+
+| group (mW) | 850 MHz, run 30, 45cfb5e | 850 MHz, run 37, e1c9f13 | 1 GHz, run 31, 45cfb5e | 1 GHz, run 36, e1c9f13 |
+|---|---|---|---|---|
+| total | 101.68 | 68.43 | 111.19 | 71.71 |
+| internal | 49.03 | 15.84 | 57.75 | 18.33 |
+| switching | 4.56 | 4.49 | 5.32 | 5.21 |
+| leakage | 2.09 | 2.10 | 2.13 | 2.16 |
+| clock | 4.70 | 4.81 | 5.57 | 5.53 |
+| sequential | 10.67 | 10.68 | 12.55 | 12.54 |
+| combinational | 1.47 | 1.47 | 1.73 | 1.76 |
+| macro | 84.84 | 51.45 | 91.34 | 51.88 |
 
 ### Open items and known weaknesses
 
@@ -56,16 +76,31 @@ release 1.0 in section 4 (G1 to G3), release 2.0 in section 5 (H1).
   the sign-off bench may not reach inside the design.
 - The last shift hold misses, between scan neighbours behind two different
   clock gates of the aligner, are still repaired on the routed database
-  (20 hold buffers in run 32, 5 in the 1 GHz grade's run 33). A chain order
+  (21 hold buffers in run 37, 4 in the 1 GHz grade's run 36). A chain order
   that keeps each clock gate's registers together would remove them and was
   not tried (run 22).
 - A metastable register crossing is not simulated. The crossing's structure
   is held by the sign-off crossings check, and the reset and request cases by
   test=reset_reg and test=reset_core.
 - Power, IR drop and SRAM path timing rest on the macros' typical views and
-  on the specification's macro power figures, so they are estimates.
-- The cell count is 63,361 at synthesis (run 32; 63,447 for the 1 GHz grade,
-  run 33) against the plan's estimate of 50,000 (inside the locked ceiling of
+  on the specification's macro power figures, so they are estimates. The
+  macro views charge the clock pin on every edge, which is what the macro
+  clock gates recover; a macro whose real clock power follows its enable
+  would give a smaller saving.
+- Two classes of power found in the plan were not taken: holding the address
+  and write data of idle macros (at most 1.0 mW in the sustained-rate window)
+  and clock gates on idle register banks (at most 5.1 mW there). Both grades
+  meet their targets without them (`doc/power.rst`, sections 3 and 5).
+- The 850 MHz grade's setup margin fell from +44.0 ps to +13.0 ps with the
+  new placement. The worst path is the `wr_ready` input through two hold
+  buffers and a fanout of 25 into the drain's skid data, and no macro is on
+  it (run 34).
+- The first release run of release 3.0 (run 35, commit b2da6b4) failed the
+  850 MHz grade's electrical check on ten scan enable pins at 360 ps of slew,
+  because the electrical check had not been run on that grade's trial
+  layout. The final stage now repairs the test trees in both grades.
+- The cell count is 63,575 at synthesis (run 37; 63,414 for the 1 GHz grade,
+  run 36) against the plan's estimate of 50,000 (inside the locked ceiling of
   100,000). The written-word map and the arena bank queues make most of the
   difference, and the two lanes are fixed by the macro set (Dunbarton-DSER
   Block Specification, section 1).
@@ -85,6 +120,9 @@ Each release is named by its commit. The verdict lines come from
 | 2.0 | 1 GHz | 45cfb5e | 2026-12-24 | SIGNOFF OPEN dser_1ghz: 24 passed; open: bench, coverage, mutants, gatesim; 6 of 7 own checks (bound-checks failed) | SIGNOFF FAIL dser_1ghz: 25 passed; failed: bench, coverage, mutants, gatesim (no item may be open under the release bars) | run 31 |
 | 2.1 | 850 MHz | 7133607 | 2026-12-24 | SIGNOFF PASS dser: 29 passed; 7 of 7 own checks | SIGNOFF PASS dser: 30 passed | run 32 |
 | 2.1 | 1 GHz | 7133607 | 2026-12-24 | SIGNOFF PASS dser_1ghz: 29 passed; 7 of 7 own checks | SIGNOFF PASS dser_1ghz: 30 passed | run 33 |
+| 3.0 | 850 MHz | b2da6b4 | 2026-12-24 | SIGNOFF FAIL dser: 28 passed; failed: electrical; 7 of 7 own checks (not a release; mended in e1c9f13) | not run to its end | run 35 |
+| 3.0 | 1 GHz | e1c9f13 | 2026-12-24 | SIGNOFF PASS dser_1ghz: 29 passed; 7 of 7 own checks | SIGNOFF PASS dser_1ghz: 30 passed | run 36 |
+| 3.0 | 850 MHz | e1c9f13 | 2026-12-24 | SIGNOFF PASS dser: 29 passed; 7 of 7 own checks | SIGNOFF PASS dser: 30 passed | run 37 |
 
 The 1 GHz grade was not signed off at release 2.0, since only SIGNOFF PASS
 is; it is signed off from release 2.1 on. A
@@ -97,8 +135,8 @@ memory test in `doc/memory_test.rst` and the pin order in
 
 ## Targets
 
-The figures below come from runs 32 (850 MHz) and 33 (1 GHz), the release
-2.1 runs on clean checkouts of commit 7133607; `runs/` holds each run's
+The figures below come from runs 37 (850 MHz) and 36 (1 GHz), the release
+3.0 runs on clean checkouts of commit e1c9f13; `runs/` holds each run's
 record. Setup is at SS (0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths,
 power and drop rest on the macros' typical views and are estimates.
 
@@ -106,58 +144,58 @@ power and drop rest on the macros' typical views and are estimates.
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 850 MHz at SS | +44.0 ps | run 32, commit 7133607 |
-| memory test select into the macros, mbist | two-cycle path | +1,116.4 ps setup, +84.6 ps hold (layout tool) | run 23, commit 56cac79 (same layout) |
-| scan shift, setup | 100 MHz | +1,442.8 ps | run 32, commit 7133607 |
-| hold, every mode | at FF, 8 ps uncertainty | +7.8 ps | run 32, commit 7133607 |
-| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 32, commit 7133607 |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 32, commit 7133607 |
-| port registers off the mean arrival | within 30 ps | 11.0 ps (own check), 10.3 ps (sign-off) | run 32, commit 7133607 |
-| SLVT share | at most 35% of cells | 1.5% (1,053 of 72,219) | run 32, commit 7133607 |
-| starting utilization | 53% | 53.23% | run 32, commit 7133607 |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 32, commit 7133607 |
-| signal layers | M1 to M7 | M2 to M7, none above | run 32, commit 7133607 |
-| static IR drop | 3% per rail | VDD 0.62%, VSS 1.24% | run 32, commit 7133607 |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 32, commit 7133607 |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 32, commit 7133607 |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 32, commit 7133607 |
-| string bytes per cycle | at least 32 | 32.0 | run 32, commit 7133607 |
-| cells | planned 50,000, at most 100,000 | 63,361 synthesized, 72,219 placed | run 32, commit 7133607 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 32, commit 7133607 |
-| power | none | 101.7 mW (84.8 mW SRAMs, estimate) | run 32, commit 7133607 |
-| coverage | 90% lines and branches | 99.9%, 99.7% | run 32, commit 7133607 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 32, commit 7133607 |
-| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 32, commit 7133607 |
+| core clock, setup, func and mbist | 850 MHz at SS | +13.0 ps | run 37, commit e1c9f13 |
+| memory test select into the macros and their gates, mbist | two-cycle path | +952.1 ps setup, +72.4 ps hold (layout tool) | run 37, commit e1c9f13 |
+| scan shift, setup | 100 MHz | +1,424.6 ps | run 37, commit e1c9f13 |
+| hold, every mode | at FF, 8 ps uncertainty | +10.4 ps | run 37, commit e1c9f13 |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 37, commit e1c9f13 |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 37, commit e1c9f13 |
+| port registers off the mean arrival | within 30 ps | 12.4 ps (own check), 12.0 ps (sign-off) | run 37, commit e1c9f13 |
+| SLVT share | at most 35% of cells | 2.4% (1,735 of 71,493) | run 37, commit e1c9f13 |
+| starting utilization | 53% | 53.29% | run 37, commit e1c9f13 |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 37, commit e1c9f13 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 37, commit e1c9f13 |
+| static IR drop | 3% per rail | VDD 0.39%, VSS 0.60% | run 37, commit e1c9f13 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 37, commit e1c9f13 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist, through the macro clock gates | run 37, commit e1c9f13 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 37, commit e1c9f13 |
+| string bytes per cycle | at least 32 | 32.0 | run 37, commit e1c9f13 |
+| cells | planned 50,000, at most 100,000 | 63,575 synthesized, 71,493 placed | run 37, commit e1c9f13 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 37, commit e1c9f13 |
+| power, workload run at TT | at most 76.0 mW | 68.4 mW (51.5 mW SRAMs, estimate) | run 37, commit e1c9f13 |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 37, commit e1c9f13 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 37, commit e1c9f13 |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 37, commit e1c9f13 |
 
 ### 1 GHz grade (signed off)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 1 GHz at SS | +34.1 ps | run 33, commit 7133607 |
-| memory test select into the macros, mbist | two-cycle path | +566.5 ps setup, +46.2 ps hold (layout tool) | run 31, commit 45cfb5e (same layout) |
-| scan shift, setup | 100 MHz | +1,573.7 ps | run 33, commit 7133607 |
-| hold, every mode | at FF, 8 ps uncertainty | +7.6 ps | run 33, commit 7133607 |
-| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 33, commit 7133607 |
-| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 33, commit 7133607 |
-| port registers off the mean arrival | within 30 ps | 9.9 ps (own check), 9.5 ps (sign-off) | run 33, commit 7133607 |
-| SLVT share | at most 35% of cells | 4.9% (3,587 of 73,575) | run 33, commit 7133607 |
-| starting utilization | 53% | 53.30% | run 33, commit 7133607 |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 33, commit 7133607 |
-| signal layers | M1 to M7 | M2 to M7, none above | run 33, commit 7133607 |
-| static IR drop | 3% per rail | VDD 0.67%, VSS 1.35% | run 33, commit 7133607 |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 33, commit 7133607 |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist | run 33, commit 7133607 |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 33, commit 7133607 |
-| string bytes per cycle | at least 32 | 32.0 | run 33, commit 7133607 |
-| cells | planned 50,000, at most 100,000 | 63,447 synthesized, 73,575 placed | run 33, commit 7133607 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 33, commit 7133607 |
-| power | none | 111.2 mW (91.3 mW SRAMs, estimate) | run 33, commit 7133607 |
-| locked bench | every run passes | 10 of 10 runs pass | run 33, commit 7133607 |
-| gate-level runs | every run from every start | 20 of 20 pass | run 33, commit 7133607 |
-| coverage | 90% lines and branches | 99.9%, 99.7% | run 33, commit 7133607 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 33, commit 7133607 |
-| assertion run | every check holds | 10 of 10 runs, 40 select changes | run 33, commit 7133607 |
-| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 33, commit 7133607 |
+| core clock, setup, func and mbist | 1 GHz at SS | +40.7 ps | run 36, commit e1c9f13 |
+| memory test select into the macros and their gates, mbist | two-cycle path | +684.9 ps setup, +55.4 ps hold (layout tool) | run 36, commit e1c9f13 |
+| scan shift, setup | 100 MHz | +1,422.8 ps | run 36, commit e1c9f13 |
+| hold, every mode | at FF, 8 ps uncertainty | +9.1 ps | run 36, commit e1c9f13 |
+| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 36, commit e1c9f13 |
+| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 36, commit e1c9f13 |
+| port registers off the mean arrival | within 30 ps | 19.4 ps (own check), 19.7 ps (sign-off) | run 36, commit e1c9f13 |
+| SLVT share | at most 35% of cells | 8.2% (6,045 of 73,340) | run 36, commit e1c9f13 |
+| starting utilization | 53% | 53.26% | run 36, commit e1c9f13 |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 36, commit e1c9f13 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 36, commit e1c9f13 |
+| static IR drop | 3% per rail | VDD 0.48%, VSS 0.60% | run 36, commit e1c9f13 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 36, commit e1c9f13 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist, through the macro clock gates | run 36, commit e1c9f13 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 36, commit e1c9f13 |
+| string bytes per cycle | at least 32 | 32.0 | run 36, commit e1c9f13 |
+| cells | planned 50,000, at most 100,000 | 63,414 synthesized, 73,340 placed | run 36, commit e1c9f13 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7 | run 36, commit e1c9f13 |
+| power, workload run at TT | at most 83.0 mW | 71.7 mW (51.9 mW SRAMs, estimate) | run 36, commit e1c9f13 |
+| locked bench | every run passes | 10 of 10 runs pass | run 36, commit e1c9f13 |
+| gate-level runs | every run from every start | 20 of 20 pass | run 36, commit e1c9f13 |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 36, commit e1c9f13 |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 36, commit e1c9f13 |
+| assertion run | every check holds | 10 of 10 runs, 40 select changes | run 36, commit e1c9f13 |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 36, commit e1c9f13 |
 
 ## Build and test
 
@@ -189,9 +227,9 @@ and the clock arrival at the port registers. Every check runs whatever the
 command's verdict, prints one line with its figure and the specification's
 bar, and keeps its log in `build/final_checks/`. The target ends with one
 summary line and passes only with SIGNOFF PASS and every check passing. It
-runs outside CI; from an empty build folder it took 31 minutes for each
-grade (runs 32 and 33, with other work on the machine), with up to 8.8 GB in
-one process. Two whole sign-offs side by side took 41.8 GB of the machine's
+runs outside CI; from an empty build folder it took 33 minutes for the
+850 MHz grade (run 37) and 30 for the 1 GHz grade (run 36), with up to
+10.6 GB in one process. Two whole sign-offs side by side took 41.8 GB of the machine's
 memory (run 31), so run one at a time.
 
 | target | what it does |
@@ -203,6 +241,7 @@ memory (run 31), so run one at a time.
 | `make liberty-readback`, `abstract-check` | checks of the timing views and the abstract |
 | `make signoff` | the whole sign-off: build to GDS, the sign-off command and the own checks |
 | `make bound-checks` | the bench runs with the assertions bound into the RTL |
+| `make macro-duty`, `power-groups`, `window-power` | each macro's access duty in the workload run, the sign-off power by group, and the power of the sustained-rate window on the routed layout (`doc/power.rst`) |
 | `make mbist-gate` | the memory test on the routed netlist, good and with a fault in each macro (`MBIST_NETLIST` for another netlist) |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
 
@@ -229,7 +268,7 @@ committed.
 | `constraints/` | SDC by mode (func, shift, mbist) |
 | `flow/` | the layout scripts, one file a stage |
 | `tools/` | tool include, synthesis script, equivalence and simulation wrappers, tool notes |
-| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, memory test, clock report) |
+| `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, memory test, clock report) and the power scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `runs/` | run table and run records |
-| `doc/` | specification, interface, review, integration notes, memory test |
+| `doc/` | specification, interface, review, integration notes, memory test, speed grade, power |
