@@ -283,9 +283,10 @@ module arena_drain (
   // Write stream
   // ---------------------------------------------------------------------------
 
-  // The output register drives the pins and a skid register behind it takes a
-  // beat while wr_ready is low, so only the final register selects see
-  // wr_ready.
+  // The output register drives the pins and a skid register behind it holds a
+  // beat emitted while wr_ready is low. The skid data loads on every emit
+  // while wr_valid is high, taken or not, so wr_ready reaches only the output
+  // register and the skid valid bit.
   logic [31:0]  emit_offset;
   logic [32:0]  emit_sum;
   logic [255:0] beat_data;
@@ -350,13 +351,18 @@ module arena_drain (
         skid_valid <= 1'b0;
       end else if (emit) begin
         skid_valid <= 1'b1;
-        skid_data  <= beat_data;
-        skid_mask  <= beat_mask;
-        skid_addr  <= beat_addr;
-        skid_last  <= beat_last;
       end
       beat_last_accepted <= wr_valid && wr_ready && wr_last;
       release_good       <= emit && beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (emit && wr_valid) begin
+      skid_data <= beat_data;
+      skid_mask <= beat_mask;
+      skid_addr <= beat_addr;
+      skid_last <= beat_last;
     end
   end
 
