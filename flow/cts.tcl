@@ -123,9 +123,15 @@ foreach entry $macro_gates {
 
     set chosen ""
     set chosen_cost inf
+    set nearest ""
+    set nearest_distance inf
     foreach leaf [leaf_buffers $root] {
         lassign $leaf x y buffer
         set distance [expr {(abs($x - $gate_x) + abs($y - $gate_y)) / double($dbu)}]
+        if {$distance < $nearest_distance} {
+            set nearest $buffer
+            set nearest_distance $distance
+        }
         if {$distance > $feed_reach} continue
         set leaf_at [clock_arrival [get_pins [$buffer getName]/Y]]
         if {$leaf_at eq ""} continue
@@ -137,8 +143,19 @@ foreach entry $macro_gates {
             set chosen_at $leaf_at
         }
     }
+    # A gate with no register leaf in reach is fed from the nearest one. At
+    # 1 GHz the second byte buffer bank's nearest leaf once fell 80.6 um away.
+    if {$chosen eq "" && $nearest ne ""} {
+        set chosen_at [clock_arrival [get_pins [$nearest getName]/Y]]
+        if {$chosen_at ne ""} {
+            set chosen $nearest
+            set chosen_distance $nearest_distance
+            puts [format "cts: no register leaf of %s within %.1f um of the gate of %s, the nearest taken" \
+                $root $feed_reach [$inst getName]]
+        }
+    }
     if {$chosen eq ""} {
-        error "cts: no register leaf of $root within $feed_reach um of the gate of [$inst getName]"
+        error "cts: no register leaf of $root with a clock arrival for the gate of [$inst getName]"
     }
     set feed [[$chosen findITerm A] getNet]
     [$gate findITerm CLK] connect $feed
