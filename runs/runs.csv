@@ -35,3 +35,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 35_release_3_0_b2da6b4,signoff,63575,12073,,11968.3,14.8,14.8,0.0,10.4,0,0,first release 3.0 candidate b2da6b4 850 MHz grade: SIGNOFF FAIL 28 passed; failed electrical on 10 scan enable pins at 360 ps slew; 7 of 7 own checks; release bars stopped
 36_release_3_0_1ghz,signoff,63414,12073,10495.3,11968.3,40.7,40.7,0.0,9.1,0,0,release 3.0 1 GHz grade on a clean checkout of e1c9f13: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; power 71.7 mW (goal at most 83.0); coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20
 37_release_3_0,signoff,63575,12073,10374.9,11968.3,13.0,13.0,0.0,10.4,0,0,release 3.0 850 MHz grade on a clean checkout of e1c9f13: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; power 68.4 mW (goal at most 76.0); coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20
+38_skid_enables,final,62780,12073,10360.6,11968.3,61.0,61.0,0.0,4.5,0,324,850 MHz grade with the drain skid data loaded on emit while wr_valid is high so wr_ready reaches only the output register; sign-off slack and power PASS: setup +61.0 ps (was +13.0) hold +4.5 ps power 68.22 mW; wr_ready path +98.0 ps; bench coverage 99.9 and 99.7 % mutants 28 of 30 and 19 of 20; full sign-off not run
+38_skid_enables_1ghz,final,63666,12073,10444.8,11968.3,30.1,30.1,0.0,5.8,0,324,1 GHz grade of the same RTL; clock tree stage feeds a macro gate with no leaf within 80 um from its nearest leaf (byte buffer bank 1 at 80.6 um); sign-off slack PASS: setup +30.1 ps (was +40.7) on the ring offset add hold +5.8 ps; bench coverage and mutants as at 850 MHz; power and full sign-off not run

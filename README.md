@@ -91,10 +91,12 @@ specification's fixed 46 mW for the 16 macros.
   and write data of idle macros (at most 1.0 mW in the sustained-rate window)
   and clock gates on idle register banks (at most 5.1 mW there). Both grades
   meet their targets without them (`doc/power.rst`, sections 3 and 5).
-- The 850 MHz grade's setup margin fell from +44.0 ps to +13.0 ps with the
-  new placement. The worst path is the `wr_ready` input through two hold
-  buffers and a fanout of 25 into the drain's skid data, and no macro is on
-  it (run 34).
+- Release 3.0 left the 850 MHz grade at +13.0 ps of setup, on the `wr_ready`
+  input through two hold buffers and a fanout of 25 into the drain's skid
+  data (run 34). The skid data now loads without `wr_ready`, and the sign-off
+  slack check gives +61.0 ps at 850 MHz and +30.1 ps at 1 GHz, on logic
+  paths, with hold at +4.5 and +5.8 ps (run 38). These layouts have not had a
+  full sign-off run.
 - The first release run of release 3.0 (run 35, commit b2da6b4) failed the
   850 MHz grade's electrical check on ten scan enable pins at 360 ps of slew,
   because the electrical check had not been run on that grade's trial
