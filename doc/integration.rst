@@ -135,7 +135,9 @@ the upper leg and 14 in the lower. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, on the bottom edge. The scan flops have only an inverting
 output, so the data inverts from flop to flop along a chain. Chain 14 begins
 with the ``reg_clk`` flops and passes a lockup latch into the ``clk`` flops
-behind them.
+behind them. The flops behind each clock gate follow one another in a chain
+(Dunbarton-DSER Block Specification, section 12). The layout flow writes the
+order of every chain to ``scan_chains.txt`` beside its databases.
 
 Scan shift is set with ``test_mode`` and ``scan_en`` at 1, and both clocks
 are driven from one 100 MHz waveform. ``test_mode`` bypasses the reset

@@ -846,6 +846,16 @@ chain behind a lockup latch. ``scan_en`` drives the test enable of the clock
 gates and has its own buffer tree. In the RTL ``scan_in`` is unread and
 ``scan_out`` is tied to 0, and the chains are stitched by the flow.
 
+The chains are stitched after the first global placement and cut in angle
+around the scan pins. The flops behind each clock gate follow one another in
+a chain, in order of location, and the flops on the ungated root form one such
+group. Scan neighbours behind two different gates see the skew between the
+gated branches in shift, so they are kept to the few links where a chain
+passes from one group to the next. A group is cut between chains only where it
+is larger than one chain or where its flops lie in both legs. A chain may
+differ from its balanced length by up to 4 flops so that a group stays whole.
+Heads and tails are taken from the ungated root.
+
 The memory test (section 8) runs in mbist mode at speed. It is shown on the
 RTL and on the synthesized and routed netlists in the ``mbist`` run. The macro
 simulation models can flip one stored bit of one macro, and the run uses this

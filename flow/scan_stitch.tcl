@@ -101,8 +101,9 @@ proc radius_of {x y} {
 # Clock of each scan flop
 # ------------------------------------------------------------------------------
 
-# Traced back through clock gates, buffers and inverters to the clock port.
-proc clock_source {net} {
+# Traced back through clock gates, buffers and inverters to the clock port, or
+# with stop_at_gate only as far as the nearest clock gate.
+proc clock_source {net {stop_at_gate 0}} {
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
         set name [$net getName]
         if {[info exists ::source_of($name)]} {
@@ -131,6 +132,9 @@ proc clock_source {net} {
             }
         }
         if {[string match ICG* [[$inst getMaster] getName]]} {
+            if {$stop_at_gate} {
+                return [$inst getName]
+            }
             set net [[$inst findITerm CLK] getNet]
         } elseif {[llength $inputs] == 1} {
             set net [[lindex $inputs 0] getNet]
@@ -166,7 +170,14 @@ foreach inst [$block getInsts] {
     set flop_x($inst)      $x
     set flop_y($inst)      $y
     set flop_clock($inst)  $source
+    set flop_group($inst)  [clock_source [[$inst findITerm CLK] getNet] 1]
 }
+
+# Behind a clock gate rather than on the clock's ungated root
+proc gated {inst} {
+    expr {$::flop_group($inst) ne $::flop_clock($inst)}
+}
+
 if {[llength $refused]} {
     error "scan stitch: falling-edge scan flops are not expected: [lrange $refused 0 9]"
 }
@@ -390,8 +401,8 @@ foreach leg {lower upper} {
 # Heads and tails
 # ------------------------------------------------------------------------------
 
-# Each chain starts and ends on the free flop nearest to its pin in its leg.
-# A tail is never a synchronizer's first stage.
+# Each chain starts and ends on the free flop nearest to its pin in its leg,
+# on the ungated root. A tail is never a synchronizer's first stage.
 set free [dict create]
 foreach {leg group} [list lower $lower_only upper $upper_only both $corner] {
     foreach inst $group {
@@ -409,7 +420,7 @@ proc nearest_free {point leg tail} {
         if {$::flop_leg($inst) ni [list $leg both]} {
             continue
         }
-        if {$tail && $::flop_first($inst)} {
+        if {($tail && $::flop_first($inst)) || [gated $inst]} {
             continue
         }
         set distance [expr {abs($x - $px) + abs($y - $py)}]
@@ -467,12 +478,16 @@ foreach chain $by_pin {
 # Bodies
 # ------------------------------------------------------------------------------
 
+# The flops behind one clock gate are stitched as one run. Scan neighbours
+# behind two different gates see the skew between the gated branches in
+# shift, and their hold misses reached the repair on the routed database. The
+# ungated root counts as a group of its own.
 set body(lower) {}
 set body(upper) {}
 set spare {}
 dict for {inst -} $free {
     if {$flop_leg($inst) eq "both"} {
-        lappend spare [list $inst [corner_score $flop_x($inst) $flop_y($inst)]]
+        lappend spare $inst
     } else {
         lappend body($flop_leg($inst)) $inst
     }
@@ -487,14 +502,51 @@ set take [expr {$need_lower - [llength $body(lower)]}]
 if {$take < 0 || $take > [llength $spare]} {
     error "scan stitch: the lower leg needs $need_lower body flops and holds [llength $body(lower)] of its own"
 }
-set spare [lmap item [lsort -real -index 1 $spare] { lindex $item 0 }]
-lappend body(lower) {*}[lrange $spare 0 [expr {$take - 1}]]
-lappend body(upper) {*}[lrange $spare $take end]
 
-# Wedges around the pins, cut in the order of the leg's chains.
-proc by_angle {insts} {
-    set keyed [lmap inst $insts { list $inst [angle_of $::flop_x($inst) $::flop_y($inst)] }]
-    lmap item [lsort -real -index 1 $keyed] { lindex $item 0 }
+# Corner split
+# The lower leg takes corner flops in the order of their score. A gate's
+# corner flops move as one, to the leg that already holds the rest of its
+# group, and are cut only where root flops cannot make up the count.
+foreach leg {lower upper} {
+    foreach inst $body($leg) {
+        set group_in($flop_group($inst),$leg) 1
+    }
+}
+set units {}
+foreach inst $spare {
+    if {[gated $inst]} {
+        lappend corner_members($flop_group($inst)) $inst
+    } else {
+        lappend units [list [list $inst] 1 [corner_score $flop_x($inst) $flop_y($inst)]]
+    }
+}
+foreach group [lsort [array names corner_members]] {
+    set scored [lmap inst $corner_members($group) { list $inst [corner_score $flop_x($inst) $flop_y($inst)] }]
+    set scored [lsort -real -index 1 $scored]
+    set sum 0.0
+    foreach item $scored {
+        set sum [expr {$sum + [lindex $item 1]}]
+    }
+    set lower [info exists group_in($group,lower)]
+    set upper [info exists group_in($group,upper)]
+    set side  [expr {$lower && !$upper ? 0 : ($upper && !$lower ? 2 : 1)}]
+    lappend units [list [lmap item $scored { lindex $item 0 }] $side [expr {$sum / [llength $scored]}]]
+}
+set units [lsort -integer -index 1 [lsort -real -index 2 $units]]
+
+set deferred {}
+foreach unit $units {
+    set insts [lindex $unit 0]
+    if {[llength $body(lower)] + [llength $insts] <= $need_lower} {
+        lappend body(lower) {*}$insts
+    } else {
+        lappend deferred $insts
+    }
+}
+foreach insts $deferred {
+    set room [expr {$need_lower - [llength $body(lower)]}]
+    lappend body(lower) {*}[lrange $insts 0 [expr {$room - 1}]]
+    lappend body(upper) {*}[lrange $insts $room end]
 }
 
 # Outward by radius in bands of 3 um, across each band in alternate
@@ -511,35 +563,121 @@ proc serpentine {insts} {
     lmap item [lsort -integer -index 1 $keyed] { lindex $item 0 }
 }
 
+# Units of a leg in angle around the pins: each root flop alone, and each
+# gate's flops as one unit at their mean angle, in their serpentine order.
+proc leg_units {insts} {
+    set keyed {}
+    foreach inst $insts {
+        if {[gated $inst]} {
+            lappend members($::flop_group($inst)) $inst
+        } else {
+            lappend keyed [list [list $inst] [angle_of $::flop_x($inst) $::flop_y($inst)]]
+        }
+    }
+    foreach group [lsort [array names members]] {
+        set sum 0.0
+        foreach inst $members($group) {
+            set sum [expr {$sum + [angle_of $::flop_x($inst) $::flop_y($inst)]}]
+        }
+        lappend keyed [list [serpentine $members($group)] [expr {$sum / [llength $members($group)]}]]
+    }
+    lmap item [lsort -real -index 1 $keyed] { lindex $item 0 }
+}
+
+# Cut into chains
+# A chain may run up to chain_slack flops off its balanced length so that a
+# group can stay whole, and the leg's running count strays no further than
+# that, so the leg's last chain stays in range as well. Lengths then differ by
+# at most 9. A group that does not fit waits for the next chain while root
+# flops from further round make up the count. It is cut only when it is
+# larger than any chain or when nothing else is left to fill with.
+set chain_slack 4
+
+# Returns the number of groups cut and the body of each chain.
+proc cut_units {units targets} {
+    set slack  $::chain_slack
+    set cuts   0
+    set bodies {}
+    set drift  0
+    set index  0
+    foreach target $targets {
+        set goal [expr {$target - $drift}]
+        set low  [expr {$target - $slack + max(0, -$drift)}]
+        set high [expr {$target + $slack - max(0, $drift)}]
+
+        set taken {}
+        if {[incr index] == [llength $targets]} {
+            set taken [concat {*}$units]
+            set units {}
+        }
+        while {[llength $taken] < $goal && [llength $units]} {
+            set unit [lindex $units 0]
+            if {[llength $taken] + [llength $unit] <= $high} {
+                lappend taken {*}$unit
+                set units [lrange $units 1 end]
+                continue
+            }
+            if {[llength $taken] >= $low} {
+                break
+            }
+            # A group larger than any chain starts on a chain of its own
+            # where its rest would not fit the next one either.
+            set rest [expr {[llength $unit] - $goal + [llength $taken]}]
+            if {[llength $unit] <= $target + $slack || $rest > $target + $slack} {
+                set next 1
+                while {[llength $taken] < $goal && $next < [llength $units]} {
+                    set other [lindex $units $next]
+                    if {[llength $taken] + [llength $other] <= $high} {
+                        lappend taken {*}$other
+                        set units [lreplace $units $next $next]
+                    } else {
+                        incr next
+                    }
+                }
+                if {[llength $taken] >= $low} {
+                    break
+                }
+            }
+            set room [expr {$goal - [llength $taken]}]
+            lappend taken {*}[lrange $unit 0 [expr {$room - 1}]]
+            set units [lreplace $units 0 0 [lrange $unit $room end]]
+            incr cuts
+        }
+        if {abs([llength $taken] - $target) > $slack} {
+            error "scan stitch: a chain takes [llength $taken] body flops against $target"
+        }
+        set drift [expr {$drift + [llength $taken] - $target}]
+        lappend bodies $taken
+    }
+    list $cuts $bodies
+}
+
+# The leg is cut from both ends of its angle order, and the way with fewer
+# cut groups is kept. Groups bunched at the end of the order would otherwise
+# find no root flops left to share their chains.
+set group_cuts 0
 foreach leg {lower upper} {
-    set sorted [by_angle $body($leg)]
+    set units   [leg_units $body($leg)]
+    set targets {}
     foreach chain $leg_chains($leg) {
         if {[info exists chain_foreign($chain)]} {
-            set count [expr {$chain_length($chain) - [llength $chain_foreign($chain)] - 1}]
+            lappend targets [expr {$chain_length($chain) - [llength $chain_foreign($chain)] - 1}]
         } else {
-            set count [expr {$chain_length($chain) - 2}]
+            lappend targets [expr {$chain_length($chain) - 2}]
         }
-        set wedge  [lrange $sorted 0 [expr {$count - 1}]]
-        set sorted [lrange $sorted $count end]
-
-        if {[info exists chain_foreign($chain)]} {
-            # In from the far end of the wedge toward the tail.
-            set chain_body($chain) [lreverse [serpentine $wedge]]
-            continue
-        }
-
-        # Out along one half of the wedge and back along the other, leaving
-        # on the side of the scan input.
-        set half  [expr {[llength $wedge] / 2}]
-        set right [lrange $wedge 0 [expr {$half - 1}]]
-        set left  [lrange $wedge $half end]
-        if {[lindex $in_pin($chain) 0] < [lindex $out_pin($chain) 0]} {
-            lassign [list $left $right] right left
-        }
-        set chain_body($chain) [concat [serpentine $right] [lreverse [serpentine $left]]]
     }
-    if {[llength $sorted]} {
-        error "scan stitch: [llength $sorted] flops of the $leg leg are left over"
+    lassign [cut_units $units $targets] cuts bodies
+    set reversed [lmap unit [lreverse $units] { lreverse $unit }]
+    lassign [cut_units $reversed [lreverse $targets]] back_cuts back_bodies
+    if {$back_cuts < $cuts} {
+        set cuts   $back_cuts
+        set bodies [lreverse $back_bodies]
+    }
+    incr group_cuts $cuts
+
+    foreach chain $leg_chains($leg) target $targets taken $bodies {
+        set chain_length($chain) [expr {$chain_length($chain) + [llength $taken] - $target}]
+        set chain_taken($chain) $taken
     }
 }
 
@@ -566,6 +704,97 @@ proc nearest_walk {insts point} {
         set py $::flop_y($inst)
     }
     return $walk
+}
+
+proc walk_length {start insts end} {
+    lassign $start px py
+    set length 0
+    foreach inst $insts {
+        set length [expr {$length + abs($::flop_x($inst) - $px) + abs($::flop_y($inst) - $py)}]
+        set px $::flop_x($inst)
+        set py $::flop_y($inst)
+    }
+    expr {$length + abs([lindex $end 0] - $px) + abs([lindex $end 1] - $py)}
+}
+
+proc mean_radius {insts} {
+    set sum 0.0
+    foreach inst $insts {
+        set sum [expr {$sum + [radius_of $::flop_x($inst) $::flop_y($inst)]}]
+    }
+    expr {$sum / [llength $insts]}
+}
+
+proc by_angle {insts} {
+    set keyed [lmap inst $insts { list $inst [angle_of $::flop_x($inst) $::flop_y($inst)] }]
+    lmap item [lsort -real -index 1 $keyed] { lindex $item 0 }
+}
+
+proc location {inst} {
+    list $::flop_x($inst) $::flop_y($inst)
+}
+
+# Order within a chain
+# A chain of root flops alone goes out along one half of its wedge and back
+# along the other, leaving on the side of the scan input. A chain that holds
+# gated groups enters each of them once and keeps its root flops in one run
+# beside the head or the tail, which are root flops too. It runs out along
+# the root and back in through the groups, or out through the groups and back
+# along the root, whichever is shorter.
+foreach chain $by_pin {
+    set taken $chain_taken($chain)
+    if {[info exists chain_foreign($chain)]} {
+        set chain_walk($chain) [nearest_walk $chain_foreign($chain) $in_pin($chain)]
+        set start [location [lindex $chain_walk($chain) end]]
+    } else {
+        set start [location $chain_head($chain)]
+    }
+    set end [location $chain_tail($chain)]
+
+    set root {}
+    set pieces [dict create]
+    foreach inst $taken {
+        if {[gated $inst]} {
+            dict lappend pieces $flop_group($inst) $inst
+        } else {
+            lappend root $inst
+        }
+    }
+
+    if {![dict size $pieces] && [info exists chain_foreign($chain)]} {
+        # In from the far end of the wedge toward the tail.
+        set chain_body($chain) [lreverse [serpentine $root]]
+        continue
+    }
+    if {![dict size $pieces]} {
+        set root  [by_angle $root]
+        set half  [expr {[llength $root] / 2}]
+        set right [lrange $root 0 [expr {$half - 1}]]
+        set left  [lrange $root $half end]
+        if {[lindex $in_pin($chain) 0] < [lindex $out_pin($chain) 0]} {
+            lassign [list $left $right] right left
+        }
+        set chain_body($chain) [concat [serpentine $right] [lreverse [serpentine $left]]]
+        continue
+    }
+
+    set outward [lsort -real -index 1 [lmap {group insts} $pieces { list $insts [mean_radius $insts] }]]
+    set root_out [serpentine $root]
+    set groups_in  {}
+    set groups_out {}
+    foreach item [lreverse $outward] {
+        lappend groups_in {*}[lreverse [serpentine [lindex $item 0]]]
+    }
+    foreach item $outward {
+        lappend groups_out {*}[serpentine [lindex $item 0]]
+    }
+    set first  [concat $root_out $groups_in]
+    set second [concat $groups_out [lreverse $root_out]]
+    if {[walk_length $start $first $end] <= [walk_length $start $second $end]} {
+        set chain_body($chain) $first
+    } else {
+        set chain_body($chain) $second
+    }
 }
 
 # ------------------------------------------------------------------------------
@@ -640,11 +869,12 @@ proc flavor_of {inst} {
 
 set latches 0
 set stitch_length 0
+set gate_changes 0
 set chain_order {}
 foreach chain [lsort -integer $by_pin] {
     set order {}
     if {[info exists chain_foreign($chain)]} {
-        set walk [nearest_walk $chain_foreign($chain) $in_pin($chain)]
+        set walk $chain_walk($chain)
         lappend order {*}$walk
         set last [lindex $walk end]
         set latch_master [$db findMaster DLLx1_ASAP7_75t_[flavor_of $last]]
@@ -674,6 +904,7 @@ foreach chain [lsort -integer $by_pin] {
     [$buffer findITerm Y] connect $scan_in
     place_near $buffer {*}$in_pin($chain)
     set previous ""
+    set previous_group ""
     set px [lindex $in_pin($chain) 0]
     set py [lindex $in_pin($chain) 1]
     foreach inst $order {
@@ -689,6 +920,15 @@ foreach chain [lsort -integer $by_pin] {
         set px $flop_x($inst)
         set py $flop_y($inst)
         set previous $inst
+        if {[info exists flop_group($inst)]} {
+            if {$previous_group ne "" && $flop_group($inst) ne $previous_group} {
+                incr gate_changes
+            }
+            set previous_group $flop_group($inst)
+            if {[gated $inst]} {
+                set group_leg($flop_group($inst),$chain_leg($chain)) 1
+            }
+        }
     }
 
     set scan_out_port [$block findBTerm "scan_out\[$chain\]"]
@@ -729,5 +969,13 @@ puts [format "scan stitch: %6d scan flops in %d chains (%d lower, %d upper), %d 
 puts [format "scan stitch: %6d flops off %s behind %d lockup latches" [llength $foreign] $main_clock $latches]
 puts [format "scan stitch: %6d synchronizer first stages kept off the tails" $first_stages]
 puts [format "scan stitch: %6d chain ends moved beside their pins" $pulled]
+puts [format "scan stitch: %6d links between flops behind different clock gates" $gate_changes]
+set both_legs 0
+foreach key [array names group_leg *,lower] {
+    if {[info exists group_leg([string range $key 0 end-6],upper)]} {
+        incr both_legs
+    }
+}
+puts [format "scan stitch: %6d gate groups cut between chains of a leg, %d between the legs" $group_cuts $both_legs]
 puts [format "scan stitch: %6.0f um of chain, Manhattan" [expr {$stitch_length / double([$block getDefUnits])}]]
 puts "scan stitch: chains written to $chain_file"
