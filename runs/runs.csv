@@ -35,3 +35,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 35_release_3_0_b2da6b4,signoff,63575,12073,,11968.3,14.8,14.8,0.0,10.4,0,0,first release 3.0 candidate b2da6b4 850 MHz grade: SIGNOFF FAIL 28 passed; failed electrical on 10 scan enable pins at 360 ps slew; 7 of 7 own checks; release bars stopped
 36_release_3_0_1ghz,signoff,63414,12073,10495.3,11968.3,40.7,40.7,0.0,9.1,0,0,release 3.0 1 GHz grade on a clean checkout of e1c9f13: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; power 71.7 mW (goal at most 83.0); coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20
 37_release_3_0,signoff,63575,12073,10374.9,11968.3,13.0,13.0,0.0,10.4,0,0,release 3.0 850 MHz grade on a clean checkout of e1c9f13: SIGNOFF PASS 29 passed and 7 of 7 own checks; release bars SIGNOFF PASS 30 passed; power 68.4 mW (goal at most 76.0); coverage 99.9 and 99.7 %; mutants 28 of 30 and 19 of 20
+38_chain_order,route,63591,12073,10374.1,11968.3,45.1,45.1,0.0,11.7,,,850 MHz layout with the scan chains ordered by clock gate: 24 links between two gates (was 1122); routed shift repair 3 hold buffers (was 21) none between gates; sign-off --only slack and electrical passed; shift setup +1427.2 ps
+38_chain_order_1ghz,route,63430,12073,10392.6,11968.3,32.0,32.0,0.0,11.6,,,1 GHz layout with the scan chains ordered by clock gate: 24 links between two gates (was 1100); routed shift repair 5 hold buffers (was 4) none between gates; sign-off --only slack and electrical passed; shift setup +1461.1 ps

@@ -74,11 +74,13 @@ specification's fixed 46 mW for the 16 macros.
 - The bound assertions, among them the rule behind the two-cycle path of the
   memory test select, run only in the project's own assertion run, because
   the sign-off bench may not reach inside the design.
-- The last shift hold misses, between scan neighbours behind two different
-  clock gates of the aligner, are still repaired on the routed database
-  (21 hold buffers in run 37, 4 in the 1 GHz grade's run 36). A chain order
-  that keeps each clock gate's registers together would remove them and was
-  not tried (run 22).
+- Release 3.0 repaired the last shift hold misses on the routed database
+  (21 hold buffers in run 37, 4 in the 1 GHz grade's run 36), most of them
+  between scan neighbours behind two different clock gates of the aligner.
+  The chains now keep each clock gate's registers together, which leaves 3
+  and 5 buffers there, none of them between two gates (run 38). This order
+  is not yet part of a release, and the repair on the routed database stays
+  in the flow as the catch.
 - A metastable register crossing is not simulated. The crossing's structure
   is held by the sign-off crossings check, and the reset and request cases by
   test=reset_reg and test=reset_core.
