@@ -26,6 +26,17 @@ improve_placement
 
 check_placement -verbose
 
+# The spare cells keep the sites that legalization gave them, so that the
+# later stages build around them and an ECO finds them where they were placed.
+set spares_fixed 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+        incr spares_fixed
+    }
+}
+puts "place: $spares_fixed spare cells fixed"
+
 # Repair adds buffers, whose supply pins join the grid here.
 global_connect
 check_power_grid -net VDD
