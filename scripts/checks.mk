@@ -11,7 +11,7 @@ PLACED_V    := $(BUILD)/8_place.v
 FLOW_SETTINGS := flow/floorplan.tcl flow/macros.tcl flow/route.tcl
 
 .PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad \
-	mbist-gate mbist-gate-bad pin-order-check pin-order-check-bad
+	mbist-gate mbist-gate-bad pin-order-check pin-order-check-bad spares-check spares-check-bad
 
 # ------------------------------------------------------------------------------
 # Placed netlist
@@ -95,6 +95,35 @@ floorplan-check-bad:
 	fi
 
 # ------------------------------------------------------------------------------
+# Spare cells
+# ------------------------------------------------------------------------------
+# The spares stage writes its clusters to SPARE_PLAN. Every logic cell must
+# have a spare of each kind within SPARE_REACH um.
+
+SPARE_PLAN  := $(BUILD)/spares.txt
+SPARE_REACH := 20
+
+# $(call spares_check,DEF)
+spares_check = python3 scripts/check_spares.py --def $(1) --plan $(SPARE_PLAN) --reach $(SPARE_REACH)
+
+spares-check: $(BUILD)/8_place.odb
+	$(call spares_check,$(PLACED_DEF))
+
+# The placed DEF without one whole cluster, its cells, tie nets and clock
+# pins, must fail on the cluster count or the distance.
+SPARE_BAD_CLUSTER := 20
+SPARE_BAD_DEF     := $(CHECKS)/spares_bad/8_place.def
+
+spares-check-bad: $(BUILD)/8_place.odb
+	@mkdir -p $(dir $(SPARE_BAD_DEF))
+	awk '/^ *- spare_$(SPARE_BAD_CLUSTER)_/ { skip = 1 } skip { if (/; *$$/) skip = 0; next } { print }' $(PLACED_DEF) \
+		| sed 's/( spare_$(SPARE_BAD_CLUSTER)_[a-z0-9_]* [A-Z0-9]* )//g' > $(SPARE_BAD_DEF)
+	@if grep -q 'spare_$(SPARE_BAD_CLUSTER)_' $(SPARE_BAD_DEF) || ! grep -q 'spare_$(SPARE_BAD_CLUSTER)_' $(PLACED_DEF); then \
+		echo "spares: cluster $(SPARE_BAD_CLUSTER) was not cut out whole"; exit 1; \
+	fi
+	$(call bad_case,spares_bad,$(call spares_check,$(SPARE_BAD_DEF)),missed: .*(clusters complete|largest distance).*: FAIL$$)
+
+# ------------------------------------------------------------------------------
 # Pin order of the hand-off
 # ------------------------------------------------------------------------------
 # The committed listing must equal the one that the pins stage writes, header
@@ -138,7 +167,7 @@ SLVT_LIMIT     := 35
 PORT_WINDOW_PS := 30
 
 FINAL_CHECK_TARGETS := bound-checks final-scan-shift final-xprop final-mbist-gate final-floorplan-check \
-	final-slvt-check final-port-clocks
+	final-slvt-check final-port-clocks final-spares-check
 
 .PHONY: $(FINAL_CHECK_TARGETS) final-scan-shift-fault xprop-bad slvt-check-bad port-clocks-bad bound-checks-bad
 
@@ -193,6 +222,9 @@ FINAL_CLOCKS = REPORT_DB=$(BUILD)/11_final.odb REPORT_SDC=constraints/func.sdc R
 final-port-clocks: $(BUILD)/11_final.odb $(FINAL_SPEF)
 	$(call final_check,port_clocks,$(FINAL_CLOCKS) && python3 scripts/check_port_clocks.py \
 		$(FINAL_CHECKS)/11_final_clocks_func.txt --window $(PORT_WINDOW_PS))
+
+final-spares-check: $(FINAL_DEF)
+	$(call final_check,spares,$(call spares_check,$(FINAL_DEF)))
 
 # The scan faults of the placed netlist, cut into the final one
 final-scan-shift-fault: $(FINAL_V)

@@ -72,13 +72,15 @@ if step_passed place; then
     step equiv make equiv
     step early make early
     step floorplan-check make floorplan-check
+    step spares-check make spares-check
+    step spares-check-bad make spares-check-bad
     step pin-order-check make pin-order-check
     step xprop-netlists make xprop
     step scan-shift make scan-shift
     step scan-shift-fault make scan-shift-fault
     step mbist-gate make mbist-gate MBIST_NETLIST=build/flow/8_place.v
 else
-    for name in netlist equiv early floorplan-check pin-order-check xprop-netlists scan-shift scan-shift-fault mbist-gate; do
+    for name in netlist equiv early floorplan-check spares-check spares-check-bad pin-order-check xprop-netlists scan-shift scan-shift-fault mbist-gate; do
         skip "$name" "the layout through placement failed"
     done
 fi
