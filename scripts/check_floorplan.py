@@ -13,6 +13,7 @@ import sys
 FLOW_HOME = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
 KIT_LEFS = os.path.join(FLOW_HOME, "platforms/asap7/lef/*.lef")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SPARE = re.compile(r"^spare_\d\d_")
 
 # ------------------------------------------------------------------------------
 # Interfaces and their edges
@@ -319,7 +320,7 @@ def check_outline(report, design, settings):
 
 
 def cell_and_macro_area(design, masters):
-    cells = macros = scan_extra = 0.0
+    cells = macros = scan_extra = spares = 0.0
     for name, component in design["components"].items():
         master = masters.get(component["master"])
         if master is None or PHYSICAL.match(component["master"]):
@@ -327,6 +328,8 @@ def cell_and_macro_area(design, masters):
         width, height = master["size"]
         if master["class"].startswith("BLOCK"):
             macros += width * height
+        elif SPARE.match(name):
+            spares += width * height
         else:
             cells += width * height
             # The scan flops, lockup latches and scan output buffers came after
@@ -337,24 +340,26 @@ def cell_and_macro_area(design, masters):
                 scan_extra += width * height - plain[0] * plain[1]
             elif name.startswith(("scan_lockup_", "scan_out_buffer_")):
                 scan_extra += width * height
-    return cells, macros, scan_extra
+    return cells, macros, scan_extra, spares
 
 
 def check_utilization(report, design, masters, outline, settings, tolerance, start_design=None):
     units = design["units"]
     area_l = polygon_area(design["die"]) / units ** 2
-    cells, macros, scan_extra = cell_and_macro_area(design, masters)
+    cells, macros, scan_extra, spares = cell_and_macro_area(design, masters)
     target = 100 * settings.get("utilization", 0.53)
     # The start is the floorplan's netlist where its DEF is given; the placed
     # design less its scan additions also holds placement's repair buffers.
+    # The spare cells are added after the floorplan and count from the start.
     if start_design is not None:
-        start_cells, start_macros, start_scan = cell_and_macro_area(start_design, masters)
-        start = 100 * (start_cells + start_macros - start_scan) / area_l
+        start_cells, start_macros, start_scan, start_spares = cell_and_macro_area(start_design, masters)
+        start = 100 * (start_cells + start_macros - start_scan + max(spares, start_spares)) / area_l
     else:
-        start = 100 * (cells + macros - scan_extra) / area_l
-    placed = 100 * (cells + macros) / area_l
+        start = 100 * (cells + macros - scan_extra + spares) / area_l
+    placed = 100 * (cells + macros + spares) / area_l
     report.figure("L area", f"{area_l:.1f} um2", area_l > 0)
     report.figure("cells, macros", f"{cells:.1f}, {macros:.1f} um2", True)
+    report.figure("spare cells", f"{spares:.1f} um2", True, "in the start")
     report.figure("utilization at the start", f"{start:.2f}%", abs(start - target) <= tolerance,
                   f"{target:.0f}% +- {tolerance:g}")
     report.summary["utilization"] = f"start utilization {start:.2f}% ({target:.0f}% +- {tolerance:g})"
@@ -536,7 +541,8 @@ def check_chains(report, design, masters, outline, chain_file, end_distance, cha
     report.figure("scan chain lengths", f"{min(lengths)} to {max(lengths)}", max(lengths) - min(lengths) <= 10,
                   "within 10 flops")
     report.summary["chains"] = f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({chain_count}, within 10)"
-    flops = sum(1 for component in design["components"].values() if component["master"].startswith("SDF"))
+    flops = sum(1 for name, component in design["components"].items()
+                if component["master"].startswith("SDF") and not SPARE.match(name))
     report.figure("scan flops in chains", f"{sum(lengths)} of {flops}", sum(lengths) == flops)
 
     # Pins and nets of each cell, to follow every link from scan_in to scan_out
