@@ -36,5 +36,8 @@ image_pack = $(IMAGE) $(1) -colors 32 PNG8:$(2)
 # $(call gds_run,SCRIPT,DEF,GDS,LEFS): the GDS merge in KLayout
 gds_run    = klayout -zz -r $(1) -rd def_file=$(2) -rd gds=$(3) -rd lefs="$(4)"
 
+# $(call drawing_run,SCRIPT,DEF,PNG,LEFS,PLAN,TITLE): a picture drawn in KLayout
+drawing_run = klayout -zz -r $(1) -rd def_file=$(2) -rd png=$(3) -rd lefs="$(4)" -rd plan=$(5) -rd title="$(6)"
+
 # $(call synth_summary,LOG): the synthesis log's line on cells, area and slack
 synth_summary = grep -h -E 'FLOW-040' $(1) || true
