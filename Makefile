@@ -30,7 +30,7 @@ NETLIST ?= $(SYNTHED)/$(TOP).v
 SDC     := constraints/merged.sdc
 SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
 
-.PHONY: all synth floorplan place cts route final timing clocks picture views signoff early early-synth test clean FORCE \
+.PHONY: all synth floorplan place cts route final timing clocks picture spares-picture views signoff early early-synth test clean FORCE \
 	abstract-check abstract-check-bad sdc-check-bad liberty-readback liberty-readback-bad
 all: place
 
@@ -148,6 +148,20 @@ $(PICTURE_DOC): $(BUILD)/11_final.png
 	$(call image_pack,$<,$@)
 
 picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),$(PICTURE_DOC))
+
+# The spare clusters of the final layout, with the grade's picture beside the
+# 850 MHz one
+SPARES_DOC   := doc/spares$(GRADE_SUFFIX).png
+SPARES_TITLE := Spare clusters, $(subst mhz, MHz,$(subst ghz, GHz,$(GRADE))), 11_final
+
+$(BUILD)/spares.png: $(BUILD)/11_final.odb flow/spares_picture.py
+	$(call drawing_run,flow/spares_picture.py,$(BUILD)/11_final.def,$@,$(GDS_LEFS),$(BUILD)/spares.txt,$(SPARES_TITLE)) \
+		> $(BUILD)/spares_picture.log 2>&1 || (tail -20 $(BUILD)/spares_picture.log; exit 1)
+
+$(SPARES_DOC): $(BUILD)/spares.png
+	$(call image_pack,$<,$@)
+
+spares-picture: $(SPARES_DOC)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
