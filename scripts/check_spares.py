@@ -186,6 +186,15 @@ def check(args, report):
     report.figure("spares placed", f"{len(spares) - len(unplaced)} of {len(spares)}", not unplaced,
                   " ".join(unplaced[:2]))
 
+    # Later stages must leave every spare on the site that placement gave it.
+    if args.start:
+        _, start_components, _, _ = read_def(args.start)
+        moved = [name for name in spares if name in start_components and
+                 (start_components[name]["origin"], start_components[name]["orient"]) !=
+                 (spares[name]["origin"], spares[name]["orient"])]
+        report.figure("spares where placement left them", f"{len(spares) - len(moved)} of {len(spares)}", not moved,
+                      f"as in {os.path.basename(args.start)} " + " ".join(moved[:2]))
+
     # Pins of every spare
     pin_net = {}
     for net, connections in nets.items():
@@ -314,6 +323,7 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--plan", required=True)
     parser.add_argument("--reach", type=float, default=20.0)
+    parser.add_argument("--start", default=None)
     parser.add_argument("--lef", nargs="*", default=None)
     args = parser.parse_args()
 

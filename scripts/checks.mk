@@ -223,8 +223,9 @@ final-port-clocks: $(BUILD)/11_final.odb $(FINAL_SPEF)
 	$(call final_check,port_clocks,$(FINAL_CLOCKS) && python3 scripts/check_port_clocks.py \
 		$(FINAL_CHECKS)/11_final_clocks_func.txt --window $(PORT_WINDOW_PS))
 
-final-spares-check: $(FINAL_DEF)
-	$(call final_check,spares,$(call spares_check,$(FINAL_DEF)))
+# The final spares must also stand where placement left them.
+final-spares-check: $(FINAL_DEF) $(BUILD)/8_place.odb
+	$(call final_check,spares,$(call spares_check,$(FINAL_DEF)) --start $(PLACED_DEF))
 
 # The scan faults of the placed netlist, cut into the final one
 final-scan-shift-fault: $(FINAL_V)
