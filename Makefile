@@ -30,7 +30,7 @@ NETLIST ?= $(SYNTHED)/$(TOP).v
 SDC     := constraints/merged.sdc
 SIGNOFF_CONFIG := signoff/$(TOP)$(GRADE_SUFFIX).toml
 
-.PHONY: all synth floorplan place cts route final timing clocks picture views signoff early early-synth test clean FORCE \
+.PHONY: all synth floorplan place cts route final timing clocks picture spares-picture views signoff early early-synth test clean FORCE \
 	abstract-check abstract-check-bad sdc-check-bad liberty-readback liberty-readback-bad
 all: place
 
@@ -90,7 +90,8 @@ $(eval $(call stage,4_pins,pins,$(BUILD)/3_grid.odb))
 $(eval $(call stage,5_scan_swap,scan_hook,$(BUILD)/4_pins.odb,$(wildcard flow/scan_swap.tcl),FLOW_SCAN=scan_swap))
 $(eval $(call stage,6_global_place,place_global,$(BUILD)/5_scan_swap.odb))
 $(eval $(call stage,7_scan_stitch,scan_hook,$(BUILD)/6_global_place.odb,$(wildcard flow/scan_stitch.tcl),FLOW_SCAN=scan_stitch SCAN_CHAIN_FILE=$(CHAIN_FILE)))
-$(eval $(call stage,8_place,place_detail,$(BUILD)/7_scan_stitch.odb))
+$(eval $(call stage,7_spares,spares,$(BUILD)/7_scan_stitch.odb))
+$(eval $(call stage,8_place,place_detail,$(BUILD)/7_spares.odb))
 $(eval $(call stage,9_cts,cts,$(BUILD)/8_place.odb))
 $(eval $(call stage,9_shift_hold,shift_hold,$(BUILD)/9_cts.odb,constraints/shift.sdc,FLOW_SDC=constraints/shift.sdc))
 $(eval $(call stage,10_route,route,$(BUILD)/9_shift_hold.odb))
@@ -147,6 +148,20 @@ $(PICTURE_DOC): $(BUILD)/11_final.png
 	$(call image_pack,$<,$@)
 
 picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),$(PICTURE_DOC))
+
+# The spare clusters of the final layout, with the grade's picture beside the
+# 850 MHz one
+SPARES_DOC   := doc/spares$(GRADE_SUFFIX).png
+SPARES_TITLE := Spare clusters, $(subst mhz, MHz,$(subst ghz, GHz,$(GRADE))), 11_final
+
+$(BUILD)/spares.png: $(BUILD)/11_final.odb flow/spares_picture.py
+	$(call drawing_run,flow/spares_picture.py,$(BUILD)/11_final.def,$@,$(GDS_LEFS),$(BUILD)/spares.txt,$(SPARES_TITLE)) \
+		> $(BUILD)/spares_picture.log 2>&1 || (tail -20 $(BUILD)/spares_picture.log; exit 1)
+
+$(SPARES_DOC): $(BUILD)/spares.png
+	$(call image_pack,$<,$@)
+
+spares-picture: $(SPARES_DOC)
 
 # ------------------------------------------------------------------------------
 # Hand-off views
