@@ -63,3 +63,20 @@ if {[file rootname [file tail $::env(REPORT_SDC)]] eq "mbist"} {
     puts "memory test select to the macros, hold at FF"
     report_checks -path_delay min -scenes ff -from $select_start -to $macro_pins -group_path_count 5 -format end -digits 1
 }
+
+# ------------------------------------------------------------------------------
+# Paths through given nets
+# ------------------------------------------------------------------------------
+# REPORT_THROUGH names nets whose own margin is wanted, such as the net that an
+# ECO cuts. Setup and hold are both reported at both corners.
+
+if {[info exists ::env(REPORT_THROUGH)] && $::env(REPORT_THROUGH) ne ""} {
+    foreach name $::env(REPORT_THROUGH) {
+        foreach scene {ss ff} {
+            puts "through $name, setup at [string toupper $scene]"
+            report_checks -path_delay max -scenes $scene -through [get_nets $name] -format end -digits 1
+            puts "through $name, hold at [string toupper $scene]"
+            report_checks -path_delay min -scenes $scene -through [get_nets $name] -format end -digits 1
+        }
+    }
+}
