@@ -331,3 +331,6 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# Metal-only ECO round
+include scripts/eco.mk

@@ -1,0 +1,92 @@
+# ------------------------------------------------------------------------------
+# eco.mk  Metal-only ECO round on the final layout
+# ------------------------------------------------------------------------------
+
+BUILD_ECO    := build/eco$(GRADE_SUFFIX)
+ECO_PATCH    ?= eco/trial_$(GRADE).patch
+ECO_BASE     ?= eco/base_$(GRADE).sha256
+ECO_CONFIG   := signoff/$(TOP)$(GRADE_SUFFIX)_eco.toml
+ECO_BAD      := tests/cases/eco_bad
+SIGNOFF_JOBS ?= $(THREADS)
+
+.PHONY: eco eco-signoff eco-margin eco-bad
+
+# ------------------------------------------------------------------------------
+# Round
+# ------------------------------------------------------------------------------
+# A patch is written against one final layout, so the round refuses any other:
+# the DEF's digest must be the one recorded for the grade.
+
+$(BUILD_ECO)/eco.stamp: $(BUILD)/11_final.odb flow/eco.tcl $(FLOW_COMMON) $(ECO_PATCH) $(ECO_BASE) FORCE
+	$(stamp)
+
+$(BUILD_ECO)/eco.odb: $(BUILD_ECO)/eco.stamp
+	@recorded=$$(grep -v '^#' $(ECO_BASE) | head -1 | cut -d' ' -f1); found=$$(sha256sum $(BUILD)/11_final.def | cut -d' ' -f1); \
+	if [ "$$recorded" != "$$found" ]; then \
+		echo "eco: $(BUILD)/11_final.def is not the layout that $(ECO_BASE) records, so the patch is not applied"; \
+		echo "eco: recorded $$recorded"; \
+		echo "eco: found    $$found"; \
+		exit 1; \
+	fi
+	ECO_PATCH=$(ECO_PATCH) FLOW_STAGE=eco FLOW_INPUT=$(BUILD)/11_final.odb FLOW_OUTPUT=$@ FLOW_SDC=$(SDC) \
+		FLOW_THREADS=$(THREADS) $(call pnr_run,flow/run.tcl) > $(BUILD_ECO)/eco.log 2>&1 \
+		|| (grep '^eco:' $(BUILD_ECO)/eco.log; tail -5 $(BUILD_ECO)/eco.log; rm -f $@; exit 1)
+	@grep -E '^(eco:|worst slack|tns)' $(BUILD_ECO)/eco.log
+
+$(BUILD_ECO)/eco.gds: $(BUILD_ECO)/eco.odb flow/gds.py
+	$(call gds_run,flow/gds.py,$(BUILD_ECO)/eco.def,$@,$(GDS_LEFS)) > $(BUILD_ECO)/gds.log 2>&1 \
+		|| (tail -20 $(BUILD_ECO)/gds.log; rm -f $@; exit 1)
+
+eco: $(BUILD_ECO)/eco.gds
+
+# ------------------------------------------------------------------------------
+# Sign-off of the round
+# ------------------------------------------------------------------------------
+
+eco-signoff: $(BUILD_ECO)/eco.gds synth $(GRADE_DESIGN)
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+
+# ------------------------------------------------------------------------------
+# Margin of a net before it is patched
+# ------------------------------------------------------------------------------
+# ECO_NET names the net of the final layout that a patch will cut. Each mode is
+# timed on the final stage's extracted wires.
+
+eco-margin: $(BUILD)/11_final.odb
+	@test -n "$(ECO_NET)" || (echo "eco-margin: ECO_NET must name a net of $(BUILD)/11_final.odb"; exit 1)
+	@mkdir -p $(BUILD_ECO)
+	@for mode in func mbist shift; do \
+		REPORT_DB=$< REPORT_SDC=constraints/$$mode.sdc REPORT_SPEF=$(BUILD)/11_final.spef REPORT_THROUGH='$(ECO_NET)' \
+			FLOW_THREADS=$(THREADS) $(call pnr_run,flow/report.tcl) > $(BUILD_ECO)/margin_$$mode.txt 2>&1 \
+			|| (tail -20 $(BUILD_ECO)/margin_$$mode.txt; exit 1) || exit 1; \
+		echo "eco-margin: $$mode in $(BUILD_ECO)/margin_$$mode.txt"; \
+		grep -A6 '^through ' $(BUILD_ECO)/margin_$$mode.txt | grep -E '^through |MET|VIOLATED|No paths'; \
+	done
+
+# ------------------------------------------------------------------------------
+# Bad cases
+# ------------------------------------------------------------------------------
+# The round must refuse a layout with another digest and every patch in the
+# bad case folder, each with the message that its "expect:" line gives.
+
+eco-bad: $(BUILD)/11_final.odb
+	@mkdir -p $(BUILD_ECO)/bad
+	@$(MAKE) --no-print-directory -o $(BUILD)/11_final.odb eco ECO_BASE=$(ECO_BAD)/base.sha256 BUILD_ECO=$(BUILD_ECO)/bad/base \
+		> $(BUILD_ECO)/bad/base.log 2>&1; status=$$?; \
+	if [ $$status -ne 0 ] && grep -q 'is not the layout that' $(BUILD_ECO)/bad/base.log; then \
+		echo "eco-bad: another layout's digest was refused as it must"; \
+	else \
+		echo "eco-bad: another layout's digest was not refused"; exit 1; \
+	fi
+	@for patch in $(ECO_BAD)/*.patch; do \
+		name=$$(basename $$patch .patch); \
+		expect=$$(sed -n 's/^# expect: //p' $$patch); \
+		test -n "$$expect" || { echo "eco-bad: $$patch has no expect line"; exit 1; }; \
+		$(MAKE) --no-print-directory -o $(BUILD)/11_final.odb $(BUILD_ECO)/bad/$$name/eco.odb ECO_PATCH=$$patch BUILD_ECO=$(BUILD_ECO)/bad/$$name \
+			> $(BUILD_ECO)/bad/$$name.log 2>&1; status=$$?; \
+		if [ $$status -ne 0 ] && grep -q -F "$$expect" $(BUILD_ECO)/bad/$$name.log; then \
+			echo "eco-bad: $$name was refused as it must ($$expect)"; \
+		else \
+			echo "eco-bad: $$name was not refused with '$$expect'"; exit 1; \
+		fi; \
+	done
