@@ -304,3 +304,127 @@ check.
 
 The 1 GHz grade is signed off from release 2.1 on (Dunbarton-DSER 1 GHz
 Speed Grade, section 7).
+
+10 Metal-only changes
+=====================
+
+10.1 Spare cells
+----------------
+
+The final layout of each grade carries clusters of spare cells, so that a
+late change can be made in metal alone. Each cluster ``NN`` holds 16 RVT cells
+and two tie cells, placed and fixed with the logic. The cells of one cluster
+are listed below.
+
+========= ================= ===== ==========================================
+Kind      Cell              Count Instances
+========= ================= ===== ==========================================
+inv       ``INVx2``         2     ``spare_NN_inv_0``, ``spare_NN_inv_1``
+buf       ``BUFx2``         2     ``spare_NN_buf_0``, ``spare_NN_buf_1``
+nand2     ``NAND2x1``       2     ``spare_NN_nand2_0``, ``spare_NN_nand2_1``
+nor2      ``NOR2x1``        2     ``spare_NN_nor2_0``, ``spare_NN_nor2_1``
+ao22      ``AO22x1``        1     ``spare_NN_ao22_0``
+oa22      ``OA22x2``        1     ``spare_NN_oa22_0``
+xor2      ``XOR2x1``        1     ``spare_NN_xor2_0``
+flop      ``SDFHx1``        2     ``spare_NN_flop_0``, ``spare_NN_flop_1``
+icg       ``ICGx1``         1     ``spare_NN_icg_0``
+tie low   ``TIELOx1``       1     ``spare_NN_tielo``, driving ``spare_NN_lo``
+tie high  ``TIEHIx1``       1     ``spare_NN_tiehi``, driving ``spare_NN_hi``
+========= ================= ===== ==========================================
+
+Every spare input is tied to ``spare_NN_lo`` and every output is open. The
+flops are clocked by the ``clk`` tree and the clock gate's clock is tied low.
+Spare gates, tie cells and tie nets are dont_touch.
+
+10.2 Patch
+----------
+
+A change is written as a patch, a text file of the statements listed below,
+one a line, taken in order. A ``#`` starts a comment.
+
+============================== =============================================
+Statement                      Effect
+============================== =============================================
+``net NAME``                   creates a net, which must not exist yet
+``connect CELL PIN NET``       connects a free signal pin to a net
+``disconnect CELL PIN``        frees a pin from its net
+============================== =============================================
+
+The patch can name existing cells and nets and the nets that it creates. It
+has no statement that adds, removes, sizes or moves a cell, so every cell,
+fill included, stays where it is. The round refuses a patch that names a cell,
+pin or net that does not exist, connects a pin that is still on a net, leaves
+open an input that it freed, or leaves a net that has loads with no driver or
+with several. A net left with no pin is removed. Spares taken into use are set
+dont_touch again, so that later repairs leave them as they are.
+
+10.3 Making and signing off a change
+------------------------------------
+
+A change is made on the final layout of one grade in the steps below
+(``GRADE=1ghz`` for the 1 GHz grade).
+
+1. Build the final layout with ``make final``. Its DEF must have the digest
+   recorded in ``eco/base_850mhz.sha256`` (``eco/base_1ghz.sha256``), which is
+   that of the release. The round checks the digest and stops on any other
+   layout, because a patch names cells and nets of one layout only.
+2. Choose spares from a cluster next to the logic to change. ``make
+   eco-margin ECO_NET=NET`` reports setup and hold through a net at SS and FF
+   in func, mbist and shift, on the final layout's extracted wires.
+3. Write the patch and run ``make eco ECO_PATCH=FILE``. The round applies the
+   patch, removes the wires of every net whose pins changed, routes those
+   nets again incrementally and leaves all other wires in place. It stops on
+   any router marker other than the 324 markers between the notch pins and
+   the die's edge, which every routed stage of the block shows. It prints the touched nets, the spares taken into use and the slack
+   through each patched net, and writes ``eco.odb``, ``eco.def``, ``eco.v`` and
+   ``eco.gds`` to ``build/eco/`` (``build/eco_1ghz/``).
+4. Run ``make eco-signoff``, the sign-off command on
+   ``signoff/dser_eco.toml`` (``signoff/dser_1ghz_eco.toml``). These
+   configurations have the limits, modes and goals of the grade's release
+   and a frozen table that compares the round's DEF with the final DEF. The
+   base layers (every cell and its place, fill included), pins, pin order and
+   outline must be unchanged.
+
+The configurations compare the patched netlist with the release's
+synthesized netlist, so they sign off a patch that keeps the function, such as
+the trial below. A patch that changes the function also needs its RTL change
+and a netlist synthesized from it as the reference of the equivalence check.
+The build does not make that reference yet.
+
+10.4 Trial
+----------
+
+Each grade has a trial patch (``eco/trial_850mhz.patch``,
+``eco/trial_1ghz.patch``) that puts the two spare inverters of one cluster in
+series into one net, so that the net's driver drives the first inverter and
+the second drives the net's load. The function does not change. The trial is
+not a release. Its figures on the final layouts with spares are listed below,
+with the sign-off command run with
+``--only frozen,equiv,structure,routing,slack``.
+
+====================================== ========================== ==========================
+Figure                                 850 MHz                    1 GHz
+====================================== ========================== ==========================
+Net and spares                         ``_029765_``, cluster 29   ``_050502_``, cluster 38
+Setup through the net at SS, before    +573.3 ps                  +458.1 ps
+Setup through the net at SS, after     +548.8 ps                  +433.6 ps
+Hold through the net at FF, before     +109.1 ps                  +123.1 ps
+Hold through the net at FF, after      +118.1 ps                  +131.9 ps
+Nets touched by the patch              4                          4
+Run time of ``make eco``               31 s                       37 s
+Cells added, removed, resized, moved   0, 0, 0, 0                 0, 0, 0, 0
+Nets rerouted (``nets_rerouted``)      4                          4
+frozen, equiv, structure, routing      pass                       pass
+slack                                  pass                       pass
+Block setup and hold at sign-off       +33.0 ps, +10.1 ps         +23.3 ps, +9.9 ps
+====================================== ========================== ==========================
+
+The touched nets are the cut net, the two new nets between and behind the
+inverters, and the cluster's ``spare_NN_lo``, which loses the inverters'
+inputs. The router moved no other wire, so no wire outside the patch had to
+be held. The slack through the net comes from the layout tool on the final
+stage's extraction, and the block slack from the sign-off command.
+The other checks of a whole sign-off were not run on the trial: drc, lvs,
+antenna, electrical, gate-level simulation, power and IR drop, and the
+project's own checks of the routed netlist (scan shift, four-state reset and
+memory test).
