@@ -346,3 +346,6 @@ test:
 
 clean:
 	rm -rf $(BUILD)
+
+# Metal-only ECO round
+include scripts/eco.mk
