@@ -437,3 +437,54 @@ as section 2.
        clocked closest to the mean arrival at the macro's own registers,
        counting 0.3 ps for each um of feed wire.
      - Run 34. The macro gate table of the clock report.
+
+7 Review of release 3.0 as a hand-off
+=====================================
+
+Release 3.0 was read again as a block that a chip team takes to tape-out,
+from its layout, its clock and scan reports and the sign-off figures of runs
+36 and 37. The findings K1 to K3 are listed below in the same form as
+section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - K1
+     - Neither grade's layout holds a spare cell. A fix found after the
+       masks are made could then only be made on every layer, base layers
+       included.
+     - serious
+     - Spare clusters are placed over the standard-cell area of both legs
+       after global placement and kept through the flow, as Dunbarton-DSER
+       ECO Plan describes. A scripted metal-only round takes spares into
+       use and reroutes only the nets that it touches.
+     - The spare check (``make final-spares-check``) in every sign-off run.
+       Run 40, runs 41 and 42 (release 3.1), and run 43, the trial round
+       under the frozen check.
+   * - K2
+     - In the 850 MHz grade setup fell from +44.0 ps (run 30) to +13.0 ps
+       (run 37). The worst path is the ``wr_ready`` input, through two hold
+       buffers and a fanout of 25, into ``u_drain.skid_data[235]``. The term
+       ``output_free = !wr_valid || wr_ready`` steered the load enables of
+       the 256-bit output and skid registers, so one port input drove about
+       580 enables.
+     - minor
+     - The skid register loads from registered state alone, and only its
+       valid bit reads ``wr_ready``. The output register still holds while
+       the port stalls, so its enables keep ``wr_ready``.
+     - Run 38. Runs 41 and 42.
+   * - K3
+     - Shift hold between scan neighbours behind two different clock gates
+       of the aligner was still repaired on the routed database, with 21
+       buffers in run 37 and 4 in run 36.
+     - minor
+     - The chains take the registers of each clock gate together, in one
+       leg and within 10 flops of balance. The routed shift ECO stays in
+       place as the catch.
+     - Run 39. Runs 41 and 42.

@@ -1,4 +1,4 @@
 # ------------------------------------------------------------------------------
 # base_850mhz.sha256  Final DEF that the 850 MHz patches are written for
 # ------------------------------------------------------------------------------
-5666b46eea199a18b626f79ce5a9f5940c008f6f4aca92c8d43558601399dfaf  build/flow/11_final.def
+0b4b26f345d997da07bb920a0f5eec956628f6c101e9ea59d4c2d2f624c6fa5f  build/flow/11_final.def
