@@ -76,13 +76,35 @@ small, so the area and leakage that they cost are a fraction of a percent of
 the block's.
 
 The clusters are placed over the standard-cell area of both legs of the L,
-never over a macro or its halo. A regular grid sets the spacing, so that
-every logic cell has a spare of each kind within 20 um (between cell
-centres), and further clusters go into the grid squares where the placed
-logic is densest. The distribution reads only the geometry of the core and
+never over a macro, its 2 um halo or the notch. A staggered grid, every
+other row shifted by half a pitch, sets the spacing. Its pitch is the largest
+one, searched down from 32 um in steps of 0.5 um, that brings every logic cell
+within 17 um of a cluster centre. That leaves 3 um of the 20 um reach for the
+cluster's own extent and its move in legalization. One further cluster for
+every five on the grid goes into the densest tile of globally placed logic
+between grid points. The distribution reads only the geometry of the core and
 the density of the placed logic, never a net or a path, since the changes
 that the spares serve are not yet known. The same algorithm and settings are
-used in both grades.
+used in both grades, and they give the figures below on the final layouts of
+release 3.1 (runs 41 and 42).
+
+============================== ================= =================
+Figure                         850 MHz           1 GHz
+============================== ================= =================
+grid pitch                     27.5 um           27.5 um
+clusters (grid and extra)      74 (62 and 12)    74 (62 and 12)
+spare and tie cells            1,184             1,184
+share of placed cells          1.65%             1.62%
+spare area                     158.6 um2         158.6 um2
+starting utilization           53.55%            53.81%
+largest distance to a spare    16.5 um (nor2)    16.6 um (xor2)
+============================== ================= =================
+
+Each kind has 74 or 148 cells (74 of each single kind and tie, 148 of each
+pair). The starting utilization counts the spares and stays within the
+floorplan's 53% +- 1. The spare area is 0.4 points of utilization. Its
+leakage and the clock power of the 148 spare flops are included in the
+sign-off power of runs 41 and 42.
 
 5 Survival through the flow
 ===========================
@@ -111,8 +133,9 @@ The spare flops are clocked by the core clock ``clk`` from the clock tree,
 which balances them with the registers around them. A patch that takes a
 spare flop into use then needs no change to a clock net, and the new register
 is clocked within the skew of its neighbours, without a new leaf or a new
-branch. The cost is the clock power of the flop clock pins and
-the leaf buffers that reach them, which is given in section 4.
+branch. The cost is the clock power of 148 flop clock pins and the
+leaf buffers that reach them, included in the sign-off power that
+section 4 refers to.
 
 The spare flops are not on the scan chains. A chain through the spares would
 lengthen the chains, move their balance and bring shift hold repairs between

@@ -313,10 +313,15 @@ Speed Grade, section 7).
 10.1 Spare cells
 ----------------
 
-The final layout of each grade carries clusters of spare cells, so that a
-late change can be made in metal alone. Each cluster ``NN`` holds 16 RVT cells
-and two tie cells, placed and fixed with the logic. The cells of one cluster
-are listed below.
+The final layout of each grade carries 74 clusters of spare cells, so that a
+late change can be made in metal and vias alone. Each cluster ``NN`` (``00``
+to ``73``) holds 14 RVT spare cells and two tie cells, placed with the logic
+and fixed after legalization. The clusters lie on a staggered grid of 27.5 um
+over both legs of the L, with 12 more in the densest logic, so that every
+logic cell has a spare of each kind within 20 um. The spare cluster pictures
+(``doc/spares.png``, ``doc/spares_1ghz.png``, written by ``make
+spares-picture``) mark them, and ``build/flow/spares.txt`` lists each
+cluster's place. The cells of one cluster are listed below.
 
 ========= ================= ===== ==========================================
 Kind      Cell              Count Instances

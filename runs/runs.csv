@@ -39,3 +39,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 38_skid_enables_1ghz,final,63666,12073,10444.8,11968.3,30.1,30.1,0.0,5.8,0,324,1 GHz grade of the same RTL; clock tree stage feeds a macro gate with no leaf within 80 um from its nearest leaf (byte buffer bank 1 at 80.6 um); sign-off slack PASS: setup +30.1 ps (was +40.7) on the ring offset add hold +5.8 ps; bench coverage and mutants as at 850 MHz; power and full sign-off not run
 39_chain_order,route,63591,12073,10374.1,11968.3,45.1,45.1,0.0,11.7,,,850 MHz layout with the scan chains ordered by clock gate: 24 links between two gates (was 1122); routed shift repair 3 hold buffers (was 21) none between gates; sign-off --only slack and electrical passed; shift setup +1427.2 ps
 39_chain_order_1ghz,route,63430,12073,10392.6,11968.3,32.0,32.0,0.0,11.6,,,1 GHz layout with the scan chains ordered by clock gate: 24 links between two gates (was 1100); routed shift repair 5 hold buffers (was 4) none between gates; sign-off --only slack and electrical passed; shift setup +1461.1 ps
+40_spares,final,62780,12073,10287.8,11968.3,33.3,33.3,0.0,7.5,0,324,850 MHz layout with the skid change the chain order and 74 spare clusters (1184 cells 158.6 um2 start utilization 53.55%); sign-off --only slack electrical clocks: setup +33.3 ps (dest_size to emit_offset) hold +7.5 ps; routed shift repair 1 hold buffer; largest distance to a spare 16.5 um
+40_spares_1ghz,final,63666,12073,10452.8,11968.3,20.9,20.9,0.0,11.9,0,324,1 GHz layout of the same; setup +20.9 ps (wr_ready into the output register) hold +11.9 ps; routed shift repair 8 hold buffers; start utilization 53.81%; largest distance to a spare 16.6 um

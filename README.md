@@ -35,6 +35,13 @@ described in `doc/power.rst` and run 34; the memory test and scan pass through
 the gates (`doc/memory_test.rst`, `doc/integration.rst`). Release 2.1
 (commit 7133607) stays buildable from its commit.
 
+Release 3.1 adds spare cells for metal-only changes and a scripted
+metal-only ECO round (`doc/eco.rst`), takes `wr_ready` off the skid
+register's load enables (run 38) and orders the scan chains by clock gate
+(run 39). Its layouts are those of run 40; its sign-off runs are not yet
+recorded here, so the figures below are still those of release 3.0 unless a
+run after 37 is named.
+
 `signoff/pending` is empty. A planted fault that holds `reg_ack` high in a
 register port reset (`tests/faults/`) shows in both grades' sign-off that the
 bench catches it. The plan, the path classes and the 1 GHz grade's first
@@ -95,10 +102,20 @@ specification's fixed 46 mW for the 16 macros.
   meet their targets without them (`doc/power.rst`, sections 3 and 5).
 - Release 3.0 left the 850 MHz grade at +13.0 ps of setup, on the `wr_ready`
   input through two hold buffers and a fanout of 25 into the drain's skid
-  data (run 34). The skid data now loads without `wr_ready`, and the sign-off
-  slack check gives +61.0 ps at 850 MHz and +30.1 ps at 1 GHz, on logic
-  paths, with hold at +4.5 and +5.8 ps (run 38). These layouts have not had a
-  full sign-off run.
+  data (run 34). The skid data now loads without `wr_ready` (run 38). With
+  the chain order and the spares, the sign-off slack check gives +33.3 ps at
+  850 MHz (on the ring offset add) and +20.9 ps at 1 GHz, where `wr_ready`
+  still reaches the output register, which must hold its beat while the
+  port stalls (run 40). The 1 GHz grade lost about 20 ps to the placement
+  change that the spares bring.
+- A spare flop that a patch takes into use is not on a scan chain, and the
+  spare clock gate has its clock tied low (`doc/eco.rst`, section 6). The
+  ECO round's configurations compare the patched netlist with the release's
+  synthesized netlist, so they can sign off only a patch that keeps the
+  function; a functional patch also needs its RTL change resynthesized as the
+  reference, which the build does not make yet. The project's own checks of
+  the routed netlist (scan shift, four-state, memory test) are not wired to
+  the ECO netlist.
 - The first release run of release 3.0 (run 35, commit b2da6b4) failed the
   850 MHz grade's electrical check on ten scan enable pins at 360 ps of slew,
   because the electrical check had not been run on that grade's trial
@@ -215,7 +232,7 @@ four-state simulation of the RTL, the assertion run, the flow through
 placement, equivalence of the placed netlist with the RTL, the early
 sign-off on the placed DEF, the floorplan and scan target check, the pin
 order check, the four-state simulation of both netlists, the scan shift
-simulation and its fault cases, the memory test on the placed netlist, and
+simulation and its fault cases, the spare check and its bad case, the memory test on the placed netlist, and
 the bad case of every check of the project's own, and the synthesis and
 early sign-off of the 1 GHz grade on its netlist. It closes with a line
 `N passed, M failed`.
@@ -226,8 +243,8 @@ sign-off command on the final database and GDS (extra arguments in
 `SIGNOFF_ARGS`, for example `--record`), then the project's own checks: the
 assertion run, and on the routed netlist and layout the scan shift through
 all 32 chains, the four-state reset simulation, the memory test with a fault
-in each macro, the floorplan, scan and signal layer targets, the SLVT share
-and the clock arrival at the port registers. Every check runs whatever the
+in each macro, the floorplan, scan and signal layer targets, the SLVT share,
+the clock arrival at the port registers and the spare cells. Every check runs whatever the
 command's verdict, prints one line with its figure and the specification's
 bar, and keeps its log in `build/final_checks/`. The target ends with one
 summary line and passes only with SIGNOFF PASS and every check passing. It
@@ -246,6 +263,8 @@ memory (run 31), so run one at a time.
 | `make signoff` | the whole sign-off: build to GDS, the sign-off command and the own checks |
 | `make bound-checks` | the bench runs with the assertions bound into the RTL |
 | `make macro-duty`, `power-groups`, `window-power` | each macro's access duty in the workload run, the sign-off power by group, and the power of the sustained-rate window on the routed layout (`doc/power.rst`) |
+| `make spares-check`, `spares-picture` | the spare clusters of the placed layout against the plan, and the picture of the final layout's clusters |
+| `make eco`, `eco-margin`, `eco-signoff`, `eco-bad` | the metal-only round on the final layout (`ECO_PATCH`, default the grade's trial patch in `eco/`), the margin through a net (`ECO_NET`), the sign-off command under the frozen check, and the round's bad cases (`doc/integration.rst`, section 10) |
 | `make mbist-gate` | the memory test on the routed netlist, good and with a fault in each macro (`MBIST_NETLIST` for another netlist) |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
 
@@ -271,6 +290,7 @@ committed.
 | `tests/` | generated bench cases, the bad floorplan case, the memory test run lists and the scan fault scripts |
 | `constraints/` | SDC by mode (func, shift, mbist) |
 | `flow/` | the layout scripts, one file a stage |
+| `eco/` | trial patches of the metal-only round and the digests of the final layouts that they are written for |
 | `tools/` | tool include, synthesis script, equivalence and simulation wrappers, tool notes |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, memory test, clock report) and the power scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
