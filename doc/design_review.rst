@@ -465,7 +465,7 @@ section 2.
        ECO Plan describes. A scripted metal-only round takes spares into
        use and reroutes only the nets that it touches.
      - The spare check (``make final-spares-check``) in every sign-off run.
-       Run 40, runs 41 and 42 (release 3.1), and run 43, the trial round
+       Run 40, runs 42 and 43 (release 3.1), and run 44, the trial round
        under the frozen check.
    * - K2
      - In the 850 MHz grade setup fell from +44.0 ps (run 30) to +13.0 ps
@@ -478,7 +478,7 @@ section 2.
      - The skid register loads from registered state alone, and only its
        valid bit reads ``wr_ready``. The output register still holds while
        the port stalls, so its enables keep ``wr_ready``.
-     - Run 38. Runs 41 and 42.
+     - Run 38. Runs 42 and 43.
    * - K3
      - Shift hold between scan neighbours behind two different clock gates
        of the aligner was still repaired on the routed database, with 21
@@ -486,5 +486,6 @@ section 2.
      - minor
      - The chains take the registers of each clock gate together, in one
        leg and within 10 flops of balance. The routed shift ECO stays in
-       place as the catch.
-     - Run 39. Runs 41 and 42.
+       place as the catch. No synchronizer's first stage may drive the
+       lockup latch, which the new order at first allowed at 1 GHz (run 41).
+     - Run 39. Runs 41, 42 and 43.

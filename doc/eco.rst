@@ -86,7 +86,7 @@ between grid points. The distribution reads only the geometry of the core and
 the density of the placed logic, never a net or a path, since the changes
 that the spares serve are not yet known. The same algorithm and settings are
 used in both grades, and they give the figures below on the final layouts of
-release 3.1 (runs 41 and 42).
+release 3.1 (runs 42 and 43).
 
 ============================== ================= =================
 Figure                         850 MHz           1 GHz
@@ -94,17 +94,17 @@ Figure                         850 MHz           1 GHz
 grid pitch                     27.5 um           27.5 um
 clusters (grid and extra)      74 (62 and 12)    74 (62 and 12)
 spare and tie cells            1,184             1,184
-share of placed cells          1.65%             1.62%
+share of placed cells          1.65%             1.61%
 spare area                     158.6 um2         158.6 um2
 starting utilization           53.55%            53.81%
-largest distance to a spare    16.5 um (nor2)    16.6 um (xor2)
+largest distance to a spare    16.5 um (nor2)    16.5 um (icg)
 ============================== ================= =================
 
 Each kind has 74 or 148 cells (74 of each single kind and tie, 148 of each
 pair). The starting utilization counts the spares and stays within the
 floorplan's 53% +- 1. The spare area is 0.4 points of utilization. Its
 leakage and the clock power of the 148 spare flops are included in the
-sign-off power of runs 41 and 42.
+sign-off power of runs 42 and 43.
 
 5 Survival through the flow
 ===========================

@@ -4,7 +4,7 @@
 # The pair leaves the function as it is. Net _016603_ runs from _068274_/Y to
 # _078375_/B beside cluster 38. Its margin comes from make eco-margin
 # ECO_NET=_016603_ GRADE=1ghz on the final layout of release 3.1
-# (func: setup +414.5 ps at SS, hold +56.2 ps at FF).
+# (func: setup +415.8 ps at SS, hold +56.2 ps at FF).
 
 net eco_trial_mid
 net eco_trial_out

@@ -741,10 +741,27 @@ proc location {inst} {
 # beside the head or the tail, which are root flops too. It runs out along
 # the root and back in through the groups, or out through the groups and back
 # along the root, whichever is shorter.
+set first_stages_moved 0
 foreach chain $by_pin {
     set taken $chain_taken($chain)
     if {[info exists chain_foreign($chain)]} {
         set chain_walk($chain) [nearest_walk $chain_foreign($chain) $in_pin($chain)]
+
+        # The last foreign flop drives the lockup latch's data pin, which a
+        # synchronizer's first stage must not, so the last flop of the walk
+        # that is no first stage moves to its end.
+        set walk $chain_walk($chain)
+        for {set index [expr {[llength $walk] - 1}]} {$index >= 0} {incr index -1} {
+            if {!$flop_first([lindex $walk $index])} break
+        }
+        if {$index < 0} {
+            error "scan stitch: every flop off $main_clock in chain $chain is a synchronizer's first stage"
+        }
+        if {$index < [llength $walk] - 1} {
+            set last [lindex $walk $index]
+            set chain_walk($chain) [concat [lreplace $walk $index $index] [list $last]]
+            incr first_stages_moved
+        }
         set start [location [lindex $chain_walk($chain) end]]
     } else {
         set start [location $chain_head($chain)]
@@ -967,7 +984,8 @@ puts [format "scan stitch: %6d scan flops in %d chains (%d lower, %d upper), %d 
           $flop_total $chain_count [llength $leg_chains(lower)] [llength $leg_chains(upper)] \
           [tcl::mathfunc::min {*}$lengths] [tcl::mathfunc::max {*}$lengths]]
 puts [format "scan stitch: %6d flops off %s behind %d lockup latches" [llength $foreign] $main_clock $latches]
-puts [format "scan stitch: %6d synchronizer first stages kept off the tails" $first_stages]
+puts [format "scan stitch: %6d synchronizer first stages kept off the tails and lockup latches, %d moved" \
+          $first_stages $first_stages_moved]
 puts [format "scan stitch: %6d chain ends moved beside their pins" $pulled]
 puts [format "scan stitch: %6d links between flops behind different clock gates" $gate_changes]
 set both_legs 0

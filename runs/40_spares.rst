@@ -26,7 +26,7 @@ this run's first trial, with a spare inverter pair of one cluster put in
 series into one net. The sign-off command with ``--only
 frozen,equiv,structure,routing,slack`` passed in both grades, with no cell
 added, removed, resized or moved and only the four touched nets rerouted. The
-trial on the release layouts is run 43.
+trial on the release layouts is run 44.
 
 2 Results
 ---------
@@ -66,5 +66,8 @@ placement. Where the 8 buffers lie in the chains was not examined.
 3 Not run
 ---------
 
-The whole sign-off of these layouts is runs 41 and 42. Power, drop, DRC and
-LVS were not run on the layouts of this run.
+Power, drop, DRC and LVS were not run on the layouts of this run, and the
+crossings check was not run on them. The first whole sign-off of the 1 GHz
+layout (run 41) failed that check, and the fix changed the 1 GHz layout. The
+850 MHz layout of this run is that of release 3.1 (run 43). The 1 GHz
+layout of release 3.1 is described in run 41.

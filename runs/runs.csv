@@ -41,3 +41,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 39_chain_order_1ghz,route,63430,12073,10392.6,11968.3,32.0,32.0,0.0,11.6,,,1 GHz layout with the scan chains ordered by clock gate: 24 links between two gates (was 1100); routed shift repair 5 hold buffers (was 4) none between gates; sign-off --only slack and electrical passed; shift setup +1461.1 ps
 40_spares,final,62780,12073,10287.8,11968.3,33.3,33.3,0.0,7.5,0,324,850 MHz layout with the skid change the chain order and 74 spare clusters (1184 cells 158.6 um2 start utilization 53.55%); sign-off --only slack electrical clocks: setup +33.3 ps (dest_size to emit_offset) hold +7.5 ps; routed shift repair 1 hold buffer; largest distance to a spare 16.5 um
 40_spares_1ghz,final,63666,12073,10452.8,11968.3,20.9,20.9,0.0,11.9,0,324,1 GHz layout of the same; setup +20.9 ps (wr_ready into the output register) hold +11.9 ps; routed shift repair 8 hold buffers; start utilization 53.81%; largest distance to a spare 16.6 um
+41_release_3_1_first_1ghz,final,63666,12073,,11968.3,27.1,27.1,0.0,10.9,0,324,first release run of e4d6c31 (1 GHz): make signoff SIGNOFF FAIL dser_1ghz 28 passed failed crossings (synchronizer first stage before the lockup latch) 8 of 8 own checks; queue stopped; after the stitch fix the new 1 GHz layout passes crossings slack electrical clocks structure with setup +27.1 ps hold +10.9 ps

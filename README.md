@@ -38,8 +38,9 @@ the gates (`doc/memory_test.rst`, `doc/integration.rst`). Release 2.1
 Release 3.1 adds spare cells for metal-only changes and a scripted
 metal-only ECO round (`doc/eco.rst`), takes `wr_ready` off the skid
 register's load enables (run 38) and orders the scan chains by clock gate
-(run 39). Its layouts are those of run 40; its sign-off runs are not yet
-recorded here, so the figures below are still those of release 3.0 unless a
+(run 39). Its layouts are those of run 40, with the 1 GHz layout as run 41
+mended it after the first release run failed the crossings check there; its
+sign-off runs are not yet recorded here, so the figures below are still those of release 3.0 unless a
 run after 37 is named.
 
 `signoff/pending` is empty. A planted fault that holds `reg_ack` high in a
