@@ -10,8 +10,8 @@ chip places eight instances, one for each receive queue group, each beside its
 RPC scheduler, which takes the notch of the L. The function, formats and
 budgets are given in Dunbarton-DSER Block Specification, and the ports,
 registers and results in Dunbarton-DSER Interface. The figures in these notes
-are those of the 850 MHz grade at release 3.0, built and signed off from a
-clean checkout of commit e1c9f13 (run 37), with its views written on the same
+are those of the 850 MHz grade at release 3.1, built and signed off from a
+clean checkout of commit 1875822 (run 43), with its views written on the same
 checkout. Section 9 gives the 1 GHz grade.
 
 2 Clocks and resets
@@ -33,10 +33,10 @@ both       as above               100 MHz      scan shift, one waveform from the
 ========== ====================== ============ ==================================
 
 The block's clock tree starts at each pin. The mean arrival of ``clk`` at the
-registers that the timing views give is 248.8 ps at SS and 150.5 ps at FF
-(run 37). The port registers of the left, right and
+registers that the timing views give is 244.5 ps at SS and 148.3 ps at FF
+(run 43). The port registers of the left, right and
 notch edges are leaves of one trunk and reach within 30 ps of that mean
-(12.4 ps at most, run 37), so the chip can balance its tree to the pin
+(12.3 ps at most, run 43), so the chip can balance its tree to the pin
 against the mean.
 
 2.2 Resets
@@ -80,24 +80,24 @@ delay is 0. The chip's paths to and from each port must fit within the
 external delay.
 
 =============== ========== =========== ==============================================
-Interface       Clock      External    Margin of the timing views, SS / FF (run 37)
+Interface       Clock      External    Margin of the timing views, SS / FF (run 43)
                            delay
 =============== ========== =========== ==============================================
-ingress         clk        470 ps      ``in_data[0]`` setup 464 / 569 ps,
-                                       ``in_ready`` 323 / 495 ps
-write stream    clk        640 ps      ``wr_ready`` setup 44 / 269 ps,
-                                       ``wr_data[0]`` 317 / 409 ps
-completion      clk        530 ps      ``done_ready`` setup 156 / 366 ps,
-                                       ``done_valid`` 331 / 474 ps
-register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,358 / 2,413 ps,
-                                       ``reg_rdata[0]`` 2,282 / 2,383 ps
+ingress         clk        470 ps      ``in_data[0]`` setup 492 / 584 ps,
+                                       ``in_ready`` 162 / 412 ps
+write stream    clk        640 ps      ``wr_ready`` setup 86 / 281 ps,
+                                       ``wr_data[0]`` 272 / 391 ps
+completion      clk        530 ps      ``done_ready`` setup 160 / 362 ps,
+                                       ``done_valid`` 233 / 422 ps
+register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,364 / 2,415 ps,
+                                       ``reg_rdata[0]`` 2,284 / 2,383 ps
 scan and test   clk        588 ps      static in func and mbist
                 (shift)    (4 ns)      at 10 ns in scan shift
 =============== ========== =========== ==============================================
 
 The margin is what is left of the cycle after the external delay, the
 uncertainty (35 ps for setup) and the arc of the timing view. Hold margins of
-the same ports are 13 to 206 ps. The paths between ``clk`` and ``reg_clk``
+the same ports are 10 to 232 ps. The paths between ``clk`` and ``reg_clk``
 are bounded inside the block and need nothing at the chip level. The
 ``reg_rst_n`` to ``reg_ack`` path is not timed for setup, because the
 requester ignores ``reg_ack`` while it holds ``reg_rst_n``.
@@ -115,13 +115,14 @@ share, from its M9 pins to its cells. Drops in a hierarchy add, so the chip
 grid must bring the supply to the block's M9 pins within the chip's total
 budget less this 3%. Each macro is clocked through its own clock gate only in
 the cycles in which it is accessed (Dunbarton-DSER Power). The block drew
-68.4 mW in the workload run at TT, 51.5 mW of it in the macros (46 mW of that
-the specification's fixed figure), and its own drop was 2.7 mV (0.39%) on
-``VDD`` and 4.2 mV (0.60%) on ``VSS`` (run 37). The 1 GHz grade drew
-71.7 mW, 51.9 mW of it in the macros, with 3.4 mV (0.48%) and 4.2 mV (0.60%)
-of drop (run 36). In a sustained-rate window of the workload, with the
-stream running, the block draws 92.2 mW at 850 MHz and 99.9 mW at 1 GHz
-(own figure, no target). These power and drop figures rest on the
+68.2 mW in the workload run at TT, 51.5 mW of it in the macros (46 mW of that
+the specification's fixed figure), and its own drop was 3.2 mV (0.45%) on
+``VDD`` and 4.2 mV (0.60%) on ``VSS`` (run 43). The 1 GHz grade drew
+72.3 mW, 51.9 mW of it in the macros, with 3.5 mV (0.50%) and 4.2 mV (0.60%)
+of drop (run 42). In a sustained-rate window of the workload, with the
+stream running, the layouts of release 3.0 drew 92.2 mW at 850 MHz and
+99.9 mW at 1 GHz (own figure, no target, not measured again for release
+3.1). These power and drop figures rest on the
 typical-only SRAM views and are estimates.
 
 5 Test
@@ -130,7 +131,7 @@ typical-only SRAM views and are estimates.
 5.1 Scan
 --------
 
-The block has 32 scan chains of 377 or 378 flops (run 37), 18 in
+The block has 32 scan chains of 377 or 378 flops (run 43), 18 in
 the upper leg and 14 in the lower. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, on the bottom edge. The scan flops have only an inverting
 output, so the data inverts from flop to flop along a chain. Chain 14 begins
@@ -297,10 +298,10 @@ chains and memory test, with ``clk`` at 1 GHz and the core port budgets of
 that document's section 1 (ingress 400 ps, write stream 544 ps, completion
 451 ps). ``make views GRADE=1ghz`` writes its views to ``build/views_1ghz/``
 in the same forms as section 8, and its SDC views carry the 1 GHz period and
-budgets. On a clean checkout of the release 3.0 commit (run 36), the mean
-arrival of ``clk`` at the registers that its timing views give is 264.8 ps at
-SS and 160.6 ps at FF, against 248.8 ps and 150.5 ps for the 850 MHz views of
-the same commit (run 37). Both grades' timing views were read back on the
+budgets. On a clean checkout of the release 3.1 commit (run 42), the mean
+arrival of ``clk`` at the registers that its timing views give is 252.8 ps at
+SS and 154.8 ps at FF, against 244.5 ps and 148.3 ps for the 850 MHz views of
+the same commit (run 43). Both grades' timing views were read back on the
 stand-in chip, 10 of 10 arcs at SS and FF, and both abstracts passed their
 check.
 

@@ -42,3 +42,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 40_spares,final,62780,12073,10287.8,11968.3,33.3,33.3,0.0,7.5,0,324,850 MHz layout with the skid change the chain order and 74 spare clusters (1184 cells 158.6 um2 start utilization 53.55%); sign-off --only slack electrical clocks: setup +33.3 ps (dest_size to emit_offset) hold +7.5 ps; routed shift repair 1 hold buffer; largest distance to a spare 16.5 um
 40_spares_1ghz,final,63666,12073,10452.8,11968.3,20.9,20.9,0.0,11.9,0,324,1 GHz layout of the same; setup +20.9 ps (wr_ready into the output register) hold +11.9 ps; routed shift repair 8 hold buffers; start utilization 53.81%; largest distance to a spare 16.6 um
 41_release_3_1_first_1ghz,final,63666,12073,,11968.3,27.1,27.1,0.0,10.9,0,324,first release run of e4d6c31 (1 GHz): make signoff SIGNOFF FAIL dser_1ghz 28 passed failed crossings (synchronizer first stage before the lockup latch) 8 of 8 own checks; queue stopped; after the stitch fix the new 1 GHz layout passes crossings slack electrical clocks structure with setup +27.1 ps hold +10.9 ps
+42_release_3_1_1ghz,final,63650,12073,10623.8,11968.3,27.1,27.1,0.0,10.9,0,324,release 3.1 1875822 1 GHz: make signoff SIGNOFF PASS dser_1ghz 29 passed 8 of 8 own checks; release bars SIGNOFF PASS 30 passed; power 72.32 mW drop 0.50/0.60%; routed shift hold buffers 4; 74 spare clusters largest distance 16.5 um
+43_release_3_1,final,62764,12073,10446.4,11968.3,33.3,33.3,0.0,7.5,0,324,release 3.1 1875822 850 MHz: make signoff SIGNOFF PASS dser 29 passed 8 of 8 own checks; release bars SIGNOFF PASS 30 passed; power 68.20 mW drop 0.45/0.60%; routed shift hold buffers 1; 74 spare clusters largest distance 16.5 um

@@ -5,39 +5,39 @@ dser,bench_mbist_cycles,2563
 dser,bench_message_gap_cycles,9.415
 dser,bench_scalar_fields_per_cycle,2
 dser,bench_string_bytes_per_cycle,32
-dser,cell_area_um2,10374.9
+dser,cell_area_um2,10446.4
 dser,core_area_um2,47477.6
 dser,die_area_um2,47477.6
 dser,excepted_endpoints,3516
 dser,exceptions,16
 dser,field_rate_per_lane,1
-dser,hold_slack_ns,0.010393
+dser,hold_slack_ns,0.007526
 dser,max_delays_ns,1.176
 dser,multicycles,3
 dser,period_ns,1.176
-dser,power_mw,68.4262
-dser,setup_slack_ns,0.012957
-dser,synth_cells,63575
+dser,power_mw,68.2041
+dser,setup_slack_ns,0.033255
+dser,synth_cells,62764
 dser,timed_endpoints,78524
-dser,wire_length_um,752298
+dser,wire_length_um,763531
 dser_1ghz,bench_decode_lanes,2
 dser_1ghz,bench_len_overhead_cycles,3
 dser_1ghz,bench_mbist_cycles,2563
 dser_1ghz,bench_message_gap_cycles,9.415
 dser_1ghz,bench_scalar_fields_per_cycle,2
 dser_1ghz,bench_string_bytes_per_cycle,32
-dser_1ghz,cell_area_um2,10495.3
+dser_1ghz,cell_area_um2,10623.8
 dser_1ghz,core_area_um2,47477.6
 dser_1ghz,die_area_um2,47477.6
 dser_1ghz,excepted_endpoints,3516
 dser_1ghz,exceptions,16
 dser_1ghz,field_rate_per_lane,1
-dser_1ghz,hold_slack_ns,0.009142
+dser_1ghz,hold_slack_ns,0.010859
 dser_1ghz,max_delays_ns,1
 dser_1ghz,multicycles,3
 dser_1ghz,period_ns,1
-dser_1ghz,power_mw,71.7078
-dser_1ghz,setup_slack_ns,0.040662
-dser_1ghz,synth_cells,63414
+dser_1ghz,power_mw,72.3175
+dser_1ghz,setup_slack_ns,0.027136
+dser_1ghz,synth_cells,63650
 dser_1ghz,timed_endpoints,78524
-dser_1ghz,wire_length_um,751950
+dser_1ghz,wire_length_um,753470
