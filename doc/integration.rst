@@ -406,33 +406,31 @@ Each grade has a trial patch (``eco/trial_850mhz.patch``,
 ``eco/trial_1ghz.patch``) that puts the two spare inverters of one cluster in
 series into one net, so that the net's driver drives the first inverter and
 the second drives the net's load. The function does not change. The trial is
-not a release. Its figures on the final layouts with spares are listed below,
-with the sign-off command run with
-``--only frozen,equiv,structure,routing,slack``.
+not a release. Its figures on the final layouts of release 3.1 are listed
+below (run 44), with the whole sign-off command run by ``make eco-signoff
+SIGNOFF_ARGS=--record``.
 
 ====================================== ========================== ==========================
 Figure                                 850 MHz                    1 GHz
 ====================================== ========================== ==========================
-Net and spares                         ``_029765_``, cluster 29   ``_050502_``, cluster 38
-Setup through the net at SS, before    +573.3 ps                  +458.1 ps
-Setup through the net at SS, after     +548.8 ps                  +433.6 ps
-Hold through the net at FF, before     +109.1 ps                  +123.1 ps
-Hold through the net at FF, after      +118.1 ps                  +131.9 ps
+Net and spares                         ``_020392_``, cluster 29   ``_016603_``, cluster 38
+Setup through the net at SS, before    +739.2 ps                  +415.8 ps
+Setup through the net at SS, after     +712.0 ps                  +377.3 ps
+Hold through the net at FF, before     +66.6 ps                   +56.2 ps
+Hold through the net at FF, after      +76.9 ps                   +70.9 ps
 Nets touched by the patch              4                          4
-Run time of ``make eco``               31 s                       37 s
 Cells added, removed, resized, moved   0, 0, 0, 0                 0, 0, 0, 0
 Nets rerouted (``nets_rerouted``)      4                          4
-frozen, equiv, structure, routing      pass                       pass
-slack                                  pass                       pass
-Block setup and hold at sign-off       +33.0 ps, +10.1 ps         +23.3 ps, +9.9 ps
+Sign-off                               PASS, 30 passed            PASS, 30 passed
+Block setup and hold at sign-off       +33.3 ps, +7.5 ps          +27.1 ps, +10.9 ps
 ====================================== ========================== ==========================
 
 The touched nets are the cut net, the two new nets between and behind the
 inverters, and the cluster's ``spare_NN_lo``, which loses the inverters'
 inputs. The router moved no other wire, so no wire outside the patch had to
 be held. The slack through the net comes from the layout tool on the final
-stage's extraction, and the block slack from the sign-off command.
-The other checks of a whole sign-off were not run on the trial: drc, lvs,
-antenna, electrical, gate-level simulation, power and IR drop, and the
+stage's extraction, and the block slack from the sign-off command. A new
+configuration needs one run with ``--record`` before its record check can
+pass, since the check compares with its row in ``runs/signoff.csv``. The
 project's own checks of the routed netlist (scan shift, four-state reset and
-memory test).
+memory test) were not run on the patched netlists.

@@ -44,3 +44,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 41_release_3_1_first_1ghz,final,63666,12073,,11968.3,27.1,27.1,0.0,10.9,0,324,first release run of e4d6c31 (1 GHz): make signoff SIGNOFF FAIL dser_1ghz 28 passed failed crossings (synchronizer first stage before the lockup latch) 8 of 8 own checks; queue stopped; after the stitch fix the new 1 GHz layout passes crossings slack electrical clocks structure with setup +27.1 ps hold +10.9 ps
 42_release_3_1_1ghz,final,63650,12073,10623.8,11968.3,27.1,27.1,0.0,10.9,0,324,release 3.1 1875822 1 GHz: make signoff SIGNOFF PASS dser_1ghz 29 passed 8 of 8 own checks; release bars SIGNOFF PASS 30 passed; power 72.32 mW drop 0.50/0.60%; routed shift hold buffers 4; 74 spare clusters largest distance 16.5 um
 43_release_3_1,final,62764,12073,10446.4,11968.3,33.3,33.3,0.0,7.5,0,324,release 3.1 1875822 850 MHz: make signoff SIGNOFF PASS dser 29 passed 8 of 8 own checks; release bars SIGNOFF PASS 30 passed; power 68.20 mW drop 0.45/0.60%; routed shift hold buffers 1; 74 spare clusters largest distance 16.5 um
+44_eco_trial,eco,62764,12073,10446.4,11968.3,33.3,33.3,0.0,7.5,0,324,trial metal-only round on release 3.1 (850 MHz): spare_29_inv_0 and _1 in series on _020392_; frozen base_layers pins pin_order outline 0 changes; cells added removed resized moved 0; nets rerouted 4; make eco-signoff --record SIGNOFF PASS dser_eco 30 passed
+44_eco_trial_1ghz,eco,63650,12073,10623.8,11968.3,27.1,27.1,0.0,10.9,0,324,trial metal-only round on release 3.1 (1 GHz): spare_38_inv_0 and _1 on _016603_; 0 cells added removed resized moved; nets rerouted 4; first run without --record SIGNOFF FAIL on record only; with --record SIGNOFF PASS dser_1ghz_eco 30 passed

@@ -127,7 +127,21 @@ The trial round of run 44 puts the two spare inverters of one cluster in
 series into a net with margin, which leaves the function unchanged. It is not
 a release.
 
-ECO_TRIAL_TABLE
+| figure | 850 MHz, run 44 | 1 GHz, run 44 |
+|---|---|---|
+| patch | `eco/trial_850mhz.patch`: `spare_29_inv_0` and `_1` in series on net `_020392_` | `eco/trial_1ghz.patch`: `spare_38_inv_0` and `_1` on net `_016603_` |
+| slack through the net, setup SS and hold FF, before and after (layout tool) | +739.2 and +66.6 ps; +712.0 and +76.9 ps | +415.8 and +56.2 ps; +377.3 and +70.9 ps |
+| cells added, removed, resized, moved | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| nets rerouted (the cut net, two new nets, the cluster's tie net) | 4 | 4 |
+| frozen: base layers, pins, pin order, outline | 0 changes each | 0 changes each |
+| `make eco-signoff SIGNOFF_ARGS=--record` | SIGNOFF PASS dser_eco: 30 passed | SIGNOFF PASS dser_1ghz_eco: 30 passed |
+| block setup and hold, power | +33.3 ps, +7.5 ps, 68.2 mW | +27.1 ps, +10.9 ps, 72.3 mW |
+
+The first trial sign-off of the 1 GHz round, without `--record`, ended
+`SIGNOFF FAIL dser_1ghz_eco: 30 passed; failed: record`, because
+`runs/signoff.csv` had no row for the new configuration; the run with
+`--record` wrote the rows. The project's own checks of the routed netlist
+were not run on the patched netlists.
 
 ### Open items and known weaknesses
 
