@@ -53,8 +53,8 @@ in func and mbist.
 Figure                               run 40         this run
 ==================================== ============== ==============
 crossings                            not run        pass, 11 of 11
-setup                                +20.9 ps       SETUP_NEW
-hold                                 +11.9 ps       HOLD_NEW
+setup                                +20.9 ps       +27.1 ps
+hold                                 +11.9 ps       +10.9 ps
 routed shift hold buffers            8              4
 SLVT share                           3.0%           4.5%
 largest distance to a spare          16.6 um        16.5 um
