@@ -3,13 +3,56 @@
 # ------------------------------------------------------------------------------
 
 BUILD_ECO    := build/eco$(GRADE_SUFFIX)
-ECO_PATCH    ?= eco/trial_$(GRADE).patch
+ECO_PATCH    ?= eco/enum_kind_$(GRADE).patch
 ECO_BASE     ?= eco/base_$(GRADE).sha256
 ECO_CONFIG   := signoff/$(TOP)$(GRADE_SUFFIX)_eco.toml
 ECO_BAD      := tests/cases/eco_bad
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: eco eco-signoff eco-margin eco-bad
+.PHONY: eco eco-rtl eco-synth eco-signoff eco-margin eco-bad
+
+# ------------------------------------------------------------------------------
+# Changed RTL
+# ------------------------------------------------------------------------------
+# The change of function is a patch to a copy of rtl/, so that rtl/ keeps the
+# released design. The copy is made again whenever rtl/ or the patch changes,
+# which also carries a fault planted in rtl/ into the copy.
+
+ECO_RTL_PATCH := eco/enum_kind_rtl.patch
+ECO_RTL       := build/eco_rtl
+ECO_SOURCES   := $(patsubst rtl/%,$(ECO_RTL)/rtl/%,$(SOURCES))
+ECO_SYNTHED   := $(ECO_RTL)/synth$(GRADE_SUFFIX)
+ECO_DESIGN    := $(ECO_RTL)/design$(GRADE_SUFFIX).json
+
+$(ECO_RTL)/rtl.stamp: $(SOURCES) $(ECO_RTL_PATCH) FORCE
+	$(stamp)
+
+$(ECO_RTL)/patched: $(ECO_RTL)/rtl.stamp
+	rm -rf $(ECO_RTL)/rtl
+	mkdir -p $(ECO_RTL)/rtl
+	cp $(SOURCES) $(ECO_RTL)/rtl/
+	patch -p1 -s -d $(ECO_RTL) < $(ECO_RTL_PATCH)
+	@touch $@
+
+$(ECO_SOURCES): $(ECO_RTL)/patched ;
+
+$(ECO_DESIGN): design.json $(GRADE_DESIGN) scripts/grade_design.py
+	@mkdir -p $(dir $@)
+	python3 scripts/grade_design.py --design $(or $(GRADE_DESIGN),design.json) --rtl-dir $(ECO_RTL)/rtl --out $@
+
+eco-rtl: $(ECO_RTL)/patched $(ECO_DESIGN)
+
+# The release's synthesis script and settings on the changed copy. Its netlist
+# is the reference of the round's equivalence check.
+$(ECO_SYNTHED)/inputs.stamp: $(ECO_RTL)/rtl.stamp tools/synth.tcl flow/kit.tcl $(wildcard constraints/*.sdc) FORCE
+	$(stamp)
+
+$(ECO_SYNTHED)/$(TOP).v: $(ECO_SYNTHED)/inputs.stamp $(ECO_RTL)/patched
+	$(call synth_run,$(TOP),$(SDC),$(ECO_SYNTHED),$(ECO_SOURCES)) > $(ECO_SYNTHED)/synth.log 2>&1 \
+		|| (tail -20 $(ECO_SYNTHED)/synth.log; exit 1)
+	@$(call synth_summary,$(ECO_SYNTHED)/synth.log)
+
+eco-synth: $(ECO_SYNTHED)/$(TOP).v
 
 # ------------------------------------------------------------------------------
 # Round
@@ -43,7 +86,7 @@ eco: $(BUILD_ECO)/eco.gds
 # Sign-off of the round
 # ------------------------------------------------------------------------------
 
-eco-signoff: $(BUILD_ECO)/eco.gds synth $(GRADE_DESIGN)
+eco-signoff: $(BUILD_ECO)/eco.gds eco-synth eco-rtl
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------------------

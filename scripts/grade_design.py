@@ -20,7 +20,8 @@ def core_period_ns(grade_sdc):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--design", default="design.json")
-    parser.add_argument("--grade-sdc", required=True)
+    parser.add_argument("--grade-sdc")
+    parser.add_argument("--rtl-dir")
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
@@ -30,17 +31,28 @@ def main():
 
     # The bench and the power run take the core clock's period from here, and
     # the constraints check the grade's period against its target.
-    period = core_period_ns(args.grade_sdc)
-    clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
-    if len(clocks) != 1:
-        sys.exit(f"grade design: {len(clocks)} clocks on port {args.clock} in {args.design}")
-    clocks[0]["period_ns"] = period
-    clocks[0]["target_ns"] = period
+    if args.grade_sdc:
+        period = core_period_ns(args.grade_sdc)
+        clocks = [clock for clock in design["clocks"] if clock["port"] == args.clock]
+        if len(clocks) != 1:
+            sys.exit(f"grade design: {len(clocks)} clocks on port {args.clock} in {args.design}")
+        clocks[0]["period_ns"] = period
+        clocks[0]["target_ns"] = period
+
+    # A changed copy of the RTL takes the place of rtl/
+    if args.rtl_dir:
+        moved = [name for name in design["files"] if name.startswith("rtl/")]
+        if not moved:
+            sys.exit(f"grade design: no file under rtl/ in {args.design}")
+        design["files"] = [args.rtl_dir.rstrip("/") + name[3:] if name.startswith("rtl/") else name
+                           for name in design["files"]]
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
         handle.write("\n")
-    print(f"grade design: {args.out} with {args.clock} at {period:g} ns")
+    clock = [clock for clock in design["clocks"] if clock["port"] == args.clock][0]
+    sources = f", sources from {args.rtl_dir}" if args.rtl_dir else ""
+    print(f"grade design: {args.out} with {args.clock} at {clock['period_ns']:g} ns{sources}")
     return 0
 
 
