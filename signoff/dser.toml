@@ -38,3 +38,14 @@ gds   = "build/flow/dser.gds"
 [[goal]]
 figure = "power_mw"
 max    = 76.0
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# The bench's checker of reg_ack in a register port reset reads the acknowledge
+# a settling time after the reg_clk falling edge at which it sees the reset.
+# This fault keeps reg_ack high in a port reset, and the bench must catch it.
+
+[[fault]]
+patch = "tests/faults/reg_ack_in_reset.patch"
+fails = "bench"

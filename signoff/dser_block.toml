@@ -113,14 +113,3 @@ reason = "every push writes the parent's presence word, and the read-back at the
 module = "mbist_controller"
 text   = ["end else if (running) begin"]
 reason = "the controller's clock gate passes an edge only with start, running or reset, or with scan_en, which every functional run holds low, so the idle arm of this if is never clocked"
-
-# ------------------------------------------------------------------------------
-# Faults
-# ------------------------------------------------------------------------------
-# The bench's checker of reg_ack in a register port reset reads the acknowledge
-# a settling time after the reg_clk falling edge at which it sees the reset.
-# This fault keeps reg_ack high in a port reset, and the bench must catch it.
-
-[[fault]]
-patch = "tests/faults/reg_ack_in_reset.patch"
-fails = "bench"

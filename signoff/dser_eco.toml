@@ -3,7 +3,18 @@
 # ------------------------------------------------------------------------------
 
 include = ["signoff/dser.limits.toml", "signoff/dser_block.toml"]
-design  = "design.json"
+design  = "build/eco_rtl/design.json"
+
+# ------------------------------------------------------------------------------
+# Bench of the change
+# ------------------------------------------------------------------------------
+# The locked bench writes CTRL with 0 and 1 only, so the new bit is tested by
+# a bench of its own on the same top.
+
+[[extra_bench]]
+top      = "dser_enum_tb"
+files    = ["tb/dser_enum_tb.sv"]
+plusargs = ["+test=all"]
 
 # ------------------------------------------------------------------------------
 # Modes
@@ -24,11 +35,11 @@ sdc  = ["constraints/mbist.sdc"]
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
-# The netlist of synthesis is that of the release, since the round changes no
-# function.
+# The reference netlist is the changed RTL, synthesized with the release's
+# script and settings.
 
 [files]
-synth = "build/flow/synth/dser.v"
+synth = "build/eco_rtl/synth/dser.v"
 def   = "build/eco/eco.def"
 gds   = "build/eco/eco.gds"
 
@@ -51,3 +62,16 @@ keep  = ["base_layers", "pins", "pin_order", "outline"]
 [[goal]]
 figure = "power_mw"
 max    = 76.0
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# The bench's checker of reg_ack in a register port reset reads the acknowledge
+# a settling time after the reg_clk falling edge at which it sees the reset.
+# This fault keeps reg_ack high in a port reset, and the bench must catch it.
+# It is planted in rtl/, so the changed copy is made again from it.
+
+[[fault]]
+patch = "tests/faults/reg_ack_in_reset.patch"
+build = "make eco-rtl"
+fails = "bench"
