@@ -306,6 +306,7 @@ set ::stage_written 1
 # ------------------------------------------------------------------------------
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $eco_root.spef
 
 report_worst_slack -max
 report_worst_slack -min
