@@ -2,6 +2,8 @@
 # dser_model.py  Reference model of the deserializer function
 # ----------------------------------------------------------------------------
 
+import itertools
+
 MASK64 = (1 << 64) - 1
 ARENA_WORDS = 2048
 MAX_DEPTH = 32
@@ -36,6 +38,8 @@ K_FIXED32 = 2
 K_FIXED64 = 3
 K_STRING = 4
 K_MESSAGE = 5
+K_ENUM = 6
+K_RESERVED = 7
 
 WT_VARINT = 0
 WT_FIXED64 = 1
@@ -50,6 +54,14 @@ KIND_WIRE_TYPE = {
     K_STRING:  WT_LEN,
     K_MESSAGE: WT_LEN,
 }
+
+
+def kind_accepts(kind, wire_type, enum_kind):
+    """Kind 6 takes wire type 0 as kind 0 does, but only with CTRL.enum_kind set."""
+    if kind == K_ENUM:
+        return bool(enum_kind) and wire_type == WT_VARINT
+    return KIND_WIRE_TYPE.get(kind) == wire_type
+
 
 # ----------------------------------------------------------------------------
 # Register addresses
@@ -69,6 +81,10 @@ REG_MSG_COUNT    = 0x000C
 REG_TYPE         = 0x1000
 REG_DESC         = 0x2000
 ID_VALUE         = 0x44530002
+
+CTRL_ENABLE      = 0x1
+CTRL_MBIST_START = 0x2
+CTRL_ENUM_KIND   = 0x4
 
 
 # ----------------------------------------------------------------------------
@@ -279,6 +295,7 @@ class DecodeResult:
         self.len_fields = 0
         self.string_bytes = 0
         self.string_count = 0
+        self.enum_fields = 0
         self.error_position = None
 
 
@@ -287,8 +304,14 @@ def zigzag(value):
     return ((value >> 1) ^ (-(value & 1) & MASK64)) & MASK64
 
 
-def decode_message(data, root_type, tables):
-    """Decode one message body; no ingress error assumed."""
+def decode_message(data, root_type, tables, enum_kind=False, enum_new=None, enum_switch=None):
+    """Decode one message body; no ingress error assumed.
+
+    enum_kind is the CTRL.enum_kind that the compare stage reads. For a
+    message in flight at a CTRL write, enum_new is the written bit and
+    enum_switch the number of its enum fields (kind 6, wire type 0) that still
+    see the old one.
+    """
     result = DecodeResult()
     root = tables.type_info(root_type)
     if not root.usable:
@@ -334,7 +357,12 @@ def decode_message(data, root_type, tables):
             continue
         errors = []
         kind = descriptor.kind
-        if KIND_WIRE_TYPE.get(kind) != wire_type:
+        enum_bit = enum_kind
+        if kind == K_ENUM and wire_type == WT_VARINT:
+            if enum_switch is not None and result.enum_fields >= enum_switch:
+                enum_bit = enum_new
+            result.enum_fields += 1
+        if not kind_accepts(kind, wire_type, enum_bit):
             errors.append(E_KIND)
         if descriptor.slot == 0 or descriptor.slot >= frame.size:
             errors.append(E_SLOT)
@@ -355,7 +383,7 @@ def decode_message(data, root_type, tables):
 
         slot_word = frame.base + descriptor.slot
         frame.presence |= 1 << descriptor.presence_bit
-        if kind == K_UINT:
+        if kind in (K_UINT, K_ENUM):
             words[slot_word] = value
             result.scalar_fields += 1
         elif kind == K_SINT:
@@ -385,6 +413,19 @@ def decode_message(data, root_type, tables):
     words[0] = frames[0].presence
     result.region_words = allocated
     return result
+
+
+def enum_outcomes(data, root_type, tables, old, new):
+    """Every result allowed for a message queued or in decode at a CTRL write
+    that changes enum_kind from old to new. The new value may take over before
+    any enum field, and then holds for every later field of the message."""
+    outcomes = []
+    for switch in itertools.count():
+        result = decode_message(data, root_type, tables, old, new, switch)
+        outcomes.append(result)
+        if result.enum_fields <= switch:
+            break
+    return outcomes
 
 
 # ----------------------------------------------------------------------------
@@ -465,6 +506,9 @@ class Block:
         self.core_reset()
 
     def core_reset(self):
+        self.ctrl_enable = 0
+        self.ctrl_enum_kind = 0
+        self.mbist_running = False
         self.seq = 0
         self.dest_base = 0
         self.dest_size = DEST_SIZE_RESET
@@ -485,6 +529,26 @@ class Block:
         self.offset = 0
         self.space = size
         self.ring_set = True
+
+    # CTRL: returns False when the write is refused (ERROR[0]). idle is STATUS
+    # bits 0 to 3 all set, which a start needs besides enable clear.
+    def write_ctrl(self, value, idle=True):
+        if self.mbist_running:
+            return False
+        if value & CTRL_MBIST_START:
+            if value & CTRL_ENABLE or self.ctrl_enable or not idle:
+                return False
+            self.mbist_running = True
+            return True
+        self.ctrl_enable = value & CTRL_ENABLE
+        self.ctrl_enum_kind = (value & CTRL_ENUM_KIND) >> 2
+        return True
+
+    def read_ctrl(self):
+        return self.ctrl_enable | (self.ctrl_enum_kind << 2)
+
+    def mbist_finish(self):
+        self.mbist_running = False
 
     # ring registers: each returns False when the write is refused (ERROR[1])
     def write_dest_size(self, value, enabled=False, arena_empty=True):
@@ -525,7 +589,8 @@ class Block:
         status = message.status
         result = None
         if status == OK:
-            result = decode_message(bytes(message.data), message.type_id, self.tables)
+            result = decode_message(bytes(message.data), message.type_id, self.tables,
+                                    self.ctrl_enum_kind)
             status = result.status
         self.perf_messages += 1
         seq = self.seq

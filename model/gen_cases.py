@@ -147,8 +147,8 @@ def common_schema():
 
     schema.add_type(T_CHECKS, 6, 0x42)
     schema.add_field(T_CHECKS, 1, m.K_UINT, 1, 0)
-    schema.add_field(T_CHECKS, 2, 6, 2, 1)
-    schema.add_field(T_CHECKS, 3, 7, 2, 2)
+    schema.add_field(T_CHECKS, 2, m.K_ENUM, 2, 1)
+    schema.add_field(T_CHECKS, 3, m.K_RESERVED, 2, 2)
     schema.add_field(T_CHECKS, 4, m.K_UINT, 0, 3)
     schema.add_field(T_CHECKS, 5, m.K_UINT, 6, 4)
     schema.add_field(T_CHECKS, 6, m.K_UINT, 100, 5)
@@ -189,11 +189,13 @@ def common_schema():
 class Phase:
     """Beats sent after one setup; fresh phases follow a core reset."""
 
-    def __init__(self, fresh=True, ring=(0x40000000, 32768), complete=True, new_ring=False):
+    def __init__(self, fresh=True, ring=(0x40000000, 32768), complete=True, new_ring=False,
+                 enum_kind=False):
         self.fresh = fresh
         self.new_ring = fresh or new_ring
         self.ring = ring
         self.complete = complete
+        self.enum_kind = enum_kind
         self.beats = []
         self.table_writes = []
         self.writes = []
@@ -234,6 +236,7 @@ class Case:
             if phase.new_ring:
                 block.set_ring(*phase.ring)
             block.tables = phase.tables
+            block.write_ctrl(m.CTRL_ENABLE | (m.CTRL_ENUM_KIND if phase.enum_kind else 0))
             phase.writes, phase.completions = block.process(phase.beats)
             phase.block = block
             phase.summary = dict(
@@ -277,8 +280,11 @@ class Case:
             for address, data in phase.table_writes:
                 tables.append("%01x%04x%08x" % (number, address, data))
             summary = phase.summary
+            # Flag bit 3 runs the phase with CTRL.enum_kind set (start with
+            # 0x5). The release 3.1 bench does not read it, so it stays clear
+            # in every set that bench runs.
             meta += [
-                (phase.fresh << 2) | (phase.new_ring << 1) | phase.complete,
+                (phase.enum_kind << 3) | (phase.fresh << 2) | (phase.new_ring << 1) | phase.complete,
                 phase.ring[0], phase.ring[1],
                 len(phase.beats), len(phase.writes), len(phase.completions),
                 summary["offset"], summary["completions"], summary["errored"],
