@@ -172,7 +172,9 @@ its message is accepted, in message order.
 
 Register requests cross from ``reg_clk`` to ``clk`` through a four-phase level
 handshake, with request and acknowledge each passed through a two-flop
-synchronizer and the address and data held stable. Tables are accessed only
+synchronizer and the address and data held stable. A ``CTRL`` write loads
+both ``CTRL.enable``, which starts and stops ingress, and ``CTRL.enum_kind``,
+which selects how kind 6 is decoded (section 3.4). Tables are accessed only
 while ingress is stopped and the decoder is idle (Dunbarton-DSER Interface,
 section 3.1). A descriptor write goes to the copies of both lanes.
 
@@ -253,21 +255,40 @@ is taken. If neither hits, the field is unknown and is skipped.
 The kinds and the wire type that each accepts are listed below. Any other
 pairing is error 7.
 
-====== ================ ============ =========================================
-Kind   Name             Wire type    Slot value
-====== ================ ============ =========================================
-0      uint             0            decoded 64-bit value
-1      sint             0            zigzag decoded, ``(v >> 1) ^ -(v & 1)``
-2      fixed32          5            zero-extended to 64 bits
-3      fixed64          1            64-bit value
-4      string, bytes    2            ``offset << 32 | L`` of the copy
-5      message          2            ``offset << 32 | size`` of the child
-6, 7   reserved         none         always error 7
-====== ================ ============ =========================================
+====== ================ ==================== =========================================
+Kind   Name             Wire type            Slot value
+====== ================ ==================== =========================================
+0      uint             0                    decoded 64-bit value
+1      sint             0                    zigzag decoded, ``(v >> 1) ^ -(v & 1)``
+2      fixed32          5                    zero-extended to 64 bits
+3      fixed64          1                    64-bit value
+4      string, bytes    2                    ``offset << 32 | L`` of the copy
+5      message          2                    ``offset << 32 | size`` of the child
+6      enum             0 while              decoded 64-bit value, as kind 0
+                        ``CTRL.enum_kind``
+                        is set, else none
+7      reserved         none                 always error 7
+====== ================ ==================== =========================================
 
 For kinds 4 and 5, ``offset`` is the byte offset from the region start of the
 string copy or child object, ``L`` is the string length in bytes and ``size``
 is the child object size in bytes.
+
+Kind 6 holds the enum fields of a schema, which schema compilers map to that
+kind. While ``CTRL.enum_kind`` is set, a kind 6 field is decoded and stored
+exactly as kind 0. The decoded 64-bit varint value is written to its slot
+without zigzag decoding, and its presence bit is set. Wire types 1, 2 and 5
+give error 7 on kind 6, as they do on kind 0. While the bit is clear, kind 6
+gives error 7 on every wire type. Kind 7 is reserved and gives error 7 on
+every wire type whatever the bit. A table read returns the kind as written.
+
+The decoder reads ``CTRL.enum_kind`` in the compare stage of each field, so a
+change of the bit while messages are queued or in decode takes effect between
+two fields. The outcomes for those messages are given in Dunbarton-DSER
+Interface, section 5.
+
+Kind 6 as an enum and ``CTRL.enum_kind`` are new in release 3.2. Release 3.1
+treats kind 6 as reserved.
 
 3.5 Frame entry
 ---------------
@@ -372,7 +393,8 @@ access rules are given in Dunbarton-DSER Interface, section 3.
 Address          Register             Access  Reset        Content
 ================ ==================== ======= ============ ===============================
 0x0000           ID                   RO      0x4453_0002  block code, lane count
-0x0001           CTRL                 RW      0x0000_0000  enable, memory test start
+0x0001           CTRL                 RW      0x0000_0000  enable, memory test start,
+                                                           enum kind
 0x0002           STATUS               RO      0x0000_000F  idle and empty flags, memory
                                                            test state, ring set
 0x0003           ERROR                RW1C    0x0000_0000  refused accesses
@@ -396,6 +418,8 @@ Address          Register             Access  Reset        Content
 ================ ==================== ======= ============ ===============================
 
 Table contents are held in the SRAM macros and are undefined at power-up.
+``CTRL`` bit 2 (``enum_kind``, RW, 0 after ``rst_n``) is new in release 3.2.
+The other registers, ``ID`` included, read as in release 3.1.
 
 5 Errors
 ========
@@ -416,7 +440,9 @@ Code   Name         Cause
                     inside a field or an open nested message
 5      depth        a push beyond the 32 levels of the frame stack
 6      size         region over 2,048 words, the whole arena
-7      kind         descriptor kind does not match the wire type
+7      kind         descriptor kind does not accept the wire type
+                    (section 3.4), which includes kind 6 while
+                    ``CTRL.enum_kind`` is clear and kind 7 always
 8      slot         slot 0, or slot not below the object size
 9      type         root or nested type whose type entry is not valid
 10     length       message over 65,535 bytes
@@ -521,11 +547,11 @@ reg_rst_n   register port crossing,   4 reg_clk cycles  reg_clk synchronizer and
 
 ``rst_n`` clears all core state: the skid and byte buffers, the message queue,
 the decoder, the frames, the arena map and pointers, the completion queue, the
-counters, the memory test state and the registers (``CTRL.enable`` clear,
-``DEST_BASE`` 0 with the ring unset, ``DEST_SIZE`` and ``ERROR`` at their
-reset values). Table contents are kept. Messages in flight are lost without a
-completion, and an offered beat or completion is withdrawn. Beats already
-accepted stay written.
+counters, the memory test state and the registers (``CTRL.enable`` and
+``CTRL.enum_kind`` clear, ``DEST_BASE`` 0 with the ring unset, ``DEST_SIZE``
+and ``ERROR`` at their reset values). Table contents are kept. Messages in
+flight are lost without a completion, and an offered beat or completion is
+withdrawn. Beats already accepted stay written.
 
 The register crossing is not reset by ``rst_n``. A register request is not
 served while the core is in reset. It waits and is served once the core is out
@@ -545,7 +571,8 @@ ring, because the new ring starts at offset 0 with its whole space free.
 The core side synchronizes both the assertion and the release of ``reg_rst_n``
 through two ``clk`` flops, and the held address and data are not reset. An
 open request is abandoned with no acknowledge. A write in service completes
-whole or not at all. Core registers, tables and traffic are not affected.
+whole or not at all. Core registers, ``CTRL`` included, tables and traffic
+are not affected.
 
 7 Modes
 =======
@@ -585,8 +612,10 @@ the layout.
 A write of ``CTRL`` with bit 1 set starts the memory test. The start is
 accepted only with ingress held off and the decoder, ingress, arena and
 completion queue idle and empty, so that no message or table write is lost to
-the test. The exact conditions, and the accesses refused while the test runs,
-are given in Dunbarton-DSER Interface, section 3.1.
+the test. Such a write loads neither ``CTRL.enable`` nor ``CTRL.enum_kind``,
+whether the start is accepted or refused. The exact conditions, and the
+accesses refused while the test runs, are given in Dunbarton-DSER Interface,
+section 3.1.
 
 The test runs March C- on all 16 macros at once, at speed, with one address
 sequence over 0 to 255. A macro takes part only at the addresses below its
