@@ -124,6 +124,11 @@ the bytes above them are ignored. Only the beat with ``in_end`` may be short.
 ``CTRL.enable`` is clear and while the message queue or the byte buffer is
 full.
 
+Apart from the refusal rules of section 3.1, ``CTRL.enable`` acts on
+``in_ready`` alone. Clearing it stops ingress from taking further beats, and
+the beats already taken, those in the skid buffer included, are written to the
+byte buffer, decoded, drained and reported as usual.
+
 2.2 Register handshake
 ----------------------
 
@@ -193,7 +198,16 @@ refusals are listed below.
 
 A memory test start is accepted only when the written bit 0 is 0,
 ``CTRL.enable`` is clear, ``STATUS`` bits 0 to 3 are all set and bit 4 is
-clear. A refused start changes nothing else, ``CTRL.enable`` included.
+clear. A refused start changes nothing else, ``CTRL.enable`` and
+``CTRL.enum_kind`` included, and an accepted start leaves both bits as they
+are.
+
+``CTRL.enable`` and ``CTRL.enum_kind`` are loaded by exactly the same writes,
+which are the ``CTRL`` writes with bit 1 clear that are not refused. A refused
+``CTRL`` write and a memory test start load neither. Because a stop or start
+of ingress also loads ``CTRL.enum_kind``, software writes bit 2 as it stands
+with every such write. While kind 6 is in use, ingress is stopped with 0x4 and
+started with 0x5.
 
 3.2 Fields
 ----------
@@ -208,6 +222,9 @@ ID                 [31:4]   code               RO      block code
 ID                 [3:0]    lanes              RO      ``DECODE_LANES``
 CTRL               [0]      enable             RW      1 lets ingress take beats
 CTRL               [1]      mbist_start        W       1 starts the memory test, reads 0
+CTRL               [2]      enum_kind          RW      1 decodes descriptor kind 6 as kind 0
+                                                       (Dunbarton-DSER Block Specification,
+                                                       section 3.4)
 STATUS             [0]      decoder_idle       RO      decoder holds no message
 STATUS             [1]      ingress_empty      RO      skid buffer, byte buffer and message queue
                                                        empty
@@ -247,7 +264,9 @@ PERF_CLEAR         [31:0]   any                W       a write clears all ``PERF
 ================== ======== ================== ======= ================================================
 
 The order of the ``MBIST_FAIL`` bits is given in Dunbarton-DSER Block
-Specification, section 8.
+Specification, section 8. ``CTRL.enum_kind`` is new in release 3.2. It is 0
+after ``rst_n``, is kept through ``reg_rst_n`` alone and reads back as
+written. In release 3.1 the bit reads 0 and ignores writes.
 
 3.3 Table entries
 -----------------
@@ -340,6 +359,24 @@ is correct.
        until ``CTRL.enable`` is set again, so that message stays open and the
        decoder is not idle until then. Messages accepted whole are decoded and
        drained.
+   * - ``CTRL.enum_kind`` changed while messages are queued or in decode
+     - The write takes effect in the core before ``reg_ack`` is returned. A
+       message whose first beat is accepted after that ``reg_ack`` is decoded
+       wholly with the new value. For a message already queued or in decode at
+       the write, the order is free. Each of its enum fields (kind 6 on wire
+       type 0) is decoded with either the old or the new value, and once one
+       of its fields has used the new value, every later field of it does.
+       Such a message therefore either completes with its enum fields stored,
+       or ends with error 7 at one of its enum fields, unless an earlier field
+       decides its status. Fields of the other kinds decode alike with either
+       value.
+   * - Stop with ``CTRL`` = 0x0 while accepted messages are still decoded
+     - The write clears ``CTRL.enum_kind`` together with ``CTRL.enable``.
+       Messages accepted before the stop go on being decoded, and their enum
+       fields that are decoded after the write see the bit clear and give
+       error 7, with the free order of the row above. A stop with 0x4 leaves
+       a set bit set, so those messages complete with their enum fields
+       stored.
    * - Register access during ``rst_n``
      - A request that has not been served when ``rst_n`` asserts waits and is
        served once the core is out of reset, against the reset values. A
@@ -358,7 +395,8 @@ is correct.
      - After ``reg_rst_n`` a request is held by the requester and served once
        both sides of the crossing are out of reset. After ``rst_n`` a register
        request is served once the core is out of reset, and the ingress port
-       takes nothing until ``CTRL.enable`` is written to 1.
+       takes nothing until ``CTRL.enable`` is written to 1. Kind 6 gives error
+       7 until ``CTRL.enum_kind`` is written to 1.
    * - Decode writes against the drain on one bank
      - Decode writes win the bank and the drain reads it in a later free
        cycle. They never meet on one word, because the drain reads only
@@ -385,11 +423,11 @@ is correct.
      - Refused while ``CTRL.enable`` is set or the arena holds a message, so
        the ring changes only while ingress is stopped and the arena is empty.
    * - ``rst_n`` and the destination ring
-     - ``rst_n`` clears ``CTRL.enable``, ``DEST_BASE`` and the ring state. A
-       ``DEST_RETURN`` write, including one held on the register port across
-       the reset, is refused until ``DEST_BASE`` is written again. The
-       scheduler must be done with the objects of the old ring before it
-       writes ``DEST_BASE``.
+     - ``rst_n`` clears ``CTRL.enable``, ``CTRL.enum_kind``, ``DEST_BASE``
+       and the ring state. A ``DEST_RETURN`` write, including one held on the
+       register port across the reset, is refused until ``DEST_BASE`` is
+       written again. The scheduler must be done with the objects of the old
+       ring before it writes ``DEST_BASE``.
    * - ``in_start`` inside a message
      - The open message ends with status 12 and the beat starts the new
        message, which is decoded normally. Error 12 takes precedence over any
