@@ -162,10 +162,15 @@ given in Dunbarton-DSER Memory Test.
 ===============
 
 The tables are held in SRAM and are undefined at power-up and after a memory
-test. All entries must then be written. Tables are loaded with this sequence:
+test. All entries must then be written. Steps 1 and 6 write bit 2 of
+``CTRL`` as it stands, because every write that stops or starts ingress also
+loads ``CTRL.enum_kind`` (section 11.1). A stop with 0 would clear the bit
+while the messages accepted before the stop are still decoded, and their enum
+fields would end them with error 7 (Dunbarton-DSER Interface, section 5).
+Tables are loaded with this sequence:
 
-1. Stop the DMA engine at a message boundary, write ``CTRL`` with 0 and clear
-   ``ERROR`` by writing 3.
+1. Stop the DMA engine at a message boundary, write ``CTRL`` with 0x4 (0 when
+   kind 6 is not in use) and clear ``ERROR`` by writing 3.
 2. Read ``STATUS`` until ``decoder_idle`` and ``ingress_empty`` are set.
 3. Write each of the 128 type entries and 512 descriptors, hi word first,
    then lo word. Entries not in use are written with their valid bit clear.
@@ -175,7 +180,7 @@ test. All entries must then be written. Tables are loaded with this sequence:
    ``arena_empty`` and write ``DEST_SIZE`` if needed, then ``DEST_BASE``.
    Because the ``DEST_BASE`` write sets the space from ``DEST_SIZE``, the size
    is written first.
-6. Write ``CTRL`` with 1.
+6. Write ``CTRL`` with 0x5 (0x1 when the new tables use no kind 6).
 
 All types share the 256 sets of two ways. The seed of each type must be chosen
 so that no set receives more than two descriptors in all, because a third one
@@ -393,11 +398,12 @@ A change is made on the final layout of one grade in the steps below
    base layers (every cell and its place, fill included), pins, pin order and
    outline must be unchanged.
 
-The configurations compare the patched netlist with the release's
-synthesized netlist, so they sign off a patch that keeps the function, such as
-the trial below. A patch that changes the function also needs its RTL change
-and a netlist synthesized from it as the reference of the equivalence check.
-The build does not make that reference yet.
+A patch that changes the function needs its RTL change and a netlist
+synthesized from it as the reference of the equivalence check. The RTL change
+is kept as a patch in ``eco/``, which ``make eco-rtl`` applies to a copy of
+the released RTL and ``make eco-synth`` synthesizes with the release's script
+and settings. The configurations named in step 4 take that netlist as the
+reference for release 3.2 (section 11).
 
 10.4 Trial
 ----------
@@ -433,4 +439,48 @@ stage's extraction, and the block slack from the sign-off command. A new
 configuration needs one run with ``--record`` before its record check can
 pass, since the check compares with its row in ``runs/signoff.csv``. The
 project's own checks of the routed netlist (scan shift, four-state reset and
-memory test) were not run on the patched netlists.
+memory test) were not run on the patched netlists. The trial was signed off
+while the configurations still took the release's own synthesized netlist as
+the reference, before they were pointed at the RTL of release 3.2.
+
+11 Release 3.2
+==============
+
+11.1 Register change
+--------------------
+
+Release 3.2 adds one control bit, made by a metal-only change on the release
+3.1 layouts of both grades. Descriptor kind 6, which schema compilers give to
+enum fields, was reserved in release 3.1 and ended every such field with error
+7. With the new bit set, kind 6 is decoded on wire type 0 and stored exactly
+as kind 0 (Dunbarton-DSER Block Specification, section 3.4). The change is
+listed below.
+
+=============== ===== =============== ====== ======= =====================================
+Register        Bit   Field           Access Reset   Effect
+=============== ===== =============== ====== ======= =====================================
+CTRL (0x0001)   2     enum_kind       RW     0       1 decodes kind 6 as kind 0 on wire
+                                                     type 0, 0 keeps kind 6 as error 7
+=============== ===== =============== ====== ======= =====================================
+
+The bit is cleared by ``rst_n`` and kept by ``reg_rst_n`` alone. It is loaded
+by exactly the ``CTRL`` writes that load ``CTRL.enable``, and a refused write
+or a memory test start leaves it as it is. Software that uses kind 6 therefore
+stops ingress with 0x4 and starts it with 0x5, in the table load of section 6
+and at every other stop and start. The ports, pin order, outline and all
+other registers are as in release 3.1.
+
+11.2 Telling the releases apart
+-------------------------------
+
+Software tells release 3.2 from release 3.1 by writing ``CTRL`` with bit 2 set
+while ingress is stopped (0x4) and reading ``CTRL`` back. Release 3.2 returns
+bit 2 set, and release 3.1 returns it clear because the bit is not
+implemented there. ``ID`` stays 0x4453_0002 in both, because the release 3.1
+testbench, which also signs off release 3.2, checks ``ID`` as a whole word.
+
+11.3 Changed mask layers
+------------------------
+
+The mask layers that release 3.2 changes are listed in this section from the
+layer comparison of the release 3.1 and release 3.2 GDS of each grade.
