@@ -489,3 +489,107 @@ section 2.
        place as the catch. No synchronizer's first stage may drive the
        lockup latch, which the new order at first allowed at 1 GHz (run 41).
      - Run 39. Runs 41, 42 and 43.
+
+8 Review of the change of release 3.2
+=====================================
+
+The change of release 3.2 (``CTRL[2]`` ``enum_kind``, which lets descriptor
+kind 6 decode as an enum, made by metal only on the release 3.1 layouts) was
+reviewed from the requirements, the plan of the change and the project as
+released at release 3.1, by one reviewer who had no part in that plan. The
+findings E1 to E8 are listed below in the same form as section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - E1
+     - The faults check could not pass under the ECO configurations. The
+       fault of the ``reg_ack`` reset checker (``reg_ack_in_reset``) is
+       planted in ``rtl/dser.sv``, while the ECO configurations read the
+       changed copy of the RTL, so the bench would run a copy without the
+       fault and pass.
+     - serious
+     - The fault entry of each ECO configuration makes the changed copy
+       again with ``make eco-rtl`` after the fault is planted in ``rtl/``,
+       so the copy carries the fault.
+     - The faults check of ``signoff/dser_eco.toml`` and
+       ``signoff/dser_1ghz_eco.toml``.
+   * - E2
+     - A stop with ``CTRL`` = 0 clears ``enum_kind`` while the messages
+       already accepted are still decoded, so every enum field in them gives
+       error 7. The table load procedure's restart with ``CTRL`` = 1 then
+       leaves enum decoding off.
+     - serious
+     - Every ``CTRL`` write that loads ``enable`` carries bit 2 as it stands
+       (stop with 0x4, start with 0x5). Dunbarton-DSER Interface, section 5,
+       gives what a stop with 0x0 does to the messages already accepted, and
+       the table load procedure (Dunbarton-DSER Integration Notes, section 6)
+       carries the bit.
+     - ``tb/dser_enum_tb.sv``, a stop with 0x4 while enum messages are
+       queued and the restart with 0x5. The Interface and the table load
+       procedure.
+   * - E3
+     - The bad cases of the metal-only round need the final layout, which CI
+       does not build. Asking for them in CI would either break the
+       20-minute aim of a CI run or skip a step.
+     - serious
+     - The bad cases stay in ``make signoff``.
+     - ``make signoff`` of release 3.2, which runs the round's bad cases.
+   * - E4
+     - The release 3.1 testbench runs only its own named tests and writes
+       ``CTRL`` with 0 and 1 alone, so no new case set could set the bit.
+       The release bars count no extra bench.
+     - minor
+     - The bit is tested by an extra bench of the same top
+       (``dser_enum_tb``). A mutant in the new logic that only this bench
+       catches is listed.
+     - Mutants under both ECO configurations, with and without the release
+       bars (``--release``). The mutants that only the new bench catches are
+       listed in the README.
+   * - E5
+     - Kind 7 with the bit set was not in the test list. An RTL change that
+       tells kind 6 by two of its three bits, and so also takes kind 7 as an
+       enum, would pass every test and both equivalence checks, since these
+       compare with the changed RTL.
+     - minor
+     - Kind 7 is sent on each wire type with the bit set and must give
+       error 7.
+     - ``tb/dser_enum_tb.sv``, kind 7 on wire types 0, 1, 2 and 5 with the
+       bit set.
+   * - E6
+     - ``ID`` cannot carry a revision, because the release 3.1 testbench
+       checks it as a whole word.
+     - minor
+     - ``ID`` is unchanged. Software tells release 3.2 apart by writing
+       ``CTRL[2]`` and reading it back, since release 3.1 reads the bit as 0
+       (Dunbarton-DSER Integration Notes, section 11.2).
+     - ``tb/dser_enum_tb.sv``, the read-back of ``CTRL``.
+   * - E7
+     - The spare check holds every logic cell within 20 um of a spare of
+       each kind. On the patched layout this fails as soon as the only cell
+       of a kind in a cluster is taken into use.
+     - minor
+     - After the round, the reach of each kind is reported and every reach
+       beyond the 20 um of Dunbarton-DSER ECO Plan, section 4, is listed. The
+       base layout is still held to 20 um.
+     - The spare check on the patched layout, which reports the reach per
+       kind and lists what exceeds 20 um. The spare check of the base
+       layout in every sign-off run.
+   * - E8
+     - The assertion run and the four-state simulation of the RTL read
+       ``rtl/`` and the base design description, so under the ECO
+       configurations they would pass on the released RTL.
+     - minor
+     - Under the ECO configurations both read the changed copy
+       (``build/eco_rtl/rtl``) and its design description.
+     - ``make signoff`` of release 3.2.
+
+The plan of the gate-level patch, which carries the change onto the spare
+cells of both layouts, is reviewed on its own, and its findings are entered
+after this table.
