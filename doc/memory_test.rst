@@ -112,6 +112,7 @@ Register      Address  Bits     Field             Use
 ============= ======== ======== ================= ==============================
 CTRL          0x0001   [0]      enable            written 0 to hold ingress off
 CTRL          0x0001   [1]      mbist_start       written 1 to start, reads 0
+CTRL          0x0001   [2]      enum_kind         written as it stands
 STATUS        0x0002   [3:0]    idle and empty    all set before a start
 STATUS        0x0002   [4]      mbist_running     test runs
 STATUS        0x0002   [5]      mbist_done        test finished
@@ -129,7 +130,8 @@ the register port, answered by one ``reg_ack`` (Dunbarton-DSER Interface,
 section 2.2).
 
 1. Stop the DMA engine at a message boundary and write ``CTRL`` with
-   0x0000_0000.
+   0x0000_0000, or with 0x0000_0004 while kind 6 is decoded as an enum, so
+   that ``CTRL.enum_kind`` keeps its value.
 2. Read ``STATUS`` until bits 0 to 3 are all set. The decoder is then idle and
    ingress, arena and completion queue are empty.
 3. Write ``ERROR`` with 0x0000_0001 to clear an earlier refusal.
@@ -141,7 +143,8 @@ section 2.2).
 7. Read ``STATUS`` bit 6 for pass, ``MBIST_FAIL`` for the failing macros and
    ``MBIST_CYCLES`` for the length.
 8. Load the tables again (Dunbarton-DSER Integration Notes, section 6), then
-   write ``CTRL`` with 0x0000_0001.
+   write ``CTRL`` with 0x0000_0001, or 0x0000_0005 while kind 6 is decoded as
+   an enum. The start write of step 4 leaves bit 2 as it was.
 
 Pass is set exactly when ``MBIST_FAIL`` reads 0. ``mbist_pass`` and
 ``MBIST_FAIL`` are valid once ``mbist_done`` is set, and they hold until the
