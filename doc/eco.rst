@@ -188,3 +188,142 @@ included), the pins, their order and the outline, and it reports the cells
 added, removed, resized and moved and the nets rerouted. A functional patch
 also needs the changed RTL, resynthesized, as the reference of the
 equivalence check, and the bench run on the patched netlist.
+
+9 Change of release 3.2
+=======================
+
+Release 3.2 adds ``CTRL[2]`` (``enum_kind``), which lets descriptor kind 6
+decode as kind 0 on wire type 0 (Dunbarton-DSER Block Specification, kinds and
+register map). The RTL change is ``eco/enum_kind_rtl.patch``. It is made on
+the release 3.1 layouts of both grades by the gate patches
+``eco/enum_kind_850mhz.patch`` and ``eco/enum_kind_1ghz.patch``, which use
+spares alone.
+
+9.1 Gate form
+-------------
+
+The change takes the same four parts in both grades:
+
+* the register: a spare flop on the ``clk`` tree, whose next state is the
+  load value (``core_wdata[2]`` out of reset) when the select of
+  ``CTRL.enable`` is high and its own value otherwise, so that it loads with
+  exactly the writes that load ``CTRL.enable``. The flop's ``QN`` gives the
+  complement, and a spare inverter the value itself;
+* the read-back: the complement of read data bit 2 ahead of
+  ``core_rdata[2]`` is ANDed with the complement of (``CTRL`` read and bit
+  set);
+* the kind check of each decode lane: the net that carries ``kind_ok`` or its
+  complement is replaced by the same function ORed with kind 6 on wire type 0
+  while the bit is set. The kind bits of the hit way arrive from the
+  descriptor banks late in the cycle, so the term is built as two NAND2 gates
+  (bits 2 and 1, and bit 0 clear with the wire type and bit term) and one
+  OA22 or AO22 next to the kind check, while the wire type and bit term, which
+  comes from registers, is built in a cluster beside the wire type register;
+* at 850 MHz, the frame push select of lane 0. Synthesis decoded the push of
+  a LEN field (passing kind other than 4) as bit 0 set or bit 2 clear, which
+  holds only for the kinds that passed before. Kind 6 with the term is added
+  to it, so that the patched netlist equals the changed RTL in every state,
+  although a LEN field never has wire type 0.
+
+9.2 Patch points and margins
+----------------------------
+
+The margins below were taken with ``make eco-margin`` on the final layouts of
+release 3.1, in func at SS (setup) and FF (hold). mbist gives the same figures
+on these nets, and shift has no setup path below 8.9 ns and the same hold.
+
+========= ============================== ================= ========= =========
+Grade     Point                          Net               Setup SS  Hold FF
+========= ============================== ================= ========= =========
+850 MHz   lane 0 kind check (complement) ``_052517_``       92.3      101.2
+850 MHz   lane 0 kind bits 2, 1, not 0   ``_052316_``,     108.8,    159.8,
+                                         ``_052314_``,     92.3,     166.0,
+                                         ``_049470_``      110.4     158.7
+850 MHz   lane 0 push select, not bit 2  ``_052317_``       122.5     159.8
+850 MHz   lane 1 kind check              ``_046306_``       92.4      70.4
+850 MHz   lane 1 kind bits 2, 1, not 0   ``_043202_``,     106.6,    167.8,
+                                         ``_043205_``,     92.4,     166.5,
+                                         ``_043210_``      117.9     164.2
+850 MHz   CTRL.enable select             ``_041312_``       604.5     73.3
+850 MHz   read data bit 2 (complement)   ``_046601_``       354.6     76.3
+1 GHz     lane 0 kind check (complement) ``_043073_``       37.7      93.6
+1 GHz     lane 0 kind bits 2, 1, not 0   ``_043065_``,     51.0,     144.0,
+                                         ``_043049_``,     49.4,     145.9,
+                                         ``_034595_``      62.0      143.2
+1 GHz     presence update fanout         ``net8797``        34.1      147.9
+1 GHz     lane 1 kind check (complement) ``_048955_``       175.5     89.2
+1 GHz     lane 1 kind bits 2, 1, not 0   ``_048824_``,     81.4,     155.7,
+                                         ``_048836_``,     94.1,     166.2,
+                                         ``_048821_``      88.8      156.4
+1 GHz     CTRL.enable select             ``_043436_``       459.0     67.4
+1 GHz     read data bit 2 (complement)   ``_043451_``       256.3     69.1
+========= ============================== ================= ========= =========
+
+The wire type and register nets have 200 ps of setup margin or more. The lane
+kind checks are the binding points, because the new gate and the wire to the
+nearest cluster (11 to 15 um) come on top of the descriptor read. At 1 GHz the
+lane 0 check has the least margin, and three patches that only added the kind
+term missed it at the round's own timing (section 9.5).
+
+9.3 Spares
+----------
+
+The spares that each patch takes are listed below by cluster.
+
+========= ======== =========================================================
+Grade     Cluster  Cells and use
+========= ======== =========================================================
+850 MHz   45       flop, inv, nor2, ao22: the register, its load value and
+                   next state
+850 MHz   53       nand2, oa22: the read-back
+850 MHz   65       nand2 x2, nor2: lane 0 wire type 0 and bit term
+850 MHz   43       nand2 x2, oa22: lane 0 kind check; inv, ao22: push select
+850 MHz   28       nand2 x2, nor2: lane 1 wire type 0 and bit term
+850 MHz   44       nand2 x2, inv x2, ao22: lane 1 kind check
+1 GHz     45       flop, inv, nor2, ao22: the register, its load value and
+                   next state
+1 GHz     52       nor2, nand2, oa22: the read-back
+1 GHz     28       nand2 x2, nor2: lane 0 wire type 0 and bit term; buf x2:
+                   presence update fanout split
+1 GHz     50       nand2 x2, oa22: lane 0 kind check
+1 GHz     64       nand2 x2, nor2: lane 1 wire type 0 and bit term
+1 GHz     44       nand2 x2, oa22: lane 1 kind check
+========= ======== =========================================================
+
+Cluster 43, 44 and 45 lose their only OA22, AO22 or flop pair member of a
+kind in places, so the reach of those kinds near them grows. The spare check
+of the patched layout reports it (section 7).
+
+9.4 Scan stitch
+---------------
+
+The new register is stitched into chain 15 of the upper leg, between two flops
+next to it on the same clock leaf: ``since_last[4]`` and ``message_type[24]``
+at 850 MHz, ``since_last[6]`` and ``since_last[7]`` at 1 GHz. Its ``SE`` joins
+the scan enable net of those neighbours. Chain 15 grows from 377 to 378 flops,
+within the 10-flop balance, and the scan shift simulation follows the patched
+order.
+
+9.5 Timing of the 1 GHz lane 0 check
+------------------------------------
+
+The round reports setup at SS on its extracted wires, which ran 6 to 7 ps below
+sign-off's figure on the release 3.1 layouts. The 1 GHz lane 0 patches gave:
+
+======= ============================================================ ==========
+Attempt Patch                                                        Setup SS
+======= ============================================================ ==========
+1       OA22 on the kind check's output, cluster 50, all three loads -19.8 ps
+2       OA22 on the check's B input (kind 2 on wire type 5)          -21.1 ps
+3       two OA22, one for the binding load alone (cluster 43)        -28.6 ps
+4       attempt 1 and the presence update fanout split on two spare  +0.9 ps
+        buffers of cluster 28
+======= ============================================================ ==========
+
+The binding path runs from the descriptor bank through the kind check into
+``presence[18]``, where a BUFx3 (``rebuffer8994``) drove 33 presence update
+inputs with 61.6 ps and an 89 ps slew. Attempt 4 moves the 18 inputs that had
+16 ps of slack or more onto two spare buffers driven from the same source, so
+the BUFx3 drives the 15 that bind. Attempt 2 put the new gate on a path with
+54.6 ps of margin, but the OA22 and its 13 um of wire each way took 75 ps, and
+attempt 3 loaded the kind bits with a second pair of NAND2 gates.

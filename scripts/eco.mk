@@ -90,21 +90,29 @@ eco-signoff: $(BUILD_ECO)/eco.gds eco-synth eco-rtl
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
 
 # ------------------------------------------------------------------------------
-# Margin of a net before it is patched
+# Margin through the nets of a patch
 # ------------------------------------------------------------------------------
-# ECO_NET names the net of the final layout that a patch will cut. Each mode is
-# timed on the final stage's extracted wires.
+# ECO_NET names nets of the final layout that a patch cuts or loads, and the
+# nets that it adds once the round has run. Each mode is timed on the stage's
+# extracted wires, the final layout by default and the round's with
+# ECO_MARGIN=round.
 
-eco-margin: $(BUILD)/11_final.odb
-	@test -n "$(ECO_NET)" || (echo "eco-margin: ECO_NET must name a net of $(BUILD)/11_final.odb"; exit 1)
-	@mkdir -p $(BUILD_ECO)
+ECO_MARGIN     ?= base
+ECO_MARGIN_DB   = $(if $(filter round,$(ECO_MARGIN)),$(BUILD_ECO)/eco.odb,$(BUILD)/11_final.odb)
+ECO_MARGIN_SPEF = $(if $(filter round,$(ECO_MARGIN)),$(BUILD_ECO)/eco.spef,$(BUILD)/11_final.spef)
+ECO_MARGIN_OUT  = $(BUILD_ECO)/margin_$(ECO_MARGIN)
+
+eco-margin: $(ECO_MARGIN_DB)
+	@test -n "$(ECO_NET)" || (echo "eco-margin: ECO_NET must name nets of $(ECO_MARGIN_DB)"; exit 1)
+	@mkdir -p $(ECO_MARGIN_OUT)
 	@for mode in func mbist shift; do \
-		REPORT_DB=$< REPORT_SDC=constraints/$$mode.sdc REPORT_SPEF=$(BUILD)/11_final.spef REPORT_THROUGH='$(ECO_NET)' \
-			FLOW_THREADS=$(THREADS) $(call pnr_run,flow/report.tcl) > $(BUILD_ECO)/margin_$$mode.txt 2>&1 \
-			|| (tail -20 $(BUILD_ECO)/margin_$$mode.txt; exit 1) || exit 1; \
-		echo "eco-margin: $$mode in $(BUILD_ECO)/margin_$$mode.txt"; \
-		grep -A6 '^through ' $(BUILD_ECO)/margin_$$mode.txt | grep -E '^through |MET|VIOLATED|No paths'; \
+		REPORT_DB=$(ECO_MARGIN_DB) REPORT_SDC=constraints/$$mode.sdc REPORT_SPEF=$(ECO_MARGIN_SPEF) REPORT_THROUGH='$(ECO_NET)' \
+			FLOW_THREADS=$(THREADS) $(call pnr_run,flow/report.tcl) > $(ECO_MARGIN_OUT)/$$mode.txt 2>&1 \
+			|| (tail -20 $(ECO_MARGIN_OUT)/$$mode.txt; exit 1) || exit 1; \
+		echo "eco-margin: $$mode in $(ECO_MARGIN_OUT)/$$mode.txt"; \
 	done
+	@python3 scripts/eco_margins.py $(ECO_MARGIN_OUT) --nets '$(ECO_NET)' > $(ECO_MARGIN_OUT)/table.txt || (cat $(ECO_MARGIN_OUT)/table.txt; exit 1)
+	@cat $(ECO_MARGIN_OUT)/table.txt
 
 # ------------------------------------------------------------------------------
 # Bad cases
