@@ -168,10 +168,13 @@ spares-picture: $(SPARES_DOC)
 # ------------------------------------------------------------------------------
 # Every view is written from the routed database, the GDS from the DEF written
 # with it. Each session loads one corner, and the SS one also writes the
-# netlist, the abstract and the parasitics.
+# netlist, the abstract and the parasitics. A metal-only round sets VIEWS,
+# VIEWS_DB, VIEWS_DEF and VIEWS_GDS to its own folder and files.
 
 VIEWS     := build/views$(GRADE_SUFFIX)
 VIEWS_DB  := $(BUILD)/11_final.odb
+VIEWS_DEF := $(BUILD)/11_final.def
+VIEWS_GDS := $(BUILD)/dser.gds
 MODES     := func shift mbist
 GDS_LEFS   = $(shell tclsh flow/kit_lefs.tcl)
 
@@ -222,9 +225,9 @@ $(VIEWS)/dser.v $(VIEWS)/dser.spef $(VIEWS)/dser_abstract.lef: $(VIEWS)/dser_ss.
 # The layout tool writes a rectangle, so the notch is cut out of its
 # obstructions afterwards.
 $(VIEWS)/dser.lef: $(VIEWS)/dser_abstract.lef scripts/abstract_outline.py $(VIEWS_DB)
-	python3 scripts/abstract_outline.py --lef $< --def $(BUILD)/11_final.def --out $@
+	python3 scripts/abstract_outline.py --lef $< --def $(VIEWS_DEF) --out $@
 
-abstract_check = python3 scripts/check_abstract.py --lef $(VIEWS)/dser.lef --def $(BUILD)/11_final.def --netlist $(VIEWS)/dser.v
+abstract_check = python3 scripts/check_abstract.py --lef $(VIEWS)/dser.lef --def $(VIEWS_DEF) --netlist $(VIEWS)/dser.v
 
 abstract-check: $(VIEWS)/dser.lef $(VIEWS)/dser.v
 	$(abstract_check)
@@ -244,11 +247,11 @@ abstract-check-bad:
 # GDS
 # ------------------------------------------------------------------------------
 
-$(BUILD)/dser.gds: $(VIEWS_DB) flow/gds.py
+$(BUILD)/dser.gds: $(BUILD)/11_final.odb flow/gds.py
 	$(call gds_run,flow/gds.py,$(BUILD)/11_final.def,$@,$(GDS_LEFS)) > $(BUILD)/gds.log 2>&1 \
 		|| (tail -20 $(BUILD)/gds.log; exit 1)
 
-$(VIEWS)/dser.gds: $(BUILD)/dser.gds
+$(VIEWS)/dser.gds: $(VIEWS_GDS)
 	@mkdir -p $(VIEWS)
 	cp $< $@
 
