@@ -133,3 +133,6 @@ eco-bad: $(BUILD)/11_final.odb
 			echo "eco-bad: $$name was not refused with '$$expect'"; exit 1; \
 		fi; \
 	done
+
+# Views, masks and picture of the round
+include scripts/eco_views.mk
