@@ -6,8 +6,17 @@
 
 import os
 import re
+import sys
 
 import pya
+
+
+# KLayout ends with status 0 on SystemExit with a message, so every fault
+# exits through sys.exit with a status of 1.
+def fail(text):
+    print(f"picture: {text}")
+    sys.exit(1)
+
 
 # The round's log lies beside its DEF, and it names every net that the
 # router laid again, the tie nets of the used spares included.
@@ -30,10 +39,10 @@ with open(plan) as handle:  # noqa: F821
         elif words[0] == "disconnect" and len(words) == 3:
             patch_cells.append(words[1])
         else:
-            raise SystemExit(f"picture: {plan} line {number}: unknown statement {line.strip()}")  # noqa: F821
+            fail(f"{plan} line {number}: unknown statement {line.strip()}")  # noqa: F821
 patch_cells = list(dict.fromkeys(patch_cells))
 if not patch_cells:
-    raise SystemExit(f"picture: {plan} names no cell")  # noqa: F821
+    fail(f"{plan} names no cell")  # noqa: F821
 
 touched = {}
 applied = None
@@ -46,9 +55,9 @@ with open(log_file) as handle:
         if match:
             applied = match.group(1)
 if not touched:
-    raise SystemExit(f"picture: {log_file} has no touched net")
+    fail(f"{log_file} has no touched net")
 if applied is None or os.path.abspath(applied) != os.path.abspath(plan):  # noqa: F821
-    raise SystemExit(f"picture: {log_file} is the round of {applied}, not of {plan}")  # noqa: F821
+    fail(f"{log_file} is the round of {applied}, not of {plan}")  # noqa: F821
 
 # ------------------------------------------------------------------------------
 # Cell sizes, placements and the touched nets' wires
@@ -85,14 +94,14 @@ for name, master, x, y, orient in placed:
     cells[name] = (master, pya.DBox(int(x) / units, int(y) / units, int(x) / units + width, int(y) / units + height))
 missing = [name for name in patch_cells if name not in cells]
 if missing:
-    raise SystemExit(f"picture: {def_file} has no placed cell {' '.join(missing)}")  # noqa: F821
+    fail(f"{def_file} has no placed cell {' '.join(missing)}")  # noqa: F821
 
 
 def net_routes(name):
     """Wire segments, patches and vias of one net as (layer, points) and (via, point)."""
     match = re.search(rf"^\s*-\s+{re.escape(name)}\s(.*?);\s*$", nets_text, re.S | re.M)
     if not match:
-        raise SystemExit(f"picture: {def_file} has no net {name}")  # noqa: F821
+        fail(f"{def_file} has no net {name}")  # noqa: F821
     body = match.group(1)
     routed = re.search(r"\+\s*(?:ROUTED|FIXED|COVER)\s(.*)", body, re.S)
     if not routed:
@@ -209,7 +218,7 @@ xs = [x for x, _ in die]
 ys = [y for _, y in die]
 notch = [(x, y) for x, y in die if min(xs) < x < max(xs) and min(ys) < y < max(ys)]
 if not notch:
-    raise SystemExit("picture: the outline has no notch for the magnified window")
+    fail("the outline has no notch for the magnified window")
 notch_box = pya.DBox(notch[0][0], notch[0][1], max(xs), max(ys))
 frame = pya.DBox(notch_box.left + 50, notch_box.bottom + 4, notch_box.right - 4, notch_box.top - 12)
 scale = min(frame.width() / window.width(), frame.height() / window.height())
