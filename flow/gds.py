@@ -5,11 +5,20 @@
 
 import fnmatch
 import os
+import sys
 
 import pya
 
 platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 top_name = "dser"
+
+
+# KLayout ends with status 0 on SystemExit, so a fault is printed and the
+# script leaves with status 1.
+def fail(text):
+    print(text)
+    sys.exit(1)
+
 
 # The SRAM views of the kit have no layout, so they stay empty cells that the
 # decks take as black boxes.
@@ -30,7 +39,7 @@ options.lefdef_config.read_lef_with_def = False
 layout = pya.Layout()
 layout.read(def_file, options)  # noqa: F821
 if not layout.has_cell(top_name):
-    raise SystemExit(f"gds: no cell {top_name} in {def_file}")  # noqa: F821
+    fail(f"gds: no cell {top_name} in {def_file}")  # noqa: F821
 
 # ------------------------------------------------------------------------------
 # Cell layouts in place of their abstracts
@@ -61,7 +70,7 @@ for cell in merged.each_cell():
         if not any(fnmatch.fnmatch(cell.name, pattern) for pattern in empty_allowed):
             empty.append(cell.name)
 if empty:
-    raise SystemExit(f"gds: {len(empty)} cells have no layout, such as {' '.join(sorted(empty)[:5])}")
+    fail(f"gds: {len(empty)} cells have no layout, such as {' '.join(sorted(empty)[:5])}")
 
 merged.write(gds)  # noqa: F821
 print(f"gds: {top_name} with {merged.cells()} cells written to {gds}")  # noqa: F821
