@@ -214,7 +214,9 @@ The change takes the same four parts in both grades:
   set);
 * the kind check of each decode lane: the net that carries ``kind_ok`` or its
   complement is replaced by the same function ORed with kind 6 on wire type 0
-  while the bit is set. The kind bits of the hit way arrive from the
+  while the bit is set. Where synthesis shared a factor of the check with
+  another gate (lane 1 at 1 GHz, whose kind error is an OA211 on the check's
+  inputs), the term goes into that shared AND input instead. The kind bits of the hit way arrive from the
   descriptor banks late in the cycle, so the term is built as two NAND2 gates
   (bits 2 and 1, and bit 0 clear with the wire type and bit term) and one
   OA22 or AO22 next to the kind check, while the wire type and bit term, which
@@ -251,7 +253,7 @@ Grade     Point                          Net               Setup SS  Hold FF
                                          ``_043049_``,     49.4,     145.9,
                                          ``_034595_``      62.0      143.2
 1 GHz     presence update fanout         ``net8797``        34.1      147.9
-1 GHz     lane 1 kind check (complement) ``_048955_``       175.5     89.2
+1 GHz     lane 1 kind check AND input    ``_048928_``       107.7     96.5
 1 GHz     lane 1 kind bits 2, 1, not 0   ``_048824_``,     81.4,     155.7,
                                          ``_048836_``,     94.1,     166.2,
                                          ``_048821_``      88.8      156.4

@@ -160,7 +160,10 @@ connect    _099482_ B u_decoder.kind_ok_n_lane0
 # ------------------------------------------------------------------------------
 # Lane 1 kind check, clusters 64 and 44
 # ------------------------------------------------------------------------------
-# _048955_ is the complement of kind_ok[1]. The kind bits of the hit way are
+# The complement of kind_ok[1] is _048955_ = OA21(_019060_, _048950_,
+# _048928_), and the lane's kind error _104531_ is an OA211 on the same
+# inputs, so the term goes into their shared AND input _048928_. The kind bits
+# of the hit way are
 # _048824_ (bit 2), _048836_ (bit 1) and _048821_ (complement of bit 0), and
 # _009287_ to _009289_ are the complements of lane 1's wire type bits.
 
@@ -169,7 +172,7 @@ net u_decoder.lane1_enum_n
 net u_decoder.lane1_enum
 net u_decoder.lane1_kind_6_7_n
 net u_decoder.lane1_kind_even_enum_n
-net u_decoder.kind_ok_n_lane1
+net u_decoder.lane1_kind_check_b
 
 # Enum decoding on, wire type 0 (cluster 64)
 disconnect spare_64_nand2_0 A
@@ -209,12 +212,14 @@ disconnect spare_44_oa22_0 B1
 disconnect spare_44_oa22_0 B2
 connect    spare_44_oa22_0 A1 u_decoder.lane1_kind_6_7_n
 connect    spare_44_oa22_0 A2 u_decoder.lane1_kind_even_enum_n
-connect    spare_44_oa22_0 B1 _048955_
+connect    spare_44_oa22_0 B1 _048928_
 connect    spare_44_oa22_0 B2 spare_44_lo
-connect    spare_44_oa22_0 Y  u_decoder.kind_ok_n_lane1
+connect    spare_44_oa22_0 Y  u_decoder.lane1_kind_check_b
 
-disconnect _113278_ B3
-connect    _113278_ B3 u_decoder.kind_ok_n_lane1
+disconnect _100577_ B
+disconnect _104531_ C
+connect    _100577_ B u_decoder.lane1_kind_check_b
+connect    _104531_ C u_decoder.lane1_kind_check_b
 
 # ------------------------------------------------------------------------------
 # Fanout split on the presence update, cluster 28
