@@ -54,6 +54,35 @@ start = "build/flow/11_final.def"
 keep  = ["base_layers", "pins", "pin_order", "outline"]
 
 # ------------------------------------------------------------------------------
+# Metal-only round
+# ------------------------------------------------------------------------------
+# The round adds, removes, resizes and moves no cell. It reroutes the nets
+# that the patch touches (the patch's own nets, the nets whose pins it moves
+# and the tie nets of the spares it frees) and a few neighbours that the
+# router moves to clear its violations. The patch of release 3.2 touches 54
+# nets, and the bound leaves 10 for neighbours.
+
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 64
+
+# ------------------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------------------
 
