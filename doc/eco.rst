@@ -140,8 +140,10 @@ section 4 refers to.
 The spare flops are not on the scan chains. A chain through the spares would
 lengthen the chains, move their balance and bring shift hold repairs between
 clusters, all for registers that hold a constant. A spare flop that a patch
-takes into use is therefore not scanned, and the logic that it feeds is tested
-only by the functional patterns of that release. The spare clock gate has its
+takes into use is stitched by the same patch into the chain of its leg,
+between two neighbours on its clock leaf, with its ``SE`` on their scan enable
+net (section 9.4). Where shift timing or the balance does not allow that, the
+flop stays unscanned and the patch's plan lists it. The spare clock gate has its
 clock input tied low, since a gate fed from the tree would add a clocked cell
 to every cluster for a change that is rare. A patch that uses it connects its
 clock input to the leaf clock net nearest to the registers that it gates.
@@ -292,9 +294,19 @@ Grade     Cluster  Cells and use
 1 GHz     44       nand2 x2, oa22: lane 1 kind check
 ========= ======== =========================================================
 
-Cluster 43, 44 and 45 lose their only OA22, AO22 or flop pair member of a
-kind in places, so the reach of those kinds near them grows. The spare check
-of the patched layout reports it (section 7).
+A patch that uses every cell of a kind in a cluster leaves that kind's
+nearest spare further away for the logic around the cluster. The patches use
+up these kinds:
+
+* 850 MHz: AO22 in clusters 43, 44 and 45, OA22 in 43 and 53, NAND2 in 28,
+  43, 44 and 65, and the inverters of 44;
+* 1 GHz: AO22 in cluster 45, OA22 in 44, 50 and 52, NAND2 in 28, 44, 50 and
+  64, and the buffers of 28.
+
+No cluster loses its last flop. The spare check of the patched layout reports
+the largest distance to an unused spare of each kind, and lists a kind whose
+distance exceeds the plan's 20 um without failing the round (section 7). The
+base layout is still held to 20 um.
 
 9.4 Scan stitch
 ---------------
@@ -304,7 +316,12 @@ next to it on the same clock leaf: ``since_last[4]`` and ``message_type[24]``
 at 850 MHz, ``since_last[6]`` and ``since_last[7]`` at 1 GHz. Its ``SE`` joins
 the scan enable net of those neighbours. Chain 15 grows from 377 to 378 flops,
 within the 10-flop balance, and the scan shift simulation follows the patched
-order.
+order. Every SDFHx1 passes its ``QN`` on, so each flop inverts. With one
+flop more, chain 15 inverts an even number of times instead of an odd one,
+and each bit below the new flop arrives at ``scan_out[15]`` one shift later
+and inverted once more than before. Patterns for chain 15 are therefore made
+again from the traced order of the patched netlist, which the scan shift
+simulation reads.
 
 9.5 Timing of the 1 GHz lane 0 check
 ------------------------------------

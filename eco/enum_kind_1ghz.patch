@@ -92,12 +92,12 @@ disconnect _095169_ A
 connect    _095169_ A u_reg_file.read_value_2_n
 
 # ------------------------------------------------------------------------------
-# Lane 0 kind check, clusters 28, 43 and 50
+# Lane 0 kind check, clusters 28 and 50
 # ------------------------------------------------------------------------------
-# _043073_ is the complement of kind_ok[0]. Of its loads only NOR2 _099482_ is
-# on a path with little slack (37.7 ps at SS, against 84.8 ps and more for
-# the others), so it gets a gate of its own in cluster 43, and the other two
-# loads share one in cluster 50. The kind bits of the hit way are _043065_
+# _043073_ is the complement of kind_ok[0], and all three of its loads move to
+# the new gate in cluster 50. The load NOR2 _099482_ binds (37.7 ps at SS),
+# and its path through presence[18] is relieved by the fanout split below.
+# The kind bits of the hit way are _043065_
 # (bit 2), _043049_ (bit 1) and _034595_ (complement of bit 0), and _009284_
 # to _009286_ are the complements of lane 0's wire type bits.
 
@@ -127,7 +127,7 @@ connect    spare_28_nor2_0 A  u_decoder.lane0_wire_type_n
 connect    spare_28_nor2_0 B  u_decoder.lane0_enum_n
 connect    spare_28_nor2_0 Y  u_decoder.lane0_enum
 
-# Kind 6 clears the kind error, for _094810_ and _099470_ (cluster 50)
+# Kind 6 clears the kind error (cluster 50, beside the kind bits)
 disconnect spare_50_nand2_0 A
 disconnect spare_50_nand2_0 B
 connect    spare_50_nand2_0 A  _043065_

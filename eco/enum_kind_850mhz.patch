@@ -180,8 +180,8 @@ net u_decoder.lane1_enum_n
 net u_decoder.lane1_enum
 net u_decoder.lane1_kind_even_enum_n
 net u_decoder.lane1_kind_even_enum
-net u_decoder.lane1_kind_2_6_enum_n
-net u_decoder.lane1_kind_2_6_enum
+net u_decoder.lane1_kind_4_6_enum_n
+net u_decoder.lane1_kind_4_6_enum
 net u_decoder.kind_ok_lane1
 
 # Enum decoding on, wire type 0 (cluster 28)
@@ -205,7 +205,7 @@ connect    spare_28_nor2_0 Y  u_decoder.lane1_enum
 
 # Kind 6 sets kind_ok (cluster 44). Bits 2 and 1 come from their AO21x2
 # drivers and not from the inverters behind them, which carry the lane's worst
-# path.
+# path, and bit 1, the later of the two, takes the AO22 directly.
 disconnect spare_44_nand2_0 A
 disconnect spare_44_nand2_0 B
 connect    spare_44_nand2_0 A  _043210_
@@ -218,20 +218,20 @@ connect    spare_44_inv_0 Y  u_decoder.lane1_kind_even_enum
 
 disconnect spare_44_nand2_1 A
 disconnect spare_44_nand2_1 B
-connect    spare_44_nand2_1 A  _043205_
+connect    spare_44_nand2_1 A  _043202_
 connect    spare_44_nand2_1 B  u_decoder.lane1_kind_even_enum
-connect    spare_44_nand2_1 Y  u_decoder.lane1_kind_2_6_enum_n
+connect    spare_44_nand2_1 Y  u_decoder.lane1_kind_4_6_enum_n
 
 disconnect spare_44_inv_1 A
-connect    spare_44_inv_1 A  u_decoder.lane1_kind_2_6_enum_n
-connect    spare_44_inv_1 Y  u_decoder.lane1_kind_2_6_enum
+connect    spare_44_inv_1 A  u_decoder.lane1_kind_4_6_enum_n
+connect    spare_44_inv_1 Y  u_decoder.lane1_kind_4_6_enum
 
 disconnect spare_44_ao22_0 A1
 disconnect spare_44_ao22_0 A2
 disconnect spare_44_ao22_0 B1
 disconnect spare_44_ao22_0 B2
-connect    spare_44_ao22_0 A1 _043202_
-connect    spare_44_ao22_0 A2 u_decoder.lane1_kind_2_6_enum
+connect    spare_44_ao22_0 A1 _043205_
+connect    spare_44_ao22_0 A2 u_decoder.lane1_kind_4_6_enum
 connect    spare_44_ao22_0 B1 _046306_
 connect    spare_44_ao22_0 B2 spare_44_hi
 connect    spare_44_ao22_0 Y  u_decoder.kind_ok_lane1
