@@ -14,7 +14,7 @@ design  = "build/eco_rtl/design_1ghz.json"
 [[extra_bench]]
 top      = "dser_enum_tb"
 files    = ["tb/dser_enum_tb.sv"]
-plusargs = ["+test=all"]
+plusargs = ["+test=kinds", "+test=control", "+test=rate"]
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -1,0 +1,93 @@
+#!/usr/bin/env bash
+# ------------------------------------------------------------------------------
+# enum_sim.sh  Four-state runs of the enum kind testbench
+# ------------------------------------------------------------------------------
+# Usage: scripts/enum_sim.sh RTL_DIR|NETLIST OUT_DIR
+
+set -uo pipefail
+
+if (( $# != 2 )); then
+    echo "usage: scripts/enum_sim.sh RTL_DIR|NETLIST OUT_DIR"
+    echo "enum bench: no design given: FAIL"
+    exit 1
+fi
+design=$1
+out_dir=$2
+mkdir -p "$out_dir"
+
+# ------------------------------------------------------------------------------
+# Sources
+# ------------------------------------------------------------------------------
+
+# The clock gate wrapper holds a kit cell, which needs a model in RTL too.
+if [[ -d $design ]]; then
+    sources=$(ls "$design"/*.sv 2>/dev/null)
+    define=""
+elif [[ -f $design ]]; then
+    sources=$design
+    define="+define+GATE_NETLIST"
+else
+    sources=""
+fi
+if [[ -z $sources ]]; then
+    echo "enum bench, $design: no RTL or netlist found: FAIL"
+    exit 1
+fi
+python3 scripts/cell_models.py --out "$out_dir/cells.v" $sources || {
+    echo "enum bench, $design: no cell models: FAIL"
+    exit 1
+}
+printf '%s\n' $define "$out_dir/cells.v" macros/*.sv $sources tb/dser_enum_tb.sv > "$out_dir/files.f"
+
+# The image is built for these inputs alone, so a stale one is never taken.
+rm -rf "$out_dir/image"
+
+# ------------------------------------------------------------------------------
+# Core period of the speed grade
+# ------------------------------------------------------------------------------
+
+grade_sdc=constraints/grade_${DSER_GRADE:-850mhz}.sdc
+period_ps=$(sed -n -E 's/^set +core_period +([0-9.]+).*/\1/p' "$grade_sdc" 2>/dev/null || true)
+if [[ -z $period_ps ]]; then
+    echo "enum bench: no core period in $grade_sdc: FAIL"
+    exit 1
+fi
+period_ns=$(awk "BEGIN { print $period_ps / 1000 }")
+
+# ------------------------------------------------------------------------------
+# Runs
+# ------------------------------------------------------------------------------
+
+tests=(kinds control rate)
+misses=0
+printf '%-8s  %-6s  %-5s  %s\n' test result time note
+for test in "${tests[@]}"; do
+    log="$out_dir/$test.log"
+    start=$SECONDS
+    tools/fourstate_cached.sh "$out_dir/image" "$out_dir/files.f" dser_enum_tb "${SEED:-1}" \
+        "+test=$test" "+period_ns=$period_ns" > "$log" 2>&1
+    status=$?
+    seconds=$(( SECONDS - start ))
+
+    last=$(grep -v '^\s*$' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
+    if (( status == 0 )) && [[ $last == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL' "$log"; then
+        result=pass
+        note=$(grep -m1 -E '^(enum fields|enum messages)' "$log" | cut -c1-100)
+    else
+        result=miss
+        misses=$(( misses + 1 ))
+        note="exit $status, $(grep -m1 -E '^ERROR|rror' "$log" | cut -c1-100)"
+    fi
+    printf '%-8s  %-6s  %3d s  %s\n' "$test" "$result" "$seconds" "$note"
+done
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+summary="enum bench, $design: ${#tests[@]} runs at $period_ns ns"
+if (( misses != 0 )); then
+    echo "$summary, $misses missed, logs in $out_dir: FAIL"
+    exit 1
+fi
+echo "$summary, each ended with BENCH PASS: pass"
