@@ -871,8 +871,9 @@ module dser_enum_tb;
   // kinds
   // --------------------------------------------------------------------------
 
+  logic change_pattern [0:5] = '{1'b1, 1'b0, 1'b0, 1'b1, 1'b1, 1'b0};
+
   task automatic test_kinds();
-    logic [2:0] pattern;
     write_mode = READY_RANDOM;
     done_mode = READY_RANDOM;
     setup();
@@ -902,17 +903,16 @@ module dser_enum_tb;
     send_matrix(RULE_CLEAR);
     traffic_wait("kinds with enum_kind clear");
 
-    // a change between messages
-    for (int i = 0; i < 6; i++) begin
-      pattern = 3'(random_below(2));
-      reg_write_word(REG_CTRL, pattern[0] ? 32'h5 : 32'h1);
-      send_enum(2 + random_below(8), pattern[0] ? RULE_SET : RULE_CLEAR, 0);
-      send_enum(2 + random_below(8), pattern[0] ? RULE_SET : RULE_CLEAR, 0);
-      traffic_wait($sformatf("enum messages after CTRL 0x%0h", pattern[0] ? 5 : 1));
+    // a change between messages, each step of 0 and 1 once
+    foreach (change_pattern[i]) begin
+      reg_write_word(REG_CTRL, change_pattern[i] ? 32'h5 : 32'h1);
+      send_enum(2 + random_below(8), change_pattern[i] ? RULE_SET : RULE_CLEAR, 0);
+      send_enum(2 + random_below(8), change_pattern[i] ? RULE_SET : RULE_CLEAR, 0);
+      traffic_wait($sformatf("enum messages after CTRL 0x%0h", change_pattern[i] ? 5 : 1));
     end
 
-    // A change while a message is in decode leaves that message free, and
-    // the next one, accepted after the write, decoded with the new value.
+    // Each message below meets the next CTRL write in decode, so its enum
+    // fields may take either value. The last one sees no later write.
     free_stored = 0;
     free_errored = 0;
     write_mode = READY_OPEN;
