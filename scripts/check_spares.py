@@ -116,6 +116,29 @@ def read_plan(path):
     return clusters
 
 
+# The connections of a metal-only patch. A spare is in use when the patch
+# connects one of its pins to a net other than its own cluster's ties.
+def read_patch(path):
+    connections = set()
+    used = set()
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            words = line.split("#")[0].split()
+            if not words:
+                continue
+            shape = {"net": 2, "connect": 4, "disconnect": 3}
+            if words[0] not in shape or len(words) != shape[words[0]]:
+                raise ValueError(f"{path} line {number}: unparsed statement {' '.join(words)}")
+            if words[0] != "connect":
+                continue
+            _, name, pin, net = words
+            connections.add((name, pin, net))
+            spare = SPARE.match(name)
+            if spare and net not in (f"spare_{spare.group(1)}_lo", f"spare_{spare.group(1)}_hi"):
+                used.add(name)
+    return connections, used
+
+
 # ------------------------------------------------------------------------------
 # Report
 # ------------------------------------------------------------------------------
@@ -124,11 +147,17 @@ class Report:
     def __init__(self):
         self.count = 0
         self.misses = []
+        self.listed = []
 
-    def figure(self, name, value, passed, target=""):
-        print(f"{name:<34} {value:<30} {target:<30} {'pass' if passed else 'MISS'}")
+    # A listed figure is over its target where the plan allows it, and is
+    # reported without failing the check.
+    def figure(self, name, value, passed, target="", listed=False):
+        state = "listed" if listed else "pass" if passed else "MISS"
+        print(f"{name:<34} {value:<30} {target:<30} {state}")
         self.count += 1
-        if not passed:
+        if listed:
+            self.listed.append(f"{name} {value}")
+        elif not passed:
             self.misses.append(name)
 
 
@@ -149,6 +178,7 @@ def check(args, report):
     units, components, ports, nets = read_def(args.def_file)
     plan = read_plan(args.plan)
     numbers = [number for number, _, _, _ in plan]
+    patched, used = read_patch(args.patch) if args.patch else (set(), set())
     report.figure("clusters in the plan", f"{len(plan)} ({sum(1 for p in plan if p[1] == 'grid')} on the grid)",
                   len(plan) > 0 and len(set(numbers)) == len(numbers))
 
@@ -172,11 +202,16 @@ def check(args, report):
             complete += 1
     report.figure("clusters complete", f"{complete} of {len(plan)}", complete == len(plan), f"{CLUSTER_SIZE} cells each")
 
+    unknown = sorted(used - set(expected))
+    if unknown:
+        raise ValueError(f"the patch uses {unknown[0]}, which the plan does not hold")
     for kind, master, count in MIX + [(kind, master, 1) for kind, master, _, _ in TIES]:
         names = [name for name, (own, _, _) in expected.items() if own == kind]
         present = [name for name in names if name in spares]
         resized = [name for name in present if spares[name]["master"] != master]
         value = f"{len(present) - len(resized)} of {len(names)}"
+        if args.patch:
+            value += f", {sum(1 for name in names if name not in used)} unused"
         target = f"{len(plan)} x {count} {master.split('_')[0]}"
         if resized:
             target += f", {len(resized)} resized"
@@ -226,11 +261,14 @@ def check(args, report):
             net = pin_net.get((component, "A"))
         return None
 
+    # A spare that the patch uses is exempt from the tie and open rules, and
+    # every other spare found off them is in use without the patch naming it.
     bad_ties = []
     loose_inputs = []
     loaded_outputs = []
     bad_clocks = []
     crowded_ties = []
+    in_use = set()
     for name, (kind, master, number) in sorted(expected.items()):
         if name not in spares or spares[name]["master"] != master:
             continue
@@ -244,23 +282,29 @@ def check(args, report):
                     if net != (low if kind == "tielo" else high):
                         bad_ties.append(f"{name}/{pin}")
                 elif net is not None and len(nets[net]) > 1:
-                    loaded_outputs.append(f"{name}/{pin}")
+                    in_use.add(name)
+                    if name not in used:
+                        loaded_outputs.append(f"{name}/{pin}")
             elif kind == "flop" and pin == "CLK":
                 if net is None or clock_port(net) != "clk":
                     bad_clocks.append(name)
             elif net != low:
-                loose_inputs.append(f"{name}/{pin}")
+                in_use.add(name)
+                if name not in used:
+                    loose_inputs.append(f"{name}/{pin}")
 
     # A tie net holds its own tie cell and its cluster's inputs, nothing else.
     for number in numbers:
         for tie, _, _, suffix in TIES:
             net = f"spare_{number}_{suffix}"
             strangers = [f"{component}/{pin}" for component, pin in nets.get(net, [])
-                         if not (component.startswith(f"spare_{number}_") and component in spares)]
+                         if not (component.startswith(f"spare_{number}_") and component in spares)
+                         and (component, pin, net) not in patched]
             if strangers:
                 crowded_ties.append(f"{net}: {strangers[0]}")
 
     inputs = sum(1 for name, (kind, master, _) in expected.items() if kind not in ("tielo", "tiehi")
+                 and name not in used
                  for pin, (d, use) in masters[master]["pins"].items()
                  if d == "INPUT" and use not in ("POWER", "GROUND") and not (kind == "flop" and pin == "CLK"))
     report.figure("tie cells on their nets", f"{len(bad_ties)} faults", not bad_ties,
@@ -271,6 +315,18 @@ def check(args, report):
                   " ".join(crowded_ties[:1]))
     report.figure("spare outputs open", f"{len(loaded_outputs)} loaded", not loaded_outputs,
                   "none " + " ".join(loaded_outputs[:2]))
+    if args.patch:
+        unnamed = sorted(in_use - used)
+        idle = sorted(used - in_use)
+        kinds = {}
+        for name in sorted(used):
+            kinds[expected[name][0]] = kinds.get(expected[name][0], 0) + 1
+        target = f"as the patch names, {' '.join(f'{kind} {count}' for kind, count in kinds.items()) or 'none'}"
+        if unnamed:
+            target += f", not named: {' '.join(unnamed[:2])}"
+        if idle:
+            target += f", unconnected: {' '.join(idle[:2])}"
+        report.figure("spares in use", f"{len(in_use)}, {len(used)} in the patch", not unnamed and not idle, target)
     flops = sum(1 for kind, _, _ in expected.values() if kind == "flop")
     report.figure("spare flops clocked from clk", f"{flops - len(bad_clocks)} of {flops}", not bad_clocks,
                   " ".join(bad_clocks[:2]))
@@ -283,12 +339,17 @@ def check(args, report):
     if not logic:
         raise ValueError("no logic cells")
     logic_xy = numpy.array([xy for _, xy in logic])
+    # After a patch the reach is measured to the unused spares. A cluster whose
+    # only cell of a kind was used can leave that kind beyond the reach, which
+    # is listed and not failed, since the plan's reach holds for the base layout.
     worst_overall = (0.0, "", "")
     for kind, master, _ in MIX:
         points = numpy.array([centre(spares[name], masters, units) for name, (own, cell, _) in expected.items()
-                              if own == kind and name in spares and spares[name]["origin"] is not None])
+                              if own == kind and name in spares and spares[name]["origin"] is not None
+                              and name not in used])
         if not len(points):
-            report.figure(f"largest distance to {kind} spare", "no spare", False, f"within {args.reach:g} um")
+            report.figure(f"largest distance to {kind} spare", "no spare", False, f"within {args.reach:g} um",
+                          listed=bool(args.patch))
             worst_overall = (float("inf"), kind, "")
             continue
         nearest = numpy.full(len(logic_xy), numpy.inf)
@@ -300,7 +361,8 @@ def check(args, report):
         worst = float(nearest[index])
         x, y = logic_xy[index]
         report.figure(f"largest distance to {kind} spare", f"{worst:.1f} um", worst <= args.reach,
-                      f"within {args.reach:g} um, at {x:.1f} {y:.1f}")
+                      f"within {args.reach:g} um, at {x:.1f} {y:.1f}",
+                      listed=bool(args.patch) and worst > args.reach)
         if worst > worst_overall[0]:
             worst_overall = (worst, kind, logic[index][0])
     report.figure("logic cells measured", str(len(logic)), True)
@@ -310,8 +372,11 @@ def check(args, report):
                for name in spares if name in expected)
     report.figure("spare cells, area", f"{spare_cells}, {area:.1f} um2", True,
                   f"{100.0 * spare_cells / (len(logic) + spare_cells):.2f}% of the cells")
-    return (f"{complete} of {len(plan)} clusters complete, largest distance {worst_overall[0]:.1f} um "
-            f"to {worst_overall[1]} spare ({args.reach:g} um)")
+    summary = f"{complete} of {len(plan)} clusters complete"
+    if args.patch:
+        summary += f", {len(used)} spares in use as the patch names"
+    return (f"{summary}, largest distance {worst_overall[0]:.1f} um to {worst_overall[1]} spare "
+            f"({args.reach:g} um)")
 
 
 # ------------------------------------------------------------------------------
@@ -324,6 +389,7 @@ def main():
     parser.add_argument("--plan", required=True)
     parser.add_argument("--reach", type=float, default=20.0)
     parser.add_argument("--start", default=None)
+    parser.add_argument("--patch", default=None)
     parser.add_argument("--lef", nargs="*", default=None)
     args = parser.parse_args()
 
@@ -335,7 +401,9 @@ def main():
         print(f"spare check, {subject}: cannot run ({error!r}): FAIL")
         return 1
 
-    met = f"{report.count - len(report.misses)} of {report.count} figures met"
+    met = f"{report.count - len(report.misses) - len(report.listed)} of {report.count} figures met"
+    if report.listed:
+        met += f", listed beyond the plan: {', '.join(report.listed)}"
     if report.misses:
         print(f"spare check, {subject}: {summary}, {met}, missed: {', '.join(report.misses)}: FAIL")
         return 1
