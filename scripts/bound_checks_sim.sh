@@ -2,10 +2,16 @@
 # ------------------------------------------------------------------------------
 # bound_checks_sim.sh  Bench runs with the assertions bound into the RTL
 # ------------------------------------------------------------------------------
-# Usage: scripts/bound_checks_sim.sh [OUT_DIR [EXTRA_FILE]]
+# Usage: scripts/bound_checks_sim.sh [--rtl RTL_DIR] [OUT_DIR [EXTRA_FILE]]
+# RTL_DIR takes the place of rtl, for a changed copy such as build/eco_rtl/rtl.
 
 set -uo pipefail
 
+rtl_dir=rtl
+if [[ ${1:-} == --rtl ]]; then
+    rtl_dir=${2%/}
+    shift 2
+fi
 out_dir=${1:-build/dft/bound_checks}
 extra=${2:-}
 mkdir -p "$out_dir"
@@ -15,7 +21,15 @@ mkdir -p "$out_dir"
 # ------------------------------------------------------------------------------
 # The runs are the sign-off bench's own, read from the design description.
 
-sources=$(python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))') || exit 1
+sources=$(python3 -c 'import json, sys
+files = json.load(open("design.json"))["files"]
+print(" ".join(sys.argv[1] + name[3:] if name.startswith("rtl/") else name for name in files))' "$rtl_dir") || exit 1
+for source in $sources; do
+    if [[ ! -f $source ]]; then
+        echo "bound checks: no source $source: FAIL"
+        exit 1
+    fi
+done
 python3 scripts/cell_models.py --out "$out_dir/cells.v" $sources || exit 1
 printf '%s\n' "$out_dir/cells.v" $sources macros/*.sv +incdir+tb tb/dser_tb.sv tb/bound_checks.sv $extra \
     > "$out_dir/files.f"
@@ -64,7 +78,7 @@ done
 # ------------------------------------------------------------------------------
 
 if (( failed != 0 )); then
-    echo "bound checks, RTL: $failed of ${#runs[@]} runs failed: FAIL"
+    echo "bound checks, $rtl_dir: $failed of ${#runs[@]} runs failed: FAIL"
     exit 1
 fi
-echo "bound checks, RTL: ${#runs[@]} of ${#runs[@]} runs, $changes select changes, every check held: pass"
+echo "bound checks, $rtl_dir: ${#runs[@]} of ${#runs[@]} runs, $changes select changes, every check held: pass"

@@ -2,17 +2,15 @@
 # ------------------------------------------------------------------------------
 # mbist_gate_sim.sh  Memory test runs with a fault in each macro
 # ------------------------------------------------------------------------------
-# Usage: scripts/mbist_gate_sim.sh [rtl|NETLIST [RUN_LIST [OUT_DIR]]]
+# Usage: scripts/mbist_gate_sim.sh [RTL_DIR|NETLIST [RUN_LIST [OUT_DIR]]]
+# RTL_DIR is rtl for the released RTL or a changed copy such as build/eco_rtl/rtl.
 
 set -uo pipefail
 
 design=${1:-build/flow/11_final.v}
+design=${design%/}
 run_list=${2:-tests/cases/mbist_gate/macros.txt}
-if [[ $design == rtl ]]; then
-    out_dir=${3:-build/dft/mbist_gate/rtl}
-else
-    out_dir=${3:-build/dft/mbist_gate/$(basename "$design" .v)}
-fi
+out_dir=${3:-build/dft/mbist_gate/$(basename "$design" .v)}
 mkdir -p "$out_dir"
 
 # ------------------------------------------------------------------------------
@@ -39,14 +37,14 @@ fi
 # Models and bench
 # ------------------------------------------------------------------------------
 
-if [[ $design == rtl ]]; then
-    sources=$(ls rtl/*.sv)
+if [[ -d $design ]]; then
+    sources=$(ls "$design"/*.sv)
     define=""
 else
     sources=$design
     define="+define+GATE_NETLIST"
 fi
-if [[ $design != rtl && ! -f $design ]]; then
+if [[ ! -d $design && ! -f $design ]]; then
     echo "mbist gate: no netlist $design"
     exit 1
 fi
@@ -116,7 +114,7 @@ for index in "${!names[@]}"; do
     fi
 done
 
-summary="memory test, $(basename "$design"): ${#names[@]} runs, longest $longest cycles (at most $cycle_limit)"
+summary="memory test, $([[ -d $design ]] && echo "$design" || basename "$design"): ${#names[@]} runs, longest $longest cycles (at most $cycle_limit)"
 if (( misses != 0 || longest > cycle_limit )); then
     echo "$summary, $misses missed the expected fail bits, logs in $out_dir: FAIL"
     exit 1

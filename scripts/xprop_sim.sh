@@ -2,16 +2,13 @@
 # ------------------------------------------------------------------------------
 # xprop_sim.sh  Four-state reset simulation of the RTL or a netlist
 # ------------------------------------------------------------------------------
-# Usage: scripts/xprop_sim.sh rtl|NETLIST [OUT_DIR]
+# Usage: scripts/xprop_sim.sh RTL_DIR|NETLIST [OUT_DIR]
+# RTL_DIR is rtl for the released RTL or a changed copy such as build/eco_rtl/rtl.
 
 set -euo pipefail
 
-design=$1
-if [[ $design == rtl ]]; then
-    out_dir=${2:-build/dft/xprop/rtl}
-else
-    out_dir=${2:-build/dft/xprop/$(basename "$design" .v)}
-fi
+design=${1%/}
+out_dir=${2:-build/dft/xprop/$(basename "$design" .v)}
 mkdir -p "$out_dir"
 
 # ------------------------------------------------------------------------------
@@ -19,8 +16,8 @@ mkdir -p "$out_dir"
 # ------------------------------------------------------------------------------
 
 # The clock gate wrapper holds a kit cell, which needs a model in RTL too.
-if [[ $design == rtl ]]; then
-    sources=$(ls rtl/*.sv)
+if [[ -d $design ]]; then
+    sources=$(ls "$design"/*.sv)
 else
     sources=$design
 fi
@@ -54,7 +51,7 @@ grep -E "unknown|in_ready|reg_ack|BENCH|rror" "$out_dir/xprop.log" | tail -20
 
 counts=$(sed -n 's/^unknown: core outputs \([0-9]*\), reg_ack \([0-9]*\), reg_rdata at reg_ack \([0-9]*\)$/\1 \2 \3/p' \
     "$out_dir/xprop.log")
-name="four-state, $(basename "$design")"
+name="four-state, $([[ -d $design ]] && echo "$design" || basename "$design")"
 if [[ -z $counts ]]; then
     echo "$name: no count of unknown outputs (exit $status, log in $out_dir/xprop.log): FAIL"
     exit 1
