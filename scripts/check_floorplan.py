@@ -541,8 +541,10 @@ def check_chains(report, design, masters, outline, chain_file, end_distance, cha
     report.figure("scan chain lengths", f"{min(lengths)} to {max(lengths)}", max(lengths) - min(lengths) <= 10,
                   "within 10 flops")
     report.summary["chains"] = f"{len(chains)} chains of {min(lengths)} to {max(lengths)} flops ({chain_count}, within 10)"
+    # A spare flop counts once a patch has stitched it into a chain.
+    listed = {name for _, _, _, order in chains for name in order}
     flops = sum(1 for name, component in design["components"].items()
-                if component["master"].startswith("SDF") and not SPARE.match(name))
+                if component["master"].startswith("SDF") and (not SPARE.match(name) or name in listed))
     report.figure("scan flops in chains", f"{sum(lengths)} of {flops}", sum(lengths) == flops)
 
     # Pins and nets of each cell, to follow every link from scan_in to scan_out
