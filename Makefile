@@ -309,26 +309,43 @@ early: $(BUILD)/8_place.odb $(GRADE_DESIGN)
 early-synth: $(SYNTHED)/$(TOP).v $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTHED)/$(TOP).v -j $(THREADS)
 
-# The whole sign-off: the command on the final database and GDS, then every
-# check of the project's own on the final layout, in that order. The checks
-# run whatever the verdict, and the target passes only with SIGNOFF PASS and
-# every check passed. SIGNOFF_ARGS goes to the command (for example --record).
+# make signoff signs off the metal-only round as a chain: the grade's final
+# layout rebuilt, the round on it after the digest check, the command under
+# the round's configuration, then every check of the project's own on the
+# patched netlist and layout. make signoff-base signs off the final layout as
+# released, under the grade's own configuration. The checks run whatever the
+# verdict, and the target passes only with SIGNOFF PASS and every check
+# passed. SIGNOFF_ARGS goes to the command (for example --record).
 SIGNOFF_ARGS ?=
 
-.PHONY: signoff-command
+ifeq ($(LAYOUT),eco)
+SIGNED_CONFIG  = $(ECO_CONFIG)
+SIGNED_INPUTS := $(BUILD)/11_final.odb $(ROUND).gds eco-rtl eco-synth
+else
+SIGNED_CONFIG  = $(SIGNOFF_CONFIG)
+SIGNED_INPUTS := $(BUILD)/11_final.odb $(BUILD)/dser.gds synth $(GRADE_DESIGN)
+endif
 
-signoff-command: $(BUILD)/11_final.odb $(BUILD)/dser.gds synth $(GRADE_DESIGN)
+.PHONY: signoff-base signoff-layout signoff-command
+
+signoff:
+	@$(MAKE) --no-print-directory signoff-layout LAYOUT=eco
+
+signoff-base:
+	@$(MAKE) --no-print-directory signoff-layout LAYOUT=base
+
+signoff-command: $(SIGNED_INPUTS)
 	@mkdir -p $(FINAL_CHECKS)
 	@rm -f $(FINAL_CHECKS)/signoff.log $(FINAL_CHECKS)/verdict.txt
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) 2>&1 | tee $(FINAL_CHECKS)/signoff.log
+	$(SIGNOFF) run $(SIGNED_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) 2>&1 | tee $(FINAL_CHECKS)/signoff.log
 	@grep '^SIGNOFF ' $(FINAL_CHECKS)/signoff.log | tail -1 > $(FINAL_CHECKS)/verdict.txt || true
 
 # The command can take most of the machine's memory, so the checks wait for it
 # even under -j.
-.NOTPARALLEL: signoff
+.NOTPARALLEL: signoff-layout
 
-signoff: FINAL_KEEP_GOING := 1
-signoff: signoff-command $(FINAL_CHECK_TARGETS)
+signoff-layout: FINAL_KEEP_GOING := 1
+signoff-layout: signoff-command $(FINAL_CHECK_TARGETS)
 	@verdict=$$(cut -d' ' -f1-2 $(FINAL_CHECKS)/verdict.txt 2>/dev/null); passed=0; failed=; \
 	for check in $(FINAL_CHECK_TARGETS); do \
 		if [ "$$(cat $(FINAL_CHECKS)/$$check.status 2>/dev/null)" = pass ]; then \
@@ -337,7 +354,7 @@ signoff: signoff-command $(FINAL_CHECK_TARGETS)
 			failed="$$failed $$check"; \
 		fi; \
 	done; \
-	echo "make signoff: $${verdict:-no verdict} from the command, $$passed of $(words $(FINAL_CHECK_TARGETS)) own checks passed$${failed:+, failed:$$failed}"; \
+	echo "make $(if $(filter eco,$(LAYOUT)),signoff,signoff-base): $${verdict:-no verdict} from the command, $$passed of $(words $(FINAL_CHECK_TARGETS)) own checks passed$${failed:+, failed:$$failed}"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
 
 # The checks that CI runs on the layout through placement

@@ -156,22 +156,49 @@ pin-order-check-bad:
 # ------------------------------------------------------------------------------
 # Checks of the final layout
 # ------------------------------------------------------------------------------
-# These run on the routed block after its ECO. Each prints one line with its
-# figure against the target and keeps its log in FINAL_CHECKS.
+# LAYOUT selects the routed block that these read: base is the grade's final
+# layout as released, eco the metal-only round on it in the round's folder.
+# Each check prints one line with its figure against the target and keeps its
+# log in FINAL_CHECKS.
 
-FINAL_CHECKS   := build/final_checks$(GRADE_SUFFIX)
-FINAL_DEF      := $(BUILD)/11_final.def
-FINAL_V        := $(BUILD)/11_final.v
-FINAL_SPEF     := $(BUILD)/11_final.spef
+LAYOUT         ?= base
+ROUND          := build/eco$(GRADE_SUFFIX)/eco
 SLVT_LIMIT     := 35
 PORT_WINDOW_PS := 30
 
+ifeq ($(LAYOUT),base)
+FINAL_CHECKS   := build/final_checks$(GRADE_SUFFIX)
+FINAL_STAGE    := $(BUILD)/11_final
+FINAL_CHAINS   := $(CHAIN_FILE)
+FINAL_RTL      := rtl
+RTL_CHECKS     := $(CHECKS)
 FINAL_CHECK_TARGETS := bound-checks final-scan-shift final-xprop final-mbist-gate final-floorplan-check \
 	final-slvt-check final-port-clocks final-spares-check
+else ifeq ($(LAYOUT),eco)
+FINAL_CHECKS   := build/final_checks_eco$(GRADE_SUFFIX)
+FINAL_STAGE    := $(ROUND)
+FINAL_CHAINS   := $(dir $(ROUND))scan_chains.txt
+FINAL_RTL       = $(ECO_RTL)/rtl
+RTL_CHECKS     := $(FINAL_CHECKS)
+FINAL_CHECK_TARGETS := bound-checks xprop-rtl final-scan-order final-scan-shift final-xprop final-mbist-gate \
+	final-floorplan-check final-slvt-check final-port-clocks final-spares-check final-enum-sim final-eco-bad
+else
+$(error LAYOUT must be base or eco, not $(LAYOUT))
+endif
 
-.PHONY: $(FINAL_CHECK_TARGETS) final-scan-shift-fault xprop-bad slvt-check-bad port-clocks-bad bound-checks-bad
+FINAL_ODB      := $(FINAL_STAGE).odb
+FINAL_DEF      := $(FINAL_STAGE).def
+FINAL_V        := $(FINAL_STAGE).v
+FINAL_SPEF     := $(FINAL_STAGE).spef
 
-$(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF): $(BUILD)/11_final.odb
+# The changed RTL is copied again whenever the checks read it.
+RTL_INPUTS     := $(if $(filter eco,$(LAYOUT)),eco-rtl)
+CHAIN_INPUTS   := $(if $(filter eco,$(LAYOUT)),final-scan-order)
+
+.PHONY: $(FINAL_CHECK_TARGETS) final-scan-shift-fault xprop-bad slvt-check-bad port-clocks-bad bound-checks-bad \
+	scan-order-bad spares-check-eco-bad
+
+$(FINAL_DEF) $(FINAL_V) $(FINAL_SPEF): $(FINAL_ODB)
 
 # $(call final_check,NAME,COMMAND): the command's output goes to NAME.log and
 # its last line is printed. Only a zero exit with a last line that ends in
@@ -192,44 +219,100 @@ define final_check
 	echo fail > $(FINAL_CHECKS)/$@.status; $(if $(FINAL_KEEP_GOING),exit 0,exit 1)
 endef
 
-final-scan-shift: $(FINAL_V)
-	$(call final_check,scan_shift,scripts/scan_shift_sim.sh $(FINAL_V) $(CHAIN_FILE) $(FINAL_CHECKS)/scan_shift)
+# ------------------------------------------------------------------------------
+# RTL
+# ------------------------------------------------------------------------------
+
+# The assertions bound into the RTL, among them the rule that the two-cycle
+# path of the memory test select rests on, over every run of the bench
+bound-checks: $(RTL_INPUTS)
+	$(call final_check,bound_checks,scripts/bound_checks_sim.sh --rtl $(FINAL_RTL) $(RTL_CHECKS)/bound_checks)
+
+xprop-rtl: $(RTL_INPUTS)
+	$(call final_check,xprop_rtl,scripts/xprop_sim.sh $(FINAL_RTL) $(RTL_CHECKS)/xprop_rtl)
+
+# ------------------------------------------------------------------------------
+# Scan chain order of the round
+# ------------------------------------------------------------------------------
+# A patch can stitch a spare flop into a chain, so the order is traced again
+# from scan_in to scan_out through the patched netlist. Every chain must keep
+# its base order apart from the spare flops that the patch stitches, and the
+# checks below read the traced order. A failed trace leaves no order behind.
+
+ifeq ($(LAYOUT),eco)
+final-scan-order: $(FINAL_V)
+	$(call final_check,scan_order,python3 scripts/trace_chains.py --netlist $(FINAL_V) --chains $(CHAIN_FILE) \
+		--patch $(ECO_PATCH) --out $(FINAL_CHAINS))
+endif
+
+# ------------------------------------------------------------------------------
+# Netlist and layout
+# ------------------------------------------------------------------------------
+
+final-scan-shift: $(FINAL_V) $(CHAIN_INPUTS)
+	$(call final_check,scan_shift,scripts/scan_shift_sim.sh $(FINAL_V) $(FINAL_CHAINS) $(FINAL_CHECKS)/scan_shift)
 
 final-xprop: $(FINAL_V)
 	$(call final_check,xprop,scripts/xprop_sim.sh $(FINAL_V) $(FINAL_CHECKS)/xprop)
 
-FINAL_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(BUILD)/4_pins.def \
-	--chains $(CHAIN_FILE) --settings $(FLOW_SETTINGS)
-
-# The assertions bound into the RTL, among them the rule that the two-cycle
-# path of the memory test select rests on, over every run of the bench
-bound-checks:
-	$(call final_check,bound_checks,scripts/bound_checks_sim.sh $(CHECKS)/bound_checks)
-
 final-mbist-gate: $(FINAL_V)
 	$(call final_check,mbist_gate,scripts/mbist_gate_sim.sh $(FINAL_V) $(MBIST_RUNS) $(FINAL_CHECKS)/mbist_gate)
 
-final-floorplan-check: $(FINAL_DEF) $(BUILD)/4_pins.odb
+FINAL_FLOORPLAN = python3 scripts/check_floorplan.py --def $(FINAL_DEF) --start-def $(BUILD)/4_pins.def \
+	--chains $(FINAL_CHAINS) --settings $(FLOW_SETTINGS)
+
+final-floorplan-check: $(FINAL_DEF) $(BUILD)/4_pins.odb $(CHAIN_INPUTS)
 	$(call final_check,floorplan,$(FINAL_FLOORPLAN))
 
 final-slvt-check: $(FINAL_DEF)
 	$(call final_check,slvt,python3 scripts/check_vt.py $(FINAL_DEF) --limit $(SLVT_LIMIT))
 
-# Arrivals are read from the final database with its extracted parasitics.
-FINAL_CLOCKS = REPORT_DB=$(BUILD)/11_final.odb REPORT_SDC=constraints/func.sdc REPORT_SPEF=$(FINAL_SPEF) \
-	FLOW_THREADS=$(THREADS) $(call pnr_run,scripts/clock_report.tcl) > $(FINAL_CHECKS)/11_final_clocks_func.txt 2>&1
+# Arrivals are read from the database with its extracted parasitics.
+FINAL_CLOCKS_REPORT = $(FINAL_CHECKS)/$(notdir $(FINAL_STAGE))_clocks_func.txt
+FINAL_CLOCKS = REPORT_DB=$(FINAL_ODB) REPORT_SDC=constraints/func.sdc REPORT_SPEF=$(FINAL_SPEF) \
+	FLOW_THREADS=$(THREADS) $(call pnr_run,scripts/clock_report.tcl) > $(FINAL_CLOCKS_REPORT) 2>&1
 
-final-port-clocks: $(BUILD)/11_final.odb $(FINAL_SPEF)
+final-port-clocks: $(FINAL_ODB) $(FINAL_SPEF)
 	$(call final_check,port_clocks,$(FINAL_CLOCKS) && python3 scripts/check_port_clocks.py \
-		$(FINAL_CHECKS)/11_final_clocks_func.txt --window $(PORT_WINDOW_PS))
+		$(FINAL_CLOCKS_REPORT) --window $(PORT_WINDOW_PS))
 
-# The final spares must also stand where placement left them.
+# The final spares must also stand where placement left them. After the round
+# the spares that its patch uses are exempt from the tie rules and from the
+# reach, which is then reported for the spares left.
+FINAL_SPARES = $(call spares_check,$(FINAL_DEF)) --start $(PLACED_DEF) $(if $(filter eco,$(LAYOUT)),--patch $(ECO_PATCH))
+
 final-spares-check: $(FINAL_DEF) $(BUILD)/8_place.odb
-	$(call final_check,spares,$(call spares_check,$(FINAL_DEF)) --start $(PLACED_DEF))
+	$(call final_check,spares,$(FINAL_SPARES))
 
 # The scan faults of the placed netlist, cut into the final one
-final-scan-shift-fault: $(FINAL_V)
-	tests/faults/scan_shift.sh $(FINAL_V) $(CHAIN_FILE) $(FINAL_CHECKS)/scan_shift_fault
+final-scan-shift-fault: $(FINAL_V) $(CHAIN_INPUTS)
+	tests/faults/scan_shift.sh $(FINAL_V) $(FINAL_CHAINS) $(FINAL_CHECKS)/scan_shift_fault
+
+# ------------------------------------------------------------------------------
+# Function and bad cases of the round
+# ------------------------------------------------------------------------------
+# The test of the changed function runs at gate level on the patched routed
+# netlist. Its script ends with a line in ": pass" or ": FAIL".
+
+ENUM_SIM := scripts/enum_sim.sh
+
+final-enum-sim: $(FINAL_V)
+	$(call final_check,enum_sim,if [ -f $(ENUM_SIM) ]; then bash $(ENUM_SIM) $(FINAL_V) $(FINAL_CHECKS)/enum_sim; \
+		else echo "enum sim: no $(ENUM_SIM)"; false; fi)
+
+# The round must refuse another layout's digest and every bad patch.
+ECO_BAD_CHECK = $(MAKE) --no-print-directory eco-bad > $(FINAL_CHECKS)/eco_bad_cases.txt 2>&1; status=$$?; \
+	cat $(FINAL_CHECKS)/eco_bad_cases.txt; \
+	cases=$$(( $$(ls $(ECO_BAD)/*.patch | wc -l) + 1 )); \
+	refused=$$(grep -c 'as it must' $(FINAL_CHECKS)/eco_bad_cases.txt); \
+	if [ $$status -eq 0 ] && [ $$refused -eq $$cases ]; then \
+		echo "eco bad cases: $$refused of $$cases refused with their messages: pass"; \
+	else \
+		echo "eco bad cases: $$refused of $$cases refused (exit $$status): FAIL"; false; \
+	fi
+
+final-eco-bad: $(BUILD)/11_final.odb
+	$(call final_check,eco_bad,$(ECO_BAD_CHECK))
 
 # ------------------------------------------------------------------------------
 # Bad cases of the layout checks
@@ -258,3 +341,29 @@ slvt-check-bad:
 
 port-clocks-bad:
 	$(call bad_case,port_clocks_bad,python3 scripts/check_port_clocks.py tests/cases/port_clocks_bad/clocks_func.txt --window $(PORT_WINDOW_PS),: worst port register 40.2 ps .*: FAIL$$)
+
+# The order traced through the round's netlist must fail on two flops of one
+# chain exchanged, on a chain cut, and on a patch that stitches a spare flop
+# that the netlist does not hold.
+scan-order-bad: $(ROUND).v
+	tests/faults/scan_order.sh $(ROUND).v $(CHAIN_FILE) $(ECO_PATCH) $(CHECKS)/scan_order_bad
+
+# The spare check of the round must fail on its patch without the statements
+# of the first spare that it uses, and on its DEF with an input of an unused
+# spare taken off the tie net.
+SPARE_ECO_BAD := $(CHECKS)/spares_eco_bad
+
+spares-check-eco-bad: $(ROUND).def $(BUILD)/8_place.odb
+	@mkdir -p $(SPARE_ECO_BAD)
+	@spare=$$(awk '$$1 == "connect" && $$2 ~ /^spare_[0-9]+_/ { split($$2, part, "_"); \
+		if ($$4 != "spare_" part[2] "_lo" && $$4 != "spare_" part[2] "_hi") { print $$2; exit } }' $(ECO_PATCH)); \
+	test -n "$$spare" || { echo "spares: $(ECO_PATCH) uses no spare"; exit 1; }; \
+	grep -v -w "$$spare" $(ECO_PATCH) > $(SPARE_ECO_BAD)/unnamed.patch; \
+	echo "spares: $(SPARE_ECO_BAD)/unnamed.patch leaves out $$spare"
+	@cluster=$$(for number in $$(seq -f '%02g' 0 99); do \
+		grep -q "spare_$${number}_" $(ECO_PATCH) || { echo $$number; break; }; done); \
+	grep -q "( spare_$${cluster}_nand2_0 A )" $(ROUND).def || { echo "spares: no spare_$${cluster}_nand2_0 A in $(ROUND).def"; exit 1; }; \
+	sed "s/( spare_$${cluster}_nand2_0 A )//" $(ROUND).def > $(SPARE_ECO_BAD)/untied.def; \
+	echo "spares: $(SPARE_ECO_BAD)/untied.def has spare_$${cluster}_nand2_0/A off its tie net"
+	$(call bad_case,spares_eco_unnamed,$(call spares_check,$(ROUND).def) --patch $(SPARE_ECO_BAD)/unnamed.patch,missed: .*spares in use.*: FAIL$$)
+	$(call bad_case,spares_eco_untied,$(call spares_check,$(SPARE_ECO_BAD)/untied.def) --patch $(ECO_PATCH),missed: .*spare inputs tied low.*: FAIL$$)
