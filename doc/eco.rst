@@ -150,17 +150,48 @@ clock input to the leaf clock net nearest to the registers that it gates.
 =============
 
 ``make spares-check`` (placed layout) and ``make final-spares-check`` (final
-layout, one of the own checks of ``make signoff``) read the layout's DEF and
-check that:
+layout, one of the own checks of ``make signoff-base``) read the layout's DEF
+and check that:
 
-* every cluster holds the mix of section 3, with the cells unresized;
-* every spare input is on its cluster's tie net and every spare output is
-  open;
+* every cluster holds the mix of section 3, with the cells unresized and
+  where placement left them;
+* every spare input is on its cluster's tie net, every spare output is open,
+  and each tie net holds its own cluster's cells alone;
+* every spare flop is clocked from ``clk``;
 * every logic cell has a spare of each kind within the distance given in
   section 4, measured between cell centres.
 
+On the layout of a metal-only round the check also reads the round's patch.
+A spare is in use when the patch connects one of its pins to a net other than
+its cluster's tie nets. The spares in use are exempt from the tie and open
+rules, and every other spare must still be tied and open. A spare that the
+layout shows in use but the patch does not name therefore fails the check,
+and so does a spare that the patch names but the layout leaves tied. A pin
+that the patch connects to a tie net is allowed on that net. The check
+reports the unused spares of each kind and measures the distance to them
+alone. When a cluster's only cells of a kind are used, the largest distance
+to that kind can exceed 20 um. The figure is then listed on the check's last
+line and does not fail it, because the reach is a rule of the spare placement
+and the round cannot move a cell. The final layout as released is still held
+to 20 um.
+
+The figures below are those of the 850 MHz grade, on the final layout and on
+the trial round, which uses both inverters of cluster 29.
+
+================================= ================== ==================
+Figure                            Final layout       Trial round
+================================= ================== ==================
+spares in use                     none               2 (inv)
+inverters unused                  148 of 148         146 of 148
+largest distance to an inverter   16.4 um            21.1 um, listed
+largest distance, other kinds     16.5 um (nor2)     16.5 um (nor2)
+================================= ================== ==================
+
 ``make spares-check-bad`` removes one whole cluster from a copy of the placed
-layout and passes only when the check fails on that copy.
+layout. ``make spares-check-eco-bad`` makes two copies of the round: its patch
+without the statements of the first spare that it uses, and its DEF with one
+input of an unused spare (``spare_00_nand2_0/A``) taken off the tie net. Each
+target passes only when the check fails on every copy.
 
 8 Metal-only round
 ==================
@@ -188,3 +219,94 @@ included), the pins, their order and the outline, and it reports the cells
 added, removed, resized and moved and the nets rerouted. A functional patch
 also needs the changed RTL, resynthesized, as the reference of the
 equivalence check, and the bench run on the patched netlist.
+
+9 Sign-off of the round
+=======================
+
+``make signoff`` signs off the metal-only round as one chain, in the order
+below. ``make signoff GRADE=1ghz`` does the same for the 1 GHz grade.
+
+1. The grade's final layout, rebuilt from the release's scripts.
+2. The digest check and the round (``make eco``), which writes ``eco.odb``,
+   ``eco.def``, ``eco.v``, ``eco.spef`` and ``eco.gds`` in ``build/eco``
+   (``build/eco_1ghz``).
+3. The changed RTL copy in ``build/eco_rtl/rtl`` and its synthesis.
+4. The sign-off command under the round's configuration, with the arguments
+   in ``SIGNOFF_ARGS`` (``--record`` for a release run).
+5. The project's own checks in section 9.2, on the changed RTL and on the
+   patched netlist and layout.
+
+The command's output, its verdict and a log of each check are kept in
+``build/final_checks_eco`` (``build/final_checks_eco_1ghz``). Every check
+runs whatever the verdict, and a check that cannot run fails. The target
+ends with the line ``make signoff: SIGNOFF PASS from the command, N of M own
+checks passed`` and passes only with SIGNOFF PASS and every check passed.
+``make signoff-base`` signs off the final layout as released, under the
+grade's own configuration and with its eight own checks in
+``build/final_checks``. Any check of the final layout runs alone on the round
+with ``LAYOUT=eco`` (for example ``make final-spares-check LAYOUT=eco``).
+
+9.1 Scan order
+--------------
+
+A patch that takes a spare flop as a new register stitches it into the chain
+of its leg by metal, between two neighbouring flops: its scan input on the
+first flop's ``QN`` net, its own ``QN`` net to the second flop's scan input,
+and its scan enable on the scan enable tree. The patched chain is then one
+flop longer than in ``scan_chains.txt`` of the final layout.
+
+The order of the round is traced through the patched netlist from each
+``scan_in`` port to its ``scan_out`` port, through the buffers and inverter
+pairs that repair added, and written to ``build/eco/scan_chains.txt``. The
+trace fails unless every chain keeps its base order apart from the spare
+flops that the patch stitches (those whose scan input the patch connects to
+a net other than their ties), every such flop is on a chain, each link holds
+an even number of inverters and each stitched flop's scan enable comes from
+``scan_en``. A failed trace writes no order, so that the scan shift and the
+floorplan check, which read it, fail as well. ``make scan-order-bad`` passes
+only when the trace fails on three copies of the round: two flops of chain 3
+exchanged (which a shift simulation alone would pass), chain 5 cut at its
+flop 100, and a patch that stitches a spare flop that the netlist does not
+hold.
+
+9.2 Own checks
+--------------
+
+The own checks of the round are listed below in the order in which they run.
+Each target prints one line with its figure against the specification's
+target.
+
+===================== ================================ =====================================
+Target                Reads                            Passes when
+===================== ================================ =====================================
+bound-checks          changed RTL copy                 every bench run holds the bound
+                                                       assertions
+xprop-rtl             changed RTL copy                 no control output is unknown after
+                                                       reset
+final-scan-order      patched netlist, patch           the trace of section 9.1 holds
+final-scan-shift      patched netlist, traced order    all 32 chains shift
+final-xprop           patched netlist                  no control output is unknown after
+                                                       reset
+final-mbist-gate      patched netlist                  every macro's fault is reported
+final-floorplan-check patched DEF, traced order        floorplan and scan targets, chains
+                                                       balanced and each in one leg
+final-slvt-check      patched DEF                      SLVT share within its limit
+final-port-clocks     round's database and parasitics  port registers within the window of
+                                                       the mean arrival
+final-spares-check    patched DEF, patch               section 7
+final-enum-sim        patched netlist                  the test of ``CTRL[2]`` passes at
+                                                       gate level
+final-eco-bad         ``tests/cases/eco_bad``          the round refuses another layout's
+                                                       digest and every bad patch
+===================== ================================ =====================================
+
+The assertion run and the four-state simulation of the RTL take their RTL
+folder as an argument, so that the round checks the changed copy and not the
+released RTL:
+
+* ``scripts/bound_checks_sim.sh --rtl build/eco_rtl/rtl OUT_DIR``
+* ``scripts/xprop_sim.sh build/eco_rtl/rtl OUT_DIR``
+
+The test of the new function is ``scripts/enum_sim.sh NETLIST OUT_DIR``.
+Until that script is in the repository, ``final-enum-sim`` fails as a check
+that cannot run.
