@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 # Gate form of enum_kind_rtl.patch for the final layout of release 3.1 at
 # 1 GHz. The patch points, their margins and the spares are given in the ECO
-# plan, section 9. Nets written below as an RTL name carry that signal; a name
+# plan, section 10. Nets written below as an RTL name carry that signal; a name
 # ending in _n carries its complement.
 
 # ------------------------------------------------------------------------------
