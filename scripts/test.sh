@@ -63,6 +63,25 @@ step bound-checks make bound-checks
 step macro-duty make macro-duty
 
 # ------------------------------------------------------------------------------
+# Changed RTL of the metal-only change
+# ------------------------------------------------------------------------------
+# The change is a patch to a copy of rtl/. Its configuration's design and
+# bench checks run on the copy, with the bench of the new bit and the
+# four-state and assertion runs of the copy.
+
+step eco-rtl make eco-rtl
+if step_passed eco-rtl; then
+    step signoff-eco-bench signoff run signoff/dser_eco.toml --only design,bench --out build/signoff/dser_eco_ci -j 8
+    step enum-sim-rtl scripts/enum_sim.sh build/eco_rtl/rtl build/ci/enum_sim_rtl
+    step xprop-eco-rtl scripts/xprop_sim.sh build/eco_rtl/rtl build/dft/xprop/eco_rtl
+    step bound-checks-eco make bound-checks LAYOUT=eco
+else
+    for name in signoff-eco-bench enum-sim-rtl xprop-eco-rtl bound-checks-eco; do
+        skip "$name" "the changed RTL copy was not made"
+    done
+fi
+
+# ------------------------------------------------------------------------------
 # Layout through placement
 # ------------------------------------------------------------------------------
 
