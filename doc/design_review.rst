@@ -590,6 +590,88 @@ findings E1 to E8 are listed below in the same form as section 2.
        (``build/eco_rtl/rtl``) and its design description.
      - ``make signoff`` of release 3.2.
 
-The plan of the gate-level patch, which carries the change onto the spare
-cells of both layouts, is reviewed on its own, and its findings are entered
-after this table.
+The gate patch plan of each grade (Dunbarton-DSER ECO Plan, section 10, with
+the two patch files) was then reviewed by one reviewer who had no part in it
+and was given only the requirements and that plan. The reviewer worked the
+Boolean function of every lane patch, the register and the read-back over all
+kinds, wire types and bit values and found no error in them. The findings
+P1 to P6 are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - P1
+     - The spare check holds every spare input tied and every output open,
+       and every logic cell within 20 um of a spare of each kind. On a
+       patched layout the 22 (850 MHz) and 21 (1 GHz) spares in use break
+       the first rule, and a cluster whose NAND2 pair is used leaves its
+       neighbourhood beyond 20 um of a NAND2.
+     - serious
+     - The spare check of a patched layout takes the spares in use from the
+       patch, holds every other spare tied and open, and reports the reach
+       of each kind over the unused spares, listing what exceeds 20 um
+       (finding E7).
+     - The spare check of ``make signoff`` of release 3.2, and its bad case
+       ``make spares-check-eco-bad``.
+   * - P2
+     - The plan named the wrong clusters and kinds as used up. At 850 MHz the
+       AO22 of clusters 43, 44 and 45, the OA22 of 43 and 53, the NAND2 pair
+       of 28, 43, 44 and 65 and the inverters of 44 are used up, at 1 GHz the
+       AO22 of 45, the OA22 of 44, 50 and 52, the NAND2 pair of 28, 44, 50
+       and 64 and the buffers of 28. No cluster loses its last flop.
+     - minor
+     - The plan lists these kinds (ECO Plan, section 10.3).
+     - The spare check of the patched layouts, which reports the reach of
+       each kind.
+   * - P3
+     - Closure of the 1 GHz lane 0 check was shown only at the round's own
+       timing (+0.9 ps), which differs from the sign-off's by several ps,
+       so setup at SS could be missed.
+     - serious
+     - The ECO configuration was run on the patched 1 GHz layout before the
+       release: setup +11.1 ps, hold +10.9 ps, with every layout, timing and
+       logic check passing (run 45).
+     - Run 45 and the sign-off of release 3.2.
+   * - P4
+     - At 850 MHz the lane 1 term fed kind bit 1, the lane's latest bit
+       (92.4 ps of margin), through three cells, and bit 2 (106.6 ps)
+       straight into the AO22.
+     - minor
+     - The two bits are exchanged, which keeps the function. Setup through
+       the lane 1 check at the round's timing rose from +10.5 ps to
+       +12.0 ps.
+     - The slack through the patched nets before and after (run 45) and
+       the sign-off of release 3.2.
+   * - P5
+     - The comments of the 1 GHz lane 0 patch described the third attempt
+       (a separate gate for the binding load), which missed setup, while the
+       statements are the fourth. An edit to match the comments would have
+       built the failing patch.
+     - minor
+     - The comments describe the patch as built.
+     - Reading of ``eco/enum_kind_1ghz.patch``.
+   * - P6
+     - Every scan flop passes its ``QN`` on, so the new flop turns chain 15
+       from an odd to an even number of inversions and moves every bit below
+       it one shift later. The plan gave only the new order, and section 6
+       still said that a used spare flop is not scanned.
+     - minor
+     - The plan states the inversion and the later shift (section 10.4),
+       section 6 describes the stitch, and the scan shift simulation reads
+       the order traced from the patched netlist, which sets the expected
+       values of each chain.
+     - The scan order trace and the scan shift simulation of ``make
+       signoff`` of release 3.2.
+
+The reviewer also named what the plan leaves to other checks: equivalence of
+the patched netlists with the changed RTL (the kind of don't-care that the
+850 MHz push select showed could sit elsewhere), the bench on the patched
+netlists, hold on the new paths, and DRC and LVS of the rerouted nets. These
+are covered by the equivalence, RTL, gate-level, hold, DRC and LVS checks of
+the sign-off runs of release 3.2.
