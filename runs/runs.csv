@@ -48,3 +48,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 44_eco_trial_1ghz,eco,63650,12073,10623.8,11968.3,27.1,27.1,0.0,10.9,0,324,trial metal-only round on release 3.1 (1 GHz): spare_38_inv_0 and _1 on _016603_; 0 cells added removed resized moved; nets rerouted 4; first run without --record SIGNOFF FAIL on record only; with --record SIGNOFF PASS dser_1ghz_eco 30 passed
 45_enum_kind_patch,eco,63508,12091,,11968.3,12.0,12.0,0.0,,0,,gate patch of release 3.2 (CTRL[2] enum_kind) on the 3.1 layout (850 MHz): 22 spares; round setup through the lane 1 check -26.5 then -3.3 +10.5 +12.0 ps; equiv first failed on 66 push-select registers then PASS; partial sign-off setup +28.2 ps hold +7.5 ps; frozen 0 cells changed 56 nets rerouted
 45_enum_kind_patch_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,,gate patch of release 3.2 on the 3.1 layout (1 GHz): 21 spares; lane 0 check attempts -19.8 -21.1 -28.6 ps then +0.9 ps with the presence update fanout split (round timing); equiv first failed on 227 registers (lane 1 kind error OA211) then PASS; partial sign-off 21 passed setup +11.1 ps hold +10.9 ps power 72.32 mW
+46_release_3_2_trial,eco,63492,12091,10446.4,11968.3,29.9,29.9,0.0,7.5,0,324,make signoff chain on 16a2f3e (850 MHz): SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; 0 cells changed; 60 nets rerouted; 22 spares in use; reach beyond 20 um listed (nand2 29.5 um); power 68.20 mW
+46_release_3_2_trial_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,324,make signoff chain on 16a2f3e (1 GHz): SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; 0 cells changed; 58 nets rerouted; 21 spares in use; reach beyond 20 um listed (nand2 27.8 um); power 72.32 mW
