@@ -396,7 +396,21 @@ A change is made on the final layout of one grade in the steps below
    configurations have the limits, modes and goals of the grade's release
    and a frozen table that compares the round's DEF with the final DEF. The
    base layers (every cell and its place, fill included), pins, pin order and
-   outline must be unchanged.
+   outline must be unchanged, and the ECO configurations' goals hold the
+   cells added, removed, resized and moved at 0 and bound the nets rerouted.
+5. Run ``make signoff``, which repeats steps 1, 3 and 4 from a clean build
+   and then runs the project's own checks on the patched netlist and layout:
+   the scan order traced from ``scan_in`` to ``scan_out`` and the scan shift
+   in that order, the four-state reset simulation, the memory test, the
+   floorplan and scan targets, the SLVT share, the port register clocks, the
+   spare check against the patch and the round's bad cases. ``make
+   eco-margin ECO_MARGIN=round`` reports the slack through the patched nets
+   after the round.
+6. Build the hand-off views of the patched layout with ``make eco-views``
+   (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC by mode in
+   ``build/views_eco/``), list the mask layers that the round changed with
+   ``make eco-masks``, and draw the spares used and the rerouted nets with
+   ``make eco-picture``.
 
 A patch that changes the function needs its RTL change and a netlist
 synthesized from it as the reference of the equivalence check. The RTL change
