@@ -496,5 +496,30 @@ testbench, which also signs off release 3.2, checks ``ID`` as a whole word.
 11.3 Changed mask layers
 ------------------------
 
-The mask layers that release 3.2 changes are listed in this section from the
-layer comparison of the release 3.1 and release 3.2 GDS of each grade.
+``make eco-masks`` compares the release 3.1 and release 3.2 GDS of each grade
+layer by layer, flattened, and holds every cell and placement to release 3.1.
+In both grades the change redraws the 12 layers below and leaves the other 39
+layers of the GDS unchanged, among them the wells, fins, diffusion, gate,
+implants, the local interconnect (LIG and LISD), V0, M1 and every cell's own
+shapes (runs 47 and 48).
+
+======== ============================ ============================
+Layer    850 MHz, polygons of the XOR 1 GHz, polygons of the XOR
+======== ============================ ============================
+M2       280                          277
+V1       185                          216
+V2       427                          398
+M3       267                          256
+V3       198                          204
+M4       148                          172
+V4       111                          166
+M5       85                           113
+V5       61                           82
+M6       54                           67
+V6       49                           56
+M7       24                           26
+======== ============================ ============================
+
+The block's own routing stops at M7, so M8, M9 and the vias between them keep
+the grid of release 3.1. A chip built on release 3.1 masks takes release 3.2
+with new masks for M2 to M7 and V1 to V6.

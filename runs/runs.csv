@@ -50,3 +50,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 45_enum_kind_patch_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,,gate patch of release 3.2 on the 3.1 layout (1 GHz): 21 spares; lane 0 check attempts -19.8 -21.1 -28.6 ps then +0.9 ps with the presence update fanout split (round timing); equiv first failed on 227 registers (lane 1 kind error OA211) then PASS; partial sign-off 21 passed setup +11.1 ps hold +10.9 ps power 72.32 mW
 46_release_3_2_trial,eco,63492,12091,10446.4,11968.3,29.9,29.9,0.0,7.5,0,324,make signoff chain on 16a2f3e (850 MHz): SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; 0 cells changed; 60 nets rerouted; 22 spares in use; reach beyond 20 um listed (nand2 29.5 um); power 68.20 mW
 46_release_3_2_trial_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,324,make signoff chain on 16a2f3e (1 GHz): SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; 0 cells changed; 58 nets rerouted; 21 spares in use; reach beyond 20 um listed (nand2 27.8 um); power 72.32 mW
+47_release_3_2,eco,63492,12091,10446.4,11968.3,29.9,29.9,0.0,7.5,0,324,release 3.2 f5ce9b5 850 MHz: make signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; release bars SIGNOFF PASS 31 passed; 0 cells changed 60 nets rerouted; 22 spares; masks M2-M7 V1-V6 changed base unchanged; power 68.20 mW drop 0.45/0.60%
+48_release_3_2_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,324,release 3.2 f5ce9b5 1 GHz: make signoff SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; release bars SIGNOFF PASS 31 passed; 0 cells changed 58 nets rerouted; 21 spares; masks M2-M7 V1-V6 changed base unchanged; power 72.32 mW drop 0.50/0.60%

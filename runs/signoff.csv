@@ -41,27 +41,6 @@ dser_1ghz,setup_slack_ns,0.027136
 dser_1ghz,synth_cells,63650
 dser_1ghz,timed_endpoints,78524
 dser_1ghz,wire_length_um,753470
-dser_eco,bench_decode_lanes,2
-dser_eco,bench_len_overhead_cycles,3
-dser_eco,bench_mbist_cycles,2563
-dser_eco,bench_message_gap_cycles,9.415
-dser_eco,bench_scalar_fields_per_cycle,2
-dser_eco,bench_string_bytes_per_cycle,32
-dser_eco,cell_area_um2,10446.4
-dser_eco,core_area_um2,47477.6
-dser_eco,die_area_um2,47477.6
-dser_eco,excepted_endpoints,3516
-dser_eco,exceptions,16
-dser_eco,field_rate_per_lane,1
-dser_eco,hold_slack_ns,0.007526
-dser_eco,max_delays_ns,1.176
-dser_eco,multicycles,3
-dser_eco,period_ns,1.176
-dser_eco,power_mw,68.2041
-dser_eco,setup_slack_ns,0.033255
-dser_eco,synth_cells,62764
-dser_eco,timed_endpoints,78524
-dser_eco,wire_length_um,763533
 dser_1ghz_eco,bench_decode_lanes,2
 dser_1ghz_eco,bench_len_overhead_cycles,3
 dser_1ghz_eco,bench_mbist_cycles,2563
@@ -74,12 +53,33 @@ dser_1ghz_eco,die_area_um2,47477.6
 dser_1ghz_eco,excepted_endpoints,3516
 dser_1ghz_eco,exceptions,16
 dser_1ghz_eco,field_rate_per_lane,1
-dser_1ghz_eco,hold_slack_ns,0.010859
+dser_1ghz_eco,hold_slack_ns,0.010863
 dser_1ghz_eco,max_delays_ns,1
 dser_1ghz_eco,multicycles,3
 dser_1ghz_eco,period_ns,1
-dser_1ghz_eco,power_mw,72.3175
-dser_1ghz_eco,setup_slack_ns,0.027136
-dser_1ghz_eco,synth_cells,63650
-dser_1ghz_eco,timed_endpoints,78524
-dser_1ghz_eco,wire_length_um,753482
+dser_1ghz_eco,power_mw,72.3188
+dser_1ghz_eco,setup_slack_ns,0.011133
+dser_1ghz_eco,synth_cells,62963
+dser_1ghz_eco,timed_endpoints,78530
+dser_1ghz_eco,wire_length_um,754224
+dser_eco,bench_decode_lanes,2
+dser_eco,bench_len_overhead_cycles,3
+dser_eco,bench_mbist_cycles,2563
+dser_eco,bench_message_gap_cycles,9.415
+dser_eco,bench_scalar_fields_per_cycle,2
+dser_eco,bench_string_bytes_per_cycle,32
+dser_eco,cell_area_um2,10446.4
+dser_eco,core_area_um2,47477.6
+dser_eco,die_area_um2,47477.6
+dser_eco,excepted_endpoints,3516
+dser_eco,exceptions,16
+dser_eco,field_rate_per_lane,1
+dser_eco,hold_slack_ns,0.007491
+dser_eco,max_delays_ns,1.176
+dser_eco,multicycles,3
+dser_eco,period_ns,1.176
+dser_eco,power_mw,68.2048
+dser_eco,setup_slack_ns,0.029915
+dser_eco,synth_cells,63492
+dser_eco,timed_endpoints,78530
+dser_eco,wire_length_um,764068
