@@ -467,4 +467,6 @@ inputs with 61.6 ps and an 89 ps slew. Attempt 4 moves the 18 inputs that had
 16 ps of slack or more onto two spare buffers driven from the same source, so
 the BUFx3 drives the 15 that bind. Attempt 2 put the new gate on a path with
 54.6 ps of margin, but the OA22 and its 13 um of wire each way took 75 ps, and
-attempt 3 loaded the kind bits with a second pair of NAND2 gates.
+attempt 3 loaded the kind bits with a second pair of NAND2 gates. At sign-off the
+patched 1 GHz layout has +11.1 ps of setup at SS and +10.9 ps of hold at FF,
+and the 850 MHz layout +29.9 ps and +7.5 ps (runs 47 and 48).
