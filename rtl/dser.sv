@@ -110,6 +110,7 @@ module dser #(
   // Ingress and window
   logic               ingress_in_ready;
   logic               ctrl_enable;
+  logic               ctrl_enum_kind;
   logic               ingress_empty;
   logic               win_valid;
   logic [511:0]       win_data;
@@ -345,6 +346,7 @@ module dser #(
   field_decoder u_decoder (
     .clk                (clk),
     .rst                (rst_decoder),
+    .enum_kind          (ctrl_enum_kind),
     .win_valid          (win_valid),
     .win_data           (win_data),
     .win_len            (win_len),
@@ -611,6 +613,7 @@ module dser #(
     .core_ack           (core_ack),
     .core_rdata         (core_rdata),
     .ctrl_enable        (ctrl_enable),
+    .ctrl_enum_kind     (ctrl_enum_kind),
     .tbl_req            (tbl_req),
     .tbl_write          (tbl_write),
     .tbl_sel            (tbl_sel),

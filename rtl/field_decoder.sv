@@ -5,6 +5,7 @@
 module field_decoder (
   input  logic             clk,
   input  logic             rst,
+  input  logic             enum_kind,
 
   // window from the ingress aligner
   input  logic             win_valid,
@@ -327,7 +328,7 @@ module field_decoder (
   always_comb begin
     for (int l = 0; l < 2; l++) begin
       case (lane_wire_type[l])
-        3'd0:    kind_ok[l] = match_kind[l] == 3'd0 || match_kind[l] == 3'd1;
+        3'd0:    kind_ok[l] = match_kind[l] == 3'd0 || match_kind[l] == 3'd1 || (enum_kind && match_kind[l] == 3'd6);
         3'd1:    kind_ok[l] = match_kind[l] == 3'd3;
         3'd2:    kind_ok[l] = match_kind[l] == 3'd4 || match_kind[l] == 3'd5;
         3'd5:    kind_ok[l] = match_kind[l] == 3'd2;

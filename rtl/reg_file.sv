@@ -18,6 +18,7 @@ module reg_file #(
 
   // Control
   output logic        ctrl_enable,
+  output logic        ctrl_enum_kind,
 
   // Table port
   output logic        tbl_req,
@@ -137,7 +138,7 @@ module reg_file #(
   always_comb begin
     case (core_addr)
       ADDR_ID:                 read_value = ID_VALUE;
-      ADDR_CTRL:               read_value = {31'd0, ctrl_enable};
+      ADDR_CTRL:               read_value = {29'd0, ctrl_enum_kind, 1'b0, ctrl_enable};
       ADDR_STATUS:             read_value = {24'd0, ring_set, mbist_pass, mbist_done, mbist_running,
                                              completion_empty, arena_empty, ingress_empty, decoder_idle};
       ADDR_ERROR:              read_value = {30'd0, error};
@@ -168,6 +169,7 @@ module reg_file #(
       core_ack          <= 1'b0;
       core_rdata        <= '0;
       ctrl_enable       <= 1'b0;
+      ctrl_enum_kind    <= 1'b0;
       tbl_req           <= 1'b0;
       tbl_write         <= 1'b0;
       tbl_sel           <= 1'b0;
@@ -238,7 +240,8 @@ module reg_file #(
                 error[0] <= 1'b1;
               end
             end else begin
-              ctrl_enable <= core_wdata[0];
+              ctrl_enable    <= core_wdata[0];
+              ctrl_enum_kind <= core_wdata[2];
             end
           end
 

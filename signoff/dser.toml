@@ -6,6 +6,17 @@ include = ["signoff/dser.limits.toml", "signoff/dser_block.toml"]
 design  = "design.json"
 
 # ------------------------------------------------------------------------------
+# Enum kind bench
+# ------------------------------------------------------------------------------
+# CTRL[2] enum_kind, its register rules and its decode rate, beside the
+# specification's bench
+
+[[extra_bench]]
+top      = "dser_enum_tb"
+files    = ["tb/dser_enum_tb.sv"]
+plusargs = ["+test=kinds", "+test=control", "+test=rate"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

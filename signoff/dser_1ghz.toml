@@ -6,6 +6,17 @@ include = ["signoff/dser_1ghz.limits.toml", "signoff/dser_block.toml"]
 design  = "build/flow_1ghz/design.json"
 
 # ------------------------------------------------------------------------------
+# Enum kind bench
+# ------------------------------------------------------------------------------
+# CTRL[2] enum_kind, its register rules and its decode rate, beside the
+# specification's bench
+
+[[extra_bench]]
+top      = "dser_enum_tb"
+files    = ["tb/dser_enum_tb.sv"]
+plusargs = ["+test=kinds", "+test=control", "+test=rate"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 # The functional and memory test constraints take the core period and port
