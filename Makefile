@@ -7,19 +7,32 @@ include tools/tools.mk
 TOP     := dser
 
 # ------------------------------------------------------------------------------
-# Speed grade
+# Level
 # ------------------------------------------------------------------------------
-# GRADE selects the core period and port budgets (850mhz or 1ghz). The 850 MHz
-# grade keeps the unsuffixed folders and configuration of the release, and the
-# 1 GHz grade builds and signs off beside it. Every tool reads the grade from
-# DSER_GRADE, through which the constraints pick their values.
+# LEVEL selects the sign-off level: dser (850 MHz, two decode lanes),
+# dser_1ghz (1 GHz, two lanes) or dser3 (850 MHz, three lanes). GRADE=1ghz
+# still names the 1 GHz level. The 850 MHz two-lane level keeps the unsuffixed
+# folders and configuration, and the others build and sign off beside it in
+# folders named by their suffix (_1ghz, 3). Every tool reads the core period
+# from DSER_GRADE and the lane count from DSER_LANES.
 
-GRADE ?= 850mhz
-ifeq ($(filter $(GRADE),850mhz 1ghz),)
-$(error GRADE must be 850mhz or 1ghz, not $(GRADE))
+LEVEL ?= $(if $(filter 1ghz,$(GRADE)),dser_1ghz,dser)
+ifeq ($(filter $(LEVEL),dser dser_1ghz dser3),)
+$(error LEVEL must be dser, dser_1ghz or dser3, not $(LEVEL))
 endif
-GRADE_SUFFIX := $(if $(filter 850mhz,$(GRADE)),,_$(GRADE))
-export DSER_GRADE := $(GRADE)
+LEVEL_GRADE := $(if $(filter dser_1ghz,$(LEVEL)),1ghz,850mhz)
+ifneq ($(origin GRADE),undefined)
+ifneq ($(GRADE),$(LEVEL_GRADE))
+$(error GRADE $(GRADE) does not belong to level $(LEVEL))
+endif
+endif
+GRADE        := $(LEVEL_GRADE)
+LANES        := $(if $(filter dser3,$(LEVEL)),3,2)
+GRADE_SUFFIX := $(LEVEL:dser%=%)
+export DSER_GRADE  := $(GRADE)
+export DSER_LANES  := $(LANES)
+# The RTL takes two decode lanes unless the lane count is defined.
+export RTL_DEFINES := $(if $(filter 3,$(LANES)),DSER_DECODE_LANES=3)
 
 BUILD   := build/flow$(GRADE_SUFFIX)
 SYNTHED := $(BUILD)/synth
@@ -295,14 +308,17 @@ liberty-readback-bad: $(VIEWS)/dser_ss.lib scripts/liberty_readback.tcl
 # Sign-off
 # ------------------------------------------------------------------------------
 
-# The 1 GHz configuration reads a copy of the design description with the core
-# clock at the grade's period, which the bench and the power run apply.
+# The other levels' configurations read a copy of the design description with
+# the core clock at the level's period, which the bench and the power run apply.
 ifneq ($(GRADE_SUFFIX),)
 GRADE_DESIGN := $(BUILD)/design.json
 
+# The three-lane level's copy also names its lane count and its bench.
+LEVEL_DESIGN_ARGS := $(if $(filter 3,$(LANES)),--define DSER_DECODE_LANES=3 --bench-top dser3_tb --bench-file tb/dser3_tb.sv)
+
 $(GRADE_DESIGN): design.json constraints/grade_$(GRADE).sdc scripts/grade_design.py
 	@mkdir -p $(dir $@)
-	python3 scripts/grade_design.py --grade-sdc constraints/grade_$(GRADE).sdc --out $@
+	python3 scripts/grade_design.py --grade-sdc constraints/grade_$(GRADE).sdc $(LEVEL_DESIGN_ARGS) --out $@
 endif
 
 early: $(BUILD)/8_place.odb $(GRADE_DESIGN)

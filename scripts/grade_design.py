@@ -23,6 +23,9 @@ def main():
     parser.add_argument("--grade-sdc")
     parser.add_argument("--rtl-dir")
     parser.add_argument("--clock", default="clk")
+    parser.add_argument("--define", action="append", default=[])
+    parser.add_argument("--bench-top")
+    parser.add_argument("--bench-file", action="append", default=[])
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -46,6 +49,18 @@ def main():
             sys.exit(f"grade design: no file under rtl/ in {args.design}")
         design["files"] = [args.rtl_dir.rstrip("/") + name[3:] if name.startswith("rtl/") else name
                            for name in design["files"]]
+
+    # A level's own macros and bench
+    for define in args.define:
+        name, _, value = define.partition("=")
+        if not name or not value:
+            sys.exit(f"grade design: define {define} is not NAME=VALUE")
+        design.setdefault("defines", {})[name] = value
+    if args.bench_top:
+        if not args.bench_file:
+            sys.exit("grade design: --bench-top needs --bench-file")
+        design["bench"]["top"] = args.bench_top
+        design["bench"]["files"] = args.bench_file
 
     with open(args.out, "w") as handle:
         json.dump(design, handle, indent=2)
