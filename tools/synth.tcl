@@ -38,7 +38,14 @@ set_keep_registers
 # Design
 # ------------------------------------------------------------------------------
 
-read_rtl -top $top {*}$sources
+# RTL_DEFINES holds NAME=VALUE words, such as the lane count of a level.
+set defines {}
+if {[info exists ::env(RTL_DEFINES)]} {
+    foreach define $::env(RTL_DEFINES) {
+        lappend defines -define $define
+    }
+}
+read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
 # Clock gates that the RTL instantiates stay, also those held open in some mode.
