@@ -80,11 +80,44 @@ REG_DEST_OFFSET  = 0x000B
 REG_MSG_COUNT    = 0x000C
 REG_TYPE         = 0x1000
 REG_DESC         = 0x2000
-ID_VALUE         = 0x44530002
+ID_CODE          = 0x44530000
 
 CTRL_ENABLE      = 0x1
 CTRL_MBIST_START = 0x2
 CTRL_ENUM_KIND   = 0x4
+
+
+# ----------------------------------------------------------------------------
+# Lane count
+# ----------------------------------------------------------------------------
+# The decoded function is the same for every lane count. The lane count sets
+# ID, the macros of the memory test and the field rate, which the model does
+# not time.
+
+DECODE_LANES = (2, 3)
+MBIST_MACROS = (
+    "u_buffer_bank0", "u_buffer_bank1", "u_type_table",
+    "u_descriptor_l0w0", "u_descriptor_l0w1", "u_descriptor_l1w0", "u_descriptor_l1w1",
+    "u_frame_ram",
+    "u_arena_bank0", "u_arena_bank1", "u_arena_bank2", "u_arena_bank3",
+    "u_arena_bank4", "u_arena_bank5", "u_arena_bank6", "u_arena_bank7",
+    "u_descriptor_l2w0", "u_descriptor_l2w1",
+)
+
+
+def check_lanes(lanes):
+    if lanes not in DECODE_LANES:
+        raise ValueError("DECODE_LANES is 2 or 3, not %r" % (lanes,))
+    return lanes
+
+
+def id_value(lanes):
+    return ID_CODE | check_lanes(lanes)
+
+
+def mbist_macros(lanes):
+    """Macro instances in MBIST_FAIL bit order; lane 2's copy takes bits 16 and 17."""
+    return MBIST_MACROS[:16 + 2 * (check_lanes(lanes) - 2)]
 
 
 # ----------------------------------------------------------------------------
@@ -501,9 +534,16 @@ class Completion:
 class Block:
     """Port-level behaviour of one block from one core reset on."""
 
-    def __init__(self, tables):
+    def __init__(self, tables, lanes=2):
         self.tables = tables
+        self.lanes = check_lanes(lanes)
         self.core_reset()
+
+    def read_id(self):
+        return id_value(self.lanes)
+
+    def mbist_fail_mask(self):
+        return (1 << len(mbist_macros(self.lanes))) - 1
 
     def core_reset(self):
         self.ctrl_enable = 0

@@ -3,6 +3,7 @@
 # gen_cases.py  Testbench inputs and expected outputs per run
 # ----------------------------------------------------------------------------
 
+import argparse
 import copy
 import os
 import random
@@ -245,7 +246,7 @@ class Case:
                 string_bytes=block.perf_string_bytes, len_fields=block.perf_len_fields,
                 messages=block.perf_messages, strings=block.perf_strings)
 
-    def write(self):
+    def write(self, root=CASES):
         # A four-state simulation reads unloaded table entries as unknown, so
         # every entry that a lookup reads is loaded, invalid where unused.
         self.run_model()
@@ -258,7 +259,7 @@ class Case:
             if phase.table_writes:
                 phase.tables.clear_unwritten(types, rows)
                 phase.table_writes = phase.tables.register_writes()
-        folder = os.path.join(CASES, self.name)
+        folder = os.path.join(root, self.name)
         os.makedirs(folder, exist_ok=True)
         beats = []
         writes = []
@@ -928,9 +929,13 @@ BUILDERS = [case_workload, case_nested, case_strings, case_errors, case_backpres
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--out", default=CASES,
+                        help="folder of the case sets (default tests/cases)")
+    args = parser.parse_args()
     for builder in BUILDERS:
         case = builder()
-        case.write()
+        case.write(args.out)
         statuses = {}
         for phase in case.phases:
             for done in phase.completions:
