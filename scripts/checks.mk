@@ -367,3 +367,25 @@ spares-check-eco-bad: $(ROUND).def $(BUILD)/8_place.odb
 	echo "spares: $(SPARE_ECO_BAD)/untied.def has spare_$${cluster}_nand2_0/A off its tie net"
 	$(call bad_case,spares_eco_unnamed,$(call spares_check,$(ROUND).def) --patch $(SPARE_ECO_BAD)/unnamed.patch,missed: .*spares in use.*: FAIL$$)
 	$(call bad_case,spares_eco_untied,$(call spares_check,$(SPARE_ECO_BAD)/untied.def) --patch $(ECO_PATCH),missed: .*spare inputs tied low.*: FAIL$$)
+
+# ------------------------------------------------------------------------------
+# Case sets regenerated from the model
+# ------------------------------------------------------------------------------
+# The ten sets of the specification's testbench are regenerated into a scratch
+# folder and compared file by file. The bad case changes one digit of one
+# expected write in a copy of the sets, which the comparison must report.
+
+CASES_CHECK := build/cases
+CASES_BAD   := $(CASES_CHECK)/bad
+
+.PHONY: cases-check cases-check-bad
+
+cases-check:
+	@mkdir -p $(CASES_CHECK)
+	scripts/check_cases.sh $(CASES_CHECK)
+
+cases-check-bad:
+	@rm -rf $(CASES_BAD) && mkdir -p $(CASES_BAD)
+	@cp -r tests/cases $(CASES_BAD)/reference
+	@sed -i '3{s/0$$/1/;t;s/.$$/0/}' $(CASES_BAD)/reference/workload/writes.hex
+	$(call bad_case,cases_bad,scripts/check_cases.sh --reference $(CASES_BAD)/reference $(CASES_BAD),: 1 of 50 files of 10 sets differ from .*: FAIL$$)
