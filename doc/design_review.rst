@@ -81,8 +81,8 @@ the reason for none, and the covering run.
        descriptor banks need about 173 um of the 160 um upper leg.
      - serious
      - Two lanes are built. Three are taken only with a new window, floorplan
-       and review. A cell count far from the estimate corrects the planned
-       size instead.
+       and review, which the three-lane derivative has (section 9). A cell
+       count far from the estimate corrects the planned size instead.
      - run 01 (first synthesis, 62,670 cells with two lanes). floorplan
        check.
    * - R6
@@ -675,3 +675,93 @@ the patched netlists with the changed RTL (the kind of don't-care that the
 netlists, hold on the new paths, and DRC and LVS of the rerouted nets. These
 are covered by the equivalence, RTL, gate-level, hold, DRC and LVS checks of
 the sign-off runs of release 3.2.
+
+9 Review of release 4.0
+=======================
+
+Release 4.0 takes ``CTRL[2]`` ``enum_kind`` into the RTL, lays both two-lane
+grades out again and adds the three-lane derivative ``dser3``. Its plan was
+reviewed, together with the requirements, the locked limits of ``dser3`` and
+the project as released at release 3.2, by one reviewer who had no part in
+that plan. The plan was fixed before the design work. The findings D1 to D5
+are listed below in the same form as section 2. A covering run marked
+"planned:" has not been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - D1
+     - Two of the 18 macros could not report a fault. ``MBIST_FAIL`` was
+       [15:0], the locked test list sweeps macros 0 to 15 and masks [15:0],
+       and the fault order of the macro models gave the lane 2 descriptor
+       macros no index. A stuck bit in ``u_descriptor_l2w1`` would only
+       clear ``STATUS.mbist_pass``, and the mbist run of a bench copy that
+       changed only ``ID`` would pass without faulting either macro.
+     - serious
+     - With three lanes ``MBIST_FAIL`` is [17:0], bits 16 and 17 for
+       ``u_descriptor_l2w0`` and ``u_descriptor_l2w1`` (Dunbarton-DSER
+       Block Specification, section 8), and the fault order of the macro
+       models takes both. The ``dser3`` bench is a copy of the locked top
+       and test list that differs from them only in ``ID``, the sweep's
+       macro count (18) and the fail masks.
+     - planned: test=mbist of ``dser3`` with a fault in each of the 18
+       macros, on the RTL and on the routed netlist. planned: the copy
+       check and its bad copy.
+   * - D2
+     - The upper leg could not hold the macro row that the plan counted. A
+       descriptor pair with its 14 um pin channel is 47.44 um wide, not
+       about 39 um, so byte buffer bank 1, three pairs and the type table
+       need about 198 um of the leg's 176 um, and two rows of banks need
+       86 um of its 83 um height.
+     - serious
+     - Two pairs and the type table stand on the top edge, the third pair
+       under the first and the decoder east of it (Dunbarton-DSER Block
+       Specification, section 9.4). The aligner's area and the route of the
+       window past the third pair are checked on a placement before the
+       outline is set.
+     - planned: the floorplan review of ``dser3`` below, and its first
+       placement (macro places, distance from each descriptor channel to
+       the decoder, congestion over the aligner).
+   * - D3
+     - Three workload fields average about 24 bytes, not 20, and 5 of the
+       1,056 three-field cycles of the workload take 33 bytes. After a
+       one-beat advance the position can therefore lie past byte 31, which
+       the window rule of the plan did not allow for.
+     - minor
+     - The position may run to byte 63 of the 96-byte window, and a lane
+       whose field would end past byte 95 waits for the next cycle
+       (Dunbarton-DSER Block Specification, section 2.2).
+     - planned: test=workload of ``dser3``, every 64-field message in 22
+       cycles. planned: a directed case of three 11-byte fields from byte
+       31, in a bench of the project's own.
+   * - D4
+     - While the drain catches up after a record message, the arena banks
+       are busy in about 87.5% of cycles, not 75%. In the shuffled scalar
+       messages three slot writes fall on one bank in 5 cycles, while the
+       writer takes at most two writes for a bank in a cycle.
+     - minor
+     - The write steering and the bank queue depth are set from a bank
+       conflict count over the workload with the drain running.
+     - planned: the field rate goal of ``dser3`` (one hold cycle in a
+       scalar message fails it) in test=workload, and test=backpressure of
+       ``dser3``.
+   * - D5
+     - The plan called the enum bench locked, and its kind cases sit only
+       in lanes 0 and 1.
+     - minor
+     - The enum bench stays the project's own. It reads the lane count
+       from ``ID`` and places its kind cases in every lane.
+     - planned: the enum bench runs with three lanes, kind 6 rejected and
+       accepted in lane 2.
+
+The floorplan of ``dser3`` is reviewed before its first layout by one
+reviewer who had no part in it and is given only the requirements and that
+floorplan: the macro places, the pin channels, the distance from each
+descriptor channel to the decoder, the aligner's area and the route of the
+window. Its findings are added to this section in the same form.
