@@ -14,43 +14,61 @@ register port loads the tables, sets up the destination ring and starts the
 memory test. The RPC offload chip carries eight instances, one for each
 receive queue group.
 
-The block is flat, in ASAP7, with 16 SRAM macros and an estimated 50,000
-standard cells. The data path runs on the core clock ``clk`` at 850 MHz. The
-register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``. The
-ports are listed in Dunbarton-DSER Interface, section 1.
+The block is flat, in ASAP7. The data path runs on the core clock ``clk``.
+The register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``.
+The ports are listed in Dunbarton-DSER Interface, section 1.
 
-The top parameter ``DECODE_LANES`` sets the number of decode lanes. Two lanes
-are built and tested, and the descriptor banks, the field rate and its goal
-follow from that number. Three lanes would need a three-beat window, a
-three-step recurrence and 18 macros, and are taken only with a new window, a
-new floorplan and a new review. If the first synthesis is far from the planned
-cell count, the planned size is corrected and the logic is neither padded nor
+The top parameter ``DECODE_LANES`` sets the number of decode lanes, and takes
+2 or 3. Any other value stops elaboration. Each lane decodes one scalar field a
+cycle and reads its own 512-entry copy of the descriptor table, held in two
+256x64 macros. The block therefore holds 16 macros with two lanes and 18 with
+three.
+The window, the next-field recurrence and the memory test follow the lane
+count (sections 2.2 and 8), and the decoded function is the same for both.
+The top module is ``dser`` at every lane count, with the same ports, clocks,
+resets and modes.
+
+One RTL builds the three levels listed below. Each level's design description
+sets the lane count through the macro ``DSER_DECODE_LANES``, because a
+testbench may not override a parameter of the top.
+
+=========== ======================== ====== =========== ======= =========================
+Level       Configuration            Lanes  Core clock  Macros  Outline
+=========== ======================== ====== =========== ======= =========================
+dser        signoff/dser.toml        2      850 MHz     16      frozen (section 9.1.1)
+dser_1ghz   signoff/dser_1ghz.toml   2      1 GHz       16      the same
+dser3       signoff/dser3.toml       3      850 MHz     18      set at its RTL freeze
+                                                                (section 9.4)
+=========== ======================== ====== =========== ======= =========================
+
+The 1 GHz level is described in Dunbarton-DSER 1 GHz Speed Grade. Unless a
+section says otherwise, figures of this document are those of the 850 MHz
+two-lane level.
+
+The planned size was 50,000 cells with two lanes. The first synthesis gave
+62,670 cells, and the netlist at RTL freeze 63,030. The difference is not in
+the lanes. The written-word map (2,048 flops, one for each arena word) and the
+four-entry queues in front of the eight arena banks account for most of it,
+so the planned size was corrected and the design was not changed. The
+three-lane estimate is 72,000 cells. If a first synthesis is far from its
+estimate, the planned size is corrected and the logic is neither padded nor
 cut.
-
-The lane count is fixed at two by the macro set. Each lane reads its own
-512-entry copy of the descriptor table, held in two 256x64 macros, so the two
-lanes take four of the 16 macros. A third lane would add two more, and only
-two lanes keep the specified set of 16. The first synthesis with two lanes
-gave 62,670 cells, and the netlist at RTL freeze 63,030, against the estimate
-of 50,000. The difference is not in the lanes. The written-word map (2,048
-flops, one for each arena word) and the four-entry queues in front of the
-eight arena banks account for most of it, so the planned size was corrected
-and the design was not changed.
 
 1.1 Units
 ---------
 
 The units are listed below in data-flow order with their instance names and
-planned sizes.
+planned sizes with two lanes.
 
 =================== ================ ============================================ =========
 Module              Instance         Function                                     Cells
 =================== ================ ============================================ =========
 ingress_aligner     u_ingress        skid buffer, byte buffer control, message    8,500
                                      queue, terminator and wire-type marks,
-                                     field lengths, 64-byte window
-field_decoder       u_decoder        next-field recurrence, two decode_lane       18,000
-                                     copies (u_lane0, u_lane1), LEN handling
+                                     field lengths and field ends, window
+field_decoder       u_decoder        next-field recurrence, one decode_lane       18,000
+                                     copy a lane (u_lane0, u_lane1, and u_lane2
+                                     with three lanes), LEN handling
 descriptor_lookup   u_lookup         hash, two-way compare, type table read       3,000
 frame_stack         u_frames         push, pop, top-of-stack registers            1,500
 arena_writer        u_arena          bump allocator, bank write queues, string    11,000
@@ -68,23 +86,26 @@ wrappers            u_reset_core,    SRAM test multiplexers, clock gates,       
 1.2 Memories
 ------------
 
-The 16 macros are listed below. Each macro has its pins on one vertical edge
-(M4) and a one-cycle read latency.
+The macros are listed below, 16 with two lanes and 18 with three. Each macro
+has its pins on one vertical edge (M4) and a one-cycle read latency.
 
 ============== ====================================== ================= ======= =============
 Group          Instances                              Macro             Count   Size (um)
 ============== ====================================== ================= ======= =============
 byte buffer    u_buffer_bank0, u_buffer_bank1         fakeram7_64x256   2       33.25 x 46.8
 type table     u_type_table                           fakeram7_128x64   1       16.72 x 21.6
-descriptors    u_descriptor_l0w0, u_descriptor_l0w1,  fakeram_256x64    4       16.72 x 42.0
-               u_descriptor_l1w0, u_descriptor_l1w1
+descriptors    u_descriptor_l0w0, u_descriptor_l0w1,  fakeram_256x64    4 or 6  16.72 x 42.0
+               u_descriptor_l1w0, u_descriptor_l1w1,
+               and with three lanes
+               u_descriptor_l2w0, u_descriptor_l2w1
 frame stack    u_frame_ram                            fakeram_32x46     1       6.08 x 11.2
 arena          u_arena_bank0 to u_arena_bank7         fakeram_256x64    8       16.72 x 42.0
 ============== ====================================== ================= ======= =============
 
 The byte buffer holds 4 KB of beats, interleaved between the two banks by beat
 parity. The descriptor banks hold one copy of the descriptor table for each
-lane, one bank for each way. Arena bank k holds bytes 8k to 8k+7 of each
+lane, one bank for each way, so ``u_descriptor_lKwW`` is way ``W`` of lane
+``K``. Arena bank k holds bytes 8k to 8k+7 of each
 64-byte arena row.
 
 2 Normal operation
@@ -102,30 +123,57 @@ holds the root type, the end beat and its byte count for up to 16 messages.
 ``in_ready`` is low while the queue or the buffer is full and while
 ``CTRL.enable`` is clear.
 
-The aligner marks varint terminators and wire types. For each byte position of
-a 64-byte window (two beats) it precomputes the length of a scalar field or
-LEN header starting there, with a flag for a LEN field, an invalid wire type,
-a varint over 10 bytes and an invalid tag. A third beat is held ahead, so that
-the lengths are ready when the window advances by one beat.
+The aligner marks varint terminators and wire types. For each byte position
+``q`` of the window it precomputes the length of a scalar field or LEN header
+starting there, with a flag for a LEN field, an invalid wire type, a varint
+over 10 bytes and an invalid tag. The end of that field, ``end[q] = q +
+len[q]``, is the window position after its last byte. The window is two beats
+(64 bytes) with two lanes and three beats (96 bytes) with three. One more beat
+is held ahead, so that the lengths are ready when the window advances by one
+beat.
 
 2.2 Field decoding
 ------------------
 
-The decoder keeps the position ``p`` of the next field in the window and
-closes the next-field recurrence in one cycle as two lookups and two six-bit
-adds (``q = p + len[p]``, then ``q + len[q]``). Each lane takes one field a
-cycle, which gives two scalar fields a cycle. Because of the field length
-bound (section 3.1), two fields starting in the first beat end within bytes 0
-to 61 of the window. The frame end is held relative to the window, and the
-second lane (``u_lane1``) stops at a frame end. Tag extraction, value decoding
-(varint, zigzag, fixed32, fixed64), hashing, descriptor reads and arena writes
-follow in later pipeline stages and never feed back into the recurrence.
+The decoder keeps the position ``p`` of the next field in the window. Lane 0
+decodes the field at ``p``, and lane ``k`` decodes the field after that of
+lane ``k-1`` in the same cycle. A LEN field, a frame end or the message end
+stops the lanes after it, which then decode nothing in that cycle. The frame
+end is held relative to the window, so each lane's check is a compare against
+a position. Tag extraction, value decoding (varint, zigzag, fixed32,
+fixed64), hashing, descriptor reads and arena writes follow in later pipeline
+stages and never feed back into the recurrence. The window advances by at most
+one beat a cycle.
 
-A LEN field also stops the second lane. Its tag and length are decoded in the
-first cycle and the descriptor is read in the second. In the third cycle the
-descriptor is compared and acted on, and a nested type reads the type table.
-The next field is decoded in the fourth cycle. A string is copied at 32 bytes
-a cycle from the window into whole arena words.
+With two lanes the recurrence closes in one cycle as two lookups and two
+adds. Lane 1 decodes at ``end[p]``, and the next position is
+``end[end[p]]``. The position stays within the first beat, and because of the
+field length bound (section 3.1) the next position is at most 61.
+
+With three lanes the aligner also computes, one stage ahead and for every
+position of the window, the end of the second field from there,
+``end2[q] = end[end[q]]``. The lanes decode at ``p``, ``end[p]`` and
+``end2[p]``, and the next position is ``end[end2[p]]``, so the recurrence
+stays two chained lookups. Three fields can take more than a beat, so the
+window rule is as follows:
+
+* the position ``p`` may run to byte 63 of the window;
+* a lane whose field would end past byte 95 (``end`` above 95) waits for the
+  next cycle.
+
+The next position is therefore at most 95 and, after a one-beat advance, at
+most 63. Because a field is at most 15 bytes, the ``end`` of lanes 0 and 1 is
+at most 93 from any allowed position, and only lane 2 can wait. Three fields of the
+workload take about 24 bytes on average, and 5 of its 1,056 three-field
+cycles take 33, so the position passes byte 31 after an advance in those
+cycles and a wait is rare. For example, three 11-byte fields from byte 31 end
+at byte 64, and the next cycle starts at byte 32 after the advance.
+
+A LEN field's tag and length are decoded in the first cycle and the descriptor
+is read in the second. In the third cycle the descriptor is compared and acted
+on, and a nested type reads the type table. The next field is decoded in the
+fourth cycle. A string is copied at 32 bytes a cycle from the window into
+whole arena words.
 
 2.3 Lookup and frames
 ---------------------
@@ -148,10 +196,15 @@ still queued for writing is served from the write queue.
 -------------------
 
 The arena writer bump-allocates the objects and string copies of each message
-in the arena ring (section 3.8). It takes up to four word writes a cycle, at
-most two to one bank, through a four-entry queue for each bank. The macros have
-no write mask, and each arena write is a whole 64-bit word. A written-word map
-with one flop for each arena word records the words that fields wrote.
+in the arena ring (section 3.8). With two lanes it takes up to four word writes
+a cycle, at most two to one bank, through a four-entry queue for each bank.
+With three lanes, three slot writes and the presence update can come in one
+cycle, and more often to one bank. Its write steering and queue depth are then
+set from a count of bank conflicts over the workload with the drain running,
+because a single hold cycle in a 64-field message misses the field rate goal
+(section 13). The macros have no write mask, and each arena write is a whole
+64-bit word. A written-word map with one flop for each arena word records the
+words that fields wrote.
 
 A message is drained only after it has finished, while later messages are
 decoded. Decode writes win a bank over the drain. The drain reads each bank of
@@ -176,7 +229,7 @@ synchronizer and the address and data held stable. A ``CTRL`` write loads
 both ``CTRL.enable``, which starts and stops ingress, and ``CTRL.enum_kind``,
 which selects how kind 6 is decoded (section 3.4). Tables are accessed only
 while ingress is stopped and the decoder is idle (Dunbarton-DSER Interface,
-section 3.1). A descriptor write goes to the copies of both lanes.
+section 3.1). A descriptor write goes to the copies of every lane.
 
 3 Data formats
 ==============
@@ -276,7 +329,7 @@ is the child object size in bytes.
 
 Kind 6 holds the enum fields of a schema, which schema compilers map to that
 kind. While ``CTRL.enum_kind`` is set, a kind 6 field is decoded and stored
-exactly as kind 0. The decoded 64-bit varint value is written to its slot
+exactly as kind 0, in whichever lane decodes it. The decoded 64-bit varint value is written to its slot
 without zigzag decoding, and its presence bit is set. Wire types 1, 2 and 5
 give error 7 on kind 6, as they do on kind 0. While the bit is clear, kind 6
 gives error 7 on every wire type. Kind 7 is reserved and gives error 7 on
@@ -286,9 +339,6 @@ The decoder reads ``CTRL.enum_kind`` in the compare stage of each field, so a
 change of the bit while messages are queued or in decode takes effect between
 two fields. The outcomes for those messages are given in Dunbarton-DSER
 Interface, section 5.
-
-Kind 6 as an enum and ``CTRL.enum_kind`` are new in release 3.2. Release 3.1
-treats kind 6 as reserved.
 
 3.5 Frame entry
 ---------------
@@ -392,7 +442,7 @@ access rules are given in Dunbarton-DSER Interface, section 3.
 ================ ==================== ======= ============ ===============================
 Address          Register             Access  Reset        Content
 ================ ==================== ======= ============ ===============================
-0x0000           ID                   RO      0x4453_0002  block code, lane count
+0x0000           ID                   RO      0x4453_000L  block code, lane count L
 0x0001           CTRL                 RW      0x0000_0000  enable, memory test start,
                                                            enum kind
 0x0002           STATUS               RO      0x0000_000F  idle and empty flags, memory
@@ -418,8 +468,10 @@ Address          Register             Access  Reset        Content
 ================ ==================== ======= ============ ===============================
 
 Table contents are held in the SRAM macros and are undefined at power-up.
-``CTRL`` bit 2 (``enum_kind``, RW, 0 after ``rst_n``) is new in release 3.2.
-The other registers, ``ID`` included, read as in release 3.1.
+``ID`` reads 0x4453_0002 with two lanes and 0x4453_0003 with three.
+``MBIST_FAIL`` has one bit for each macro, [15:0] with two lanes and [17:0]
+with three (section 8). ``CTRL`` bit 2 (``enum_kind``) was added in release
+3.2 by a metal-only change and has been part of the RTL since release 4.0.
 
 5 Errors
 ========
@@ -617,8 +669,8 @@ whether the start is accepted or refused. The exact conditions, and the
 accesses refused while the test runs, are given in Dunbarton-DSER Interface,
 section 3.1.
 
-The test runs March C- on all 16 macros at once, at speed, with one address
-sequence over 0 to 255. A macro takes part only at the addresses below its
+The test runs March C- on all macros at once (16 with two lanes, 18 with
+three), at speed, with one address sequence over 0 to 255. A macro takes part only at the addresses below its
 depth. The elements are listed below. Data words are all zeros or all ones.
 
 ======== ============ ==============
@@ -633,10 +685,13 @@ Element  Order        Operations
 ======== ============ ==============
 
 Ten operations a word over 256 addresses take 2,560 cycles. With its start and
-finish a test lasts about 2,600 cycles, against the goal of section 13.
+finish a test lasts about 2,600 cycles at either lane count, against the goal
+of section 13.
 ``MBIST_CYCLES`` holds the measured length. Each macro has a sticky fail bit
-in ``MBIST_FAIL``, cleared at the start, in the order listed below. Done and
-pass (no fail bit set) are read in ``STATUS``.
+in ``MBIST_FAIL``, cleared at the start, in the order listed below. The field
+is [15:0] with two lanes and [17:0] with three, so the bits of the two-lane
+macros keep their places. Done and pass (no fail bit set) are read in
+``STATUS``.
 
 ======== ==================================================
 Bits     Macro
@@ -647,6 +702,7 @@ Bits     Macro
 5, 6     descriptors, lane 1, way 0 and way 1
 7        frame stack
 8 to 15  arena bank 0 to bank 7
+16, 17   descriptors, lane 2, way 0 and way 1 (three lanes)
 ======== ==================================================
 
 Because the test leaves the macro contents undefined, the tables must be
@@ -654,6 +710,10 @@ loaded again after it.
 
 9 Floorplan
 ===========
+
+The two-lane levels share the floorplan of sections 9.1 to 9.3. The
+three-lane derivative has an outline and an upper leg of its own (section
+9.4) and keeps the rest.
 
 9.1 Outline
 -----------
@@ -772,6 +832,64 @@ um, so they are registered near the decoder and again beside each bank pair.
 Halos and soft blockages keep logic out of the macro channels, except for the
 pin channels.
 
+9.4 Three-lane floorplan
+------------------------
+
+The outline of ``dser3`` is an L of the same form, with a 1.6:1 bounding box
+and the scheduler's corner of 40% of the width and 45% of the height. It is
+set from a starting utilization of 53% at the derivative's own RTL freeze and
+does not grow after that. The area at that freeze is held as the
+``die_area_um2`` goal of ``signoff/dser3.toml``. The two more 256x64 macros
+bring the macro area to 13,372.8 um2, as listed below.
+
+=================== ======= ================= ==============
+Macro               Count   Area each (um2)   Total (um2)
+=================== ======= ================= ==============
+fakeram7_64x256     2       1,556.1           3,112.2
+fakeram7_128x64     1       361.2             361.2
+fakeram_256x64      14      702.2             9,831.4
+fakeram_32x46       1       68.1              68.1
+all macros          18                        13,372.8
+=================== ======= ================= ==============
+
+With the estimate of about 10,000 um2 of cells, the outline is derived as in
+section 9.1.
+
+1. The L area is (10,000 + 13,373) / 0.53 = 44,100 um2.
+2. The box area is 44,100 / 0.82 = 53,780 um2.
+3. H = sqrt(53,780 / 1.6) = 183.3 um and W = 293.3 um.
+
+The lower leg is then 293.3 x 100.8 um and the upper leg 176.0 x 82.5 um. A
+descriptor pair with its 14 um pin channel is 47.44 um wide, so byte buffer
+bank 1, three pairs and the type table would need about 198 um of the top
+edge with their halos, and two rows of banks (86 um with a halo) do not fit
+the leg's height. The first placement of the upper leg is therefore as listed
+below. The lower leg keeps the placement of section 9.3.
+
+==================== ===========================================================
+Object               Place
+==================== ===========================================================
+byte buffer bank 1   upper left corner, MY, pins east
+descriptor banks     lanes 0 and 1 in facing pairs along the top edge, which
+                     with bank 1 and the type table takes about 151 um
+lane 2 descriptors   a facing pair under the lane 0 pair, about y 97 to 139
+field decoder        east of the lane 2 pair, about x 84 to 160 and y 60 to
+                     139
+type table, frames   upper leg next to the notch, beside the register port
+==================== ===========================================================
+
+Every descriptor pin channel is then within about 20 um of the decoder. The
+768-bit window runs from the aligner past the lane 2 pair to the decoder, so
+the aligner's remaining area and the window's route are checked on a
+placement before the outline is set. The floorplan is reviewed before the
+first layout (Dunbarton-DSER Design Review, section 9).
+
+The pins keep their edges and their order (section 9.2), with edge lengths and
+pitches that follow the outline. Scan is 32 chains balanced within 10 flops,
+each in one leg. The grid, the drop limit, the SLVT share, the routing layers,
+the port budgets, the macro clock gates and the spares are those of the 850
+MHz two-lane level.
+
 10 Clocking and timing
 ======================
 
@@ -845,7 +963,8 @@ load.
 ========
 
 Macro power is counted as 3 mW for each 64x256 or 256x64 macro and 2 mW for
-each smaller one. That is 14 x 3 + 2 x 2 = 46 mW. The logic adds an estimated
+each smaller one. That is 14 x 3 + 2 x 2 = 46 mW with two lanes, and 16 x 3 +
+2 x 2 = 52 mW with three. With two lanes the logic adds an estimated
 30 to 50 mW, for a block total of about 76 to 96 mW. Over the L of 36,355 um2
 this is 2.1 to 2.6 W/mm2. At that density the grid is sized from the drop
 analysis and not left at stock settings. These figures are estimates until the
@@ -856,7 +975,9 @@ The power of the workload run, as sign-off measures it at TT, must stay within
 the 101.7 and 111.2 mW of release 2.0. The macro views charge their clock pins
 on every edge, enabled or not, and the workload accesses each macro in about
 one cycle in ten, so the macro clock gates of section 10.1 carry most of the
-cut. Dunbarton-DSER Power gives the figures.
+cut. The three-lane level has no power goal of its own, and its workload power
+is reported beside that of the 850 MHz two-lane level, by power group.
+Dunbarton-DSER Power gives the figures.
 
 The grid has M1 and M2 rails, M5 and M6 straps, M7 straps where signals allow,
 and an M8 and M9 mesh, with the block's power pins on M9 over the whole L. The
@@ -912,10 +1033,10 @@ strings of 1,024 bytes.
      - Fields decoded in the scalar-only messages, over the cycles from the
        first to the last field decode of each of those messages, inclusive and
        summed.
-     - at least 1.0 for each decode lane
+     - at least 1.0 a lane with two lanes, at least 0.969 a lane with three
    * - ``decode_lanes``
-     - ``DECODE_LANES`` (2)
-     - none
+     - ``DECODE_LANES`` (2 or 3)
+     - 3 at the three-lane level
    * - ``string_bytes_per_cycle``
      - String bytes copied in the 1,024-byte strings, over the cycles from the
        first to the last copy cycle of each string, inclusive and summed.
@@ -925,9 +1046,11 @@ strings of 1,024 bytes.
      - at most 8,000
 
 A field decode cycle is the cycle in which a lane takes the field from the
-window. All stalls inside a message or a string count against the figure. With
-two lanes the goal leaves no stall cycle in a 64-field message, and a
-1,024-byte string must be copied in 32 cycles. The cycles between messages
+window. All stalls inside a message or a string count against the figure. The
+field rate is two fields a cycle with two lanes and three with three. A
+64-field message then takes 32 or 22 cycles, which gives 1.0 or 64/66 =
+0.970 a lane, so neither goal leaves a stall cycle in a 64-field message. A
+1,024-byte string must be copied in 32 cycles at either lane count. The cycles between messages
 (``PERF_GAP_CYCLES`` over the gaps, as ``message_gap_cycles``) and the
 overhead of a LEN field (``PERF_LEN_CYCLES`` over the LEN fields, as
 ``len_overhead_cycles``) are printed as figures of their own, with no goal.
