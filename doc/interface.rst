@@ -8,7 +8,9 @@ Dunbarton-DSER Interface
 The block has five interfaces. Each port is registered at the block edge, and
 each ready input feeds a two-entry skid buffer. Byte ``k`` of a 256-bit bus is
 bits ``8k+7`` to ``8k``. The edges are those of the L outline described in
-Dunbarton-DSER Block Specification, section 9.
+Dunbarton-DSER Block Specification, section 9. The ports, handshakes and
+results are the same at both lane counts (``DECODE_LANES`` 2 or 3), and
+section 3.4 lists what the lane count changes.
 
 1.1 Ingress
 -----------
@@ -90,7 +92,7 @@ bottom edge.
 ============ ===== ====== ================ ====== ===================================
 Port         Dir   Width  Clock            Edge   Meaning
 ============ ===== ====== ================ ====== ===================================
-clk          in    1      none             bottom core clock, 850 MHz
+clk          in    1      none             bottom core clock, 850 MHz or 1 GHz
 rst_n        in    1      async            bottom core reset, active low
 scan_in      in    32     shift clocks     bottom scan chain inputs
 scan_out     out   32     shift clocks     bottom scan chain outputs
@@ -219,7 +221,7 @@ and ignore writes.
 Register           Bits     Field              Access  Meaning
 ================== ======== ================== ======= ================================================
 ID                 [31:4]   code               RO      block code
-ID                 [3:0]    lanes              RO      ``DECODE_LANES``
+ID                 [3:0]    lanes              RO      ``DECODE_LANES``, 2 or 3
 CTRL               [0]      enable             RW      1 lets ingress take beats
 CTRL               [1]      mbist_start        W       1 starts the memory test, reads 0
 CTRL               [2]      enum_kind          RW      1 decodes descriptor kind 6 as kind 0
@@ -238,7 +240,7 @@ ERROR              [0]      access_refused     RW1C    a table access, ``CTRL`` 
                                                        was refused
 ERROR              [1]      ring_refused       RW1C    a ``DEST_`` write was refused
 MBIST_FAIL         [15:0]   fail               RO      sticky fail bit of each macro, cleared at
-                                                       the start
+                                                       the start, [17:0] with three lanes
 MBIST_CYCLES       [15:0]   cycles             RO      ``clk`` cycles of the last test, start to done,
                                                        bits [31:16] read 0
 DEST_BASE          [31:5]   base               RW      ring base address, bits [4:0] read 0
@@ -264,9 +266,8 @@ PERF_CLEAR         [31:0]   any                W       a write clears all ``PERF
 ================== ======== ================== ======= ================================================
 
 The order of the ``MBIST_FAIL`` bits is given in Dunbarton-DSER Block
-Specification, section 8. ``CTRL.enum_kind`` is new in release 3.2. It is 0
-after ``rst_n``, is kept through ``reg_rst_n`` alone and reads back as
-written. In release 3.1 the bit reads 0 and ignores writes.
+Specification, section 8. ``CTRL.enum_kind`` is 0 after ``rst_n``, is kept
+through ``reg_rst_n`` alone and reads back as written.
 
 3.3 Table entries
 -----------------
@@ -284,8 +285,30 @@ the low half of the entry and loads its high half into the staging register. A
 read of a hi address returns the staging register. So an entry is written hi
 first, then lo, and read lo first, then hi. Only lo accesses are table
 accesses in the sense of the refusal rules, and hi accesses are always served.
-A descriptor write goes to the copies of both lanes, and a read returns the
-copy of lane 0.
+A descriptor write goes to the copy of every lane, and a read returns the copy
+of lane 0.
+
+3.4 Lane count
+--------------
+
+The lane count changes only the values listed below. Every other register,
+field and rule is the same at both lane counts, ``CTRL.enum_kind`` included,
+which acts on kind 6 in every lane.
+
+=========================== ================== =========================
+Item                        Two lanes          Three lanes
+=========================== ================== =========================
+``ID``                      0x4453_0002        0x4453_0003
+``MBIST_FAIL`` field        [15:0], 16 macros  [17:0], 18 macros
+Bits 16 and 17              read 0             ``u_descriptor_l2w0``,
+                                               ``u_descriptor_l2w1``
+Scalar fields a cycle       2                  3
+=========================== ================== =========================
+
+The field rate is that of sustained scalar traffic, defined in Dunbarton-DSER
+Block Specification, section 13. The lane count changes no write beat and no
+completion, neither their order nor their content. The cycle counts of the
+``PERF_`` registers follow the rate.
 
 4 Results
 =========
