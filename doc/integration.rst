@@ -9,10 +9,28 @@ Dunbarton-DSER is a flat ASAP7 block with an L-shaped outline. The RPC offload
 chip places eight instances, one for each receive queue group, each beside its
 RPC scheduler, which takes the notch of the L. The function, formats and
 budgets are given in Dunbarton-DSER Block Specification, and the ports,
-registers and results in Dunbarton-DSER Interface. The figures in these notes
-are those of the 850 MHz grade at release 3.1, built and signed off from a
-clean checkout of commit 1875822 (run 43), with its views written on the same
-checkout. Section 9 gives the 1 GHz grade.
+registers and results in Dunbarton-DSER Interface.
+
+The block is delivered at the three levels listed below, built from one RTL.
+The levels have the same ports, pin order, clock and reset pins, modes and
+register map. They differ in the core clock and in the number of decode lanes
+(``DECODE_LANES``), which sets the descriptor macros, the value of ``ID``,
+the width of ``MBIST_FAIL`` and the field rate.
+
+=========== ====== ========== ======= ============ ============ ============ ====================
+Level       Lanes  Core clock Macros  ID           MBIST_FAIL   Fields a     Outline
+                                                                cycle
+=========== ====== ========== ======= ============ ============ ============ ====================
+dser        2      850 MHz    16      0x4453_0002  [15:0]       2            275.616 x 172.260 um
+dser_1ghz   2      1 GHz      16      0x4453_0002  [15:0]       2            the same
+dser3       3      850 MHz    18      0x4453_0003  [17:0]       3            set at its RTL freeze
+=========== ====== ========== ======= ============ ============ ============ ====================
+
+The figures in these notes are those of the 850 MHz grade at release 3.1,
+built and signed off from a clean checkout of commit 1875822 (run 43), with
+its views written on the same checkout. Section 9 gives the 1 GHz grade and
+the three-lane derivative. These notes give no measured figure of ``dser3``,
+whose layout has not been signed off.
 
 2 Clocks and resets
 ===================
@@ -143,7 +161,7 @@ order of every chain to ``scan_chains.txt`` beside its databases.
 Scan shift is set with ``test_mode`` and ``scan_en`` at 1, and both clocks
 are driven from one 100 MHz waveform. ``test_mode`` bypasses the reset
 synchronizers with the reset pins, which the tester holds inactive while it
-shifts. ``scan_en`` also opens every clock gate, those of the 16 macros
+shifts. ``scan_en`` also opens every clock gate, those of the macros
 included, and has its own buffer tree. The macros are therefore clocked in
 every shift cycle with the chip enables that the scan flops happen to hold,
 so their contents are not kept across scan.
@@ -151,23 +169,50 @@ so their contents are not kept across scan.
 5.2 Memory test
 ---------------
 
-The memory test runs March C- on all 16 macros at speed in about 2,600
-``clk`` cycles. It is started and read through the register port in the same
-way in the system and in production test, with ``test_mode`` and ``scan_en``
-at 0. Each macro's clock gate opens with the test's chip enable, so the test
+The memory test runs March C- on all macros at once (16 at the two-lane
+levels, 18 at ``dser3``) at speed, in about 2,600 ``clk`` cycles. It is
+started and read through the register port in the same way in the system and
+in production test, with ``test_mode`` and ``scan_en`` at 0. Each macro's clock gate opens with the test's chip enable, so the test
 clocks each macro through its gate at speed, as traffic does. The sequence, the results and the reload of the tables afterwards are
 given in Dunbarton-DSER Memory Test.
 
-6 Table loading
-===============
+6 Control and table loading
+===========================
 
-The tables are held in SRAM and are undefined at power-up and after a memory
-test. All entries must then be written. Steps 1 and 6 write bit 2 of
-``CTRL`` as it stands, because every write that stops or starts ingress also
-loads ``CTRL.enum_kind`` (section 11.1). A stop with 0 would clear the bit
+6.1 Control register
+--------------------
+
+``CTRL`` starts and stops ingress, starts the memory test and selects how
+descriptor kind 6 is decoded. Schema compilers give kind 6 to enum fields.
+With ``enum_kind`` set, kind 6 is decoded on wire type 0 and stored exactly as
+kind 0, in every lane (Dunbarton-DSER Block Specification, section 3.4). With
+it clear, every kind 6 field ends its message with error 7. The bits are
+listed below.
+
+=============== ===== =============== ====== ======= =====================================
+Register        Bit   Field           Access Reset   Effect
+=============== ===== =============== ====== ======= =====================================
+CTRL (0x0001)   0     enable          RW     0       1 lets ingress take beats
+CTRL (0x0001)   1     mbist_start     W      0       1 starts the memory test, reads 0
+CTRL (0x0001)   2     enum_kind       RW     0       1 decodes kind 6 as kind 0 on wire
+                                                     type 0, 0 keeps kind 6 as error 7
+=============== ===== =============== ====== ======= =====================================
+
+``enum_kind`` is cleared by ``rst_n`` and kept by ``reg_rst_n`` alone. It is
+loaded by exactly the ``CTRL`` writes that load ``enable``, and a refused
+write or a memory test start leaves it as it is. Software that uses kind 6
+therefore writes bit 2 as it stands with every stop and start of ingress,
+stopping with 0x4 and starting with 0x5. A stop with 0 would clear the bit
 while the messages accepted before the stop are still decoded, and their enum
 fields would end them with error 7 (Dunbarton-DSER Interface, section 5).
-Tables are loaded with this sequence:
+
+6.2 Table loading
+-----------------
+
+The tables are held in SRAM and are undefined at power-up and after a memory
+test. All entries must then be written, and a descriptor write goes to the
+copy of every lane. Steps 1 and 6 write bit 2 of ``CTRL`` as it stands
+(section 6.1). Tables are loaded with this sequence:
 
 1. Stop the DMA engine at a message boundary, write ``CTRL`` with 0x4 (0 when
    kind 6 is not in use) and clear ``ERROR`` by writing 3.
@@ -197,8 +242,8 @@ handed out.
 7.1 Outline
 -----------
 
-The outline is the L frozen at RTL freeze (Dunbarton-DSER Block
-Specification, section 9.1.1). Its bounding box is 275.616 x 172.260 um, and
+The outline of the two-lane levels is the L frozen at RTL freeze
+(Dunbarton-DSER Block Specification, section 9.1.1). Its bounding box is 275.616 x 172.260 um, and
 the notch is the corner above x 165.348 um and y 94.500 um, 110.268 x 77.760
 um. The block has no cells, wires, grid or obstruction there, and the
 scheduler is placed in it against the two notch edges, where the completion
@@ -294,8 +339,11 @@ the start and end of a test are timed with that view, as at sign-off.
 With the Liberty view alone, the chip times the ports with the external delays
 of section 3.
 
-9 The 1 GHz grade
-=================
+9 Other levels
+==============
+
+9.1 The 1 GHz grade
+-------------------
 
 The 1 GHz grade (Dunbarton-DSER 1 GHz Speed Grade) is the same block with its
 own layout: the same ports on the same edges, the same outline, modes, scan
@@ -312,6 +360,31 @@ check.
 
 The 1 GHz grade is signed off from release 2.1 on (Dunbarton-DSER 1 GHz
 Speed Grade, section 7).
+
+9.2 The three-lane derivative
+-----------------------------
+
+``dser3`` is the block with three decode lanes, for chips whose queue groups
+need three scalar fields a cycle. It runs at 850 MHz with the clocks, modes,
+port budgets, reset lengths and scan structure of the 850 MHz grade, and the
+same ports on the same edges in the same order. Software tells it from the
+two-lane levels by ``ID`` (0x4453_0003, lane count in bits [3:0]). The
+register map and the table load are unchanged, and a descriptor write goes to
+all three copies.
+
+The third lane adds a 512-entry copy of the descriptor table in two 256x64
+macros, ``u_descriptor_l2w0`` and ``u_descriptor_l2w1``, so the block holds 18
+macros. The memory test runs on all 18 at once in about 2,600 cycles, and
+their fail bits are ``MBIST_FAIL[17:0]``, with bits 16 and 17 for the lane 2
+macros (Dunbarton-DSER Memory Test, section 3). Because the macro power counts
+3 mW for each of the two new macros, the block's macro figure is 52 mW
+against 46 mW.
+
+Its outline is an L of the same form, set from its own area at its RTL freeze
+and larger than that of the two-lane levels (Dunbarton-DSER Block
+Specification, section 9.4), so the chip reserves a larger slot for it, with
+the scheduler again in the notch. ``make views LEVEL=dser3`` writes its views
+to ``build/views3/`` in the forms of section 8.
 
 10 Metal-only changes
 =====================
@@ -463,26 +536,11 @@ the reference, before they were pointed at the RTL of release 3.2.
 11.1 Register change
 --------------------
 
-Release 3.2 adds one control bit, made by a metal-only change on the release
-3.1 layouts of both grades. Descriptor kind 6, which schema compilers give to
-enum fields, was reserved in release 3.1 and ended every such field with error
-7. With the new bit set, kind 6 is decoded on wire type 0 and stored exactly
-as kind 0 (Dunbarton-DSER Block Specification, section 3.4). The change is
-listed below.
-
-=============== ===== =============== ====== ======= =====================================
-Register        Bit   Field           Access Reset   Effect
-=============== ===== =============== ====== ======= =====================================
-CTRL (0x0001)   2     enum_kind       RW     0       1 decodes kind 6 as kind 0 on wire
-                                                     type 0, 0 keeps kind 6 as error 7
-=============== ===== =============== ====== ======= =====================================
-
-The bit is cleared by ``rst_n`` and kept by ``reg_rst_n`` alone. It is loaded
-by exactly the ``CTRL`` writes that load ``CTRL.enable``, and a refused write
-or a memory test start leaves it as it is. Software that uses kind 6 therefore
-stops ingress with 0x4 and starts it with 0x5, in the table load of section 6
-and at every other stop and start. The ports, pin order, outline and all
-other registers are as in release 3.1.
+Release 3.2 added ``CTRL.enum_kind`` (section 6.1) by a metal-only change on
+the release 3.1 layouts of both grades, and release 4.0 has it in the RTL. In
+release 3.1 kind 6 was reserved and ended every such field with error 7. The
+ports, pin order, outline and all other registers of release 3.2 are as in
+release 3.1.
 
 11.2 Telling the releases apart
 -------------------------------
@@ -492,6 +550,7 @@ while ingress is stopped (0x4) and reading ``CTRL`` back. Release 3.2 returns
 bit 2 set, and release 3.1 returns it clear because the bit is not
 implemented there. ``ID`` stays 0x4453_0002 in both, because the release 3.1
 testbench, which also signs off release 3.2, checks ``ID`` as a whole word.
+The two-lane levels of release 4.0 read as release 3.2 in every register.
 
 11.3 Changed mask layers
 ------------------------
