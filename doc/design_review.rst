@@ -529,7 +529,8 @@ findings E1 to E8 are listed below in the same form as section 2.
      - Every ``CTRL`` write that loads ``enable`` carries bit 2 as it stands
        (stop with 0x4, start with 0x5). Dunbarton-DSER Interface, section 5,
        gives what a stop with 0x0 does to the messages already accepted, and
-       the table load procedure (Dunbarton-DSER Integration Notes, section 6)
+       the table load procedure (Dunbarton-DSER Integration Notes, section
+       6.2)
        carries the bit.
      - ``tb/dser_enum_tb.sv``, a stop with 0x4 while enum messages are
        queued and the restart with 0x5. The Interface and the table load

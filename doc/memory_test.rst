@@ -5,12 +5,13 @@ Dunbarton-DSER Memory Test
 1 Design
 ========
 
-The memory test controller (``u_mbist``) runs March C- on all 16 SRAM macros
-at once, at the core clock of 850 MHz. It is started and read through the
+The memory test controller (``u_mbist``) runs March C- on all SRAM macros at
+once, at the core clock. The block holds 16 macros with two decode lanes and
+18 with three, where lane 2 adds its own copy of the descriptor table. It is started and read through the
 register port, in the system and in production test alike, with
 ``test_mode`` and ``scan_en`` at 0. Each SRAM wrapper holds a multiplexer in
 front of its macro's enable, write enable, address and write data. The
-controller's select (``u_mbist.running``) switches all 16 multiplexers to the
+controller's select (``u_mbist.running``) switches every multiplexer to the
 test side for the length of the test. The controller drives one address, one
 operation and one data bit to every macro, compares the read data of each
 macro and keeps a sticky fail bit for each.
@@ -72,6 +73,9 @@ compared.
 =============
 
 The fail bits in ``MBIST_FAIL`` map to the macro instances as listed below.
+The field is [15:0] with two lanes and [17:0] with three. The two lane 2
+descriptor macros take bits 16 and 17, so every other macro keeps its bit at
+both lane counts.
 
 ====== ====================== ================= ===============================
 Bit    Instance               Macro             Use
@@ -92,6 +96,8 @@ Bit    Instance               Macro             Use
 13     u_arena_bank5          fakeram_256x64    arena bank 5
 14     u_arena_bank6          fakeram_256x64    arena bank 6
 15     u_arena_bank7          fakeram_256x64    arena bank 7
+16     u_descriptor_l2w0      fakeram_256x64    descriptors, lane 2, way 0
+17     u_descriptor_l2w1      fakeram_256x64    descriptors, lane 2, way 1
 ====== ====================== ================= ===============================
 
 Each instance name is that of the SRAM wrapper in ``dser``. The macro itself
@@ -118,7 +124,8 @@ STATUS        0x0002   [4]      mbist_running     test runs
 STATUS        0x0002   [5]      mbist_done        test finished
 STATUS        0x0002   [6]      mbist_pass        finished with no fail bit set
 ERROR         0x0003   [0]      access_refused    start or access refused, RW1C
-MBIST_FAIL    0x0004   [15:0]   fail              fail bit of each macro
+MBIST_FAIL    0x0004   [17:0]   fail              fail bit of each macro, [15:0]
+                                                    with two lanes
 MBIST_CYCLES  0x0005   [15:0]   cycles            ``clk`` cycles, start to done
 ============= ======== ======== ================= ==============================
 
@@ -142,7 +149,7 @@ section 2.2).
    At 850 MHz the test takes about 3 us.
 7. Read ``STATUS`` bit 6 for pass, ``MBIST_FAIL`` for the failing macros and
    ``MBIST_CYCLES`` for the length.
-8. Load the tables again (Dunbarton-DSER Integration Notes, section 6), then
+8. Load the tables again (Dunbarton-DSER Integration Notes, section 6.2), then
    write ``CTRL`` with 0x0000_0001, or 0x0000_0005 while kind 6 is decoded as
    an enum. The start write of step 4 leaves bit 2 as it was.
 
@@ -224,7 +231,7 @@ The six elements make 2,560 operations, one a cycle. The controller takes
 one more cycle after the start to issue the first operation and two after
 the last to compare its read and set done. ``MBIST_CYCLES`` counts from the
 edge that takes the start to the one that sets done. The measured lengths
-are listed below.
+with two lanes are listed below.
 
 =============================== ================ ===========================
 Design                          MBIST_CYCLES     Run
@@ -237,7 +244,10 @@ Routed netlist (run 12)         2,563            run 20
 
 The limit of the specification is 8,000 cycles for all macros. At 850 MHz the
 test takes 2,563 x 1.176 ns = 3.01 us. The length does not depend on the
-fail bits, and the register polling adds no cycles to the count.
+fail bits, and the register polling adds no cycles to the count. With three
+lanes the two more macros take the same address sequence in parallel, so the
+length does not change. The three-lane length has not been measured. The
+``mbist`` run of ``dser3`` reports it.
 
 6 Clocking and timing
 =====================
@@ -307,10 +317,11 @@ macros' typical views, so it is an estimate.
 The macro models take two plusargs for fault injection. ``+sram_fault=NAME``
 inverts bit 0 of every read of each macro whose instance path contains
 ``NAME`` (an instance name of section 3). ``+sram_fault_sweep_ns=T`` inverts
-it for the macro with fail bit k while the time lies in [(k+1)T, (k+2)T).
+it for the macro with fail bit k while the time lies in [(k+1)T, (k+2)T), for
+k from 0 to 15 with two lanes and to 17 with three.
 
 ``make mbist-gate`` runs the test as in section 4.2 on the routed netlist,
-once with good models and once with a fault in each macro in turn, and
-passes only when each run gives exactly its own fail bit (``MBIST_NETLIST``
+once with good models and once with a fault in each macro in turn (16 or 18
+faulted runs), and passes only when each run gives exactly its own fail bit (``MBIST_NETLIST``
 names another netlist). ``make mbist-gate-bad`` runs it on wrong
 expectations, which it must miss. The results are recorded in run 20.
