@@ -367,7 +367,8 @@ Speed Grade, section 7).
 ``dser3`` is the block with three decode lanes, for chips whose queue groups
 need three scalar fields a cycle. It runs at 850 MHz with the clocks, modes,
 port budgets, reset lengths and scan structure of the 850 MHz grade, and the
-same ports on the same edges in the same order. Software tells it from the
+same ports on the same edges in the same order, at the positions that its own
+pin order listing gives. Software tells it from the
 two-lane levels by ``ID`` (0x4453_0003, lane count in bits [3:0]). The
 register map and the table load are unchanged, and a descriptor write goes to
 all three copies.
