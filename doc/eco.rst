@@ -323,6 +323,12 @@ the release 3.1 layouts of both grades by the gate patches
 ``eco/enum_kind_850mhz.patch`` and ``eco/enum_kind_1ghz.patch``, which use
 spares alone.
 
+From release 4.0 on the change is part of ``rtl/``, and the release 4.0
+layouts are made from that RTL on every layer, base layers included. The RTL patch applies to the release
+3.1 RTL and the gate patches to the release 3.1 layouts, so this section and
+the three patches describe release 3.2 as it is built from its commit
+(f5ce9b5).
+
 10.1 Gate form
 --------------
 
