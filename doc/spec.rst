@@ -157,8 +157,8 @@ position of the window, the end of the second field from there,
 stays two chained lookups. Three fields can take more than a beat, so the
 window rule is as follows:
 
-* the position ``p`` may run to byte 63 of the window;
-* a lane whose field would end past byte 95 (``end`` above 95) waits for the
+* The position ``p`` may run to byte 63 of the window.
+* A lane whose field would end past byte 95 (``end`` above 95) waits for the
   next cycle.
 
 The next position is therefore at most 95 and, after a one-beat advance, at
