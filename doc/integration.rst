@@ -172,9 +172,10 @@ so their contents are not kept across scan.
 The memory test runs March C- on all macros at once (16 at the two-lane
 levels, 18 at ``dser3``) at speed, in about 2,600 ``clk`` cycles. It is
 started and read through the register port in the same way in the system and
-in production test, with ``test_mode`` and ``scan_en`` at 0. Each macro's clock gate opens with the test's chip enable, so the test
-clocks each macro through its gate at speed, as traffic does. The sequence, the results and the reload of the tables afterwards are
-given in Dunbarton-DSER Memory Test.
+in production test, with ``test_mode`` and ``scan_en`` at 0. Each macro's
+clock gate opens with the test's chip enable, so the test clocks each macro
+through its gate at speed, as traffic does. The sequence, the results and the
+reload of the tables afterwards are given in Dunbarton-DSER Memory Test.
 
 6 Control and table loading
 ===========================
@@ -243,11 +244,11 @@ handed out.
 -----------
 
 The outline of the two-lane levels is the L frozen at RTL freeze
-(Dunbarton-DSER Block Specification, section 9.1.1). Its bounding box is 275.616 x 172.260 um, and
-the notch is the corner above x 165.348 um and y 94.500 um, 110.268 x 77.760
-um. The block has no cells, wires, grid or obstruction there, and the
-scheduler is placed in it against the two notch edges, where the completion
-and register ports face it.
+(Dunbarton-DSER Block Specification, section 9.1.1). Its bounding box is
+275.616 x 172.260 um, and the notch is the corner above x 165.348 um and y
+94.500 um, 110.268 x 77.760 um. The block has no cells, wires, grid or
+obstruction there, and the scheduler is placed in it against the two notch
+edges, where the completion and register ports face it.
 
 7.2 Pin order
 -------------
@@ -368,10 +369,9 @@ Speed Grade, section 7).
 need three scalar fields a cycle. It runs at 850 MHz with the clocks, modes,
 port budgets, reset lengths and scan structure of the 850 MHz grade, and the
 same ports on the same edges in the same order, at the positions that its own
-pin order listing gives. Software tells it from the
-two-lane levels by ``ID`` (0x4453_0003, lane count in bits [3:0]). The
-register map and the table load are unchanged, and a descriptor write goes to
-all three copies.
+pin order listing gives. Software tells it from the two-lane levels by ``ID``
+(0x4453_0003, lane count in bits [3:0]). The register map and the table load
+are unchanged, and a descriptor write goes to all three copies.
 
 The third lane adds a 512-entry copy of the descriptor table in two 256x64
 macros, ``u_descriptor_l2w0`` and ``u_descriptor_l2w1``, so the block holds 18
