@@ -45,7 +45,12 @@ lib_args=()
 for library in "${libraries[@]}"; do
     lib_args+=(--lib "$library")
 done
-gatesyn ref --top dser "${lib_args[@]}" --remove-port scan_out --findings "$out/in/findings.txt" \
+# RTL_DEFINES holds the level's macros, such as its lane count.
+define_args=()
+for define in ${RTL_DEFINES:-}; do
+    define_args+=(-D "$define")
+done
+gatesyn ref --top dser "${lib_args[@]}" "${define_args[@]}" --remove-port scan_out --findings "$out/in/findings.txt" \
     -o "$out/in/ref.v" "${sources[@]}" > "$out/ref.log" 2>&1 || { tail -20 "$out/ref.log"; exit 1; }
 
 python3 - "$netlist" "$out/in/net.v" <<'PYTHON'
