@@ -34,6 +34,8 @@
     if (path_has(path, "u_arena_bank5"))     return 13;
     if (path_has(path, "u_arena_bank6"))     return 14;
     if (path_has(path, "u_arena_bank7"))     return 15;
+    if (path_has(path, "u_descriptor_l2w0")) return 16;
+    if (path_has(path, "u_descriptor_l2w1")) return 17;
     return -1;
   endfunction
 

@@ -2,33 +2,39 @@
 // mbist_controller.sv  March C- memory test of all macros
 // ----------------------------------------------------------------------------
 
-module mbist_controller (
-  input  logic                clk,
-  input  logic                rst,
-  input  logic                scan_en,
+module mbist_controller #(
+  parameter int DECODE_LANES = 2
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            scan_en,
 
   // Register file
-  input  logic                start,
-  output logic                running,
-  output logic                done,
-  output logic                pass,
-  output logic [15:0]         fail,
-  output logic [15:0]         cycles,
+  input  logic                            start,
+  output logic                            running,
+  output logic                            done,
+  output logic                            pass,
+  output logic [11+2*DECODE_LANES:0]      fail,
+  output logic [15:0]                     cycles,
 
   // Test side of the wrappers
-  output logic                test_select,
-  output logic [15:0]         test_ce,
-  output logic                test_we,
-  output logic [7:0]          test_addr,
-  output logic                test_data,
+  output logic                            test_select,
+  output logic [11+2*DECODE_LANES:0]      test_ce,
+  output logic                            test_we,
+  output logic [7:0]                      test_addr,
+  output logic                            test_data,
 
-  // Read data, in memory test order
-  input  logic [1:0][255:0]   buffer_rdata,
-  input  logic [63:0]         type_rdata,
-  input  logic [3:0][63:0]    descriptor_rdata,
-  input  logic [45:0]         frame_rdata,
-  input  logic [7:0][63:0]    arena_rdata
+  // Read data
+  input  logic [1:0][255:0]               buffer_rdata,
+  input  logic [63:0]                     type_rdata,
+  input  logic [2*DECODE_LANES-1:0][63:0] descriptor_rdata,
+  input  logic [45:0]                     frame_rdata,
+  input  logic [7:0][63:0]                arena_rdata
 );
+
+  // Lane 2's descriptor macros take bits 16 and 17, after the arena, so that
+  // every bit of the two-lane block keeps its place.
+  localparam int MACROS = 12 + 2 * DECODE_LANES;
 
   // ==========================================================================
   // Clock gate
@@ -49,20 +55,20 @@ module mbist_controller (
 
   // Elements: 0 w0 up, 1 r0 w1 up, 2 r1 w0 up, 3 r0 w1 down, 4 r1 w0 down,
   // 5 r0 down. Phase 0 is an element's first operation.
-  logic        sequencing;
-  logic [2:0]  element;
-  logic [7:0]  address;
-  logic        phase;
+  logic              sequencing;
+  logic [2:0]        element;
+  logic [7:0]        address;
+  logic              phase;
 
-  logic        two_steps;
-  logic        descending;
-  logic        op_write;
-  logic        op_data;
-  logic        element_end;
-  logic        last_op;
-  logic [2:0]  next_element;
-  logic [7:0]  element_start;
-  logic [15:0] in_range;
+  logic              two_steps;
+  logic              descending;
+  logic              op_write;
+  logic              op_data;
+  logic              element_end;
+  logic              last_op;
+  logic [2:0]        next_element;
+  logic [7:0]        element_start;
+  logic [MACROS-1:0] in_range;
 
   assign two_steps   = element != 3'd0 && element != 3'd5;
   assign descending  = element >= 3'd3;
@@ -76,11 +82,11 @@ module mbist_controller (
   assign element_start = next_element >= 3'd3 ? 8'd255 : 8'd0;
 
   // A macro takes part only at the addresses below its depth
-  assign in_range[1:0]  = {2{address[7:6] == 2'd0}};
-  assign in_range[2]    = !address[7];
-  assign in_range[6:3]  = 4'hF;
-  assign in_range[7]    = address[7:5] == 3'd0;
-  assign in_range[15:8] = 8'hFF;
+  assign in_range[1:0]        = {2{address[7:6] == 2'd0}};
+  assign in_range[2]          = !address[7];
+  assign in_range[6:3]        = 4'hF;
+  assign in_range[7]          = address[7:5] == 3'd0;
+  assign in_range[MACROS-1:8] = '1;
 
   always_ff @(posedge gated_clk) begin
     if (rst) begin
@@ -118,12 +124,12 @@ module mbist_controller (
 
   // The macros take an operation one edge after it is registered here, and
   // its read data is compared at the edge after that.
-  logic        read_issued;
-  logic        read_expect;
-  logic        check;
-  logic        check_expect;
-  logic [15:0] check_ce;
-  logic [15:0] mismatch;
+  logic              read_issued;
+  logic              read_expect;
+  logic              check;
+  logic              check_expect;
+  logic [MACROS-1:0] check_ce;
+  logic [MACROS-1:0] mismatch;
 
   assign test_select = running;
 
@@ -139,7 +145,7 @@ module mbist_controller (
       check_expect <= 1'b0;
       check_ce     <= '0;
     end else begin
-      test_ce      <= sequencing ? in_range : 16'd0;
+      test_ce      <= sequencing ? in_range : '0;
       test_we      <= op_write;
       test_addr    <= address;
       test_data    <= op_data;
@@ -167,6 +173,9 @@ module mbist_controller (
     for (int bank = 0; bank < 8; bank++) begin
       mismatch[8 + bank] = check_expect ? !(&arena_rdata[bank]) : |arena_rdata[bank];
     end
+    for (int way = 4; way < 2 * DECODE_LANES; way++) begin
+      mismatch[12 + way] = check_expect ? !(&descriptor_rdata[way]) : |descriptor_rdata[way];
+    end
   end
 
   always_ff @(posedge gated_clk) begin
@@ -192,7 +201,7 @@ module mbist_controller (
       if (!sequencing && !read_issued && !check) begin
         running <= 1'b0;
         done    <= 1'b1;
-        pass    <= fail == 16'd0;
+        pass    <= fail == '0;
       end
     end
   end

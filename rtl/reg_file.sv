@@ -5,65 +5,65 @@
 module reg_file #(
   parameter int DECODE_LANES = 2
 ) (
-  input  logic        clk,
-  input  logic        rst,
+  input  logic                       clk,
+  input  logic                       rst,
 
   // Access from the register port
-  input  logic        core_req,
-  input  logic        core_write,
-  input  logic [15:0] core_addr,
-  input  logic [31:0] core_wdata,
-  output logic        core_ack,
-  output logic [31:0] core_rdata,
+  input  logic                       core_req,
+  input  logic                       core_write,
+  input  logic [15:0]                core_addr,
+  input  logic [31:0]                core_wdata,
+  output logic                       core_ack,
+  output logic [31:0]                core_rdata,
 
   // Control
-  output logic        ctrl_enable,
-  output logic        ctrl_enum_kind,
+  output logic                       ctrl_enable,
+  output logic                       ctrl_enum_kind,
 
   // Table port
-  output logic        tbl_req,
-  output logic        tbl_write,
-  output logic        tbl_sel,
-  output logic [8:0]  tbl_index,
-  output logic [63:0] tbl_wdata,
-  input  logic        tbl_ack,
-  input  logic [63:0] tbl_rdata,
+  output logic                       tbl_req,
+  output logic                       tbl_write,
+  output logic                       tbl_sel,
+  output logic [8:0]                 tbl_index,
+  output logic [63:0]                tbl_wdata,
+  input  logic                       tbl_ack,
+  input  logic [63:0]                tbl_rdata,
 
   // Destination ring
-  output logic        ring_base_write,
-  output logic [31:0] ring_base,
-  output logic [31:0] ring_size,
-  output logic        ring_return,
-  output logic [31:0] ring_return_bytes,
-  input  logic [31:0] ring_space,
-  input  logic [31:0] ring_offset,
-  input  logic        ring_set,
+  output logic                       ring_base_write,
+  output logic [31:0]                ring_base,
+  output logic [31:0]                ring_size,
+  output logic                       ring_return,
+  output logic [31:0]                ring_return_bytes,
+  input  logic [31:0]                ring_space,
+  input  logic [31:0]                ring_offset,
+  input  logic                       ring_set,
 
   // Status
-  input  logic        decoder_idle,
-  input  logic        ingress_empty,
-  input  logic        arena_empty,
-  input  logic        completion_empty,
-  input  logic [15:0] msg_sent,
-  input  logic [15:0] msg_errors,
+  input  logic                       decoder_idle,
+  input  logic                       ingress_empty,
+  input  logic                       arena_empty,
+  input  logic                       completion_empty,
+  input  logic [15:0]                msg_sent,
+  input  logic [15:0]                msg_errors,
 
   // Performance counters
-  input  logic [31:0] perf_scalar_fields,
-  input  logic [31:0] perf_scalar_cycles,
-  input  logic [31:0] perf_string_bytes,
-  input  logic [31:0] perf_string_cycles,
-  input  logic [31:0] perf_gap_cycles,
-  input  logic [31:0] perf_len_cycles,
-  input  logic [31:0] perf_messages,
-  output logic        perf_clear,
+  input  logic [31:0]                perf_scalar_fields,
+  input  logic [31:0]                perf_scalar_cycles,
+  input  logic [31:0]                perf_string_bytes,
+  input  logic [31:0]                perf_string_cycles,
+  input  logic [31:0]                perf_gap_cycles,
+  input  logic [31:0]                perf_len_cycles,
+  input  logic [31:0]                perf_messages,
+  output logic                       perf_clear,
 
   // Memory test
-  output logic        mbist_start,
-  input  logic        mbist_running,
-  input  logic        mbist_done,
-  input  logic        mbist_pass,
-  input  logic [15:0] mbist_fail,
-  input  logic [15:0] mbist_cycles
+  output logic                       mbist_start,
+  input  logic                       mbist_running,
+  input  logic                       mbist_done,
+  input  logic                       mbist_pass,
+  input  logic [11+2*DECODE_LANES:0] mbist_fail,
+  input  logic [15:0]                mbist_cycles
 );
 
   // ==========================================================================
@@ -142,7 +142,7 @@ module reg_file #(
       ADDR_STATUS:             read_value = {24'd0, ring_set, mbist_pass, mbist_done, mbist_running,
                                              completion_empty, arena_empty, ingress_empty, decoder_idle};
       ADDR_ERROR:              read_value = {30'd0, error};
-      ADDR_MBIST_FAIL:         read_value = {16'd0, mbist_fail};
+      ADDR_MBIST_FAIL:         read_value = 32'(mbist_fail);
       ADDR_MBIST_CYCLES:       read_value = {16'd0, mbist_cycles};
       ADDR_DEST_BASE:          read_value = dest_base;
       ADDR_DEST_SIZE:          read_value = dest_size;
