@@ -2,20 +2,22 @@
 // descriptor_lookup.sv  Descriptor hash, two-way compare and type table
 // ----------------------------------------------------------------------------
 
-module descriptor_lookup (
-  input  logic             clk,
-  input  logic             rst,
+module descriptor_lookup #(
+  parameter int DECODE_LANES = 2
+) (
+  input  logic                          clk,
+  input  logic                          rst,
 
   // lane lookups
-  input  logic [1:0]       lookup_valid,
-  input  logic [1:0][28:0] lookup_field,
-  input  logic [6:0]       lookup_type,
-  input  logic [7:0]       lookup_seed,
-  output logic [1:0]       match,
-  output logic [1:0][2:0]  match_kind,
-  output logic [1:0][10:0] match_slot,
-  output logic [1:0][5:0]  match_presence_bit,
-  output logic [6:0]       match_nested_type,
+  input  logic [DECODE_LANES-1:0]       lookup_valid,
+  input  logic [DECODE_LANES-1:0][28:0] lookup_field,
+  input  logic [6:0]                    lookup_type,
+  input  logic [7:0]                    lookup_seed,
+  output logic [DECODE_LANES-1:0]       match,
+  output logic [DECODE_LANES-1:0][2:0]  match_kind,
+  output logic [DECODE_LANES-1:0][10:0] match_slot,
+  output logic [DECODE_LANES-1:0][5:0]  match_presence_bit,
+  output logic [6:0]                    match_nested_type,
 
   // type entries
   input  logic             type_read,
@@ -41,21 +43,23 @@ module descriptor_lookup (
   output logic [63:0]      type_wdata,
   input  logic [63:0]      type_rdata,
 
-  // descriptor macros: 0 lane 0 way 0, 1 lane 0 way 1, 2 lane 1 way 0, 3 lane 1 way 1
-  output logic [3:0]       desc_ce,
-  output logic [3:0]       desc_we,
-  output logic [3:0][7:0]  desc_addr,
-  output logic [3:0][63:0] desc_wdata,
-  input  logic [3:0][63:0] desc_rdata
+  // descriptor macros: 2 l + w for lane l, way w
+  output logic [2*DECODE_LANES-1:0]       desc_ce,
+  output logic [2*DECODE_LANES-1:0]       desc_we,
+  output logic [2*DECODE_LANES-1:0][7:0]  desc_addr,
+  output logic [2*DECODE_LANES-1:0][63:0] desc_wdata,
+  input  logic [2*DECODE_LANES-1:0][63:0] desc_rdata
 );
+
+  localparam int BANKS = 2 * DECODE_LANES;
 
   // --------------------------------------------------------------------------
   // Set index
   // --------------------------------------------------------------------------
-  logic [1:0][7:0] set_index;
+  logic [DECODE_LANES-1:0][7:0] set_index;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < DECODE_LANES; l++) begin
       set_index[l] = lookup_field[l][7:0] ^ lookup_field[l][15:8] ^ lookup_field[l][23:16]
                    ^ {3'b0, lookup_field[l][28:24]} ^ lookup_seed;
     end
@@ -66,15 +70,15 @@ module descriptor_lookup (
   // --------------------------------------------------------------------------
   // The keys stay with the read data: the macros hold their output until the
   // next enabled cycle, and the decoder issues no read while a result waits.
-  logic [1:0][28:0] key_field;
-  logic [6:0]       key_type;
+  logic [DECODE_LANES-1:0][28:0] key_field;
+  logic [6:0]                    key_type;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       key_field <= '0;
       key_type  <= '0;
     end else begin
-      for (int l = 0; l < 2; l++) begin
+      for (int l = 0; l < DECODE_LANES; l++) begin
         if (lookup_valid[l]) begin
           key_field[l] <= lookup_field[l];
         end
@@ -88,16 +92,16 @@ module descriptor_lookup (
   // --------------------------------------------------------------------------
   // Two-way compare
   // --------------------------------------------------------------------------
-  logic [3:0] way_hit;
+  logic [BANKS-1:0] way_hit;
 
   always_comb begin
-    for (int b = 0; b < 4; b++) begin
+    for (int b = 0; b < BANKS; b++) begin
       way_hit[b] = desc_rdata[b][63]
                 && desc_rdata[b][62:56] == key_type
                 && desc_rdata[b][55:27] == key_field[b / 2];
     end
 
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < DECODE_LANES; l++) begin
       match[l] = way_hit[2 * l] || way_hit[2 * l + 1];
       if (way_hit[2 * l]) begin
         match_kind[l]         = desc_rdata[2 * l][26:24];
@@ -130,7 +134,7 @@ module descriptor_lookup (
   // Decoder reads take the macros first; register accesses are served only
   // while the decoder is idle.
   assign table_go = table_pending && table_enable
-                 && (table_sel ? (lookup_valid == 2'b00) : !type_read);
+                 && (table_sel ? !(|lookup_valid) : !type_read);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -186,7 +190,8 @@ module descriptor_lookup (
       type_addr = table_index[6:0];
     end
 
-    for (int b = 0; b < 4; b++) begin
+    // A write goes to every lane's copy, and a read comes from lane 0's.
+    for (int b = 0; b < BANKS; b++) begin
       desc_ce[b]    = lookup_valid[b / 2];
       desc_we[b]    = 1'b0;
       desc_addr[b]  = set_index[b / 2];

@@ -2,8 +2,12 @@
 // dser.sv  Dunbarton-DSER block top
 // ----------------------------------------------------------------------------
 
+`ifndef DSER_DECODE_LANES
+`define DSER_DECODE_LANES 2
+`endif
+
 module dser #(
-  parameter int DECODE_LANES = 2
+  parameter int DECODE_LANES = `DSER_DECODE_LANES
 ) (
   input  logic         clk,
   input  logic         rst_n,
@@ -49,6 +53,18 @@ module dser #(
   input  logic         scan_en,
   input  logic         test_mode
 );
+
+  // ==========================================================================
+  // Lane count
+  // ==========================================================================
+
+  // Any count other than two or three stops elaboration at the instance
+  // below, whose module does not exist. The RTL holds no system tasks.
+  localparam int MACROS = 12 + 2 * DECODE_LANES;
+
+  if (DECODE_LANES != 2 && DECODE_LANES != 3) begin : g_lane_count
+    dser_decode_lanes_must_be_2_or_3 u_stop ();
+  end
 
   // ==========================================================================
   // Resets
@@ -128,15 +144,15 @@ module dser #(
   logic               msg_done;
 
   // Descriptor lookup
-  logic [1:0]         lookup_valid;
-  logic [1:0][28:0]   lookup_field;
-  logic [6:0]         lookup_type;
-  logic [7:0]         lookup_seed;
-  logic [1:0]         match;
-  logic [1:0][2:0]    match_kind;
-  logic [1:0][10:0]   match_slot;
-  logic [1:0][5:0]    match_presence_bit;
-  logic [6:0]         match_nested_type;
+  logic [DECODE_LANES-1:0]       lookup_valid;
+  logic [DECODE_LANES-1:0][28:0] lookup_field;
+  logic [6:0]                    lookup_type;
+  logic [7:0]                    lookup_seed;
+  logic [DECODE_LANES-1:0]       match;
+  logic [DECODE_LANES-1:0][2:0]  match_kind;
+  logic [DECODE_LANES-1:0][10:0] match_slot;
+  logic [DECODE_LANES-1:0][5:0]  match_presence_bit;
+  logic [6:0]                    match_nested_type;
   logic               type_read;
   logic [6:0]         type_read_index;
   logic               type_entry_ok;
@@ -247,10 +263,10 @@ module dser #(
   logic               mbist_running;
   logic               mbist_done;
   logic               mbist_pass;
-  logic [15:0]        mbist_fail;
+  logic [MACROS-1:0]  mbist_fail;
   logic [15:0]        mbist_cycles;
   logic               test_select;
-  logic [15:0]        test_ce;
+  logic [MACROS-1:0]  test_ce;
   logic               test_we;
   logic [7:0]         test_addr;
   logic               test_data;
@@ -271,11 +287,11 @@ module dser #(
   logic [6:0]         type_addr;
   logic [63:0]        type_wdata;
   logic [63:0]        type_rdata;
-  logic [3:0]         desc_ce;
-  logic [3:0]         desc_we;
-  logic [3:0][7:0]    desc_addr;
-  logic [3:0][63:0]   desc_wdata;
-  logic [3:0][63:0]   desc_rdata;
+  logic [2*DECODE_LANES-1:0]       desc_ce;
+  logic [2*DECODE_LANES-1:0]       desc_we;
+  logic [2*DECODE_LANES-1:0][7:0]  desc_addr;
+  logic [2*DECODE_LANES-1:0][63:0] desc_wdata;
+  logic [2*DECODE_LANES-1:0][63:0] desc_rdata;
   logic               frame_ce;
   logic               frame_we;
   logic [4:0]         frame_addr;
@@ -416,7 +432,9 @@ module dser #(
     .perf_clear         (perf_clear)
   );
 
-  descriptor_lookup u_lookup (
+  descriptor_lookup #(
+    .DECODE_LANES (DECODE_LANES)
+  ) u_lookup (
     .clk                (clk),
     .rst                (rst_lookup),
     .lookup_valid       (lookup_valid),
@@ -655,7 +673,9 @@ module dser #(
   // Memory test
   // ==========================================================================
 
-  mbist_controller u_mbist (
+  mbist_controller #(
+    .DECODE_LANES (DECODE_LANES)
+  ) u_mbist (
     .clk              (clk),
     .rst              (rst_mbist),
     .scan_en          (scan_en),
@@ -778,6 +798,39 @@ module dser #(
     .test_addr   (test_addr),
     .test_wdata  ({64{test_data}})
   );
+
+  // Lane 2 copy, fail bits 16 and 17
+  if (DECODE_LANES == 3) begin : g_lane2
+
+    sram_256x64 u_descriptor_l2w0 (
+      .clk         (clk),
+      .ce          (desc_ce[4]),
+      .we          (desc_we[4]),
+      .addr        (desc_addr[4]),
+      .wdata       (desc_wdata[4]),
+      .rdata       (desc_rdata[4]),
+      .test_select (test_select),
+      .test_ce     (test_ce[16]),
+      .test_we     (test_we),
+      .test_addr   (test_addr),
+      .test_wdata  ({64{test_data}})
+    );
+
+    sram_256x64 u_descriptor_l2w1 (
+      .clk         (clk),
+      .ce          (desc_ce[5]),
+      .we          (desc_we[5]),
+      .addr        (desc_addr[5]),
+      .wdata       (desc_wdata[5]),
+      .rdata       (desc_rdata[5]),
+      .test_select (test_select),
+      .test_ce     (test_ce[17]),
+      .test_we     (test_we),
+      .test_addr   (test_addr),
+      .test_wdata  ({64{test_data}})
+    );
+
+  end
 
   sram_32x46 u_frame_ram (
     .clk         (clk),
