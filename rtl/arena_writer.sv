@@ -2,7 +2,9 @@
 // arena_writer.sv  Arena bank queues, ports, word map and release
 // ----------------------------------------------------------------------------
 
-module arena_writer (
+module arena_writer #(
+  parameter int DECODE_LANES = 2
+) (
   input  logic             clk,
   input  logic             rst,
 
@@ -51,48 +53,98 @@ module arena_writer (
   input  logic [7:0][63:0] arena_rdata
 );
 
+  // With three lanes a scalar cycle can put all three slot writes on one
+  // bank, so each queue takes three writes a cycle. Six entries leave the
+  // workload's scalar messages without a hold cycle, where five give one
+  // (scripts/bank_conflicts.py).
   localparam int BANKS    = 8;
   localparam int ROWS     = 256;
-  localparam int ENTRIES  = 4;
+  localparam int ACCEPT   = (DECODE_LANES == 3) ? 3 : 2;
+  localparam int ENTRIES  = (DECODE_LANES == 3) ? 6 : 4;
   localparam int MESSAGES = 4;
 
   // ---------------------------------------------------------------------------
   // Write steering
   // ---------------------------------------------------------------------------
 
-  // At most two of the four writes go to one bank, so each bank sees a first
-  // and a second write, the lower slot index first.
   logic [BANKS-1:0][3:0]  slot_match;
   logic [BANKS-1:0][3:0]  first_slot;
   logic [BANKS-1:0][3:0]  second_slot;
+  logic [BANKS-1:0][3:0]  third_slot;
   logic [BANKS-1:0]       has_first;
   logic [BANKS-1:0]       has_second;
+  logic [BANKS-1:0]       has_third;
   logic [BANKS-1:0][7:0]  first_row;
   logic [BANKS-1:0][63:0] first_data;
   logic [BANKS-1:0][7:0]  second_row;
   logic [BANKS-1:0][63:0] second_data;
+  logic [BANKS-1:0][7:0]  third_row;
+  logic [BANKS-1:0][63:0] third_data;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int i = 0; i < 4; i++) begin
         slot_match[b][i] = aw_ready && aw_valid[i] && (aw_addr[i][2:0] == 3'(b));
       end
+    end
+  end
 
-      first_slot[b][0]  = slot_match[b][0];
-      first_slot[b][1]  = slot_match[b][1] && !slot_match[b][0];
-      first_slot[b][2]  = slot_match[b][2] && !(|slot_match[b][1:0]);
-      first_slot[b][3]  = slot_match[b][3] && !(|slot_match[b][2:0]);
-      second_slot[b][0] = 1'b0;
-      second_slot[b][1] = slot_match[b][1] && slot_match[b][0];
-      second_slot[b][2] = slot_match[b][2] && (|slot_match[b][1:0]);
-      second_slot[b][3] = slot_match[b][3] && (|slot_match[b][2:0]);
-      has_first[b]      = |first_slot[b];
-      has_second[b]     = |second_slot[b];
+  if (DECODE_LANES == 2) begin : g_two_writes
+
+    // At most two of the four writes go to one bank, so each bank sees a first
+    // and a second write, the lower slot index first.
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        first_slot[b][0]  = slot_match[b][0];
+        first_slot[b][1]  = slot_match[b][1] && !slot_match[b][0];
+        first_slot[b][2]  = slot_match[b][2] && !(|slot_match[b][1:0]);
+        first_slot[b][3]  = slot_match[b][3] && !(|slot_match[b][2:0]);
+        second_slot[b][0] = 1'b0;
+        second_slot[b][1] = slot_match[b][1] && slot_match[b][0];
+        second_slot[b][2] = slot_match[b][2] && (|slot_match[b][1:0]);
+        second_slot[b][3] = slot_match[b][3] && (|slot_match[b][2:0]);
+        third_slot[b]     = '0;
+      end
+    end
+
+  end else begin : g_three_writes
+
+    // At most three of the four writes go to one bank: the three lane slots of
+    // a scalar cycle. The four words of a string copy are consecutive, so they
+    // fall on four banks. Writes are ranked by slot index, lowest first.
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        first_slot[b][0]  = slot_match[b][0];
+        first_slot[b][1]  = slot_match[b][1] && !slot_match[b][0];
+        first_slot[b][2]  = slot_match[b][2] && !(|slot_match[b][1:0]);
+        first_slot[b][3]  = slot_match[b][3] && !(|slot_match[b][2:0]);
+        second_slot[b][0] = 1'b0;
+        second_slot[b][1] = slot_match[b][1] && slot_match[b][0];
+        second_slot[b][2] = slot_match[b][2] && (slot_match[b][1] != slot_match[b][0]);
+        second_slot[b][3] = slot_match[b][3] && (^slot_match[b][2:0]) && !(&slot_match[b][2:0]);
+        third_slot[b][0]  = 1'b0;
+        third_slot[b][1]  = 1'b0;
+        third_slot[b][2]  = slot_match[b][2] && (&slot_match[b][1:0]);
+        third_slot[b][3]  = slot_match[b][3] && ((slot_match[b][0] && slot_match[b][1])
+                                                 || (slot_match[b][0] && slot_match[b][2])
+                                                 || (slot_match[b][1] && slot_match[b][2]));
+      end
+    end
+
+  end
+
+  always_comb begin
+    for (int b = 0; b < BANKS; b++) begin
+      has_first[b]  = |first_slot[b];
+      has_second[b] = |second_slot[b];
+      has_third[b]  = |third_slot[b];
 
       first_row[b]   = '0;
       first_data[b]  = '0;
       second_row[b]  = '0;
       second_data[b] = '0;
+      third_row[b]   = '0;
+      third_data[b]  = '0;
       for (int i = 0; i < 4; i++) begin
         if (first_slot[b][i]) begin
           first_row[b]  = first_row[b]  | aw_addr[i][10:3];
@@ -102,6 +154,10 @@ module arena_writer (
           second_row[b]  = second_row[b]  | aw_addr[i][10:3];
           second_data[b] = second_data[b] | aw_data[i];
         end
+        if (third_slot[b][i]) begin
+          third_row[b]  = third_row[b]  | aw_addr[i][10:3];
+          third_data[b] = third_data[b] | aw_data[i];
+        end
       end
     end
   end
@@ -110,7 +166,7 @@ module arena_writer (
   // Bank write queues
   // ---------------------------------------------------------------------------
 
-  // Four entries a bank, read and written through one-hot pointers. The head
+  // ENTRIES a bank, read and written through one-hot pointers. The head
   // entry drives the bank in the cycle after it is queued.
   logic [BANKS-1:0][ENTRIES-1:0][7:0]  queue_row;
   logic [BANKS-1:0][ENTRIES-1:0][63:0] queue_data;
@@ -138,22 +194,50 @@ module arena_writer (
           head_data[b] = head_data[b] | queue_data[b][e];
         end
       end
-
-      case (queue_count[b])
-        3'd0:    queue_held[b] = '0;
-        3'd1:    queue_held[b] = queue_head[b];
-        3'd2:    queue_held[b] = queue_head[b] | rotate(queue_head[b]);
-        3'd3:    queue_held[b] = ~queue_tail[b];
-        default: queue_held[b] = '1;
-      endcase
     end
   end
 
+  // Entries in use, from the head on
+  if (DECODE_LANES == 2) begin : g_four_entries
+
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        case (queue_count[b])
+          3'd0:    queue_held[b] = '0;
+          3'd1:    queue_held[b] = queue_head[b];
+          3'd2:    queue_held[b] = queue_head[b] | rotate(queue_head[b]);
+          3'd3:    queue_held[b] = ~queue_tail[b];
+          default: queue_held[b] = '1;
+        endcase
+      end
+    end
+
+  end else begin : g_six_entries
+
+    logic [BANKS-1:0][ENTRIES-1:0] queue_span;
+
+    always_comb begin
+      for (int b = 0; b < BANKS; b++) begin
+        queue_held[b] = '0;
+        queue_span[b] = queue_head[b];
+        for (int k = 0; k < ENTRIES; k++) begin
+          if (3'(k) < queue_count[b]) begin
+            queue_held[b] = queue_held[b] | queue_span[b];
+          end
+          queue_span[b] = rotate(queue_span[b]);
+        end
+      end
+    end
+
+  end
+
   logic [BANKS-1:0][ENTRIES-1:0] queue_tail_second;
+  logic [BANKS-1:0][ENTRIES-1:0] queue_tail_third;
 
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       queue_tail_second[b] = rotate(queue_tail[b]);
+      queue_tail_third[b]  = rotate(queue_tail_second[b]);
     end
   end
 
@@ -166,6 +250,9 @@ module arena_writer (
         end else if (has_second[b] && queue_tail_second[b][e]) begin
           queue_row[b][e]  <= second_row[b];
           queue_data[b][e] <= second_data[b];
+        end else if (has_third[b] && queue_tail_third[b][e]) begin
+          queue_row[b][e]  <= third_row[b];
+          queue_data[b][e] <= third_data[b];
         end
       end
     end
@@ -181,13 +268,15 @@ module arena_writer (
         if (queue_write[b]) begin
           queue_head[b] <= rotate(queue_head[b]);
         end
-        if (has_second[b]) begin
+        if (has_third[b]) begin
+          queue_tail[b] <= rotate(queue_tail_third[b]);
+        end else if (has_second[b]) begin
           queue_tail[b] <= rotate(queue_tail_second[b]);
         end else if (has_first[b]) begin
           queue_tail[b] <= rotate(queue_tail[b]);
         end
         queue_count[b] <= queue_count[b] + {2'b0, has_first[b]} + {2'b0, has_second[b]}
-                          - {2'b0, queue_write[b]};
+                          + {2'b0, has_third[b]} - {2'b0, queue_write[b]};
       end
     end
   end
@@ -475,9 +564,10 @@ module arena_writer (
   // Ready and status
   // ---------------------------------------------------------------------------
 
-  // A bank takes up to two writes while its head leaves, so four entries
-  // hold any accepted set when no more than three are queued. A presence read
-  // may hold the head for a cycle, so its bank must then hold at most two.
+  // A bank takes up to ACCEPT writes while its head leaves, so the entries
+  // hold any accepted set when no more than ENTRIES - ACCEPT + 1 are queued
+  // (three of four with two lanes). A presence read may hold the head for a
+  // cycle, so its bank must then hold one fewer.
   logic [BANKS-1:0][2:0] queue_next;
   logic [BANKS-1:0]      room_read;
   logic [BANKS-1:0]      room_set;
@@ -489,9 +579,9 @@ module arena_writer (
   always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       queue_next[b] = queue_count[b] + {2'b0, has_first[b]} + {2'b0, has_second[b]}
-                      - {2'b0, queue_write[b]};
-      room_set[b]   = queue_next[b] <= 3'd3;
-      room_read[b]  = queue_next[b] <= 3'd2;
+                      + {2'b0, has_third[b]} - {2'b0, queue_write[b]};
+      room_set[b]   = queue_next[b] <= 3'(ENTRIES - ACCEPT + 1);
+      room_read[b]  = queue_next[b] <= 3'(ENTRIES - ACCEPT);
     end
     pr_next_active = pr_req || (pr_active && !pr_issue_any);
     pr_next_bank   = pr_req ? pr_addr[2:0] : pr_bank;

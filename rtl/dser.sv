@@ -494,7 +494,9 @@ module dser #(
     .frame_rdata (frame_rdata)
   );
 
-  arena_writer u_arena (
+  arena_writer #(
+    .DECODE_LANES (DECODE_LANES)
+  ) u_arena (
     .clk                (clk),
     .rst                (rst_arena),
     .aw_valid           (aw_valid),
