@@ -51,6 +51,7 @@ all: place
 include tools/equiv.mk
 include scripts/checks.mk
 include scripts/power.mk
+include scripts/bench3.mk
 
 # ------------------------------------------------------------------------------
 # Content stamps

@@ -61,6 +61,7 @@ step signoff-bench signoff run signoff/dser.toml --only "$signoff_groups" -j 8
 step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
 step bound-checks make bound-checks
 step macro-duty make macro-duty
+step copy-check make copy-check
 
 # ------------------------------------------------------------------------------
 # Changed RTL of the metal-only change
@@ -132,6 +133,7 @@ step port-clocks-bad make port-clocks-bad
 step mbist-gate-bad make mbist-gate-bad MBIST_NETLIST=rtl
 step bound-checks-bad make bound-checks-bad
 step macro-duty-bad make macro-duty-bad
+step copy-check-bad make copy-check-bad
 
 # ------------------------------------------------------------------------------
 # Summary
