@@ -19,10 +19,20 @@ mkdir -p "$out_dir"
 # Sources
 # ------------------------------------------------------------------------------
 
-# The clock gate wrapper holds a kit cell, which needs a model in RTL too.
+# The clock gate wrapper holds a kit cell, which needs a model in RTL too. The
+# RTL takes the level's lane count as the Makefile exports it, and a netlist
+# has its own built in.
+lanes=${DSER_LANES:-2}
+if [[ ! $lanes =~ ^[23]$ ]]; then
+    echo "enum bench: lane count $lanes is not 2 or 3: FAIL"
+    exit 1
+fi
 if [[ -d $design ]]; then
     sources=$(ls "$design"/*.sv 2>/dev/null)
     define=""
+    if (( lanes != 2 )); then
+        define="+define+DSER_DECODE_LANES=$lanes"
+    fi
 elif [[ -f $design ]]; then
     sources=$design
     define="+define+GATE_NETLIST"
@@ -72,7 +82,7 @@ for test in "${tests[@]}"; do
     last=$(grep -v '^\s*$' "$log" | grep -E 'BENCH (PASS|FAIL)' | tail -1)
     if (( status == 0 )) && [[ $last == "BENCH PASS" ]] && ! grep -q 'BENCH FAIL' "$log"; then
         result=pass
-        note=$(grep -m1 -E '^(enum fields|enum messages)' "$log" | cut -c1-100)
+        note="$(grep -m1 -o -E '[0-9]+ decode lanes' "$log"), $(grep -m1 -E '^(enum fields|enum messages)' "$log" | cut -c1-100)"
     else
         result=miss
         misses=$(( misses + 1 ))

@@ -32,7 +32,7 @@ module dser_enum_tb;
   localparam logic [15:0] REG_TYPE         = 16'h1000;
   localparam logic [15:0] REG_DESC         = 16'h2000;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4453_0002;
+  localparam logic [27:0] ID_BLOCK         = 28'h4453_000;
   localparam logic [31:0] RING_BASE        = 32'h4000_0000;
   localparam logic [31:0] RING_SIZE        = 32'h0010_0000;
   localparam int          CORE_RESET_MIN   = 16;
@@ -813,8 +813,23 @@ module dser_enum_tb;
     error_expect(2'b00, "ring set-up");
   endtask
 
+  // ID gives the lane count in bits 3 to 0, and the kind cases and rate
+  // bounds follow it.
+  logic [31:0] id_value;
+  int          lanes;
+
+  task automatic read_id();
+    reg_read_word(REG_ID, id_value);
+    lanes = int'(id_value[3:0]);
+    if (id_value[31:4] !== ID_BLOCK || (lanes != 2 && lanes != 3)) begin
+      fail($sformatf("ID %08h is not the block's code with 2 or 3 lanes", id_value));
+      lanes = 2;
+    end
+    $display("ID %08h, %0d decode lanes", id_value, lanes);
+  endtask
+
   task automatic setup();
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID");
+    read_id();
     ctrl_expect(32'h0, "CTRL after power-up");
     load_tables();
     ring_setup();
@@ -833,8 +848,11 @@ module dser_enum_tb;
     endcase
   endfunction
 
-  // Each field of TYPE_MIXED on the wire types that matter, first in its
-  // message (lane 0) and behind a uint field (lane 1).
+  // Each field of TYPE_MIXED on the wire types that matter, in every lane:
+  // first in its message (lane 0), then behind one uint field (lane 1) and,
+  // with three lanes, behind a uint and a sint field (lane 2). The fields
+  // ahead end by byte 22, so the case field is always taken in the message's
+  // first decode cycle.
   localparam int CASES = 16;
   int case_field_number [0:CASES-1] = '{1, 1, 1, 1, 2, 2, 2, 2, 5, 6, 7, 8, 3, 4, 5, 6};
   int case_wire         [0:CASES-1] = '{0, 1, 2, 5, 0, 1, 2, 5, 0, 0, 0, 0, 0, 0, 5, 1};
@@ -850,6 +868,14 @@ module dser_enum_tb;
       field_varint(3, random_value());
       case_field(case_field_number[c], case_wire[c]);
       message_end(0);
+
+      if (lanes == 3) begin
+        message_begin(TYPE_MIXED, rule);
+        field_varint(3, random_value());
+        field_varint(4, random_value());
+        case_field(case_field_number[c], case_wire[c]);
+        message_end(0);
+      end
     end
   endfunction
 
@@ -892,7 +918,7 @@ module dser_enum_tb;
     ctrl_expect(32'h5, "CTRL after 0xFFFFFFFD");
     reg_write_word(REG_CTRL, 32'h0);
     ctrl_expect(32'h0, "CTRL after 0x0");
-    reg_expect(REG_ID, ID_VALUE, 32'hFFFF_FFFF, "ID after CTRL writes");
+    reg_expect(REG_ID, id_value, 32'hFFFF_FFFF, "ID after CTRL writes");
     error_expect(2'b00, "CTRL writes");
 
     // every kind on its wire types, bit set and clear
@@ -988,7 +1014,7 @@ module dser_enum_tb;
     error_expect(2'b01, "CTRL 0x4 during the memory test");
     ctrl_expect(32'h0, "CTRL after the refused 0x4");
     wait_status(32'h70, 32'h60, "memory test done and passed");
-    reg_expect(REG_MBIST_FAIL, 32'h0, 32'hFFFF, "no fail bits");
+    reg_expect(REG_MBIST_FAIL, 32'h0, (32'h1 << (12 + 2 * lanes)) - 32'h1, "no fail bits");
     ctrl_expect(32'h0, "CTRL after the memory test");
 
     // tables again, then both values of the bit
@@ -1092,6 +1118,14 @@ module dser_enum_tb;
 
   logic [63:0] rate_value [0:RATE_MESSAGES-1][1:RATE_FIELDS];
 
+  // Values are held to 56 bits, so a field takes at most 10 bytes and the
+  // fields of one decode cycle fit in one beat. The window rule then never
+  // holds a lane back, and a message takes exactly RATE_FIELDS / lanes
+  // cycles, rounded up.
+  function automatic int rate_cycles_max();
+    return RATE_MESSAGES * ((RATE_FIELDS + lanes - 1) / lanes);
+  endfunction
+
   task automatic rate_run(int type_number, output logic [31:0] fields,
                           output logic [31:0] cycles, output logic [31:0] messages);
     reg_write_word(REG_PERF_CLEAR, 32'h1);
@@ -1119,7 +1153,7 @@ module dser_enum_tb;
     setup();
     reg_write_word(REG_CTRL, 32'h5);
     foreach (rate_value[m, f])
-      rate_value[m][f] = random_value();
+      rate_value[m][f] = random_value() & 64'h00FF_FFFF_FFFF_FFFF;
 
     rate_run(TYPE_ENUM, enum_fields, enum_cycles, enum_messages);
     rate_run(TYPE_UINT, uint_fields, uint_cycles, uint_messages);
@@ -1130,8 +1164,9 @@ module dser_enum_tb;
       fail($sformatf("enum PERF counts: %0d fields in %0d messages", enum_fields, enum_messages));
     if (uint_fields != RATE_MESSAGES * RATE_FIELDS || uint_messages != RATE_MESSAGES)
       fail($sformatf("uint PERF counts: %0d fields in %0d messages", uint_fields, uint_messages));
-    if (enum_cycles == 0 || enum_fields < 2 * enum_cycles)
-      fail($sformatf("enum fields below 2 a cycle: %0d cycles", enum_cycles));
+    if (enum_cycles == 0 || enum_cycles > rate_cycles_max())
+      fail($sformatf("enum fields took %0d cycles, more than the %0d of %0d lanes", enum_cycles,
+                     rate_cycles_max(), lanes));
     if (enum_cycles != uint_cycles)
       fail($sformatf("enum fields took %0d cycles, uint fields %0d", enum_cycles, uint_cycles));
   endtask
@@ -1166,6 +1201,7 @@ module dser_enum_tb;
     ingress_taken = 1'b0;
     write_mode = READY_OPEN;
     done_mode = READY_OPEN;
+    lanes = 0;
     seen_writes = 0;
     seen_done = 0;
     write_waiting = 1'b0;
