@@ -17,6 +17,18 @@ files    = ["tb/dser_enum_tb.sv"]
 plusargs = ["+test=kinds", "+test=control", "+test=rate"]
 
 # ------------------------------------------------------------------------------
+# Window bench
+# ------------------------------------------------------------------------------
+# Fields of every length from 2 to 15 bytes at every window position, each
+# message decoded from a full byte buffer, with its decode cycles against the
+# window rule of the specification at the lane count that ID gives
+
+[[extra_bench]]
+top      = "dser_window_tb"
+files    = ["tb/dser_window_tb.sv"]
+plusargs = ["+test=directed", "+test=random"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 # The functional and memory test constraints take the core period and port
