@@ -1,0 +1,71 @@
+# ------------------------------------------------------------------------------
+# dser3.toml  Sign-off configuration of the three-lane derivative
+# ------------------------------------------------------------------------------
+
+include = ["signoff/dser3.limits.toml", "signoff/dser_block.toml"]
+design  = "build/flow3/design.json"
+
+# ------------------------------------------------------------------------------
+# Benches beside the specification's
+# ------------------------------------------------------------------------------
+# The level's own design file names the three-lane copy of the specification's
+# bench. Both benches below read the lane count from ID and place their cases
+# in every lane.
+
+[[extra_bench]]
+top      = "dser_enum_tb"
+files    = ["tb/dser_enum_tb.sv"]
+plusargs = ["+test=kinds", "+test=control", "+test=rate"]
+
+[[extra_bench]]
+top      = "dser_window_tb"
+files    = ["tb/dser_window_tb.sv"]
+plusargs = ["+test=directed", "+test=random"]
+
+# ------------------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------------------
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc  = ["constraints/mbist.sdc"]
+
+# ------------------------------------------------------------------------------
+# Files
+# ------------------------------------------------------------------------------
+
+[files]
+synth = "build/flow3/synth/dser.v"
+def   = "build/flow3/11_final.def"
+gds   = "build/flow3/dser.gds"
+
+# ------------------------------------------------------------------------------
+# Power and area
+# ------------------------------------------------------------------------------
+# Both are recorded without a bound until the outline is set at the RTL
+# freeze.
+
+[[goal]]
+figure = "power_mw"
+
+[[goal]]
+figure = "die_area_um2"
+
+# ------------------------------------------------------------------------------
+# Faults
+# ------------------------------------------------------------------------------
+# The bench's checker of reg_ack in a register port reset reads the acknowledge
+# a settling time after the reg_clk falling edge at which it sees the reset.
+# This fault keeps reg_ack high in a port reset, and the bench must catch it.
+
+[[fault]]
+patch = "tests/faults/reg_ack_in_reset.patch"
+fails = "bench"
