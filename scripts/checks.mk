@@ -49,7 +49,7 @@ xprop: $(NETLIST) $(PLACED_V)
 # The netlist is not rebuilt here, and a missing one fails the runs.
 
 MBIST_NETLIST ?= $(BUILD)/11_final.v
-MBIST_RUNS    := tests/cases/mbist_gate/macros.txt
+MBIST_RUNS    := tests/cases/mbist_gate/macros$(if $(filter 3,$(LANES)),3).txt
 MBIST_BAD     := tests/cases/mbist_gate_bad/macros.txt
 
 mbist-gate:
@@ -63,7 +63,7 @@ mbist-gate-bad:
 		> $(CHECKS)/mbist_gate_bad.log 2>&1; \
 	status=$$?; cat $(CHECKS)/mbist_gate_bad.log; \
 	runs=$$(grep -c -v -E '^#|^ *$$' $(MBIST_BAD)); \
-	missed=$$(grep -c -E '^u_\S+ +[0-9a-f]{4} +[0-9a-f]{4} +[0-9]+ +[01] +miss' $(CHECKS)/mbist_gate_bad.log); \
+	missed=$$(grep -c -E '^u_\S+ +[0-9a-f]{4,5} +[0-9a-f]{4,5} +[0-9]+ +[01] +miss' $(CHECKS)/mbist_gate_bad.log); \
 	if [ $$status -eq 1 ] && [ $$missed -eq $$runs ]; then \
 		echo "mbist gate: the bad list missed in $$missed of $$runs runs as it must"; \
 	else \

@@ -4,12 +4,26 @@
 # ------------------------------------------------------------------------------
 # Usage: scripts/mbist_gate_sim.sh [RTL_DIR|NETLIST [RUN_LIST [OUT_DIR]]]
 # RTL_DIR is rtl for the released RTL or a changed copy such as build/eco_rtl/rtl.
+# DSER_LANES gives the lane count of the level (2 or 3), as the Makefile
+# exports it.
 
 set -uo pipefail
 
+# ------------------------------------------------------------------------------
+# Lane count and macros
+# ------------------------------------------------------------------------------
+
+lanes=${DSER_LANES:-2}
+if [[ ! $lanes =~ ^[23]$ ]]; then
+    echo "mbist gate: lane count $lanes is not 2 or 3: FAIL"
+    exit 1
+fi
+macros=$(( 12 + 2 * lanes ))
+digits=$(( (macros + 3) / 4 ))
+
 design=${1:-build/flow/11_final.v}
 design=${design%/}
-run_list=${2:-tests/cases/mbist_gate/macros.txt}
+run_list=${2:-tests/cases/mbist_gate/macros$( (( lanes == 2 )) || echo "$lanes").txt}
 out_dir=${3:-build/dft/mbist_gate/$(basename "$design" .v)}
 mkdir -p "$out_dir"
 
@@ -21,7 +35,7 @@ names=()
 bits=()
 while read -r name bit rest; do
     [[ -z $name || $name == \#* ]] && continue
-    if [[ -n $rest || ! $bit =~ ^(-|[0-9]+)$ ]] || { [[ $bit != - ]] && (( bit > 15 )); }; then
+    if [[ -n $rest || ! $bit =~ ^(-|[0-9]+)$ ]] || { [[ $bit != - ]] && (( bit >= macros )); }; then
         echo "mbist gate: unparsed line in $run_list: $name $bit $rest"
         exit 1
     fi
@@ -33,6 +47,22 @@ if (( ${#names[@]} == 0 )); then
     exit 1
 fi
 
+# The list must fault every macro of the lane count once, beside a run with
+# none. The runs go ahead either way, and a list that falls short fails.
+coverage=""
+for (( bit = 0; bit < macros; bit++ )); do
+    count=0
+    for listed in "${bits[@]}"; do
+        [[ $listed == "$bit" ]] && count=$(( count + 1 ))
+    done
+    (( count == 1 )) || coverage="$coverage bit $bit listed $count times,"
+done
+count=0
+for listed in "${bits[@]}"; do
+    [[ $listed == - ]] && count=$(( count + 1 ))
+done
+(( count == 1 )) || coverage="$coverage run without a fault listed $count times,"
+
 # ------------------------------------------------------------------------------
 # Models and bench
 # ------------------------------------------------------------------------------
@@ -40,9 +70,12 @@ fi
 if [[ -d $design ]]; then
     sources=$(ls "$design"/*.sv)
     define=""
+    if (( lanes != 2 )); then
+        define="+define+DSER_DECODE_LANES=$lanes"
+    fi
 else
     sources=$design
-    define="+define+GATE_NETLIST"
+    define="+define+GATE_NETLIST +define+DSER_DECODE_LANES=$lanes"
 fi
 if [[ ! -d $design && ! -f $design ]]; then
     echo "mbist gate: no netlist $design"
@@ -78,10 +111,10 @@ for index in "${!names[@]}"; do
     name=${names[$index]}
     bit=${bits[$index]}
     if [[ $bit == - ]]; then
-        expected=0000
+        expected=$(printf '%0*x' "$digits" 0)
         plusargs=("+expect_fail=$expected")
     else
-        expected=$(printf '%04x' $(( 1 << bit )))
+        expected=$(printf '%0*x' "$digits" $(( 1 << bit )))
         plusargs=("+sram_fault=$name" "+expect_fail=$expected")
     fi
     plusargs+=("+clk_period_ns=$clk_period_ns")
@@ -114,8 +147,11 @@ for index in "${!names[@]}"; do
     fi
 done
 
-summary="memory test, $([[ -d $design ]] && echo "$design" || basename "$design"): ${#names[@]} runs, longest $longest cycles (at most $cycle_limit)"
-if (( misses != 0 || longest > cycle_limit )); then
+summary="memory test, $([[ -d $design ]] && echo "$design" || basename "$design"), $lanes lanes and $macros macros: ${#names[@]} runs, longest $longest cycles (at most $cycle_limit)"
+if [[ -n $coverage ]]; then
+    echo "mbist gate: $run_list does not fault each of the $macros macros once:${coverage%,}"
+fi
+if (( misses != 0 || longest > cycle_limit )) || [[ -n $coverage ]]; then
     echo "$summary, $misses missed the expected fail bits, logs in $out_dir: FAIL"
     exit 1
 fi

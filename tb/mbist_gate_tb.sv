@@ -13,9 +13,16 @@ module mbist_gate_tb;
   localparam logic [15:0] REG_MBIST_FAIL   = 16'h0004;
   localparam logic [15:0] REG_MBIST_CYCLES = 16'h0005;
 
-  localparam logic [31:0] ID_VALUE         = 32'h4453_0002;
+  // The lane count is built into the design, so the bench takes it from the
+  // same macro as the RTL and checks it against ID.
+`ifdef DSER_DECODE_LANES
+  localparam int          LANES            = `DSER_DECODE_LANES;
+`else
+  localparam int          LANES            = 2;
+`endif
+  localparam logic [31:0] ID_VALUE         = 32'h4453_0000 | 32'(LANES);
   localparam int          CYCLE_LIMIT      = 8000;
-  localparam int          MACROS           = 16;
+  localparam int          MACROS           = 12 + 2 * LANES;
 
   // ==========================================================================
   // Design in functional mode
@@ -137,6 +144,10 @@ module mbist_gate_tb;
   assign macro_ce[13] = dut.\u_arena_bank5.u_macro .ce_in;
   assign macro_ce[14] = dut.\u_arena_bank6.u_macro .ce_in;
   assign macro_ce[15] = dut.\u_arena_bank7.u_macro .ce_in;
+  if (LANES == 3) begin : lane2_probes
+    assign macro_ce[16] = dut.\u_descriptor_l2w0.u_macro .ce_in;
+    assign macro_ce[17] = dut.\u_descriptor_l2w1.u_macro .ce_in;
+  end
 `else
   assign select       = dut.u_mbist.running;
   assign macro_ce[0]  = dut.u_buffer_bank0.ce | dut.u_buffer_bank0.test_ce;
@@ -155,6 +166,10 @@ module mbist_gate_tb;
   assign macro_ce[13] = dut.u_arena_bank5.ce | dut.u_arena_bank5.test_ce;
   assign macro_ce[14] = dut.u_arena_bank6.ce | dut.u_arena_bank6.test_ce;
   assign macro_ce[15] = dut.u_arena_bank7.ce | dut.u_arena_bank7.test_ce;
+  if (LANES == 3) begin : lane2_probes
+    assign macro_ce[16] = dut.u_descriptor_l2w0.ce | dut.u_descriptor_l2w0.test_ce;
+    assign macro_ce[17] = dut.u_descriptor_l2w1.ce | dut.u_descriptor_l2w1.test_ce;
+  end
 `endif
 
   // ==========================================================================
@@ -189,7 +204,7 @@ module mbist_gate_tb;
       if (select !== select_before) begin
         select_changes++;
         if (ce_before !== '0 || macro_ce !== '0) begin
-          fail($sformatf("macro enables %04h then %04h around the select change to %b",
+          fail($sformatf("macro enables %h then %h around the select change to %b",
                          ce_before, macro_ce, select));
         end
       end
@@ -241,7 +256,7 @@ module mbist_gate_tb;
   // ==========================================================================
 
   string       fault_name;
-  logic [15:0] expected;
+  logic [MACROS-1:0] expected;
   logic [31:0] data;
   logic [31:0] status;
   logic [31:0] fail_bits;
@@ -276,7 +291,7 @@ module mbist_gate_tb;
 
     reg_read_word(REG_ID, data);
     if (data !== ID_VALUE) begin
-      fail($sformatf("ID read %08h", data));
+      fail($sformatf("ID read %08h, expected %08h for %0d lanes", data, ID_VALUE, LANES));
     end
 
     // Ingress off and the block empty
@@ -313,11 +328,11 @@ module mbist_gate_tb;
     checking = 1'b0;
 
     // Result against the expectation
-    if (fail_bits[15:0] !== expected) begin
-      fail($sformatf("MBIST_FAIL %04h, expected %04h", fail_bits[15:0], expected));
+    if (fail_bits !== 32'(expected)) begin
+      fail($sformatf("MBIST_FAIL %08h, expected %h", fail_bits, expected));
     end
-    if (status[6] !== (expected == 16'd0)) begin
-      fail($sformatf("STATUS pass %b with fail bits %04h", status[6], fail_bits[15:0]));
+    if (status[6] !== (expected == '0)) begin
+      fail($sformatf("STATUS pass %b with fail bits %h", status[6], fail_bits[MACROS-1:0]));
     end
     if (cycles != select_cycles) begin
       fail($sformatf("MBIST_CYCLES %0d, select high for %0d cycles", cycles, select_cycles));
@@ -329,8 +344,8 @@ module mbist_gate_tb;
       fail($sformatf("select changed %0d times", select_changes));
     end
 
-    $display("mbist result: fault %s fail %04h expected %04h pass %b cycles %0d polls %0d",
-             fault_name, fail_bits[15:0], expected, status[6], cycles, reads);
+    $display("mbist result: fault %s fail %h expected %h pass %b cycles %0d polls %0d lanes %0d",
+             fault_name, fail_bits[MACROS-1:0], expected, status[6], cycles, reads, LANES);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
