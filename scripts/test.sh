@@ -62,6 +62,7 @@ step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
 step bound-checks make bound-checks
 step macro-duty make macro-duty
 step copy-check make copy-check
+step window-sim-rtl scripts/window_sim.sh rtl build/ci/window_sim_rtl
 
 # ------------------------------------------------------------------------------
 # Changed RTL of the metal-only change
