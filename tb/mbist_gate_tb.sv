@@ -122,7 +122,8 @@ module mbist_gate_tb;
   // The select and the macro enables are read inside the design. The netlist
   // keeps the RTL instance names, escaped, and the select flop has only QN.
   // There the multiplexers are merged into gates, so only their outputs are
-  // seen. The RTL gives both sides.
+  // seen. The RTL gives both sides. Lane 2's descriptor macros stand in the
+  // generate block of the third lane.
   logic                select;
   logic [MACROS-1:0]   macro_ce;
 
@@ -145,8 +146,8 @@ module mbist_gate_tb;
   assign macro_ce[14] = dut.\u_arena_bank6.u_macro .ce_in;
   assign macro_ce[15] = dut.\u_arena_bank7.u_macro .ce_in;
   if (LANES == 3) begin : lane2_probes
-    assign macro_ce[16] = dut.\u_descriptor_l2w0.u_macro .ce_in;
-    assign macro_ce[17] = dut.\u_descriptor_l2w1.u_macro .ce_in;
+    assign macro_ce[16] = dut.\g_lane2.u_descriptor_l2w0.u_macro .ce_in;
+    assign macro_ce[17] = dut.\g_lane2.u_descriptor_l2w1.u_macro .ce_in;
   end
 `else
   assign select       = dut.u_mbist.running;
@@ -167,8 +168,8 @@ module mbist_gate_tb;
   assign macro_ce[14] = dut.u_arena_bank6.ce | dut.u_arena_bank6.test_ce;
   assign macro_ce[15] = dut.u_arena_bank7.ce | dut.u_arena_bank7.test_ce;
   if (LANES == 3) begin : lane2_probes
-    assign macro_ce[16] = dut.u_descriptor_l2w0.ce | dut.u_descriptor_l2w0.test_ce;
-    assign macro_ce[17] = dut.u_descriptor_l2w1.ce | dut.u_descriptor_l2w1.test_ce;
+    assign macro_ce[16] = dut.g_lane2.u_descriptor_l2w0.ce | dut.g_lane2.u_descriptor_l2w0.test_ce;
+    assign macro_ce[17] = dut.g_lane2.u_descriptor_l2w1.ce | dut.g_lane2.u_descriptor_l2w1.test_ce;
   end
 `endif
 
