@@ -2,27 +2,33 @@
 // decode_lane.sv  Tag and value decode for one lane
 // ----------------------------------------------------------------------------
 
-module decode_lane (
-  input  logic         clk,
-  input  logic         rst,
-  input  logic [511:0] win_data,
-  input  logic [5:0]   position,
-  input  logic         load,
-  input  logic         advance,
-  output logic [28:0]  field_number,
-  output logic [2:0]   result_wire_type,
-  output logic [63:0]  result_value,
-  output logic [63:0]  result_zigzag
+module decode_lane #(
+  parameter int DECODE_LANES = 2
+) (
+  input  logic                                 clk,
+  input  logic                                 rst,
+  input  logic [256*DECODE_LANES-1:0]          win_data,
+  input  logic [(DECODE_LANES == 3 ? 6 : 5):0] position,
+  input  logic                                 load,
+  input  logic                                 advance,
+  output logic [28:0]                          field_number,
+  output logic [2:0]                           result_wire_type,
+  output logic [63:0]                          result_value,
+  output logic [63:0]                          result_zigzag
 );
 
   // --------------------------------------------------------------------------
   // Field bytes
   // --------------------------------------------------------------------------
-  // Positions near the top of the window read past byte 63; those bytes are
-  // never part of an accepted field, so they are filled with zero.
-  logic [623:0] source;
-  logic [119:0] field_bytes;
-  logic [119:0] held_bytes;
+  // Positions near the top of the window read past its last byte; those
+  // bytes are never part of an accepted field, so they are filled with zero.
+  logic [256*DECODE_LANES+111:0] source;
+  logic [119:0]                  field_bytes;
+  logic [119:0]                  held_bytes;
+
+  if (DECODE_LANES != 2 && DECODE_LANES != 3) begin : g_lane_count
+    dser_decode_lanes_must_be_2_or_3 u_stop ();
+  end
 
   assign source      = {112'b0, win_data};
   assign field_bytes = source[{1'b0, position, 3'b000} +: 120];

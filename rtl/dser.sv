@@ -108,24 +108,25 @@ module dser #(
   // ==========================================================================
 
   // Ingress and window
-  logic               ingress_in_ready;
-  logic               ctrl_enable;
-  logic               ctrl_enum_kind;
-  logic               ingress_empty;
-  logic               win_valid;
-  logic [511:0]       win_data;
-  logic [63:0][3:0]   win_len;
-  logic [63:0]        win_is_len;
-  logic [63:0][1:0]   win_bad;
-  logic [63:0]        win_tag_bad;
-  logic               win_last;
-  logic [6:0]         win_end;
-  logic               win_first;
-  logic               win_advance;
-  logic [6:0]         msg_type;
-  logic [3:0]         msg_status;
-  logic               msg_status_valid;
-  logic               msg_done;
+  logic                            ingress_in_ready;
+  logic                            ctrl_enable;
+  logic                            ctrl_enum_kind;
+  logic                            ingress_empty;
+  logic                            win_valid;
+  logic [256*DECODE_LANES-1:0]     win_data;
+  logic [32*DECODE_LANES-1:0][3:0] win_len;
+  logic [32*DECODE_LANES-1:0]      win_is_len;
+  logic [32*DECODE_LANES-1:0][1:0] win_bad;
+  logic [32*DECODE_LANES-1:0]      win_tag_bad;
+  logic [63:0][6:0]                win_end2;
+  logic                            win_last;
+  logic [6:0]                      win_end;
+  logic                            win_first;
+  logic                            win_advance;
+  logic [6:0]                      msg_type;
+  logic [3:0]                      msg_status;
+  logic                            msg_status_valid;
+  logic                            msg_done;
 
   // Descriptor lookup
   logic [1:0]         lookup_valid;
@@ -305,7 +306,9 @@ module dser #(
   // Data path
   // ==========================================================================
 
-  ingress_aligner u_ingress (
+  ingress_aligner #(
+    .DECODE_LANES (DECODE_LANES)
+  ) u_ingress (
     .clk              (clk),
     .rst              (rst_ingress),
     .enable           (ctrl_enable),
@@ -332,6 +335,7 @@ module dser #(
     .win_is_len       (win_is_len),
     .win_bad          (win_bad),
     .win_tag_bad      (win_tag_bad),
+    .win_end2         (win_end2),
     .win_last         (win_last),
     .win_end          (win_end),
     .win_first        (win_first),
@@ -343,7 +347,9 @@ module dser #(
     .ingress_empty    (ingress_empty)
   );
 
-  field_decoder u_decoder (
+  field_decoder #(
+    .DECODE_LANES (DECODE_LANES)
+  ) u_decoder (
     .clk                (clk),
     .rst                (rst_decoder),
     .enum_kind          (ctrl_enum_kind),
@@ -353,6 +359,7 @@ module dser #(
     .win_is_len         (win_is_len),
     .win_bad            (win_bad),
     .win_tag_bad        (win_tag_bad),
+    .win_end2           (win_end2),
     .win_last           (win_last),
     .win_end            (win_end),
     .win_first          (win_first),

@@ -2,87 +2,90 @@
 // field_decoder.sv  Next-field recurrence, LEN handling and allocation
 // ----------------------------------------------------------------------------
 
-module field_decoder (
-  input  logic             clk,
-  input  logic             rst,
-  input  logic             enum_kind,
+module field_decoder #(
+  parameter int DECODE_LANES = 2
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            enum_kind,
 
   // window from the ingress aligner
-  input  logic             win_valid,
-  input  logic [511:0]     win_data,
-  input  logic [63:0][3:0] win_len,
-  input  logic [63:0]      win_is_len,
-  input  logic [63:0][1:0] win_bad,
-  input  logic [63:0]      win_tag_bad,
-  input  logic             win_last,
-  input  logic [6:0]       win_end,
-  input  logic             win_first,
-  output logic             win_advance,
-  input  logic [6:0]       msg_type,
-  input  logic [3:0]       msg_status,
-  input  logic             msg_status_valid,
-  output logic             msg_done,
+  input  logic                            win_valid,
+  input  logic [256*DECODE_LANES-1:0]     win_data,
+  input  logic [32*DECODE_LANES-1:0][3:0] win_len,
+  input  logic [32*DECODE_LANES-1:0]      win_is_len,
+  input  logic [32*DECODE_LANES-1:0][1:0] win_bad,
+  input  logic [32*DECODE_LANES-1:0]      win_tag_bad,
+  input  logic [63:0][6:0]                win_end2,
+  input  logic                            win_last,
+  input  logic [6:0]                      win_end,
+  input  logic                            win_first,
+  output logic                            win_advance,
+  input  logic [6:0]                      msg_type,
+  input  logic [3:0]                      msg_status,
+  input  logic                            msg_status_valid,
+  output logic                            msg_done,
 
   // descriptor lookup
-  output logic [1:0]       lookup_valid,
-  output logic [1:0][28:0] lookup_field,
-  output logic [6:0]       lookup_type,
-  output logic [7:0]       lookup_seed,
-  input  logic [1:0]       match,
-  input  logic [1:0][2:0]  match_kind,
-  input  logic [1:0][10:0] match_slot,
-  input  logic [1:0][5:0]  match_presence_bit,
-  input  logic [6:0]       match_nested_type,
-  output logic             type_read,
-  output logic [6:0]       type_read_index,
-  input  logic             type_entry_ok,
-  input  logic [10:0]      type_entry_size,
-  input  logic [7:0]       type_entry_seed,
-  output logic             table_enable,
+  output logic [DECODE_LANES-1:0]         lookup_valid,
+  output logic [DECODE_LANES-1:0][28:0]   lookup_field,
+  output logic [6:0]                      lookup_type,
+  output logic [7:0]                      lookup_seed,
+  input  logic [DECODE_LANES-1:0]         match,
+  input  logic [DECODE_LANES-1:0][2:0]    match_kind,
+  input  logic [DECODE_LANES-1:0][10:0]   match_slot,
+  input  logic [DECODE_LANES-1:0][5:0]    match_presence_bit,
+  input  logic [6:0]                      match_nested_type,
+  output logic                            type_read,
+  output logic [6:0]                      type_read_index,
+  input  logic                            type_entry_ok,
+  input  logic [10:0]                     type_entry_size,
+  input  logic [7:0]                      type_entry_seed,
+  output logic                            table_enable,
 
   // frame stack
-  output logic             frame_clear,
-  output logic             frame_push,
-  output logic [15:0]      push_end,
-  output logic [10:0]      push_base,
-  output logic [6:0]       push_type,
-  output logic [7:0]       push_seed,
-  output logic             frame_pop,
-  input  logic [15:0]      top_end,
-  input  logic [10:0]      top_base,
-  input  logic [6:0]       top_type,
-  input  logic [7:0]       top_seed,
-  input  logic [4:0]       frame_depth,
-  input  logic             frame_full,
+  output logic                            frame_clear,
+  output logic                            frame_push,
+  output logic [15:0]                     push_end,
+  output logic [10:0]                     push_base,
+  output logic [6:0]                      push_type,
+  output logic [7:0]                      push_seed,
+  output logic                            frame_pop,
+  input  logic [15:0]                     top_end,
+  input  logic [10:0]                     top_base,
+  input  logic [6:0]                      top_type,
+  input  logic [7:0]                      top_seed,
+  input  logic [4:0]                      frame_depth,
+  input  logic                            frame_full,
 
   // arena writer
-  output logic [3:0]       aw_valid,
-  output logic [3:0][10:0] aw_addr,
-  output logic [3:0][63:0] aw_data,
-  input  logic             aw_ready,
-  output logic [11:0]      alloc_ptr,
-  input  logic [11:0]      release_ptr,
-  output logic             pr_req,
-  output logic [10:0]      pr_addr,
-  input  logic             pr_valid,
-  input  logic [63:0]      pr_data,
-  output logic             msg_end_valid,
-  output logic [10:0]      msg_end_start,
-  output logic [11:0]      msg_end_words,
-  output logic [3:0]       msg_end_status,
-  output logic [6:0]       msg_end_type,
-  input  logic             msg_end_ready,
+  output logic [3:0]                      aw_valid,
+  output logic [3:0][10:0]                aw_addr,
+  output logic [3:0][63:0]                aw_data,
+  input  logic                            aw_ready,
+  output logic [11:0]                     alloc_ptr,
+  input  logic [11:0]                     release_ptr,
+  output logic                            pr_req,
+  output logic [10:0]                     pr_addr,
+  input  logic                            pr_valid,
+  input  logic [63:0]                     pr_data,
+  output logic                            msg_end_valid,
+  output logic [10:0]                     msg_end_start,
+  output logic [11:0]                     msg_end_words,
+  output logic [3:0]                      msg_end_status,
+  output logic [6:0]                      msg_end_type,
+  input  logic                            msg_end_ready,
 
   // status and counters
-  output logic             decoder_idle,
-  output logic [31:0]      perf_scalar_fields,
-  output logic [31:0]      perf_scalar_cycles,
-  output logic [31:0]      perf_string_bytes,
-  output logic [31:0]      perf_string_cycles,
-  output logic [31:0]      perf_gap_cycles,
-  output logic [31:0]      perf_len_cycles,
-  output logic [31:0]      perf_messages,
-  input  logic             perf_clear
+  output logic                            decoder_idle,
+  output logic [31:0]                     perf_scalar_fields,
+  output logic [31:0]                     perf_scalar_cycles,
+  output logic [31:0]                     perf_string_bytes,
+  output logic [31:0]                     perf_string_cycles,
+  output logic [31:0]                     perf_gap_cycles,
+  output logic [31:0]                     perf_len_cycles,
+  output logic [31:0]                     perf_messages,
+  input  logic                            perf_clear
 );
 
   // --------------------------------------------------------------------------
@@ -106,6 +109,14 @@ module field_decoder (
   localparam logic [3:0] E_KIND   = 4'd7;
   localparam logic [3:0] E_SLOT   = 4'd8;
   localparam logic [3:0] E_TYPE   = 4'd9;
+
+  // A window of one beat a lane, and the bits of a lane position in it
+  localparam int WINDOW_BYTES  = 32 * DECODE_LANES;
+  localparam int LANE_POSITION = (DECODE_LANES == 3) ? 7 : 6;
+
+  if (DECODE_LANES != 2 && DECODE_LANES != 3) begin : g_lane_count
+    dser_decode_lanes_must_be_2_or_3 u_stop ();
+  end
 
   // --------------------------------------------------------------------------
   // Registers
@@ -143,14 +154,14 @@ module field_decoder (
   logic [3:0]  error_code;
 
   // decode and compare stages
-  logic [1:0]  d_valid;
-  logic        d_is_len;
-  logic [6:0]  d_start_rel;
-  logic [16:0] d_start_abs;
-  logic [1:0]  c_valid;
-  logic        c_is_len;
-  logic [6:0]  c_start_rel;
-  logic [16:0] c_start_abs;
+  logic [DECODE_LANES-1:0] d_valid;
+  logic                    d_is_len;
+  logic [6:0]              d_start_rel;
+  logic [16:0]             d_start_abs;
+  logic [DECODE_LANES-1:0] c_valid;
+  logic                    c_is_len;
+  logic [6:0]              c_start_rel;
+  logic [16:0]             c_start_abs;
 
   // skip, string copy and push
   logic [17:0] skip_distance;
@@ -199,28 +210,38 @@ module field_decoder (
   // Every position gets its field end and its checks against the frame end
   // and the message end in parallel, so the recurrence below is left with two
   // indexed lookups and a select.
-  logic [6:0]       tag_room;
-  logic [67:0]      tag_inside;
-  logic [63:0][6:0] field_end;
-  logic [63:0]      in_scope;
-  logic [63:0]      fits;
-  logic [63:0]      tag_fits;
-  logic [63:0][1:0] flag_code;
-  logic [63:0]      candidate;
-  logic [63:0]      advance_ok;
+  // Flags are read at lane 0's position only, which stays below byte 64.
+  logic [6:0]                    tag_room;
+  logic [67:0]                   tag_inside;
+  logic [WINDOW_BYTES-1:0][6:0]  field_end;
+  logic [WINDOW_BYTES-1:0]       in_scope;
+  logic [WINDOW_BYTES-1:0]       fits;
+  logic [63:0]                   tag_fits;
+  logic [63:0][1:0]              flag_code;
+  logic [WINDOW_BYTES-1:0]       candidate;
+  logic [WINDOW_BYTES-1:0]       advance_ok;
 
+  // With three lanes a field must end by byte 94, so that the position after
+  // a one-beat advance stays below byte 64. For the same reason a field that
+  // ends the message at or past byte 64 still advances the window.
   always_comb begin
     tag_room = (win_last && win_end < end_limit) ? win_end : end_limit;
     for (int q = 0; q < 68; q++) begin
       tag_inside[q] = 7'(q) < tag_room;
     end
-    for (int q = 0; q < 64; q++) begin
+    for (int q = 0; q < WINDOW_BYTES; q++) begin
       field_end[q]  = 7'(q) + {3'b0, win_len[q]};
       in_scope[q]   = 7'(q) < end_limit && (!win_last || 7'(q) < win_end);
       fits[q]       = field_end[q] <= end_limit && (!win_last || field_end[q] <= win_end);
       candidate[q]  = !win_is_len[q] && win_bad[q] == 2'd0 && in_scope[q] && fits[q];
       advance_ok[q] = field_end[q] >= 7'd32 && (!win_last || field_end[q] < win_end);
+      if (DECODE_LANES == 3) begin
+        candidate[q]  = candidate[q] && field_end[q] < 7'd96;
+        advance_ok[q] = advance_ok[q] || field_end[q] >= 7'd64;
+      end
+    end
 
+    for (int q = 0; q < 64; q++) begin
       // The tag under a varint flag is the length less ten value bytes, so
       // it fits when its last byte is inside. Its test has its own decode of
       // the nearer end to keep load off the recurrence.
@@ -247,24 +268,67 @@ module field_decoder (
   // --------------------------------------------------------------------------
   // Next-field recurrence
   // --------------------------------------------------------------------------
-  logic [6:0] next0;
-  logic [5:0] next1;
-  logic       take0;
-  logic       take1;
-  logic [5:0] step_end;
-  logic       step_advance;
-  logic       lane0_len;
+  logic [6:0]              next0;
+  logic [6:0]              end2;
+  logic                    take0;
+  logic                    take1;
+  logic [DECODE_LANES-1:0] lane_take;
+  logic [1:0]              take_count;
+  logic                    step_advance;
+  logic [5:0]              step_position;
+  logic                    lane0_len;
   logic       lane0_error;
   logic [3:0] lane0_code;
   logic       at_frame_end;
   logic       at_message_end;
 
-  assign next0        = field_end[position];
-  assign take0        = candidate[position];
-  assign take1        = take0 && !next0[6] && candidate[next0[5:0]];
-  assign next1        = field_end[next0[5:0]][5:0];
-  assign step_end     = take1 ? next1 : next0[5:0];
-  assign step_advance = take1 ? advance_ok[next0[5:0]] : advance_ok[position];
+  assign next0 = field_end[position];
+  assign end2  = win_end2[position];
+  assign take0 = candidate[position];
+
+  if (DECODE_LANES == 3) begin : g_three_lanes
+
+    // Lane 2 starts at the second-field end of the position, which the
+    // aligner formed a stage ahead, so the step is two chained lookups.
+    logic [6:0] next2;
+    logic       take2;
+    logic [6:0] step_end;
+
+    assign next2 = field_end[end2];
+    assign take1 = take0 && candidate[next0];
+    assign take2 = take1 && candidate[end2];
+
+    always_comb begin
+      if (take2) begin
+        step_end     = next2;
+        step_advance = advance_ok[end2];
+      end else if (take1) begin
+        step_end     = end2;
+        step_advance = advance_ok[next0];
+      end else begin
+        step_end     = next0;
+        step_advance = advance_ok[position];
+      end
+    end
+
+    assign step_position = step_advance ? 6'(step_end - 7'd32) : step_end[5:0];
+    assign lane_take     = {take2, take1, 1'b1};
+    assign take_count    = take2 ? 2'd3 : (take1 ? 2'd2 : 2'd1);
+
+  end else begin : g_two_lanes
+
+    logic [5:0] next1;
+    logic [5:0] step_end;
+
+    assign take1         = take0 && !next0[6] && candidate[next0[5:0]];
+    assign next1         = field_end[next0[5:0]][5:0];
+    assign step_end      = take1 ? next1 : next0[5:0];
+    assign step_advance  = take1 ? advance_ok[next0[5:0]] : advance_ok[position];
+    assign step_position = step_advance ? {1'b0, step_end[4:0]} : step_end;
+    assign lane_take     = {take1, 1'b1};
+    assign take_count    = take1 ? 2'd2 : 2'd1;
+
+  end
 
   assign lane0_len      = in_scope[position] && win_is_len[position] && win_bad[position] == 2'd0
                        && fits[position];
@@ -275,23 +339,34 @@ module field_decoder (
 
   function automatic logic advance_to(input logic [6:0] offset, input logic last,
                                       input logic [6:0] last_end);
-    advance_to = offset >= 7'd32 && (!last || offset < last_end);
+    advance_to = offset >= 7'd32 && (!last || offset < last_end || (DECODE_LANES == 3 && offset >= 7'd64));
+  endfunction
+
+  // Position of a window offset after the advance that it decides
+  function automatic logic [5:0] advanced_position(input logic [6:0] offset, input logic advance);
+    if (DECODE_LANES == 3) begin
+      advanced_position = advance ? 6'(offset - 7'd32) : offset[5:0];
+    end else begin
+      advanced_position = advance ? {1'b0, offset[4:0]} : offset[5:0];
+    end
   endfunction
 
   // --------------------------------------------------------------------------
   // Lanes
   // --------------------------------------------------------------------------
-  logic [1:0]       lane_load;
-  logic [1:0][28:0] lane_field;
-  logic [1:0][2:0]  lane_wire_type;
-  logic [1:0][63:0] lane_value;
-  logic [1:0][63:0] lane_zigzag;
+  logic [DECODE_LANES-1:0]       lane_load;
+  logic [DECODE_LANES-1:0][28:0] lane_field;
+  logic [DECODE_LANES-1:0][2:0]  lane_wire_type;
+  logic [DECODE_LANES-1:0][63:0] lane_value;
+  logic [DECODE_LANES-1:0][63:0] lane_zigzag;
 
-  decode_lane u_lane0 (
+  decode_lane #(
+    .DECODE_LANES (DECODE_LANES)
+  ) u_lane0 (
     .clk              (clk),
     .rst              (rst),
     .win_data         (win_data),
-    .position         (position),
+    .position         (LANE_POSITION'(position)),
     .load             (lane_load[0]),
     .advance          (pipe_go),
     .field_number     (lane_field[0]),
@@ -300,11 +375,13 @@ module field_decoder (
     .result_zigzag    (lane_zigzag[0])
   );
 
-  decode_lane u_lane1 (
+  decode_lane #(
+    .DECODE_LANES (DECODE_LANES)
+  ) u_lane1 (
     .clk              (clk),
     .rst              (rst),
     .win_data         (win_data),
-    .position         (next0[5:0]),
+    .position         (next0[LANE_POSITION-1:0]),
     .load             (lane_load[1]),
     .advance          (pipe_go),
     .field_number     (lane_field[1]),
@@ -313,7 +390,24 @@ module field_decoder (
     .result_zigzag    (lane_zigzag[1])
   );
 
-  assign lookup_valid = d_valid & {2{pipe_go}};
+  if (DECODE_LANES == 3) begin : g_lane2
+    decode_lane #(
+      .DECODE_LANES (DECODE_LANES)
+    ) u_lane2 (
+      .clk              (clk),
+      .rst              (rst),
+      .win_data         (win_data),
+      .position         (end2),
+      .load             (lane_load[2]),
+      .advance          (pipe_go),
+      .field_number     (lane_field[2]),
+      .result_wire_type (lane_wire_type[2]),
+      .result_value     (lane_value[2]),
+      .result_zigzag    (lane_zigzag[2])
+    );
+  end
+
+  assign lookup_valid = d_valid & {DECODE_LANES{pipe_go}};
   assign lookup_field = lane_field;
   assign lookup_type  = object_type;
   assign lookup_seed  = object_seed;
@@ -321,12 +415,15 @@ module field_decoder (
   // --------------------------------------------------------------------------
   // Compare stage checks
   // --------------------------------------------------------------------------
-  logic [1:0]      kind_ok;
-  logic [1:0]      slot_ok;
-  logic [1:0][3:0] lane_code;
+  logic [DECODE_LANES-1:0]      kind_ok;
+  logic [DECODE_LANES-1:0]      slot_ok;
+  logic [DECODE_LANES-1:0][3:0] lane_code;
+  logic                         lane_fault;
+  logic [3:0]                   fault_code;
+  logic [DECODE_LANES-1:0]      overwritten;
 
   always_comb begin
-    for (int l = 0; l < 2; l++) begin
+    for (int l = 0; l < DECODE_LANES; l++) begin
       case (lane_wire_type[l])
         3'd0:    kind_ok[l] = match_kind[l] == 3'd0 || match_kind[l] == 3'd1 || (enum_kind && match_kind[l] == 3'd6);
         3'd1:    kind_ok[l] = match_kind[l] == 3'd3;
@@ -343,6 +440,27 @@ module field_decoder (
         lane_code[l] = E_SLOT;
       end else begin
         lane_code[l] = 4'd0;
+      end
+    end
+
+    // The first fault in field order ends the message.
+    lane_fault = 1'b0;
+    fault_code = 4'd0;
+    for (int l = DECODE_LANES - 1; l >= 0; l--) begin
+      if (c_valid[l] && lane_code[l] != 4'd0) begin
+        lane_fault = 1'b1;
+        fault_code = lane_code[l];
+      end
+    end
+
+    // A later lane on the same slot leaves its value, so the earlier write is
+    // dropped to spare the bank queue.
+    for (int l = 0; l < DECODE_LANES; l++) begin
+      overwritten[l] = 1'b0;
+      for (int m = l + 1; m < DECODE_LANES; m++) begin
+        if (c_valid[m] && match[m] && match_slot[m] == match_slot[l]) begin
+          overwritten[l] = 1'b1;
+        end
       end
     end
   end
@@ -368,7 +486,7 @@ module field_decoder (
   assign payload_crosses = payload_beyond || (frame_depth != 5'd0 && payload_end[15:0] > frame_end);
   assign payload_rel     = {11'b0, c_start_rel} + {1'b0, length[16:0]};
   assign start_advance   = advance_to(c_start_rel, win_last, win_end);
-  assign start_position  = start_advance ? {1'b0, c_start_rel[4:0]} : c_start_rel[5:0];
+  assign start_position  = advanced_position(c_start_rel, start_advance);
   assign target_rel      = payload_rel - (start_advance ? 18'd32 : 18'd0);
   assign string_words    = 15'(({1'b0, length[16:0]} + 18'd7) >> 3);
   assign string_over     = {3'b0, alloc_count} + string_words > 15'd2048;
@@ -383,7 +501,12 @@ module field_decoder (
   logic [3:0]   copy_word_valid;
   logic [16:0]  copy_left;
 
-  assign copy_bytes   = win_data[{1'b0, copy_offset[4:0], 3'b000} +: 256];
+  // With three lanes a string can start past byte 31 of the window.
+  if (DECODE_LANES == 3) begin : g_copy_wide
+    assign copy_bytes = win_data[{copy_offset, 3'b000} +: 256];
+  end else begin : g_copy
+    assign copy_bytes = win_data[{1'b0, copy_offset[4:0], 3'b000} +: 256];
+  end
   assign copy_count   = copy_more ? 6'd32 : copy_remaining[5:0];
   assign copy_left    = copy_remaining - 17'd32;
 
@@ -428,6 +551,9 @@ module field_decoder (
   // --------------------------------------------------------------------------
   // Control
   // --------------------------------------------------------------------------
+  logic [DECODE_LANES-1:0] d_valid_next;
+  logic [DECODE_LANES-1:0] c_valid_next;
+
   logic [3:0]       state_next;
   logic [5:0]       position_next;
   logic             len_wait_next;
@@ -444,11 +570,9 @@ module field_decoder (
   logic [11:0]      alloc_count_next;
   logic [11:0]      alloc_pointer_next;
   logic [3:0]       error_code_next;
-  logic [1:0]       d_valid_next;
   logic             d_is_len_next;
   logic [6:0]       d_start_rel_next;
   logic [16:0]      d_start_abs_next;
-  logic [1:0]       c_valid_next;
   logic             c_is_len_next;
   logic [6:0]       c_start_rel_next;
   logic [16:0]      c_start_abs_next;
@@ -531,7 +655,7 @@ module field_decoder (
     msg_end_valid_next      = msg_end_valid_q;
     msg_done_next           = 1'b0;
     win_advance             = 1'b0;
-    lane_load               = 2'b00;
+    lane_load               = '0;
     type_read               = 1'b0;
     type_read_index         = msg_type;
     frame_clear             = 1'b0;
@@ -552,7 +676,7 @@ module field_decoder (
       c_is_len_next    = d_is_len;
       c_start_rel_next = d_start_rel;
       c_start_abs_next = d_start_abs;
-      d_valid_next     = 2'b00;
+      d_valid_next     = '0;
     end
 
     case (state)
@@ -572,8 +696,8 @@ module field_decoder (
           region_start_next  = alloc_pointer;
           alloc_count_next   = 12'd0;
           error_code_next    = 4'd0;
-          d_valid_next       = 2'b00;
-          c_valid_next       = 2'b00;
+          d_valid_next       = '0;
+          c_valid_next       = '0;
           state_next         = (win_valid && win_first) ? S_ROOT : S_END_WAIT;
         end
       end
@@ -599,23 +723,23 @@ module field_decoder (
         // recurrence stage
         if (win_valid && !hold && !len_wait) begin
           if (take0) begin
-            lane_load      = {take1, 1'b1};
-            d_valid_next   = {take1, 1'b1};
+            lane_load      = lane_take;
+            d_valid_next   = lane_take;
             d_is_len_next  = 1'b0;
             decode_cycle   = 1'b1;
-            fields_decoded = take1 ? 2'd2 : 2'd1;
+            fields_decoded = take_count;
             win_advance    = step_advance;
-            position_next  = step_advance ? {1'b0, step_end[4:0]} : step_end;
+            position_next  = step_position;
           end else if (lane0_len) begin
-            lane_load        = 2'b01;
-            d_valid_next     = 2'b01;
+            lane_load        = DECODE_LANES'(1);
+            d_valid_next     = DECODE_LANES'(1);
             d_is_len_next    = 1'b1;
             d_start_rel_next = next0;
             d_start_abs_next = window_base + {10'b0, next0};
             decode_cycle     = 1'b1;
             len_decoded      = 1'b1;
             len_wait_next    = 1'b1;
-          end else if (d_valid == 2'b00 && c_valid == 2'b00 && !push_pending) begin
+          end else if (d_valid == '0 && c_valid == '0 && !push_pending) begin
             // frame end, message end or a bad field, acted on once the
             // fields ahead of it have passed the compare stage
             if (lane0_error) begin
@@ -660,7 +784,7 @@ module field_decoder (
         if (push_pending && !hold) begin
           push_pending_next = 1'b0;
           if (!type_entry_ok || {1'b0, alloc_count} + {2'b0, type_entry_size} > 13'd2048) begin
-            d_valid_next     = 2'b00;
+            d_valid_next     = '0;
             len_wait_next    = 1'b0;
             skip_distance_next = win_advance ? child_rel - 18'd32 : child_rel;
             skip_code_next   = type_entry_ok ? E_SIZE : E_TYPE;
@@ -689,15 +813,13 @@ module field_decoder (
 
         // compare stage, scalar fields
         if (pipe_go && c_valid[0] && !c_is_len) begin
-          if (lane_code[0] != 4'd0 || (c_valid[1] && lane_code[1] != 4'd0)) begin
-            error_code_next = (lane_code[0] != 4'd0) ? lane_code[0] : lane_code[1];
+          if (lane_fault) begin
+            error_code_next = fault_code;
             state_next      = S_DISCARD;
           end else begin
-            // Both lanes on one slot leave lane 1's value, so lane 0's write
-            // is dropped to spare the bank queue.
-            for (int l = 0; l < 2; l++) begin
+            for (int l = 0; l < DECODE_LANES; l++) begin
               if (c_valid[l] && match[l]) begin
-                aw_new_valid[l] = !(l == 0 && c_valid[1] && match[1] && match_slot[1] == match_slot[0]);
+                aw_new_valid[l] = !overwritten[l];
                 aw_new_addr[l]  = object_base + match_slot[l];
                 aw_new_data[l]  = (match_kind[l] == 3'd1) ? lane_zigzag[l] : lane_value[l];
                 presence_next   = presence_next | (64'd1 << match_presence_bit[l]);
@@ -835,7 +957,7 @@ module field_decoder (
               win_advance         = !win_last || win_end > 7'd32;
             end else begin
               win_advance   = advance_to(copy_stop, win_last, win_end);
-              position_next = win_advance ? {1'b0, copy_stop[4:0]} : copy_stop[5:0];
+              position_next = advanced_position(copy_stop, win_advance);
               state_next    = S_RUN;
             end
           end
@@ -919,8 +1041,8 @@ module field_decoder (
 
     // ---- kill younger fields on an error ----
     if (state_next == S_DISCARD) begin
-      d_valid_next      = 2'b00;
-      c_valid_next      = 2'b00;
+      d_valid_next      = '0;
+      c_valid_next      = '0;
       len_wait_next     = 1'b0;
       push_pending_next = 1'b0;
     end
@@ -936,8 +1058,8 @@ module field_decoder (
         && state != S_END_SEND && state != S_SETTLE) begin
       abort             = 1'b1;
       state_next        = S_END_WAIT;
-      d_valid_next      = 2'b00;
-      c_valid_next      = 2'b00;
+      d_valid_next      = '0;
+      c_valid_next      = '0;
       len_wait_next     = 1'b0;
       push_pending_next = 1'b0;
     end

@@ -2,54 +2,57 @@
 // ingress_aligner.sv  Ingress port, byte buffer, message queue and window
 // ----------------------------------------------------------------------------
 
-module ingress_aligner (
-  input  logic              clk,
-  input  logic              rst,
-  input  logic              enable,
+module ingress_aligner #(
+  parameter int DECODE_LANES = 2
+) (
+  input  logic                            clk,
+  input  logic                            rst,
+  input  logic                            enable,
 
   // Ingress port
-  input  logic              in_valid,
-  output logic              in_ready,
-  input  logic [255:0]      in_data,
-  input  logic [5:0]        in_bytes,
-  input  logic              in_start,
-  input  logic              in_end,
-  input  logic [6:0]        in_type,
+  input  logic                            in_valid,
+  output logic                            in_ready,
+  input  logic [255:0]                    in_data,
+  input  logic [5:0]                      in_bytes,
+  input  logic                            in_start,
+  input  logic                            in_end,
+  input  logic [6:0]                      in_type,
 
   // Byte buffer bank 0 (even beats)
-  output logic              buf0_ce,
-  output logic              buf0_we,
-  output logic [5:0]        buf0_addr,
-  output logic [255:0]      buf0_wdata,
-  input  logic [255:0]      buf0_rdata,
+  output logic                            buf0_ce,
+  output logic                            buf0_we,
+  output logic [5:0]                      buf0_addr,
+  output logic [255:0]                    buf0_wdata,
+  input  logic [255:0]                    buf0_rdata,
 
   // Byte buffer bank 1 (odd beats)
-  output logic              buf1_ce,
-  output logic              buf1_we,
-  output logic [5:0]        buf1_addr,
-  output logic [255:0]      buf1_wdata,
-  input  logic [255:0]      buf1_rdata,
+  output logic                            buf1_ce,
+  output logic                            buf1_we,
+  output logic [5:0]                      buf1_addr,
+  output logic [255:0]                    buf1_wdata,
+  input  logic [255:0]                    buf1_rdata,
 
-  // Window
-  output logic              win_valid,
-  output logic [511:0]      win_data,
-  output logic [63:0][3:0]  win_len,
-  output logic [63:0]       win_is_len,
-  output logic [63:0][1:0]  win_bad,
-  output logic [63:0]       win_tag_bad,
-  output logic              win_last,
-  output logic [6:0]        win_end,
-  output logic              win_first,
-  input  logic              win_advance,
+  // Window of one beat a lane
+  output logic                            win_valid,
+  output logic [256*DECODE_LANES-1:0]     win_data,
+  output logic [32*DECODE_LANES-1:0][3:0] win_len,
+  output logic [32*DECODE_LANES-1:0]      win_is_len,
+  output logic [32*DECODE_LANES-1:0][1:0] win_bad,
+  output logic [32*DECODE_LANES-1:0]      win_tag_bad,
+  output logic [63:0][6:0]                win_end2,
+  output logic                            win_last,
+  output logic [6:0]                      win_end,
+  output logic                            win_first,
+  input  logic                            win_advance,
 
   // Head message
-  output logic [6:0]        msg_type,
-  output logic [3:0]        msg_status,
-  output logic              msg_status_valid,
-  input  logic              msg_done,
+  output logic [6:0]                      msg_type,
+  output logic [3:0]                      msg_status,
+  output logic                            msg_status_valid,
+  input  logic                            msg_done,
 
   // Status
-  output logic              ingress_empty
+  output logic                            ingress_empty
 );
 
   localparam logic [3:0] STATUS_OK      = 4'd0;
@@ -62,7 +65,11 @@ module ingress_aligner (
   localparam logic [1:0] WRITER_DROP    = 2'd2;
 
   // Window, ahead beat, landing entries and one read in flight
-  localparam int         READ_CREDITS   = 6;
+  localparam int         READ_CREDITS   = DECODE_LANES + 4;
+
+  if (DECODE_LANES != 2 && DECODE_LANES != 3) begin : g_lane_count
+    dser_decode_lanes_must_be_2_or_3 u_stop ();
+  end
 
   // ==========================================================================
   // Port register and skid entry
@@ -634,11 +641,11 @@ module ingress_aligner (
   logic [31:0][1:0]  ahead_bad;
   logic [31:0]       ahead_tag_bad;
 
-  logic              window1_free;
+  logic              entry_free;
 
   assign ahead_kill  = pop && ahead_valid && ahead_tag == head_tag;
   assign ahead_ready = ahead_valid && !ahead_kill && (ahead_last || landed_valid[landed_read]);
-  assign ahead_move  = ahead_ready && window1_free;
+  assign ahead_move  = ahead_ready && entry_free;
   assign ahead_free  = !ahead_valid || ahead_kill || ahead_move;
   assign landed_take = ahead_free && landed_valid[landed_read] && !landed_kill[landed_read];
 
@@ -716,13 +723,26 @@ module ingress_aligner (
   logic              window0_free;
   logic              window1_kill;
   logic              window1_move;
+  logic              window1_free;
   logic              window0_head;
   logic              window1_same;
   logic              advance;
 
+  // Beat that window 1 takes
+  logic              window1_load;
+  logic [255:0]      window1_next_data;
+  logic [31:0][3:0]  window1_next_len;
+  logic [31:0]       window1_next_is_len;
+  logic [31:0][1:0]  window1_next_bad;
+  logic [31:0]       window1_next_tag_bad;
+  logic [3:0]        window1_next_tag;
+  logic              window1_next_first;
+  logic              window1_next_last;
+  logic [5:0]        window1_next_bytes;
+  logic              window2_count;
+
   assign window0_head = window0_valid && window0_tag == head_tag;
   assign window1_same = window1_valid && window1_tag == window0_tag;
-  assign win_valid    = window0_head && (window0_last || window1_same);
   assign advance      = win_advance && win_valid && !msg_done;
 
   assign window0_kill = pop && window0_valid && window0_tag == head_tag;
@@ -743,7 +763,7 @@ module ingress_aligner (
 
   clock_gate u_window1_gate (
     .clk         (clk),
-    .enable      (ahead_move || rst),
+    .enable      (window1_load || rst),
     .test_enable (1'b0),
     .gated_clk   (window1_clk)
   );
@@ -757,11 +777,11 @@ module ingress_aligner (
   end
 
   always_ff @(posedge window1_clk) begin
-    window1_data    <= ahead_data;
-    window1_len     <= ahead_len;
-    window1_is_len  <= ahead_is_len;
-    window1_bad     <= ahead_bad;
-    window1_tag_bad <= ahead_tag_bad;
+    window1_data    <= window1_next_data;
+    window1_len     <= window1_next_len;
+    window1_is_len  <= window1_next_is_len;
+    window1_bad     <= window1_next_bad;
+    window1_tag_bad <= window1_next_tag_bad;
   end
 
   always_ff @(posedge clk) begin
@@ -787,29 +807,189 @@ module ingress_aligner (
         window0_bytes <= window1_bytes;
       end
       if (window1_free) begin
-        window1_valid <= ahead_move;
+        window1_valid <= window1_load;
       end
-      if (ahead_move) begin
-        window1_tag   <= ahead_tag;
-        window1_first <= ahead_first;
-        window1_last  <= ahead_last;
-        window1_bytes <= ahead_bytes;
+      if (window1_load) begin
+        window1_tag   <= window1_next_tag;
+        window1_first <= window1_next_first;
+        window1_last  <= window1_next_last;
+        window1_bytes <= window1_next_bytes;
       end
     end
   end
 
-  assign win_data    = {window1_data, window0_data};
-  assign win_len     = {window1_len, window0_len};
-  assign win_is_len  = {window1_is_len, window0_is_len};
-  assign win_bad     = {window1_bad, window0_bad};
-  assign win_tag_bad = {window1_tag_bad, window0_tag_bad};
-  assign win_first   = window0_first;
-  assign win_last    = window0_last || (window1_same && window1_last);
-  assign win_end     = window0_last ? {1'b0, window0_bytes} : 7'd32 + {1'b0, window1_bytes};
+  assign win_first = window0_first;
+
+  if (DECODE_LANES == 3) begin : g_three_beats
+
+    // ------------------------------------------------------------------------
+    // Window 2
+    // ------------------------------------------------------------------------
+
+    logic              window2_valid;
+    logic [255:0]      window2_data;
+    logic [31:0][3:0]  window2_len;
+    logic [31:0]       window2_is_len;
+    logic [31:0][1:0]  window2_bad;
+    logic [31:0]       window2_tag_bad;
+    logic [3:0]        window2_tag;
+    logic              window2_first;
+    logic              window2_last;
+    logic [5:0]        window2_bytes;
+    logic              window2_kill;
+    logic              window2_move;
+    logic              window2_same;
+
+    // Window 2 moves down only with the ahead beat's lengths at hand, or as a
+    // last beat, because the second-field ends of its positions need them.
+    assign window2_kill = pop && window2_valid && window2_tag == head_tag;
+    assign window2_move = window2_valid && !window2_kill && window1_free && (ahead_ready || window2_last);
+    assign window2_same = window2_valid && window2_tag == window1_tag;
+    assign entry_free   = !window2_valid || window2_kill || window2_move;
+
+    logic window2_clk;
+
+    clock_gate u_window2_gate (
+      .clk         (clk),
+      .enable      (ahead_move || rst),
+      .test_enable (1'b0),
+      .gated_clk   (window2_clk)
+    );
+
+    always_ff @(posedge window2_clk) begin
+      window2_data    <= ahead_data;
+      window2_len     <= ahead_len;
+      window2_is_len  <= ahead_is_len;
+      window2_bad     <= ahead_bad;
+      window2_tag_bad <= ahead_tag_bad;
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        window2_valid <= 1'b0;
+        window2_tag   <= 4'd0;
+        window2_first <= 1'b0;
+        window2_last  <= 1'b0;
+        window2_bytes <= 6'd0;
+      end else begin
+        if (entry_free) begin
+          window2_valid <= ahead_move;
+        end
+        if (ahead_move) begin
+          window2_tag   <= ahead_tag;
+          window2_first <= ahead_first;
+          window2_last  <= ahead_last;
+          window2_bytes <= ahead_bytes;
+        end
+      end
+    end
+
+    assign window1_load         = window2_move;
+    assign window1_next_data    = window2_data;
+    assign window1_next_len     = window2_len;
+    assign window1_next_is_len  = window2_is_len;
+    assign window1_next_bad     = window2_bad;
+    assign window1_next_tag_bad = window2_tag_bad;
+    assign window1_next_tag     = window2_tag;
+    assign window1_next_first   = window2_first;
+    assign window1_next_last    = window2_last;
+    assign window1_next_bytes   = window2_bytes;
+    assign window2_count        = window2_valid;
+
+    // ------------------------------------------------------------------------
+    // Second-field ends
+    // ------------------------------------------------------------------------
+    // The end of the second field from each position is formed as a beat
+    // moves from window 2 to window 1, from its own lengths and those of the
+    // ahead beat, and kept beside the beat's data. The recurrence then needs
+    // two chained lookups for three lanes. Ends are counted from the beat's
+    // byte 0 (at most 61).
+
+    logic [31:0][5:0] first_end;
+    logic [31:0][3:0] second_len;
+    logic [31:0][5:0] pair_end;
+    logic [31:0][5:0] window0_end2;
+    logic [31:0][5:0] window1_end2;
+
+    always_comb begin
+      for (int q = 0; q < 32; q++) begin
+        first_end[q] = 6'(q) + {2'b0, window2_len[q]};
+        if (first_end[q][5]) begin
+          second_len[q] = ahead_len[first_end[q][4:0]];
+        end else begin
+          second_len[q] = window2_len[first_end[q][4:0]];
+        end
+        pair_end[q] = first_end[q] + {2'b0, second_len[q]};
+      end
+    end
+
+    always_ff @(posedge window1_clk) begin
+      window1_end2 <= pair_end;
+    end
+
+    always_ff @(posedge window0_clk) begin
+      window0_end2 <= window1_end2;
+    end
+
+    always_comb begin
+      for (int q = 0; q < 32; q++) begin
+        win_end2[q]      = {1'b0, window0_end2[q]};
+        win_end2[q + 32] = 7'd32 + {1'b0, window1_end2[q]};
+      end
+    end
+
+    // ------------------------------------------------------------------------
+    // Outputs
+    // ------------------------------------------------------------------------
+
+    assign win_valid   = window0_head && (window0_last || (window1_same && (window1_last || window2_same)));
+    assign win_data    = {window2_data, window1_data, window0_data};
+    assign win_len     = {window2_len, window1_len, window0_len};
+    assign win_is_len  = {window2_is_len, window1_is_len, window0_is_len};
+    assign win_bad     = {window2_bad, window1_bad, window0_bad};
+    assign win_tag_bad = {window2_tag_bad, window1_tag_bad, window0_tag_bad};
+    assign win_last    = window0_last || (window1_same && (window1_last || (window2_same && window2_last)));
+
+    always_comb begin
+      if (window0_last) begin
+        win_end = {1'b0, window0_bytes};
+      end else if (window1_last) begin
+        win_end = 7'd32 + {1'b0, window1_bytes};
+      end else begin
+        win_end = 7'd64 + {1'b0, window2_bytes};
+      end
+    end
+
+  end else begin : g_two_beats
+
+    assign entry_free           = window1_free;
+    assign window1_load         = ahead_move;
+    assign window1_next_data    = ahead_data;
+    assign window1_next_len     = ahead_len;
+    assign window1_next_is_len  = ahead_is_len;
+    assign window1_next_bad     = ahead_bad;
+    assign window1_next_tag_bad = ahead_tag_bad;
+    assign window1_next_tag     = ahead_tag;
+    assign window1_next_first   = ahead_first;
+    assign window1_next_last    = ahead_last;
+    assign window1_next_bytes   = ahead_bytes;
+    assign window2_count        = 1'b0;
+
+    assign win_valid   = window0_head && (window0_last || window1_same);
+    assign win_data    = {window1_data, window0_data};
+    assign win_len     = {window1_len, window0_len};
+    assign win_is_len  = {window1_is_len, window0_is_len};
+    assign win_bad     = {window1_bad, window0_bad};
+    assign win_tag_bad = {window1_tag_bad, window0_tag_bad};
+    assign win_end2    = '0;
+    assign win_last    = window0_last || (window1_same && window1_last);
+    assign win_end     = window0_last ? {1'b0, window0_bytes} : 7'd32 + {1'b0, window1_bytes};
+
+  end
 
   // Read credits cover every entry from the read in flight to the window.
   assign pipeline_count = {2'd0, flight_valid} + {1'b0, landed_count} + {2'd0, ahead_valid}
-                        + {2'd0, window0_valid} + {2'd0, window1_valid};
+                        + {2'd0, window0_valid} + {2'd0, window1_valid} + {2'd0, window2_count};
 
   // ==========================================================================
   // Head message and status
