@@ -221,9 +221,10 @@ module field_decoder #(
   logic [WINDOW_BYTES-1:0]       candidate;
   logic [WINDOW_BYTES-1:0]       advance_ok;
 
-  // With three lanes a field must end by byte 94, so that the position after
-  // a one-beat advance stays below byte 64. For the same reason a field that
-  // ends the message at or past byte 64 still advances the window.
+  // With three lanes a field whose end lies past position 95 waits, so that
+  // the position after a one-beat advance stays below 64. For the same reason
+  // a field that ends the message at or past position 64 still advances the
+  // window.
   always_comb begin
     tag_room = (win_last && win_end < end_limit) ? win_end : end_limit;
     for (int q = 0; q < 68; q++) begin
