@@ -1070,11 +1070,13 @@ module dser_enum_tb;
     reg_write_word(REG_CTRL, 32'h5);
     traffic_wait("enum messages queued at the stop 0x4");
 
-    // stop with 0x4 inside a message
+    // stop with 0x4 inside a message, once the window's beats and the one
+    // held ahead are taken, so that the decoder holds the message at any lane
+    // count
     ingress_gap = 6;
     first_beat = beat_next;
     send_enum(64, RULE_SET, 0);
-    wait (beat_next > first_beat);
+    wait (beat_next > first_beat + lanes);
     reg_write_word(REG_CTRL, 32'h4);
     first_held = beat_next;
     wait_clk(100);
