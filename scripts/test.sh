@@ -65,6 +65,23 @@ step copy-check make copy-check
 step window-sim-rtl scripts/window_sim.sh rtl build/ci/window_sim_rtl
 
 # ------------------------------------------------------------------------------
+# Three-lane RTL
+# ------------------------------------------------------------------------------
+# The level's design file names its lane count and its copy of the
+# specification's bench. The enum kind, window and memory test runs take the
+# lane count from the level.
+
+step design-dser3 make build/flow3/design.json LEVEL=dser3
+if step_passed design-dser3; then
+    step signoff-bench-dser3 signoff run signoff/dser3.toml --only lock,design,bench --out build/signoff/dser3_ci -j 8
+else
+    skip signoff-bench-dser3 "the three-lane design file was not made"
+fi
+step enum-sim-rtl3 env DSER_LANES=3 scripts/enum_sim.sh rtl build/ci/enum_sim_rtl3
+step window-sim-rtl3 env DSER_LANES=3 scripts/window_sim.sh rtl build/ci/window_sim_rtl3
+step mbist-gate-rtl3 make mbist-gate LEVEL=dser3 MBIST_NETLIST=rtl
+
+# ------------------------------------------------------------------------------
 # Changed RTL of the metal-only change
 # ------------------------------------------------------------------------------
 # The change is a patch to a copy of rtl/. Its configuration's design and
