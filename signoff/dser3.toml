@@ -9,8 +9,9 @@ design  = "build/flow3/design.json"
 # Benches beside the specification's
 # ------------------------------------------------------------------------------
 # The level's own design file names the three-lane copy of the specification's
-# bench. Both benches below read the lane count from ID and place their cases
-# in every lane.
+# bench. The enum kind and window benches read the lane count from ID and
+# place their cases in every lane. The read-back bench sends the same chains
+# at either lane count.
 
 [[extra_bench]]
 top      = "dser_enum_tb"
@@ -21,6 +22,11 @@ plusargs = ["+test=kinds", "+test=control", "+test=rate"]
 top      = "dser_window_tb"
 files    = ["tb/dser_window_tb.sv"]
 plusargs = ["+test=directed", "+test=random"]
+
+[[extra_bench]]
+top      = "dser_readback_tb"
+files    = ["tb/dser_readback_tb.sv"]
+plusargs = ["+test=chains"]
 
 # ------------------------------------------------------------------------------
 # Modes

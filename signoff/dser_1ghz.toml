@@ -29,6 +29,17 @@ files    = ["tb/dser_window_tb.sv"]
 plusargs = ["+test=directed", "+test=random"]
 
 # ------------------------------------------------------------------------------
+# Read-back bench
+# ------------------------------------------------------------------------------
+# Chains of children that end at one offset, with each child's word 0 in its
+# parent's bank and in the next bank, and the LEN cycles of each pair compared
+
+[[extra_bench]]
+top      = "dser_readback_tb"
+files    = ["tb/dser_readback_tb.sv"]
+plusargs = ["+test=chains"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 # The functional and memory test constraints take the core period and port
