@@ -190,7 +190,8 @@ offset are taken one after another.
 The presence bits of the open frame are held in a register. They are written
 whole to word 0 of the object when a child is pushed and when the frame pops,
 and read back from word 0 when the child pops. A read-back of a word that is
-still queued for writing is served from the write queue.
+still queued for writing waits until that write is made, and a queued write
+of another word does not delay it.
 
 2.4 Arena and drain
 -------------------
