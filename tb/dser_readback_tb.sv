@@ -14,8 +14,8 @@ module dser_readback_tb;
   localparam int MAX_MESSAGES = 8;
   localparam int MAX_SENT     = 16;
   localparam int MAX_DEPTH    = 16;
-  localparam int MAX_BYTES    = 64;
-  localparam int MAX_WORDS    = 512;
+  localparam int MAX_BYTES    = 256;
+  localparam int MAX_WORDS    = 1024;
   localparam int MAX_SEEN     = 4096;
 
   localparam logic [15:0] REG_ID           = 16'h0000;
@@ -377,17 +377,20 @@ module dser_readback_tb;
   // --------------------------------------------------------------------------
   // A chain nests children to the given depth, each child the only field of
   // its parent, so that every frame ends at one offset. The innermost child
-  // holds an empty string, and the root has a varint after the chain. Every
-  // object of a chain has one size and takes its field at slot 1 and
-  // presence bit 0, and the root's varint goes to slot 2 and bit 1.
+  // holds an empty string. The root takes its chains in field 1, with an
+  // 8-byte string in field 3 between two chains, and ends with a varint in
+  // field 2. Every object of a message has one size. A child takes its field
+  // at slot 1 and presence bit 0, and the root's fields 1 to 3 take slots 1
+  // to 3 and presence bits 0 to 2.
 
-  string       plan_name  [0:MAX_MESSAGES-1];
-  int          plan_depth [0:MAX_MESSAGES-1];
-  int          plan_type  [0:MAX_MESSAGES-1];
-  int          plan_words [0:MAX_MESSAGES-1];
-  int          plan_bytes [0:MAX_MESSAGES-1];
-  logic [7:0]  plan_byte  [0:MAX_MESSAGES-1][0:MAX_BYTES-1];
-  logic [63:0] plan_word  [0:MAX_MESSAGES-1][0:MAX_WORDS-1];
+  string       plan_name   [0:MAX_MESSAGES-1];
+  int          plan_chains [0:MAX_MESSAGES-1];
+  int          plan_depth  [0:MAX_MESSAGES-1];
+  int          plan_type   [0:MAX_MESSAGES-1];
+  int          plan_words  [0:MAX_MESSAGES-1];
+  int          plan_bytes  [0:MAX_MESSAGES-1];
+  logic [7:0]  plan_byte   [0:MAX_MESSAGES-1][0:MAX_BYTES-1];
+  logic [63:0] plan_word   [0:MAX_MESSAGES-1][0:MAX_WORDS-1];
   int          plan_count;
   int          type_count;
 
@@ -406,23 +409,28 @@ module dser_readback_tb;
     put_byte(message, {1'b0, rest[6:0]});
   endfunction
 
-  function automatic void plan_chain(string name, int depth, int object_size);
+  function automatic void plan_message(string name, int chains, int depth, int object_size);
     int          message;
     int          root_type;
     int          level_type;
-    int          base;
+    int          level_base;
+    int          bump;
     logic [63:0] value;
     message = plan_count;
-    if (message >= MAX_MESSAGES || depth < 1 || depth > MAX_DEPTH || object_size < 3
-        || (depth + 1) * object_size > MAX_WORDS || type_count + depth + 1 > LAST_TYPE)
+    if (message >= MAX_MESSAGES || chains < 1 || depth < 1 || depth > MAX_DEPTH
+        || object_size < 4 || type_count + depth + 1 > LAST_TYPE
+        || object_size + chains * (depth * object_size + 1) > MAX_WORDS
+        || chains * (2 * depth + 12) + 11 > MAX_BYTES)
       $fatal(1, "message %s does not fit the plan", name);
     root_type = type_count + 1;
     type_count += depth + 1;
     plan_name[message] = name;
+    plan_chains[message] = chains;
     plan_depth[message] = depth;
     plan_type[message] = root_type;
-    plan_words[message] = (depth + 1) * object_size;
     plan_bytes[message] = 0;
+    for (int w = 0; w < MAX_WORDS; w++)
+      plan_word[message][w] = 64'd0;
 
     // types and descriptors, level 0 being the root
     for (int level = 0; level <= depth; level++) begin
@@ -434,31 +442,48 @@ module dser_readback_tb;
         define_field(level_type, 1, KIND_STRING, 1, 0, 0);
     end
     define_field(root_type, 2, KIND_UINT, 2, 1, 0);
+    define_field(root_type, 3, KIND_STRING, 3, 2, 0);
 
-    // each level is a LEN tag of field 1 and the length of the rest
-    for (int level = 0; level < depth; level++) begin
+    // chains, each level a LEN tag of field 1 and the length of the rest
+    bump = object_size;
+    plan_word[message][0] = 64'd1;
+    for (int chain = 0; chain < chains; chain++) begin
+      if (chain > 0) begin
+        value = random_word();
+        put_byte(message, 8'h1A);
+        put_byte(message, 8'd8);
+        for (int b = 0; b < 8; b++)
+          put_byte(message, value[8 * b +: 8]);
+        plan_word[message][0] |= 64'd4;
+        plan_word[message][3] = {32'(8 * bump), 32'd8};
+        plan_word[message][bump] = value;
+        bump++;
+      end
+      for (int level = 0; level < depth; level++) begin
+        put_byte(message, 8'h0A);
+        put_byte(message, 8'(2 * (depth - level)));
+      end
       put_byte(message, 8'h0A);
-      put_byte(message, 8'(2 * (depth - level)));
+      put_byte(message, 8'h00);
+      plan_word[message][1] = {32'(8 * bump), 32'(8 * object_size)};
+      for (int level = 1; level <= depth; level++) begin
+        level_base = bump + (level - 1) * object_size;
+        plan_word[message][level_base] = 64'd1;
+        if (level < depth)
+          plan_word[message][level_base + 1] = {32'(8 * (level_base + object_size)),
+                                                32'(8 * object_size)};
+        else
+          plan_word[message][level_base + 1] = {32'(8 * (bump + depth * object_size)), 32'd0};
+      end
+      bump += depth * object_size;
     end
-    put_byte(message, 8'h0A);
-    put_byte(message, 8'h00);
+
     value = random_word();
     put_byte(message, 8'h10);
     put_varint(message, value);
-
-    // objects in allocation order, then the empty string at the bump position
-    for (int w = 0; w < MAX_WORDS; w++)
-      plan_word[message][w] = 64'd0;
-    for (int level = 0; level <= depth; level++) begin
-      base = level * object_size;
-      plan_word[message][base] = 64'd1;
-      if (level < depth)
-        plan_word[message][base + 1] = {32'(8 * (base + object_size)), 32'(8 * object_size)};
-      else
-        plan_word[message][base + 1] = {32'(8 * plan_words[message]), 32'd0};
-    end
-    plan_word[message][0] = 64'd3;
+    plan_word[message][0] |= 64'd2;
     plan_word[message][2] = value;
+    plan_words[message] = bump;
     plan_count++;
   endfunction
 
@@ -670,8 +695,9 @@ module dser_readback_tb;
     if (messages != 32'd1)
       fail($sformatf("%s: PERF counts %0d messages, expected 1", plan_name[message], messages));
     len_cycles = int'(cycles);
-    $display("message %s: depth %0d, %0d region words, %0d LEN cycles", plan_name[message],
-             plan_depth[message], plan_words[message], len_cycles);
+    $display("message %s: %0d chains of depth %0d, %0d region words, %0d LEN cycles",
+             plan_name[message], plan_chains[message], plan_depth[message], plan_words[message],
+             len_cycles);
   endtask
 
   // --------------------------------------------------------------------------
@@ -680,22 +706,30 @@ module dser_readback_tb;
   // A pop's read-back of the parent's presence word waits only for a queued
   // write of that word. In a chain every pop but the last is followed by the
   // next pop, which waits for that read-back, and the LEN count of the empty
-  // string runs from the innermost child to the root's varint, so it spans
-  // every such wait. At each pop the child's own presence word has just been
-  // queued. With objects of 8 words it lies in the bank of the parent's word
-  // 0, one row on, and with 9 words in the next bank. The two chains of a pair
-  // must therefore take the same LEN cycles.
+  // string runs from the innermost child to the next field of the root, so
+  // it spans every such wait. At each pop the child's own presence word has
+  // just been queued. With objects of 8 words it lies in the bank of the
+  // parent's word 0, one row on, and with 9 words in the next bank. The two
+  // messages of a pair must therefore take the same LEN cycles.
   //
-  // The bound on each chain was measured on the RTL with two and three lanes.
-  // The first child's LEN field and the empty string take 7 cycles, and each
-  // further level 8: 3 for its LEN field and 5 from one pop to the next.
+  // Inside a chain of 8-word objects the pushes and pops write only presence
+  // words to the chain's bank, so the 7 waited pops of a chain of depth 8
+  // queue their writes in 7 entries in a row, which covers every entry of
+  // the bank's queue. The 8-byte string between two chains takes one word,
+  // so the 8 chains of the sweep lie in 8 banks.
+  //
+  // The bound on each message was measured on the RTL with two and three
+  // lanes. A chain of depth 1 takes 7 LEN cycles, and each further level 8
+  // (3 for its LEN field and 5 from one pop to the next). Each string between
+  // two chains takes 3.
 
   localparam int FIRST_LEVEL_CYCLES = 7;
   localparam int LEVEL_CYCLES       = 8;
+  localparam int STRING_CYCLES      = 3;
 
-  function automatic void plan_pair(int depth);
-    plan_chain($sformatf("depth_%0d_same_bank", depth), depth, 8);
-    plan_chain($sformatf("depth_%0d_next_bank", depth), depth, 9);
+  function automatic void plan_pair(string name, int chains, int depth);
+    plan_message($sformatf("%s_same_bank", name), chains, depth, 8);
+    plan_message($sformatf("%s_next_bank", name), chains, depth, 9);
   endfunction
 
   task automatic run_pair(int first);
@@ -704,13 +738,14 @@ module dser_readback_tb;
     int bound;
     run_message(first, same_bank);
     run_message(first + 1, next_bank);
-    bound = FIRST_LEVEL_CYCLES + LEVEL_CYCLES * (plan_depth[first] - 1);
+    bound = plan_chains[first] * (FIRST_LEVEL_CYCLES + LEVEL_CYCLES * (plan_depth[first] - 1))
+            + (plan_chains[first] - 1) * STRING_CYCLES;
     if (same_bank != next_bank)
-      fail($sformatf("depth %0d: %0d LEN cycles with each child's word 0 in its parent's bank, %0d with it in the next bank, where a read-back waits only for its own word",
-                     plan_depth[first], same_bank, next_bank));
+      fail($sformatf("%s: %0d LEN cycles with each child's word 0 in its parent's bank, %0d with it in the next bank, where a read-back waits only for its own word",
+                     plan_name[first], same_bank, next_bank));
     if (same_bank > bound || next_bank > bound)
-      fail($sformatf("depth %0d: %0d and %0d LEN cycles, above the bound of %0d",
-                     plan_depth[first], same_bank, next_bank, bound));
+      fail($sformatf("%s: %0d and %0d LEN cycles, above the bound of %0d", plan_name[first],
+                     same_bank, next_bank, bound));
   endtask
 
   // --------------------------------------------------------------------------
@@ -781,9 +816,9 @@ module dser_readback_tb;
 
     case (test_name)
       "chains": begin
-        plan_pair(1);
-        plan_pair(2);
-        plan_pair(6);
+        plan_pair("depth_1", 1, 1);
+        plan_pair("depth_2", 1, 2);
+        plan_pair("sweep", 8, 8);
         setup();
         for (int m = 0; m < plan_count; m += 2)
           run_pair(m);
