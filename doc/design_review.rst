@@ -150,9 +150,10 @@ the reason for none, and the covering run.
        hashed, and the parent's presence read-back could come before the
        queued push write of the same word.
      - minor
-     - The frame entry holds the seed, the read-back is served from the write
-       queue, and pops at one offset are taken one after another.
-     - test=nested.
+     - The frame entry holds the seed, the read-back of a word still queued
+       for writing waits until that write is made, and pops at one offset are
+       taken one after another.
+     - test=nested, and the read-back bench (test=chains).
    * - R13
      - Port registers include the scan chain heads and tails, which would have
        been spread over both legs.
