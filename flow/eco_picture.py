@@ -220,7 +220,7 @@ notch = [(x, y) for x, y in die if min(xs) < x < max(xs) and min(ys) < y < max(y
 if not notch:
     fail("the outline has no notch for the magnified window")
 notch_box = pya.DBox(notch[0][0], notch[0][1], max(xs), max(ys))
-frame = pya.DBox(notch_box.left + 50, notch_box.bottom + 4, notch_box.right - 4, notch_box.top - 12)
+frame = pya.DBox(notch_box.left + 6, notch_box.bottom + 6, notch_box.right - 6, notch_box.top - 6)
 scale = min(frame.width() / window.width(), frame.height() / window.height())
 inset = pya.DCplxTrans(scale, 0, False, frame.center().x - window.center().x * scale,
                        frame.center().y - window.center().y * scale)
@@ -242,8 +242,11 @@ for name, (master, box) in cells.items():
     if name in patch_cells:
         labelled.append((name, inset * box))
 
-# Labels on the side away from the frame, moved apart where cells stack
+# Labels on the side away from the frame, moved apart where cells stack. They
+# must stay in the notch, outside the outline, so they are left out where they
+# would not fit, and the cells are then named only in the list beside the block.
 taken = []
+labels = []
 for name, box in sorted(labelled, key=lambda item: -item[1].bottom):
     right_side = box.center().x > shown.center().x
     y = box.bottom
@@ -253,7 +256,12 @@ for name, box in sorted(labelled, key=lambda item: -item[1].bottom):
     label = pya.DText(name, box.left - 1.0 if right_side else box.right + 1.0, y)
     if right_side:
         label.halign = pya.HAlign.HAlignRight
-    top.shapes(layers["labels"]).insert(label)
+    labels.append(label)
+label_room = notch_box.enlarged(-1.0, -1.0)
+labels_fit = all(label_room.contains(pya.DPoint(label.x, label.y)) for label in labels)
+if labels_fit:
+    for label in labels:
+        top.shapes(layers["labels"]).insert(label)
 
 for net, (wires, vias) in routes.items():
     for layer, points in wires:
@@ -272,20 +280,37 @@ for net, (wires, vias) in routes.items():
 # Title and legend
 # ------------------------------------------------------------------------------
 
+# Title, legend and lists stand in columns right of the block, outside the
+# outline, however many nets a patch touches.
+
 used = [name for name in patch_cells if cell_style(name) == "spares used"]
 others = [name for name in patch_cells if cell_style(name) != "spares used"]
 lines = [
+    (None, title),  # noqa: F821
+    (None, ""),
     ("spares used", f"spare used ({len(used)})"),
     ("cells patched", f"other cell patched ({len(others)})"),
     ("wires", f"touched net ({len(touched)})"),
-] + [(None, name) for name in sorted(touched)] + [(None, ""), (None, f"window at {scale:.0f}x")]
-left, y = notch_box.left + 4, notch_box.top - 20
-for style, caption in lines:
-    if style:
-        top.shapes(layers[style]).insert(pya.DBox(left, y, left + 3, y + 3))
-    top.shapes(layers["labels"]).insert(pya.DText(caption, left + 5, y))
-    y -= 6
-top.shapes(layers["labels"]).insert(pya.DText(title, notch_box.left + 4, notch_box.top - 8))  # noqa: F821
+    ("window", f"window at {scale:.0f}x"),
+    (None, ""),
+    (None, "touched nets"),
+] + [(None, "  " + name) for name in sorted(touched)] + [(None, ""), (None, "cells patched")] \
+    + [(None, "  " + name) for name in patch_cells]
+
+line_pitch = 5.0
+char_width = 1.4
+rows = int((max(ys) - min(ys)) // line_pitch)
+columns = [lines[start:start + rows] for start in range(0, len(lines), rows)]
+left = max(xs) + 10
+for column in columns:
+    y = max(ys) - line_pitch
+    for style, caption in column:
+        if style:
+            top.shapes(layers[style]).insert(pya.DBox(left, y, left + 3, y + 3))
+        top.shapes(layers["labels"]).insert(pya.DText(caption, left + (5 if style else 0), y))
+        y -= line_pitch
+    left += 8 + char_width * max(len(caption) + (3 if style else 0) for style, caption in column)
+panel_right = left
 
 # ------------------------------------------------------------------------------
 # Picture
@@ -304,7 +329,9 @@ for layer in view.each_layer():
     layer.width = width
 
 view.max_hier()
-view.zoom_box(pya.DBox(min(xs) - 4, min(ys) - 4, max(xs) + 4, max(ys) + 4))
-view.save_image(png, 1400, 900)  # noqa: F821
+shown_box = pya.DBox(min(xs) - 4, min(ys) - 4, panel_right, max(ys) + 4)
+view.zoom_box(shown_box)
+view.save_image(png, int(round(900 * shown_box.width() / shown_box.height())), 900)  # noqa: F821
 print(f"picture: {len(used)} spares and {len(others)} other cells patched, {len(touched)} nets touched, "
-      f"window {window.width():.1f} x {window.height():.1f} um, written to {png}")  # noqa: F821
+      f"window {window.width():.1f} x {window.height():.1f} um, "
+      f"{'labels in the window' if labels_fit else 'cells named in the list only'}, written to {png}")  # noqa: F821
