@@ -328,29 +328,25 @@ early: $(BUILD)/8_place.odb $(GRADE_DESIGN)
 early-synth: $(SYNTHED)/$(TOP).v $(GRADE_DESIGN)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTHED)/$(TOP).v -j $(THREADS)
 
-# make signoff signs off the metal-only round as a chain: the grade's final
-# layout rebuilt, the round on it after the digest check, the command under
-# the round's configuration, then every check of the project's own on the
-# patched netlist and layout. make signoff-base signs off the final layout as
-# released, under the grade's own configuration. The checks run whatever the
-# verdict, and the target passes only with SIGNOFF PASS and every check
-# passed. SIGNOFF_ARGS goes to the command (for example --record).
+# make signoff signs off the level's final layout as a chain: the layout
+# rebuilt, the command under the level's configuration, then every check of
+# the project's own on the routed netlist and layout. The metal-only round has
+# the same chain under its own configuration (make eco-signoff). The checks
+# run whatever the verdict, and the target passes only with SIGNOFF PASS and
+# every check passed. SIGNOFF_ARGS goes to the command (for example --record).
 SIGNOFF_ARGS ?=
 
 ifeq ($(LAYOUT),eco)
 SIGNED_CONFIG  = $(ECO_CONFIG)
-SIGNED_INPUTS := $(BUILD)/11_final.odb $(ROUND).gds eco-rtl eco-synth
+SIGNED_INPUTS := $(BUILD)/11_final.odb $(ROUND).gds synth $(GRADE_DESIGN)
 else
 SIGNED_CONFIG  = $(SIGNOFF_CONFIG)
 SIGNED_INPUTS := $(BUILD)/11_final.odb $(BUILD)/dser.gds synth $(GRADE_DESIGN)
 endif
 
-.PHONY: signoff-base signoff-layout signoff-command
+.PHONY: signoff-layout signoff-command
 
 signoff:
-	@$(MAKE) --no-print-directory signoff-layout LAYOUT=eco
-
-signoff-base:
 	@$(MAKE) --no-print-directory signoff-layout LAYOUT=base
 
 signoff-command: $(SIGNED_INPUTS)
@@ -373,7 +369,7 @@ signoff-layout: signoff-command $(FINAL_CHECK_TARGETS)
 			failed="$$failed $$check"; \
 		fi; \
 	done; \
-	echo "make $(if $(filter eco,$(LAYOUT)),signoff,signoff-base): $${verdict:-no verdict} from the command, $$passed of $(words $(FINAL_CHECK_TARGETS)) own checks passed$${failed:+, failed:$$failed}"; \
+	echo "make $(if $(filter eco,$(LAYOUT)),eco-signoff,signoff): $${verdict:-no verdict} from the command, $$passed of $(words $(FINAL_CHECK_TARGETS)) own checks passed$${failed:+, failed:$$failed}"; \
 	[ "$$verdict" = "SIGNOFF PASS" ] && [ -z "$$failed" ]
 
 # The checks that CI runs on the layout through placement

@@ -156,8 +156,8 @@ pin-order-check-bad:
 # ------------------------------------------------------------------------------
 # Checks of the final layout
 # ------------------------------------------------------------------------------
-# LAYOUT selects the routed block that these read: base is the grade's final
-# layout as released, eco the metal-only round on it in the round's folder.
+# LAYOUT selects the routed block that these read: base is the level's final
+# layout, eco the metal-only round on it in the round's folder.
 # Each check prints one line with its figure against the target and keeps its
 # log in FINAL_CHECKS.
 
@@ -173,12 +173,12 @@ FINAL_CHAINS   := $(CHAIN_FILE)
 FINAL_RTL      := rtl
 RTL_CHECKS     := $(CHECKS)
 FINAL_CHECK_TARGETS := bound-checks final-scan-shift final-xprop final-mbist-gate final-floorplan-check \
-	final-slvt-check final-port-clocks final-spares-check
+	final-slvt-check final-port-clocks final-spares-check final-enum-sim
 else ifeq ($(LAYOUT),eco)
 FINAL_CHECKS   := build/final_checks_eco$(GRADE_SUFFIX)
 FINAL_STAGE    := $(ROUND)
 FINAL_CHAINS   := $(dir $(ROUND))scan_chains.txt
-FINAL_RTL       = $(ECO_RTL)/rtl
+FINAL_RTL      := rtl
 RTL_CHECKS     := $(FINAL_CHECKS)
 FINAL_CHECK_TARGETS := bound-checks xprop-rtl final-scan-order final-scan-shift final-xprop final-mbist-gate \
 	final-floorplan-check final-slvt-check final-port-clocks final-spares-check final-enum-sim final-eco-bad
@@ -191,8 +191,6 @@ FINAL_DEF      := $(FINAL_STAGE).def
 FINAL_V        := $(FINAL_STAGE).v
 FINAL_SPEF     := $(FINAL_STAGE).spef
 
-# The changed RTL is copied again whenever the checks read it.
-RTL_INPUTS     := $(if $(filter eco,$(LAYOUT)),eco-rtl)
 CHAIN_INPUTS   := $(if $(filter eco,$(LAYOUT)),final-scan-order)
 
 .PHONY: $(FINAL_CHECK_TARGETS) final-scan-shift-fault xprop-bad slvt-check-bad port-clocks-bad bound-checks-bad \
@@ -225,10 +223,10 @@ endef
 
 # The assertions bound into the RTL, among them the rule that the two-cycle
 # path of the memory test select rests on, over every run of the bench
-bound-checks: $(RTL_INPUTS)
+bound-checks:
 	$(call final_check,bound_checks,scripts/bound_checks_sim.sh --rtl $(FINAL_RTL) $(RTL_CHECKS)/bound_checks)
 
-xprop-rtl: $(RTL_INPUTS)
+xprop-rtl:
 	$(call final_check,xprop_rtl,scripts/xprop_sim.sh $(FINAL_RTL) $(RTL_CHECKS)/xprop_rtl)
 
 # ------------------------------------------------------------------------------
@@ -289,10 +287,11 @@ final-scan-shift-fault: $(FINAL_V) $(CHAIN_INPUTS)
 	tests/faults/scan_shift.sh $(FINAL_V) $(FINAL_CHAINS) $(FINAL_CHECKS)/scan_shift_fault
 
 # ------------------------------------------------------------------------------
-# Function and bad cases of the round
+# Enum kind bench and bad cases of the round
 # ------------------------------------------------------------------------------
-# The test of the changed function runs at gate level on the patched routed
-# netlist. Its script ends with a line in ": pass" or ": FAIL".
+# The enum kind bench runs at gate level on the routed netlist, or on the
+# patched one after a round. Its script ends with a line in ": pass" or
+# ": FAIL".
 
 ENUM_SIM := scripts/enum_sim.sh
 

@@ -3,56 +3,13 @@
 # ------------------------------------------------------------------------------
 
 BUILD_ECO    := build/eco$(GRADE_SUFFIX)
-ECO_PATCH    ?= eco/enum_kind_$(GRADE).patch
+ECO_PATCH    ?= eco/trial_$(GRADE).patch
 ECO_BASE     ?= eco/base_$(GRADE).sha256
 ECO_CONFIG   := signoff/$(TOP)$(GRADE_SUFFIX)_eco.toml
 ECO_BAD      := tests/cases/eco_bad
 SIGNOFF_JOBS ?= $(THREADS)
 
-.PHONY: eco eco-rtl eco-synth eco-signoff eco-margin eco-bad
-
-# ------------------------------------------------------------------------------
-# Changed RTL
-# ------------------------------------------------------------------------------
-# The change of function is a patch to a copy of rtl/, so that rtl/ keeps the
-# released design. The copy is made again whenever rtl/ or the patch changes,
-# which also carries a fault planted in rtl/ into the copy.
-
-ECO_RTL_PATCH := eco/enum_kind_rtl.patch
-ECO_RTL       := build/eco_rtl
-ECO_SOURCES   := $(patsubst rtl/%,$(ECO_RTL)/rtl/%,$(SOURCES))
-ECO_SYNTHED   := $(ECO_RTL)/synth$(GRADE_SUFFIX)
-ECO_DESIGN    := $(ECO_RTL)/design$(GRADE_SUFFIX).json
-
-$(ECO_RTL)/rtl.stamp: $(SOURCES) $(ECO_RTL_PATCH) FORCE
-	$(stamp)
-
-$(ECO_RTL)/patched: $(ECO_RTL)/rtl.stamp
-	rm -rf $(ECO_RTL)/rtl
-	mkdir -p $(ECO_RTL)/rtl
-	cp $(SOURCES) $(ECO_RTL)/rtl/
-	patch -p1 -s -d $(ECO_RTL) < $(ECO_RTL_PATCH)
-	@touch $@
-
-$(ECO_SOURCES): $(ECO_RTL)/patched ;
-
-$(ECO_DESIGN): design.json $(GRADE_DESIGN) scripts/grade_design.py
-	@mkdir -p $(dir $@)
-	python3 scripts/grade_design.py --design $(or $(GRADE_DESIGN),design.json) --rtl-dir $(ECO_RTL)/rtl --out $@
-
-eco-rtl: $(ECO_RTL)/patched $(ECO_DESIGN)
-
-# The release's synthesis script and settings on the changed copy. Its netlist
-# is the reference of the round's equivalence check.
-$(ECO_SYNTHED)/inputs.stamp: $(ECO_RTL)/rtl.stamp tools/synth.tcl flow/kit.tcl $(wildcard constraints/*.sdc) FORCE
-	$(stamp)
-
-$(ECO_SYNTHED)/$(TOP).v: $(ECO_SYNTHED)/inputs.stamp $(ECO_RTL)/patched
-	$(call synth_run,$(TOP),$(SDC),$(ECO_SYNTHED),$(ECO_SOURCES)) > $(ECO_SYNTHED)/synth.log 2>&1 \
-		|| (tail -20 $(ECO_SYNTHED)/synth.log; exit 1)
-	@$(call synth_summary,$(ECO_SYNTHED)/synth.log)
-
-eco-synth: $(ECO_SYNTHED)/$(TOP).v
+.PHONY: eco eco-trial eco-signoff eco-margin eco-bad
 
 # ------------------------------------------------------------------------------
 # Round
@@ -83,11 +40,34 @@ $(BUILD_ECO)/eco.gds: $(BUILD_ECO)/eco.odb flow/gds.py
 eco: $(BUILD_ECO)/eco.gds
 
 # ------------------------------------------------------------------------------
+# Trial patch and base digest
+# ------------------------------------------------------------------------------
+# make eco-trial writes the grade's trial patch, a spare inverter pair in
+# series on a net with ample slack, and the digest of the final DEF that every
+# later patch is written against. Both are committed in eco/, so it is run
+# only when a new final layout becomes the base of the metal-only changes.
+
+ECO_RULER := $(shell printf '%078d' 0 | tr 0 -)
+
+eco-trial: $(BUILD)/11_final.odb flow/eco_trial.tcl
+	@mkdir -p $(BUILD_ECO)
+	TRIAL_DB=$(BUILD)/11_final.odb TRIAL_SPEF=$(BUILD)/11_final.spef TRIAL_PATCH=eco/trial_$(GRADE).patch \
+		TRIAL_GRADE="$(GRADE_NAME)" FLOW_THREADS=$(THREADS) $(call pnr_run,flow/eco_trial.tcl) > $(BUILD_ECO)/trial.log 2>&1 \
+		|| (tail -20 $(BUILD_ECO)/trial.log; exit 1)
+	@grep '^eco_trial:' $(BUILD_ECO)/trial.log
+	@{ echo "# $(ECO_RULER)"; echo "# $(notdir $(ECO_BASE))  Final DEF that the $(GRADE_NAME) patches are written for"; \
+		echo "# $(ECO_RULER)"; echo "# Written by make eco-trial"; sha256sum $(BUILD)/11_final.def; } > $(ECO_BASE)
+	@echo "eco-trial: $(ECO_BASE) records $$(grep -v '^#' $(ECO_BASE))"
+
+# ------------------------------------------------------------------------------
 # Sign-off of the round
 # ------------------------------------------------------------------------------
+# The chain of the round is the sign-off section of the Makefile with
+# LAYOUT=eco: the command under the round's configuration, then every check
+# of the project's own on the patched netlist and layout.
 
-eco-signoff: $(BUILD_ECO)/eco.gds eco-synth eco-rtl
-	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS)
+eco-signoff:
+	@$(MAKE) --no-print-directory signoff-layout LAYOUT=eco
 
 # ------------------------------------------------------------------------------
 # Margin through the nets of a patch

@@ -63,23 +63,16 @@ step bound-checks make bound-checks
 step macro-duty make macro-duty
 
 # ------------------------------------------------------------------------------
-# Changed RTL of the metal-only change
+# Metal-only round and the enum kind bench
 # ------------------------------------------------------------------------------
-# The change is a patch to a copy of rtl/. Its configuration's design and
-# bench checks run on the copy, with the bench of the new bit and the
-# four-state and assertion runs of the copy.
+# The round needs the final layout, which CI does not build, so only its
+# configurations are read here. The bench of CTRL[2] runs in four states on
+# the RTL.
 
-step eco-rtl make eco-rtl
-if step_passed eco-rtl; then
-    step signoff-eco-bench signoff run signoff/dser_eco.toml --only design,bench --out build/signoff/dser_eco_ci -j 8
-    step enum-sim-rtl scripts/enum_sim.sh build/eco_rtl/rtl build/ci/enum_sim_rtl
-    step xprop-eco-rtl scripts/xprop_sim.sh build/eco_rtl/rtl build/dft/xprop/eco_rtl
-    step bound-checks-eco make bound-checks LAYOUT=eco
-else
-    for name in signoff-eco-bench enum-sim-rtl xprop-eco-rtl bound-checks-eco; do
-        skip "$name" "the changed RTL copy was not made"
-    done
-fi
+for config in signoff/dser_eco.toml signoff/dser_1ghz_eco.toml; do
+    step "validate-$(basename "$config" .toml)" signoff validate "$config"
+done
+step enum-sim-rtl scripts/enum_sim.sh rtl build/ci/enum_sim_rtl
 
 # ------------------------------------------------------------------------------
 # Layout through placement

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include = ["signoff/dser_1ghz.limits.toml", "signoff/dser_block.toml"]
-design  = "build/eco_rtl/design_1ghz.json"
+design  = "build/flow_1ghz/design.json"
 
 # ------------------------------------------------------------------------------
 # Bench of the change
@@ -37,11 +37,11 @@ vars = { DSER_GRADE = "1ghz" }
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
-# The reference netlist is the changed RTL, synthesized with the release's
-# script and settings.
+# The round changes no function, so the reference netlist is that of the
+# level's synthesis.
 
 [files]
-synth = "build/eco_rtl/synth_1ghz/dser.v"
+synth = "build/flow_1ghz/synth/dser.v"
 def   = "build/eco_1ghz/eco.def"
 gds   = "build/eco_1ghz/eco.gds"
 
@@ -61,8 +61,9 @@ keep  = ["base_layers", "pins", "pin_order", "outline"]
 # The round adds, removes, resizes and moves no cell. It reroutes the nets
 # that the patch touches (the patch's own nets, the nets whose pins it moves
 # and the tie nets of the spares it frees) and a few neighbours that the
-# router moves to clear its violations. The patch of release 3.2 touches 53
-# nets, and the bound leaves 10 for neighbours.
+# router moves to clear its violations. The trial patch touches 4 nets (the
+# cut net, the two new nets and the cluster's tie net), and the bound leaves
+# 10 for neighbours.
 
 [[goal]]
 figure = "cells_added"
@@ -82,7 +83,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 63
+max    = 14
 
 # ------------------------------------------------------------------------------
 # Power
@@ -100,9 +101,7 @@ max    = 83.0
 # The bench's checker of reg_ack in a register port reset reads the acknowledge
 # a settling time after the reg_clk falling edge at which it sees the reset.
 # This fault keeps reg_ack high in a port reset, and the bench must catch it.
-# It is planted in rtl/, so the changed copy is made again from it.
 
 [[fault]]
 patch = "tests/faults/reg_ack_in_reset.patch"
-build = "make eco-rtl GRADE=1ghz"
 fails = "bench"

@@ -3,7 +3,7 @@
 # ------------------------------------------------------------------------------
 
 include = ["signoff/dser.limits.toml", "signoff/dser_block.toml"]
-design  = "build/eco_rtl/design.json"
+design  = "design.json"
 
 # ------------------------------------------------------------------------------
 # Bench of the change
@@ -35,11 +35,11 @@ sdc  = ["constraints/mbist.sdc"]
 # ------------------------------------------------------------------------------
 # Files
 # ------------------------------------------------------------------------------
-# The reference netlist is the changed RTL, synthesized with the release's
-# script and settings.
+# The round changes no function, so the reference netlist is that of the
+# level's synthesis.
 
 [files]
-synth = "build/eco_rtl/synth/dser.v"
+synth = "build/flow/synth/dser.v"
 def   = "build/eco/eco.def"
 gds   = "build/eco/eco.gds"
 
@@ -59,8 +59,9 @@ keep  = ["base_layers", "pins", "pin_order", "outline"]
 # The round adds, removes, resizes and moves no cell. It reroutes the nets
 # that the patch touches (the patch's own nets, the nets whose pins it moves
 # and the tie nets of the spares it frees) and a few neighbours that the
-# router moves to clear its violations. The patch of release 3.2 touches 54
-# nets, and the bound leaves 10 for neighbours.
+# router moves to clear its violations. The trial patch touches 4 nets (the
+# cut net, the two new nets and the cluster's tie net), and the bound leaves
+# 10 for neighbours.
 
 [[goal]]
 figure = "cells_added"
@@ -80,7 +81,7 @@ max    = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max    = 64
+max    = 14
 
 # ------------------------------------------------------------------------------
 # Power
@@ -98,9 +99,7 @@ max    = 76.0
 # The bench's checker of reg_ack in a register port reset reads the acknowledge
 # a settling time after the reg_clk falling edge at which it sees the reset.
 # This fault keeps reg_ack high in a port reset, and the bench must catch it.
-# It is planted in rtl/, so the changed copy is made again from it.
 
 [[fault]]
 patch = "tests/faults/reg_ack_in_reset.patch"
-build = "make eco-rtl"
 fails = "bench"
