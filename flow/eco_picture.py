@@ -298,7 +298,7 @@ lines = [
     + [(None, "  " + name) for name in patch_cells]
 
 line_pitch = 5.0
-char_width = 1.4
+char_width = 1.8
 rows = int((max(ys) - min(ys)) // line_pitch)
 columns = [lines[start:start + rows] for start in range(0, len(lines), rows)]
 left = max(xs) + 10
