@@ -16,8 +16,8 @@ set shared_macro_buffers 1
 # Routing
 # ------------------------------------------------------------------------------
 
-# About a hundred endpoints lie within 50 ps of the worst at 1 GHz, most of
-# them the wr_ready paths into the output registers, so each layout drew its
+# Tens to hundreds of endpoints lie within 50 ps of the worst at 1 GHz, most
+# often the wr_ready paths into the output registers, so each layout drew its
 # worst slack anew, from 14 to 31 ps in the layout tool over three placement
 # seeds (run 49). Repair on global routes aims 20 ps past the target, which
 # gave 29 to 36 ps over the same seeds.
