@@ -1,4 +1,5 @@
 # ------------------------------------------------------------------------------
 # base_1ghz.sha256  Final DEF that the 1 GHz patches are written for
 # ------------------------------------------------------------------------------
-9f375e8cf92e8063b2fb21936bc2407bec6e92b953a2f4a4afd016e75bccd5b7  build/flow_1ghz/11_final.def
+# Written by make eco-trial
+f582e4a9aca0a610e1c581187dde1b0a90378245ab7f934037e3a5cf7c976678  build/flow_1ghz/11_final.def
