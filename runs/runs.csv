@@ -52,3 +52,6 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 46_release_3_2_trial_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,324,make signoff chain on 16a2f3e (1 GHz): SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; 0 cells changed; 58 nets rerouted; 21 spares in use; reach beyond 20 um listed (nand2 27.8 um); power 72.32 mW
 47_release_3_2,eco,63492,12091,10446.4,11968.3,29.9,29.9,0.0,7.5,0,324,release 3.2 f5ce9b5 850 MHz: make signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; release bars SIGNOFF PASS 31 passed; 0 cells changed 60 nets rerouted; 22 spares; masks M2-M7 V1-V6 changed base unchanged; power 68.20 mW drop 0.45/0.60%
 48_release_3_2_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,324,release 3.2 f5ce9b5 1 GHz: make signoff SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; release bars SIGNOFF PASS 31 passed; 0 cells changed 58 nets rerouted; 21 spares; masks M2-M7 V1-V6 changed base unchanged; power 72.32 mW drop 0.50/0.60%
+49_spare_loss_1ghz_e4d6c31,final,63666,12073,,11968.3,33.9,,0.0,6.7,0,,1 GHz layout of run 40 (e4d6c31) rebuilt from its stage 7 database without spares: sign-off --only slack clocks setup +33.9 ps (read_message into byte buffer bank 1) against +20.9 with spares; layout tool final +28.3 against +14.3; 60 endpoints under 50 ps against 171
+49_spare_loss_1ghz_f5ce9b5,final,63650,12073,,11968.3,11.9,,0.0,11.6,0,,release 3.1 1 GHz layout (f5ce9b5) rebuilt from its stage 7 database without spares: sign-off setup +11.9 ps on wr_ready into u_drain.wr_mask[26] against +27.1 with spares; placement seeds 1 to 4 in the layout tool +20.0 +10.9 +16.6 +27.1 ps with spares and +15.0 +11.1 +20.4 +17.4 without
+49_route_margin_1ghz,final,62979,12074,10617.7,11968.3,28.8,,0.0,12.1,0,,release 4.0 RTL at 1 GHz with the setup repair on global routes aimed 20 ps past the target (layout tool): seeds 1 2 3 +28.8 +35.7 +35.4 ps against +31.2 +13.8 +15.6 without; cell area +0.1 to +0.4%
