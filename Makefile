@@ -64,7 +64,8 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-FLOW_COMMON := flow/run.tcl flow/setup.tcl flow/kit.tcl $(wildcard flow/grade_*.tcl) $(wildcard constraints/*.sdc)
+FLOW_COMMON := flow/run.tcl flow/setup.tcl flow/kit.tcl $(wildcard flow/grade_*.tcl) $(wildcard flow/*_dser3.tcl) \
+	$(wildcard constraints/*.sdc)
 
 # ------------------------------------------------------------------------------
 # Synthesis

@@ -77,14 +77,20 @@ place u_frame_ram  [expr {$notch_x - $frame_width}] [expr {$table_y - $halo - $f
 
 lassign [size u_descriptor_l0w0] bank_width bank_height
 set pair_width  [expr {2 * $bank_width + $pin_channel}]
-set group_width [expr {2 * $pair_width + $halo}]
-set group_x     [expr {($buffer_width + $table_x - $group_width) / 2}]
 set bank_y      [expr {$height - $bank_height}]
 
-foreach lane {0 1} {
-    set pair_x [expr {$group_x + $lane * ($pair_width + $halo)}]
-    place u_descriptor_l${lane}w0 $pair_x $bank_y MY
-    place u_descriptor_l${lane}w1 [expr {$pair_x + $bank_width + $pin_channel}] $bank_y R0
+# Three pairs do not fit one row of the upper leg.
+if {$decode_lanes == 3} {
+    source flow/macros_dser3.tcl
+} else {
+    set group_width [expr {2 * $pair_width + $halo}]
+    set group_x     [expr {($buffer_width + $table_x - $group_width) / 2}]
+
+    foreach lane {0 1} {
+        set pair_x [expr {$group_x + $lane * ($pair_width + $halo)}]
+        place u_descriptor_l${lane}w0 $pair_x $bank_y MY
+        place u_descriptor_l${lane}w1 [expr {$pair_x + $bank_width + $pin_channel}] $bank_y R0
+    }
 }
 
 # ------------------------------------------------------------------------------

@@ -25,6 +25,14 @@ set pairs {
     descriptor1 {u_descriptor_l1w0 u_descriptor_l1w1}
 }
 
+# Lane 2's pair stands under lane 0's, so neither has rows beside it for a
+# lane, and their logic keeps to the pin channel.
+set channel_only {}
+if {$decode_lanes == 3} {
+    lappend pairs descriptor2 [list [lane2_bank 0] [lane2_bank 1]]
+    set channel_only {descriptor0 descriptor2}
+}
+
 # Write queue and staging registers of every arena bank. Each array is
 # flattened bank by bank, so a bank holds an equal share of its bits.
 set bank_count 8
@@ -138,6 +146,9 @@ foreach {name banks} $pairs {
     set bottom [tcl::mathfunc::min {*}[lmap box $boxes { $box yMin }]]
     set top    [tcl::mathfunc::max {*}[lmap box $boxes { $box yMax }]]
     set lane   [expr {round(($pair_halo + $register_lane) * $dbu)}]
+    if {$name in $channel_only} {
+        set lane 0
+    }
     if {$bottom == $die_bottom} {
         set top [expr {$top + $lane}]
     } else {

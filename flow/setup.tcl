@@ -18,6 +18,22 @@ if {[info exists ::env(DSER_GRADE)]} {
 source flow/grade_$grade.tcl
 
 # ------------------------------------------------------------------------------
+# Decode lanes
+# ------------------------------------------------------------------------------
+# DSER_LANES names the level's lane count, 2 when it is unset. The three-lane
+# level has settings of its own.
+
+set decode_lanes 2
+if {[info exists ::env(DSER_LANES)]} {
+    set decode_lanes $::env(DSER_LANES)
+}
+if {$decode_lanes == 3} {
+    source flow/level_dser3.tcl
+} elseif {$decode_lanes != 2} {
+    error "setup: no layout settings for $decode_lanes decode lanes"
+}
+
+# ------------------------------------------------------------------------------
 # Corners
 # ------------------------------------------------------------------------------
 # Setup is closed at SS and hold at FF. The macros' typical views serve both.

@@ -1,0 +1,33 @@
+# ------------------------------------------------------------------------------
+# level_dser3.tcl  Layout settings of the three-lane level
+# ------------------------------------------------------------------------------
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Cell and macro areas (um2) of the netlist at the level's RTL freeze, from
+# which the outline is set. Empty until the freeze: the outline then follows
+# the netlist.
+
+set level_frozen_areas {}
+
+# ------------------------------------------------------------------------------
+# Lane 2's descriptor banks
+# ------------------------------------------------------------------------------
+# The RTL may build them inside a generate block, so the name that a stage
+# uses for a bank (the macro's and its clock gate's prefix) is found in the
+# netlist.
+
+proc lane2_bank {way} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set name [$inst getName]
+        if {[string match "*u_descriptor_l2w$way.u_macro" $name]} {
+            lappend found [string range $name 0 end-[string length .u_macro]]
+        }
+    }
+    if {[llength $found] != 1} {
+        error "level: [llength $found] macros of lane 2, way $way, in the netlist"
+    }
+    return [lindex $found 0]
+}
