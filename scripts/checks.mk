@@ -10,7 +10,7 @@ PLACED_DEF  := $(BUILD)/8_place.def
 PLACED_V    := $(BUILD)/8_place.v
 FLOW_SETTINGS := flow/floorplan.tcl flow/macros.tcl flow/route.tcl
 
-.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad \
+.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad floorplan-review \
 	mbist-gate mbist-gate-bad pin-order-check pin-order-check-bad spares-check spares-check-bad
 
 # ------------------------------------------------------------------------------
@@ -93,6 +93,35 @@ floorplan-check-bad:
 	else \
 		echo "floorplan check: the bad case was not failed on its figures"; exit 1; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Floorplan review of a placement
+# ------------------------------------------------------------------------------
+# Macro places, each descriptor pin channel's distance to the decoder, the
+# aligner's remaining area and the window's route, from a global route of the
+# placed database in memory, and a picture of units and congestion. The
+# picture of the three-lane level goes into doc/.
+
+REVIEW_STAGE ?= 8_place
+REVIEW       := $(BUILD)/review
+REVIEW_DOC   := doc/floorplan_$(LEVEL).png
+REVIEW_TITLE  = Placement $(REVIEW_STAGE), $(LEVEL)
+
+$(REVIEW)/review.txt $(REVIEW)/congestion.csv: $(BUILD)/$(REVIEW_STAGE).odb scripts/floorplan_review.tcl
+	@mkdir -p $(REVIEW)
+	REPORT_DB=$< REPORT_SDC=$(SDC) REPORT_DIR=$(REVIEW) FLOW_THREADS=$(THREADS) \
+		$(call pnr_run,scripts/floorplan_review.tcl) > $(REVIEW)/review.log 2>&1 || (tail -20 $(REVIEW)/review.log; exit 1)
+
+$(REVIEW)/placement.png: $(REVIEW)/review.txt scripts/floorplan_picture.py
+	klayout -zz -r scripts/floorplan_picture.py -rd def_file=$(BUILD)/$(REVIEW_STAGE).def -rd png=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd congestion=$(REVIEW)/congestion.csv -rd review=$(REVIEW)/review.txt \
+		-rd title="$(REVIEW_TITLE)" > $(REVIEW)/picture.log 2>&1 || (tail -20 $(REVIEW)/picture.log; exit 1)
+
+$(REVIEW_DOC): $(REVIEW)/placement.png
+	$(call image_pack,$<,$@)
+
+floorplan-review: $(REVIEW)/placement.png
+	@cat $(REVIEW)/review.txt
 
 # ------------------------------------------------------------------------------
 # Spare cells
