@@ -150,10 +150,11 @@ proc is_open {x y} {
 }
 
 # Points just outside each halo that holds the point, first from the point
-# and then from each of those, for a cell between two halos
+# and then from each of those, for a cell between two halos. Global placement
+# also leaves a few cells in the notch, which legalization moves out of it.
 proc exits {x y} {
     set found {}
-    foreach box $::halo_boxes {
+    foreach box [concat $::halo_boxes [list [list $::notch_x $::core_top_right $::die_right $::die_top]]] {
         lassign $box x1 y1 x2 y2
         if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
             lappend found [list [expr {$x1 - 0.1}] $y] [list [expr {$x2 + 0.1}] $y] \
