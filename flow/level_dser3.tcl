@@ -31,3 +31,11 @@ proc lane2_bank {way} {
     }
     return [lindex $found 0]
 }
+
+# ------------------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------------------
+# Least placed setup slack (ps) of a flop that becomes a chain's head or tail,
+# which the stitch pulls beside its pin
+
+set chain_end_slack 100.0

@@ -22,7 +22,37 @@ repair_design
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
+
+# In the three-lane level the logic around the test pins is denser, and
+# improve_placement drew chain ends up to 40 um from their pins toward their
+# functional loads. Holding them still during it cost the decoder 44 ps, so
+# there the ends go back to their legal sites afterwards and are legalized
+# again.
+set chain_ends {}
+if {$decode_lanes == 3} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {![string match scan_*_buffer_* [$inst getName]]} continue
+        foreach term [$inst getITerms] {
+            if {[$term getSigType] ne "SIGNAL" || [$term getNet] eq "NULL"} continue
+            foreach other [[$term getNet] getITerms] {
+                set end [$other getInst]
+                if {[string match SDF* [[$end getMaster] getName]]} {
+                    lappend chain_ends [list $end {*}[$end getLocation] [$end getOrient]]
+                }
+            }
+        }
+    }
+}
 improve_placement
+if {[llength $chain_ends]} {
+    foreach entry $chain_ends {
+        lassign $entry end x y orient
+        $end setLocation $x $y
+        $end setOrient $orient
+    }
+    detailed_placement
+    puts "place: [llength $chain_ends] chain ends back beside their pins"
+}
 
 check_placement -verbose
 

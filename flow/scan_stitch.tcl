@@ -410,6 +410,34 @@ foreach {leg group} [list lower $lower_only upper $upper_only both $corner] {
         set flop_leg($inst) $leg
     }
 }
+
+# The ends are pulled beside their pins below. In the three-lane level two
+# registers of the decoder's recurrence became tails that way and lost 40 ps,
+# so there a flop with less placed setup slack than chain_end_slack on its
+# data input or output is passed over.
+set end_slack_floor ""
+if {$decode_lanes == 3} {
+    estimate_parasitics -placement
+    set end_slack_floor $chain_end_slack
+}
+proc end_slack_ok {inst} {
+    if {$::end_slack_floor eq ""} {
+        return 1
+    }
+    if {![info exists ::end_slack($inst)]} {
+        set cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]]
+        set slack inf
+        foreach pin [get_pins -of_objects $cell -filter "lib_pin_name == D || lib_pin_name == QN"] {
+            set value [get_property $pin slack_max]
+            if {[string is double -strict $value] && $value < $slack} {
+                set slack $value
+            }
+        }
+        set ::end_slack($inst) $slack
+    }
+    expr {$::end_slack($inst) >= $::end_slack_floor}
+}
+
 proc nearest_free {point leg tail} {
     lassign $point px py
     set best ""
@@ -424,7 +452,7 @@ proc nearest_free {point leg tail} {
             continue
         }
         set distance [expr {abs($x - $px) + abs($y - $py)}]
-        if {$best eq "" || $distance < $best_distance} {
+        if {($best eq "" || $distance < $best_distance) && [end_slack_ok $inst]} {
             set best $inst
             set best_distance $distance
         }
@@ -987,6 +1015,13 @@ puts [format "scan stitch: %6d flops off %s behind %d lockup latches" [llength $
 puts [format "scan stitch: %6d synchronizer first stages kept off the tails and lockup latches, %d moved" \
           $first_stages $first_stages_moved]
 puts [format "scan stitch: %6d chain ends moved beside their pins" $pulled]
+if {$end_slack_floor ne ""} {
+    set passed 0
+    foreach {inst slack} [array get end_slack] {
+        incr passed [expr {$slack < $end_slack_floor}]
+    }
+    puts [format "scan stitch: %6d flops near the pins passed over as ends, under %.0f ps of setup slack" $passed $end_slack_floor]
+}
 puts [format "scan stitch: %6d links between flops behind different clock gates" $gate_changes]
 set both_legs 0
 foreach key [array names group_leg *,lower] {
