@@ -249,7 +249,7 @@ say [format "aligner    %d registers, %d (%.1f%%) in the zone" [llength $aligner
 # crosses the lane 2 pair's span when its pins lie on both sides of the
 # pair's middle.
 
-set window_pattern {u_ingress.window*_data*}
+set window_pattern {u_ingress.*window?_data*}
 if {[info exists ::env(REPORT_WINDOW)] && $::env(REPORT_WINDOW) ne ""} {
     set window_pattern $::env(REPORT_WINDOW)
 }
