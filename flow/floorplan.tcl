@@ -48,15 +48,9 @@ proc snap {value step} {
 set frozen_cell_area  8714.2
 set frozen_macro_area 11968.3
 
-# The three-lane level's outline comes from its own netlist at its own RTL
-# freeze, and follows the netlist until that freeze is declared.
+# The three-lane level's outline comes from its own netlist.
 if {$decode_lanes == 3} {
-    if {[llength $level_frozen_areas]} {
-        lassign $level_frozen_areas frozen_cell_area frozen_macro_area
-    } else {
-        set frozen_cell_area  $cell_area
-        set frozen_macro_area $macro_area
-    }
+    lassign $level_frozen_areas frozen_cell_area frozen_macro_area
 }
 set l_area   [expr {($frozen_cell_area + $frozen_macro_area) / $utilization}]
 set box_area [expr {$l_area / (1.0 - $notch_width * $notch_height)}]

@@ -50,14 +50,16 @@ gds   = "build/flow3/dser.gds"
 # ------------------------------------------------------------------------------
 # Power and area
 # ------------------------------------------------------------------------------
-# Both are recorded without a bound until the outline is set at the RTL
-# freeze.
+# The level has no power target of its own, so its power is recorded without
+# a bound. The outline is the 299.808 x 187.380 um box set from 53% starting
+# utilization, 56,178.0 um2, and never grows.
 
 [[goal]]
 figure = "power_mw"
 
 [[goal]]
 figure = "die_area_um2"
+max    = 56178.1
 
 # ------------------------------------------------------------------------------
 # Faults
