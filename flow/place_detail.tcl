@@ -23,11 +23,9 @@ set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 detailed_placement
 
-# In the three-lane level the logic around the test pins is denser, and
-# improve_placement drew chain ends up to 40 um from their pins toward their
-# functional loads. Holding them still during it cost the decoder 44 ps, so
-# there the ends go back to their legal sites afterwards and are legalized
-# again.
+# In the three-lane level improve_placement drew chain ends up to 40 um from
+# their pins toward their functional loads, so there the ends go back to the
+# sites that the first legalization gave them, and are legalized again.
 set chain_ends {}
 if {$decode_lanes == 3} {
     foreach inst [[ord::get_db_block] getInsts] {
