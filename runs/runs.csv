@@ -52,3 +52,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 46_release_3_2_trial_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,324,make signoff chain on 16a2f3e (1 GHz): SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; 0 cells changed; 58 nets rerouted; 21 spares in use; reach beyond 20 um listed (nand2 27.8 um); power 72.32 mW
 47_release_3_2,eco,63492,12091,10446.4,11968.3,29.9,29.9,0.0,7.5,0,324,release 3.2 f5ce9b5 850 MHz: make signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; release bars SIGNOFF PASS 31 passed; 0 cells changed 60 nets rerouted; 22 spares; masks M2-M7 V1-V6 changed base unchanged; power 68.20 mW drop 0.45/0.60%
 48_release_3_2_1ghz,eco,62963,12091,10623.8,11968.3,11.1,11.1,0.0,10.9,0,324,release 3.2 f5ce9b5 1 GHz: make signoff SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; release bars SIGNOFF PASS 31 passed; 0 cells changed 58 nets rerouted; 21 spares; masks M2-M7 V1-V6 changed base unchanged; power 72.32 mW drop 0.50/0.60%
+60_first_synthesis_dser3,synthesis,79852,14384,11085.9,13372.8,-301,,,,,,three-lane level (DSER_DECODE_LANES=3) at 7218473: plan 72000 cells (limit 144000); two-lane netlist of the same RTL 63773 cells 12074 registers; synthesis estimate before repair
+61_floorplan_dser3,placement,79852,14384,11085.9,13372.8,-46.7,-46.7,-55.0,0.0,0,,three-lane outline 299.808 x 187.380 from 53%; start utilization 53.50%; register paths -8.4 (u_arena.aw_ready); rst_n to wr_valid -46.7; floorplan check 36 of 36; spares 90 clusters 19.0 um; descriptor channels 1.0 1.0 0.0 um from the decoder; aligner zone 45.7% full
