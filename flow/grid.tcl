@@ -40,7 +40,11 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.544 -pitch 5.376  -o
 # The M8 offset puts a strap of each net across the frame stack and the type
 # table, whose own straps end on M7. At the first offset the frame stack's VSS
 # reached M8 only through one M5 strap drawn out below it (6.2% drop).
-add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 10.304
+set m8_offset 10.304
+if {$decode_lanes == 3} {
+    set m8_offset $level_m8_offset
+}
+add_pdn_stripe -grid core -layer M8 -width 1.600 -spacing 1.600 -pitch 21.600 -offset $m8_offset
 add_pdn_stripe -grid core -layer M9 -width 1.600 -spacing 1.600 -pitch 21.600 -offset 5.440
 
 add_pdn_connect -grid core -layers {M1 M2}

@@ -39,3 +39,14 @@ proc lane2_bank {way} {
 # which the stitch pulls beside its pin
 
 set chain_end_slack 100.0
+
+# ------------------------------------------------------------------------------
+# Power grid
+# ------------------------------------------------------------------------------
+# The frame stack and the type table stand higher than in the two-lane
+# outline. At the two-lane offset only a VDD strap of M8 crossed the frame
+# stack, whose VSS then rose through one M5 strap, as in the two-lane block
+# before its offset was set (6.2% drop). This offset crosses both macros with
+# a strap of each net.
+
+set level_m8_offset 5.376
