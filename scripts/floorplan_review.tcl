@@ -65,11 +65,11 @@ proc find_macro {pattern} {
     return [lindex $found 0]
 }
 
-# Registers of a unit, by the instance prefix that synthesis keeps
+# Flops of a unit, by the instance prefix that synthesis keeps
 proc unit_registers {prefix} {
     set found {}
     foreach inst [$::block getInsts] {
-        if {[string match $prefix* [$inst getName]] && [[$inst getMaster] isSequential]} {
+        if {[string match $prefix* [$inst getName]] && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} {
             lappend found $inst
         }
     }
@@ -136,9 +136,12 @@ say [format "\ndecoder    %d registers, middle 90%% in x %.1f to %.1f, y %.1f to
 # ------------------------------------------------------------------------------
 # Descriptor pin channels
 # ------------------------------------------------------------------------------
-# The channel is the strip between the facing pin edges of a pair. Slack is
-# the worst setup at SS on estimated wires from the pair's read data and
-# into its address, enable and write pins.
+# The channel is the strip between the facing pin edges of a pair. The
+# distances run from the channel to the nearest decoder register and to the
+# registers that the pair's read data reaches (its compare and decode), as
+# the nearest, the median and the 90th percentile. Slack is the worst setup
+# at SS on estimated wires from the pair's read data and into its address,
+# enable and write pins.
 
 proc worst_setup {from to} {
     set paths [find_timing_paths -path_delay max -group_path_count 1 {*}$from {*}$to]
@@ -148,7 +151,23 @@ proc worst_setup {from to} {
     get_property [lindex $paths 0] slack
 }
 
-say "\npair   channel x_um        channel y_um        to decoder   slack from read data   slack into pins"
+proc macro_pins {inst direction} {
+    set found {}
+    foreach pin [get_pins -filter "direction == $direction" [string map {[ \\[ ] \\]} [$inst getName]]/*] {
+        if {[get_property $pin lib_pin_name] ne "clk"} {
+            lappend found $pin
+        }
+    }
+    return $found
+}
+
+proc slack_text {value} {
+    expr {$value eq "" ? "none" : [format "%+.1f ps" $value]}
+}
+
+set decoder_boxes [lmap inst [unit_registers u_decoder.] { box_um $inst }]
+
+say "\npair   channel x_um        channel y_um        nearest decoder   read data reaches               slack from read data   slack into pins"
 set channels {}
 set lane 0
 while {1} {
@@ -163,22 +182,31 @@ while {1} {
     lassign [box_um [lindex $ways 0]] a1 b1 a2 b2
     lassign [box_um [lindex $ways 1]] c1 d1 c2 d2
     set channel [list [expr {min($a2, $c2)}] [expr {max($b1, $d1)}] [expr {max($a1, $c1)}] [expr {min($b2, $d2)}]]
-    set distance [gap $channel $decoder]
-    set reads  [concat {*}[lmap inst $ways { get_pins -filter "direction == output" [string map {[ \\[ ] \\]} [$inst getName]]/* }]]
-    set inputs {}
-    foreach inst $ways {
-        foreach pin [get_pins -filter "direction == input" [string map {[ \\[ ] \\]} [$inst getName]]/*] {
-            if {[get_property $pin lib_pin_name] ne "clk"} {
-                lappend inputs $pin
-            }
+
+    set nearest inf
+    foreach box $decoder_boxes {
+        set nearest [expr {min($nearest, [gap $channel $box])}]
+    }
+
+    set reads  [concat {*}[lmap inst $ways { macro_pins $inst output }]]
+    set inputs [concat {*}[lmap inst $ways { macro_pins $inst input }]]
+    set reached {}
+    foreach pin [get_fanout -from $reads -endpoints_only -flat] {
+        if {[get_property $pin is_port]} continue
+        set inst [$block findInst [get_full_name [$pin instance]]]
+        if {$inst ne "NULL"} {
+            lappend reached [gap $channel [box_um $inst]]
         }
+    }
+    if {![llength $reached]} {
+        error "floorplan review: the read data of lane $lane reaches no register"
     }
     set from_slack [worst_setup [list -from $reads] {}]
     set into_slack [worst_setup {} [list -to $inputs]]
-    say [format "lane %d %7.1f to %7.1f   %7.1f to %7.1f   %6.1f um    %10s ps          %10s ps" $lane \
-        [lindex $channel 0] [lindex $channel 2] [lindex $channel 1] [lindex $channel 3] $distance \
-        [expr {$from_slack eq "" ? "none" : [format %.1f $from_slack]}] \
-        [expr {$into_slack eq "" ? "none" : [format %.1f $into_slack]}]]
+    say [format "lane %d %7.1f to %7.1f   %7.1f to %7.1f   %6.1f um         %4d ends, %5.1f / %5.1f / %5.1f um   %10s             %10s" \
+        $lane [lindex $channel 0] [lindex $channel 2] [lindex $channel 1] [lindex $channel 3] $nearest \
+        [llength $reached] [tcl::mathfunc::min {*}$reached] [percentile $reached 0.5] [percentile $reached 0.9] \
+        [slack_text $from_slack] [slack_text $into_slack]]
     lappend channels $lane $channel
     incr lane
 }
@@ -222,32 +250,73 @@ foreach row [$block getRows] {
     set row_area [expr {$row_area + [overlap_area $zone [list [um [$bbox xMin]] [um [$bbox yMin]] [um [$bbox xMax]] [um [$bbox yMax]]]]}]
 }
 set cell_area 0.0
-set aligner_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {[$master isBlock] || ![$inst isPlaced]} continue
-    set inside [overlap_area $zone [box_um $inst]]
-    set cell_area [expr {$cell_area + $inside}]
-}
-set aligner_registers [unit_registers u_ingress.]
-set in_zone 0
-foreach inst $aligner_registers {
-    lassign [centre $inst] x y
-    if {$x >= 0 && $x <= $zone_right && $y >= $zone_bottom && $y <= $zone_top} {
-        incr in_zone
-    }
+    set cell_area [expr {$cell_area + [overlap_area $zone [box_um $inst]]}]
 }
 say [format "\naligner    zone x 0.0 to %.1f, y %.1f to %.1f: %.1f um2 of rows, %.1f um2 of cells (taps included), %.1f um2 remaining, %.1f%% full" \
     $zone_right $zone_bottom $zone_top $row_area $cell_area [expr {$row_area - $cell_area}] [expr {100.0 * $cell_area / $row_area}]]
-say [format "aligner    %d registers, %d (%.1f%%) in the zone" [llength $aligner_registers] $in_zone \
-    [expr {100.0 * $in_zone / max(1, [llength $aligner_registers])}]]
+
+# The aligner's cells are its flops and the cells that feed only them: the
+# fan-in of the aligner's flops less that of every other register, macro and
+# output.
+proc in_zone {inst} {
+    lassign [centre $inst] x y
+    expr {$x >= 0 && $x <= $::zone_right && $y >= $::zone_bottom && $y <= $::zone_top}
+}
+set aligner_registers [unit_registers u_ingress.]
+set aligner_cells [get_cells [lmap inst $aligner_registers { string map {[ \\[ ] \\]} [$inst getName] }]]
+set aligner_inputs [get_pins -of_objects $aligner_cells -filter "direction == input"]
+set other_inputs {}
+foreach cell [get_cells *] {
+    if {[lsearch -exact $aligner_cells $cell] >= 0} continue
+    if {![get_property $cell is_sequential] && ![get_property $cell is_macro]} continue
+    lappend other_inputs {*}[get_pins -of_objects $cell -filter "direction == input"]
+}
+set others {}
+foreach cell [get_fanin -to [concat $other_inputs [get_ports -filter "direction == output"]] -flat -only_cells] {
+    dict set others [get_full_name $cell] 1
+}
+set own_area 0.0
+set own_in_zone 0.0
+set own_count 0
+set cone_area 0.0
+foreach cell [concat $aligner_cells [get_fanin -to $aligner_inputs -flat -only_cells]] {
+    set name [get_full_name $cell]
+    if {[info exists counted($name)]} continue
+    set counted($name) 1
+    set inst [$block findInst $name]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential] && ![regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set area [expr {[um [[$inst getMaster] getWidth]] * [um [[$inst getMaster] getHeight]]}]
+    if {[lsearch -exact $aligner_registers $inst] < 0 && [regexp {^(DFF|SDF)} [[$inst getMaster] getName]]} continue
+    set cone_area [expr {$cone_area + $area}]
+    if {[dict exists $others $name]} continue
+    set own_area [expr {$own_area + $area}]
+    incr own_count
+    if {[in_zone $inst]} {
+        set own_in_zone [expr {$own_in_zone + $area}]
+    }
+}
+set flops_in_zone 0
+foreach inst $aligner_registers {
+    incr flops_in_zone [in_zone $inst]
+}
+say [format "aligner    %d flops, %d (%.1f%%) in the zone" [llength $aligner_registers] $flops_in_zone \
+    [expr {100.0 * $flops_in_zone / max(1, [llength $aligner_registers])}]]
+say [format "aligner    %d cells of its own, %.1f um2, %.1f um2 (%.1f%%) in the zone; all of them would fill %.1f%% of its rows" \
+    $own_count $own_area $own_in_zone [expr {100.0 * $own_in_zone / max(1e-9, $own_area)}] [expr {100.0 * $own_area / $row_area}]]
+say [format "aligner    %.1f um2 with the cells that it shares with other units, %.1f%% of the zone's rows" \
+    $cone_area [expr {100.0 * $cone_area / $row_area}]]
 
 # ------------------------------------------------------------------------------
 # Window
 # ------------------------------------------------------------------------------
-# The window registers of the aligner and the wire of their nets. A net
-# crosses the lane 2 pair's span when its pins lie on both sides of the
-# pair's middle.
+# The window registers of the aligner, their wire and worst setup, and every
+# signal net across the two cuts that bound the lane 2 pair's band: the line
+# between the aligner's zone and the pair, and the pair's east edge, over the
+# height from byte buffer bank 0 to the pair's top. A net crosses a cut when
+# its pins lie on both sides of it and its pins' span overlaps that height.
 
 set window_pattern {u_ingress.*window?_data*}
 if {[info exists ::env(REPORT_WINDOW)] && $::env(REPORT_WINDOW) ne ""} {
@@ -260,37 +329,56 @@ foreach inst $aligner_registers {
     }
 }
 set window_slack [worst_setup [list -from [lmap inst $window_registers { get_pins [string map {[ \\[ ] \\]} [$inst getName]]/CLK }]] {}]
-say [format "\nwindow     %d registers (%s), worst setup from them %s ps" [llength $window_registers] $window_pattern \
-    [expr {$window_slack eq "" ? "none" : [format %.1f $window_slack]}]]
-
 set wire 0.0
-set crossing 0
-set pair_middle ""
-if {[dict exists $channels 2]} {
-    lassign [dict get $channels 2] c1 -> c2
-    set pair_middle [expr {($c1 + $c2) / 2}]
-}
 foreach inst $window_registers {
     foreach term [$inst getITerms] {
         if {![$term isOutputSignal] || [$term getNet] eq "NULL"} continue
-        set net [$term getNet]
-        set left 0
-        set right 0
         set xs {}
         set ys {}
-        foreach other [$net getITerms] {
+        foreach other [[$term getNet] getITerms] {
             lassign [$other getAvgXY] -> x y
             lappend xs [um $x]
             lappend ys [um $y]
         }
         if {[llength $xs] < 2} continue
         set wire [expr {$wire + [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-        if {$pair_middle ne "" && [tcl::mathfunc::min {*}$xs] < $pair_middle && [tcl::mathfunc::max {*}$xs] > $pair_middle} {
-            incr crossing
+    }
+}
+say [format "\nwindow     %d registers (%s), %.0f um of wire (half perimeter), worst setup from them %s" \
+    [llength $window_registers] $window_pattern $wire [slack_text $window_slack]]
+
+set cuts {}
+if {[dict exists $channels 2]} {
+    lassign [box_um [find_macro *u_descriptor_l2w0.u_macro]] pair_left pair_bottom -> pair_top
+    lassign [box_um [find_macro *u_descriptor_l2w1.u_macro]] -> -> pair_right
+    set cuts [list $zone_right $pair_right]
+    set cut_low  $zone_bottom
+    set cut_high $pair_top
+}
+foreach cut $cuts {
+    set crossing($cut) 0
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || ![llength $cuts]} continue
+    set xs {}
+    set ys {}
+    foreach term [$net getITerms] {
+        lassign [$term getAvgXY] found x y
+        if {$found} {
+            lappend xs [um $x]
+            lappend ys [um $y]
+        }
+    }
+    if {[llength $xs] < 2} continue
+    set low [tcl::mathfunc::min {*}$ys]
+    set high [tcl::mathfunc::max {*}$ys]
+    if {$high < $cut_low || $low > $cut_high} continue
+    foreach cut $cuts {
+        if {[tcl::mathfunc::min {*}$xs] < $cut && [tcl::mathfunc::max {*}$xs] > $cut} {
+            incr crossing($cut)
         }
     }
 }
-say [format "window     %.0f um of wire (half perimeter), %d nets across the middle of lane 2's pair" $wire $crossing]
 
 # ------------------------------------------------------------------------------
 # Global route in memory
@@ -313,12 +401,17 @@ set tile 5
 set csv [open $out_dir/congestion.csv w]
 puts $csv "x1_um,y1_um,x2_um,y2_um,usage,capacity,overflow"
 set band {}
-if {[dict exists $channels 2]} {
-    lassign [box_um [find_macro *u_descriptor_l2w0.u_macro]] pair_left pair_bottom
-    lassign [box_um [find_macro *u_descriptor_l2w1.u_macro]] -> -> pair_right
+if {[llength $cuts]} {
     set band [list $pair_left $zone_bottom $pair_right $pair_bottom]
 }
+set band_cells 0
+set die_cells 0
 foreach layer $layers {
+    set die_full($layer) 0
+    foreach cut $cuts {
+        set cut_used($cut,$layer) 0
+        set cut_capacity($cut,$layer) 0
+    }
     set used($layer) 0
     set capacity($layer) 0
     set band_used($layer) 0
@@ -338,6 +431,14 @@ for {set i 0} {$i < $count_x} {incr i $tile} {
                 set x [expr {([lindex $grid_x $a] + [lindex $grid_x $a+1]) / 2}]
                 set y [expr {([lindex $grid_y $b] + [lindex $grid_y $b+1]) / 2}]
                 set in_band [expr {[llength $band] && $x > [lindex $band 0] && $x < [lindex $band 2] && $y > [lindex $band 1] && $y < [lindex $band 3]}]
+                set on_cut {}
+                foreach cut $cuts {
+                    if {[lindex $grid_x $a] <= $cut && $cut < [lindex $grid_x $a+1] && $y > $cut_low && $y < $cut_high} {
+                        lappend on_cut $cut
+                    }
+                }
+                incr band_cells $in_band
+                incr die_cells
                 foreach layer $layers {
                     set tech_layer [$tech findLayer $layer]
                     set u [$grid getUsage $tech_layer $a $b]
@@ -349,6 +450,13 @@ for {set i 0} {$i < $count_x} {incr i $tile} {
                     if {$u > $c} {
                         set tile_over [expr {$tile_over + $u - $c}]
                         incr over($layer)
+                    }
+                    if {$c > 0 && $u >= $c} {
+                        incr die_full($layer)
+                    }
+                    foreach cut $on_cut {
+                        set cut_used($cut,$layer) [expr {$cut_used($cut,$layer) + $u}]
+                        set cut_capacity($cut,$layer) [expr {$cut_capacity($cut,$layer) + $c}]
                     }
                     if {$in_band} {
                         set band_used($layer) [expr {$band_used($layer) + $u}]
@@ -369,15 +477,33 @@ for {set i 0} {$i < $count_x} {incr i $tile} {
 }
 close $csv
 
-say "\nlayer  die usage   overflowing gcells   band under lane 2 usage   full gcells there"
+# Full gcells are counted over every gcell of the bounding box, macros and
+# notch included, where the grid's and the macros' own metal fill a layer.
+say "\nlayer  die usage   overflowing gcells   full gcells of the die   band usage   full gcells of the band"
 foreach layer $layers {
-    say [format "%-5s  %7.1f%%   %18d   %22s   %17s" $layer \
+    say [format "%-5s  %7.1f%%   %18d   %14d (%4.1f%%)   %10s   %s" $layer \
         [expr {100.0 * $used($layer) / max(1, $capacity($layer))}] $over($layer) \
+        $die_full($layer) [expr {100.0 * $die_full($layer) / $die_cells}] \
         [expr {[llength $band] ? [format "%.1f%%" [expr {100.0 * $band_used($layer) / max(1, $band_capacity($layer))}]] : "none"}] \
-        [expr {[llength $band] ? $band_full($layer) : "none"}]]
+        [expr {[llength $band] ? [format "%d (%.1f%%)" $band_full($layer) [expr {100.0 * $band_full($layer) / max(1, $band_cells)}]] : "none"}]]
 }
 if {[llength $band]} {
-    say [format "band       x %.1f to %.1f, y %.1f to %.1f" {*}[lmap i {0 2 1 3} { lindex $band $i }]]
+    say [format "band       x %.1f to %.1f, y %.1f to %.1f, %d gcells" {*}[lmap i {0 2 1 3} { lindex $band $i }] $band_cells]
+}
+
+# Across a cut only the horizontal layers carry a net.
+foreach cut $cuts {
+    set parts {}
+    set total_used 0
+    set total_capacity 0
+    foreach layer $layers {
+        if {[[$tech findLayer $layer] getDirection] ne "HORIZONTAL"} continue
+        lappend parts [format "%s %.0f of %.0f" $layer $cut_used($cut,$layer) $cut_capacity($cut,$layer)]
+        set total_used [expr {$total_used + $cut_used($cut,$layer)}]
+        set total_capacity [expr {$total_capacity + $cut_capacity($cut,$layer)}]
+    }
+    say [format "cut        x %.1f, y %.1f to %.1f: %d nets cross by their pins; tracks used %.0f of %.0f (%.1f%%): %s" \
+        $cut $cut_low $cut_high $crossing($cut) $total_used $total_capacity [expr {100.0 * $total_used / max(1, $total_capacity)}] [join $parts ", "]]
 }
 
 close $report
