@@ -160,15 +160,18 @@ spares-check-bad: $(BUILD)/8_place.odb
 
 PIN_LISTING ?= $(BUILD)/4_pins.pins
 
+# The three-lane level has its own outline, and so its own listing.
+PIN_ORDER := doc/pin_order$(if $(filter 3,$(LANES)),_dser3).txt
+
 # $(call pin_order_diff,COMMITTED,STAGE,LOG)
 pin_order_diff = diff -u --label committed --label stage $(1) $(2) > $(3)
 
 pin-order-check: $(BUILD)/4_pins.odb
 	@mkdir -p $(CHECKS)
-	@if $(call pin_order_diff,doc/pin_order.txt,$(PIN_LISTING),$(CHECKS)/pin_order.diff); then \
-		echo "pin order: doc/pin_order.txt equals $(PIN_LISTING), $$(grep -c -v '^[#]' doc/pin_order.txt) lines"; \
+	@if $(call pin_order_diff,$(PIN_ORDER),$(PIN_LISTING),$(CHECKS)/pin_order.diff); then \
+		echo "pin order: $(PIN_ORDER) equals $(PIN_LISTING), $$(grep -c -v '^[#]' $(PIN_ORDER)) lines"; \
 	else \
-		head -40 $(CHECKS)/pin_order.diff; echo "pin order: FAIL, doc/pin_order.txt differs from $(PIN_LISTING)"; exit 1; \
+		head -40 $(CHECKS)/pin_order.diff; echo "pin order: FAIL, $(PIN_ORDER) differs from $(PIN_LISTING)"; exit 1; \
 	fi
 
 # The bad listing has two pins swapped, so exactly two lines must differ.
