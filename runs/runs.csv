@@ -55,3 +55,6 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 49_spare_loss_1ghz_e4d6c31,final,63666,12073,,11968.3,33.9,,0.0,6.7,0,,1 GHz layout of run 40 (e4d6c31) rebuilt from its stage 7 database without spares: sign-off --only slack clocks setup +33.9 ps (read_message into byte buffer bank 1) against +20.9 with spares; layout tool final +28.3 against +14.3; 60 endpoints under 50 ps against 171
 49_spare_loss_1ghz_f5ce9b5,final,63650,12073,,11968.3,11.9,,0.0,11.6,0,,release 3.1 1 GHz layout (f5ce9b5) rebuilt from its stage 7 database without spares: sign-off setup +11.9 ps on wr_ready into u_drain.wr_mask[26] against +27.1 with spares; placement seeds 1 to 4 in the layout tool +20.0 +10.9 +16.6 +27.1 ps with spares and +15.0 +11.1 +20.4 +17.4 without
 49_route_margin_1ghz,final,62979,12074,10617.7,11968.3,28.8,,0.0,12.1,0,,release 4.0 RTL at 1 GHz with the setup repair on global routes aimed 20 ps past the target (layout tool): seeds 1 2 3 +28.8 +35.7 +35.4 ps against +31.2 +13.8 +15.6 without; cell area +0.1 to +0.4%
+60_first_synthesis_dser3,synthesis,79852,14384,11085.9,13372.8,-301,,,,,,three-lane level (DSER_DECODE_LANES=3) at 7218473: plan 72000 cells (limit 144000); two-lane netlist of the same RTL 63773 cells 12074 registers; synthesis estimate before repair
+61_floorplan_dser3,placement,79852,14384,11085.9,13372.8,-46.7,-46.7,-55.0,0.0,0,,three-lane outline 299.808 x 187.380 from 53%; start utilization 53.50%; register paths -8.4 (u_arena.aw_ready); rst_n to wr_valid -46.7; floorplan check 36 of 36; spares 90 clusters 19.0 um; descriptor channels 1.0 1.0 0.0 um from the decoder; aligner zone 45.7% full
+62_floorplan_review_dser3,cts,79852,14384,11085.9,13372.8,31.6,31.6,0.0,10.0,0,,three-lane floorplan after its review: M8 straps offset 5.376 um across the frame stack and type table; trial 12 um band between lanes 0 and 2 taken back (lane 1 read data -18.4 ps; placed registers -18.4 against -3.5); placed registers -3.5 ports -46.1; after the tree +31.6 setup +10.0 hold; port registers 6.8 ps off the mean

@@ -10,7 +10,7 @@ PLACED_DEF  := $(BUILD)/8_place.def
 PLACED_V    := $(BUILD)/8_place.v
 FLOW_SETTINGS := flow/floorplan.tcl flow/macros.tcl flow/route.tcl
 
-.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad \
+.PHONY: netlist scan-shift scan-shift-fault xprop floorplan-check floorplan-check-bad floorplan-review \
 	mbist-gate mbist-gate-bad pin-order-check pin-order-check-bad spares-check spares-check-bad
 
 # ------------------------------------------------------------------------------
@@ -95,6 +95,35 @@ floorplan-check-bad:
 	fi
 
 # ------------------------------------------------------------------------------
+# Floorplan review of a placement
+# ------------------------------------------------------------------------------
+# Macro places, each descriptor pin channel's distance to the decoder, the
+# aligner's remaining area and the window's route, from a global route of the
+# placed database in memory, and a picture of units and congestion. The
+# picture of the three-lane level goes into doc/.
+
+REVIEW_STAGE ?= 8_place
+REVIEW       := $(BUILD)/review
+REVIEW_DOC   := doc/floorplan_$(LEVEL).png
+REVIEW_TITLE  = Placement $(REVIEW_STAGE), $(LEVEL)
+
+$(REVIEW)/review.txt $(REVIEW)/congestion.csv: $(BUILD)/$(REVIEW_STAGE).odb scripts/floorplan_review.tcl
+	@mkdir -p $(REVIEW)
+	REPORT_DB=$< REPORT_SDC=$(SDC) REPORT_DIR=$(REVIEW) FLOW_THREADS=$(THREADS) \
+		$(call pnr_run,scripts/floorplan_review.tcl) > $(REVIEW)/review.log 2>&1 || (tail -20 $(REVIEW)/review.log; exit 1)
+
+$(REVIEW)/placement.png: $(REVIEW)/review.txt scripts/floorplan_picture.py
+	klayout -zz -r scripts/floorplan_picture.py -rd def_file=$(BUILD)/$(REVIEW_STAGE).def -rd png=$@ \
+		-rd lefs="$(GDS_LEFS)" -rd congestion=$(REVIEW)/congestion.csv -rd review=$(REVIEW)/review.txt \
+		-rd title="$(REVIEW_TITLE)" > $(REVIEW)/picture.log 2>&1 || (tail -20 $(REVIEW)/picture.log; exit 1)
+
+$(REVIEW_DOC): $(REVIEW)/placement.png
+	$(call image_pack,$<,$@)
+
+floorplan-review: $(REVIEW)/placement.png
+	@cat $(REVIEW)/review.txt
+
+# ------------------------------------------------------------------------------
 # Spare cells
 # ------------------------------------------------------------------------------
 # The spares stage writes its clusters to SPARE_PLAN. Every logic cell must
@@ -131,15 +160,18 @@ spares-check-bad: $(BUILD)/8_place.odb
 
 PIN_LISTING ?= $(BUILD)/4_pins.pins
 
+# The three-lane level has its own outline, and so its own listing.
+PIN_ORDER := doc/pin_order$(if $(filter 3,$(LANES)),_dser3).txt
+
 # $(call pin_order_diff,COMMITTED,STAGE,LOG)
 pin_order_diff = diff -u --label committed --label stage $(1) $(2) > $(3)
 
 pin-order-check: $(BUILD)/4_pins.odb
 	@mkdir -p $(CHECKS)
-	@if $(call pin_order_diff,doc/pin_order.txt,$(PIN_LISTING),$(CHECKS)/pin_order.diff); then \
-		echo "pin order: doc/pin_order.txt equals $(PIN_LISTING), $$(grep -c -v '^[#]' doc/pin_order.txt) lines"; \
+	@if $(call pin_order_diff,$(PIN_ORDER),$(PIN_LISTING),$(CHECKS)/pin_order.diff); then \
+		echo "pin order: $(PIN_ORDER) equals $(PIN_LISTING), $$(grep -c -v '^[#]' $(PIN_ORDER)) lines"; \
 	else \
-		head -40 $(CHECKS)/pin_order.diff; echo "pin order: FAIL, doc/pin_order.txt differs from $(PIN_LISTING)"; exit 1; \
+		head -40 $(CHECKS)/pin_order.diff; echo "pin order: FAIL, $(PIN_ORDER) differs from $(PIN_LISTING)"; exit 1; \
 	fi
 
 # The bad listing has two pins swapped, so exactly two lines must differ.
