@@ -62,6 +62,7 @@ step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
 step bound-checks make bound-checks
 step macro-duty make macro-duty
 step copy-check make copy-check
+step cases-check make cases-check
 step window-sim-rtl scripts/window_sim.sh rtl build/ci/window_sim_rtl
 
 # ------------------------------------------------------------------------------
@@ -117,6 +118,27 @@ else
 fi
 
 # ------------------------------------------------------------------------------
+# Three-lane layout through placement
+# ------------------------------------------------------------------------------
+# The derivative's flow runs beside the 850 MHz grade's to global and detailed
+# placement, with equivalence of its placed netlist and the early sign-off on
+# its DEF. Its scan, four-state and memory test runs on netlists are left to
+# make signoff LEVEL=dser3, to keep CI near its time.
+
+step place-dser3 make place LEVEL=dser3
+if step_passed place-dser3; then
+    step equiv-dser3 make equiv LEVEL=dser3
+    step early-dser3 make early LEVEL=dser3
+    step floorplan-check-dser3 make floorplan-check LEVEL=dser3
+    step spares-check-dser3 make spares-check LEVEL=dser3
+    step pin-order-check-dser3 make pin-order-check LEVEL=dser3
+else
+    for name in equiv-dser3 early-dser3 floorplan-check-dser3 spares-check-dser3 pin-order-check-dser3; do
+        skip "$name" "the three-lane layout through placement failed"
+    done
+fi
+
+# ------------------------------------------------------------------------------
 # Constraints of the 1 GHz grade
 # ------------------------------------------------------------------------------
 # The grade's constraints are held to its locked limits on its synthesized
@@ -145,6 +167,7 @@ step mbist-gate-bad make mbist-gate-bad MBIST_NETLIST=rtl
 step bound-checks-bad make bound-checks-bad
 step macro-duty-bad make macro-duty-bad
 step copy-check-bad make copy-check-bad
+step cases-check-bad make cases-check-bad
 
 # ------------------------------------------------------------------------------
 # Summary
