@@ -686,8 +686,7 @@ grades out again and adds the three-lane derivative ``dser3``. Its plan was
 reviewed, together with the requirements, the locked limits of ``dser3`` and
 the project as released at release 3.2, by one reviewer who had no part in
 that plan. The plan was fixed before the design work. The findings D1 to D5
-are listed below in the same form as section 2. A covering run marked
-"planned:" has not been run yet.
+are listed below in the same form as section 2.
 
 .. list-table::
    :header-rows: 1
@@ -712,9 +711,11 @@ are listed below in the same form as section 2. A covering run marked
        models takes both. The ``dser3`` bench is a copy of the locked top
        and test list that differs from them only in ``ID``, the sweep's
        macro count (18) and the fail masks.
-     - planned: test=mbist of ``dser3`` with a fault in each of the 18
-       macros, on the RTL and on the routed netlist. planned: the copy
-       check and its bad copy.
+     - test=mbist of the ``dser3`` bench, with a fault in each of the 18
+       macros, on the RTL (bench check) and on the synthesized and routed
+       netlists (gatesim check, run 63); the memory test bench on the RTL
+       and the synthesized netlist, 19 runs; ``make copy-check`` and
+       ``make copy-check-bad`` in CI.
    * - D2
      - The upper leg could not hold the macro row that the plan counted. A
        descriptor pair with its 14 um pin channel is 47.44 um wide, not
@@ -727,9 +728,8 @@ are listed below in the same form as section 2. A covering run marked
        Specification, section 9.4). The aligner's area and the route of the
        window past the third pair are checked on a placement before the
        outline is set.
-     - planned: the floorplan review of ``dser3`` below, and its first
-       placement (macro places, distance from each descriptor channel to
-       the decoder, congestion over the aligner).
+     - the floorplan review of ``dser3`` below (R1 to R7), and its first
+       placements (runs 61 and 62, ``make LEVEL=dser3 floorplan-review``).
    * - D3
      - Three workload fields average about 24 bytes, not 20, and 5 of the
        1,056 three-field cycles of the workload take 33 bytes. After a
@@ -739,9 +739,10 @@ are listed below in the same form as section 2. A covering run marked
      - The position may run to byte 63 of the 96-byte window, and a lane
        whose field would end past byte 95 waits for the next cycle
        (Dunbarton-DSER Block Specification, section 2.2).
-     - planned: test=workload of ``dser3``, every 64-field message in 22
-       cycles. planned: a directed case of three 11-byte fields from byte
-       31, in a bench of the project's own.
+     - test=workload of ``dser3``, 3,072 fields over 1,056 cycles, every
+       64-field message in 22 cycles (bench check); the window bench
+       (``tb/dser_window_tb.sv``), whose directed run has three 11-byte
+       fields from byte 31, and its random run at both lane counts.
    * - D4
      - While the drain catches up after a record message, the arena banks
        are busy in about 87.5% of cycles, not 75%. In the shuffled scalar
@@ -750,20 +751,87 @@ are listed below in the same form as section 2. A covering run marked
      - minor
      - The write steering and the bank queue depth are set from a bank
        conflict count over the workload with the drain running.
-     - planned: the field rate goal of ``dser3`` (one hold cycle in a
-       scalar message fails it) in test=workload, and test=backpressure of
-       ``dser3``.
+     - the bank conflict count (``scripts/bank_conflicts.py``: no hold
+       cycle at six entries, 6 at four); the field rate goal of ``dser3`` in
+       test=workload (0.970 a lane, so no hold cycle) and test=backpressure
+       of ``dser3`` (bench check).
    * - D5
      - The plan called the enum bench locked, and its kind cases sit only
        in lanes 0 and 1.
      - minor
      - The enum bench stays the project's own. It reads the lane count
        from ``ID`` and places its kind cases in every lane.
-     - planned: the enum bench runs with three lanes, kind 6 rejected and
-       accepted in lane 2.
+     - the enum bench's three runs with three lanes (CI and the
+       configuration of ``dser3``), kind 6 rejected and accepted in lane 2.
 
-The floorplan of ``dser3`` is reviewed before its first layout by one
-reviewer who had no part in it and is given only the requirements and that
-floorplan: the macro places, the pin channels, the distance from each
-descriptor channel to the decoder, the aligner's area and the route of the
-window. Its findings are added to this section in the same form.
+The floorplan of ``dser3`` (Dunbarton-DSER Three-Lane Floorplan, run 61) was
+reviewed before its first layout by one reviewer who had no part in it and
+was given only the requirements and that floorplan with its placement
+picture. The findings R1 to R7 are listed below. Figures marked as read from
+the picture were counted from its pixels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R1
+     - The distance from each descriptor channel to the decoder was taken to
+       a box that also covered lane 2's pair, which gave 1.0 um for lane 0.
+       The nearest decoder register was about 37 um from lane 0's channel
+       (picture), against the plan's 20 um.
+     - serious
+     - The distance is measured to the nearest decoder register and to the
+       registers that the read data reaches. Lane 0 has 25.5 um, over the
+       plan's 20 um, with +29.7 ps on its read data. A 12 um band of rows
+       between lanes 0 and 2 was tried and taken back, since every figure
+       grew worse (lane 1 read data -18.4 ps).
+     - runs 62 and 63; listed as open in the README.
+   * - R2
+     - Seventeen chains of about 450 flops cannot fit above the notch's
+       line, where about 20% of the cell area stands.
+     - serious
+     - The legs are the two rectangles of the L, which share the corner
+       square, as in the two-lane block, and the floorplan check holds
+       every flop of a chain inside its leg. No change.
+     - floorplan check of ``dser3``, chains and legs.
+   * - R3
+     - The aligner's remaining area was counted after a third of its
+       registers had left its zone.
+     - minor
+     - The aligner's own cells and the cells it shares are counted against
+       the zone: 69.7% of its rows at most. No region was added.
+     - run 62, Three-Lane Floorplan section 4.
+   * - R4
+     - The route of the window past the third pair was not shown, and the
+       full M7 cells of the global route under the pair were not traced.
+     - minor
+     - The route is judged at two cuts, with the nets and tracks across
+       each (63.3% and 33.1% of the tracks), and the band's full cells
+       against the die's.
+     - run 62, Three-Lane Floorplan section 5.
+   * - R5
+     - ``rst_n`` to ``wr_valid`` was accepted at -46.7 ps at placement.
+     - minor
+     - It lies within the 5% of the period to which placement is held, and
+       has +80.1 ps after the tree. ``rst_n`` stays on the bottom edge,
+       where the specification places it.
+     - run 62; slack check of ``dser3`` (run 63).
+   * - R6
+     - The placed hold figure had no source.
+     - minor
+     - It is read with ideal clocks at placement, and +10.0 ps after the
+       tree is given beside it.
+     - run 62.
+   * - R7
+     - The starting utilization is 53.50% with the spares, which the outline
+       derivation leaves out.
+     - minor
+     - The outline is set from the netlist's cells and macros, as for the
+       two-lane block, whose spares also came after the floorplan (53.55%).
+       53.50% is within 53% +- 1. No change.
+     - floorplan check of ``dser3``, starting utilization.
