@@ -55,3 +55,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 60_first_synthesis_dser3,synthesis,79852,14384,11085.9,13372.8,-301,,,,,,three-lane level (DSER_DECODE_LANES=3) at 7218473: plan 72000 cells (limit 144000); two-lane netlist of the same RTL 63773 cells 12074 registers; synthesis estimate before repair
 61_floorplan_dser3,placement,79852,14384,11085.9,13372.8,-46.7,-46.7,-55.0,0.0,0,,three-lane outline 299.808 x 187.380 from 53%; start utilization 53.50%; register paths -8.4 (u_arena.aw_ready); rst_n to wr_valid -46.7; floorplan check 36 of 36; spares 90 clusters 19.0 um; descriptor channels 1.0 1.0 0.0 um from the decoder; aligner zone 45.7% full
 62_floorplan_review_dser3,cts,79852,14384,11085.9,13372.8,31.6,31.6,0.0,10.0,0,,three-lane floorplan after its review: M8 straps offset 5.376 um across the frame stack and type table; trial 12 um band between lanes 0 and 2 taken back (lane 1 read data -18.4 ps; placed registers -18.4 against -3.5); placed registers -3.5 ports -46.1; after the tree +31.6 setup +10.0 hold; port registers 6.8 ps off the mean
+63_first_layout_dser3,signoff,79834,14384,13294.8,13372.8,31.6,31.6,0.0,5.9,0,0,first full three-lane layout: SIGNOFF PASS dser3 28 passed (record written by the second run; lock not applicable in the worktree); field rate 0.96967 a lane; power 77.38 mW; drop 1.51/1.59% at the frame stack; own checks floorplan 36 of 36 SLVT 1.8% spares 17.0 um port registers 20.9 ps scan shift 32 chains memory test 18 macros on the routed netlist; bound checks not run (two-lane assertions)

@@ -20,6 +20,27 @@ dser,setup_slack_ns,0.033255
 dser,synth_cells,62764
 dser,timed_endpoints,78524
 dser,wire_length_um,763531
+dser3,bench_decode_lanes,3
+dser3,bench_len_overhead_cycles,3
+dser3,bench_mbist_cycles,2563
+dser3,bench_message_gap_cycles,9.169
+dser3,bench_scalar_fields_per_cycle,2.909
+dser3,bench_string_bytes_per_cycle,32
+dser3,cell_area_um2,13294.8
+dser3,core_area_um2,56178
+dser3,die_area_um2,56178
+dser3,excepted_endpoints,3816
+dser3,exceptions,16
+dser3,field_rate_per_lane,0.969667
+dser3,hold_slack_ns,0.00588
+dser3,max_delays_ns,1.176
+dser3,multicycles,3
+dser3,period_ns,1.176
+dser3,power_mw,77.3785
+dser3,setup_slack_ns,0.031649
+dser3,synth_cells,79834
+dser3,timed_endpoints,92837
+dser3,wire_length_um,952953
 dser_1ghz,bench_decode_lanes,2
 dser_1ghz,bench_len_overhead_cycles,3
 dser_1ghz,bench_mbist_cycles,2563
