@@ -254,9 +254,11 @@ endef
 # ------------------------------------------------------------------------------
 
 # The assertions bound into the RTL, among them the rule that the two-cycle
-# path of the memory test select rests on, over every run of the bench
+# path of the memory test select rests on and the window rule of the level's
+# lane count, over every run of the level's benches
 bound-checks:
-	$(call final_check,bound_checks,scripts/bound_checks_sim.sh --rtl $(FINAL_RTL) $(RTL_CHECKS)/bound_checks)
+	$(call final_check,bound_checks,scripts/bound_checks_sim.sh --rtl $(FINAL_RTL) --config $(SIGNED_CONFIG) \
+		$(RTL_CHECKS)/bound_checks)
 
 xprop-rtl:
 	$(call final_check,xprop_rtl,scripts/xprop_sim.sh $(FINAL_RTL) $(RTL_CHECKS)/xprop_rtl)
@@ -364,8 +366,46 @@ endef
 xprop-bad:
 	$(call bad_case,xprop_bad,scripts/xprop_sim.sh tests/cases/xprop_bad/dser.v $(CHECKS)/xprop_bad,in_ready/wr_valid/done_valid [1-9][0-9]*.*: FAIL$$)
 
+# The forced test enable must fail the select check on every macro of the
+# level in each run that starts the memory test, and nothing else. Each patch
+# of the level's lane count must fail the lane check with its own message.
+BOUND_BAD          := tests/cases/bound_checks_bad
+BOUND_MACROS       := $(if $(filter 3,$(LANES)),18,16)
+BOUND_SELECT_LINE  := : ([0-9]+) of [0-9]+ runs failed, select check in \1: FAIL$$
+BOUND_SELECT_RUN   := ^mbist: bound checks: $(BOUND_MACROS) failed \(select $(BOUND_MACROS)\): FAIL \($(LANES) lanes,
+BOUND_LANE_LINE    := : [0-9]+ of [0-9]+ runs failed, lane check in [1-9][0-9]*: FAIL$$
+BOUND_end2_ahead   := lane 2 starts at byte [0-9]+, where lane 1.s field ends at [0-9]+$$
+BOUND_window_wait  := lane 2 takes the field from byte [0-9]+ with its end at (9[6-9]|1[01][0-9]), above 95$$
+BOUND_lane1_end    := next position [0-9]+ without an advance, where the last field ends at byte (3[2-9]|[45][0-9]|6[0-3])$$
+
+# $(call bound_bad,NAME,ARGUMENTS,LAST_LINE,MESSAGE): the run must fail with
+# LAST_LINE as its last line and print MESSAGE.
+define bound_bad
+	@{ scripts/bound_checks_sim.sh $(2); } > $(CHECKS)/bound_bad_$(1).log 2>&1; status=$$?; \
+	line=$$(tail -1 $(CHECKS)/bound_bad_$(1).log); echo "$$line"; \
+	if [ $$status -eq 1 ] && echo "$$line" | grep -q -E '$(3)' && grep -q -E '$(4)' $(CHECKS)/bound_bad_$(1).log; then \
+		echo "bound checks, $(1): the bad case failed as it must"; \
+	else \
+		echo "bound checks, $(1): the bad case was not failed by its check (exit $$status)"; exit 1; \
+	fi
+endef
+
+# $(call bound_patch,NAME): the same on a copy of the RTL with NAME.patch
+define bound_patch
+	@rm -rf $(CHECKS)/bound_bad_$(1) && mkdir -p $(CHECKS)/bound_bad_$(1) && cp -r rtl $(CHECKS)/bound_bad_$(1)/rtl
+	@patch -s -p1 -d $(CHECKS)/bound_bad_$(1) < $(BOUND_BAD)/$(1).patch
+	$(call bound_bad,$(1),--rtl $(CHECKS)/bound_bad_$(1)/rtl --config $(SIGNOFF_CONFIG) $(CHECKS)/bound_bad_$(1)/runs,$(BOUND_LANE_LINE),$(BOUND_$(1)))
+endef
+
 bound-checks-bad:
-	$(call bad_case,bound_checks_bad,scripts/bound_checks_sim.sh $(CHECKS)/bound_checks_bad tests/cases/bound_checks_bad/select_fault.sv,: 2 of 10 runs failed: FAIL$$)
+	@mkdir -p $(CHECKS)
+	$(call bound_bad,select_fault,--config $(SIGNOFF_CONFIG) $(CHECKS)/bound_bad_select_fault $(BOUND_BAD)/select_fault.sv,$(BOUND_SELECT_LINE),$(BOUND_SELECT_RUN))
+ifeq ($(LANES),3)
+	$(call bound_patch,end2_ahead)
+	$(call bound_patch,window_wait)
+else
+	$(call bound_patch,lane1_end)
+endif
 
 slvt-check-bad:
 	$(call bad_case,slvt_bad,python3 scripts/check_vt.py tests/cases/slvt_bad/cells.def --limit $(SLVT_LIMIT),: 4 of 10 standard cells SLVT .*: FAIL$$)
