@@ -69,8 +69,8 @@ step window-sim-rtl scripts/window_sim.sh rtl build/ci/window_sim_rtl
 # Three-lane RTL
 # ------------------------------------------------------------------------------
 # The level's design file names its lane count and its copy of the
-# specification's bench. The enum kind, window and memory test runs take the
-# lane count from the level.
+# specification's bench. The enum kind, window, assertion and memory test runs
+# take the lane count from the level.
 
 step design-dser3 make build/flow3/design.json LEVEL=dser3
 if step_passed design-dser3; then
@@ -80,6 +80,7 @@ else
 fi
 step enum-sim-rtl3 env DSER_LANES=3 scripts/enum_sim.sh rtl build/ci/enum_sim_rtl3
 step window-sim-rtl3 env DSER_LANES=3 scripts/window_sim.sh rtl build/ci/window_sim_rtl3
+step bound-checks-rtl3 make bound-checks LEVEL=dser3
 step mbist-gate-rtl3 make mbist-gate LEVEL=dser3 MBIST_NETLIST=rtl
 
 # ------------------------------------------------------------------------------
@@ -165,6 +166,7 @@ step slvt-check-bad make slvt-check-bad
 step port-clocks-bad make port-clocks-bad
 step mbist-gate-bad make mbist-gate-bad MBIST_NETLIST=rtl
 step bound-checks-bad make bound-checks-bad
+step bound-checks-bad-dser3 make bound-checks-bad LEVEL=dser3
 step macro-duty-bad make macro-duty-bad
 step copy-check-bad make copy-check-bad
 step cases-check-bad make cases-check-bad
