@@ -25,7 +25,7 @@ foreach net [$block getNets] {
 # wires. Each round reroutes only the nets that it touched and is undone if it
 # loses. The margins cover the difference to sign-off's own extraction.
 
-set eco_setup_margin 10
+set eco_setup_margin $final_setup_margin
 set eco_hold_margin  12
 
 source tools/layout_repair.tcl

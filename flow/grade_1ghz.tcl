@@ -27,6 +27,13 @@ set route_setup_margin 20
 # Final ECO
 # ------------------------------------------------------------------------------
 
+# The release asks at least the setup margin of release 3.1 (+27.1 ps at
+# sign-off). With a margin of 10 ps the routed repair stopped at +11.2 ps on
+# the wr_ready paths, behind three hold buffers of the routing stage on their
+# shared trunk, and sign-off read +17.6 ps (run 51), so it aims 30 ps past
+# the target.
+set final_setup_margin 30
+
 # Timing-driven placement put one INVx1 of the scan enable tree behind ten
 # scan flops in the crowded ingress area. It read 217 ps there and 363 ps on
 # extracted wires, over the limit of 320 ps, so the final stage repairs the

@@ -12,11 +12,20 @@ set shared_macro_buffers 0
 # Routing
 # ------------------------------------------------------------------------------
 
-set route_setup_margin 0
+# The release 4.0 RTL drew +32.4 ps at sign-off without a margin, on wr_ready
+# into the drain's output registers, the same class of near-critical endpoints
+# as at 1 GHz (runs 49 and 51), so repair on global routes aims 20 ps past the
+# target here too.
+set route_setup_margin 20
 
 # ------------------------------------------------------------------------------
 # Final ECO
 # ------------------------------------------------------------------------------
+
+# The release asks at least the setup margin of release 3.1 (+33.3 ps at
+# sign-off). The routed repair aims 30 ps past the target on the layout tool's
+# extraction, which read 6 to 12 ps below the sign-off's (run 51).
+set final_setup_margin 30
 
 # With the macro clock gates, placement put a buffer of the scan enable tree
 # behind ten scan flops, which read 360 ps on extracted wires against the
