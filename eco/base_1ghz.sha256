@@ -2,4 +2,4 @@
 # base_1ghz.sha256  Final DEF that the 1 GHz patches are written for
 # ------------------------------------------------------------------------------
 # Written by make eco-trial
-f582e4a9aca0a610e1c581187dde1b0a90378245ab7f934037e3a5cf7c976678  build/flow_1ghz/11_final.def
+e8868e4b79cc18bf050a18ca45c4f388d02c0b7c9ecb830e5db35f05d662a882  build/flow_1ghz/11_final.def
