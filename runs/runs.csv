@@ -58,3 +58,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 60_first_synthesis_dser3,synthesis,79852,14384,11085.9,13372.8,-301,,,,,,three-lane level (DSER_DECODE_LANES=3) at 7218473: plan 72000 cells (limit 144000); two-lane netlist of the same RTL 63773 cells 12074 registers; synthesis estimate before repair
 61_floorplan_dser3,placement,79852,14384,11085.9,13372.8,-46.7,-46.7,-55.0,0.0,0,,three-lane outline 299.808 x 187.380 from 53%; start utilization 53.50%; register paths -8.4 (u_arena.aw_ready); rst_n to wr_valid -46.7; floorplan check 36 of 36; spares 90 clusters 19.0 um; descriptor channels 1.0 1.0 0.0 um from the decoder; aligner zone 45.7% full
 62_floorplan_review_dser3,cts,79852,14384,11085.9,13372.8,31.6,31.6,0.0,10.0,0,,three-lane floorplan after its review: M8 straps offset 5.376 um across the frame stack and type table; trial 12 um band between lanes 0 and 2 taken back (lane 1 read data -18.4 ps; placed registers -18.4 against -3.5); placed registers -3.5 ports -46.1; after the tree +31.6 setup +10.0 hold; port registers 6.8 ps off the mean
+51_layouts_4_0,final,63773,12074,,11968.3,51.6,51.6,0.0,10.6,0,,two-lane 850 MHz layout of the release 4.0 RTL (7655d16) with the routed repair aimed 30 ps past the target and the global route repair 20 ps: sign-off --only slack clocks setup +51.6 ps hold +10.6 ps; first layout +32.4 ps on wr_ready into u_drain.wr_data[146]
+51_layouts_4_0_1ghz,final,62984,12074,,11968.3,36.9,36.9,0.0,11.3,0,,two-lane 1 GHz layout of the release 4.0 RTL (7655d16) with the routed repair aimed 30 ps past the target: sign-off --only slack clocks setup +36.9 ps hold +11.3 ps; first layout +17.6 ps behind three hold buffers (113 ps) on the wr_ready trunk
