@@ -1,62 +1,123 @@
 # Dunbarton-DSER
 
 Dunbarton-DSER is a schema-driven deserializer for varint-tagged RPC messages.
-It takes messages from a 256-bit valid/ready byte stream, decodes two scalar
-fields a cycle (or copies 32 string bytes a cycle) against a type table and a
-hashed descriptor table, builds each message as objects in a 16 KB staging
-arena, drains finished objects as 256-bit writes to a destination ring and
-reports each message to the RPC scheduler. It is a flat ASAP7 block at
-850 MHz, with a 1 GHz speed grade beside it, with 16 SRAM macros, full scan and a March C- memory test, laid out
-as an L beside the scheduler's corner.
+It takes messages from a 256-bit valid/ready byte stream, decodes two or three
+scalar fields a cycle (or copies 32 string bytes a cycle) against a type table
+and a hashed descriptor table, builds each message as objects in a 16 KB
+staging arena, drains finished objects as 256-bit writes to a destination ring
+and reports each message to the RPC scheduler. It is a flat ASAP7 block with
+full scan and a March C- memory test, laid out as an L beside the scheduler's
+corner, and is built at three sign-off levels from one RTL:
+
+| level | configuration | decode lanes | core clock | macros | outline |
+|---|---|---|---|---|---|
+| `dser` | `signoff/dser.toml` | 2 | 850 MHz | 16 | 275.616 x 172.260 um box, frozen |
+| `dser_1ghz` | `signoff/dser_1ghz.toml` | 2 | 1 GHz | 16 | the same |
+| `dser3` | `signoff/dser3.toml` | 3 | 850 MHz | 18 | 299.808 x 187.380 um box, set at its RTL freeze |
 
 ![Routed layout](doc/layout.png)
 
 The function is specified in `doc/spec.rst`, the ports and registers in
-`doc/interface.rst`, the plan's review in `doc/design_review.rst` and the
-notes for chip integration in `doc/integration.rst`.
+`doc/interface.rst`, the plan's review in `doc/design_review.rst`, the
+three-lane floorplan in `doc/floorplan_dser3.rst` and the notes for chip
+integration in `doc/integration.rst`. The tools and the step each runs are
+listed in `tools/README.rst`.
 
 ## Status
 
-Release 3.2 is commit f5ce9b5. It adds one control bit, `CTRL[2]`
-(`enum_kind`), which lets descriptor kind 6, the kind that schema compilers
-give to enum fields, decode as kind 0 on wire type 0 (section Change of
-release 3.2). The change was made after tape-out by metal only: both grades
-keep the base layers of release 3.1 (commit 1875822), whose final layouts the
-build still rebuilds with their recorded digests, and a gate patch for each
-grade takes 22 (850 MHz) and 21 (1 GHz) spare cells into use. **Both grades
-are signed off** (runs 47 and 48, section Releases). `make signoff` now runs
-the whole chain: the release 3.1 layout, its digest check, the metal-only
-round, the sign-off command under the grade's ECO configuration and 12 checks
-of the project's own on the patched netlist and layout.
+Release 4.0 is in preparation and **not yet released or signed off**: the
+release runs (`make signoff SIGNOFF_ARGS=--record` and `--release` on one
+clean checkout, for each level) have not been made. The last release is 3.2
+(commit f5ce9b5), which signs off both two-lane grades by a metal-only change
+on the release 3.1 layouts; it stays buildable from its commit.
 
-Release 3.1 (commit 1875822) laid 74 clusters of spare cells over each layout
-and made the metal-only round; release 3.0 (commit e1c9f13) clocks each SRAM
-macro through a clock gate of its own, which cut the power of the workload
-run by a third. The power targets are sign-off goals of each grade:
+What release 4.0 holds so far:
 
-| grade | release 2.0 | target | release 3.0 | release 3.1 | release 3.2 |
-|---|---|---|---|---|---|
-| 850 MHz | 101.7 mW (run 30, commit 45cfb5e) | at most 76.0 mW | 68.4 mW (run 37, commit e1c9f13) | 68.2 mW (run 43, commit 1875822) | 68.2 mW (run 47, commit f5ce9b5) |
-| 1 GHz | 111.2 mW (run 31, commit 45cfb5e) | at most 83.0 mW | 71.7 mW (run 36, commit e1c9f13) | 72.3 mW (run 42, commit 1875822) | 72.3 mW (run 48, commit f5ce9b5) |
+- `CTRL[2]` `enum_kind` is part of `rtl/` (commit a72964f), with the function
+  and register rules of release 3.2, and the specification, Interface,
+  integration notes and model describe it in their main text.
+- The RTL takes `DECODE_LANES` of 2 or 3 from the level's design file (the
+  macro `DSER_DECODE_LANES`); any other count stops elaboration. With three
+  lanes the window holds three beats and one ahead, the aligner forms the
+  second field's end a stage ahead, so that the recurrence stays two chained
+  lookups, lane 2 has its own table copy (`u_descriptor_l2w0`,
+  `u_descriptor_l2w1`), each bank queue of the arena takes three writes a
+  cycle in six entries, and the memory test covers 18 macros.
+- With two lanes the synthesized netlist of the 4.0 RTL is proven equal to
+  the RTL of release 3.2 (`make equiv-release`: that commit's RTL with its
+  enum patch, from the repository's history), and both designs have the same
+  12,074 registers under the same names. The check was seen to fail on the
+  release 3.1 netlist, which lacks the bit; it ended there without a proof
+  rather than with a counterexample.
+- The locked bench and the enum kind bench pass unchanged with two lanes; the
+  three-lane bench (`tb/dser3_tb.sv`, `tb/dser3_tests.svh`) is a copy of the
+  locked top and test list that `make copy-check` holds to its three allowed
+  differences. New benches of the project's own cover the window rule
+  (`tb/dser_window_tb.sv`) and the presence read-back (`tb/dser_readback_tb.sv`).
+- The three-lane level `dser3` has its RTL freeze, outline, floorplan review
+  and a first full layout that passed the sign-off command in every mode
+  (run 63, section Three-lane derivative).
+- Both two-lane grades are laid out again from the 4.0 RTL on the frozen
+  outline, pins and pin order, with the spares placed again and new base
+  digests and trial patches in `eco/` (run 51). Their setup at sign-off is
+  +51.6 ps at 850 MHz and +36.9 ps at 1 GHz, against +33.3 and +27.1 ps in
+  release 3.1, after the routed repair's aim was raised to the release's
+  margin; hold is +10.6 and +11.3 ps (`--only slack,clocks`, commit
+  7655d16 with the flow of 4d5b647). `make signoff` now signs off
+  the level's own final layout; the metal-only round with the trial patch is
+  `make eco-signoff` under the ECO configurations.
+- The 20 ps that the 1 GHz layout lost when the spares came in (release 3.1)
+  is traced in run 49: it was a draw of the routing stage's repair among
+  about a hundred near-critical endpoints, mostly the `wr_ready` paths into
+  the drain's output registers, not the spares themselves.
 
-The gates, their placement and clock tree, the figures by group and the
-power of a sustained-rate window are described in `doc/power.rst` and run 34;
-the memory test and scan pass through the gates (`doc/memory_test.rst`,
-`doc/integration.rst`). Releases 3.1 (commit 1875822), 3.0 (commit e1c9f13)
-and 2.1 (commit 7133607) stay buildable from their commits, and `make
-signoff-base` signs off the release 3.1 layout from this commit.
+`signoff/pending` is empty. Release 3.2's signed-off figures stay in section
+Targets until the 4.0 release runs replace them.
 
-`signoff/pending` is empty. A planted fault that holds `reg_ack` high in a
-register port reset (`tests/faults/`) shows in both grades' sign-off that the
-bench catches it; under the ECO configurations the fault is carried into the
-changed RTL copy. The plan, the path classes and the 1 GHz grade's first
-results are in `doc/speed_grade.rst`, the pictures in `doc/layout.png`
-(850 MHz) and `doc/layout_1ghz.png`. The reviews are in
-`doc/design_review.rst`: the implementation in section 3 (F1 to F5),
-release 1.0 in section 4 (G1 to G3), release 2.0 in section 5 (H1), the
-macro clock gates in section 6 (J1, J2), release 3.0 as a hand-off in
-section 7 (K1 to K3) and the change of release 3.2 and its gate patch plan in
-section 8 (E1 to E8, P1 to P6).
+### Three-lane derivative
+
+The RTL freeze of `dser3` is the RTL of commit 45333c3; `rtl/` has changed
+since only in comments. Its first synthesis had 79,852 cells and 14,384
+registers (run 60), against the plan's estimate of 72,000 and the locked
+ceiling of 144,000; the third lane and its window add about 16,000 cells to
+the 63,773 of the two-lane netlist of the same RTL. The outline was set once
+from that netlist at 53% starting utilization (11,085.9 um2 of cells,
+13,372.8 um2 of macros) and does not grow: an L in a 299.808 x 187.380 um box
+whose upper right 119.934 x 84.240 um is the scheduler's, 46,074.8 um2 of L.
+`signoff/dser3.toml` holds the box area as a goal on `die_area_um2` (at most
+56,178.1 um2). The floorplan, its review and the answers to the findings R1 to
+R7 are in `doc/floorplan_dser3.rst`; its placement picture is
+`doc/floorplan_dser3.png`, the routed layout `doc/layout3.png`.
+
+![Three-lane floorplan](doc/floorplan_dser3.png)
+
+The first full layout (run 63) gave `SIGNOFF PASS dser3: 28 passed` in every
+mode on its branch, before the read-back bench and the three-lane assertion
+run existed; the whole `make signoff LEVEL=dser3` chain has not run yet. Its
+figures are listed below against the 850 MHz two-lane grade of release 3.2.
+
+| figure | `dser3`, run 63 | 850 MHz, run 47 |
+|---|---|---|
+| cells, synthesized and placed | 79,834, 92,205 | 63,492, 71,715 |
+| setup at SS, worst path | +31.6 ps, `u_decoder.window_base[0]` to `u_decoder.skip_distance[15]` | +29.9 ps |
+| hold at FF, worst path | +5.9 ps, `in_data[247]` into the ingress skid register | +7.5 ps |
+| worst port path | +85.7 ps, `rst_n` to `wr_valid` | |
+| field rate per lane | 0.970 (2.909 fields a cycle, 3 lanes; every 64-field message in 22 cycles) | 1.000 (2 lanes) |
+| string bytes a cycle | 32.0 | 32.0 |
+| memory test | 2,563 cycles, a fault in each of the 18 macros on the routed netlist | 2,563 cycles, 16 macros |
+| static drop, VDD and VSS | 1.51%, 1.59% | 0.45%, 0.60% |
+| starting utilization, spares counted | 53.50% | 53.55% |
+| scan chains | 32 of 449 to 450 flops, each in one leg | 32 of 377 to 378 |
+| port registers off the mean arrival | 20.9 ps (own check), 19.4 ps (sign-off) | 12.3 ps, 13.0 ps |
+| SLVT share | 1.8% | 1.0% |
+| spare reach | 17.0 um | 16.5 um |
+| power, workload run at TT | 77.38 mW | 68.20 mW |
+
+The workload power is 9.18 mW above the 850 MHz grade's, of which 6.35 mW is
+the specification's 3 mW for each of the two more 256x64 macros; internal
+power adds 2.11 mW, sequential 1.66, switching 0.80, clock 0.74,
+combinational 0.42 and leakage 0.27 (run 63, section 3, where the groups
+overlap as the sign-off reports them). `dser3` has no power target.
 
 ### Power by group
 
@@ -109,29 +170,25 @@ figures come from the spare check of `make signoff` in runs 43 (850 MHz) and
 | starting utilization, spares counted | 53% +- 1 | 53.55% (53.29% in release 3.0) | 53.81% (53.26%) |
 
 `make eco` is the metal-only round (`doc/integration.rst`, section 10). It
-starts from the grade's final layout, rebuilt from the release 3.1 RTL and
-scripts, and refuses a layout whose final DEF has another digest than the one
-recorded in `eco/`. It applies a patch that names spares and connections,
-reroutes only the nets that the patch touches and writes the database, DEF,
-netlist, parasitics and GDS; `make eco-signoff` runs the sign-off command
-under the grade's ECO configuration, whose frozen check starts from the
-release 3.1 final DEF. The digests of release 3.1, the base of every patch,
-are:
-
-| grade | final DEF, SHA-256 |
-|---|---|
-| 850 MHz | `0b4b26f345d997da07bb920a0f5eec956628f6c101e9ea59d4c2d2f624c6fa5f` |
-| 1 GHz | `9f375e8cf92e8063b2fb21936bc2407bec6e92b953a2f4a4afd016e75bccd5b7` |
-
-A trial round of run 44 put two spare inverters in series into one net of
-each grade, which kept the function, and passed the frozen check and the
-sign-off (`eco/trial_*.patch`).
+starts from the grade's final layout and refuses a layout whose final DEF has
+another digest than the one recorded in `eco/`. It applies a patch that names
+spares and connections, reroutes only the nets that the patch touches and
+writes the database, DEF, netlist, parasitics and GDS; `make eco-signoff` runs
+the sign-off chain under the grade's ECO configuration, whose frozen check
+starts from the base final DEF. `make eco-trial` writes a grade's trial patch,
+a spare inverter pair in series on a net with ample slack, and the digest of
+its final DEF; both are committed in `eco/` whenever a new final layout
+becomes the base. The figures above are those of the release 3.1 layouts,
+whose spares release 3.2 used; the 4.0 layouts place the spares again by the
+same method, and their figures come with the release runs.
 
 ### Change of release 3.2
 
-The RTL change is `eco/enum_kind_rtl.patch`, which `make eco-rtl` applies to
-a copy of `rtl/` in `build/eco_rtl/rtl`, so that `rtl/` keeps the released
-design. It adds the register `ctrl_enum_kind` beside `ctrl_enable` in
+Release 3.2 made the change below by metal only, with its RTL and gate
+patches in `eco/` of commit f5ce9b5; from release 4.0 on the change is part
+of `rtl/` and the patches have left the tree. The RTL change was
+`eco/enum_kind_rtl.patch`, which `make eco-rtl` of that commit applies to a
+copy of `rtl/`. It adds the register `ctrl_enum_kind` beside `ctrl_enable` in
 `reg_file`, loaded by the same `CTRL` writes, read back at `CTRL` bit 2, and
 ORs `enum_kind && kind == 6` into the wire type 0 term of each lane's kind
 check in `field_decoder`. The specification, Interface, integration notes,
@@ -204,75 +261,62 @@ bench.
 
 ### Open items and known weaknesses
 
-- The router reports 324 markers of its own at the 162 notch pins. It blocks
-  the area outside an L-shaped die on every layer, and each notch pin ends on
-  that boundary; with the die set to its bounding box the same check reports
-  none (run 14). The sign-off routing and DRC checks pass, and the pins stay
-  on their edges.
-- Three mutants survive. No directed case reaches them under legal use at the
-  ports, and the invariant that makes each one equivalent is asserted in the
-  assertion run (Testbench, section 6).
+Open before release 4.0 can be made:
+
+- The release runs of the three levels on one clean checkout, one after the
+  other, then the release bars on each, and the targets tables below from
+  those runs. None has been made.
+- `make signoff LEVEL=dser3` as one chain, with the three-lane assertion run
+  and the read-back bench, has not run; its parts ran one by one (run 63, and
+  the assertion run and final checks on the run 63 layout).
+- The metal-only trial round on the 4.0 layouts (`make eco-signoff`) has not
+  been signed off; `eco/` holds its patches and the digests of the run 51
+  layouts.
+- The two-lane grades' 4.0 layouts were judged only by the slack and clocks
+  checks (run 51); their hand-off views, pictures, power and drop have not
+  been made again, and `doc/layout.png` and `doc/layout_1ghz.png` still show
+  the release 3.1 layouts.
+
+Known weaknesses:
+
+- In `dser3` lane 0's descriptor pin channel is 25.5 um from the nearest
+  decoder register, over the plan's 20 um (review finding R1); its read data
+  has +29.7 ps. A band of rows between lanes 0 and 2 made every figure worse
+  and was taken back (run 62).
+- `dser3` hold at FF is +5.9 ps, below the two-lane grade's +7.5 ps.
+- The `dser3` outline holds the frozen RTL at 53.50% starting utilization; a
+  larger netlist would raise it, since the outline does not grow.
+- The three-lane lane check of the assertion run covers decode steps only;
+  positions set after a LEN start, a skip or a string copy end are covered by
+  the benches' results.
+- The per-level cycle bounds of the read-back bench are measured on the RTL,
+  so a legitimate change of pop timing will need them measured again.
+- The router reports 324 markers of its own at the 162 notch pins of the
+  two-lane outline. It blocks the area outside an L-shaped die on every
+  layer, and each notch pin ends on that boundary; with the die set to its
+  bounding box the same check reports none (run 14). The sign-off routing and
+  DRC checks pass, and the pins stay on their edges.
+- Two mutants survive in both two-lane grades and one more in `dser3`. No
+  directed case reaches them under legal use at the ports, and the invariant
+  that makes each one equivalent is asserted in the assertion run (Testbench,
+  section 6).
 - The bound assertions, among them the rule behind the two-cycle path of the
   memory test select, run only in the project's own assertion run, because
   the sign-off bench may not reach inside the design.
-- Shift hold is still repaired on the routed database, with 1 hold buffer at
-  850 MHz (run 43) and 4 at 1 GHz (run 42), against 21 and 4 in release 3.0.
-  The chains keep each clock gate's registers together since run 39, and the
-  routed repair stays in the flow as the catch. Where the 4 buffers of the
-  1 GHz grade lie in the chains was not examined.
 - A metastable register crossing is not simulated. The crossing's structure
   is held by the sign-off crossings check, and the reset and request cases by
   test=reset_reg and test=reset_core.
 - Power, IR drop and SRAM path timing rest on the macros' typical views and
-  on the specification's macro power figures, so they are estimates. The
-  macro views charge the clock pin on every edge, which is what the macro
-  clock gates recover; a macro whose real clock power follows its enable
-  would give a smaller saving.
+  on the specification's macro power figures, so they are estimates.
 - Two classes of power found in the plan were not taken: holding the address
-  and write data of idle macros (at most 1.0 mW in the sustained-rate window)
-  and clock gates on idle register banks (at most 5.1 mW there). Both grades
-  meet their targets without them (`doc/power.rst`, sections 3 and 5).
-- The 1 GHz grade's setup margin fell from +27.1 ps (run 42) to +11.1 ps
-  (run 48): the lane 0 kind check of the patch binds, on the descriptor read
-  into `presence[18]`, and it closed only with a fanout split on two spare
-  buffers (`doc/eco.rst`, section 10.5). The 850 MHz grade went from +33.3 ps
-  to +29.9 ps. Hold at FF is +7.5 ps at 850 MHz, against +10.4 ps in release
-  3.0. The 1 GHz layout lost about 20 ps in the layout tool when the spares
-  were added in release 3.1 (run 40), and the cause was not traced further.
-- After the patches, the largest distance from a logic cell to an unused
-  spare exceeds the plan's 20 um for four kinds in each grade (NAND2 29.5 um
-  at 850 MHz and 27.8 um at 1 GHz, section Change of release 3.2), because
-  the patches used every NAND2 of four clusters and the AO22 or OA22 of
-  several. The spare check lists these and holds the base layout to 20 um. A
-  next patch near those clusters must take cells from further away.
-- The sign-off's mutant draw has no mutant in the new logic, so the release
-  bars, which count the locked bench alone, do not judge it. The new bench
-  caught 16 of 16 mutants planted by hand there, of which the locked bench
-  caught 3.
-- The new bench checks a stop with 0x0 under queued messages and a change of
-  the bit inside a message against the free order of the Interface only (each
-  outcome allowed, and no later field back on the old value); every observed
-  case gave error 7. It sees the clearing of the bit by `rst_n` only in the
-  read-back, since every write that sets `CTRL.enable` also loads the bit.
-- The lane 0 push select at 850 MHz was found by the equivalence check, not
-  by the patch plan: synthesis had decoded a LEN field's nested kind from two
-  kind bits, which held only for the old kinds (run 45). The 1 GHz lane 1 kind
-  error, an OA211 beside the kind check, was found the same way.
-- Scan patterns for chain 15 must be made again from the traced order of the
-  patched netlist: the stitched flop adds one inversion and one shift.
-- The first release run of release 3.1 (run 41, commit e4d6c31) failed the
-  1 GHz grade's crossings check, because the new chain order let a
-  synchronizer's first stage drive the lockup latch, and the crossings check
-  had not been run on the trial layouts. The stitch now keeps first stages
-  off the lockup latch. The first release run of release 3.0 (run 35, commit
-  b2da6b4) failed the 850 MHz grade's electrical check in the same way, on a
-  check not run on the trial layout.
-- The cell count is 62,764 at synthesis (run 43; 63,650 for the 1 GHz grade,
-  run 42), and 63,492 and 62,963 for the changed RTL synthesized as the ECO
-  reference (runs 47 and 48), against the plan's estimate of 50,000 (inside the locked ceiling of
-  100,000). The written-word map and the arena bank queues make most of the
-  difference, and the two lanes are fixed by the macro set (Dunbarton-DSER
-  Block Specification, section 1).
+  and write data of idle macros and clock gates on idle register banks
+  (`doc/power.rst`, sections 3 and 5).
+- The cell count of the two-lane grades is about 63,800 at synthesis against
+  the plan's 50,000 (inside the locked ceiling of 100,000). The written-word
+  map and the arena bank queues make most of the difference.
+- The first release runs of releases 3.0 and 3.1 each failed on a check that
+  the trial layouts had not run (runs 35 and 41); every sign-off check must
+  run on the candidate layouts before a release run.
 
 ## Releases
 
@@ -280,9 +324,11 @@ Each release is named by its commit. The verdict lines come from
 `make signoff SIGNOFF_ARGS=--record` and then `signoff run signoff/NAME.toml
 --release`, both on a clean checkout of that commit, for each grade
 (`GRADE=1ghz` and `signoff/dser_1ghz.toml` for the 1 GHz grade). From release
-3.2 on, `make signoff` signs off the patched layout under
+3.2, `make signoff` signed off the patched layout under
 `signoff/dser_eco.toml` and `signoff/dser_1ghz_eco.toml`, and the release bars
-run on those configurations; the two grades ran one after the other.
+ran on those configurations; the two grades ran one after the other. From
+release 4.0 on, `make signoff LEVEL=NAME` signs off each level's own final
+layout. Release 4.0 has no row yet: its runs have not been made.
 
 | release | grade | commit | date | make signoff | release bars | record |
 |---|---|---|---|---|---|---|
@@ -391,40 +437,41 @@ also gives their versions and the step that each runs. The ASAP7 platform is
 read from `$FLOW_HOME/platforms/asap7`.
 
 The test command is `make test`, which CI runs through `.ci/run`. It runs the
-sign-off command's lock, design, bench, coverage and mutant checks, the
-four-state simulation of the RTL, the assertion run, the changed RTL copy of
-release 3.2 with its ECO configuration's design and bench checks, the bench
-of the new bit and the four-state and assertion runs on the copy, the flow
-through placement, equivalence of the placed netlist with the RTL, the early
-sign-off on the placed DEF, the floorplan and scan target check, the pin
-order check, the four-state simulation of both netlists, the scan shift
-simulation and its fault cases, the spare check and its bad case, the memory
-test on the placed netlist, the bad case of every check of the project's own,
-and the synthesis and early sign-off of the 1 GHz grade on its netlist. It
-closes with a line `N passed, M failed`.
+sign-off command's lock, design, bench, coverage and mutant checks of the
+850 MHz level and the lock, design and bench checks of `dser3`, the
+four-state simulation of the RTL, the assertion run at both lane counts, the
+enum kind, window and memory test benches at both lane counts, the copy check
+of the three-lane bench, the regeneration of the locked case sets, the
+reading of the ECO configurations, the flow through placement of the 850 MHz
+level and of `dser3`, with equivalence of each placed netlist with the RTL,
+the early sign-off on each placed DEF and the floorplan, spare and pin order
+checks of each, the four-state simulation of both netlists, the scan shift
+simulation and its fault cases and the memory test on the 850 MHz placed
+netlist, the bad case of every check of the project's own, and the synthesis
+and early sign-off of the 1 GHz grade on its netlist. It closes with a line
+`N passed, M failed`. CI leaves to `make signoff` the routed layouts, the
+sign-off command's layout, timing, power, drop, DRC, LVS and gate-level
+checks, the scan and memory test runs on routed netlists, coverage and
+mutants of `dser3`, and the metal-only round.
 
-`make signoff` is the whole sign-off of the current release. From a clean
-checkout it synthesizes the release 3.1 RTL and runs every layout stage, the
-ECO and the GDS merge, checks the final DEF's digest, runs the metal-only
-round with the grade's patch, then the sign-off command under the grade's ECO
-configuration on the patched database and GDS (extra arguments in
-`SIGNOFF_ARGS`, for example `--record`), then 12 checks of the project's own:
-the assertion run and the four-state simulation on the changed RTL copy, and
-on the patched netlist and layout the scan order traced from `scan_in` to
-`scan_out`, the scan shift through all 32 chains in that order, the
-four-state reset simulation, the memory test with a fault in each macro, the
-floorplan, scan and signal layer targets, the SLVT share, the clock arrival
-at the port registers, the spare check against the patch, the new bit's bench
-on the routed netlist and the round's bad cases. Every check runs whatever
-the command's verdict, prints one line with its figure and the
-specification's bar, and keeps its log in `build/final_checks_eco/`. The
-target ends with one summary line and passes only with SIGNOFF PASS and every
-check passing. It runs outside CI; from an empty build folder it took 36
-minutes in each grade (run 46), with up to 10.3 GB in one process. `make
-signoff-base` is the sign-off of the release 3.1 layout as before, with its
-8 own checks in `build/final_checks/`, and `LAYOUT=eco` runs any single final
-check on the patched layout. Two whole sign-offs side by side took 41.8 GB of
-the machine's memory (run 31), so run one at a time where memory is short.
+`make signoff LEVEL=NAME` is the whole sign-off of a level. From a clean
+checkout it synthesizes the RTL at the level's lane count and runs every
+layout stage, the ECOs and the GDS merge, then the sign-off command under the
+level's configuration on the final database and GDS (extra arguments in
+`SIGNOFF_ARGS`, for example `--record`), then 9 checks of the project's own:
+the assertion run, and on the routed netlist and layout the scan shift
+through all 32 chains, the four-state reset simulation, the memory test with
+a fault in each macro, the floorplan, scan and signal layer targets, the SLVT
+share, the clock arrival at the port registers, the spare check and the enum
+kind bench. Every check runs whatever the command's verdict, prints one line
+with its figure and the specification's bar, and keeps its log in
+`build/final_checks*/`. The target ends with one summary line and passes only
+with SIGNOFF PASS and every check passing. It runs outside CI, and took about
+35 minutes a level in earlier runs. `make eco-signoff` runs the same chain on
+the metal-only round of a two-lane grade (12 own checks, with the scan order
+traced through the patched netlist and the round's bad cases). Two whole
+sign-offs side by side took 41.8 GB of the machine's memory (run 31), so run
+one at a time where memory is short.
 
 | target | what it does |
 |---|---|
@@ -433,24 +480,28 @@ the machine's memory (run 31), so run one at a time where memory is short.
 | `make timing`, `clocks`, `picture` | reports of a stage, clock arrivals by edge, the layout picture |
 | `make views` | hand-off views: GDS, L-shaped LEF, Liberty (SS, FF), netlist, SPEF, SDC by mode in `build/views/` |
 | `make liberty-readback`, `abstract-check` | checks of the timing views and the abstract |
-| `make signoff` | the whole sign-off: build to GDS, the sign-off command and the own checks |
+| `make signoff` | the whole sign-off of a level: build to GDS, the sign-off command and the own checks |
+| `make equiv-release` | the two-lane placed netlist (or `EQUIV_RELEASE_NETLIST`) against the RTL of release 3.2 |
+| `make copy-check`, `cases-check` | the three-lane bench against the locked bench, and the case sets regenerated against `tests/cases/` (each with its `-bad` case) |
+| `make floorplan-review` | the placement report and picture of the floorplan review (`LEVEL=dser3`) |
 | `make bound-checks` | the bench runs with the assertions bound into the RTL |
 | `make macro-duty`, `power-groups`, `window-power` | each macro's access duty in the workload run, the sign-off power by group, and the power of the sustained-rate window on the routed layout (`doc/power.rst`) |
 | `make spares-check`, `spares-picture` | the spare clusters of the placed layout against the plan, and the picture of the final layout's clusters |
-| `make eco-rtl`, `eco-synth` | the changed RTL copy of release 3.2 and its design description in `build/eco_rtl/`, and its synthesis, the reference of the ECO configurations |
-| `make eco`, `eco-margin`, `eco-signoff`, `eco-bad` | the metal-only round on the final layout (`ECO_PATCH`, default the grade's release 3.2 patch in `eco/`), the slack through a patch's nets before or after the round (`ECO_NET`, `ECO_MARGIN=round`), the sign-off command under the frozen check, and the round's bad cases (`doc/integration.rst`, section 10) |
-| `make eco-views`, `eco-masks`, `eco-picture` | the hand-off views of the patched layout in `build/views_eco/`, the mask layers that the round changes against the release 3.1 GDS (with `eco-masks-bad`), and the picture of the spares used and the rerouted nets |
-| `make signoff-base`, `LAYOUT=eco` | the sign-off of the release 3.1 layout, and any final check on the patched layout |
+| `make eco-trial` | the grade's trial patch and the digest of its final DEF in `eco/` |
+| `make eco`, `eco-margin`, `eco-signoff`, `eco-bad` | the metal-only round on the final layout (`ECO_PATCH`, default the grade's trial patch in `eco/`), the slack through a patch's nets before or after the round (`ECO_NET`, `ECO_MARGIN=round`), the sign-off command under the frozen check, and the round's bad cases (`doc/integration.rst`, section 10) |
+| `make eco-views`, `eco-masks`, `eco-picture` | the hand-off views of the patched layout in `build/views_eco/`, the mask layers that the round changes against the base GDS (with `eco-masks-bad`), and the picture of the spares used and the rerouted nets |
+| `LAYOUT=eco` | any final check on the patched layout |
 | `make mbist-gate` | the memory test on the routed netlist, good and with a fault in each macro (`MBIST_NETLIST` for another netlist) |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
 
-`GRADE` selects the speed grade: `850mhz`, the default, or `1ghz`. The
-constraints take the grade's core period and port budgets from
-`constraints/grade_GRADE.sdc`. The 1 GHz grade builds in `build/flow_1ghz/`,
-writes its views to `build/views_1ghz/` and its checks to
-`build/final_checks_eco_1ghz/` (`build/final_checks_1ghz/` for
-`signoff-base`), and signs off with `signoff/dser_1ghz_eco.toml`, so
-`make signoff GRADE=1ghz` signs it off beside the 850 MHz grade.
+`LEVEL` selects the level: `dser`, the default, `dser_1ghz` or `dser3`
+(`GRADE=1ghz` still names the 1 GHz level). The constraints take the core
+period and port budgets from `constraints/grade_GRADE.sdc`, and the lane
+count reaches synthesis, equivalence and the simulations as the macro
+`DSER_DECODE_LANES`. The 1 GHz level builds in `build/flow_1ghz/`, writes its
+views to `build/views_1ghz/` and its checks to `build/final_checks_1ghz/`,
+and `dser3` uses the suffix `3` in the same way (`build/flow3/`), so each
+level is signed off beside the others with `make signoff LEVEL=NAME`.
 
 Stages rerun when the content of their inputs changes. `build/` is a link to
 a folder under `/var/cache` on the machines that run the flow; it is never
@@ -463,11 +514,11 @@ committed.
 | `rtl/` | the RTL, one module per file (top `dser`) |
 | `macros/` | simulation models of the four SRAM macros, with the memory test's fault plusargs |
 | `model/` | reference model and case generator |
-| `tb/` | self-checking testbench, the bench of the enum kind bit, scan shift, four-state and memory test benches |
+| `tb/` | self-checking testbench and its three-lane copy, the benches of the enum kind bit, the window and the presence read-back, scan shift, four-state and memory test benches |
 | `tests/` | generated bench cases, the bad floorplan case, the memory test run lists and the scan fault scripts |
 | `constraints/` | SDC by mode (func, shift, mbist) |
 | `flow/` | the layout scripts, one file a stage |
-| `eco/` | the RTL patch and the gate patches of release 3.2, the trial patches of the metal-only round and the digests of the final layouts that they are written for |
+| `eco/` | the trial patches of the metal-only round and the digests of the final layouts that they are written for |
 | `tools/` | tool include, synthesis script, equivalence and simulation wrappers, tool notes |
 | `scripts/` | the project's own checks (floorplan and scan targets, scan shift, four-state, memory test, clock report) and the power scripts |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
