@@ -358,6 +358,11 @@ memory test in `doc/memory_test.rst` and the pin order in
 
 ## Targets
 
+The tables below are those of release 3.2, the last release; the release
+runs of 4.0 will replace them with a table for each of the three levels. The
+first figures of `dser3` are in section Three-lane derivative, and the
+setup and hold of the two-lane 4.0 layouts in section Status.
+
 The figures below come from runs 47 (850 MHz) and 48 (1 GHz), the release
 3.2 runs on clean checkouts of commit f5ce9b5, on the patched layouts; the
 memory test select figures come from the layout tool on the release 3.1
@@ -449,7 +454,9 @@ checks of each, the four-state simulation of both netlists, the scan shift
 simulation and its fault cases and the memory test on the 850 MHz placed
 netlist, the bad case of every check of the project's own, and the synthesis
 and early sign-off of the 1 GHz grade on its netlist. It closes with a line
-`N passed, M failed`. CI leaves to `make signoff` the routed layouts, the
+`N passed, M failed`; on commit 444cd6c it gave `49 passed, 0 failed` in
+34 minutes on a machine busy with other layout runs, over the aim of 20
+minutes. CI leaves to `make signoff` the routed layouts, the
 sign-off command's layout, timing, power, drop, DRC, LVS and gate-level
 checks, the scan and memory test runs on routed netlists, coverage and
 mutants of `dser3`, and the metal-only round.
