@@ -55,3 +55,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 49_spare_loss_1ghz_e4d6c31,final,63666,12073,,11968.3,33.9,,0.0,6.7,0,,1 GHz layout of run 40 (e4d6c31) rebuilt from its stage 7 database without spares: sign-off --only slack clocks setup +33.9 ps (read_message into byte buffer bank 1) against +20.9 with spares; layout tool final +28.3 against +14.3; 60 endpoints under 50 ps against 171
 49_spare_loss_1ghz_f5ce9b5,final,63650,12073,,11968.3,11.9,,0.0,11.6,0,,release 3.1 1 GHz layout (f5ce9b5) rebuilt from its stage 7 database without spares: sign-off setup +11.9 ps on wr_ready into u_drain.wr_mask[26] against +27.1 with spares; placement seeds 1 to 4 in the layout tool +20.0 +10.9 +16.6 +27.1 ps with spares and +15.0 +11.1 +20.4 +17.4 without
 49_route_margin_1ghz,final,62979,12074,10617.7,11968.3,28.8,,0.0,12.1,0,,release 4.0 RTL at 1 GHz with the setup repair on global routes aimed 20 ps past the target (layout tool): seeds 1 2 3 +28.8 +35.7 +35.4 ps against +31.2 +13.8 +15.6 without; cell area +0.1 to +0.4%
+50_layouts_4_0,final,63492,12074,10492.2,11968.3,73.9,73.9,0.0,5.2,0,0,release 4.0 850 MHz layout from the RTL with enum_kind (clean checkout of f278a34): make signoff SIGNOFF PASS dser 29 passed 9 of 9 own checks; power 68.22 mW drop 0.48/0.60%; 72490 placed cells SLVT 3.0%; start utilization 53.70%; 74 spare clusters largest distance 16.5 um; final DEF 4c67634b
+50_layouts_4_0_1ghz,final,62963,12074,10617.7,11968.3,40.1,40.1,0.0,11.5,0,0,release 4.0 1 GHz layout with the 20 ps route margin (clean checkout of f278a34): make signoff SIGNOFF PASS dser_1ghz 29 passed 9 of 9 own checks; setup on wr_ready into u_drain.wr_data[170]; power 71.95 mW drop 0.46/0.60%; 73381 placed cells SLVT 10.2%; start utilization 53.72%; spares largest distance 16.8 um; final DEF f582e4a9
