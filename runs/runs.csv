@@ -57,3 +57,5 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 49_route_margin_1ghz,final,62979,12074,10617.7,11968.3,28.8,,0.0,12.1,0,,release 4.0 RTL at 1 GHz with the setup repair on global routes aimed 20 ps past the target (layout tool): seeds 1 2 3 +28.8 +35.7 +35.4 ps against +31.2 +13.8 +15.6 without; cell area +0.1 to +0.4%
 50_layouts_4_0,final,63492,12074,10492.2,11968.3,73.9,73.9,0.0,5.2,0,0,release 4.0 850 MHz layout from the RTL with enum_kind (clean checkout of f278a34): make signoff SIGNOFF PASS dser 29 passed 9 of 9 own checks; power 68.22 mW drop 0.48/0.60%; 72490 placed cells SLVT 3.0%; start utilization 53.70%; 74 spare clusters largest distance 16.5 um; final DEF 4c67634b
 50_layouts_4_0_1ghz,final,62963,12074,10617.7,11968.3,40.1,40.1,0.0,11.5,0,0,release 4.0 1 GHz layout with the 20 ps route margin (clean checkout of f278a34): make signoff SIGNOFF PASS dser_1ghz 29 passed 9 of 9 own checks; setup on wr_ready into u_drain.wr_data[170]; power 71.95 mW drop 0.46/0.60%; 73381 placed cells SLVT 10.2%; start utilization 53.72%; spares largest distance 16.8 um; final DEF f582e4a9
+51_eco_trial_4_0,eco,63492,12074,10492.2,11968.3,73.9,73.9,0.0,5.2,0,0,trial metal-only round on the 4.0 850 MHz layout (base 4c67634b; d38dda2): spare_25_inv_0 and _1 in series on _017013_; make eco-signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; frozen 0 changes; 0 cells added removed resized moved; 4 nets rerouted
+51_eco_trial_4_0_1ghz,eco,62963,12074,10617.7,11968.3,40.1,40.1,0.0,11.5,0,0,trial metal-only round on the 4.0 1 GHz layout (base f582e4a9; d38dda2): spare_48_inv_0 and _1 on _035243_; make eco-signoff SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; 0 cells changed; 7 nets rerouted
