@@ -2,9 +2,12 @@
 # eco.mk  Metal-only ECO round on the final layout
 # ------------------------------------------------------------------------------
 
+# The files of the three-lane level are named after it, since it shares the
+# 850 MHz grade.
+ECO_STEM     := $(if $(filter dser3,$(LEVEL)),dser3,$(GRADE))
 BUILD_ECO    := build/eco$(GRADE_SUFFIX)
-ECO_PATCH    ?= eco/trial_$(GRADE).patch
-ECO_BASE     ?= eco/base_$(GRADE).sha256
+ECO_PATCH    ?= eco/trial_$(ECO_STEM).patch
+ECO_BASE     ?= eco/base_$(ECO_STEM).sha256
 ECO_CONFIG   := signoff/$(TOP)$(GRADE_SUFFIX)_eco.toml
 ECO_BAD      := tests/cases/eco_bad
 SIGNOFF_JOBS ?= $(THREADS)
@@ -51,7 +54,7 @@ ECO_RULER := $(shell printf '%078d' 0 | tr 0 -)
 
 eco-trial: $(BUILD)/11_final.odb flow/eco_trial.tcl
 	@mkdir -p $(BUILD_ECO)
-	TRIAL_DB=$(BUILD)/11_final.odb TRIAL_SPEF=$(BUILD)/11_final.spef TRIAL_PATCH=eco/trial_$(GRADE).patch \
+	TRIAL_DB=$(BUILD)/11_final.odb TRIAL_SPEF=$(BUILD)/11_final.spef TRIAL_PATCH=eco/trial_$(ECO_STEM).patch \
 		TRIAL_GRADE="$(GRADE_NAME)" FLOW_THREADS=$(THREADS) $(call pnr_run,flow/eco_trial.tcl) > $(BUILD_ECO)/trial.log 2>&1 \
 		|| (tail -20 $(BUILD_ECO)/trial.log; exit 1)
 	@grep '^eco_trial:' $(BUILD_ECO)/trial.log

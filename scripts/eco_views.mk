@@ -62,9 +62,9 @@ eco-masks-bad: $(BUILD)/dser.gds $(BUILD_ECO)/eco.gds layout-python
 # ------------------------------------------------------------------------------
 # The spares used and the nets laid again over the block outline, with a
 # magnified window. The round's log beside its DEF names the touched nets. The
-# picture is named after the patch, without its grade.
+# picture is named after the patch, without its grade or level.
 
-ECO_PICTURE       := doc/eco_$(patsubst %_$(GRADE),%,$(basename $(notdir $(ECO_PATCH))))$(GRADE_SUFFIX).png
+ECO_PICTURE       := doc/eco_$(patsubst %_$(ECO_STEM),%,$(basename $(notdir $(ECO_PATCH))))$(GRADE_SUFFIX).png
 ECO_PICTURE_TITLE := Metal-only round, $(GRADE_NAME), $(ECO_PATCH)
 
 $(BUILD_ECO)/eco.png: $(BUILD_ECO)/eco.odb flow/eco_picture.py $(ECO_PATCH)
