@@ -30,7 +30,7 @@ set route_setup_margin 20
 # The release asks at least the setup margin of release 3.1 (+27.1 ps at
 # sign-off). With a margin of 10 ps the routed repair stopped at +11.2 ps on
 # the wr_ready paths, behind three hold buffers of the routing stage on their
-# shared trunk, and sign-off read +17.6 ps (run 51), so it aims 30 ps past
+# shared trunk, and sign-off read +17.6 ps (run 52), so it aims 30 ps past
 # the target.
 set final_setup_margin 30
 

@@ -14,7 +14,7 @@ set shared_macro_buffers 0
 
 # The release 4.0 RTL drew +32.4 ps at sign-off without a margin, on wr_ready
 # into the drain's output registers, the same class of near-critical endpoints
-# as at 1 GHz (runs 49 and 51), so repair on global routes aims 20 ps past the
+# as at 1 GHz (runs 49 and 52), so repair on global routes aims 20 ps past the
 # target here too.
 set route_setup_margin 20
 
@@ -24,7 +24,7 @@ set route_setup_margin 20
 
 # The release asks at least the setup margin of release 3.1 (+33.3 ps at
 # sign-off). The routed repair aims 30 ps past the target on the layout tool's
-# extraction, which read 6 to 12 ps below the sign-off's (run 51).
+# extraction, which read 6 to 12 ps below the sign-off's (run 52).
 set final_setup_margin 30
 
 # With the macro clock gates, placement put a buffer of the scan enable tree

@@ -59,5 +59,9 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 61_floorplan_dser3,placement,79852,14384,11085.9,13372.8,-46.7,-46.7,-55.0,0.0,0,,three-lane outline 299.808 x 187.380 from 53%; start utilization 53.50%; register paths -8.4 (u_arena.aw_ready); rst_n to wr_valid -46.7; floorplan check 36 of 36; spares 90 clusters 19.0 um; descriptor channels 1.0 1.0 0.0 um from the decoder; aligner zone 45.7% full
 62_floorplan_review_dser3,cts,79852,14384,11085.9,13372.8,31.6,31.6,0.0,10.0,0,,three-lane floorplan after its review: M8 straps offset 5.376 um across the frame stack and type table; trial 12 um band between lanes 0 and 2 taken back (lane 1 read data -18.4 ps; placed registers -18.4 against -3.5); placed registers -3.5 ports -46.1; after the tree +31.6 setup +10.0 hold; port registers 6.8 ps off the mean
 63_first_layout_dser3,signoff,79834,14384,13294.8,13372.8,31.6,31.6,0.0,5.9,0,0,first full three-lane layout: SIGNOFF PASS dser3 28 passed (record written by the second run; lock not applicable in the worktree); field rate 0.96967 a lane; power 77.38 mW; drop 1.51/1.59% at the frame stack; own checks floorplan 36 of 36 SLVT 1.8% spares 17.0 um port registers 20.9 ps scan shift 32 chains memory test 18 macros on the routed netlist; bound checks not run (two-lane assertions)
-51_layouts_4_0,final,63773,12074,,11968.3,51.6,51.6,0.0,10.6,0,,two-lane 850 MHz layout of the release 4.0 RTL (7655d16) with the routed repair aimed 30 ps past the target and the global route repair 20 ps: sign-off --only slack clocks setup +51.6 ps hold +10.6 ps; first layout +32.4 ps on wr_ready into u_drain.wr_data[146]
-51_layouts_4_0_1ghz,final,62984,12074,,11968.3,36.9,36.9,0.0,11.3,0,,two-lane 1 GHz layout of the release 4.0 RTL (7655d16) with the routed repair aimed 30 ps past the target: sign-off --only slack clocks setup +36.9 ps hold +11.3 ps; first layout +17.6 ps behind three hold buffers (113 ps) on the wr_ready trunk
+52_layouts_4_0,final,63773,12074,,11968.3,51.6,51.6,0.0,10.6,0,,two-lane 850 MHz layout of the release 4.0 RTL (7655d16) with the routed repair aimed 30 ps past the target and the global route repair 20 ps: sign-off --only slack clocks setup +51.6 ps hold +10.6 ps; first layout +32.4 ps on wr_ready into u_drain.wr_data[146]
+52_layouts_4_0_1ghz,final,62984,12074,,11968.3,36.9,36.9,0.0,11.3,0,,two-lane 1 GHz layout of the release 4.0 RTL (7655d16) with the routed repair aimed 30 ps past the target: sign-off --only slack clocks setup +36.9 ps hold +11.3 ps; first layout +17.6 ps behind three hold buffers (113 ps) on the wr_ready trunk
+50_layouts_4_0,final,63492,12074,10492.2,11968.3,73.9,73.9,0.0,5.2,0,0,release 4.0 850 MHz layout from the RTL with enum_kind (clean checkout of f278a34): make signoff SIGNOFF PASS dser 29 passed 9 of 9 own checks; power 68.22 mW drop 0.48/0.60%; 72490 placed cells SLVT 3.0%; start utilization 53.70%; 74 spare clusters largest distance 16.5 um; final DEF 4c67634b
+50_layouts_4_0_1ghz,final,62963,12074,10617.7,11968.3,40.1,40.1,0.0,11.5,0,0,release 4.0 1 GHz layout with the 20 ps route margin (clean checkout of f278a34): make signoff SIGNOFF PASS dser_1ghz 29 passed 9 of 9 own checks; setup on wr_ready into u_drain.wr_data[170]; power 71.95 mW drop 0.46/0.60%; 73381 placed cells SLVT 10.2%; start utilization 53.72%; spares largest distance 16.8 um; final DEF f582e4a9
+51_eco_trial_4_0,eco,63492,12074,10492.2,11968.3,73.9,73.9,0.0,5.2,0,0,trial metal-only round on the 4.0 850 MHz layout (base 4c67634b; d38dda2): spare_25_inv_0 and _1 in series on _017013_; make eco-signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; frozen 0 changes; 0 cells added removed resized moved; 4 nets rerouted
+51_eco_trial_4_0_1ghz,eco,62963,12074,10617.7,11968.3,40.1,40.1,0.0,11.5,0,0,trial metal-only round on the 4.0 1 GHz layout (base f582e4a9; d38dda2): spare_48_inv_0 and _1 on _035243_; make eco-signoff SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; 0 cells changed; 7 nets rerouted

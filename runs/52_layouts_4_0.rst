@@ -1,8 +1,8 @@
 .. ----------------------------------------------------------------------------
-.. 51_layouts_4_0.rst  Two-lane layouts of the release 4.0 RTL
+.. 52_layouts_4_0.rst  Two-lane layouts of the release 4.0 RTL
 .. ----------------------------------------------------------------------------
 
-Run 51: the two-lane grades laid out from the release 4.0 RTL
+Run 52: the two-lane grades laid out from the release 4.0 RTL
 =============================================================
 
 1 Run

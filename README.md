@@ -59,7 +59,7 @@ What release 4.0 holds so far:
   (run 63, section Three-lane derivative).
 - Both two-lane grades are laid out again from the 4.0 RTL on the frozen
   outline, pins and pin order, with the spares placed again and new base
-  digests and trial patches in `eco/` (run 51). Their setup at sign-off is
+  digests and trial patches in `eco/` (run 52). Their setup at sign-off is
   +51.6 ps at 850 MHz and +36.9 ps at 1 GHz, against +33.3 and +27.1 ps in
   release 3.1, after the routed repair's aim was raised to the release's
   margin; hold is +10.6 and +11.3 ps (`--only slack,clocks`, commit
@@ -270,10 +270,10 @@ Open before release 4.0 can be made:
   and the read-back bench, has not run; its parts ran one by one (run 63, and
   the assertion run and final checks on the run 63 layout).
 - The metal-only trial round on the 4.0 layouts (`make eco-signoff`) has not
-  been signed off; `eco/` holds its patches and the digests of the run 51
+  been signed off; `eco/` holds its patches and the digests of the run 52
   layouts.
 - The two-lane grades' 4.0 layouts were judged only by the slack and clocks
-  checks (run 51); their hand-off views, pictures, power and drop have not
+  checks (run 52); their hand-off views, pictures, power and drop have not
   been made again, and `doc/layout.png` and `doc/layout_1ghz.png` still show
   the release 3.1 layouts.
 
