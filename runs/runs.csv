@@ -65,3 +65,6 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 50_layouts_4_0_1ghz,final,62963,12074,10617.7,11968.3,40.1,40.1,0.0,11.5,0,0,release 4.0 1 GHz layout with the 20 ps route margin (clean checkout of f278a34): make signoff SIGNOFF PASS dser_1ghz 29 passed 9 of 9 own checks; setup on wr_ready into u_drain.wr_data[170]; power 71.95 mW drop 0.46/0.60%; 73381 placed cells SLVT 10.2%; start utilization 53.72%; spares largest distance 16.8 um; final DEF f582e4a9
 51_eco_trial_4_0,eco,63492,12074,10492.2,11968.3,73.9,73.9,0.0,5.2,0,0,trial metal-only round on the 4.0 850 MHz layout (base 4c67634b; d38dda2): spare_25_inv_0 and _1 in series on _017013_; make eco-signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; frozen 0 changes; 0 cells added removed resized moved; 4 nets rerouted
 51_eco_trial_4_0_1ghz,eco,62963,12074,10617.7,11968.3,40.1,40.1,0.0,11.5,0,0,trial metal-only round on the 4.0 1 GHz layout (base f582e4a9; d38dda2): spare_48_inv_0 and _1 on _035243_; make eco-signoff SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks; 0 cells changed; 7 nets rerouted
+53_prerelease_4_0_dser3,signoff,79834,14384,13283,13372.8,72.4,72.4,0.0,6.8,0,0,make signoff LEVEL=dser3 on a clean checkout of e7c0fd4 (not a release run): SIGNOFF PASS dser3 28 passed 9 of 9 own checks; power 77.39 mW drop 1.51/1.59%; rate 0.970 a lane
+53_prerelease_4_0_1ghz,signoff,62968,12074,10593.9,11968.3,36.9,36.9,0.0,11.3,0,0,make signoff LEVEL=dser_1ghz on a clean checkout of e7c0fd4 (not a release run): SIGNOFF PASS dser_1ghz 28 passed 9 of 9 own checks; power 71.69 mW drop 0.64/0.60%; final DEF digest as recorded in eco/
+53_prerelease_4_0,signoff,63757,12074,10502,11968.3,51.6,51.6,0.0,10.6,0,0,make signoff LEVEL=dser on a clean checkout of e7c0fd4 (not a release run): SIGNOFF PASS dser 28 passed 9 of 9 own checks; power 68.25 mW drop 0.41/0.60%; final DEF digest as recorded in eco/

@@ -55,15 +55,18 @@ What release 4.0 holds so far:
   differences. New benches of the project's own cover the window rule
   (`tb/dser_window_tb.sv`) and the presence read-back (`tb/dser_readback_tb.sv`).
 - The three-lane level `dser3` has its RTL freeze, outline, floorplan review
-  and a first full layout that passed the sign-off command in every mode
-  (run 63, section Three-lane derivative).
+  and a full layout that passes `make signoff LEVEL=dser3` on a clean
+  checkout (run 53, section Three-lane derivative).
 - Both two-lane grades are laid out again from the 4.0 RTL on the frozen
   outline, pins and pin order, with the spares placed again and new base
   digests and trial patches in `eco/` (run 52). Their setup at sign-off is
   +51.6 ps at 850 MHz and +36.9 ps at 1 GHz, against +33.3 and +27.1 ps in
   release 3.1, after the routed repair's aim was raised to the release's
-  margin; hold is +10.6 and +11.3 ps (`--only slack,clocks`, commit
-  7655d16 with the flow of 4d5b647). `make signoff` now signs off
+  margin; hold is +10.6 and +11.3 ps. On clean checkouts of commit e7c0fd4
+  both pass `make signoff` (SIGNOFF PASS, 28 passed, 9 of 9 own checks; run
+  53, not a release run), with power 68.25 and 71.69 mW and drop at most
+  0.60%, and both rebuild the final DEF digests that `eco/` records. `make
+  signoff` now signs off
   the level's own final layout; the metal-only round with the trial patch is
   `make eco-signoff` under the ECO configurations.
 - The 20 ps that the 1 GHz layout lost when the spares came in (release 3.1)
@@ -91,31 +94,34 @@ R7 are in `doc/floorplan_dser3.rst`; its placement picture is
 
 ![Three-lane floorplan](doc/floorplan_dser3.png)
 
-The first full layout (run 63) gave `SIGNOFF PASS dser3: 28 passed` in every
-mode on its branch, before the read-back bench and the three-lane assertion
-run existed; the whole `make signoff LEVEL=dser3` chain has not run yet. Its
-figures are listed below against the 850 MHz two-lane grade of release 3.2.
+The first full layout (run 63) passed the sign-off command in every mode on
+its branch. On a clean checkout of commit e7c0fd4, with the routed repair's
+aim of run 52, the whole chain gave `SIGNOFF PASS dser3: 28 passed` and
+`make signoff: SIGNOFF PASS from the command, 9 of 9 own checks passed`
+(run 53, not a release run). Its figures are listed below against the
+850 MHz two-lane grade of release 3.2.
 
-| figure | `dser3`, run 63 | 850 MHz, run 47 |
+| figure | `dser3`, run 53, e7c0fd4 | 850 MHz, run 47, f5ce9b5 |
 |---|---|---|
-| cells, synthesized and placed | 79,834, 92,205 | 63,492, 71,715 |
-| setup at SS, worst path | +31.6 ps, `u_decoder.window_base[0]` to `u_decoder.skip_distance[15]` | +29.9 ps |
-| hold at FF, worst path | +5.9 ps, `in_data[247]` into the ingress skid register | +7.5 ps |
-| worst port path | +85.7 ps, `rst_n` to `wr_valid` | |
+| cells, synthesized and placed | 79,834, 92,164 | 63,492, 71,715 |
+| setup at SS, worst path | +72.4 ps, type table read into `u_decoder.alloc_pointer[11]` (estimate); +31.6 ps in run 63 | +29.9 ps |
+| hold at FF, worst path | +6.8 ps, `scan_in[31]` into an arena queue register in shift | +7.5 ps |
+| worst port path | +113.7 ps, `rst_n` to `wr_valid` | |
 | field rate per lane | 0.970 (2.909 fields a cycle, 3 lanes; every 64-field message in 22 cycles) | 1.000 (2 lanes) |
 | string bytes a cycle | 32.0 | 32.0 |
-| memory test | 2,563 cycles, a fault in each of the 18 macros on the routed netlist | 2,563 cycles, 16 macros |
+| memory test | 2,563 cycles, 19 runs with a fault in each of the 18 macros on the routed netlist | 2,563 cycles, 16 macros |
 | static drop, VDD and VSS | 1.51%, 1.59% | 0.45%, 0.60% |
 | starting utilization, spares counted | 53.50% | 53.55% |
 | scan chains | 32 of 449 to 450 flops, each in one leg | 32 of 377 to 378 |
-| port registers off the mean arrival | 20.9 ps (own check), 19.4 ps (sign-off) | 12.3 ps, 13.0 ps |
-| SLVT share | 1.8% | 1.0% |
+| port registers off the mean arrival | 20.6 ps | 12.3 ps |
+| SLVT share | 2.4% | 1.0% |
 | spare reach | 17.0 um | 16.5 um |
-| power, workload run at TT | 77.38 mW | 68.20 mW |
+| coverage, mutants | 100.0%, 99.9%; 29 of 30, 19 of 20 | 99.9%, 99.7%; 28 of 30, 19 of 20 |
+| power, workload run at TT | 77.39 mW | 68.20 mW |
 
-The workload power is 9.18 mW above the 850 MHz grade's, of which 6.35 mW is
-the specification's 3 mW for each of the two more 256x64 macros; internal
-power adds 2.11 mW, sequential 1.66, switching 0.80, clock 0.74,
+In run 63 the workload power was 9.18 mW above the 850 MHz grade's, of which
+6.35 mW is the specification's 3 mW for each of the two more 256x64 macros;
+internal power added 2.11 mW, sequential 1.66, switching 0.80, clock 0.74,
 combinational 0.42 and leakage 0.27 (run 63, section 3, where the groups
 overlap as the sign-off reports them). `dser3` has no power target.
 
@@ -266,16 +272,13 @@ Open before release 4.0 can be made:
 - The release runs of the three levels on one clean checkout, one after the
   other, then the release bars on each, and the targets tables below from
   those runs. None has been made.
-- `make signoff LEVEL=dser3` as one chain, with the three-lane assertion run
-  and the read-back bench, has not run; its parts ran one by one (run 63, and
-  the assertion run and final checks on the run 63 layout).
 - The metal-only trial round on the 4.0 layouts (`make eco-signoff`) has not
   been signed off; `eco/` holds its patches and the digests of the run 52
   layouts.
-- The two-lane grades' 4.0 layouts were judged only by the slack and clocks
-  checks (run 52); their hand-off views, pictures, power and drop have not
-  been made again, and `doc/layout.png` and `doc/layout_1ghz.png` still show
-  the release 3.1 layouts.
+- The hand-off views of the 4.0 layouts of all three levels, the mask
+  comparison of the trial round and the power by group of the two-lane 4.0
+  layouts have not been made. The pictures `doc/layout.png`,
+  `doc/layout_1ghz.png` and `doc/layout3.png` show the layouts of run 53.
 
 Known weaknesses:
 
