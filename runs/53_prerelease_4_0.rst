@@ -35,6 +35,16 @@ The last lines of each run were::
     SIGNOFF PASS dser: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, record
     make signoff: SIGNOFF PASS from the command, 9 of 9 own checks passed
 
+``make eco-signoff LEVEL=dser_1ghz SIGNOFF_ARGS=--record`` then ran the
+metal-only trial round on the same 1 GHz layout (two spare inverters in
+series on one net) and gave::
+
+    SIGNOFF PASS dser_1ghz_eco: 29 passed; not applicable: lock, antenna, rebuilt, levels, record
+    make eco-signoff: SIGNOFF PASS from the command, 12 of 12 own checks passed
+
+After the round the nearest unused spare inverter is 25.3 um away, which the
+spare check lists beyond the plan's 20 um. The 850 MHz round was not run.
+
 The final DEF digests of both two-lane grades equal those that ``eco/``
 records from run 52 (``093dc41b...`` at 850 MHz, ``e8868e4b...`` at 1 GHz),
 so the flow repeats its layouts from a clean checkout.
@@ -72,6 +82,6 @@ and 8.5 GB, beside the other levels.
 4 Not run
 ---------
 
-The release bars, the metal-only trial round's sign-off on these layouts,
+The release bars, the metal-only trial round's sign-off at 850 MHz,
 the hand-off views and pictures of the new layouts, and the mask comparison
 of the trial round were not run.

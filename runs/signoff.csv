@@ -68,21 +68,21 @@ dser_1ghz_eco,bench_mbist_cycles,2563
 dser_1ghz_eco,bench_message_gap_cycles,9.415
 dser_1ghz_eco,bench_scalar_fields_per_cycle,2
 dser_1ghz_eco,bench_string_bytes_per_cycle,32
-dser_1ghz_eco,cell_area_um2,10623.8
+dser_1ghz_eco,cell_area_um2,10593.9
 dser_1ghz_eco,core_area_um2,47477.6
 dser_1ghz_eco,die_area_um2,47477.6
 dser_1ghz_eco,excepted_endpoints,3516
 dser_1ghz_eco,exceptions,16
 dser_1ghz_eco,field_rate_per_lane,1
-dser_1ghz_eco,hold_slack_ns,0.010863
+dser_1ghz_eco,hold_slack_ns,0.011287
 dser_1ghz_eco,max_delays_ns,1
 dser_1ghz_eco,multicycles,3
 dser_1ghz_eco,period_ns,1
-dser_1ghz_eco,power_mw,72.3188
-dser_1ghz_eco,setup_slack_ns,0.011133
-dser_1ghz_eco,synth_cells,62963
+dser_1ghz_eco,power_mw,71.6904
+dser_1ghz_eco,setup_slack_ns,0.036896
+dser_1ghz_eco,synth_cells,62968
 dser_1ghz_eco,timed_endpoints,78530
-dser_1ghz_eco,wire_length_um,754224
+dser_1ghz_eco,wire_length_um,757148
 dser_eco,bench_decode_lanes,2
 dser_eco,bench_len_overhead_cycles,3
 dser_eco,bench_mbist_cycles,2563

@@ -272,9 +272,10 @@ Open before release 4.0 can be made:
 - The release runs of the three levels on one clean checkout, one after the
   other, then the release bars on each, and the targets tables below from
   those runs. None has been made.
-- The metal-only trial round on the 4.0 layouts (`make eco-signoff`) has not
-  been signed off; `eco/` holds its patches and the digests of the run 52
-  layouts.
+- The metal-only trial round on the 4.0 layouts passed `make eco-signoff`
+  at 1 GHz (SIGNOFF PASS dser_1ghz_eco, 29 passed, 12 of 12 own checks; run
+  53); at 850 MHz it has not run. `eco/` holds the patches and the digests of
+  the run 52 layouts.
 - The hand-off views of the 4.0 layouts of all three levels, the mask
   comparison of the trial round and the power by group of the two-lane 4.0
   layouts have not been made. The pictures `doc/layout.png`,
