@@ -458,9 +458,8 @@ checks of each, the four-state simulation of both netlists, the scan shift
 simulation and its fault cases and the memory test on the 850 MHz placed
 netlist, the bad case of every check of the project's own, and the synthesis
 and early sign-off of the 1 GHz grade on its netlist. It closes with a line
-`N passed, M failed`; on commit 444cd6c it gave `49 passed, 0 failed` in
-34 minutes on a machine busy with other layout runs, over the aim of 20
-minutes. CI leaves to `make signoff` the routed layouts, the
+`N passed, M failed`; on a clean clone of commit fa83107 it gave `49
+passed, 0 failed` in 19 minutes. CI leaves to `make signoff` the routed layouts, the
 sign-off command's layout, timing, power, drop, DRC, LVS and gate-level
 checks, the scan and memory test runs on routed netlists, coverage and
 mutants of `dser3`, and the metal-only round.
