@@ -163,8 +163,11 @@ PIN_LISTING ?= $(BUILD)/4_pins.pins
 # The three-lane level has its own outline, and so its own listing.
 PIN_ORDER := doc/pin_order$(if $(filter 3,$(LANES)),_dser3).txt
 
+# The comment lines name the stage's folder, which differs by level, so only
+# the pin lines are compared.
 # $(call pin_order_diff,COMMITTED,STAGE,LOG)
-pin_order_diff = diff -u --label committed --label stage $(1) $(2) > $(3)
+pin_order_diff = grep -v '^[\#]' $(1) > $(3).committed && grep -v '^[\#]' $(2) > $(3).stage && \
+	diff -u --label committed --label stage $(3).committed $(3).stage > $(3)
 
 pin-order-check: $(BUILD)/4_pins.odb
 	@mkdir -p $(CHECKS)
