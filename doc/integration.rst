@@ -23,14 +23,18 @@ Level       Lanes  Core clock Macros  ID           MBIST_FAIL   Fields a     Out
 =========== ====== ========== ======= ============ ============ ============ ====================
 dser        2      850 MHz    16      0x4453_0002  [15:0]       2            275.616 x 172.260 um
 dser_1ghz   2      1 GHz      16      0x4453_0002  [15:0]       2            the same
-dser3       3      850 MHz    18      0x4453_0003  [17:0]       3            set at its RTL freeze
+dser3       3      850 MHz    18      0x4453_0003  [17:0]       3            299.808 x 187.380 um
 =========== ====== ========== ======= ============ ============ ============ ====================
 
-The figures in these notes are those of the 850 MHz grade at release 3.1,
-built and signed off from a clean checkout of commit 1875822 (run 43), with
-its views written on the same checkout. Section 9 gives the 1 GHz grade and
-the three-lane derivative. These notes give no measured figure of ``dser3``,
-whose layout has not been signed off.
+The figures in these notes are those of release 4.0, commit 9fd019b. Each
+level was built and signed off from a clean checkout of that commit in a run
+of its own, the 850 MHz grade in run 54 and the 1 GHz grade in run 55. The
+figures of ``dser3`` are those of run 53, a clean checkout of commit e7c0fd4
+that built the same final layout (the same DEF digest) as the release
+commit. The hand-off views of all three levels were written on a second
+clean checkout of commit 9fd019b (run 57), whose final layouts have the same
+DEF digests as those signed off. Sections 2 to 8 give the 850 MHz grade, and
+section 9 the 1 GHz grade and the three-lane derivative.
 
 2 Clocks and resets
 ===================
@@ -51,11 +55,11 @@ both       as above               100 MHz      scan shift, one waveform from the
 ========== ====================== ============ ==================================
 
 The block's clock tree starts at each pin. The mean arrival of ``clk`` at the
-registers that the timing views give is 244.5 ps at SS and 148.3 ps at FF
-(run 43). The port registers of the left, right and
-notch edges are leaves of one trunk and reach within 30 ps of that mean
-(12.3 ps at most, run 43), so the chip can balance its tree to the pin
-against the mean.
+registers that the timing views give is 248.6 ps at SS and 149.4 ps at FF,
+and that of ``reg_clk`` is 59.0 ps and 36.0 ps (run 57). The port registers
+of the left, right and notch edges are leaves of one trunk and reach within
+30 ps of the mean (13.1 ps at most, run 54), so the chip can balance its tree
+to the pin against the mean.
 
 2.2 Resets
 ----------
@@ -98,26 +102,26 @@ delay is 0. The chip's paths to and from each port must fit within the
 external delay.
 
 =============== ========== =========== ==============================================
-Interface       Clock      External    Margin of the timing views, SS / FF (run 43)
+Interface       Clock      External    Margin of the timing views, SS / FF (run 57)
                            delay
 =============== ========== =========== ==============================================
-ingress         clk        470 ps      ``in_data[0]`` setup 492 / 584 ps,
-                                       ``in_ready`` 162 / 412 ps
-write stream    clk        640 ps      ``wr_ready`` setup 86 / 281 ps,
-                                       ``wr_data[0]`` 272 / 391 ps
-completion      clk        530 ps      ``done_ready`` setup 160 / 362 ps,
-                                       ``done_valid`` 233 / 422 ps
-register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,364 / 2,415 ps,
-                                       ``reg_rdata[0]`` 2,284 / 2,383 ps
+ingress         clk        470 ps      ``in_data[0]`` setup 466 / 569 ps,
+                                       ``in_ready`` 334 / 489 ps
+write stream    clk        640 ps      ``wr_ready`` setup 72 / 264 ps,
+                                       ``wr_data[0]`` 185 / 357 ps
+completion      clk        530 ps      ``done_ready`` setup 177 / 380 ps,
+                                       ``done_valid`` 310 / 459 ps
+register port   reg_clk    2.5 ns      ``reg_wdata[0]`` setup 2,352 / 2,410 ps,
+                                       ``reg_rdata[0]`` 2,282 / 2,382 ps
 scan and test   clk        588 ps      static in func and mbist
                 (shift)    (4 ns)      at 10 ns in scan shift
 =============== ========== =========== ==============================================
 
 The margin is what is left of the cycle after the external delay, the
 uncertainty (35 ps for setup) and the arc of the timing view. Hold margins of
-the same ports are 10 to 232 ps. The paths between ``clk`` and ``reg_clk``
-are bounded inside the block and need nothing at the chip level. The
-``reg_rst_n`` to ``reg_ack`` path is not timed for setup, because the
+the same ports are 15 to 263 ps (run 57). The paths between ``clk`` and
+``reg_clk`` are bounded inside the block and need nothing at the chip level.
+The ``reg_rst_n`` to ``reg_ack`` path is not timed for setup, because the
 requester ignores ``reg_ack`` while it holds ``reg_rst_n``.
 
 4 Power
@@ -133,15 +137,13 @@ share, from its M9 pins to its cells. Drops in a hierarchy add, so the chip
 grid must bring the supply to the block's M9 pins within the chip's total
 budget less this 3%. Each macro is clocked through its own clock gate only in
 the cycles in which it is accessed (Dunbarton-DSER Power). The block drew
-68.2 mW in the workload run at TT, 51.5 mW of it in the macros (46 mW of that
-the specification's fixed figure), and its own drop was 3.2 mV (0.45%) on
-``VDD`` and 4.2 mV (0.60%) on ``VSS`` (run 43). The 1 GHz grade drew
-72.3 mW, 51.9 mW of it in the macros, with 3.5 mV (0.50%) and 4.2 mV (0.60%)
-of drop (run 42). In a sustained-rate window of the workload, with the
-stream running, the layouts of release 3.0 drew 92.2 mW at 850 MHz and
-99.9 mW at 1 GHz (own figure, no target, not measured again for release
-3.1). These power and drop figures rest on the
-typical-only SRAM views and are estimates.
+68.25 mW in the workload run at TT, 51.46 mW of it in the macros (46 mW of
+that the specification's fixed figure), and its own drop was 2.9 mV (0.41%)
+on ``VDD`` and 4.2 mV (0.60%) on ``VSS`` (run 54). The other levels are given
+in section 9. In a sustained-rate window of the workload, with the stream
+running, the layouts of release 3.0 drew 92.2 mW at 850 MHz and 99.9 mW at
+1 GHz (own figure, no target, not measured again since). These power and
+drop figures rest on the typical-only SRAM views and are estimates.
 
 5 Test
 ======
@@ -149,7 +151,7 @@ typical-only SRAM views and are estimates.
 5.1 Scan
 --------
 
-The block has 32 scan chains of 377 or 378 flops (run 43), 18 in
+The block has 32 scan chains of 377 or 378 flops (run 54), 18 in
 the upper leg and 14 in the lower. Chain ``k`` runs from ``scan_in[k]`` to
 ``scan_out[k]``, on the bottom edge. The scan flops have only an inverting
 output, so the data inverts from flop to flop along a chain. Chain 14 begins
@@ -170,7 +172,8 @@ so their contents are not kept across scan.
 ---------------
 
 The memory test runs March C- on all macros at once (16 at the two-lane
-levels, 18 at ``dser3``) at speed, in about 2,600 ``clk`` cycles. It is
+levels, 18 at ``dser3``) at speed, in 2,563 ``clk`` cycles at every level
+(runs 53 to 55). It is
 started and read through the register port in the same way in the system and
 in production test, with ``test_mode`` and ``scan_en`` at 0. Each macro's
 clock gate opens with the test's chip enable, so the test clocks each macro
@@ -290,12 +293,20 @@ supply strap steps to the nearest free track, so four write stream pins stand
 up to 0.1 um out of order with their neighbour on the other layer (run 17; the
 pin stage has not changed since).
 
+Both two-lane grades have the pin order listing ``doc/pin_order.txt``. In
+run 57 the pin stage of the 850 MHz grade gave that listing exactly. At
+1 GHz the check of commit 9fd019b failed, because it also compared the
+listing's comment line, which names the stage's folder. The 825 pin lines of
+the 1 GHz stage equal the committed listing, and the check now compares the
+pin lines alone.
+
 8 Hand-off views
 ================
 
 The views are built with ``make views``, each from the routed database of the
-final stage. Every timing run loads the libraries of one corner alone, so the
-FF view has its own clock-to-output times. The views are listed below.
+final stage, and are written to ``build/views/``. Every timing run loads the
+libraries of one corner alone, so the FF view has its own clock-to-output
+times. The views are listed below.
 
 ========= =============================================== ============== ===================================
 View      Written from                                    Corner         Estimates
@@ -314,6 +325,12 @@ SDC       each mode's constraints (func, shift, mbist)    SS             none
           as the timer resolves them on the routed
           database
 ========= =============================================== ============== ===================================
+
+The views of release 4.0 were written in run 57. Their abstract passed its
+check (827 pins, of which 825 are ports of the netlist and two are the
+supplies, obstructions on 20 layers, the notch at x 165.348 um and y
+94.500 um), and both timing views were read back on the stand-in chip with
+10 of 10 arcs at SS and FF.
 
 LEF has no outline statement for a rectilinear block, and the kit's technology
 LEF defines no overlap layer, so the abstract keeps the bounding box as its
@@ -347,17 +364,15 @@ of section 3.
 -------------------
 
 The 1 GHz grade (Dunbarton-DSER 1 GHz Speed Grade) is the same block with its
-own layout: the same ports on the same edges, the same outline, modes, scan
-chains and memory test, with ``clk`` at 1 GHz and the core port budgets of
-that document's section 1 (ingress 400 ps, write stream 544 ps, completion
-451 ps). ``make views GRADE=1ghz`` writes its views to ``build/views_1ghz/``
-in the same forms as section 8, and its SDC views carry the 1 GHz period and
-budgets. On a clean checkout of the release 3.1 commit (run 42), the mean
-arrival of ``clk`` at the registers that its timing views give is 252.8 ps at
-SS and 154.8 ps at FF, against 244.5 ps and 148.3 ps for the 850 MHz views of
-the same commit (run 43). Both grades' timing views were read back on the
-stand-in chip, 10 of 10 arcs at SS and FF, and both abstracts passed their
-check.
+own layout: the same ports on the same edges in the same pin order listing,
+the same outline, modes, scan chains and memory test, with ``clk`` at 1 GHz
+and the core port budgets of that document's section 1 (ingress 400 ps, write
+stream 544 ps, completion 451 ps). ``make views LEVEL=dser_1ghz`` writes its
+views to ``build/views_1ghz/`` in the forms of section 8, and its SDC views
+carry the 1 GHz period and budgets. In run 57 its abstract passed its check
+with the notch of section 7.1, and its timing views were read back on the
+stand-in chip with 10 of 10 arcs at SS and FF. Its measured figures are
+listed in section 9.3.
 
 The 1 GHz grade is signed off from release 2.1 on (Dunbarton-DSER 1 GHz
 Speed Grade, section 7).
@@ -368,24 +383,76 @@ Speed Grade, section 7).
 ``dser3`` is the block with three decode lanes, for chips whose queue groups
 need three scalar fields a cycle. It runs at 850 MHz with the clocks, modes,
 port budgets, reset lengths and scan structure of the 850 MHz grade, and the
-same ports on the same edges in the same order, at the positions that its own
-pin order listing gives. Software tells it from the two-lane levels by ``ID``
-(0x4453_0003, lane count in bits [3:0]). The register map and the table load
-are unchanged, and a descriptor write goes to all three copies.
+same ports on the same edges in the same order. Software tells it from the
+two-lane levels by ``ID`` (0x4453_0003, lane count in bits [3:0]). The
+register map and the table load are unchanged, and a descriptor write goes to
+all three copies.
 
 The third lane adds a 512-entry copy of the descriptor table in two 256x64
 macros, ``u_descriptor_l2w0`` and ``u_descriptor_l2w1``, so the block holds 18
-macros. The memory test runs on all 18 at once in about 2,600 cycles, and
-their fail bits are ``MBIST_FAIL[17:0]``, with bits 16 and 17 for the lane 2
-macros (Dunbarton-DSER Memory Test, section 3). Because the macro power counts
-3 mW for each of the two new macros, the block's macro figure is 52 mW
-against 46 mW.
+macros. The memory test runs on all 18 at once in 2,563 cycles, as at the
+two-lane levels, and their fail bits are ``MBIST_FAIL[17:0]``, with bits 16
+and 17 for the lane 2 macros (Dunbarton-DSER Memory Test, section 3). Because
+the macro power counts 3 mW for each of the two more macros, the block's
+fixed macro figure is 52 mW against 46 mW.
 
 Its outline is an L of the same form, set from its own area at its RTL freeze
-and larger than that of the two-lane levels (Dunbarton-DSER Block
-Specification, section 9.4), so the chip reserves a larger slot for it, with
-the scheduler again in the notch. ``make views LEVEL=dser3`` writes its views
-to ``build/views3/`` in the forms of section 8.
+and never grown (Dunbarton-DSER Block Specification, section 9.4). The
+bounding box is 299.808 x 187.380 um, and the notch is the corner above x
+179.874 um and y 103.140 um, 119.934 x 84.240 um. The chip reserves this
+larger slot for it, with the scheduler again in the notch against both notch
+edges. The pins keep their edges and order, at the positions of the pin order
+listing ``doc/pin_order_dser3.txt``, which the pin stage of run 57 gave
+exactly. The stretches and pitches that follow from the larger outline are
+listed below.
+
+============== ================================ ======== ======== ======================
+Interface      Edge                             Layers   Pitch    Stretch (um)
+============== ================================ ======== ======== ======================
+ingress        left, x 0                        M4, M6   0.329    y 48.972 to 138.396
+write stream   right of the lower leg,          M4, M6   0.308    y 2.172 to 101.008
+               x 299.808
+completion     notch horizontal, y 103.140      M5, M7   1.508    x 182.604 to 297.228
+register port  notch vertical, x 179.874        M4, M6   0.534    y 105.420 to 150.252
+test           bottom, y 0                      M5, M7   0.835    x 35.676 to 91.600
+============== ================================ ======== ======== ======================
+
+Its 32 scan chains hold 449 or 450 flops, 17 in the upper leg and 15 in the
+lower, and chain 12 begins with the ``reg_clk`` flops behind the lockup latch.
+``make views LEVEL=dser3`` writes its views to ``build/views3/`` in the forms
+of section 8. In run 57 its abstract passed its check (827 pins, obstructions
+on 20 layers, the notch at x 179.874 um and y 103.140 um), and its timing
+views were read back on the stand-in chip with 10 of 10 arcs at SS and FF.
+
+9.3 Figures of the three levels
+-------------------------------
+
+The measured figures of the three levels at release 4.0 are listed below.
+The sign-off and own-check figures come from runs 54, 55 and 53, and the
+view figures from run 57. Setup is at SS and hold at FF, in every mode.
+
+=================================== ==================== ==================== ====================
+Figure                              dser                 dser_1ghz            dser3
+=================================== ==================== ==================== ====================
+Sign-off run                        run 54               run 55               run 53
+Mean ``clk`` arrival, SS / FF       248.6 / 149.4 ps     260.0 / 156.9 ps     268.0 / 160.1 ps
+Mean ``reg_clk`` arrival, SS / FF   59.0 / 36.0 ps       60.1 / 36.5 ps       57.0 / 34.6 ps
+Smallest port setup margin, SS      72.0 ps              64.3 ps              140.0 ps
+                                    (``wr_ready``)       (``wr_ready``)       (``wr_ready``)
+Smallest port hold margin, FF       15.3 ps              14.6 ps              13.2 ps
+                                    (``reg_wdata[0]``)   (``reg_wdata[0]``)   (``reg_wdata[0]``)
+Port registers off the mean         13.1 ps              15.8 ps              20.6 ps
+Block setup, hold                   +51.6, +10.6 ps      +36.9, +11.3 ps      +72.4, +6.8 ps
+Power, workload run at TT           68.25 mW             71.69 mW             77.39 mW
+Of it in the macros                 51.46 mW             51.90 mW             not read
+Drop on ``VDD``                     2.9 mV (0.41%)       4.5 mV (0.64%)       1.51%
+Drop on ``VSS``                     4.2 mV (0.60%)       4.2 mV (0.60%)       1.59%
+Scan chains                         32 of 377 or 378     32 of 377 or 378     32 of 449 or 450
+=================================== ==================== ==================== ====================
+
+The port margins are those of the readback of the timing views, with the
+external delays of the level. The power and drop figures rest on the
+typical-only SRAM views and are estimates.
 
 10 Metal-only changes
 =====================
@@ -393,15 +460,30 @@ to ``build/views3/`` in the forms of section 8.
 10.1 Spare cells
 ----------------
 
-The final layout of each grade carries 74 clusters of spare cells, so that a
-late change can be made in metal and vias alone. Each cluster ``NN`` (``00``
-to ``73``) holds 14 RVT spare cells and two tie cells, placed with the logic
-and fixed after legalization. The clusters lie on a staggered grid of 27.5 um
-over both legs of the L, with 12 more in the densest logic, so that every
-logic cell has a spare of each kind within 20 um. The spare cluster pictures
-(``doc/spares.png``, ``doc/spares_1ghz.png``, written by ``make
-spares-picture``) mark them, and ``build/flow/spares.txt`` lists each
-cluster's place. The cells of one cluster are listed below.
+The final layout of each level carries clusters of spare cells, so that a
+late change can be made in metal and vias alone. Each cluster ``NN`` holds 14
+RVT spare cells and two tie cells, placed with the logic and fixed after
+legalization. The clusters lie on a staggered grid over both legs of the L,
+with one more for every five on the grid in the densest logic, so that every
+logic cell has a spare of each kind within 20 um. The clusters of each level
+are listed below, from the spare check of its sign-off run.
+
+=========== ========== ======== ========= ============= ===================== =========================
+Level       Clusters   On the   Extra     Grid pitch    Largest distance to   Picture
+                       grid                             a spare
+=========== ========== ======== ========= ============= ===================== =========================
+dser        74         62       12        27.5 um       16.2 um (icg),        ``doc/spares.png``
+                                                        run 54
+dser_1ghz   74         62       12        27.5 um       16.5 um (xor2),       ``doc/spares_1ghz.png``
+                                                        run 55
+dser3       90         75       15        27.0 um       17.0 um (icg),        ``doc/spares3.png``
+                                                        run 53
+=========== ========== ======== ========= ============= ===================== =========================
+
+``make spares-picture`` draws the pictures, and ``spares.txt`` in the
+level's layout folder (``build/flow/``, ``build/flow_1ghz/``,
+``build/flow3/``) lists each cluster's place. The cells of one cluster are
+listed below.
 
 ========= ================= ===== ==========================================
 Kind      Cell              Count Instances
@@ -448,13 +530,15 @@ dont_touch again, so that later repairs leave them as they are.
 10.3 Making and signing off a change
 ------------------------------------
 
-A change is made on the final layout of one grade in the steps below
-(``GRADE=1ghz`` for the 1 GHz grade).
+A change is made on the final layout of one two-lane grade in the steps
+below (``LEVEL=dser_1ghz`` for the 1 GHz grade).
 
 1. Build the final layout with ``make final``. Its DEF must have the digest
    recorded in ``eco/base_850mhz.sha256`` (``eco/base_1ghz.sha256``), which is
-   that of the release. The round checks the digest and stops on any other
-   layout, because a patch names cells and nets of one layout only.
+   that of release 4.0: ``093dc41b...`` at 850 MHz and ``e8868e4b...`` at
+   1 GHz. The digests were recorded from the layouts of run 52, and runs 54
+   and 55 rebuilt them exactly. The round checks the digest and stops on any
+   other layout, because a patch names cells and nets of one layout only.
 2. Choose spares from a cluster next to the logic to change. ``make
    eco-margin ECO_NET=NET`` reports setup and hold through a net at SS and FF
    in func, mbist and shift, on the final layout's extracted wires.
@@ -462,74 +546,87 @@ A change is made on the final layout of one grade in the steps below
    patch, removes the wires of every net whose pins changed, routes those
    nets again incrementally and leaves all other wires in place. It stops on
    any router marker other than the 324 markers between the notch pins and
-   the die's edge, which every routed stage of the block shows. It prints the touched nets, the spares taken into use and the slack
-   through each patched net, and writes ``eco.odb``, ``eco.def``, ``eco.v`` and
+   the die's edge, which every routed stage of the block shows. It prints
+   the touched nets, the spares taken into use and the slack through each
+   patched net, and writes ``eco.odb``, ``eco.def``, ``eco.v`` and
    ``eco.gds`` to ``build/eco/`` (``build/eco_1ghz/``).
-4. Run ``make eco-signoff``, the sign-off command on
-   ``signoff/dser_eco.toml`` (``signoff/dser_1ghz_eco.toml``). These
-   configurations have the limits, modes and goals of the grade's release
-   and a frozen table that compares the round's DEF with the final DEF. The
-   base layers (every cell and its place, fill included), pins, pin order and
-   outline must be unchanged, and the ECO configurations' goals hold the
-   cells added, removed, resized and moved at 0 and bound the nets rerouted.
-5. Run ``make signoff``, which repeats steps 1, 3 and 4 from a clean build
-   and then runs the project's own checks on the patched netlist and layout:
-   the scan order traced from ``scan_in`` to ``scan_out`` and the scan shift
-   in that order, the four-state reset simulation, the memory test, the
-   floorplan and scan targets, the SLVT share, the port register clocks, the
-   spare check against the patch and the round's bad cases. ``make
-   eco-margin ECO_MARGIN=round`` reports the slack through the patched nets
-   after the round.
-6. Build the hand-off views of the patched layout with ``make eco-views``
+4. Run ``make eco-signoff``. It builds the outputs of steps 1 and 3 where
+   they are missing or out of date, runs the sign-off command on
+   ``signoff/dser_eco.toml`` (``signoff/dser_1ghz_eco.toml``) and then the project's own checks on the
+   patched netlist and layout. These configurations have the limits, modes
+   and goals of the grade's release and a frozen table that compares the
+   round's DEF with the final DEF. The base layers (every cell and its place,
+   fill included), pins, pin order and outline must be unchanged, and the
+   ECO configurations' goals hold the cells added, removed, resized and
+   moved at 0 and the nets rerouted at 14 or fewer. The own checks are the
+   assertion run and the four-state reset simulation of the RTL, the scan
+   order traced from ``scan_in`` to ``scan_out`` and the scan shift in that
+   order, the four-state reset simulation and the memory test of the patched
+   netlist, the floorplan and scan targets, the SLVT share, the port register
+   clocks, the spare check against the patch, the enum kind bench on the
+   patched netlist and the round's bad cases. ``make eco-margin
+   ECO_MARGIN=round`` reports the slack through the patched nets after the
+   round.
+5. Build the hand-off views of the patched layout with ``make eco-views``
    (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC by mode in
    ``build/views_eco/``), list the mask layers that the round changed with
    ``make eco-masks``, and draw the spares used and the rerouted nets with
    ``make eco-picture``.
 
-A patch that changes the function needs its RTL change and a netlist
-synthesized from it as the reference of the equivalence check. The RTL change
-is kept as a patch in ``eco/``, which ``make eco-rtl`` applies to a copy of
-the released RTL and ``make eco-synth`` synthesizes with the release's script
-and settings. The configurations named in step 4 take that netlist as the
-reference for release 3.2 (section 11).
+``make signoff`` signs off the level's own final layout without a round.
+The configurations named in step 4 take the level's own synthesized netlist
+as the reference of the equivalence check, since the trial changes no
+function. A patch that changes the function needs its RTL change and a
+netlist synthesized from it as that reference, as release 3.2 had
+(section 11). ``make eco-rtl`` and ``make eco-synth``, which made them, stay
+in that release's commit.
+
+``dser3`` carries spare clusters of the same kind, but no base digest, trial
+patch or ECO configuration of it is kept, so a metal-only change of
+``dser3`` needs these first.
 
 10.4 Trial
 ----------
 
-Each grade has a trial patch (``eco/trial_850mhz.patch``,
-``eco/trial_1ghz.patch``) that puts the two spare inverters of one cluster in
-series into one net, so that the net's driver drives the first inverter and
-the second drives the net's load. The function does not change. The trial is
-not a release. Its figures on the final layouts of release 3.1 are listed
-below (run 44), with the whole sign-off command run by ``make eco-signoff
-SIGNOFF_ARGS=--record``.
+Each two-lane grade has a trial patch (``eco/trial_850mhz.patch``,
+``eco/trial_1ghz.patch``), written by ``make eco-trial`` from the grade's
+final layout, that puts the two spare inverters of one cluster in series into
+one net. The net's driver then drives the first inverter, and the second
+drives the net's load. The function does not change. The trial is not a
+release. Its figures on the final layouts of release 4.0 are listed below,
+each with the whole chain run by ``make eco-signoff SIGNOFF_ARGS=--record``.
 
 ====================================== ========================== ==========================
-Figure                                 850 MHz                    1 GHz
+Figure                                 850 MHz, run 57            1 GHz, run 53
 ====================================== ========================== ==========================
-Net and spares                         ``_020392_``, cluster 29   ``_016603_``, cluster 38
-Setup through the net at SS, before    +739.2 ps                  +415.8 ps
-Setup through the net at SS, after     +712.0 ps                  +377.3 ps
-Hold through the net at FF, before     +66.6 ps                   +56.2 ps
-Hold through the net at FF, after      +76.9 ps                   +70.9 ps
+Net and spares                         ``_036757_``, cluster 34   ``_036580_``, cluster 08
+Setup through the net at SS, before    +642.1 ps                  +466.9 ps
+Setup through the net at SS, after     +615.1 ps                  +441.1 ps
+Hold through the net at FF, before     +50.7 ps                   +48.4 ps
+Hold through the net at FF, after      +60.2 ps                   +57.2 ps
 Nets touched by the patch              4                          4
 Cells added, removed, resized, moved   0, 0, 0, 0                 0, 0, 0, 0
-Nets rerouted (``nets_rerouted``)      4                          4
-Sign-off                               PASS, 30 passed            PASS, 30 passed
-Block setup and hold at sign-off       +33.3 ps, +7.5 ps          +27.1 ps, +10.9 ps
+Nets rerouted (``nets_rerouted``)      4                          not read
+Sign-off                               PASS, 30 passed,           PASS, 29 passed,
+                                       12 of 12 own checks        12 of 12 own checks
+Block setup and hold at sign-off       +51.6 ps, +10.6 ps         +36.9 ps, +11.3 ps
+Largest distance to an unused spare    18.8 um                    25.3 um
+inverter after the round
 ====================================== ========================== ==========================
 
 The touched nets are the cut net, the two new nets between and behind the
 inverters, and the cluster's ``spare_NN_lo``, which loses the inverters'
-inputs. The router moved no other wire, so no wire outside the patch had to
-be held. The slack through the net comes from the layout tool on the final
-stage's extraction, and the block slack from the sign-off command. A new
-configuration needs one run with ``--record`` before its record check can
-pass, since the check compares with its row in ``runs/signoff.csv``. The
-project's own checks of the routed netlist (scan shift, four-state reset and
-memory test) were not run on the patched netlists. The trial was signed off
-while the configurations still took the release's own synthesized netlist as
-the reference, before they were pointed at the RTL of release 3.2.
+inputs. At 850 MHz the router moved no other wire. The slack through the net
+comes from the layout tool on the final stage's extraction before the round
+and on the round's own after it, and the block slack from the sign-off
+command, which is that of the base layout. The round uses both inverters of
+its cluster. At 1 GHz the nearest unused spare inverter then lies beyond the
+plan's 20 um, and the spare check lists that distance and passes, since only
+the base layout is held to the reach. The 1 GHz sign-off passed the goals on
+the cells and on the nets rerouted (at most 14), whose count was not read
+from that run. The 1 GHz round ran on the layout of run 53, whose final DEF
+has the digest that run 55 rebuilt. The trial on the release 3.1 layouts is
+recorded in run 44.
 
 11 Release 3.2
 ==============
@@ -538,10 +635,12 @@ the reference, before they were pointed at the RTL of release 3.2.
 --------------------
 
 Release 3.2 added ``CTRL.enum_kind`` (section 6.1) by a metal-only change on
-the release 3.1 layouts of both grades, and release 4.0 has it in the RTL. In
-release 3.1 kind 6 was reserved and ended every such field with error 7. The
-ports, pin order, outline and all other registers of release 3.2 are as in
-release 3.1.
+the release 3.1 layouts of both grades. In release 3.1 kind 6 was reserved
+and ended every such field with error 7. The ports, pin order, outline and
+all other registers of release 3.2 are as in release 3.1. From release 4.0
+the bit is part of the RTL at every level, ``dser3`` included, and the gate
+patches of release 3.2 are no longer applied. Release 3.2 stays buildable
+from its commit, f5ce9b5.
 
 11.2 Telling the releases apart
 -------------------------------

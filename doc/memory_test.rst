@@ -7,14 +7,15 @@ Dunbarton-DSER Memory Test
 
 The memory test controller (``u_mbist``) runs March C- on all SRAM macros at
 once, at the core clock. The block holds 16 macros with two decode lanes and
-18 with three, where lane 2 adds its own copy of the descriptor table. It is started and read through the
-register port, in the system and in production test alike, with
-``test_mode`` and ``scan_en`` at 0. Each SRAM wrapper holds a multiplexer in
-front of its macro's enable, write enable, address and write data. The
-controller's select (``u_mbist.running``) switches every multiplexer to the
-test side for the length of the test. The controller drives one address, one
-operation and one data bit to every macro, compares the read data of each
-macro and keeps a sticky fail bit for each.
+18 with three, where lane 2 adds its own copy of the descriptor table in two
+more 256x64 macros. The test is started and read through the register port,
+in the system and in production test alike, with ``test_mode`` and
+``scan_en`` at 0. Each SRAM wrapper holds a multiplexer in front of its
+macro's enable, write enable, address and write data. The controller's
+select (``u_mbist.running``) switches every multiplexer to the test side for
+the length of the test. The controller drives one address, one operation and
+one data bit to every macro, compares the read data of each macro and keeps
+a sticky fail bit for each.
 
 2 Algorithm
 ===========
@@ -47,17 +48,19 @@ at the addresses below its depth, and it takes the low bits of the address.
 The smaller macros are therefore tested at the start of each up element and
 at the end of each down element, and are idle in between. The test data is
 one bit, copied to every bit of the word, so the data background is solid:
-each written word is all zeros or all ones. The macro shapes are listed
-below.
+each written word is all zeros or all ones. The macro shapes and their
+counts at each lane count are listed below.
 
-============ ================= ============= ============= ======= ================
-Shape        Macro             Words x bits  Addresses     Bits    Operations
-============ ================= ============= ============= ======= ================
-64x256       fakeram7_64x256   64 x 256      0 to 63       [5:0]   640
-128x64       fakeram7_128x64   128 x 64      0 to 127      [6:0]   1,280
-256x64       fakeram_256x64    256 x 64      0 to 255      [7:0]   2,560
-32x46        fakeram_32x46     32 x 46       0 to 31       [4:0]   320
-============ ================= ============= ============= ======= ================
+============ ================= ============= ============= ======= ============ ==========
+Shape        Macro             Words x bits  Addresses     Bits    Operations   Macros,
+                                                                                2 / 3 lanes
+============ ================= ============= ============= ======= ============ ==========
+64x256       fakeram7_64x256   64 x 256      0 to 63       [5:0]   640          2 / 2
+128x64       fakeram7_128x64   128 x 64      0 to 127      [6:0]   1,280        1 / 1
+256x64       fakeram_256x64    256 x 64      0 to 255      [7:0]   2,560        12 / 14
+32x46        fakeram_32x46     32 x 46       0 to 31       [4:0]   320          1 / 1
+all                                                                             16 / 18
+============ ================= ============= ============= ======= ============ ==========
 
 2.3 Compare
 -----------
@@ -100,9 +103,11 @@ Bit    Instance               Macro             Use
 17     u_descriptor_l2w1      fakeram_256x64    descriptors, lane 2, way 1
 ====== ====================== ================= ===============================
 
-Each instance name is that of the SRAM wrapper in ``dser``. The macro itself
-is ``u_macro`` inside it, and in the netlists the two are joined as the
-escaped name ``\u_arena_bank0.u_macro``, for example.
+Each instance name is that of the SRAM wrapper in ``dser``. The two lane 2
+wrappers stand in the generate block ``g_lane2``, so their full names are
+``g_lane2.u_descriptor_l2w0`` and ``g_lane2.u_descriptor_l2w1``. The macro
+itself is ``u_macro`` inside the wrapper, and in the netlists the names are
+joined as the escaped name ``\u_arena_bank0.u_macro``, for example.
 
 4 Running the test
 ==================
@@ -146,7 +151,7 @@ section 2.2).
 5. Read ``ERROR``. Bit 0 set means that the start was refused and no test
    runs.
 6. Read ``STATUS`` until bit 5 (``mbist_done``) is set and bit 4 is clear.
-   At 850 MHz the test takes about 3 us.
+   The test takes about 3 us at 850 MHz and 2.6 us at 1 GHz.
 7. Read ``STATUS`` bit 6 for pass, ``MBIST_FAIL`` for the failing macros and
    ``MBIST_CYCLES`` for the length.
 8. Load the tables again (Dunbarton-DSER Integration Notes, section 6.2), then
@@ -230,24 +235,33 @@ Block Specification, section 6).
 The six elements make 2,560 operations, one a cycle. The controller takes
 one more cycle after the start to issue the first operation and two after
 the last to compare its read and set done. ``MBIST_CYCLES`` counts from the
-edge that takes the start to the one that sets done. The measured lengths
-with two lanes are listed below.
+edge that takes the start to the one that sets done. With three lanes the
+two more macros take the same address sequence in parallel, so the length
+does not change. The limit of the specification is 8,000 cycles for all
+macros. At 850 MHz the test takes 2,563 x 1.176 ns = 3.01 us, and at 1 GHz
+2.56 us. The length does not depend on the fail bits, and the register
+polling adds no cycles to the count.
 
-=============================== ================ ===========================
-Design                          MBIST_CYCLES     Run
-=============================== ================ ===========================
-RTL                             2,563            run 20
-Synthesized netlist (run 12)    2,563            run 20
-Placed netlist (run 12)         2,563            run 20
-Routed netlist (run 12)         2,563            run 20
-=============================== ================ ===========================
+The lengths measured at release 4.0 (commit 9fd019b) are listed below. On
+the RTL, the ``mbist`` run of the sign-off bench runs the test once with good
+models and then once with a fault in each macro in turn. On the routed
+netlist, ``make mbist-gate`` of ``make signoff`` does the same in one run per
+test. Every test gave exactly its expected fail bits.
 
-The limit of the specification is 8,000 cycles for all macros. At 850 MHz the
-test takes 2,563 x 1.176 ns = 3.01 us. The length does not depend on the
-fail bits, and the register polling adds no cycles to the count. With three
-lanes the two more macros take the same address sequence in parallel, so the
-length does not change. The three-lane length has not been measured. The
-``mbist`` run of ``dser3`` reports it.
+============ ======================= ============= ================ ===========
+Level        Design                  MBIST_CYCLES  Tests, good and  Run
+                                                   faulted
+============ ======================= ============= ================ ===========
+dser         RTL                     2,563         1 and 16         run 54
+dser         routed netlist          2,563         1 and 16         run 54
+dser_1ghz    RTL                     2,563         1 and 16         run 55
+dser_1ghz    routed netlist          2,563         1 and 16         run 55
+dser3        RTL                     2,563         1 and 18         run 53
+dser3        routed netlist          2,563         1 and 18         run 53
+============ ======================= ============= ================ ===========
+
+The same length was measured on the RTL and on the synthesized, placed and
+routed netlists of release 1.0 (run 20, on the netlists of run 12).
 
 6 Clocking and timing
 =====================
@@ -308,8 +322,20 @@ before the next two edges. A testbench assertion holds the rule on the RTL
 on both sides of each multiplexer. The memory test runs of section 7 check it
 on the RTL too, and on a netlist at the enable pins of the macros.
 
-The setup slack in mbist mode at SS was +58.9 ps in run 12. It rests on the
-macros' typical views, so it is an estimate.
+The slack of the two-cycle paths from the select into the macro pins on the
+final layouts of release 4.0, from the layout tool on its own extraction, is
+listed below (run 57). The setup slack of the whole block in mbist mode
+comes from the sign-off command. Both rest on the macros' typical views, so
+they are estimates.
+
+============ ===================== ==================== =====================
+Level        Select, setup at SS   Select, hold at FF   Block in mbist, setup
+                                                        at SS (sign-off)
+============ ===================== ==================== =====================
+dser         +1,031.8 ps           +62.8 ps             +51.6 ps, run 54
+dser_1ghz    +878.2 ps             +39.5 ps             +36.9 ps, run 55
+dser3        +1,059.3 ps           +46.2 ps             +72.4 ps, run 53
+============ ===================== ==================== =====================
 
 7 Simulation
 ============
@@ -318,10 +344,12 @@ The macro models take two plusargs for fault injection. ``+sram_fault=NAME``
 inverts bit 0 of every read of each macro whose instance path contains
 ``NAME`` (an instance name of section 3). ``+sram_fault_sweep_ns=T`` inverts
 it for the macro with fail bit k while the time lies in [(k+1)T, (k+2)T), for
-k from 0 to 15 with two lanes and to 17 with three.
+k from 0 to 15 with two lanes and to 17 with three. Its fault order is that of
+the fail bits in section 3.
 
 ``make mbist-gate`` runs the test as in section 4.2 on the routed netlist,
 once with good models and once with a fault in each macro in turn (16 or 18
-faulted runs), and passes only when each run gives exactly its own fail bit (``MBIST_NETLIST``
-names another netlist). ``make mbist-gate-bad`` runs it on wrong
-expectations, which it must miss. The results are recorded in run 20.
+faulted runs), and passes only when each run gives exactly its own fail bit
+(``MBIST_NETLIST`` names another netlist). ``make mbist-gate-bad`` runs it
+on wrong expectations, which it must miss. The results of release 4.0 are
+given in section 5.
