@@ -28,13 +28,11 @@ dser3       3      850 MHz    18      0x4453_0003  [17:0]       3            299
 
 The figures in these notes are those of release 4.0, commit 9fd019b. Each
 level was built and signed off from a clean checkout of that commit in a run
-of its own, the 850 MHz grade in run 54 and the 1 GHz grade in run 55. The
-figures of ``dser3`` are those of run 53, a clean checkout of commit e7c0fd4
-that built the same final layout (the same DEF digest) as the release
-commit. The hand-off views of all three levels were written on a second
-clean checkout of commit 9fd019b (run 57), whose final layouts have the same
-DEF digests as those signed off. Sections 2 to 8 give the 850 MHz grade, and
-section 9 the 1 GHz grade and the three-lane derivative.
+of its own, the 850 MHz grade in run 54, the 1 GHz grade in run 55 and
+``dser3`` in run 56. The hand-off views of all three levels were written on a
+second clean checkout of the same commit (run 57), whose final layouts have
+the same DEF digests as those signed off. Sections 2 to 8 give the 850 MHz
+grade, and section 9 the 1 GHz grade and the three-lane derivative.
 
 2 Clocks and resets
 ===================
@@ -173,7 +171,7 @@ so their contents are not kept across scan.
 
 The memory test runs March C- on all macros at once (16 at the two-lane
 levels, 18 at ``dser3``) at speed, in 2,563 ``clk`` cycles at every level
-(runs 53 to 55). It is
+(runs 54 to 56). It is
 started and read through the register port in the same way in the system and
 in production test, with ``test_mode`` and ``scan_en`` at 0. Each macro's
 clock gate opens with the test's chip enable, so the test clocks each macro
@@ -390,11 +388,11 @@ all three copies.
 
 The third lane adds a 512-entry copy of the descriptor table in two 256x64
 macros, ``u_descriptor_l2w0`` and ``u_descriptor_l2w1``, so the block holds 18
-macros. The memory test runs on all 18 at once in 2,563 cycles, as at the
-two-lane levels, and their fail bits are ``MBIST_FAIL[17:0]``, with bits 16
-and 17 for the lane 2 macros (Dunbarton-DSER Memory Test, section 3). Because
-the macro power counts 3 mW for each of the two more macros, the block's
-fixed macro figure is 52 mW against 46 mW.
+macros. The memory test runs on all 18 at once in 2,563 cycles (run 56), as
+at the two-lane levels, and their fail bits are ``MBIST_FAIL[17:0]``, with
+bits 16 and 17 for the lane 2 macros (Dunbarton-DSER Memory Test, section 3).
+Because the macro power counts 3 mW for each of the two more macros, the
+block's fixed macro figure is 52 mW against 46 mW.
 
 Its outline is an L of the same form, set from its own area at its RTL freeze
 and never grown (Dunbarton-DSER Block Specification, section 9.4). The
@@ -428,13 +426,13 @@ views were read back on the stand-in chip with 10 of 10 arcs at SS and FF.
 -------------------------------
 
 The measured figures of the three levels at release 4.0 are listed below.
-The sign-off and own-check figures come from runs 54, 55 and 53, and the
+The sign-off and own-check figures come from runs 54, 55 and 56, and the
 view figures from run 57. Setup is at SS and hold at FF, in every mode.
 
 =================================== ==================== ==================== ====================
 Figure                              dser                 dser_1ghz            dser3
 =================================== ==================== ==================== ====================
-Sign-off run                        run 54               run 55               run 53
+Sign-off run                        run 54               run 55               run 56
 Mean ``clk`` arrival, SS / FF       248.6 / 149.4 ps     260.0 / 156.9 ps     268.0 / 160.1 ps
 Mean ``reg_clk`` arrival, SS / FF   59.0 / 36.0 ps       60.1 / 36.5 ps       57.0 / 34.6 ps
 Smallest port setup margin, SS      72.0 ps              64.3 ps              140.0 ps
@@ -444,9 +442,9 @@ Smallest port hold margin, FF       15.3 ps              14.6 ps              13
 Port registers off the mean         13.1 ps              15.8 ps              20.6 ps
 Block setup, hold                   +51.6, +10.6 ps      +36.9, +11.3 ps      +72.4, +6.8 ps
 Power, workload run at TT           68.25 mW             71.69 mW             77.39 mW
-Of it in the macros                 51.46 mW             51.90 mW             not read
-Drop on ``VDD``                     2.9 mV (0.41%)       4.5 mV (0.64%)       1.51%
-Drop on ``VSS``                     4.2 mV (0.60%)       4.2 mV (0.60%)       1.59%
+Of it in the macros                 51.46 mW             51.90 mW             57.81 mW
+Drop on ``VDD``                     2.9 mV (0.41%)       4.5 mV (0.64%)       10.6 mV (1.51%)
+Drop on ``VSS``                     4.2 mV (0.60%)       4.2 mV (0.60%)       11.1 mV (1.59%)
 Scan chains                         32 of 377 or 378     32 of 377 or 378     32 of 449 or 450
 =================================== ==================== ==================== ====================
 
@@ -477,7 +475,7 @@ dser        74         62       12        27.5 um       16.2 um (icg),        ``
 dser_1ghz   74         62       12        27.5 um       16.5 um (xor2),       ``doc/spares_1ghz.png``
                                                         run 55
 dser3       90         75       15        27.0 um       17.0 um (icg),        ``doc/spares3.png``
-                                                        run 53
+                                                        run 56
 =========== ========== ======== ========= ============= ===================== =========================
 
 ``make spares-picture`` draws the pictures, and ``spares.txt`` in the

@@ -256,8 +256,8 @@ dser         RTL                     2,563         1 and 16         run 54
 dser         routed netlist          2,563         1 and 16         run 54
 dser_1ghz    RTL                     2,563         1 and 16         run 55
 dser_1ghz    routed netlist          2,563         1 and 16         run 55
-dser3        RTL                     2,563         1 and 18         run 53
-dser3        routed netlist          2,563         1 and 18         run 53
+dser3        RTL                     2,563         1 and 18         run 56
+dser3        routed netlist          2,563         1 and 18         run 56
 ============ ======================= ============= ================ ===========
 
 The same length was measured on the RTL and on the synthesized, placed and
@@ -334,7 +334,7 @@ Level        Select, setup at SS   Select, hold at FF   Block in mbist, setup
 ============ ===================== ==================== =====================
 dser         +1,031.8 ps           +62.8 ps             +51.6 ps, run 54
 dser_1ghz    +878.2 ps             +39.5 ps             +36.9 ps, run 55
-dser3        +1,059.3 ps           +46.2 ps             +72.4 ps, run 53
+dser3        +1,059.3 ps           +46.2 ps             +72.4 ps, run 56
 ============ ===================== ==================== =====================
 
 7 Simulation
