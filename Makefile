@@ -164,10 +164,10 @@ $(PICTURE_DOC): $(BUILD)/11_final.png
 
 picture: $(BUILD)/$(PICTURE_STAGE).png $(if $(filter 11_final,$(PICTURE_STAGE)),$(PICTURE_DOC))
 
-# The spare clusters of the final layout, with the grade's picture beside the
-# 850 MHz one
+# The spare clusters of the final layout, with the other levels' pictures
+# beside the 850 MHz one
 SPARES_DOC   := doc/spares$(GRADE_SUFFIX).png
-SPARES_TITLE := Spare clusters, $(subst mhz, MHz,$(subst ghz, GHz,$(GRADE))), 11_final
+SPARES_TITLE := Spare clusters, $(LEVEL), $(subst mhz, MHz,$(subst ghz, GHz,$(GRADE))), 11_final
 
 $(BUILD)/spares.png: $(BUILD)/11_final.odb flow/spares_picture.py
 	$(call drawing_run,flow/spares_picture.py,$(BUILD)/11_final.def,$@,$(GDS_LEFS),$(BUILD)/spares.txt,$(SPARES_TITLE)) \
