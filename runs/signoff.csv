@@ -89,18 +89,18 @@ dser_eco,bench_mbist_cycles,2563
 dser_eco,bench_message_gap_cycles,9.415
 dser_eco,bench_scalar_fields_per_cycle,2
 dser_eco,bench_string_bytes_per_cycle,32
-dser_eco,cell_area_um2,10446.4
+dser_eco,cell_area_um2,10502.4
 dser_eco,core_area_um2,47477.6
 dser_eco,die_area_um2,47477.6
 dser_eco,excepted_endpoints,3516
 dser_eco,exceptions,16
 dser_eco,field_rate_per_lane,1
-dser_eco,hold_slack_ns,0.007491
+dser_eco,hold_slack_ns,0.010632
 dser_eco,max_delays_ns,1.176
 dser_eco,multicycles,3
 dser_eco,period_ns,1.176
-dser_eco,power_mw,68.2048
-dser_eco,setup_slack_ns,0.029915
-dser_eco,synth_cells,63492
+dser_eco,power_mw,68.2509
+dser_eco,setup_slack_ns,0.051556
+dser_eco,synth_cells,63757
 dser_eco,timed_endpoints,78530
-dser_eco,wire_length_um,764068
+dser_eco,wire_length_um,760173
