@@ -25,17 +25,23 @@ listed in `tools/README.rst`.
 
 ## Status
 
-Release 4.0 is in preparation and **not yet released or signed off**: the
-release runs (`make signoff SIGNOFF_ARGS=--record` and `--release` on one
-clean checkout, for each level) have not been made. The last release is 3.2
-(commit f5ce9b5), which signs off both two-lane grades by a metal-only change
-on the release 3.1 layouts; it stays buildable from its commit.
+Release 4.0 is commit 9fd019b. It builds and signs off three levels from one
+RTL, each with `make signoff LEVEL=NAME SIGNOFF_ARGS=--record` and then
+`signoff run signoff/NAME.toml --release` on one clean checkout of that
+commit, the levels one after the other (runs 54, 55 and 56):
 
-What release 4.0 holds so far:
+| level | `make signoff` | release bars |
+|---|---|---|
+| `dser` | SIGNOFF PASS dser: 29 passed; 9 of 9 own checks | SIGNOFF PASS dser: 30 passed |
+| `dser_1ghz` | SIGNOFF PASS dser_1ghz: 29 passed; 9 of 9 own checks | SIGNOFF PASS dser_1ghz: 30 passed |
+| `dser3` | SIGNOFF PASS dser3: 29 passed; 9 of 9 own checks | SIGNOFF PASS dser3: 30 passed |
 
-- `CTRL[2]` `enum_kind` is part of `rtl/` (commit a72964f), with the function
-  and register rules of release 3.2, and the specification, Interface,
-  integration notes and model describe it in their main text.
+`signoff/pending` is empty, and no locked limit misstates the
+requirements. Release 4.0 holds the following changes:
+
+- `CTRL[2]` `enum_kind`, which release 3.2 added by metal on the release 3.1
+  masks, is part of `rtl/`, and the specification, Interface, integration
+  notes and model describe it in their main text.
 - The RTL takes `DECODE_LANES` of 2 or 3 from the level's design file (the
   macro `DSER_DECODE_LANES`); any other count stops elaboration. With three
   lanes the window holds three beats and one ahead, the aligner forms the
@@ -45,37 +51,50 @@ What release 4.0 holds so far:
   cycle in six entries, and the memory test covers 18 macros.
 - With two lanes the synthesized netlist of the 4.0 RTL is proven equal to
   the RTL of release 3.2 (`make equiv-release`: that commit's RTL with its
-  enum patch, from the repository's history), and both designs have the same
-  12,074 registers under the same names. The check was seen to fail on the
-  release 3.1 netlist, which lacks the bit; it ended there without a proof
-  rather than with a counterexample.
-- The locked bench and the enum kind bench pass unchanged with two lanes; the
-  three-lane bench (`tb/dser3_tb.sv`, `tb/dser3_tests.svh`) is a copy of the
-  locked top and test list that `make copy-check` holds to its three allowed
-  differences. New benches of the project's own cover the window rule
-  (`tb/dser_window_tb.sv`) and the presence read-back (`tb/dser_readback_tb.sv`).
-- The three-lane level `dser3` has its RTL freeze, outline, floorplan review
-  and a full layout that passes `make signoff LEVEL=dser3` on a clean
-  checkout (run 53, section Three-lane derivative).
+  enum patch, from the repository's history). Both designs have the same
+  12,074 registers under the same names, so no register needed a stand-in.
+  The check was seen to fail on the release 3.1 netlist, which lacks the
+  bit; it ended there without a proof rather than with a counterexample.
 - Both two-lane grades are laid out again from the 4.0 RTL on the frozen
-  outline, pins and pin order, with the spares placed again and new base
-  digests and trial patches in `eco/` (run 52). Their setup at sign-off is
-  +51.6 ps at 850 MHz and +36.9 ps at 1 GHz, against +33.3 and +27.1 ps in
-  release 3.1, after the routed repair's aim was raised to the release's
-  margin; hold is +10.6 and +11.3 ps. On clean checkouts of commit e7c0fd4
-  both pass `make signoff` (SIGNOFF PASS, 28 passed, 9 of 9 own checks; run
-  53, not a release run), with power 68.25 and 71.69 mW and drop at most
-  0.60%, and both rebuild the final DEF digests that `eco/` records. `make
-  signoff` now signs off
-  the level's own final layout; the metal-only round with the trial patch is
-  `make eco-signoff` under the ECO configurations.
+  outline, pins and pin order, with the spares placed again. Their setup
+  margin at sign-off is above that of release 3.1 at both grades (table
+  below). `eco/` holds the final DEF digests of these layouts and a trial
+  patch for each, and the trial round passes `make eco-signoff` at both
+  grades (runs 53 and 57).
+- The derivative `dser3` (three lanes, 850 MHz, 18 macros) has its RTL
+  freeze, its own outline and a full layout (section Three-lane derivative).
 - The 20 ps that the 1 GHz layout lost when the spares came in (release 3.1)
   is traced in run 49: it was a draw of the routing stage's repair among
   about a hundred near-critical endpoints, mostly the `wr_ready` paths into
-  the drain's output registers, not the spares themselves.
+  the drain's output registers, on whose shared trunk the routing stage's
+  hold repair placed two to four buffers (57 to 116 ps). In two pairs of
+  layouts built from one database with and without the spares, the spares
+  cost 13.0 ps in one and gained 15.2 ps in the other, and four placement
+  seeds gave +18.7 ps with the spares and +16.0 ps without on average, so
+  the spares themselves cost nothing measurable.
 
-`signoff/pending` is empty. Release 3.2's signed-off figures stay in section
-Targets until the 4.0 release runs replace them.
+The setup and hold of the two-lane grades at sign-off are listed below for
+release 3.2 (runs 47 and 48, on the patched release 3.1 layouts) and
+release 4.0 (runs 54 and 55). The release asks at least the setup margin of
+release 3.1, +33.3 ps at 850 MHz and +27.1 ps at 1 GHz.
+
+| figure | 850 MHz, 3.2 | 850 MHz, 4.0 | 1 GHz, 3.2 | 1 GHz, 4.0 |
+|---|---|---|---|---|
+| setup at SS | +29.9 ps | +51.6 ps | +11.1 ps | +36.9 ps |
+| worst setup path (4.0) | | `wr_ready` to `u_drain.wr_data[37]` | | `wr_ready` to `u_drain.wr_addr[23]` |
+| hold at FF | +7.5 ps | +10.6 ps | +10.9 ps | +11.3 ps |
+| power, workload run at TT | 68.20 mW | 68.25 mW | 72.32 mW | 71.69 mW |
+
+The margin came from aiming the routed repair 30 ps past the target in both
+grades and the global-route repair 20 ps past it at 850 MHz (run 52). The
+release 3.2 layouts stay buildable from commit f5ce9b5, whose `make
+signoff` runs the metal-only round with the gate patches; from 4.0 on `make
+signoff` signs off the level's own final layout.
+
+The layout pictures `doc/layout.png`, `doc/layout_1ghz.png` and
+`doc/layout3.png` were drawn from the final layouts of run 53, whose final
+DEF digests equal those of runs 54 to 56, and the spare and trial round
+pictures from the same layouts rebuilt in run 57.
 
 ### Three-lane derivative
 
@@ -90,90 +109,104 @@ whose upper right 119.934 x 84.240 um is the scheduler's, 46,074.8 um2 of L.
 `signoff/dser3.toml` holds the box area as a goal on `die_area_um2` (at most
 56,178.1 um2). The floorplan, its review and the answers to the findings R1 to
 R7 are in `doc/floorplan_dser3.rst`; its placement picture is
-`doc/floorplan_dser3.png`, the routed layout `doc/layout3.png`.
+`doc/floorplan_dser3.png`, the routed layout `doc/layout3.png` and its spare
+clusters `doc/spares3.png`.
 
 ![Three-lane floorplan](doc/floorplan_dser3.png)
 
-The first full layout (run 63) passed the sign-off command in every mode on
-its branch. On a clean checkout of commit e7c0fd4, with the routed repair's
-aim of run 52, the whole chain gave `SIGNOFF PASS dser3: 28 passed` and
-`make signoff: SIGNOFF PASS from the command, 9 of 9 own checks passed`
-(run 53, not a release run). Its figures are listed below against the
-850 MHz two-lane grade of release 3.2.
+The release figures of `dser3` are listed below beside those of the 850 MHz
+two-lane grade of the same release; section Targets gives every target.
 
-| figure | `dser3`, run 53, e7c0fd4 | 850 MHz, run 47, f5ce9b5 |
+| figure | `dser3`, run 56 | `dser`, run 54 |
 |---|---|---|
-| cells, synthesized and placed | 79,834, 92,164 | 63,492, 71,715 |
-| setup at SS, worst path | +72.4 ps, type table read into `u_decoder.alloc_pointer[11]` (estimate); +31.6 ps in run 63 | +29.9 ps |
-| hold at FF, worst path | +6.8 ps, `scan_in[31]` into an arena queue register in shift | +7.5 ps |
-| worst port path | +113.7 ps, `rst_n` to `wr_valid` | |
+| cells, synthesized and placed | 79,834, 92,164 | 63,757, 72,533 |
+| setup at SS, worst path | +72.4 ps, type table read (`u_type_table.u_macro/rd_out[8]`) into `u_decoder.alloc_pointer[11]`, an estimate on the macro's typical view | +51.6 ps, `wr_ready` into `u_drain.wr_data[37]` |
+| hold at FF, worst path | +6.8 ps, `scan_in[31]` into an arena queue register (`u_arena.queue_data[526]`) in scan shift | +10.6 ps, `in_data[173]` into `u_ingress.port_data[173]` |
+| worst port path at SS | +113.7 ps, `rst_n` to `wr_valid` | +92.5 ps, `rst_n` to `wr_valid` |
 | field rate per lane | 0.970 (2.909 fields a cycle, 3 lanes; every 64-field message in 22 cycles) | 1.000 (2 lanes) |
 | string bytes a cycle | 32.0 | 32.0 |
-| memory test | 2,563 cycles, 19 runs with a fault in each of the 18 macros on the routed netlist | 2,563 cycles, 16 macros |
-| static drop, VDD and VSS | 1.51%, 1.59% | 0.45%, 0.60% |
-| starting utilization, spares counted | 53.50% | 53.55% |
-| scan chains | 32 of 449 to 450 flops, each in one leg | 32 of 377 to 378 |
-| port registers off the mean arrival | 20.6 ps | 12.3 ps |
+| memory test | 2,563 cycles, 19 runs on the routed netlist, a fault in each of the 18 macros | 2,563 cycles, 17 runs on the routed netlist, 16 macros |
+| static drop, VDD and VSS | 1.51%, 1.59% | 0.41%, 0.60% |
+| starting utilization, spares counted | 53.50% | 53.71% |
+| scan chains | 32 of 449 to 450 flops, each in one leg | 32 of 377 to 378 flops |
+| port registers off the mean arrival | 20.6 ps | 13.1 ps |
 | SLVT share | 2.4% | 1.0% |
-| spare reach | 17.0 um | 16.5 um |
+| spare clusters, reach | 90, 17.0 um | 74, 16.2 um |
 | coverage, mutants | 100.0%, 99.9%; 29 of 30, 19 of 20 | 99.9%, 99.7%; 28 of 30, 19 of 20 |
-| power, workload run at TT | 77.39 mW | 68.20 mW |
+| power, workload run at TT | 77.39 mW | 68.25 mW |
 
-In run 63 the workload power was 9.18 mW above the 850 MHz grade's, of which
-6.35 mW is the specification's 3 mW for each of the two more 256x64 macros;
-internal power added 2.11 mW, sequential 1.66, switching 0.80, clock 0.74,
-combinational 0.42 and leakage 0.27 (run 63, section 3, where the groups
-overlap as the sign-off reports them). `dser3` has no power target.
+The workload power of `dser3` is 9.14 mW above that of the 850 MHz
+grade. The difference by power group, as the sign-off reports the groups
+(they overlap), is listed below; `dser3` has no power target.
+
+| group (mW) | `dser3`, run 56 | `dser`, run 54 | difference |
+|---|---|---|---|
+| total | 77.39 | 68.25 | +9.14 |
+| internal | 17.71 | 15.63 | +2.08 |
+| switching | 5.31 | 4.54 | +0.77 |
+| leakage | 2.37 | 2.09 | +0.29 |
+| clock | 5.20 | 4.49 | +0.71 |
+| sequential | 12.49 | 10.83 | +1.66 |
+| combinational | 1.88 | 1.46 | +0.42 |
+| macro | 57.81 | 51.46 | +6.35 |
+
+The macro group's difference is mostly the specification's 3 mW for each of
+the two more 256x64 macros, and the rest follows the third lane, its window
+and the larger arena queues.
 
 ### Power by group
 
 The sign-off power of the workload run at TT is listed below by group, before
-the macro clock gates (release 2.0), with them (release 3.0) and with the
-spare cells and the skid change (release 3.1). The metal-only change of
-release 3.2 leaves the totals at 68.20 and 72.32 mW (runs 47 and 48). The
-macro group holds the specification's fixed 46 mW for the 16 macros.
+the macro clock gates (release 2.0), with them (release 3.0), with the spare
+cells and the skid change (release 3.1) and on the 4.0 layouts. The
+metal-only change of release 3.2 left the totals at 68.20 and 72.32 mW (runs
+47 and 48). The macro group holds the specification's fixed 46 mW for the 16
+macros.
 
-| group (mW) | 850 MHz, run 30, 45cfb5e | 850 MHz, run 37, e1c9f13 | 850 MHz, run 43, 1875822 | 1 GHz, run 31, 45cfb5e | 1 GHz, run 36, e1c9f13 | 1 GHz, run 42, 1875822 |
-|---|---|---|---|---|---|---|
-| total | 101.68 | 68.43 | 68.20 | 111.19 | 71.71 | 72.32 |
-| internal | 49.03 | 15.84 | 15.60 | 57.75 | 18.33 | 18.88 |
-| switching | 4.56 | 4.49 | 4.51 | 5.32 | 5.21 | 5.31 |
-| leakage | 2.09 | 2.10 | 2.09 | 2.13 | 2.16 | 2.12 |
-| clock | 4.70 | 4.81 | 4.46 | 5.57 | 5.53 | 5.98 |
-| sequential | 10.67 | 10.68 | 10.83 | 12.55 | 12.54 | 12.75 |
-| combinational | 1.47 | 1.47 | 1.46 | 1.73 | 1.76 | 1.71 |
-| macro | 84.84 | 51.45 | 51.46 | 91.34 | 51.88 | 51.88 |
+| group (mW) | 850 MHz, run 30, 45cfb5e | 850 MHz, run 37, e1c9f13 | 850 MHz, run 43, 1875822 | 850 MHz, run 54, 9fd019b | 1 GHz, run 31, 45cfb5e | 1 GHz, run 36, e1c9f13 | 1 GHz, run 42, 1875822 | 1 GHz, run 55, 9fd019b |
+|---|---|---|---|---|---|---|---|---|
+| total | 101.68 | 68.43 | 68.20 | 68.25 | 111.19 | 71.71 | 72.32 | 71.69 |
+| internal | 49.03 | 15.84 | 15.60 | 15.63 | 57.75 | 18.33 | 18.88 | 18.27 |
+| switching | 4.56 | 4.49 | 4.51 | 4.54 | 5.32 | 5.21 | 5.31 | 5.29 |
+| leakage | 2.09 | 2.10 | 2.09 | 2.09 | 2.13 | 2.16 | 2.12 | 2.13 |
+| clock | 4.70 | 4.81 | 4.46 | 4.49 | 5.57 | 5.53 | 5.98 | 5.31 |
+| sequential | 10.67 | 10.68 | 10.83 | 10.83 | 12.55 | 12.54 | 12.75 | 12.74 |
+| combinational | 1.47 | 1.47 | 1.46 | 1.46 | 1.73 | 1.76 | 1.71 | 1.74 |
+| macro | 84.84 | 51.45 | 51.46 | 51.46 | 91.34 | 51.88 | 51.88 | 51.90 |
 
 ### Spare cells and metal-only changes
 
-Each layout holds 74 clusters of spare cells, 62 on a staggered grid of
-27.5 um and 12 more in the densest logic (`doc/spares.png`,
-`doc/spares_1ghz.png`). Every cluster holds the cells below, all RVT, with its
+Each two-lane layout holds 74 clusters of spare cells, 62 on a staggered grid
+of 27.5 um and 12 more in the densest logic; `dser3` holds 90, 75 on the
+grid and 15 more (`doc/spares.png`, `doc/spares_1ghz.png`,
+`doc/spares3.png`). Every cluster holds the cells below, all RVT, with its
 inputs tied low and its outputs open. The spare flops are clocked by the
 `clk` tree and are not on the scan chains until a patch stitches one in
-(`doc/eco.rst`, section 6). The
-figures come from the spare check of `make signoff` in runs 43 (850 MHz) and
-42 (1 GHz), commit 1875822.
+(`doc/eco.rst`, section 6). The figures come from the spare check of `make
+signoff` in the release 4.0 runs 54 (850 MHz), 55 (1 GHz) and 56 (`dser3`),
+commit 9fd019b.
 
-| kind | cell | per cluster | in each layout |
-|---|---|---|---|
-| inv | INVx2 | 2 | 148 |
-| buf | BUFx2 | 2 | 148 |
-| nand2 | NAND2x1 | 2 | 148 |
-| nor2 | NOR2x1 | 2 | 148 |
-| ao22 | AO22x1 | 1 | 74 |
-| oa22 | OA22x2 | 1 | 74 |
-| xor2 | XOR2x1 | 1 | 74 |
-| flop | SDFHx1 | 2 | 148 |
-| icg | ICGx1 | 1 | 74 |
-| tielo, tiehi | TIELOx1, TIEHIx1 | 1 each | 74 each |
+| kind | cell | per cluster | two-lane layout | `dser3` |
+|---|---|---|---|---|
+| inv | INVx2 | 2 | 148 | 180 |
+| buf | BUFx2 | 2 | 148 | 180 |
+| nand2 | NAND2x1 | 2 | 148 | 180 |
+| nor2 | NOR2x1 | 2 | 148 | 180 |
+| ao22 | AO22x1 | 1 | 74 | 90 |
+| oa22 | OA22x2 | 1 | 74 | 90 |
+| xor2 | XOR2x1 | 1 | 74 | 90 |
+| flop | SDFHx1 | 2 | 148 | 180 |
+| icg | ICGx1 | 1 | 74 | 90 |
+| tielo, tiehi | TIELOx1, TIEHIx1 | 1 each | 74 each | 90 each |
 
-| figure | plan | 850 MHz, run 43 | 1 GHz, run 42 |
-|---|---|---|---|
-| spare and tie cells | 1 to 3% of placed cells | 1,184 (1.65%) | 1,184 (1.61%) |
-| largest distance from a logic cell to a spare of each kind | 20 um | 16.5 um (nor2); inv 16.4, buf 15.9, nand2 15.9, ao22 16.1, oa22 15.9, xor2 16.0, flop 15.9, icg 16.2 | 16.5 um (icg); inv 15.7, buf 15.8, nand2 15.9, nor2 15.8, ao22 15.9, oa22 16.2, xor2 16.3, flop 16.2 |
-| spare area | | 158.6 um2 | 158.6 um2 |
-| starting utilization, spares counted | 53% +- 1 | 53.55% (53.29% in release 3.0) | 53.81% (53.26%) |
+The spare figures of each level are listed below.
+
+| figure | plan | 850 MHz, run 54 | 1 GHz, run 55 | `dser3`, run 56 |
+|---|---|---|---|---|
+| spare and tie cells | 1 to 3% of placed cells | 1,184 (1.63%) | 1,184 (1.61%) | 1,440 (1.56%) |
+| largest distance from a logic cell to a spare of each kind | 20 um | 16.2 um (icg); inv 16.0, buf 15.9, nand2 15.8, nor2 15.8, ao22 15.9, oa22 16.1, xor2 16.0, flop 16.0 | 16.5 um (xor2); inv 15.9, buf 15.9, nand2 15.9, nor2 16.0, ao22 15.9, oa22 16.2, flop 16.2, icg 16.3 | 17.0 um (icg); inv 16.2, buf 16.0, nand2 16.6, nor2 15.8, ao22 16.6, oa22 16.3, xor2 16.5, flop 16.9 |
+| spare area | | 158.6 um2 | 158.6 um2 | 192.9 um2 |
+| starting utilization, spares counted | 53% +- 1 | 53.71% | 53.65% | 53.50% |
 
 `make eco` is the metal-only round (`doc/integration.rst`, section 10). It
 starts from the grade's final layout and refuses a layout whose final DEF has
@@ -184,9 +217,21 @@ the sign-off chain under the grade's ECO configuration, whose frozen check
 starts from the base final DEF. `make eco-trial` writes a grade's trial patch,
 a spare inverter pair in series on a net with ample slack, and the digest of
 its final DEF; both are committed in `eco/` whenever a new final layout
-becomes the base. The figures above are those of the release 3.1 layouts,
-whose spares release 3.2 used; the 4.0 layouts place the spares again by the
-same method, and their figures come with the release runs.
+becomes the base. The digests in `eco/` are those of the 4.0 layouts
+(`093dc41b...` at 850 MHz, `e8868e4b...` at 1 GHz), which the release runs
+54 and 55 rebuilt exactly, and the trial round on them is listed below.
+
+| figure | 850 MHz, run 57 | 1 GHz, run 53 |
+|---|---|---|
+| verdict | SIGNOFF PASS dser_eco: 30 passed; 12 of 12 own checks | SIGNOFF PASS dser_1ghz_eco: 29 passed (lock not applicable outside the repository); 12 of 12 own checks |
+| base layout, final DEF digest | run 54, `093dc41b...` | the run 55 layout, `e8868e4b...` |
+| spares in use | `spare_34_inv_0`, `spare_34_inv_1` | `spare_08_inv_0`, `spare_08_inv_1` |
+| nets touched | 4 (goal at most 14) | 4 |
+| cells added, removed, resized, moved (goal 0) | 0, 0, 0, 0 | 0, 0, 0, 0 |
+| slack through the trial nets, setup at SS and hold at FF (layout tool) | +615.1 ps, +60.2 ps | +441.1 ps, +57.2 ps |
+| block setup and hold after the round | +51.6 ps, +10.6 ps | +36.9 ps, +11.3 ps |
+| largest distance to an unused spare after the round | 18.8 um (inv), within the plan | 25.3 um (inv), listed beyond the plan's 20 um |
+| mask layers changed (`make eco-masks`, run 57) | M2, M3, V1, V2 (4 of 51); base layers, cells and placements unchanged | M2 to M4, V1 to V3 (6 of 51); base layers, cells and placements unchanged |
 
 ### Change of release 3.2
 
@@ -267,19 +312,20 @@ bench.
 
 ### Open items and known weaknesses
 
-Open before release 4.0 can be made:
+No item of release 4.0 is open: `signoff/pending` is empty, and every level
+passed `make signoff` and the release bars. The following were not run on
+the 4.0 layouts:
 
-- The release runs of the three levels on one clean checkout, one after the
-  other, then the release bars on each, and the targets tables below from
-  those runs. None has been made.
-- The metal-only trial round on the 4.0 layouts passed `make eco-signoff`
-  at 1 GHz (SIGNOFF PASS dser_1ghz_eco, 29 passed, 12 of 12 own checks; run
-  53); at 850 MHz it has not run. `eco/` holds the patches and the digests of
-  the run 52 layouts.
-- The hand-off views of the 4.0 layouts of all three levels, the mask
-  comparison of the trial round and the power by group of the two-lane 4.0
-  layouts have not been made. The pictures `doc/layout.png`,
-  `doc/layout_1ghz.png` and `doc/layout3.png` show the layouts of run 53.
+- The power of the sustained-rate window (`make window-power`), last
+  measured on the release 3.0 layouts.
+- The hand-off views of the trial round's patched layouts (`make
+  eco-views`); the views of the released layouts were written and checked
+  (run 57).
+- The 1 GHz trial round's sign-off ran on the same layout (same final DEF
+  digest) in run 53, on a checkout apart from the locked files, so its lock
+  check was not applicable; it was not run again in run 57.
+- A metal-only round of `dser3`. Its layout has 90 spare clusters, but no
+  trial patch, base digest or ECO configuration has been written for it.
 
 Known weaknesses:
 
@@ -287,9 +333,23 @@ Known weaknesses:
   decoder register, over the plan's 20 um (review finding R1); its read data
   has +29.7 ps. A band of rows between lanes 0 and 2 made every figure worse
   and was taken back (run 62).
-- `dser3` hold at FF is +5.9 ps, below the two-lane grade's +7.5 ps.
+- `dser3` hold at FF is +6.8 ps (`scan_in[31]` into an arena queue register
+  in scan shift), below the two-lane grades' +10.6 and +11.3 ps. A chip that
+  times the block flat may find hold inside it a few ps worse than alone.
 - The `dser3` outline holds the frozen RTL at 53.50% starting utilization; a
   larger netlist would raise it, since the outline does not grow.
+- Under the release bars the mutant check of `dser3` judges with the bench
+  copy alone, and control mutant 108 (the written-word compare of a queued
+  presence write in `arena_writer` stuck at 1) then survives: 18 of 20
+  control mutants against 19 of 20 in `make signoff` (bar 14). The project's
+  read-back bench (`tb/dser_readback_tb.sv`) catches it, but the bench copy
+  may differ from the locked bench only in its three allowed lines.
+- Three mutants survive at both two-lane grades (19, the reset
+  synchronizer's first stage stuck at 1, 29, one bit of the decoder's tag
+  window stuck at 0, and 92, the ring base write's condition inverted), and
+  19 and 92 in `dser3`. No directed case reaches them under legal use at the
+  ports, and the invariant that makes each one equivalent is asserted in the
+  assertion run (Testbench, section 6).
 - The three-lane lane check of the assertion run covers decode steps only;
   positions set after a LEN start, a skip or a string copy end are covered by
   the benches' results.
@@ -300,10 +360,10 @@ Known weaknesses:
   layer, and each notch pin ends on that boundary; with the die set to its
   bounding box the same check reports none (run 14). The sign-off routing and
   DRC checks pass, and the pins stay on their edges.
-- Two mutants survive in both two-lane grades and one more in `dser3`. No
-  directed case reaches them under legal use at the ports, and the invariant
-  that makes each one equivalent is asserted in the assertion run (Testbench,
-  section 6).
+- The pin order check of commit 9fd019b compares the listing's comment line,
+  which names the stage's folder, so it fails on the 1 GHz level's listing
+  although every pin line is equal (run 57). Commit 9cc109d compares the pin
+  lines only; the 850 MHz and `dser3` listings pass either way.
 - The bound assertions, among them the rule behind the two-cycle path of the
   memory test select, run only in the project's own assertion run, because
   the sign-off bench may not reach inside the design.
@@ -316,11 +376,13 @@ Known weaknesses:
   and write data of idle macros and clock gates on idle register banks
   (`doc/power.rst`, sections 3 and 5).
 - The cell count of the two-lane grades is about 63,800 at synthesis against
-  the plan's 50,000 (inside the locked ceiling of 100,000). The written-word
-  map and the arena bank queues make most of the difference.
+  the plan's 50,000 (inside the locked ceiling of 100,000), and that of
+  `dser3` 79,834 against the plan's 72,000. The written-word map and the
+  arena bank queues make most of the difference.
 - The first release runs of releases 3.0 and 3.1 each failed on a check that
-  the trial layouts had not run (runs 35 and 41); every sign-off check must
-  run on the candidate layouts before a release run.
+  the trial layouts had not run (runs 35 and 41). Before release 4.0 every
+  check ran on the candidate layouts (run 53), and the release bars of
+  `dser3` ran on its candidate layout in a probe beside run 54.
 
 ## Releases
 
@@ -332,7 +394,7 @@ Each release is named by its commit. The verdict lines come from
 `signoff/dser_eco.toml` and `signoff/dser_1ghz_eco.toml`, and the release bars
 ran on those configurations; the two grades ran one after the other. From
 release 4.0 on, `make signoff LEVEL=NAME` signs off each level's own final
-layout. Release 4.0 has no row yet: its runs have not been made.
+layout, and the three levels run one after the other on one checkout.
 
 | release | grade | commit | date | make signoff | release bars | record |
 |---|---|---|---|---|---|---|
@@ -350,92 +412,125 @@ layout. Release 4.0 has no row yet: its runs have not been made.
 | 3.1 | 850 MHz | 1875822 | 2026-12-24 | SIGNOFF PASS dser: 29 passed; 8 of 8 own checks | SIGNOFF PASS dser: 30 passed | run 43 |
 | 3.2 | 850 MHz | f5ce9b5 | 2026-12-25 | SIGNOFF PASS dser_eco: 30 passed; 12 of 12 own checks | SIGNOFF PASS dser_eco: 31 passed | run 47 |
 | 3.2 | 1 GHz | f5ce9b5 | 2026-12-25 | SIGNOFF PASS dser_1ghz_eco: 30 passed; 12 of 12 own checks | SIGNOFF PASS dser_1ghz_eco: 31 passed | run 48 |
+| 4.0 | 850 MHz (`dser`) | 9fd019b | 2026-12-25 | SIGNOFF PASS dser: 29 passed; 9 of 9 own checks | SIGNOFF PASS dser: 30 passed | run 54 |
+| 4.0 | 1 GHz (`dser_1ghz`) | 9fd019b | 2026-12-25 | SIGNOFF PASS dser_1ghz: 29 passed; 9 of 9 own checks | SIGNOFF PASS dser_1ghz: 30 passed | run 55 |
+| 4.0 | three lanes (`dser3`) | 9fd019b | 2026-12-25 | SIGNOFF PASS dser3: 29 passed; 9 of 9 own checks | SIGNOFF PASS dser3: 30 passed | run 56 |
 
 The 1 GHz grade was not signed off at release 2.0, since only SIGNOFF PASS
 is; it is signed off from release 2.1 on. A
 tag `v1.0` was set on the machine of that run but is not part of the
 repository, so the commit is the release's name. The hand-off views are
 described in `doc/integration.rst` (Dunbarton-DSER Integration Notes,
-section 9 for the 1 GHz grade), the
-memory test in `doc/memory_test.rst` and the pin order in
-`doc/pin_order.txt`.
+section 9 for the 1 GHz grade and `dser3`), the memory test in
+`doc/memory_test.rst` and the pin order in `doc/pin_order.txt` and, for
+`dser3`, `doc/pin_order_dser3.txt`.
 
 ## Targets
 
-The tables below are those of release 3.2, the last release; the release
-runs of 4.0 will replace them with a table for each of the three levels. The
-first figures of `dser3` are in section Three-lane derivative, and the
-setup and hold of the two-lane 4.0 layouts in section Status.
-
-The figures below come from runs 47 (850 MHz) and 48 (1 GHz), the release
-3.2 runs on clean checkouts of commit f5ce9b5, on the patched layouts; the
-memory test select figures come from the layout tool on the release 3.1
-layouts (runs 43 and 42), whose mbist paths the patches do not touch.
-`runs/` holds each run's record. Setup is at SS (0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths,
-power and drop rest on the macros' typical views and are estimates.
+The figures below come from the release 4.0 runs on one clean checkout of
+commit 9fd019b: run 54 (850 MHz), run 55 (1 GHz) and run 56 (`dser3`), each
+`make signoff SIGNOFF_ARGS=--record`. The memory test select figures come
+from the layout tool on the same layouts, rebuilt on a second clean checkout
+of the same commit (run 57). `runs/` holds each run's record. Setup is at SS
+(0.63 V, 100 C) with 5% OCV, hold at FF. SRAM paths, power and drop rest on
+the macros' typical views and are estimates.
 
 ### 850 MHz grade (signed off)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 850 MHz at SS | +29.9 ps (+33.3 ps in release 3.1) | run 47, commit f5ce9b5 |
-| memory test select into the macros and their gates, mbist | two-cycle path | +1,312.8 ps setup, +86.6 ps hold (layout tool) | run 43, commit 1875822 |
-| scan shift, setup | 100 MHz | +1,403.2 ps | run 47, commit f5ce9b5 |
-| hold, every mode | at FF, 8 ps uncertainty | +7.5 ps | run 47, commit f5ce9b5 |
-| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 47, commit f5ce9b5 |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 47, commit f5ce9b5 |
-| port registers off the mean arrival | within 30 ps | 12.3 ps (own check), 13.0 ps (sign-off) | run 47, commit f5ce9b5 |
-| SLVT share | at most 35% of cells | 1.0% (753 of 71,715) | run 47, commit f5ce9b5 |
-| starting utilization | 53%, spares counted | 53.55% | run 47, commit f5ce9b5 |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 47, commit f5ce9b5 |
-| signal layers | M1 to M7 | M2 to M7, none above | run 47, commit f5ce9b5 |
-| static IR drop | 3% per rail | VDD 0.45%, VSS 0.60% | run 47, commit f5ce9b5 |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 47, commit f5ce9b5 |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist, through the macro clock gates | run 47, commit f5ce9b5 |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 47, commit f5ce9b5 |
-| string bytes per cycle | at least 32 | 32.0 | run 47, commit f5ce9b5 |
-| cells | planned 50,000, at most 100,000 | 62,764 synthesized (63,492 for the changed RTL), 71,715 placed | run 47, commit f5ce9b5 |
-| spare cells | plan: a spare of each kind within 20 um of every logic cell | 74 clusters, 1,184 cells, largest distance 16.5 um before the patch; 22 in use, reach beyond 20 um listed for four kinds (nand2 29.5 um) | run 47, commit f5ce9b5 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7; base layers unchanged, M2 to M7 and V1 to V6 redrawn | run 47, commit f5ce9b5 |
-| power, workload run at TT | at most 76.0 mW | 68.2 mW (51.5 mW SRAMs, estimate) | run 47, commit f5ce9b5 |
-| coverage | 90% lines and branches | 99.9%, 99.7% | run 47, commit f5ce9b5 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 47, commit f5ce9b5 |
-| metal-only change | base layers, pins, pin order and outline of release 3.1; no cell added, removed, resized or moved | 0 changes, 0 cells; 60 of at most 64 nets rerouted | run 47, commit f5ce9b5 |
-| enum kind bench | every run passes on the changed RTL and the patched netlist | 3 of 3 runs on each, 2.000 enum fields a cycle | run 47, commit f5ce9b5 |
-| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 47, commit f5ce9b5 |
+| core clock, setup, func and mbist | 850 MHz at SS | +51.6 ps (+33.3 ps in release 3.1, +29.9 ps in release 3.2) | run 54, commit 9fd019b |
+| memory test select into the macros and their gates, mbist | two-cycle path | +1,031.8 ps setup, +62.8 ps hold (layout tool) | run 57, commit 9fd019b |
+| scan shift, setup | 100 MHz | +1,492.6 ps | run 54, commit 9fd019b |
+| hold, every mode | at FF, 8 ps uncertainty | +10.6 ps | run 54, commit 9fd019b |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 54, commit 9fd019b |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack); worst port path +92.5 ps | run 54, commit 9fd019b |
+| port registers off the mean arrival | within 30 ps | 13.1 ps (own check), 13.3 ps (sign-off) | run 54, commit 9fd019b |
+| SLVT share | at most 35% of cells | 1.0% (750 of 72,533) | run 54, commit 9fd019b |
+| starting utilization | 53%, spares counted | 53.71% | run 54, commit 9fd019b |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2, frozen | run 54, commit 9fd019b |
+| signal layers | M1 to M7 | M2 to M7, none above | run 54, commit 9fd019b |
+| static IR drop | 3% per rail | VDD 0.41%, VSS 0.60% | run 54, commit 9fd019b |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 54, commit 9fd019b |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist, through the macro clock gates | run 54, commit 9fd019b |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 54, commit 9fd019b |
+| string bytes per cycle | at least 32 | 32.0 | run 54, commit 9fd019b |
+| cells | planned 50,000, at most 100,000 | 63,757 synthesized, 72,533 placed | run 54, commit 9fd019b |
+| spare cells | plan: a spare of each kind within 20 um of every logic cell | 74 clusters, 1,184 cells, largest distance 16.2 um | run 54, commit 9fd019b |
+| metal-only trial round | sign-off of the round on the released layout | SIGNOFF PASS dser_eco: 30 passed; 12 of 12 own checks; 0 cells changed, 4 nets touched, M2, M3, V1 and V2 redrawn | run 57, commit 9fd019b |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 54, commit 9fd019b |
+| power, workload run at TT | at most 76.0 mW | 68.25 mW (51.46 mW SRAMs, estimate) | run 54, commit 9fd019b |
+| locked bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 54, commit 9fd019b |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 54, commit 9fd019b |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 54, commit 9fd019b |
+| enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 54, commit 9fd019b |
+| assertion run | every check holds | 16 of 16 runs of 4 benches, 44 select changes | run 54, commit 9fd019b |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 54, commit 9fd019b |
 
 ### 1 GHz grade (signed off)
 
 | target | specification | measured | source |
 |---|---|---|---|
-| core clock, setup, func and mbist | 1 GHz at SS | +11.1 ps (+27.1 ps in release 3.1) | run 48, commit f5ce9b5 |
-| memory test select into the macros and their gates, mbist | two-cycle path | +849.6 ps setup, +64.3 ps hold (layout tool) | run 42, commit 1875822 |
-| scan shift, setup | 100 MHz | +1,543.3 ps | run 48, commit f5ce9b5 |
-| hold, every mode | at FF, 8 ps uncertainty | +10.9 ps | run 48, commit f5ce9b5 |
-| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 48, commit f5ce9b5 |
-| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack) | run 48, commit f5ce9b5 |
-| port registers off the mean arrival | within 30 ps | 14.2 ps (own check), 13.1 ps (sign-off) | run 48, commit f5ce9b5 |
-| SLVT share | at most 35% of cells | 4.5% (3,333 of 73,477) | run 48, commit f5ce9b5 |
-| starting utilization | 53%, spares counted | 53.81% | run 48, commit f5ce9b5 |
-| outline | at most 47,478 um2, never grows | 47,477.6 um2 | run 48, commit f5ce9b5 |
-| signal layers | M1 to M7 | M2 to M7, none above | run 48, commit f5ce9b5 |
-| static IR drop | 3% per rail | VDD 0.50%, VSS 0.60% | run 48, commit f5ce9b5 |
-| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 48, commit f5ce9b5 |
-| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist, through the macro clock gates | run 48, commit f5ce9b5 |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 48, commit f5ce9b5 |
-| string bytes per cycle | at least 32 | 32.0 | run 48, commit f5ce9b5 |
-| cells | planned 50,000, at most 100,000 | 63,650 synthesized (62,963 for the changed RTL), 73,477 placed | run 48, commit f5ce9b5 |
-| spare cells | plan: a spare of each kind within 20 um of every logic cell | 74 clusters, 1,184 cells, largest distance 16.5 um before the patch; 21 in use, reach beyond 20 um listed for four kinds (nand2 27.8 um) | run 48, commit f5ce9b5 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 7 of 7; base layers unchanged, M2 to M7 and V1 to V6 redrawn | run 48, commit f5ce9b5 |
-| power, workload run at TT | at most 83.0 mW | 72.3 mW (51.9 mW SRAMs, estimate) | run 48, commit f5ce9b5 |
-| locked bench | every run passes | 10 of 10 runs pass | run 48, commit f5ce9b5 |
-| gate-level runs | every run from every start | 20 of 20 pass | run 48, commit f5ce9b5 |
-| coverage | 90% lines and branches | 99.9%, 99.7% | run 48, commit f5ce9b5 |
-| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 48, commit f5ce9b5 |
-| metal-only change | base layers, pins, pin order and outline of release 3.1; no cell added, removed, resized or moved | 0 changes, 0 cells; 58 of at most 63 nets rerouted | run 48, commit f5ce9b5 |
-| enum kind bench | every run passes on the changed RTL and the patched netlist | 3 of 3 runs on each, 2.000 enum fields a cycle | run 48, commit f5ce9b5 |
-| assertion run | every check holds | 10 of 10 runs, 40 select changes | run 48, commit f5ce9b5 |
-| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 48, commit f5ce9b5 |
+| core clock, setup, func and mbist | 1 GHz at SS | +36.9 ps (+27.1 ps in release 3.1, +11.1 ps in release 3.2) | run 55, commit 9fd019b |
+| memory test select into the macros and their gates, mbist | two-cycle path | +878.2 ps setup, +39.5 ps hold (layout tool) | run 57, commit 9fd019b |
+| scan shift, setup | 100 MHz | +1,453.3 ps | run 55, commit 9fd019b |
+| hold, every mode | at FF, 8 ps uncertainty | +11.3 ps | run 55, commit 9fd019b |
+| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 55, commit 9fd019b |
+| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack); worst port path +59.2 ps | run 55, commit 9fd019b |
+| port registers off the mean arrival | within 30 ps | 15.8 ps (own check), 16.4 ps (sign-off) | run 55, commit 9fd019b |
+| SLVT share | at most 35% of cells | 5.2% (3,826 of 73,369) | run 55, commit 9fd019b |
+| starting utilization | 53%, spares counted | 53.65% | run 55, commit 9fd019b |
+| outline | at most 47,478 um2, never grows | 47,477.6 um2, frozen | run 55, commit 9fd019b |
+| signal layers | M1 to M7 | M2 to M7, none above | run 55, commit 9fd019b |
+| static IR drop | 3% per rail | VDD 0.64%, VSS 0.60% | run 55, commit 9fd019b |
+| scan chains | 32, within 10 flops, one leg each | 32 of 377 to 378, each in one leg | run 55, commit 9fd019b |
+| memory test | all macros within 8,000 cycles | 2,563 cycles; 17 of 17 runs on the routed netlist, through the macro clock gates | run 55, commit 9fd019b |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 55, commit 9fd019b |
+| string bytes per cycle | at least 32 | 32.0 | run 55, commit 9fd019b |
+| cells | planned 50,000, at most 100,000 | 62,968 synthesized, 73,369 placed | run 55, commit 9fd019b |
+| spare cells | plan: a spare of each kind within 20 um of every logic cell | 74 clusters, 1,184 cells, largest distance 16.5 um | run 55, commit 9fd019b |
+| metal-only trial round | sign-off of the round on the released layout | SIGNOFF PASS dser_1ghz_eco: 29 passed; 12 of 12 own checks (same layout digest) | run 53, commit e7c0fd4 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 55, commit 9fd019b |
+| power, workload run at TT | at most 83.0 mW | 71.69 mW (51.90 mW SRAMs, estimate) | run 55, commit 9fd019b |
+| locked bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 55, commit 9fd019b |
+| coverage | 90% lines and branches | 99.9%, 99.7% | run 55, commit 9fd019b |
+| mutants | 26 of 30, 14 of 20 | 28 of 30, 19 of 20 | run 55, commit 9fd019b |
+| enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 55, commit 9fd019b |
+| assertion run | every check holds | 16 of 16 runs of 4 benches, 44 select changes | run 55, commit 9fd019b |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 55, commit 9fd019b |
+
+### Three-lane derivative `dser3` (signed off)
+
+| target | specification | measured | source |
+|---|---|---|---|
+| core clock, setup, func and mbist | 850 MHz at SS | +72.4 ps, type table read into `u_decoder.alloc_pointer[11]` (estimate) | run 56, commit 9fd019b |
+| memory test select into the macros and their gates, mbist | two-cycle path | +1,059.3 ps setup, +46.2 ps hold (layout tool) | run 57, commit 9fd019b |
+| scan shift, setup | 100 MHz | +1,540.0 ps | run 56, commit 9fd019b |
+| hold, every mode | at FF, 8 ps uncertainty | +6.8 ps | run 56, commit 9fd019b |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 56, commit 9fd019b |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack); worst port path +113.7 ps | run 56, commit 9fd019b |
+| port registers off the mean arrival | within 30 ps | 20.6 ps (own check), 19.3 ps (sign-off) | run 56, commit 9fd019b |
+| SLVT share | at most 35% of cells | 2.4% (2,207 of 92,164) | run 56, commit 9fd019b |
+| starting utilization | 53%, spares counted | 53.50% | run 56, commit 9fd019b |
+| outline | an L with a 1.6:1 box and the scheduler's corner (40% of the width, 45% of the height), set at the RTL freeze, never grown; goal on the box at most 56,178.1 um2 | L in a 299.808 x 187.380 um box (1.600:1), notch 119.934 x 84.240 um (40.0%, 45.0%), box 56,178.0 um2, L 46,074.8 um2; 36 of 36 floorplan figures | run 56, commit 9fd019b |
+| signal layers | M1 to M7 | M2 to M7, none above | run 56, commit 9fd019b |
+| static IR drop | 3% per rail | VDD 1.51%, VSS 1.59% | run 56, commit 9fd019b |
+| scan chains | 32, within 10 flops, one leg each | 32 of 449 to 450, each in one leg | run 56, commit 9fd019b |
+| memory test | all 18 macros within 8,000 cycles | 2,563 cycles; 19 of 19 runs on the routed netlist (a fault in each of the 18 macros), through the macro clock gates | run 56, commit 9fd019b |
+| field rate per lane | at least 0.969 (three fields a cycle) | 0.970 (2.909 fields a cycle) | run 56, commit 9fd019b |
+| decode lanes reported | 3 | 3 | run 56, commit 9fd019b |
+| string bytes per cycle | at least 32 | 32.0 | run 56, commit 9fd019b |
+| cells | planned 72,000, at most 144,000 | 79,834 synthesized (79,852 at the freeze, run 60), 92,164 placed | run 56, commit 9fd019b |
+| spare cells | plan: a spare of each kind within 20 um of every logic cell | 90 clusters, 1,440 cells, largest distance 17.0 um | run 56, commit 9fd019b |
+| pin edges and order | the ports of the two-lane levels on the same edges, in the same order | 825 pins, equal to `doc/pin_order_dser3.txt` | run 57, commit 9fd019b |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 56, commit 9fd019b |
+| power, workload run at TT | no target | 77.39 mW (57.81 mW SRAMs, estimate) | run 56, commit 9fd019b |
+| locked bench copy, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 56, commit 9fd019b |
+| coverage | 90% lines and branches | 100.0%, 99.9% | run 56, commit 9fd019b |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 19 of 20; under the release bars 29 of 30, 18 of 20 (section Open items) | run 56, commit 9fd019b |
+| enum kind bench | every run passes, kind cases in every lane | 3 of 3 runs on the routed netlist, kind cases in all 3 lanes, 2.909 enum fields a cycle | run 56, commit 9fd019b |
+| assertion run | every check holds | 16 of 16 runs of 4 benches, 48 select changes | run 56, commit 9fd019b |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 56, commit 9fd019b |
 
 ## Build and test
 
@@ -458,8 +553,8 @@ checks of each, the four-state simulation of both netlists, the scan shift
 simulation and its fault cases and the memory test on the 850 MHz placed
 netlist, the bad case of every check of the project's own, and the synthesis
 and early sign-off of the 1 GHz grade on its netlist. It closes with a line
-`N passed, M failed`; on a clean clone of commit fa83107 it gave `49
-passed, 0 failed` in 19 minutes. CI leaves to `make signoff` the routed layouts, the
+`N passed, M failed`; on a clean clone of commit 171e1fb it gave `49
+passed, 0 failed` in 25 minutes, beside a sign-off run. CI leaves to `make signoff` the routed layouts, the
 sign-off command's layout, timing, power, drop, DRC, LVS and gate-level
 checks, the scan and memory test runs on routed netlists, coverage and
 mutants of `dser3`, and the metal-only round.
@@ -476,8 +571,9 @@ share, the clock arrival at the port registers, the spare check and the enum
 kind bench. Every check runs whatever the command's verdict, prints one line
 with its figure and the specification's bar, and keeps its log in
 `build/final_checks*/`. The target ends with one summary line and passes only
-with SIGNOFF PASS and every check passing. It runs outside CI, and took about
-35 minutes a level in earlier runs. `make eco-signoff` runs the same chain on
+with SIGNOFF PASS and every check passing. It runs outside CI, and took 30
+minutes at 850 MHz, 31 at 1 GHz and 43 for `dser3` in the release runs 54 to
+56, with up to 12.3 GB in one process. `make eco-signoff` runs the same chain on
 the metal-only round of a two-lane grade (12 own checks, with the scan order
 traced through the patched netlist and the round's bad cases). Two whole
 sign-offs side by side took 41.8 GB of the machine's memory (run 31), so run
