@@ -122,3 +122,13 @@ min    = 32.0
 [[goal]]
 figure = "bench_mbist_cycles"
 max    = 8000
+
+# ------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------
+# Bounding box of the L set at RTL freeze (299.808 x 187.380 um at 53%
+# starting utilization). The outline never grows.
+
+[[goal]]
+figure = "die_area_um2"
+max    = 56178.1

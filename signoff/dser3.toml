@@ -57,15 +57,10 @@ gds   = "build/flow3/dser.gds"
 # Power and area
 # ------------------------------------------------------------------------------
 # The level has no power target of its own, so its power is recorded without
-# a bound. The outline is the 299.808 x 187.380 um box set from 53% starting
-# utilization, 56,178.0 um2, and never grows.
+# a bound. The outline's bound is a goal of the level's limits.
 
 [[goal]]
 figure = "power_mw"
-
-[[goal]]
-figure = "die_area_um2"
-max    = 56178.1
 
 # ------------------------------------------------------------------------------
 # Faults
