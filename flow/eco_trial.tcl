@@ -2,7 +2,7 @@
 # eco_trial.tcl  Trial patch of a spare inverter pair
 # ------------------------------------------------------------------------------
 # TRIAL_DB names the final database, TRIAL_SPEF its parasitics, TRIAL_PATCH the
-# patch to write and TRIAL_GRADE the grade's name for its comments.
+# patch to write and TRIAL_LEVEL the level's name for its comments.
 
 source flow/setup.tcl
 
@@ -142,7 +142,7 @@ puts $handle "# $ruler"
 puts $handle "# $name  Spare inverter pair in series on one net"
 puts $handle "# $ruler"
 puts $handle "# Written by flow/eco_trial.tcl (make eco-trial) from the final layout of"
-puts $handle "# the $::env(TRIAL_GRADE) grade. The pair leaves the function as it is. Net $net_name"
+puts $handle "# the $::env(TRIAL_LEVEL). The pair leaves the function as it is. Net $net_name"
 puts $handle "# runs from $driver_pin to $load_name/$load_term beside cluster $cluster"
 puts $handle [format "# (func: setup %+.1f ps at SS, hold %+.1f ps at FF)." $setup $hold]
 puts $handle ""

@@ -55,10 +55,10 @@ ECO_RULER := $(shell printf '%078d' 0 | tr 0 -)
 eco-trial: $(BUILD)/11_final.odb flow/eco_trial.tcl
 	@mkdir -p $(BUILD_ECO)
 	TRIAL_DB=$(BUILD)/11_final.odb TRIAL_SPEF=$(BUILD)/11_final.spef TRIAL_PATCH=eco/trial_$(ECO_STEM).patch \
-		TRIAL_GRADE="$(GRADE_NAME)" FLOW_THREADS=$(THREADS) $(call pnr_run,flow/eco_trial.tcl) > $(BUILD_ECO)/trial.log 2>&1 \
+		TRIAL_LEVEL="$(LEVEL_TITLE)" FLOW_THREADS=$(THREADS) $(call pnr_run,flow/eco_trial.tcl) > $(BUILD_ECO)/trial.log 2>&1 \
 		|| (tail -20 $(BUILD_ECO)/trial.log; exit 1)
 	@grep '^eco_trial:' $(BUILD_ECO)/trial.log
-	@{ echo "# $(ECO_RULER)"; echo "# $(notdir $(ECO_BASE))  Final DEF that the $(GRADE_NAME) patches are written for"; \
+	@{ echo "# $(ECO_RULER)"; echo "# $(notdir $(ECO_BASE))  Final DEF that the $(LEVEL_TITLE) patches are written for"; \
 		echo "# $(ECO_RULER)"; echo "# Written by make eco-trial"; sha256sum $(BUILD)/11_final.def; } > $(ECO_BASE)
 	@echo "eco-trial: $(ECO_BASE) records $$(grep -v '^#' $(ECO_BASE))"
 

@@ -5,6 +5,7 @@
 ECO_VIEWS     := build/views_eco$(GRADE_SUFFIX)
 ECO_MASKS_BAD := $(BUILD_ECO)/masks_bad
 GRADE_NAME    := $(subst mhz, MHz,$(subst ghz, GHz,$(GRADE)))
+LEVEL_TITLE   := $(if $(filter dser3,$(LEVEL)),three-lane level,$(GRADE_NAME) grade)
 
 # The layer comparison and its bad copy need Python with the klayout module.
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -65,7 +66,7 @@ eco-masks-bad: $(BUILD)/dser.gds $(BUILD_ECO)/eco.gds layout-python
 # picture is named after the patch, without its grade or level.
 
 ECO_PICTURE       := doc/eco_$(patsubst %_$(ECO_STEM),%,$(basename $(notdir $(ECO_PATCH))))$(GRADE_SUFFIX).png
-ECO_PICTURE_TITLE := Metal-only round, $(GRADE_NAME), $(ECO_PATCH)
+ECO_PICTURE_TITLE := Metal-only round, $(if $(filter dser3,$(LEVEL)),three lanes $(GRADE_NAME),$(GRADE_NAME)), $(ECO_PATCH)
 
 $(BUILD_ECO)/eco.png: $(BUILD_ECO)/eco.odb flow/eco_picture.py $(ECO_PATCH)
 	$(call drawing_run,flow/eco_picture.py,$(BUILD_ECO)/eco.def,$@,$(GDS_LEFS),$(ECO_PATCH),$(ECO_PICTURE_TITLE)) \
