@@ -11,7 +11,7 @@ LEVEL_TITLE   := $(if $(filter dser3,$(LEVEL)),three-lane level,$(GRADE_NAME) gr
 LAYOUT_PYTHON ?= $(PYTHON_EXE)
 KIT_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_TechLib.layermap
 
-.PHONY: eco-views eco-masks eco-masks-bad eco-picture layout-python
+.PHONY: eco-views eco-readback eco-masks eco-masks-bad eco-picture layout-python
 
 # ------------------------------------------------------------------------------
 # Hand-off views
@@ -19,9 +19,14 @@ KIT_LAYER_MAP ?= $(or $(PDK_ROOT),/opt/pdk)/asap7/cdslib/asap7_TechLib_10/asap7_
 # The views section of the Makefile runs again on the round's database, DEF
 # and GDS, so the patched views are written exactly as the released ones.
 
+ECO_VIEWS_VARS = VIEWS=$(ECO_VIEWS) VIEWS_DB=$(BUILD_ECO)/eco.odb VIEWS_DEF=$(BUILD_ECO)/eco.def VIEWS_GDS=$(BUILD_ECO)/eco.gds
+
 eco-views: $(BUILD_ECO)/eco.gds
-	$(MAKE) --no-print-directory views VIEWS=$(ECO_VIEWS) VIEWS_DB=$(BUILD_ECO)/eco.odb \
-		VIEWS_DEF=$(BUILD_ECO)/eco.def VIEWS_GDS=$(BUILD_ECO)/eco.gds
+	$(MAKE) --no-print-directory views $(ECO_VIEWS_VARS)
+
+# The patched timing models are read back as the released ones are.
+eco-readback: $(BUILD_ECO)/eco.gds
+	$(MAKE) --no-print-directory liberty-readback $(ECO_VIEWS_VARS)
 
 # ------------------------------------------------------------------------------
 # Mask layers
