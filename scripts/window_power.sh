@@ -3,33 +3,56 @@
 # window_power.sh  Power of the routed block in the sustained-rate window
 # ------------------------------------------------------------------------------
 # Usage: scripts/window_power.sh [FLOW_DIR [OUT_DIR]]
+# DSER_GRADE and DSER_LANES select the level, as the Makefile exports them.
 
 set -uo pipefail
 
+# ------------------------------------------------------------------------------
+# Level
+# ------------------------------------------------------------------------------
+# The three-lane level has its own bench copy, limits and window row, and two
+# more descriptor macros.
+
 grade=${DSER_GRADE:-850mhz}
-suffix=$([[ $grade == 850mhz ]] || echo "_$grade")
+lanes=${DSER_LANES:-2}
+case $lanes in
+    2) level=dser$([[ $grade == 850mhz ]] || echo "_$grade")
+       bench_top=dser_tb;  bench_file=tb/dser_tb.sv;  window_row=$grade ;;
+    3) level=dser3
+       bench_top=dser3_tb; bench_file=tb/dser3_tb.sv; window_row=dser3 ;;
+    *) echo "window power: lane count $lanes is not 2 or 3: FAIL"; exit 1 ;;
+esac
+if (( lanes == 3 )) && [[ $grade != 850mhz ]]; then
+    echo "window power: no three-lane level at $grade: FAIL"
+    exit 1
+fi
+macros=$(( 12 + 2 * lanes ))
+
+suffix=${level#dser}
 flow_dir=${1:-build/flow$suffix}
 out_dir=${2:-build/power$suffix/window}
-limits=signoff/dser$suffix.limits.toml
+limits=signoff/$level.limits.toml
+config=signoff/$level.toml
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 mkdir -p "$out_dir"
 
 fail() {
-    echo "window power, $grade: $1: FAIL"
+    echo "window power, $level: $1: FAIL"
     exit 1
 }
 
-for file in "$flow_dir/11_final.v" "$flow_dir/11_final.odb" "$flow_dir/11_final.spef" "$limits"; do
+for file in "$flow_dir/11_final.v" "$flow_dir/11_final.odb" "$flow_dir/11_final.spef" "$limits" "$config" \
+    "$bench_file"; do
     [[ -f $file ]] || fail "no file $file"
 done
 
 # ------------------------------------------------------------------------------
-# Window and period of the grade
+# Window and period of the level
 # ------------------------------------------------------------------------------
 
-read -r from_ns to_ns < <(awk -v grade="$grade" '$1 == grade { print $2, $3 }' scripts/power_window.txt)
+read -r from_ns to_ns < <(awk -v row="$window_row" '$1 == row { print $2, $3 }' scripts/power_window.txt)
 if [[ ! ${from_ns:-} =~ ^[0-9.]+$ || ! ${to_ns:-} =~ ^[0-9.]+$ ]]; then
-    fail "no window in scripts/power_window.txt"
+    fail "no window $window_row in scripts/power_window.txt"
 fi
 period_ps=$(sed -n -E 's/^set +core_period +([0-9.]+).*/\1/p' "constraints/grade_$grade.sdc" 2>/dev/null || true)
 [[ -n $period_ps ]] || fail "no core period in constraints/grade_$grade.sdc"
@@ -39,17 +62,25 @@ period_ns=$(awk "BEGIN { print $period_ps / 1000 }")
 # Workload on the routed netlist, with the window dumped
 # ------------------------------------------------------------------------------
 
-run=$(python3 -c 'import json; print(next(r for r in json.load(open("design.json"))["bench"]["plusargs"] if r.split()[0] == "+test=workload"))') \
-    || fail "no workload run in design.json"
+# The plusargs are those of the design file that the level's sign-off reads.
+design=$(python3 -c 'import sys, tomllib; print(tomllib.load(open(sys.argv[1], "rb"))["design"])' "$config") \
+    || fail "no design file in $config"
+run=$(python3 -c 'import json, sys
+print(next(r for r in json.load(open(sys.argv[1]))["bench"]["plusargs"] if r.split()[0] == "+test=workload"))' "$design") \
+    || fail "no workload run in $design"
 python3 scripts/cell_models.py --out "$out_dir/cells.v" "$flow_dir/11_final.v" > /dev/null || fail "no cell models"
-printf '%s\n' "$out_dir/cells.v" "$flow_dir/11_final.v" macros/*.sv +incdir+tb tb/dser_tb.sv tb/window_dump.sv \
+
+# The dump module binds to the specification's bench top by name, so the
+# level's bench gets a copy that names its own.
+sed "s/\bdser_tb\b/$bench_top/g" tb/window_dump.sv > "$out_dir/window_dump.sv"
+printf '%s\n' "$out_dir/cells.v" "$flow_dir/11_final.v" macros/*.sv +incdir+tb "$bench_file" "$out_dir/window_dump.sv" \
     > "$out_dir/files.f"
 
 vcd=$out_dir/window.vcd
 rm -f "$vcd"
 start=$SECONDS
 # shellcheck disable=SC2086
-tools/fourstate_cached.sh "$out_dir/cache" "$out_dir/files.f" dser_tb 1 $run "+period_ns=$period_ns" \
+tools/fourstate_cached.sh "$out_dir/cache" "$out_dir/files.f" "$bench_top" 1 $run "+period_ns=$period_ns" \
     "+dump_file=$vcd" "+dump_from_ns=$from_ns" "+dump_to_ns=$to_ns" > "$out_dir/simulation.log" 2>&1
 status=$?
 echo "workload on $flow_dir/11_final.v at $period_ns ns: $((SECONDS - start)) s, log $out_dir/simulation.log"
@@ -75,7 +106,7 @@ end=$(awk "BEGIN { printf \"%d\", $to_ns * 1000 / $step_ps }")
 rm -f "$out_dir"/*.json
 start=$SECONDS
 POWER_DB=$flow_dir/11_final.odb POWER_SPEF=$flow_dir/11_final.spef POWER_VCD=$vcd POWER_BEGIN=$begin \
-    POWER_END=$end POWER_PERIOD_NS=$period_ns POWER_OUT=$out_dir FLOW_THREADS=${THREADS:-4} \
+    POWER_END=$end POWER_PERIOD_NS=$period_ns POWER_SCOPE=$bench_top/dut POWER_OUT=$out_dir FLOW_THREADS=${THREADS:-4} \
     tools/layout_script.sh scripts/window_power.tcl > "$out_dir/power.log" 2>&1
 status=$?
 echo "power of $flow_dir/11_final.odb: $((SECONDS - start)) s, log $out_dir/power.log"
@@ -87,15 +118,15 @@ echo "power of $flow_dir/11_final.odb: $((SECONDS - start)) s, log $out_dir/powe
 # Sign-off adds a fixed figure per macro from the limits to the Liberty power,
 # and so does this table.
 
-python3 - "$out_dir" "$out_dir/power.log" "$limits" "$from_ns" "$to_ns" "$period_ns" "$grade" <<'EOF'
+python3 - "$out_dir" "$out_dir/power.log" "$limits" "$from_ns" "$to_ns" "$period_ns" "$level" "$macros" <<'EOF'
 import json, re, sys, tomllib
 
-out_dir, log_path, limits_path, from_ns, to_ns, period_ns, grade = sys.argv[1:]
-from_ns, to_ns, period_ns = float(from_ns), float(to_ns), float(period_ns)
+out_dir, log_path, limits_path, from_ns, to_ns, period_ns, level, expected = sys.argv[1:]
+from_ns, to_ns, period_ns, expected = float(from_ns), float(to_ns), float(period_ns), int(expected)
 
 
 def fail(text):
-    print(f"window power, {grade}: {text}: FAIL")
+    print(f"window power, {level}: {text}: FAIL")
     sys.exit(1)
 
 
@@ -125,14 +156,14 @@ masters = {name: int(count) for name, count in re.findall(r"^macro master (\S+) 
 activity = dict((port, (float(density), float(duty), origin))
                 for port, density, duty, origin in re.findall(r"^activity (\S+) (\S+) (\S+) (\S+)$", log, re.M))
 annotated = re.search(r"^unannotated\s+(\d+)$", log, re.M)
-if sum(masters.values()) != 16:
-    fail(f"{sum(masters.values())} macros in the database, 16 expected")
+if sum(masters.values()) != expected:
+    fail(f"{sum(masters.values())} macros in the database, {expected} expected")
 if any(name not in macro_mw for name in masters):
     fail(f"no power.macro_mw in {limits_path} for every macro")
 if not annotated or int(annotated.group(1)) != 0:
     fail("pins without activity from the dump")
 
-# The dump must hold the window: the clock at the grade's rate, and the
+# The dump must hold the window: the clock at the level's rate, and the
 # ingress valid high throughout.
 cycles = (to_ns - from_ns) / period_ns
 clock = activity.get("clk")
@@ -152,7 +183,7 @@ total = group["Total"][3] + fixed
 macros = group["Macro"][3] + fixed
 
 print()
-print(f"Window power at TT, {from_ns:.0f} to {to_ns:.0f} ns, {cycles:.0f} clk cycles at {period_ns} ns ({grade})")
+print(f"Window power at TT, {from_ns:.0f} to {to_ns:.0f} ns, {cycles:.0f} clk cycles at {period_ns} ns ({level})")
 print(f"{'class':<26}{'internal':>10}{'switching':>10}{'leakage':>10}{'total mW':>10}")
 rows = [("macros, Liberty", group["Macro"]), ("clock tree buffers", buffers), ("clock gates", gates),
         ("flops", flops), ("other logic", logic), ("sum of Liberty power", group["Total"])]
@@ -182,6 +213,6 @@ for unit in sorted(units, key=lambda unit: -idle_units.get(unit, (0, 0.0))[1]):
 print(f"{'sum':<26}{sum(units.values()):>10}{len(idle):>10}{sum(e['total'] for e in idle) * 1e3:>10.3f}")
 
 print()
-print(f"window power, {grade}: {total:.1f} mW over {cycles:.0f} cycles, macros {100 * macros / total:.1f}%, "
+print(f"window power, {level}: {total:.1f} mW over {cycles:.0f} cycles, macros {100 * macros / total:.1f}%, "
       f"fixed macro figure of {fixed:.1f} mW included: pass")
 EOF

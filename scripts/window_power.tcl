@@ -26,7 +26,7 @@ read_spef $::env(POWER_SPEF)
 # ------------------------------------------------------------------------------
 # Only the block's own nets are in the dump, so each pin takes its net's signal.
 
-read_vcd -scope dser_tb/dut -nets -begin_time $::env(POWER_BEGIN) -end_time $::env(POWER_END) $::env(POWER_VCD)
+read_vcd -scope $::env(POWER_SCOPE) -nets -begin_time $::env(POWER_BEGIN) -end_time $::env(POWER_END) $::env(POWER_VCD)
 report_activity_annotation
 foreach port {clk in_valid} {
     puts "activity $port [get_property [get_ports $port] activity]"
