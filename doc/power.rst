@@ -409,3 +409,40 @@ gates both grades are under their targets by 7.6 and 11.3 mW, and the two
 classes would add logic to the enable and data paths of every unit for at
 most 1.0 and 5.1 mW in the window. They stay open as the next steps if a
 lower figure is asked for.
+
+6 Window power of release 4.0
+=============================
+
+The sustained-rate window was measured again on the release 4.0 layouts,
+rebuilt with the final DEF digests of runs 54 to 56 (run 64, commit 37a20cb).
+The three-lane level runs its own bench copy with its 18 macros, so its fixed
+macro figure is 52.0 mW. Its stream ends 2,458 cycles after the first ingress
+beat, sooner than the two-lane stream, and so its window keeps the start of
+section 4 and ends at cycle 2,427, 31 cycles ahead of the last beat as the
+two-lane windows do. It spans 2,077 cycles against 2,550.
+
+=============================== ========== ========== ==========
+Class (mW)                      850 MHz    1 GHz      three lanes
+                                run 64     run 64     run 64
+=============================== ========== ========== ==========
+macros, Liberty                 20.43      23.64      24.13
+clock-tree buffers              4.76       5.63       5.79
+clock gates                     0.19       0.23       0.22
+flops                           12.65      14.90      15.57
+other logic                     8.09       9.77       11.88
+Liberty power                   46.11      54.17      57.59
+fixed macro figure              46.00      46.00      52.00
+**total**                       **92.11**  **100.17** **109.59**
+internal                        32.68      38.67      39.99
+switching                       11.35      13.37      15.24
+leakage                         2.08       2.12       2.36
+macro share                     72.1%      69.5%      69.5%
+energy per cycle                108.3 pJ   100.2 pJ   128.9 pJ
+=============================== ========== ========== ==========
+
+The two-lane totals are within 0.4 mW of the release 3.0 layouts (92.17 and
+99.85 mW, run 34). The three-lane level draws 17.5 mW more than the 850 MHz
+grade in the window. The fixed figure of its two added macros makes 6.0 mW of
+that, and the macros' Liberty power 3.7 mW (0.26 mW of it leakage). The rest
+is in the logic, flops and clock tree, which are about a quarter larger. Its
+window has no target.
