@@ -528,14 +528,16 @@ dont_touch again, so that later repairs leave them as they are.
 10.3 Making and signing off a change
 ------------------------------------
 
-A change is made on the final layout of one two-lane grade in the steps
-below (``LEVEL=dser_1ghz`` for the 1 GHz grade).
+A change is made on the final layout of one level in the steps below
+(``LEVEL=dser_1ghz`` for the 1 GHz grade, ``LEVEL=dser3`` for the three-lane
+level).
 
 1. Build the final layout with ``make final``. Its DEF must have the digest
-   recorded in ``eco/base_850mhz.sha256`` (``eco/base_1ghz.sha256``), which is
-   that of release 4.0: ``093dc41b...`` at 850 MHz and ``e8868e4b...`` at
-   1 GHz. The digests were recorded from the layouts of run 52, and runs 54
-   and 55 rebuilt them exactly. The round checks the digest and stops on any
+   recorded in ``eco/base_850mhz.sha256`` (``eco/base_1ghz.sha256``,
+   ``eco/base_dser3.sha256``), which is that of release 4.0: ``093dc41b...``
+   at 850 MHz, ``e8868e4b...`` at 1 GHz and ``98efea84...`` for ``dser3``.
+   The two-lane digests were recorded from the layouts of run 52 and the
+   three-lane one from run 64, and runs 54 to 56 rebuilt them exactly. The round checks the digest and stops on any
    other layout, because a patch names cells and nets of one layout only.
 2. Choose spares from a cluster next to the logic to change. ``make
    eco-margin ECO_NET=NET`` reports setup and hold through a net at SS and FF
@@ -547,10 +549,11 @@ below (``LEVEL=dser_1ghz`` for the 1 GHz grade).
    the die's edge, which every routed stage of the block shows. It prints
    the touched nets, the spares taken into use and the slack through each
    patched net, and writes ``eco.odb``, ``eco.def``, ``eco.v`` and
-   ``eco.gds`` to ``build/eco/`` (``build/eco_1ghz/``).
+   ``eco.gds`` to ``build/eco/`` (``build/eco_1ghz/``, ``build/eco3/``).
 4. Run ``make eco-signoff``. It builds the outputs of steps 1 and 3 where
    they are missing or out of date, runs the sign-off command on
-   ``signoff/dser_eco.toml`` (``signoff/dser_1ghz_eco.toml``) and then the project's own checks on the
+   ``signoff/dser_eco.toml`` (``signoff/dser_1ghz_eco.toml``,
+   ``signoff/dser3_eco.toml``) and then the project's own checks on the
    patched netlist and layout. These configurations have the limits, modes
    and goals of the grade's release and a frozen table that compares the
    round's DEF with the final DEF. The base layers (every cell and its place,
@@ -567,8 +570,9 @@ below (``LEVEL=dser_1ghz`` for the 1 GHz grade).
    round.
 5. Build the hand-off views of the patched layout with ``make eco-views``
    (GDS, LEF, Liberty at SS and FF, netlist, SPEF and SDC by mode in
-   ``build/views_eco/``), list the mask layers that the round changed with
-   ``make eco-masks``, and draw the spares used and the rerouted nets with
+   ``build/views_eco/``), read the patched timing models back with ``make
+   eco-readback``, list the mask layers that the round changed with ``make
+   eco-masks``, and draw the spares used and the rerouted nets with
    ``make eco-picture``.
 
 ``make signoff`` signs off the level's own final layout without a round.
@@ -578,10 +582,6 @@ function. A patch that changes the function needs its RTL change and a
 netlist synthesized from it as that reference, as release 3.2 had
 (section 11). ``make eco-rtl`` and ``make eco-synth``, which made them, stay
 in that release's commit.
-
-``dser3`` carries spare clusters of the same kind, but no base digest, trial
-patch or ECO configuration of it is kept, so a metal-only change of
-``dser3`` needs these first.
 
 10.4 Trial
 ----------

@@ -175,21 +175,24 @@ The build needs the `signoff` command, OpenROAD, KLayout, Verilator, Python 3
 and the tools that [Tools](tools/README.rst) lists with their versions and
 steps. The ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
-The test command is `make test`, which CI runs through `.ci/run`. It runs the
-sign-off command's lock, design, bench, coverage and mutant checks at 850 MHz
-and its lock, design and bench checks of `dser3`, and at both lane counts the
-RTL four-state simulation, the assertion run and the enum kind, window and
-memory test benches. The 850 MHz level and `dser3` go through placement, with
-equivalence, early sign-off, floorplan, spare and pin order checks and
-four-state simulation of each placed netlist, and the 850 MHz placed netlist
-gets the scan shift with its fault cases and the memory test. The bench copy
-check, case set regeneration, reading of the ECO configurations, the bad case
-of every own check, and synthesis and early sign-off at 1 GHz complete it. On
-a clean clone of commit 171e1fb it gave `49 passed, 0 failed` in 25 minutes,
-beside a sign-off run.
-Routed layouts, the command's layout, timing, power, drop, DRC, LVS and
-gate-level checks, routed scan and memory test runs, coverage and mutants of
-`dser3` and the metal-only round are left to `make signoff`.
+The test command is `make test`, which CI runs through `.ci/run`. Its steps
+run in five lanes side by side, and each step's log is kept in `build/ci/`.
+
+| lane | steps |
+|---|---|
+| bench | the sign-off command's lock, design, bench, coverage and mutant checks at 850 MHz, and its lock, design and bench checks of `dser3` |
+| RTL | at both lane counts the assertion run and the enum kind, window and memory test benches, the bench copy check, case set regeneration, macro duty, reading of the three ECO configurations, and the bad case of every own check |
+| 850 MHz layout | the RTL four-state run, the flow through global and detailed placement, equivalence of the placed netlist, early sign-off, floorplan, scan, spare and pin order checks, four-state runs of each netlist, scan shift with its fault cases and the memory test on the placed netlist |
+| three-lane layout | the flow through placement, equivalence, early sign-off, floorplan, spare and pin order checks |
+| 1 GHz constraints | synthesis at 1 GHz and early sign-off on its netlist |
+
+On a clean clone of commit 189b905 it gave `50 passed, 0 failed` in 14
+minutes, beside a metal-only sign-off and two layout builds, against 25
+minutes for the same steps one after the other at release 4.0. No check moved
+from CI to `make signoff` for this. As before, routed layouts, the command's
+layout, timing, power, drop, DRC, LVS and gate-level checks, routed scan and
+memory test runs, coverage and mutants of `dser3` and the metal-only rounds
+are left to `make signoff` and `make eco-signoff`.
 
 `make signoff LEVEL=NAME` builds a level from a clean checkout to GDS, ECOs
 included, and runs the sign-off command (`SIGNOFF_ARGS`, for example
@@ -202,8 +205,8 @@ Each check prints its figure against the specification's bar and logs to
 check passing. It took 30 minutes at 850 MHz, 31 at 1 GHz and 43 for `dser3`
 (runs 54 to 56), with up to 12.3 GB in one process. Two sign-offs side by side
 took 41.8 GB (run 31), so run one at a time where memory is short.
-`make eco-signoff` runs the same chain on the metal-only round of a two-lane
-grade, with 12 own checks that add the scan order traced through the patched
+`make eco-signoff` runs the same chain on the metal-only round of a level,
+with 12 own checks that add the scan order traced through the patched
 netlist and the round's bad cases.
 
 | target | what it does |
@@ -212,7 +215,7 @@ netlist and the round's bad cases.
 | `make views`, `liberty-readback`, `abstract-check` | hand-off views in `build/views/` (GDS, L-shaped LEF, Liberty at SS and FF, netlist, SPEF, SDC by mode) and their checks |
 | `make equiv-release`, `copy-check`, `cases-check`, `bound-checks`, `mbist-gate` | the two-lane placed netlist (or `EQUIV_RELEASE_NETLIST`) against the RTL of release 3.2, the bench copy against the locked bench, the case sets against `tests/cases/` (each with a `-bad` case), the benches with bound assertions, the memory test on the routed netlist with a fault in each macro (`MBIST_NETLIST`) |
 | `make floorplan-review`, `spares-check`, `spares-picture`, `macro-duty`, `power-groups`, `window-power` | the floorplan review of `dser3`, the spare clusters against the plan and their picture, macro access duty, power by group, power of the sustained-rate window |
-| `make eco-trial`, `eco`, `eco-margin`, `eco-bad`, `eco-views`, `eco-masks`, `eco-picture` | trial patch and base digest in `eco/`, the metal-only round (`ECO_PATCH`), slack through a patch's nets (`ECO_NET`, `ECO_MARGIN=round`), bad cases, views in `build/views_eco/`, changed mask layers (with `eco-masks-bad`), the picture of the round |
+| `make eco-trial`, `eco`, `eco-margin`, `eco-bad`, `eco-views`, `eco-readback`, `eco-masks`, `eco-picture` | trial patch and base digest in `eco/`, the metal-only round (`ECO_PATCH`), slack through a patch's nets (`ECO_NET`, `ECO_MARGIN=round`), bad cases, views in `build/views_eco/` and their read-back, changed mask layers (with `eco-masks-bad`), the picture of the round |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
 
 `LEVEL` selects `dser` (default), `dser_1ghz` (also `GRADE=1ghz`) or `dser3`,
