@@ -73,3 +73,6 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 56_release_4_0_dser3,signoff,79834,14384,13283,13372.8,72.4,72.4,0.0,6.8,0,0,release 4.0 run on the same checkout of 9fd019b: make signoff LEVEL=dser3 --record SIGNOFF PASS dser3 29 passed 9 of 9 own checks; release bars SIGNOFF PASS dser3 30 passed with control mutants 18 of 20 (108 survives without the extra benches); power 77.39 mW drop 1.51/1.59%; rate 0.970 a lane; final DEF 98efea84 as in run 53
 57_views_eco_4_0,eco,63757,12074,10502.4,11968.3,51.6,51.6,0.0,10.6,0,0,second clean checkout of 9fd019b: views of the three levels (abstract check and readback pass) and the 850 MHz trial round (spare_34_inv_0 and _1 on _036757_): make eco-signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; 4 nets rerouted; masks M2 M3 V1 V2 changed and base layers unchanged
 64_trial_dser3,eco,79834,14384,13283,13372.8,63.2,63.2,0.0,12.1,0,0,trial metal-only round on the 4.0 dser3 layout (base 98efea84; ce9d001): spare_48_inv_0 and _1 on _046504_; make eco-signoff 30 passed but record failed (no dser3_eco row yet) 12 of 12 own checks; 0 cells changed; 4 nets rerouted; spare inverter reach 27.6 um; window power 92.1/100.2/109.6 mW (37a20cb)
+65_release_4_1,signoff,63757,12074,10502.4,11968.3,51.6,51.6,0.0,10.6,0,0,release 4.1 run on a clean checkout of 37a20cb: make signoff LEVEL=dser --record SIGNOFF PASS dser 29 passed 9 of 9 own checks; release bars SIGNOFF PASS dser 30 passed; trial round make eco-signoff SIGNOFF PASS dser_eco 30 passed 12 of 12 own checks; patched views abstract check and readback pass; final DEF 093dc41b as in release 4.0
+66_release_4_1_1ghz,signoff,62968,12074,10593.9,11968.3,36.9,36.9,0.0,11.3,0,0,release 4.1 run on the same checkout of 37a20cb: make signoff LEVEL=dser_1ghz --record SIGNOFF PASS dser_1ghz 29 passed 9 of 9 own checks; release bars SIGNOFF PASS dser_1ghz 30 passed; trial round under the lock SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks 4 nets rerouted; final DEF e8868e4b as in release 4.0
+67_release_4_1_dser3,signoff,79834,14384,13283,13372.8,72.4,72.4,0.0,6.8,0,0,release 4.1 run on the same checkout of 37a20cb: make signoff LEVEL=dser3 --record SIGNOFF PASS dser3 29 passed 9 of 9 own checks; release bars SIGNOFF PASS dser3 30 passed (control mutants 18 of 20); trial round SIGNOFF PASS dser3_eco 30 passed 12 of 12 own checks 4 nets rerouted; masks M2 M3 V1 V2; spare inverter reach 27.6 um after the round; final DEF 98efea84 as in release 4.0

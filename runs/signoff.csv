@@ -41,6 +41,27 @@ dser3,setup_slack_ns,0.072418
 dser3,synth_cells,79834
 dser3,timed_endpoints,92837
 dser3,wire_length_um,954275
+dser3_eco,bench_decode_lanes,3
+dser3_eco,bench_len_overhead_cycles,3
+dser3_eco,bench_mbist_cycles,2563
+dser3_eco,bench_message_gap_cycles,9.169
+dser3_eco,bench_scalar_fields_per_cycle,2.909
+dser3_eco,bench_string_bytes_per_cycle,32
+dser3_eco,cell_area_um2,13283
+dser3_eco,core_area_um2,56178
+dser3_eco,die_area_um2,56178
+dser3_eco,excepted_endpoints,3816
+dser3_eco,exceptions,16
+dser3_eco,field_rate_per_lane,0.969667
+dser3_eco,hold_slack_ns,0.006778
+dser3_eco,max_delays_ns,1.176
+dser3_eco,multicycles,3
+dser3_eco,period_ns,1.176
+dser3_eco,power_mw,77.3895
+dser3_eco,setup_slack_ns,0.072418
+dser3_eco,synth_cells,79834
+dser3_eco,timed_endpoints,92837
+dser3_eco,wire_length_um,954276
 dser_1ghz,bench_decode_lanes,2
 dser_1ghz,bench_len_overhead_cycles,3
 dser_1ghz,bench_mbist_cycles,2563
