@@ -586,44 +586,45 @@ in that release's commit.
 10.4 Trial
 ----------
 
-Each two-lane grade has a trial patch (``eco/trial_850mhz.patch``,
-``eco/trial_1ghz.patch``), written by ``make eco-trial`` from the grade's
-final layout, that puts the two spare inverters of one cluster in series into
-one net. The net's driver then drives the first inverter, and the second
-drives the net's load. The function does not change. The trial is not a
-release. Its figures on the final layouts of release 4.0 are listed below,
-each with the whole chain run by ``make eco-signoff SIGNOFF_ARGS=--record``.
+Each level has a trial patch (``eco/trial_850mhz.patch``,
+``eco/trial_1ghz.patch``, ``eco/trial_dser3.patch``), written by ``make
+eco-trial`` from the level's final layout, that puts the two spare inverters
+of one cluster in series into one net. The net's driver then drives the
+first inverter, and the second drives the net's load. The function does not
+change. The trial is not a release. Its figures on the final layouts of
+release 4.0 are listed below, each with the whole chain run by ``make
+eco-signoff SIGNOFF_ARGS=--record`` on the release 4.1 checkout.
 
-====================================== ========================== ==========================
-Figure                                 850 MHz, run 57            1 GHz, run 53
-====================================== ========================== ==========================
-Net and spares                         ``_036757_``, cluster 34   ``_036580_``, cluster 08
-Setup through the net at SS, before    +642.1 ps                  +466.9 ps
-Setup through the net at SS, after     +615.1 ps                  +441.1 ps
-Hold through the net at FF, before     +50.7 ps                   +48.4 ps
-Hold through the net at FF, after      +60.2 ps                   +57.2 ps
-Nets touched by the patch              4                          4
-Cells added, removed, resized, moved   0, 0, 0, 0                 0, 0, 0, 0
-Nets rerouted (``nets_rerouted``)      4                          not read
-Sign-off                               PASS, 30 passed,           PASS, 29 passed,
-                                       12 of 12 own checks        12 of 12 own checks
-Block setup and hold at sign-off       +51.6 ps, +10.6 ps         +36.9 ps, +11.3 ps
-Largest distance to an unused spare    18.8 um                    25.3 um
-inverter after the round
-====================================== ========================== ==========================
+====================================== ================== ================== ==================
+Figure                                 850 MHz, run 65    1 GHz, run 66      dser3, run 67
+====================================== ================== ================== ==================
+Net and spares                         ``_036757_``,      ``_036580_``,      ``_046504_``,
+                                       cluster 34         cluster 08         cluster 48
+Setup through the net at SS, before    +642.1 ps          +466.9 ps          +614.2 ps
+Setup through the net at SS, after     +615.1 ps          +441.1 ps          +588.0 ps
+Hold through the net at FF, before     +50.7 ps           +48.4 ps           +105.4 ps
+Hold through the net at FF, after      +60.2 ps           +57.2 ps           +114.7 ps
+Nets touched by the patch              4                  4                  4
+Cells added, removed, resized, moved   0, 0, 0, 0         0, 0, 0, 0         0, 0, 0, 0
+Nets rerouted (``nets_rerouted``)      4                  4                  4
+Sign-off                               PASS, 30 passed,   PASS, 30 passed,   PASS, 30 passed,
+                                       12 of 12 own       12 of 12 own       12 of 12 own
+                                       checks             checks             checks
+Block setup and hold at sign-off       +51.6 ps, +10.6 ps +36.9 ps, +11.3 ps +72.4 ps, +6.8 ps
+Reach to an unused spare inverter      18.8 um            25.3 um            27.6 um
+Patched views, abstract, read-back     pass               pass               pass
+====================================== ================== ================== ==================
 
 The touched nets are the cut net, the two new nets between and behind the
 inverters, and the cluster's ``spare_NN_lo``, which loses the inverters'
-inputs. At 850 MHz the router moved no other wire. The slack through the net
-comes from the layout tool on the final stage's extraction before the round
-and on the round's own after it, and the block slack from the sign-off
-command, which is that of the base layout. The round uses both inverters of
-its cluster. At 1 GHz the nearest unused spare inverter then lies beyond the
+inputs. The router moved no other wire. The slack through the net comes from
+the layout tool on the final stage's extraction before the round and on the
+round's own after it, and the block slack from the sign-off command, which
+is that of the base layout. The round uses both inverters of its cluster. At
+1 GHz and in ``dser3`` the nearest unused spare inverter then lies beyond the
 plan's 20 um, and the spare check lists that distance and passes, since only
-the base layout is held to the reach. The 1 GHz sign-off passed the goals on
-the cells and on the nets rerouted (at most 14), whose count was not read
-from that run. The 1 GHz round ran on the layout of run 53, whose final DEF
-has the digest that run 55 rebuilt. The trial on the release 3.1 layouts is
+the base layout is held to the reach. The three-lane figures before the round
+come from run 64 on the same layout. The trial on the release 3.1 layouts is
 recorded in run 44.
 
 11 Release 3.2

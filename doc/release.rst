@@ -76,6 +76,12 @@ Release  Level        Commit   Date        make signoff                Release b
                                            passed; 9 of 9 own checks   30 passed
 4.0      three lanes  9fd019b  2026-12-25  SIGNOFF PASS dser3: 29      SIGNOFF PASS dser3: 30    run 56
                                            passed; 9 of 9 own checks   passed
+4.1      850 MHz      37a20cb  2026-12-25  SIGNOFF PASS dser: 29       SIGNOFF PASS dser: 30     run 65
+                                           passed; 9 of 9 own checks   passed
+4.1      1 GHz        37a20cb  2026-12-25  SIGNOFF PASS dser_1ghz: 29  SIGNOFF PASS dser_1ghz:   run 66
+                                           passed; 9 of 9 own checks   30 passed
+4.1      three lanes  37a20cb  2026-12-25  SIGNOFF PASS dser3: 29      SIGNOFF PASS dser3: 30    run 67
+                                           passed; 9 of 9 own checks   passed
 =======  ===========  =======  ==========  ==========================  ========================  ===========
 
 The 1 GHz grade was not signed off at release 2.0, since only SIGNOFF PASS is,
@@ -86,10 +92,46 @@ Notes, section 8, and section 9 for the 1 GHz grade and ``dser3``. The memory
 test is described in Dunbarton-DSER Memory Test, and the pin order is listed
 in ``doc/pin_order.txt`` and, for ``dser3``, ``doc/pin_order_dser3.txt``.
 
-2 Release 4.0
+2 Release 4.1
 =============
 
-2.1 Changes
+Release 4.1 is commit 37a20cb. It changes no RTL, layout or bench against
+release 4.0, and every final DEF of it has the digest of release 4.0, so
+every sign-off figure repeats (runs 65 to 67). It holds the following
+changes:
+
+- The three-lane level has a trial patch, the digest of its final layout and
+  an ECO configuration with its locked limits, benches, a frozen table and
+  the goals of the two-lane rounds, and its round passes ``make eco-signoff``
+  (section 7.3).
+- The locked limits of ``dser3`` carry its outline bound, at most 56,178.1
+  um2, which its own configuration held at release 4.0.
+- ``make window-power`` runs at every level, and the window of each 4.0
+  layout is measured (Dunbarton-DSER Power, section 6, run 64).
+- ``make eco-readback`` reads back the timing models of a patched layout, and
+  the views of every trial round pass it and the abstract check.
+- The test command runs its steps in five lanes side by side. Its 50 steps
+  took 14 minutes under load (run 64), against 25 minutes for the 49 steps
+  of release 4.0 one after the other.
+
+The verdicts of the release runs, each on one clean checkout of 37a20cb, are
+listed below.
+
+=========== ================================ ============================== ===================================
+Level       ``make signoff``                 Release bars                   ``make eco-signoff``
+=========== ================================ ============================== ===================================
+dser        SIGNOFF PASS dser: 29 passed;    SIGNOFF PASS dser: 30 passed   SIGNOFF PASS dser_eco: 30 passed;
+            9 of 9 own checks                                               12 of 12 own checks
+dser_1ghz   SIGNOFF PASS dser_1ghz: 29       SIGNOFF PASS dser_1ghz: 30     SIGNOFF PASS dser_1ghz_eco: 30
+            passed; 9 of 9 own checks        passed                         passed; 12 of 12 own checks
+dser3       SIGNOFF PASS dser3: 29 passed;   SIGNOFF PASS dser3: 30 passed  SIGNOFF PASS dser3_eco: 30 passed;
+            9 of 9 own checks                                               12 of 12 own checks
+=========== ================================ ============================== ===================================
+
+3 Release 4.0
+=============
+
+3.1 Changes
 -----------
 
 Release 4.0 is commit 9fd019b. It builds and signs off three levels from one
@@ -116,11 +158,11 @@ following changes against release 3.2:
 - Both two-lane grades are laid out again from the 4.0 RTL on the frozen
   outline, pins and pin order, with the spares placed again. Their setup
   margin at sign-off is above that of release 3.1 at both grades
-  (section 2.2). ``eco/`` holds the final DEF digests of these layouts and a
+  (section 3.2). ``eco/`` holds the final DEF digests of these layouts and a
   trial patch for each, and the trial round passes ``make eco-signoff`` at
-  both grades (runs 53 and 57, section 6.2).
+  both grades (runs 53 and 57, section 7.2).
 - The derivative ``dser3`` (three lanes, 850 MHz, 18 macros) has its RTL
-  freeze, its own outline and a full layout (section 3).
+  freeze, its own outline and a full layout (section 4).
 
 The 20 ps of setup that the 1 GHz layout lost when the spares came in (release
 3.1) was traced in run 49. It was a draw of the routing stage's repair among
@@ -132,7 +174,7 @@ in one and gained 15.2 ps in the other. Four placement seeds gave +18.7 ps
 with the spares and +16.0 ps without on average, so the spares themselves cost
 nothing measurable.
 
-2.2 Setup and hold against release 3.2
+3.2 Setup and hold against release 3.2
 --------------------------------------
 
 The release asks at least the setup margin of release 3.1, +33.3 ps at 850 MHz
@@ -158,12 +200,12 @@ release 3.2 layouts stay buildable from commit f5ce9b5, whose ``make signoff``
 runs the metal-only round with the gate patches. From release 4.0 on ``make
 signoff`` signs off the level's own final layout.
 
-2.3 Layout pictures
+3.3 Layout pictures
 -------------------
 
 The layout pictures below were drawn from the final layouts of run 53, whose
 final DEF digests equal those of runs 54 to 56. The spare and trial round
-pictures of sections 5 and 6.2 were drawn from the same layouts rebuilt in run
+pictures of sections 6 and 7.2 were drawn from the same layouts rebuilt in run
 57 (commit 9fd019b).
 
 .. figure:: layout.png
@@ -181,10 +223,10 @@ pictures of sections 5 and 6.2 were drawn from the same layouts rebuilt in run
 
    Routed layout of ``dser3``, release 4.0 (run 53, digest of run 56).
 
-3 Three-lane derivative
+4 Three-lane derivative
 =======================
 
-3.1 Freeze and outline
+4.1 Freeze and outline
 ----------------------
 
 The RTL freeze of ``dser3`` is the RTL of commit 45333c3, and ``rtl/`` has
@@ -202,9 +244,9 @@ scheduler's, with 46,074.8 um2 of L. The box area is bounded as a goal on
 that it is checked once. The floorplan, its review and the answers to the
 findings R1 to R7 are given in Dunbarton-DSER Three-Lane Floorplan, whose
 section 9 shows the placement picture. The routed layout is shown in section
-2.3 and the spare clusters in section 5.
+3.3 and the spare clusters in section 6.
 
-3.2 Figures beside the 850 MHz grade
+4.2 Figures beside the 850 MHz grade
 ------------------------------------
 
 The release figures of ``dser3`` are listed below beside those of the 850 MHz
@@ -244,7 +286,7 @@ Coverage, mutants                     100.0%, 99.9%; 29 of 30, 19 of 20     99.9
 Power, workload run at TT             77.39 mW                              68.25 mW
 ====================================  ====================================  ============================
 
-3.3 Power difference by group
+4.3 Power difference by group
 -----------------------------
 
 The workload power of ``dser3`` is 9.14 mW above that of the 850 MHz grade.
@@ -270,7 +312,7 @@ The macro group's difference is mostly the specification's 3 mW for each of
 the two more 256x64 macros, and the rest follows the third lane, its window
 and the larger arena queues.
 
-4 Power by release
+5 Power by release
 ==================
 
 The sign-off power of the workload run at TT is given below by group for each
@@ -313,7 +355,7 @@ combinational   1.73         1.76         1.71         1.74
 macro           91.34        51.88        51.88        51.90
 ==============  ===========  ===========  ===========  ===========
 
-5 Spare cells
+6 Spare cells
 =============
 
 Each two-lane layout holds 74 clusters of spare cells, 62 on a staggered grid
@@ -381,10 +423,10 @@ spares-picture`` from the layouts rebuilt in run 57.
    Spare clusters of ``dser3``, release 4.0 (layout of run 56, drawn in run
    57).
 
-6 Metal-only rounds
+7 Metal-only rounds
 ===================
 
-6.1 Procedure
+7.1 Procedure
 -------------
 
 ``make eco`` is the metal-only round (Dunbarton-DSER Integration Notes,
@@ -399,7 +441,7 @@ configuration, whose frozen check starts from the base final DEF.
 series on a net with ample slack, and the digest of its final DEF. Both are
 committed in ``eco/`` whenever a new final layout becomes the base.
 
-6.2 Trial round of release 4.0
+7.2 Trial round of release 4.0
 ------------------------------
 
 The digests in ``eco/`` are those of the 4.0 layouts (``093dc41b...`` at 850
@@ -452,7 +494,50 @@ run 57.
    Trial round of the 1 GHz grade on the release 4.0 layout (drawn in run 57,
    round signed off in run 53).
 
-6.3 Change of release 3.2
+7.3 Trial rounds of release 4.1
+-------------------------------
+
+The release 4.1 checkout ran every trial round under the lock with ``make
+eco-signoff SIGNOFF_ARGS=--record``, and then ``make eco-masks``,
+``eco-masks-bad``, ``eco-views`` and ``eco-readback`` (runs 65 to 67,
+commit 37a20cb). The rounds are listed below.
+
+======================  ================  ================  ================
+Figure                  850 MHz, run 65   1 GHz, run 66     dser3, run 67
+======================  ================  ================  ================
+Verdict, 30 passed      SIGNOFF PASS      SIGNOFF PASS      SIGNOFF PASS
+Own checks              12 of 12          12 of 12          12 of 12
+Base final DEF          ``093dc41b...``   ``e8868e4b...``   ``98efea84...``
+Trial net, cluster      ``_036757_``, 34  ``_036580_``, 08  ``_046504_``, 48
+Cells changed           0                 0                 0
+Nets rerouted           4                 4                 4
+Net setup at SS, after  +615.1 ps         +441.1 ps         +588.0 ps
+Net hold at FF, after   +60.2 ps          +57.2 ps          +114.7 ps
+Block setup, hold       +51.6, +10.6 ps   +36.9, +11.3 ps   +72.4, +6.8 ps
+Reach after the round   18.8 um           25.3 um           27.6 um
+Mask layers changed     M2, M3, V1, V2    M2 to M4,         M2, M3, V1, V2
+                                          V1 to V3
+Patched views           abstract check    abstract check    abstract check
+                        and read-back     and read-back     and read-back
+                        pass              pass              pass
+======================  ================  ================  ================
+
+The net slack comes from the layout tool on the round's extraction and the
+block slack from the sign-off command. The reach is the largest distance from
+a logic cell to an unused spare inverter, which exceeds the plan's 20 um at 1
+GHz and in ``dser3`` because the round takes both inverters of a cluster. The
+spare check lists it and passes, since only the base layout is held to the
+reach. ``make eco-masks-bad`` failed the copy with one moved active shape at
+every level. The 1 GHz round is now signed off under the lock on a clean
+checkout, where run 53 ran it outside the repository.
+
+.. figure:: eco_trial3.png
+   :width: 640
+
+   Trial round of ``dser3`` on its release 4.0 layout (drawn in run 64 from
+   the patched DEF that run 67 rebuilt exactly).
+
+7.4 Change of release 3.2
 -------------------------
 
 Release 3.2 made the change below by metal only, with its RTL and gate patches
@@ -575,3 +660,49 @@ catches all 16 and the locked bench 3. The enum reset removed, the load by a
 start or a refused write, both read-back faults, the stop with 0x0 keeping the
 bit, the two-bit kind compare, the compare against kind 2, each lane alone and
 kind 6 accepted on wire types 1, 2 or 5 are caught only by the new bench.
+
+8 Known weaknesses
+==================
+
+The weaknesses of release 4.1 that do not bear on the block's use at the
+chip level are listed below. Those that do are listed in the README.
+
+**Three-lane lane check** (``dser3``). The assertion run covers decode steps
+only. Positions set after a LEN start, a skip or a string copy end are covered
+by the benches' results.
+
+**Read-back bench cycle bounds** (all). Measured on the RTL per level, so a
+legitimate change of pop timing will need them measured again.
+
+**Router markers at the notch pins** (two-lane). The router reports 324
+markers of its own at the 162 notch pins, because it blocks the area outside
+an L-shaped die on every layer and each notch pin ends on that boundary. With
+the die set to its box the same check reports none (run 14). Sign-off routing
+and DRC pass, and the pins stay on their edges.
+
+**Pin order check** (``dser_1ghz``). The check of release 4.0 (commit 9fd019b)
+also compared the listing's comment line and so failed on the 1 GHz listing
+although every pin line was equal (run 57). Commit 9cc109d compares the pin
+lines only.
+
+**Bound assertions** (all). Run only in the project's own assertion run, among
+them the rule behind the two-cycle path of the memory test select, because the
+sign-off bench may not reach inside the design.
+
+**Metastable register crossing** (all). Not simulated. Its structure is held
+by the sign-off crossings check, and the reset and request cases by
+test=reset_reg and test=reset_core.
+
+**Power classes of the plan** (all). Not taken: holding the address and write
+data of idle macros, and clock gates on idle register banks (Dunbarton-DSER
+Power, sections 3 and 5).
+
+**Cell count** (all). About 63,800 at synthesis in the two-lane grades against
+the plan's 50,000 (inside the locked ceiling of 100,000), and 79,834 in
+``dser3`` against 72,000, mostly the written-word map and the arena bank
+queues.
+
+**Checks on candidate layouts** (all). The first release runs of releases 3.0
+and 3.1 each failed on a check that the trial layouts had not run (runs 35 and
+41). Before release 4.0 every check ran on the candidate layouts (run 53), and
+before release 4.1 the three-lane round ran on its layout (run 64).
