@@ -61,6 +61,18 @@ The last lines of each level's runs were::
     SIGNOFF PASS dser3_eco: 30 passed; not applicable: antenna, rebuilt, levels, record
     make eco-signoff: SIGNOFF PASS from the command, 12 of 12 own checks passed
 
+The check lines of the three-lane round were, in part::
+
+    PASS  lock         2 of 2 items passed, 1 s
+    PASS  frozen       4 of 4 items passed, 373 s
+    PASS  equiv        6 of 6 items passed, 579 s
+    PASS  bench        14 of 14 items passed, 581 s
+    PASS  slack        66 of 66 items passed, 727 s
+    PASS  drc          3 of 3 items passed, 1817 s
+    PASS  mutants      2 of 2 items passed, 1930 s
+    PASS  goals        10 of 10 items passed, 0 s
+    N/A   record       21 figures were written to runs/signoff.csv, not compared
+
 The three-lane round ran first in run 64, where only its record check failed
 for want of the new configuration's row. Run 67 recorded that row in
 ``runs/signoff.csv``. The lock check of every run read ``0 of 57 locked files are missing or
