@@ -111,8 +111,9 @@ changes:
 - ``make eco-readback`` reads back the timing models of a patched layout, and
   the views of every trial round pass it and the abstract check.
 - The test command runs its steps in five lanes side by side. Its 50 steps
-  took 14 minutes under load (run 64), against 25 minutes for the 49 steps
-  of release 4.0 one after the other.
+  took 7.7 minutes on an idle machine (commit 0857180) and 14 minutes beside
+  a sign-off run (run 64), against 25 minutes for the 49 steps of release 4.0
+  one after the other.
 
 The verdicts of the release runs, each on one clean checkout of 37a20cb, are
 listed below.

@@ -187,9 +187,10 @@ run in five lanes side by side, and each step's log is kept in `build/ci/`.
 | three-lane layout | the flow through placement, equivalence, early sign-off, floorplan, spare and pin order checks |
 | 1 GHz constraints | synthesis at 1 GHz and early sign-off on its netlist |
 
-On a clean clone of commit 189b905 it gave `50 passed, 0 failed` in 14
-minutes, beside a metal-only sign-off and two layout builds, against 25
-minutes for the same steps one after the other at release 4.0. No check moved
+On a clean clone of commit 0857180 on an idle machine it gave `50 passed, 0
+failed` in 7.7 minutes, against 25 minutes for the 49 steps of release 4.0
+one after the other. The longest lane is the three-lane layout, whose early
+sign-off takes about 5 minutes. No check moved
 from CI to `make signoff` for this. As before, routed layouts, the command's
 layout, timing, power, drop, DRC, LVS and gate-level checks, routed scan and
 memory test runs, coverage and mutants of `dser3` and the metal-only rounds
