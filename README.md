@@ -31,8 +31,9 @@ The targets of each level are listed below with the figures of release 4.1
 (commit 37a20cb, runs 65 to 67), which equal those of release 4.0 on the same
 final layouts. The memory test select figures and the three-lane pin order
 come from run 57 on those layouts (commit 9fd019b). Setup is at SS (0.63 V,
-100 C) with 5% OCV, and hold at FF. SRAM paths, power and drop rest on the macros' typical
-views and are estimates. `runs/` holds the record of every run.
+100 C) with 5% OCV, and hold at FF. SRAM paths, power and drop rest on the
+macros' typical views and are estimates. `runs/` holds the record of every
+run.
 
 ### 850 MHz grade `dser` (signed off)
 
@@ -188,13 +189,13 @@ run in five lanes side by side, and each step's log is kept in `build/ci/`.
 | 1 GHz constraints | synthesis at 1 GHz and early sign-off on its netlist |
 
 On a clean clone of commit 0857180 on an idle machine it gave `50 passed, 0
-failed` in 7.7 minutes, against 25 minutes for the 49 steps of release 4.0
-one after the other. The longest lane is the three-lane layout, whose early
-sign-off takes about 5 minutes. No check moved
-from CI to `make signoff` for this. As before, routed layouts, the command's
-layout, timing, power, drop, DRC, LVS and gate-level checks, routed scan and
-memory test runs, coverage and mutants of `dser3` and the metal-only rounds
-are left to `make signoff` and `make eco-signoff`.
+failed` in 7.7 minutes, against 25 minutes for the 49 steps of release 4.0 one
+after the other. The longest lane is the three-lane layout, whose early
+sign-off takes about 5 minutes. No check moved from CI to `make signoff` for
+this. As before, routed layouts, the command's layout, timing, power, drop,
+DRC, LVS and gate-level checks, routed scan and memory test runs, coverage and
+mutants of `dser3` and the metal-only rounds are left to `make signoff` and
+`make eco-signoff`.
 
 `make signoff LEVEL=NAME` builds a level from a clean checkout to GDS, ECOs
 included, and runs the sign-off command (`SIGNOFF_ARGS`, for example
@@ -204,14 +205,13 @@ reset, the memory test with a fault in each macro, floorplan, scan and layer
 targets, SLVT share, port register clocks, spares and the enum kind bench.
 Each check prints its figure against the specification's bar and logs to
 `build/final_checks*/`, and the target passes only with SIGNOFF PASS and every
-check passing. In release 4.1 it took 34 minutes at 850 MHz, 38 at 1 GHz and 38 for
-`dser3` (runs 65 to 67), each beside a release bar or trial round run, with up
-to 10.2 GB in one process. Two sign-offs side by side
-took 41.8 GB (run 31), so run one at a time where memory is short.
-`make eco-signoff` runs the same chain on the metal-only round of a level,
-with 12 own checks that add the scan order traced through the patched
-netlist and the round's bad cases. It took 32 to 36 minutes with up to 12.2 GB
-(runs 65 to 67).
+check passing. In release 4.1 it took 34 minutes at 850 MHz, 38 at 1 GHz and
+38 for `dser3` (runs 65 to 67), each beside a release bar or trial round run,
+with up to 10.2 GB in one process. Two sign-offs side by side took 41.8 GB
+(run 31), so run one at a time where memory is short. `make eco-signoff` runs
+the same chain on the metal-only round of a level, with 12 own checks that add
+the scan order traced through the patched netlist and the round's bad cases.
+It took 32 to 36 minutes with up to 12.2 GB (runs 65 to 67).
 
 | target | what it does |
 |---|---|
