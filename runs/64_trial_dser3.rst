@@ -101,3 +101,14 @@ The test command with its steps in five lanes ran on a clean clone of
 The longest steps were the bench run (695 s), the early sign-off of
 ``dser3`` (518 s) and of the 850 MHz grade (467 s), each slowed by the load.
 The same steps one after the other took 25 minutes at release 4.0.
+
+A copy of the script with trivial steps and one lane that exits after its
+first step ended as the lane guard must::
+
+    --- lane layout FAILED: it did not reach its end
+    failed: lane-layout
+    6 passed, 1 failed
+
+On an idle machine the test command later gave ``50 passed, 0 failed`` in 7
+minutes 40 seconds on a clean clone of 0857180. Its longest lane was the
+three-lane layout (placement 95 s, equivalence 36 s, early sign-off 310 s).
