@@ -45,6 +45,12 @@ if {[info exists ::env(RTL_DEFINES)]} {
         lappend defines -define $define
     }
 }
+# SYNTH_GROUP_UNITS=1 keeps each module as a group of cells, optimised across
+# the borders as in the flat build, so that the area can be read by unit. That
+# netlist is for measurement only; the layout reads the flat one.
+if {[info exists ::env(SYNTH_GROUP_UNITS)] && $::env(SYNTH_GROUP_UNITS)} {
+    set_keep_hierarchy -all -across
+}
 read_rtl -top $top {*}$defines {*}$sources
 read_sdc -read_dir /opt/signoff $sdc
 
