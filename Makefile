@@ -52,6 +52,7 @@ include tools/equiv.mk
 include scripts/checks.mk
 include scripts/power.mk
 include scripts/bench3.mk
+include scripts/area.mk
 
 # ------------------------------------------------------------------------------
 # Content stamps
