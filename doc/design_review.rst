@@ -835,3 +835,176 @@ the picture were counted from its pixels.
        two-lane block, whose spares also came after the floorplan (53.55%).
        53.50% is within 53% +- 1. No change.
      - floorplan check of ``dser3``, starting utilization.
+
+10 Review of release 5.0
+========================
+
+Release 5.0 takes standard-cell area out of the same function at every level
+and gives each level a smaller outline (Dunbarton-DSER Block Specification,
+section 14). The block plan's review of release 5.0 gave the findings A1 to
+A5. Before any RTL changed, the specification's area section, with the
+measured classes of run 68, was reviewed by one reviewer who had no part in it
+and was given only the requirements and that section. Its findings P1 to P11
+follow A5. Both are listed in the same form as section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - A1
+     - An output slice for ``wr_ready`` with one pointer register only moves
+       the fanout. The 324-load tree then starts at the pointer's
+       clock-to-output and ends at the pin, against the same 640 ps output
+       budget, which costs an estimated 30 to 60 ps.
+     - serious
+     - The pointer is replicated, each copy driving at most 40 port bits,
+       and ``wr_ready`` loads only the copies and the valid bits. The port
+       multiplexer is budgeted in the write stream's 410 ps, and the port
+       register arrival check covers the entry registers. The slice is
+       taken only with a measured gain.
+     - the worst port paths of both two-lane grades and of ``dser3`` at
+       sign-off; the port register arrival check.
+   * - A2
+     - The chain split can break when queue depth changes, since the queues
+       sit in the lower leg and one entry fewer a bank moves about 584 flops
+       out of it.
+     - serious
+     - The queue depths stay 4 and 6 (section 14.3 of the specification),
+       and the chain split is set again with the flop counts of the 5.0
+       netlists, with flops near the leg boundary assigned by placement
+       region where needed.
+     - the scan target check of each level.
+   * - A3
+     - A row-serial clear of the written-word map would leak an errored
+       message's bytes if its words could be allocated again before the
+       clear had passed them.
+     - serious
+     - The release pointer, which bounds the allocator, moves past an
+       errored message only when its walk has finished, so no released word
+       is allocated before its map bit is clear. The structure is kept.
+     - a directed case of the project's own bench, an oversized object's
+       error followed at once by a message with unwritten slots over the
+       same words, and its bad case with the release moved to the walk's
+       start.
+   * - A4
+     - The whole-run power figure is diluted by the table loads over the
+       200 MHz register port, so a saving from bank gating shows mostly
+       where the block is busy.
+     - minor
+     - 5.0 is compared with 4.0 on the sign-off workload figure and on the
+       power of the sustained-rate window.
+     - the sign-off power and window power of each level beside release
+       4.0 (run 64: 92.1, 100.2 and 109.6 mW).
+   * - A5
+     - "Smaller than the 4.0 box" alone is met by a 1.2% cut of the cells.
+     - minor
+     - The boxes at the area target are given (about 270.4 x 169.0 um and
+       293.2 x 183.3 um), the cell targets are a floor, and every measured
+       class that keeps the other targets is taken.
+     - the die area goal of each level at its 5.0 RTL freeze.
+   * - P1
+     - The classes taken cannot reach -10%. The enables' measured bound
+       (-539.3 and -842.8 um2) and every reset gate (52.2 and 63.7) give at
+       most -6.7% and -8.2%, and with two lanes even every hold multiplexer
+       and reset gate together (836.6) stay below the 877.3 needed.
+     - serious
+     - The reset and enable classes are measured together in one synthesis
+       of the changed RTL, since removing a reset frees a bank for a gate,
+       which the inferred-gating bound did not count. A target that still
+       misses after three well-founded attempts stays open with its best
+       figure, as the release rules say.
+     - ``make area-classes`` at each commit of the RTL classes.
+   * - P2
+     - "Qualified by a valid" also matches registers merged into their own
+       value (an OR-accumulated mask, a partial varint carried across
+       beats) or reduced before qualification (a priority scan over a
+       terminator mask), which would then carry X into a header or
+       ``wr_mask`` while ``wr_valid`` is high.
+     - serious
+     - A register loses its reset only where every bit is fully loaded
+       before any read, on every path after reset. Accumulators keep their
+       reset, and a reduction is qualified byte by byte before it reduces.
+     - the four-state runs on the RTL and the netlists, which fail on X at a
+       control output; the lockstep run below, which compares data outputs
+       while their valid is high.
+   * - P3
+     - A register without reset in a clock gate's enable cone puts X on the
+       gated clock in a four-state run at gate level, which corrupts a bank
+       that keeps its reset.
+     - serious
+     - Gate enables read only registers that keep their reset, or inputs
+       qualified by one.
+     - the four-state runs on the synthesized and placed netlists.
+   * - P4
+     - An enable that drove a hold multiplexer's select loses the gate's
+       branch delay as an enable, and the queue entries' enables come from
+       the decoder's write slots, late in the cycle. At 1 GHz this may cost
+       the +27.1 ps goal.
+     - serious
+     - A bank is gated only where its enable is not within about 60 ps of
+       the clock in the synthesis estimate at 1 GHz and with three lanes;
+       others keep their multiplexers.
+     - the synthesis estimates before and after the gates; the clock gating
+       checks of the sign-off timing at each level.
+   * - P5
+     - The slice's saving was partly inside the enables' bound, its
+       acceptance named only the two-lane grades, and its 410 ps budget
+       leaves less at 1 GHz.
+     - serious
+     - The slice is measured against the gated baseline, and its port paths
+       are judged at all three levels against each level's own port
+       budget.
+     - the worst write stream port path of each level at sign-off.
+   * - P6
+     - Nothing replaces sequential equivalence with release 4.0. A gate
+       enable that misses a load term, or a register read before it is
+       written that RTL X-optimism hides, could pass benches that only score
+       transactions.
+     - serious
+     - A lockstep run simulates the release 4.0 RTL and the new RTL side by
+       side on the bench's stimulus, comparing control outputs every cycle
+       and data outputs while their valid is high.
+     - the lockstep run at both lane counts, and its bad case.
+   * - P7
+     - Data outputs that may be unknown while their valid is low change what
+       the chip may see, and register read data was in neither list.
+     - minor
+     - The interface and integration notes state which outputs may be
+       unknown while their valid is low. Register read data and everything
+       in the ``reg_clk`` domain keep their reset.
+     - the four-state runs; the interface notes.
+   * - P8
+     - About 150 gated branches was not held by any check, and more
+       branches make skew and hold at the ports harder.
+     - minor
+     - ``make area-classes`` counts the clock gates of the netlist and fails
+       above 150. Area after routing and hold buffers are recorded per
+       layout.
+     - ``make area-classes``; the run records of the 5.0 layouts.
+   * - P9
+     - The plan did not require the new gates' test enables to follow
+       ``scan_en``.
+     - minor
+     - Every gate is the ``clock_gate`` wrapper, whose test enable scan
+       insertion joins to ``scan_en``. The chains are set again from the
+       5.0 netlists.
+     - the scan shift runs through every chain and the chain balance check.
+   * - P10
+     - The 1 GHz netlist's area and the 4.0 window power had no figures in
+       the plan.
+     - minor
+     - Both are measured: the 1 GHz netlist in run 68, and the 4.0 window
+       power in run 64.
+     - run 68; run 64.
+   * - P11
+     - The reset class claimed hold multiplexer area that the enables class
+       also counts.
+     - minor
+     - The two classes are committed one after the other and each commit
+       gives the saving it adds at synthesis.
+     - the RTL commits' area figures.

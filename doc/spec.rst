@@ -1057,3 +1057,158 @@ overhead of a LEN field (``PERF_LEN_CYCLES`` over the LEN fields, as
 ``len_overhead_cycles``) are printed as figures of their own, with no goal.
 The ``PERF_`` registers count the corresponding quantities in the block
 (Dunbarton-DSER Interface, section 3.2).
+
+14 Area
+=======
+
+The block is built eight times on the chip, so its standard-cell area counts
+eight times. Release 5.0 takes area out of the same function: the lanes,
+memories, clocks, modes, registers, ports and rates are those of release 4.0,
+and release 4.0 stays buildable from its commit (9fd019b).
+
+14.1 Targets
+------------
+
+The area is that of the level's netlist at synthesis, before scan insertion
+and layout, at LEF sizes (``make area-classes``, which fails above the
+target).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - Figure
+     - ``dser``, ``dser_1ghz``
+     - ``dser3``
+   * - Standard-cell area at synthesis
+     - at most 7,892 um2 (4.0: 8,769.3, -10%)
+     - at most 9,977 um2 (4.0: 11,085.9, -10%)
+   * - Outline
+     - the L of section 9 (a 1.6:1 box less the scheduler's corner of 40% of
+       the width and 45% of the height), set from 53% starting utilization at
+       the 5.0 RTL freeze and never grown; about 270.4 x 169.0 um at the
+       target
+     - the same rule; about 293.2 x 183.3 um at the target
+   * - Setup at SS at sign-off
+     - at least +33.3 ps at 850 MHz and +27.1 ps at 1 GHz
+     - at least +33.3 ps
+   * - Workload power at TT and the power of the sustained-rate window
+     - neither above release 4.0's (workload 68.25 and 71.69 mW)
+     - neither above release 4.0's (workload 77.39 mW)
+
+The cell targets are a floor: every class below whose measured saving keeps
+the other targets is taken, so the result may go below them. The locked
+limits, the power goals of 76.0 and 83.0 mW, the field rates, 32 string bytes
+a cycle, the memory test length, 32 chains in one leg each within 10 flops,
+spares within 20 um, the pin edges and the pin order of each edge are held.
+The box area of each new outline is a goal on the die area in the level's
+sign-off configuration; the locked ceilings stay those of release 4.0.
+
+14.2 Where the area is
+----------------------
+
+Run 68 measured the release 4.0 netlists by class and by unit. The 1 GHz
+netlist has 8,743.5 um2, close to the 850 MHz one below. A hold
+multiplexer is the gate in front of an enabled register's data pin that reads
+the register's own output; a reset gate is the gate in front of a
+synchronously reset register's data pin. The unit figures come from a second
+synthesis that keeps each module as a group of cells, optimised across its
+borders, and agree with the flat netlist to 0.5% (two lanes) and 0.8% (three).
+
+========================================= ============ ============
+Class (um2, LEF sizes)                    Two lanes    Three lanes
+========================================= ============ ============
+Registers (12,074 and 14,384)             3,521.6      4,196.5
+Hold multiplexers                         784.4        1,056.1
+Reset gates                               52.2         63.7
+Clock gates (25 and 28)                   6.6          7.3
+Other logic                               4,404.4      5,762.3
+Total                                     8,769.3      11,085.9
+Bank queues (registers and their gates)   825.9        1,457.5
+ one entry in all eight banks             about 207    about 243
+Written-word map                          683.1        684.0
+Drain output register and skid            284.8        274.3
+========================================= ============ ============
+
+The arena writer is the largest unit (2,961 and 3,981 um2), then the field
+decoder (1,707 and 2,088), the ingress aligner (1,477 and 2,042) and the
+arena drain (846 and 859). The aligner's windows already load through clock
+gates, so its hold multiplexers are few (68 um2).
+
+A synthesis of the release 4.0 RTL with inferred clock gates on every enable
+of at least 32 register bits, used as a measurement only, gave 8,230.0 and
+10,243.1 um2 (-539.3 and -842.8). Registers with a synchronous reset and an
+enable were mostly left with their multiplexers there, since the reset takes
+priority over the enable.
+
+Bank conflicts over the workload, with the drain running
+(``scripts/bank_conflicts.py``): with two lanes at most two writes fall on a
+bank in a decode cycle (37 cycles), and the deepest queue is 3 entries; with
+three lanes three writes fall on a bank in 5 cycles and two in 63, and the
+deepest queue is 4 entries.
+
+14.3 Classes
+------------
+
+**Resets (taken).** A data register whose value is read only where a valid
+bit, a count, a state or an enable of the same unit qualifies it has no reset.
+Every valid, state, counter and pointer bit, the register map's registers, the
+written-word map and every register that drives a control output (``in_ready``,
+``wr_valid``, ``done_valid``, ``reg_ack`` and the memory test's status) keep
+their reset. The four-state rule (section 6) applies to control outputs: the
+data outputs ``wr_data``, ``wr_addr``, ``wr_mask`` and the completion fields
+may be unknown while their valid is low. Measured: 52.2 and 63.7 um2 of reset
+gates, and the registers they free for clock gating.
+
+**Enables (taken).** A register bank of at least 32 bits that shares one
+enable and loads in a minority of cycles is clocked through a clock gate (the
+``clock_gate`` wrapper) in place of a hold multiplexer on every bit. A bank
+that keeps a reset has the reset in its gate's enable, as in section 6. The
+measured upper bound is the inferred gating above; banks of fewer bits keep
+their multiplexers, so that the number of gated branches in the clock tree
+stays under about 150 a level.
+
+**Queues (examined, not taken).** Each bank queue's depth is the deepest
+queue of the conflict count with one entry of headroom, and the ready rule
+(a bank takes up to its accept count of writes while its head leaves) must
+leave no hold cycle in a scalar message. With two lanes that gives 3 + 1 = 4
+entries, the depth of release 4.0. With three lanes the count gives 4 + 1 = 5,
+but five entries give one hold cycle in a scalar message of the workload,
+which misses the rate goal, so the depth stays 6. No flop moves between the
+legs from this class; the chain split is set again with the flop counts of the
+5.0 netlists all the same.
+
+**Written-word map (examined; structure kept).** Each bank's map takes one set
+or clear a cycle (a queued write, a drain read or the errored walk), which is
+all that can reach one row of that bank in a cycle, and its 256 bits share one
+row decode and one read select. The release of an errored message clears its
+words with a row-serial walk in cycles that decode leaves free, and the
+release pointer, which bounds the allocator, moves past the message only when
+the walk has finished. No released word is therefore allocated again before
+its map bit is clear. A directed case of the project's own bench runs an
+oversized object's error followed at once by a message with unwritten slots
+over the same words, and checks that those slots drain as zero.
+
+**Write stream output slice (examined; taken only with its measured gain).**
+The output register and its skid become a two-entry slice whose port data is
+selected by a pointer register. The pointer is replicated, each copy driving
+a group of at most 40 port bits, so that ``wr_ready`` loads only the copies
+and the valid bits. The port multiplexer after the registers is budgeted in
+the write stream's 410 ps (section 10), and the port register arrival check
+covers the entry registers. It is taken only if its saving at synthesis is
+positive at both lane counts and the worst port path of both two-lane grades
+holds the output budget at sign-off.
+
+Cutting function, lanes, memories, queue depth below the measured need, a
+register of the interface or a test feature is not area recovery.
+
+14.4 Equivalence
+----------------
+
+Sequential equivalence with release 4.0 no longer holds once resets or
+enables change: a register without reset starts unknown, and a gated register
+holds where its multiplexer held. The locked bench and its three-lane copy,
+the case sets, the project's extra benches (enum kinds, window, read-back,
+memory test, reset and four-state runs, the assertion run and the directed
+release case) stand for the function, and each synthesized netlist is proven
+equal to its own RTL as before.

@@ -25,9 +25,10 @@
 #
 # Usage: area_classes.py --lefs "A.lef B.lef .." --netlist FLAT.v
 #                        [--units GROUPED.v] [--json OUT.json] [--limit UM2]
-#                        [--queue-entries N]
+#                        [--max-gates N] [--queue-entries N]
 #
-# With --limit it fails when the area is above the level's target.
+# With --limit it fails when the area is above the level's target, and with
+# --max-gates when the netlist has more clock gates than that.
 
 import argparse
 import json
@@ -233,6 +234,8 @@ def main():
     parser.add_argument("--json")
     parser.add_argument("--limit", type=float,
                         help="fail if the standard-cell area is above this (um2)")
+    parser.add_argument("--max-gates", type=int,
+                        help="fail if the netlist has more clock gates than this")
     parser.add_argument("--queue-entries", type=int, default=4,
                         help="entries of each bank queue (4 with two lanes, 6 with three)")
     args = parser.parse_args()
@@ -358,12 +361,21 @@ def main():
         with open(args.json, "w") as handle:
             json.dump(out, handle, indent=1)
 
+    failed = False
+    if args.max_gates is not None:
+        gates_found = flat["clock_gates"][0]
+        verdict = "PASS" if gates_found <= args.max_gates else "FAIL"
+        failed |= verdict != "PASS"
+        print()
+        print(f"clock gates: {gates_found} against at most {args.max_gates}: {verdict}")
+
     if args.limit is not None:
         verdict = "PASS" if flat["total"] <= args.limit else "FAIL"
         print()
         print(f"area target: {flat['total']:.1f} um2 against at most {args.limit:.1f} um2: {verdict}")
-        if verdict != "PASS":
-            sys.exit(1)
+        failed |= verdict != "PASS"
+    if failed:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -128,6 +128,8 @@ layout_lane() {
     step xprop-rtl scripts/xprop_sim.sh rtl build/dft/xprop/rtl
     step place make place
     if step_passed place; then
+        step area-classes-bad make area-classes-bad
+        step area-gates-bad make area-gates-bad
         step netlist make netlist
         step equiv make equiv
         step early make early
@@ -141,7 +143,7 @@ layout_lane() {
         step mbist-gate make mbist-gate MBIST_NETLIST=build/flow/8_place.v
     else
         local name
-        for name in netlist equiv early floorplan-check spares-check spares-check-bad pin-order-check xprop-netlists \
+        for name in area-classes-bad area-gates-bad netlist equiv early floorplan-check spares-check spares-check-bad pin-order-check xprop-netlists \
                 scan-shift scan-shift-fault mbist-gate; do
             skip "$name" "the layout through placement failed"
         done
