@@ -15,29 +15,29 @@ counts only where it drives that register alone.
 
 The classes of the three netlists are listed below (um2).
 
-==================================  ==========  ===========  ==========
+==================================  ==========  =============  ==========
 Class                               ``dser``    ``dser_1ghz``  ``dser3``
-==================================  ==========  ===========  ==========
-Registers                           3,521.6     3,522.4      4,196.5
-Hold multiplexers                   784.4       747.1        1,056.1
-Reset gates                         52.2        46.2         63.7
-Clock gates                         6.6         6.6          7.3
-Other logic                         4,404.4     4,421.3      5,762.3
-Total                               8,769.3     8,743.5      11,085.9
-Target                              7,892       7,892        9,977
-==================================  ==========  ===========  ==========
+==================================  ==========  =============  ==========
+Registers                           3,521.6     3,522.4        4,196.5
+Hold multiplexers                   784.4       747.1          1,056.1
+Reset gates                         52.2        46.2           63.7
+Clock gates                         6.6         6.6            7.3
+Other logic                         4,404.4     4,421.3        5,762.3
+Total                               8,769.3     8,743.5        11,085.9
+Target                              7,892       7,892          9,977
+==================================  ==========  =============  ==========
 
 The groups that the plan names are listed below, with their registers and
 the registers' own gates (um2, ``dser`` and ``dser3``).
 
-=====================================  ============  ============
-Group                                  ``dser``      ``dser3``
-=====================================  ============  ============
-Bank queues                            671.8 + 154.1  1,007.8 + 449.7
- one entry in all banks                168.0 + 38     168.0 + 75
-Written-word map (2,048 bits)          597.2 + 85.9   597.2 + 86.8
-Drain output register and skid         187.8 + 97.0   187.8 + 86.5
-=====================================  ============  ============
+=====================================  ===============  ===============
+Group                                  ``dser``         ``dser3``
+=====================================  ===============  ===============
+Bank queues                            671.8 + 154.1    1,007.8 + 449.7
+ one entry in all banks                168.0 + 38       168.0 + 75
+Written-word map (2,048 bits)          597.2 + 85.9     597.2 + 86.8
+Drain output register and skid         187.8 + 97.0     187.8 + 86.5
+=====================================  ===============  ===============
 
 By unit (grouped synthesis, um2), the arena writer has 2,961.3 and 3,980.6,
 the field decoder 1,707.0 and 2,088.3, the ingress aligner 1,476.6 and
@@ -55,17 +55,17 @@ an enable were mostly left with their multiplexers there.
 The bank conflict count over the workload with the drain running
 (``scripts/bank_conflicts.py``) is listed below.
 
-============================================  ============  ============
-Figure                                        two lanes     three lanes
-============================================  ============  ============
-Cycles with two writes on one bank            37            63
-Cycles with three writes on one bank          0             5
-Deepest queue                                 3             4
-Hold cycles in scalar messages, depth 4       0             6
-Hold cycles in scalar messages, depth 5       0             1
-Hold cycles in scalar messages, depth 6       0             0
-Drain words a busy cycle                      3.82          3.76
-============================================  ============  ============
+============================================  ===============  ===============
+Figure                                        two lanes        three lanes
+============================================  ===============  ===============
+Cycles with two writes on one bank            37               63
+Cycles with three writes on one bank          0                5
+Deepest queue                                 3                4
+Hold cycles in scalar messages, depth 4       0                6
+Hold cycles in scalar messages, depth 5       0                1
+Hold cycles in scalar messages, depth 6       0                0
+Drain words a busy cycle                      3.82             3.76
+============================================  ===============  ===============
 
 So the depths stay 4 and 6 (specification, section 14.3). The sum of the
 classes that can be taken (reset gates and hold multiplexers) is below the
