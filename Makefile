@@ -53,6 +53,7 @@ include scripts/checks.mk
 include scripts/power.mk
 include scripts/bench3.mk
 include scripts/area.mk
+include scripts/lockstep.mk
 
 # ------------------------------------------------------------------------------
 # Content stamps

@@ -78,9 +78,9 @@ bench_lane() {
 # ------------------------------------------------------------------------------
 # RTL runs, configurations and bad cases
 # ------------------------------------------------------------------------------
-# The enum kind, window, assertion and memory test runs take the lane count
-# from the level. The metal-only rounds need the final layout, which CI does
-# not build, so only their configurations are read here.
+# The enum kind, window, assertion, lockstep and memory test runs take the
+# lane count from the level. The metal-only rounds need the final layout,
+# which CI does not build, so only their configurations are read here.
 
 rtl_lane() {
     step bound-checks make bound-checks
@@ -97,6 +97,8 @@ rtl_lane() {
         skip bound-checks-rtl3 "the three-lane design file was not made"
     fi
     step mbist-gate-rtl3 make mbist-gate LEVEL=dser3 MBIST_NETLIST=rtl
+    step lockstep make lockstep
+    step lockstep-dser3 make lockstep LEVEL=dser3
 
     local config
     for config in signoff/dser_eco.toml signoff/dser_1ghz_eco.toml signoff/dser3_eco.toml; do
@@ -116,6 +118,7 @@ rtl_lane() {
     step macro-duty-bad make macro-duty-bad
     step copy-check-bad make copy-check-bad
     step cases-check-bad make cases-check-bad
+    step lockstep-bad make lockstep-bad
 }
 
 # ------------------------------------------------------------------------------
