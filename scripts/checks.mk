@@ -410,6 +410,27 @@ else
 	$(call bound_patch,lane1_end)
 endif
 
+# ------------------------------------------------------------------------------
+# Release bench
+# ------------------------------------------------------------------------------
+# An errored message over the whole arena with the next message right behind
+# it, on the RTL at the level's lane count. The bad case releases the region
+# when its map clear starts, and the runs must then fail on words that no
+# field wrote.
+
+RELEASE_BAD      := tests/cases/release_bad
+RELEASE_BAD_COPY := $(CHECKS)/release_bad
+
+.PHONY: release-sim release-sim-bad
+
+release-sim:
+	scripts/release_sim.sh rtl $(CHECKS)/release_sim
+
+release-sim-bad:
+	@rm -rf $(RELEASE_BAD_COPY) && mkdir -p $(RELEASE_BAD_COPY) && cp -r rtl $(RELEASE_BAD_COPY)/rtl
+	@patch -s -p1 -d $(RELEASE_BAD_COPY) < $(RELEASE_BAD)/early_release.patch
+	$(call bad_case,release_bad,scripts/release_sim.sh $(RELEASE_BAD_COPY)/rtl $(RELEASE_BAD_COPY)/runs,missed with [1-9][0-9]* unwritten and [0-9]+ written words drained wrong.*: FAIL$$)
+
 slvt-check-bad:
 	$(call bad_case,slvt_bad,python3 scripts/check_vt.py tests/cases/slvt_bad/cells.def --limit $(SLVT_LIMIT),: 4 of 10 standard cells SLVT .*: FAIL$$)
 

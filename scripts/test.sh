@@ -78,9 +78,9 @@ bench_lane() {
 # ------------------------------------------------------------------------------
 # RTL runs, configurations and bad cases
 # ------------------------------------------------------------------------------
-# The enum kind, window, assertion and memory test runs take the lane count
-# from the level. The metal-only rounds need the final layout, which CI does
-# not build, so only their configurations are read here.
+# The enum kind, window, release, assertion and memory test runs take the lane
+# count from the level. The metal-only rounds need the final layout, which CI
+# does not build, so only their configurations are read here.
 
 rtl_lane() {
     step bound-checks make bound-checks
@@ -91,6 +91,8 @@ rtl_lane() {
     step enum-sim-rtl scripts/enum_sim.sh rtl build/ci/enum_sim_rtl
     step enum-sim-rtl3 env DSER_LANES=3 scripts/enum_sim.sh rtl build/ci/enum_sim_rtl3
     step window-sim-rtl3 env DSER_LANES=3 scripts/window_sim.sh rtl build/ci/window_sim_rtl3
+    step release-sim-rtl scripts/release_sim.sh rtl build/ci/release_sim_rtl
+    step release-sim-rtl3 env DSER_LANES=3 scripts/release_sim.sh rtl build/ci/release_sim_rtl3
     if step_passed design-dser3; then
         step bound-checks-rtl3 make bound-checks LEVEL=dser3
     else
@@ -113,6 +115,8 @@ rtl_lane() {
     step mbist-gate-bad make mbist-gate-bad MBIST_NETLIST=rtl
     step bound-checks-bad make bound-checks-bad
     step bound-checks-bad-dser3 make bound-checks-bad LEVEL=dser3
+    step release-sim-bad make release-sim-bad
+    step release-sim-bad-dser3 make release-sim-bad LEVEL=dser3
     step macro-duty-bad make macro-duty-bad
     step copy-check-bad make copy-check-bad
     step cases-check-bad make cases-check-bad

@@ -40,6 +40,17 @@ files    = ["tb/dser_readback_tb.sv"]
 plusargs = ["+test=chains"]
 
 # ------------------------------------------------------------------------------
+# Release bench
+# ------------------------------------------------------------------------------
+# An errored message over the whole arena with the next message right behind
+# it, whose unwritten words lie on the released words and must drain as zero
+
+[[extra_bench]]
+top      = "dser_release_tb"
+files    = ["tb/dser_release_tb.sv"]
+plusargs = ["+test=whole_arena", "+test=busy_bank"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

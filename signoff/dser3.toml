@@ -10,8 +10,8 @@ design  = "build/flow3/design.json"
 # ------------------------------------------------------------------------------
 # The level's own design file names the three-lane copy of the specification's
 # bench. The enum kind and window benches read the lane count from ID and
-# place their cases in every lane. The read-back bench sends the same chains
-# at either lane count.
+# place their cases in every lane. The read-back and release benches send the
+# same messages at either lane count.
 
 [[extra_bench]]
 top      = "dser_enum_tb"
@@ -27,6 +27,11 @@ plusargs = ["+test=directed", "+test=random"]
 top      = "dser_readback_tb"
 files    = ["tb/dser_readback_tb.sv"]
 plusargs = ["+test=chains"]
+
+[[extra_bench]]
+top      = "dser_release_tb"
+files    = ["tb/dser_release_tb.sv"]
+plusargs = ["+test=whole_arena", "+test=busy_bank"]
 
 # ------------------------------------------------------------------------------
 # Modes

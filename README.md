@@ -183,7 +183,7 @@ run in five lanes side by side, and each step's log is kept in `build/ci/`.
 | lane | steps |
 |---|---|
 | bench | the sign-off command's lock, design, bench, coverage and mutant checks at 850 MHz, and its lock, design and bench checks of `dser3` |
-| RTL | at both lane counts the assertion run and the enum kind, window and memory test benches, the bench copy check, case set regeneration, macro duty, reading of the three ECO configurations, and the bad case of every own check |
+| RTL | at both lane counts the assertion run and the enum kind, window, release and memory test benches, the bench copy check, case set regeneration, macro duty, reading of the three ECO configurations, and the bad case of every own check |
 | 850 MHz layout | the RTL four-state run, the flow through global and detailed placement, equivalence of the placed netlist, early sign-off, floorplan, scan, spare and pin order checks, four-state runs of each netlist, scan shift with its fault cases and the memory test on the placed netlist |
 | three-lane layout | the flow through placement, equivalence, early sign-off, floorplan, spare and pin order checks |
 | 1 GHz constraints | synthesis at 1 GHz and early sign-off on its netlist |
