@@ -98,20 +98,26 @@ module arena_drain (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_set       <= 1'b0;
-      ring_base_held <= '0;
-      ring_space     <= '0;
-      ring_offset    <= '0;
+      ring_set    <= 1'b0;
+      ring_space  <= '0;
+      ring_offset <= '0;
     end else if (ring_base_write) begin
-      ring_set       <= 1'b1;
-      ring_base_held <= ring_base;
-      ring_space     <= ring_size;
-      ring_offset    <= '0;
+      ring_set    <= 1'b1;
+      ring_space  <= ring_size;
+      ring_offset <= '0;
     end else begin
       ring_space <= ring_space + return_bytes - take_bytes;
       if (take_good) begin
         ring_offset <= offset_next;
       end
+    end
+  end
+
+  // No beat is formed before the first DEST_BASE write, since the ring space
+  // stays 0 until then, so the held base needs no reset.
+  always_ff @(posedge clk) begin
+    if (ring_base_write) begin
+      ring_base_held <= ring_base;
     end
   end
 
@@ -151,16 +157,21 @@ module arena_drain (
       generate_valid    <= 1'b0;
       generate_half_row <= '0;
       generate_left     <= '0;
-      generate_tail     <= '0;
     end else if (take_good) begin
       generate_valid    <= head_words != 12'd0;
       generate_half_row <= head_start[10:2];
       generate_left     <= head_beats;
-      generate_tail     <= head_words[1:0];
     end else if (|allocate) begin
       generate_valid    <= !generate_last;
       generate_half_row <= generate_half_row + 9'd1;
       generate_left     <= generate_left - 10'd1;
+    end
+  end
+
+  // Read only through generate_last, which the reset count holds low
+  always_ff @(posedge clk) begin
+    if (take_good) begin
+      generate_tail <= head_words[1:0];
     end
   end
 
@@ -216,6 +227,14 @@ module arena_drain (
   end
 
   always_ff @(posedge clk) begin
+    for (int k = 0; k < 2; k++) begin
+      if (allocate[k]) begin
+        slot_last[k] <= generate_last;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
     for (int b = 0; b < BANKS; b++) begin
       if (word_arriving[b]) begin
         stage[b] <= arriving_data[b];
@@ -228,7 +247,6 @@ module arena_drain (
       slot_valid    <= '0;
       slot_row      <= '0;
       slot_mask     <= '0;
-      slot_last     <= '0;
       word_needed   <= '0;
       word_arriving <= '0;
       word_full     <= '0;
@@ -240,7 +258,6 @@ module arena_drain (
           slot_valid[k] <= 1'b1;
           slot_row[k]   <= generate_row;
           slot_mask[k]  <= generate_mask;
-          slot_last[k]  <= generate_last;
         end else if (emit_slot[k]) begin
           slot_valid[k] <= 1'b0;
         end
@@ -325,27 +342,12 @@ module arena_drain (
   always_ff @(posedge clk) begin
     if (rst) begin
       wr_valid           <= 1'b0;
-      wr_data            <= '0;
-      wr_mask            <= '0;
-      wr_addr            <= '0;
-      wr_last            <= 1'b0;
       skid_valid         <= 1'b0;
       beat_last_accepted <= 1'b0;
       release_good       <= 1'b0;
     end else begin
       if (output_free) begin
         wr_valid <= skid_valid || emit;
-        if (skid_valid) begin
-          wr_data <= skid_data;
-          wr_mask <= skid_mask;
-          wr_addr <= skid_addr;
-          wr_last <= skid_last;
-        end else if (emit) begin
-          wr_data <= beat_data;
-          wr_mask <= beat_mask;
-          wr_addr <= beat_addr;
-          wr_last <= beat_last;
-        end
       end
       if (output_free) begin
         skid_valid <= 1'b0;
@@ -354,6 +356,29 @@ module arena_drain (
       end
       beat_last_accepted <= wr_valid && wr_ready && wr_last;
       release_good       <= emit && beat_last;
+    end
+  end
+
+  // Port data keeps its reset, which holds the ready path to the output
+  // register as short as release 4.0 had it at 1 GHz.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      wr_data <= '0;
+      wr_mask <= '0;
+      wr_addr <= '0;
+      wr_last <= 1'b0;
+    end else if (output_free) begin
+      if (skid_valid) begin
+        wr_data <= skid_data;
+        wr_mask <= skid_mask;
+        wr_addr <= skid_addr;
+        wr_last <= skid_last;
+      end else if (emit) begin
+        wr_data <= beat_data;
+        wr_mask <= beat_mask;
+        wr_addr <= beat_addr;
+        wr_last <= beat_last;
+      end
     end
   end
 

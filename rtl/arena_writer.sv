@@ -315,20 +315,24 @@ module arena_writer #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      pr_active      <= 1'b0;
-      pr_word        <= '0;
-      pr_return      <= 1'b0;
-      pr_return_bank <= '0;
+      pr_active <= 1'b0;
+      pr_return <= 1'b0;
     end else begin
       if (pr_req) begin
         pr_active <= 1'b1;
-        pr_word   <= pr_addr;
       end else if (pr_issue_any) begin
         pr_active <= 1'b0;
       end
-      pr_return      <= pr_issue_any;
-      pr_return_bank <= pr_bank;
+      pr_return <= pr_issue_any;
     end
+  end
+
+  // No reset, since the address is read only under pr_active or pr_return.
+  always_ff @(posedge clk) begin
+    if (pr_req) begin
+      pr_word <= pr_addr;
+    end
+    pr_return_bank <= pr_bank;
   end
 
   // ---------------------------------------------------------------------------
@@ -399,16 +403,22 @@ module arena_writer #(
         map_change[b] <= 1'b0;
         map_set[b]    <= 1'b0;
         map_drain[b]  <= 1'b0;
-        map_row[b]    <= '0;
       end else begin
         map_change[b] <= queue_write[b] || drain_grant[b] || walk_grant[b];
         map_set[b]    <= queue_write[b];
         map_drain[b]  <= drain_grant[b];
-        if (walk_grant[b] && !drain_grant[b] && !queue_write[b]) begin
-          map_row[b] <= walk_word[10:3];
-        end else begin
-          map_row[b] <= arena_addr[b];
-        end
+      end
+    end
+  end
+
+  // No reset, since the row is read only under map_change, map_drain or
+  // pr_return.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < BANKS; b++) begin
+      if (walk_grant[b] && !drain_grant[b] && !queue_write[b]) begin
+        map_row[b] <= walk_word[10:3];
+      end else begin
+        map_row[b] <= arena_addr[b];
       end
     end
   end
@@ -443,12 +453,14 @@ module arena_writer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       pr_valid <= 1'b0;
-      pr_data  <= '0;
     end else begin
       pr_valid <= pr_return;
-      if (pr_return) begin
-        pr_data <= map_bit[pr_return_bank] ? arena_rdata[pr_return_bank] : 64'd0;
-      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (pr_return) begin
+      pr_data <= map_bit[pr_return_bank] ? arena_rdata[pr_return_bank] : 64'd0;
     end
   end
 

@@ -91,22 +91,14 @@ module completion_queue (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      done_valid  <= 1'b0;
-      done_offset <= '0;
-      done_length <= '0;
-      done_type   <= '0;
-      done_status <= '0;
-      msg_sent    <= '0;
-      msg_errors  <= '0;
+      done_valid <= 1'b0;
+      msg_sent   <= '0;
+      msg_errors <= '0;
     end else begin
       if (load) begin
-        done_valid  <= 1'b1;
-        done_offset <= entry_offset[read_ptr[1:0]];
-        done_length <= entry_length[read_ptr[1:0]];
-        done_type   <= entry_type[read_ptr[1:0]];
-        done_status <= entry_status[read_ptr[1:0]];
+        done_valid <= 1'b1;
       end else if (sent) begin
-        done_valid  <= 1'b0;
+        done_valid <= 1'b0;
       end
       if (sent) begin
         msg_sent <= msg_sent + 16'd1;
@@ -114,6 +106,16 @@ module completion_queue (
           msg_errors <= msg_errors + 16'd1;
         end
       end
+    end
+  end
+
+  // The fields are read only with done_valid
+  always_ff @(posedge clk) begin
+    if (load) begin
+      done_offset <= entry_offset[read_ptr[1:0]];
+      done_length <= entry_length[read_ptr[1:0]];
+      done_type   <= entry_type[read_ptr[1:0]];
+      done_status <= entry_status[read_ptr[1:0]];
     end
   end
 

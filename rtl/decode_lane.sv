@@ -34,9 +34,7 @@ module decode_lane #(
   assign field_bytes = source[{1'b0, position, 3'b000} +: 120];
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      held_bytes <= '0;
-    end else if (load) begin
+    if (load) begin
       held_bytes <= field_bytes;
     end
   end
@@ -119,10 +117,7 @@ module decode_lane #(
   // Result register
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
-    if (rst) begin
-      result_wire_type <= '0;
-      result_value     <= '0;
-    end else if (advance) begin
+    if (advance) begin
       result_wire_type <= tag_value[2:0];
       result_value     <= value;
     end

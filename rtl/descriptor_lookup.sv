@@ -74,18 +74,13 @@ module descriptor_lookup #(
   logic [6:0]                    key_type;
 
   always_ff @(posedge clk) begin
-    if (rst) begin
-      key_field <= '0;
-      key_type  <= '0;
-    end else begin
-      for (int l = 0; l < DECODE_LANES; l++) begin
-        if (lookup_valid[l]) begin
-          key_field[l] <= lookup_field[l];
-        end
+    for (int l = 0; l < DECODE_LANES; l++) begin
+      if (lookup_valid[l]) begin
+        key_field[l] <= lookup_field[l];
       end
-      if (|lookup_valid) begin
-        key_type <= lookup_type;
-      end
+    end
+    if (|lookup_valid) begin
+      key_type <= lookup_type;
     end
   end
 
@@ -141,8 +136,6 @@ module descriptor_lookup #(
       table_pending   <= 1'b0;
       table_write     <= 1'b0;
       table_sel       <= 1'b0;
-      table_index     <= '0;
-      table_data      <= '0;
       table_read_done <= 1'b0;
       table_read_sel  <= 1'b0;
       table_read_way  <= 1'b0;
@@ -154,8 +147,6 @@ module descriptor_lookup #(
         table_pending <= 1'b1;
         table_write   <= tbl_write;
         table_sel     <= tbl_sel;
-        table_index   <= tbl_index;
-        table_data    <= tbl_wdata;
       end else if (table_go) begin
         table_pending <= 1'b0;
       end
@@ -173,6 +164,14 @@ module descriptor_lookup #(
           tbl_rdata <= type_rdata;
         end
       end
+    end
+  end
+
+  // index and write data, read only while the request is pending
+  always_ff @(posedge clk) begin
+    if (tbl_req) begin
+      table_index <= tbl_index;
+      table_data  <= tbl_wdata;
     end
   end
 
@@ -219,17 +218,18 @@ module descriptor_lookup #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      type_fresh     <= 1'b0;
-      type_held_ok   <= 1'b0;
-      type_held_size <= '0;
-      type_held_seed <= '0;
+      type_fresh <= 1'b0;
     end else begin
       type_fresh <= type_read;
-      if (type_fresh) begin
-        type_held_ok   <= type_now_ok;
-        type_held_size <= type_rdata[18:8];
-        type_held_seed <= type_rdata[7:0];
-      end
+    end
+  end
+
+  // The decoder reads the held entry only after a read that loaded it.
+  always_ff @(posedge clk) begin
+    if (type_fresh) begin
+      type_held_ok   <= type_now_ok;
+      type_held_size <= type_rdata[18:8];
+      type_held_seed <= type_rdata[7:0];
     end
   end
 

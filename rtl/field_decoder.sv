@@ -1071,124 +1071,103 @@ module field_decoder #(
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst) begin
-      state              <= S_IDLE;
-      position           <= '0;
-      window_base        <= '0;
-      len_wait           <= 1'b0;
-      push_pending       <= 1'b0;
-      presence_wait      <= 1'b0;
-      size_capture       <= 1'b0;
-      frame_end          <= '0;
-      object_base        <= '0;
-      object_size        <= '0;
-      object_type        <= '0;
-      object_seed        <= '0;
-      presence           <= '0;
-      scope_end          <= '0;
-      scope_open         <= 1'b0;
-      end_limit          <= 7'd127;
-      outer_end          <= '0;
-      outer_late         <= 1'b0;
-      end_seen           <= 1'b0;
-      region_start       <= '0;
-      alloc_count        <= '0;
-      alloc_pointer      <= '0;
-      error_code         <= '0;
-      d_valid            <= '0;
-      d_is_len           <= 1'b0;
-      d_start_rel        <= '0;
-      d_start_abs        <= '0;
-      c_valid            <= '0;
-      c_is_len           <= 1'b0;
-      c_start_rel        <= '0;
-      c_start_abs        <= '0;
-      skip_distance      <= '0;
-      skip_code          <= '0;
-      copy_offset        <= '0;
-      copy_remaining     <= '0;
-      copy_pointer       <= '0;
-      copy_words         <= '0;
-      copy_started       <= 1'b0;
-      copy_more          <= 1'b0;
-      copy_stop          <= '0;
-      copy_end           <= '0;
-      child_end          <= '0;
-      child_slot         <= '0;
-      child_presence_bit <= '0;
-      child_type         <= '0;
-      pr_req_q           <= 1'b0;
-      pr_addr_q          <= '0;
-      msg_end_valid_q    <= 1'b0;
-      msg_done_q         <= 1'b0;
-      decoder_idle_q     <= 1'b1;
+      state           <= S_IDLE;
+      position        <= '0;
+      window_base     <= '0;
+      len_wait        <= 1'b0;
+      push_pending    <= 1'b0;
+      presence_wait   <= 1'b0;
+      size_capture    <= 1'b0;
+      presence        <= '0;
+      scope_open      <= 1'b0;
+      end_limit       <= 7'd127;
+      end_seen        <= 1'b0;
+      alloc_count     <= '0;
+      alloc_pointer   <= '0;
+      d_valid         <= '0;
+      d_is_len        <= 1'b0;
+      c_valid         <= '0;
+      c_is_len        <= 1'b0;
+      skip_distance   <= '0;
+      copy_remaining  <= '0;
+      copy_pointer    <= '0;
+      copy_started    <= 1'b0;
+      copy_end        <= '0;
+      pr_req_q        <= 1'b0;
+      msg_end_valid_q <= 1'b0;
+      msg_done_q      <= 1'b0;
+      decoder_idle_q  <= 1'b1;
     end else begin
-      state              <= state_next;
-      position           <= position_next;
-      window_base        <= message_start ? 17'd0 : window_base + (win_advance ? 17'd32 : 17'd0);
-      len_wait           <= len_wait_next;
-      push_pending       <= push_pending_next;
-      presence_wait      <= presence_wait_next;
-      size_capture       <= size_capture_next;
-      frame_end          <= frame_end_next;
-      object_base        <= object_base_next;
-      object_size        <= object_size_next;
-      object_type        <= object_type_next;
-      object_seed        <= object_seed_next;
-      presence           <= presence_next;
-      scope_end          <= scope_end_next;
-      scope_open         <= scope_open_next;
-      if (frame_push && frame_depth == 5'd0) begin
-        outer_end <= child_end;
-      end
-      outer_late         <= outer_crosses;
-      end_seen           <= state == S_DISCARD && win_valid && win_last;
+      state           <= state_next;
+      position        <= position_next;
+      window_base     <= message_start ? 17'd0 : window_base + (win_advance ? 17'd32 : 17'd0);
+      len_wait        <= len_wait_next;
+      push_pending    <= push_pending_next;
+      presence_wait   <= presence_wait_next;
+      size_capture    <= size_capture_next;
+      presence        <= presence_next;
+      scope_open      <= scope_open_next;
+      end_seen        <= state == S_DISCARD && win_valid && win_last;
       if (!scope_open_next) begin
         end_limit <= 7'd127;
       end else begin
         end_limit <= win_advance ? limit_advanced : limit_same;
       end
-      region_start       <= region_start_next;
-      alloc_count        <= alloc_count_next;
-      alloc_pointer      <= alloc_pointer_next;
-      error_code         <= error_code_next;
-      d_valid            <= d_valid_next;
-      d_is_len           <= d_is_len_next;
-      d_start_rel        <= d_start_rel_next;
-      d_start_abs        <= d_start_abs_next;
-      c_valid            <= c_valid_next;
-      c_is_len           <= c_is_len_next;
-      c_start_rel        <= c_start_rel_next;
-      c_start_abs        <= c_start_abs_next;
-      skip_distance      <= skip_distance_next;
-      skip_code          <= skip_code_next;
-      copy_offset        <= copy_offset_next;
-      copy_remaining     <= copy_remaining_next;
-      copy_pointer       <= copy_pointer_next;
-      copy_words         <= copy_words_next;
-      copy_started       <= copy_started_next;
-      copy_more          <= copy_more_next;
-      copy_stop          <= copy_stop_next;
-      copy_end           <= copy_end_next;
-      child_end          <= child_end_next;
-      child_slot         <= child_slot_next;
-      child_presence_bit <= child_presence_bit_next;
-      child_type         <= child_type_next;
-      pr_req_q           <= pr_req_next;
-      pr_addr_q          <= pr_addr_next;
-      msg_end_valid_q    <= msg_end_valid_next;
-      msg_done_q         <= msg_done_next;
-      decoder_idle_q     <= state_next == S_IDLE && !win_valid;
+      alloc_count     <= alloc_count_next;
+      alloc_pointer   <= alloc_pointer_next;
+      d_valid         <= d_valid_next;
+      d_is_len        <= d_is_len_next;
+      c_valid         <= c_valid_next;
+      c_is_len        <= c_is_len_next;
+      skip_distance   <= skip_distance_next;
+      copy_remaining  <= copy_remaining_next;
+      copy_pointer    <= copy_pointer_next;
+      copy_started    <= copy_started_next;
+      copy_end        <= copy_end_next;
+      pr_req_q        <= pr_req_next;
+      msg_end_valid_q <= msg_end_valid_next;
+      msg_done_q      <= msg_done_next;
+      decoder_idle_q  <= state_next == S_IDLE && !win_valid;
     end
   end
 
-  // message report
+  // --------------------------------------------------------------------------
+  // Data registers
+  // --------------------------------------------------------------------------
+  // No reset: each register is loaded whole before the state, depth or valid
+  // bit that reads it is set.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      msg_end_start_q  <= '0;
-      msg_end_words_q  <= '0;
-      msg_end_status_q <= '0;
-      msg_end_type_q   <= '0;
-    end else if (state == S_END_WAIT && state_next == S_END_SEND) begin
+    frame_end          <= frame_end_next;
+    object_base        <= object_base_next;
+    object_size        <= object_size_next;
+    object_type        <= object_type_next;
+    object_seed        <= object_seed_next;
+    scope_end          <= scope_end_next;
+    if (frame_push && frame_depth == 5'd0) begin
+      outer_end <= child_end;
+    end
+    outer_late         <= outer_crosses;
+    region_start       <= region_start_next;
+    error_code         <= error_code_next;
+    d_start_rel        <= d_start_rel_next;
+    d_start_abs        <= d_start_abs_next;
+    c_start_rel        <= c_start_rel_next;
+    c_start_abs        <= c_start_abs_next;
+    skip_code          <= skip_code_next;
+    copy_offset        <= copy_offset_next;
+    copy_words         <= copy_words_next;
+    copy_more          <= copy_more_next;
+    copy_stop          <= copy_stop_next;
+    child_end          <= child_end_next;
+    child_slot         <= child_slot_next;
+    child_presence_bit <= child_presence_bit_next;
+    child_type         <= child_type_next;
+    pr_addr_q          <= pr_addr_next;
+  end
+
+  // message report, read with msg_end_valid
+  always_ff @(posedge clk) begin
+    if (state == S_END_WAIT && state_next == S_END_SEND) begin
       msg_end_start_q  <= region_start[10:0];
       msg_end_words_q  <= alloc_count;
       msg_end_status_q <= (msg_status != 4'd0) ? msg_status : error_code;
@@ -1202,12 +1181,16 @@ module field_decoder #(
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_valid_q <= '0;
-      aw_addr_q  <= '0;
-      aw_data_q  <= '0;
     end else if (!hold) begin
       aw_valid_q <= aw_new_valid;
-      aw_addr_q  <= aw_new_addr;
-      aw_data_q  <= aw_new_data;
+    end
+  end
+
+  // address and data, read with their valid bits
+  always_ff @(posedge clk) begin
+    if (!hold) begin
+      aw_addr_q <= aw_new_addr;
+      aw_data_q <= aw_new_data;
     end
   end
 

@@ -71,19 +71,25 @@ module frame_stack (
   // --------------------------------------------------------------------------
   always_ff @(posedge clk) begin
     if (rst || frame_clear) begin
-      depth    <= '0;
-      refill   <= 1'b0;
-      top_held <= '0;
+      depth  <= '0;
+      refill <= 1'b0;
     end else if (frame_push) begin
-      depth    <= depth + 5'd1;
-      refill   <= 1'b0;
-      top_held <= push_entry;
+      depth  <= depth + 5'd1;
+      refill <= 1'b0;
     end else if (frame_pop) begin
-      depth    <= depth - 5'd1;
-      refill   <= (depth >= 5'd2);
-      top_held <= top_entry;
+      depth  <= depth - 5'd1;
+      refill <= (depth >= 5'd2);
     end else begin
-      refill   <= 1'b0;
+      refill <= 1'b0;
+    end
+  end
+
+  // The top is read only at a depth of one or more, after the push that
+  // loaded it, so it has no reset.
+  always_ff @(posedge clk) begin
+    if (frame_push) begin
+      top_held <= push_entry;
+    end else begin
       top_held <= top_entry;
     end
   end

@@ -784,16 +784,16 @@ module ingress_aligner #(
     window1_tag_bad <= window1_next_tag_bad;
   end
 
+  // The last flags and byte counts form win_last and win_end, which the
+  // decoder reads without the valid bit, and window 0's tag is compared
+  // before its first load, so these keep their reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       window0_valid <= 1'b0;
       window0_tag   <= 4'd0;
-      window0_first <= 1'b0;
       window0_last  <= 1'b0;
       window0_bytes <= 6'd0;
       window1_valid <= 1'b0;
-      window1_tag   <= 4'd0;
-      window1_first <= 1'b0;
       window1_last  <= 1'b0;
       window1_bytes <= 6'd0;
     end else begin
@@ -802,7 +802,6 @@ module ingress_aligner #(
       end
       if (window1_move) begin
         window0_tag   <= window1_tag;
-        window0_first <= window1_first;
         window0_last  <= window1_last;
         window0_bytes <= window1_bytes;
       end
@@ -810,11 +809,19 @@ module ingress_aligner #(
         window1_valid <= window1_load;
       end
       if (window1_load) begin
-        window1_tag   <= window1_next_tag;
-        window1_first <= window1_next_first;
         window1_last  <= window1_next_last;
         window1_bytes <= window1_next_bytes;
       end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (window1_move) begin
+      window0_first <= window1_first;
+    end
+    if (window1_load) begin
+      window1_tag   <= window1_next_tag;
+      window1_first <= window1_next_first;
     end
   end
 
@@ -867,8 +874,6 @@ module ingress_aligner #(
     always_ff @(posedge clk) begin
       if (rst) begin
         window2_valid <= 1'b0;
-        window2_tag   <= 4'd0;
-        window2_first <= 1'b0;
         window2_last  <= 1'b0;
         window2_bytes <= 6'd0;
       end else begin
@@ -876,11 +881,16 @@ module ingress_aligner #(
           window2_valid <= ahead_move;
         end
         if (ahead_move) begin
-          window2_tag   <= ahead_tag;
-          window2_first <= ahead_first;
           window2_last  <= ahead_last;
           window2_bytes <= ahead_bytes;
         end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (ahead_move) begin
+        window2_tag   <= ahead_tag;
+        window2_first <= ahead_first;
       end
     end
 
@@ -997,16 +1007,19 @@ module ingress_aligner #(
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      msg_type         <= 7'd0;
-      msg_status       <= STATUS_OK;
       msg_status_valid <= 1'b0;
       ingress_empty    <= 1'b1;
     end else begin
-      msg_type         <= head_next != tail ? queue_type[head_next[3:0]] : 7'd0;
-      msg_status       <= head_next != tail ? queue_status[head_next[3:0]] : STATUS_OK;
       msg_status_valid <= head_next != tail && queue_complete[head_next[3:0]];
       ingress_empty    <= !port_valid && !skid_valid && !skid_write_valid && queue_empty && occupancy == 8'd0;
     end
+  end
+
+  // Loaded in every cycle from the reset pointers, so both are defined by the
+  // end of reset.
+  always_ff @(posedge clk) begin
+    msg_type   <= head_next != tail ? queue_type[head_next[3:0]] : 7'd0;
+    msg_status <= head_next != tail ? queue_status[head_next[3:0]] : STATUS_OK;
   end
 
 endmodule

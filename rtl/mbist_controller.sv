@@ -136,25 +136,24 @@ module mbist_controller #(
   always_ff @(posedge gated_clk) begin
     if (rst) begin
       test_ce      <= '0;
-      test_we      <= 1'b0;
-      test_addr    <= '0;
-      test_data    <= 1'b0;
       read_issued  <= 1'b0;
-      read_expect  <= 1'b0;
       check        <= 1'b0;
-      check_expect <= 1'b0;
-      check_ce     <= '0;
     end else begin
       test_ce      <= sequencing ? in_range : '0;
-      test_we      <= op_write;
-      test_addr    <= address;
-      test_data    <= op_data;
       read_issued  <= sequencing && !op_write;
-      read_expect  <= op_data;
       check        <= read_issued;
-      check_expect <= read_expect;
-      check_ce     <= test_ce;
     end
+  end
+
+  // Read only behind test_ce and check, and clocked in reset from the reset
+  // sequence, so they are defined when reset ends.
+  always_ff @(posedge gated_clk) begin
+    test_we      <= op_write;
+    test_addr    <= address;
+    test_data    <= op_data;
+    read_expect  <= op_data;
+    check_expect <= read_expect;
+    check_ce     <= test_ce;
   end
 
   // ==========================================================================

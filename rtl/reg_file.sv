@@ -171,13 +171,8 @@ module reg_file #(
       ctrl_enable       <= 1'b0;
       ctrl_enum_kind    <= 1'b0;
       tbl_req           <= 1'b0;
-      tbl_write         <= 1'b0;
-      tbl_sel           <= 1'b0;
-      tbl_index         <= '0;
-      tbl_wdata         <= '0;
       ring_base_write   <= 1'b0;
       ring_return       <= 1'b0;
-      ring_return_bytes <= '0;
       perf_clear        <= 1'b0;
       mbist_start       <= 1'b0;
       dest_base         <= '0;
@@ -206,11 +201,7 @@ module reg_file #(
       // Table entry request
       if (core_req && table_entry) begin
         if (table_allowed) begin
-          tbl_req   <= 1'b1;
-          tbl_write <= core_write;
-          tbl_sel   <= is_descriptor;
-          tbl_index <= is_descriptor ? core_addr[9:1] : {2'd0, core_addr[7:1]};
-          tbl_wdata <= {staging, core_wdata};
+          tbl_req <= 1'b1;
         end else begin
           error[0]   <= 1'b1;
           core_ack   <= 1'b1;
@@ -268,8 +259,7 @@ module reg_file #(
 
           ADDR_DEST_RETURN: begin
             if (return_allowed) begin
-              ring_return       <= 1'b1;
-              ring_return_bytes <= return_bytes;
+              ring_return <= 1'b1;
             end else begin
               error[1] <= 1'b1;
             end
@@ -283,6 +273,20 @@ module reg_file #(
           end
         endcase
       end
+    end
+  end
+
+  // Table request and space return data, read only with tbl_req and
+  // ring_return
+  always_ff @(posedge clk) begin
+    if (core_req && table_entry && table_allowed) begin
+      tbl_write <= core_write;
+      tbl_sel   <= is_descriptor;
+      tbl_index <= is_descriptor ? core_addr[9:1] : {2'd0, core_addr[7:1]};
+      tbl_wdata <= {staging, core_wdata};
+    end
+    if (core_req && core_write && !table_entry && core_addr == ADDR_DEST_RETURN && return_allowed) begin
+      ring_return_bytes <= return_bytes;
     end
   end
 
