@@ -98,27 +98,46 @@ module arena_drain (
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      ring_set    <= 1'b0;
-      ring_space  <= '0;
-      ring_offset <= '0;
+      ring_set   <= 1'b0;
+      ring_space <= '0;
     end else if (ring_base_write) begin
-      ring_set    <= 1'b1;
-      ring_space  <= ring_size;
-      ring_offset <= '0;
+      ring_set   <= 1'b1;
+      ring_space <= ring_size;
     end else begin
       ring_space <= ring_space + return_bytes - take_bytes;
-      if (take_good) begin
-        ring_offset <= offset_next;
-      end
+    end
+  end
+
+  logic offset_clk;
+  logic base_clk;
+
+  // Clock gate test enables are tied low and joined to scan_en at scan insertion.
+  clock_gate u_offset_gate (
+    .clk         (clk),
+    .enable      (take_good || ring_base_write || rst),
+    .test_enable (1'b0),
+    .gated_clk   (offset_clk)
+  );
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (ring_base_write || rst),
+    .test_enable (1'b0),
+    .gated_clk   (base_clk)
+  );
+
+  always_ff @(posedge offset_clk) begin
+    if (rst || ring_base_write) begin
+      ring_offset <= '0;
+    end else begin
+      ring_offset <= offset_next;
     end
   end
 
   // No beat is formed before the first DEST_BASE write, since the ring space
   // stays 0 until then, so the held base needs no reset.
-  always_ff @(posedge clk) begin
-    if (ring_base_write) begin
-      ring_base_held <= ring_base;
-    end
+  always_ff @(posedge base_clk) begin
+    ring_base_held <= ring_base;
   end
 
   // ---------------------------------------------------------------------------
@@ -234,11 +253,18 @@ module arena_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < BANKS; b++) begin
-      if (word_arriving[b]) begin
-        stage[b] <= arriving_data[b];
-      end
+  logic [BANKS-1:0] stage_clk;
+
+  for (genvar b = 0; b < BANKS; b++) begin : g_stage
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (word_arriving[b] || rst),
+      .test_enable (1'b0),
+      .gated_clk   (stage_clk[b])
+    );
+
+    always_ff @(posedge stage_clk[b]) begin
+      stage[b] <= arriving_data[b];
     end
   end
 
@@ -328,12 +354,27 @@ module arena_drain (
     output_free = !wr_valid || wr_ready;
   end
 
-  always_ff @(posedge clk) begin
-    if (rst) begin
+  logic emit_offset_clk;
+  logic skid_clk;
+
+  clock_gate u_emit_offset_gate (
+    .clk         (clk),
+    .enable      (emit || ring_base_write || rst),
+    .test_enable (1'b0),
+    .gated_clk   (emit_offset_clk)
+  );
+
+  clock_gate u_skid_gate (
+    .clk         (clk),
+    .enable      ((emit && wr_valid) || rst),
+    .test_enable (1'b0),
+    .gated_clk   (skid_clk)
+  );
+
+  always_ff @(posedge emit_offset_clk) begin
+    if (rst || ring_base_write) begin
       emit_offset <= '0;
-    end else if (ring_base_write) begin
-      emit_offset <= '0;
-    end else if (emit) begin
+    end else begin
       emit_offset <= (emit_sum >= {1'b0, ring_size}) ? 32'(emit_sum - {1'b0, ring_size})
                                                      : emit_sum[31:0];
     end
@@ -382,13 +423,11 @@ module arena_drain (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit && wr_valid) begin
-      skid_data <= beat_data;
-      skid_mask <= beat_mask;
-      skid_addr <= beat_addr;
-      skid_last <= beat_last;
-    end
+  always_ff @(posedge skid_clk) begin
+    skid_data <= beat_data;
+    skid_mask <= beat_mask;
+    skid_addr <= beat_addr;
+    skid_last <= beat_last;
   end
 
   assign drain_idle = !generate_valid && (slot_valid == 2'b00) && !wr_valid && !skid_valid;

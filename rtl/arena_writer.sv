@@ -241,20 +241,50 @@ module arena_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Entry clocks
+  logic [BANKS-1:0][ENTRIES-1:0] queue_load;
+
+  always_comb begin
     for (int b = 0; b < BANKS; b++) begin
       for (int e = 0; e < ENTRIES; e++) begin
-        if (has_first[b] && queue_tail[b][e]) begin
-          queue_row[b][e]  <= first_row[b];
-          queue_data[b][e] <= first_data[b];
-        end else if (has_second[b] && queue_tail_second[b][e]) begin
-          queue_row[b][e]  <= second_row[b];
-          queue_data[b][e] <= second_data[b];
-        end else if (has_third[b] && queue_tail_third[b][e]) begin
-          queue_row[b][e]  <= third_row[b];
-          queue_data[b][e] <= third_data[b];
+        queue_load[b][e] = (has_first[b] && queue_tail[b][e])
+                           || (has_second[b] && queue_tail_second[b][e])
+                           || (has_third[b] && queue_tail_third[b][e]);
+      end
+    end
+  end
+
+  // An entry loads only at one of the tail positions, and the writes fill
+  // them in order, so the tail pointers alone select the write. The entries
+  // have no reset, so their gates take no reset term.
+  for (genvar b = 0; b < BANKS; b++) begin : g_bank
+    for (genvar e = 0; e < ENTRIES; e++) begin : g_entry
+      logic        entry_clk;
+      logic [7:0]  row;
+      logic [63:0] data;
+
+      clock_gate u_gate (
+        .clk         (clk),
+        .enable      (queue_load[b][e]),
+        .test_enable (1'b0),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        if (queue_tail[b][e]) begin
+          row  <= first_row[b];
+          data <= first_data[b];
+        end else if (DECODE_LANES == 2 || queue_tail_second[b][e]) begin
+          row  <= second_row[b];
+          data <= second_data[b];
+        end else begin
+          row  <= third_row[b];
+          data <= third_data[b];
         end
       end
+
+      assign queue_row[b][e]  = row;
+      assign queue_data[b][e] = data;
     end
   end
 
@@ -458,10 +488,17 @@ module arena_writer #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (pr_return) begin
-      pr_data <= map_bit[pr_return_bank] ? arena_rdata[pr_return_bank] : 64'd0;
-    end
+  logic pr_clk;
+
+  clock_gate u_pr_gate (
+    .clk         (clk),
+    .enable      (pr_return),
+    .test_enable (1'b0),
+    .gated_clk   (pr_clk)
+  );
+
+  always_ff @(posedge pr_clk) begin
+    pr_data <= map_bit[pr_return_bank] ? arena_rdata[pr_return_bank] : 64'd0;
   end
 
   // ---------------------------------------------------------------------------
@@ -514,13 +551,31 @@ module arena_writer #(
   assign release_gap     = release_start - release_ptr[10:0];
   assign release_rounded = (release_words + 12'd3) & ~12'd3;
 
-  always_ff @(posedge clk) begin
-    if (message_push) begin
-      message_start[message_write[1:0]]  <= msg_end_start;
-      message_words[message_write[1:0]]  <= msg_end_words;
-      message_status[message_write[1:0]] <= msg_end_status;
-      message_type[message_write[1:0]]   <= msg_end_type;
+  for (genvar m = 0; m < MESSAGES; m++) begin : g_message
+    logic        message_clk;
+    logic [10:0] start;
+    logic [11:0] words;
+    logic [3:0]  status;
+    logic [6:0]  root_type;
+
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      (message_push && message_write[1:0] == 2'(m)),
+      .test_enable (1'b0),
+      .gated_clk   (message_clk)
+    );
+
+    always_ff @(posedge message_clk) begin
+      start     <= msg_end_start;
+      words     <= msg_end_words;
+      status    <= msg_end_status;
+      root_type <= msg_end_type;
     end
+
+    assign message_start[m]  = start;
+    assign message_words[m]  = words;
+    assign message_status[m] = status;
+    assign message_type[m]   = root_type;
   end
 
   always_ff @(posedge clk) begin

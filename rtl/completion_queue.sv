@@ -58,13 +58,23 @@ module completion_queue (
   assign sent       = done_valid && done_ready;
   assign load       = head_ready && (!done_valid || done_ready);
 
-  always_ff @(posedge clk) begin
-    if (cq_push) begin
-      entry_offset[write_ptr[1:0]] <= cq_offset;
-      entry_length[write_ptr[1:0]] <= cq_length;
-      entry_type[write_ptr[1:0]]   <= cq_type;
-      entry_status[write_ptr[1:0]] <= cq_status;
-      entry_wait[write_ptr[1:0]]   <= cq_wait;
+  logic [DEPTH-1:0] entry_clk;
+
+  // Clock gate test enables are tied low and joined to scan_en at scan insertion.
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    clock_gate u_gate (
+      .clk         (clk),
+      .enable      ((cq_push && write_ptr[1:0] == 2'(e)) || rst),
+      .test_enable (1'b0),
+      .gated_clk   (entry_clk[e])
+    );
+
+    always_ff @(posedge entry_clk[e]) begin
+      entry_offset[e] <= cq_offset;
+      entry_length[e] <= cq_length;
+      entry_type[e]   <= cq_type;
+      entry_status[e] <= cq_status;
+      entry_wait[e]   <= cq_wait;
     end
   end
 

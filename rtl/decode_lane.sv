@@ -116,11 +116,18 @@ module decode_lane #(
   // --------------------------------------------------------------------------
   // Result register
   // --------------------------------------------------------------------------
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      result_wire_type <= tag_value[2:0];
-      result_value     <= value;
-    end
+  logic result_clk;
+
+  clock_gate u_result_gate (
+    .clk         (clk),
+    .enable      (advance || rst),
+    .test_enable (1'b0),
+    .gated_clk   (result_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    result_wire_type <= tag_value[2:0];
+    result_value     <= value;
   end
 
   assign result_zigzag = {1'b0, result_value[63:1]} ^ {64{result_value[0]}};

@@ -70,18 +70,23 @@ module descriptor_lookup #(
   // --------------------------------------------------------------------------
   // The keys stay with the read data: the macros hold their output until the
   // next enabled cycle, and the decoder issues no read while a result waits.
+  // Lane 0 looks up whenever any lane does, so every key loads with lane 0.
+  // A later lane's key may then change without a read, but its match is not
+  // used until that lane looks up again.
   logic [DECODE_LANES-1:0][28:0] key_field;
   logic [6:0]                    key_type;
+  logic                          key_clk;
 
-  always_ff @(posedge clk) begin
-    for (int l = 0; l < DECODE_LANES; l++) begin
-      if (lookup_valid[l]) begin
-        key_field[l] <= lookup_field[l];
-      end
-    end
-    if (|lookup_valid) begin
-      key_type <= lookup_type;
-    end
+  clock_gate u_key_gate (
+    .clk         (clk),
+    .enable      (lookup_valid[0] || rst),
+    .test_enable (1'b0),
+    .gated_clk   (key_clk)
+  );
+
+  always_ff @(posedge key_clk) begin
+    key_field <= lookup_field;
+    key_type  <= lookup_type;
   end
 
   // --------------------------------------------------------------------------
@@ -141,7 +146,6 @@ module descriptor_lookup #(
       table_read_way  <= 1'b0;
       ack_next        <= 1'b0;
       tbl_ack         <= 1'b0;
-      tbl_rdata       <= '0;
     end else begin
       if (tbl_req) begin
         table_pending <= 1'b1;
@@ -157,21 +161,41 @@ module descriptor_lookup #(
       ack_next        <= table_go && table_write;
 
       tbl_ack <= ack_next || table_read_done;
-      if (table_read_done) begin
-        if (table_read_sel) begin
-          tbl_rdata <= table_read_way ? desc_rdata[1] : desc_rdata[0];
-        end else begin
-          tbl_rdata <= type_rdata;
-        end
-      end
     end
   end
 
   // index and write data, read only while the request is pending
-  always_ff @(posedge clk) begin
-    if (tbl_req) begin
-      table_index <= tbl_index;
-      table_data  <= tbl_wdata;
+  logic request_clk;
+
+  clock_gate u_request_gate (
+    .clk         (clk),
+    .enable      (tbl_req || rst),
+    .test_enable (1'b0),
+    .gated_clk   (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    table_index <= tbl_index;
+    table_data  <= tbl_wdata;
+  end
+
+  // read data
+  logic read_clk;
+
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (table_read_done || rst),
+    .test_enable (1'b0),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    if (rst) begin
+      tbl_rdata <= '0;
+    end else if (table_read_sel) begin
+      tbl_rdata <= table_read_way ? desc_rdata[1] : desc_rdata[0];
+    end else begin
+      tbl_rdata <= type_rdata;
     end
   end
 

@@ -180,18 +180,20 @@ module field_decoder #(
   logic [6:0]  child_type;
 
   // outputs
-  logic [3:0]       aw_valid_q;
-  logic [3:0][10:0] aw_addr_q;
-  logic [3:0][63:0] aw_data_q;
-  logic             pr_req_q;
-  logic [10:0]      pr_addr_q;
-  logic             msg_end_valid_q;
-  logic [10:0]      msg_end_start_q;
-  logic [11:0]      msg_end_words_q;
-  logic [3:0]       msg_end_status_q;
-  logic [6:0]       msg_end_type_q;
-  logic             msg_done_q;
-  logic             decoder_idle_q;
+  logic [3:0]                    aw_valid_q;
+  logic [DECODE_LANES-1:0][10:0] aw_addr_q;
+  logic [DECODE_LANES-1:0][63:0] aw_data_q;
+  logic [3-DECODE_LANES:0][10:0] copy_addr_q;
+  logic [3-DECODE_LANES:0][63:0] copy_data_q;
+  logic                          pr_req_q;
+  logic [10:0]                   pr_addr_q;
+  logic                          msg_end_valid_q;
+  logic [10:0]                   msg_end_start_q;
+  logic [11:0]                   msg_end_words_q;
+  logic [3:0]                    msg_end_status_q;
+  logic [6:0]                    msg_end_type_q;
+  logic                          msg_done_q;
+  logic                          decoder_idle_q;
 
   // --------------------------------------------------------------------------
   // Write hold and free space
@@ -369,7 +371,7 @@ module field_decoder #(
     .win_data         (win_data),
     .position         (LANE_POSITION'(position)),
     .load             (lane_load[0]),
-    .advance          (pipe_go),
+    .advance          (lookup_valid[0]),
     .field_number     (lane_field[0]),
     .result_wire_type (lane_wire_type[0]),
     .result_value     (lane_value[0]),
@@ -384,7 +386,7 @@ module field_decoder #(
     .win_data         (win_data),
     .position         (next0[LANE_POSITION-1:0]),
     .load             (lane_load[1]),
-    .advance          (pipe_go),
+    .advance          (lookup_valid[1]),
     .field_number     (lane_field[1]),
     .result_wire_type (lane_wire_type[1]),
     .result_value     (lane_value[1]),
@@ -400,7 +402,7 @@ module field_decoder #(
       .win_data         (win_data),
       .position         (end2),
       .load             (lane_load[2]),
-      .advance          (pipe_go),
+      .advance          (lookup_valid[2]),
       .field_number     (lane_field[2]),
       .result_wire_type (lane_wire_type[2]),
       .result_value     (lane_value[2]),
@@ -579,18 +581,7 @@ module field_decoder #(
   logic [16:0]      c_start_abs_next;
   logic [17:0]      skip_distance_next;
   logic [3:0]       skip_code_next;
-  logic [5:0]       copy_offset_next;
-  logic [16:0]      copy_remaining_next;
-  logic [10:0]      copy_pointer_next;
-  logic [14:0]      copy_words_next;
   logic             copy_started_next;
-  logic             copy_more_next;
-  logic [6:0]       copy_stop_next;
-  logic [17:0]      copy_end_next;
-  logic [15:0]      child_end_next;
-  logic [10:0]      child_slot_next;
-  logic [5:0]       child_presence_bit_next;
-  logic [6:0]       child_type_next;
   logic [3:0]       aw_new_valid;
   logic [3:0][10:0] aw_new_addr;
   logic [3:0][63:0] aw_new_data;
@@ -636,18 +627,7 @@ module field_decoder #(
     c_start_abs_next        = c_start_abs;
     skip_distance_next      = skip_distance;
     skip_code_next          = skip_code;
-    copy_offset_next        = copy_offset;
-    copy_remaining_next     = copy_remaining;
-    copy_pointer_next       = copy_pointer;
-    copy_words_next         = copy_words;
     copy_started_next       = copy_started;
-    copy_more_next          = copy_more;
-    copy_stop_next          = copy_stop;
-    copy_end_next           = copy_end;
-    child_end_next          = child_end;
-    child_slot_next         = child_slot;
-    child_presence_bit_next = child_presence_bit;
-    child_type_next         = child_type;
     aw_new_valid            = 4'b0;
     aw_new_addr             = '0;
     aw_new_data             = '0;
@@ -866,15 +846,7 @@ module field_decoder #(
                 aw_new_addr[0]      = object_base + match_slot[0];
                 aw_new_data[0]      = {17'b0, region_offset, 3'b000, length[31:0]};
                 presence_next       = presence | (64'd1 << match_presence_bit[0]);
-                copy_offset_next    = start_position;
-                copy_remaining_next = length[16:0];
-                copy_words_next     = string_words;
-                copy_pointer_next   = alloc_pointer[10:0];
                 copy_started_next   = 1'b0;
-                copy_more_next      = length[16:0] > 17'd32;
-                copy_stop_next      = {1'b0, start_position}
-                                    + ((length[16:0] >= 17'd32) ? 7'd32 : {1'b0, length[5:0]});
-                copy_end_next       = {12'b0, start_position} + {1'b0, length[16:0]};
                 if (length[16:0] == 17'd0) begin
                   state_next = S_RUN;
                 end else if ({3'b0, free_words} >= string_words) begin
@@ -890,13 +862,9 @@ module field_decoder #(
                 skip_code_next = E_DEPTH;
                 state_next     = S_SKIP;
               end else begin
-                push_pending_next       = 1'b1;
-                child_end_next          = payload_end[15:0];
-                child_slot_next         = match_slot[0];
-                child_presence_bit_next = match_presence_bit[0];
-                child_type_next         = match_nested_type;
-                scope_end_next          = payload_end[15:0];
-                scope_open_next         = 1'b1;
+                push_pending_next = 1'b1;
+                scope_end_next    = payload_end[15:0];
+                scope_open_next   = 1'b1;
               end
             end
           end
@@ -949,13 +917,8 @@ module field_decoder #(
               aw_new_addr[k]  = copy_pointer + 11'(k);
               aw_new_data[k]  = copy_masked[64 * k +: 64];
             end
-            copy_pointer_next = copy_pointer + 11'd4;
             if (copy_more) begin
-              copy_remaining_next = copy_left;
-              copy_more_next      = copy_remaining > 17'd64;
-              copy_stop_next      = {1'b0, copy_offset} + (copy_more_next ? 7'd32 : {1'b0, copy_left[5:0]});
-              copy_end_next       = copy_end - 18'd32;
-              win_advance         = !win_last || win_end > 7'd32;
+              win_advance = !win_last || win_end > 7'd32;
             end else begin
               win_advance   = advance_to(copy_stop, win_last, win_end);
               position_next = advanced_position(copy_stop, win_advance);
@@ -1089,10 +1052,7 @@ module field_decoder #(
       c_valid         <= '0;
       c_is_len        <= 1'b0;
       skip_distance   <= '0;
-      copy_remaining  <= '0;
-      copy_pointer    <= '0;
       copy_started    <= 1'b0;
-      copy_end        <= '0;
       pr_req_q        <= 1'b0;
       msg_end_valid_q <= 1'b0;
       msg_done_q      <= 1'b0;
@@ -1120,10 +1080,7 @@ module field_decoder #(
       c_valid         <= c_valid_next;
       c_is_len        <= c_is_len_next;
       skip_distance   <= skip_distance_next;
-      copy_remaining  <= copy_remaining_next;
-      copy_pointer    <= copy_pointer_next;
       copy_started    <= copy_started_next;
-      copy_end        <= copy_end_next;
       pr_req_q        <= pr_req_next;
       msg_end_valid_q <= msg_end_valid_next;
       msg_done_q      <= msg_done_next;
@@ -1154,25 +1111,97 @@ module field_decoder #(
     c_start_rel        <= c_start_rel_next;
     c_start_abs        <= c_start_abs_next;
     skip_code          <= skip_code_next;
-    copy_offset        <= copy_offset_next;
-    copy_words         <= copy_words_next;
-    copy_more          <= copy_more_next;
-    copy_stop          <= copy_stop_next;
-    child_end          <= child_end_next;
-    child_slot         <= child_slot_next;
-    child_presence_bit <= child_presence_bit_next;
-    child_type         <= child_type_next;
     pr_addr_q          <= pr_addr_next;
   end
 
-  // message report, read with msg_end_valid
-  always_ff @(posedge clk) begin
-    if (state == S_END_WAIT && state_next == S_END_SEND) begin
-      msg_end_start_q  <= region_start[10:0];
-      msg_end_words_q  <= alloc_count;
-      msg_end_status_q <= (msg_status != 4'd0) ? msg_status : error_code;
-      msg_end_type_q   <= msg_type;
+  // --------------------------------------------------------------------------
+  // LEN field and string copy registers
+  // --------------------------------------------------------------------------
+  logic len_compare;
+  logic copy_step;
+  logic len_clk;
+  logic copy_clk;
+
+  assign len_compare = pipe_go && c_valid[0] && c_is_len;
+  assign copy_step   = state == S_COPY && win_valid && !hold;
+
+  // Every LEN compare loads the child and string fields. Only a push reads
+  // the child fields and only a string copy reads the string fields, both
+  // before the next LEN compare.
+  clock_gate u_len_gate (
+    .clk         (clk),
+    .enable      (len_compare || rst),
+    .test_enable (1'b0),
+    .gated_clk   (len_clk)
+  );
+
+  always_ff @(posedge len_clk) begin
+    child_end          <= payload_end[15:0];
+    child_slot         <= match_slot[0];
+    child_presence_bit <= match_presence_bit[0];
+    child_type         <= match_nested_type;
+    copy_offset        <= start_position;
+    copy_words         <= string_words;
+  end
+
+  // A LEN compare loads the start of a string copy, and each copy cycle steps
+  // it on. What a LEN field of another kind, the last copy cycle or a failed
+  // copy leaves behind is never read. The copy words above the last lane are
+  // written by string copies alone, so they load here too.
+  clock_gate u_copy_gate (
+    .clk         (clk),
+    .enable      (len_compare || copy_step || rst),
+    .test_enable (1'b0),
+    .gated_clk   (copy_clk)
+  );
+
+  always_ff @(posedge copy_clk) begin
+    if (rst) begin
+      copy_remaining <= '0;
+      copy_pointer   <= '0;
+      copy_end       <= '0;
+    end else if (state == S_COPY) begin
+      copy_remaining <= copy_left;
+      copy_pointer   <= copy_pointer + 11'd4;
+      copy_end       <= copy_end - 18'd32;
+    end else begin
+      copy_remaining <= length[16:0];
+      copy_pointer   <= alloc_pointer[10:0];
+      copy_end       <= {12'b0, start_position} + {1'b0, length[16:0]};
     end
+  end
+
+  always_ff @(posedge copy_clk) begin
+    if (state == S_COPY) begin
+      copy_more <= copy_remaining > 17'd64;
+      copy_stop <= {1'b0, copy_offset} + ((copy_remaining > 17'd64) ? 7'd32 : {1'b0, copy_left[5:0]});
+    end else begin
+      copy_more <= length[16:0] > 17'd32;
+      copy_stop <= {1'b0, start_position} + ((length[16:0] >= 17'd32) ? 7'd32 : {1'b0, length[5:0]});
+    end
+    copy_addr_q <= aw_new_addr[3:DECODE_LANES];
+    copy_data_q <= aw_new_data[3:DECODE_LANES];
+  end
+
+  // --------------------------------------------------------------------------
+  // Message report
+  // --------------------------------------------------------------------------
+  // The report is read with msg_end_valid. It loads in every cycle of
+  // S_END_WAIT, the last of which raises msg_end_valid.
+  logic report_clk;
+
+  clock_gate u_report_gate (
+    .clk         (clk),
+    .enable      (state == S_END_WAIT || rst),
+    .test_enable (1'b0),
+    .gated_clk   (report_clk)
+  );
+
+  always_ff @(posedge report_clk) begin
+    msg_end_start_q  <= region_start[10:0];
+    msg_end_words_q  <= alloc_count;
+    msg_end_status_q <= (msg_status != 4'd0) ? msg_status : error_code;
+    msg_end_type_q   <= msg_type;
   end
 
   // --------------------------------------------------------------------------
@@ -1186,17 +1215,17 @@ module field_decoder #(
     end
   end
 
-  // address and data, read with their valid bits
+  // address and data of the lane words, read with their valid bits
   always_ff @(posedge clk) begin
     if (!hold) begin
-      aw_addr_q <= aw_new_addr;
-      aw_data_q <= aw_new_data;
+      aw_addr_q <= aw_new_addr[DECODE_LANES-1:0];
+      aw_data_q <= aw_new_data[DECODE_LANES-1:0];
     end
   end
 
   assign aw_valid       = aw_valid_q;
-  assign aw_addr        = aw_addr_q;
-  assign aw_data        = aw_data_q;
+  assign aw_addr        = {copy_addr_q, aw_addr_q};
+  assign aw_data        = {copy_data_q, aw_data_q};
   assign alloc_ptr      = alloc_pointer;
   assign pr_req         = pr_req_q;
   assign pr_addr        = pr_addr_q;
@@ -1289,27 +1318,51 @@ module field_decoder #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Counts of finished messages
+  // The bank loads only when a message finishes. A message that a count
+  // leaves out adds zero to it, so that the bank needs no hold.
+  logic        perf_clk;
+  logic        scalar_message;
+  logic [31:0] string_bytes_taken;
+  logic [31:0] string_cycles_taken;
+  logic [31:0] scalar_fields_taken;
+  logic [31:0] scalar_cycles_taken;
+
+  assign scalar_message      = message_good && !message_has_len;
+  assign string_bytes_taken  = message_good ? message_string_bytes : 32'd0;
+  assign string_cycles_taken = message_good ? message_string_cycles : 32'd0;
+  assign scalar_fields_taken = scalar_message ? message_fields : 32'd0;
+  assign scalar_cycles_taken = scalar_message ? message_span : 32'd0;
+
+  clock_gate u_perf_gate (
+    .clk         (clk),
+    .enable      (message_finish || perf_clear || rst),
+    .test_enable (1'b0),
+    .gated_clk   (perf_clk)
+  );
+
+  always_ff @(posedge perf_clk) begin
     if (rst || perf_clear) begin
-      perf_scalar_fields <= '0;
-      perf_scalar_cycles <= '0;
+      perf_messages      <= '0;
       perf_string_bytes  <= '0;
       perf_string_cycles <= '0;
-      perf_gap_cycles    <= '0;
-      perf_len_cycles    <= '0;
-      perf_messages      <= '0;
+      perf_scalar_fields <= '0;
+      perf_scalar_cycles <= '0;
     end else begin
-      if (message_finish) begin
-        perf_messages <= perf_messages + 32'd1;
-        if (message_good) begin
-          perf_string_bytes  <= perf_string_bytes + message_string_bytes;
-          perf_string_cycles <= perf_string_cycles + message_string_cycles;
-          if (!message_has_len) begin
-            perf_scalar_fields <= perf_scalar_fields + message_fields;
-            perf_scalar_cycles <= perf_scalar_cycles + message_span;
-          end
-        end
-      end
+      perf_messages      <= perf_messages + 32'd1;
+      perf_string_bytes  <= perf_string_bytes + string_bytes_taken;
+      perf_string_cycles <= perf_string_cycles + string_cycles_taken;
+      perf_scalar_fields <= perf_scalar_fields + scalar_fields_taken;
+      perf_scalar_cycles <= perf_scalar_cycles + scalar_cycles_taken;
+    end
+  end
+
+  // gap and LEN overhead counts
+  always_ff @(posedge clk) begin
+    if (rst || perf_clear) begin
+      perf_gap_cycles <= '0;
+      perf_len_cycles <= '0;
+    end else begin
       if (decode_cycle && !message_decoded && any_decoded) begin
         perf_gap_cycles <= perf_gap_cycles + since_last;
       end

@@ -164,21 +164,35 @@ module reg_file #(
   // Access
   // ==========================================================================
 
+  logic register_write;
+  logic table_request;
+  logic rdata_load;
+  logic staging_load;
+  logic base_load;
+  logic size_load;
+  logic return_load;
+
+  assign register_write = core_req && core_write && !table_entry;
+  assign table_request  = core_req && table_entry && table_allowed;
+  assign rdata_load     = tbl_ack || (core_req && !(table_entry && table_allowed));
+  assign staging_load   = (tbl_ack && !tbl_write) || (register_write && is_table);
+  assign base_load      = register_write && core_addr == ADDR_DEST_BASE && !ring_locked;
+  assign size_load      = register_write && core_addr == ADDR_DEST_SIZE && !ring_locked && size_legal;
+  // Refused returns load too, because the drain reads the bytes only with
+  // ring_return.
+  assign return_load    = register_write && core_addr == ADDR_DEST_RETURN;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      core_ack          <= 1'b0;
-      core_rdata        <= '0;
-      ctrl_enable       <= 1'b0;
-      ctrl_enum_kind    <= 1'b0;
-      tbl_req           <= 1'b0;
-      ring_base_write   <= 1'b0;
-      ring_return       <= 1'b0;
-      perf_clear        <= 1'b0;
-      mbist_start       <= 1'b0;
-      dest_base         <= '0;
-      dest_size         <= DEST_SIZE_RESET;
-      error             <= '0;
-      staging           <= '0;
+      core_ack        <= 1'b0;
+      ctrl_enable     <= 1'b0;
+      ctrl_enum_kind  <= 1'b0;
+      tbl_req         <= 1'b0;
+      ring_base_write <= 1'b0;
+      ring_return     <= 1'b0;
+      perf_clear      <= 1'b0;
+      mbist_start     <= 1'b0;
+      error           <= '0;
     end else begin
       core_ack        <= 1'b0;
       tbl_req         <= 1'b0;
@@ -190,12 +204,6 @@ module reg_file #(
       // Table entry answer
       if (tbl_ack) begin
         core_ack <= 1'b1;
-        if (tbl_write) begin
-          core_rdata <= '0;
-        end else begin
-          core_rdata <= tbl_rdata[31:0];
-          staging    <= tbl_rdata[63:32];
-        end
       end
 
       // Table entry request
@@ -203,23 +211,17 @@ module reg_file #(
         if (table_allowed) begin
           tbl_req <= 1'b1;
         end else begin
-          error[0]   <= 1'b1;
-          core_ack   <= 1'b1;
-          core_rdata <= '0;
+          error[0] <= 1'b1;
+          core_ack <= 1'b1;
         end
       end
 
       // Registers and high halves, answered in the next cycle
       if (core_req && !table_entry) begin
-        core_ack   <= 1'b1;
-        core_rdata <= core_write ? 32'd0 : read_value;
+        core_ack <= 1'b1;
       end
 
-      if (core_req && core_write && !table_entry) begin
-        if (is_table) begin
-          staging <= core_wdata;
-        end
-
+      if (register_write) begin
         case (core_addr)
           ADDR_CTRL: begin
             if (mbist_running) begin
@@ -244,7 +246,6 @@ module reg_file #(
             if (ring_locked) begin
               error[1] <= 1'b1;
             end else begin
-              dest_base       <= {core_wdata[31:5], 5'd0};
               ring_base_write <= 1'b1;
             end
           end
@@ -252,8 +253,6 @@ module reg_file #(
           ADDR_DEST_SIZE: begin
             if (ring_locked || !size_legal) begin
               error[1] <= 1'b1;
-            end else begin
-              dest_size <= core_wdata;
             end
           end
 
@@ -276,18 +275,111 @@ module reg_file #(
     end
   end
 
+  // ==========================================================================
+  // Gated banks
+  // ==========================================================================
+
+  logic rdata_clk;
+  logic staging_clk;
+  logic base_clk;
+  logic size_clk;
+  logic table_clk;
+  logic return_clk;
+
+  clock_gate u_rdata_gate (
+    .clk         (clk),
+    .enable      (rdata_load || rst),
+    .test_enable (1'b0),
+    .gated_clk   (rdata_clk)
+  );
+
+  clock_gate u_staging_gate (
+    .clk         (clk),
+    .enable      (staging_load || rst),
+    .test_enable (1'b0),
+    .gated_clk   (staging_clk)
+  );
+
+  clock_gate u_base_gate (
+    .clk         (clk),
+    .enable      (base_load || rst),
+    .test_enable (1'b0),
+    .gated_clk   (base_clk)
+  );
+
+  clock_gate u_size_gate (
+    .clk         (clk),
+    .enable      (size_load || rst),
+    .test_enable (1'b0),
+    .gated_clk   (size_clk)
+  );
+
+  clock_gate u_table_gate (
+    .clk         (clk),
+    .enable      (table_request || rst),
+    .test_enable (1'b0),
+    .gated_clk   (table_clk)
+  );
+
+  clock_gate u_return_gate (
+    .clk         (clk),
+    .enable      (return_load || rst),
+    .test_enable (1'b0),
+    .gated_clk   (return_clk)
+  );
+
+  // Read data
+  always_ff @(posedge rdata_clk) begin
+    if (rst) begin
+      core_rdata <= '0;
+    end else if (core_req && !table_entry) begin
+      core_rdata <= core_write ? 32'd0 : read_value;
+    end else if (core_req && !table_allowed) begin
+      core_rdata <= '0;
+    end else begin
+      core_rdata <= tbl_write ? 32'd0 : tbl_rdata[31:0];
+    end
+  end
+
+  // High half
+  always_ff @(posedge staging_clk) begin
+    if (rst) begin
+      staging <= '0;
+    end else if (register_write && is_table) begin
+      staging <= core_wdata;
+    end else begin
+      staging <= tbl_rdata[63:32];
+    end
+  end
+
+  // Destination ring
+  always_ff @(posedge base_clk) begin
+    if (rst) begin
+      dest_base <= '0;
+    end else begin
+      dest_base <= {core_wdata[31:5], 5'd0};
+    end
+  end
+
+  always_ff @(posedge size_clk) begin
+    if (rst) begin
+      dest_size <= DEST_SIZE_RESET;
+    end else begin
+      dest_size <= core_wdata;
+    end
+  end
+
   // Table request and space return data, read only with tbl_req and
   // ring_return
-  always_ff @(posedge clk) begin
-    if (core_req && table_entry && table_allowed) begin
-      tbl_write <= core_write;
-      tbl_sel   <= is_descriptor;
-      tbl_index <= is_descriptor ? core_addr[9:1] : {2'd0, core_addr[7:1]};
-      tbl_wdata <= {staging, core_wdata};
-    end
-    if (core_req && core_write && !table_entry && core_addr == ADDR_DEST_RETURN && return_allowed) begin
-      ring_return_bytes <= return_bytes;
-    end
+  always_ff @(posedge table_clk) begin
+    tbl_write <= core_write;
+    tbl_sel   <= is_descriptor;
+    tbl_index <= is_descriptor ? core_addr[9:1] : {2'd0, core_addr[7:1]};
+    tbl_wdata <= {staging, core_wdata};
+  end
+
+  always_ff @(posedge return_clk) begin
+    ring_return_bytes <= return_bytes;
   end
 
 endmodule

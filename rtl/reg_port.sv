@@ -114,11 +114,34 @@ module reg_port (
   // issued again until one is answered after rst falls.
   assign issue = request_sync && !acknowledge && !issued;
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      core_write <= port_write;
-      core_addr  <= port_addr;
-      core_wdata <= port_wdata;
+  logic issue_clk;
+  logic answer_clk;
+
+  clock_gate u_issue_gate (
+    .clk         (clk),
+    .enable      (issue || side_rst),
+    .test_enable (1'b0),
+    .gated_clk   (issue_clk)
+  );
+
+  clock_gate u_answer_gate (
+    .clk         (clk),
+    .enable      ((issued && core_ack) || side_rst),
+    .test_enable (1'b0),
+    .gated_clk   (answer_clk)
+  );
+
+  always_ff @(posedge issue_clk) begin
+    core_write <= port_write;
+    core_addr  <= port_addr;
+    core_wdata <= port_wdata;
+  end
+
+  always_ff @(posedge answer_clk) begin
+    if (side_rst) begin
+      answer <= '0;
+    end else begin
+      answer <= core_rdata;
     end
   end
 
@@ -127,7 +150,6 @@ module reg_port (
       core_req    <= 1'b0;
       issued      <= 1'b0;
       acknowledge <= 1'b0;
-      answer      <= '0;
     end else begin
       core_req <= issue;
 
@@ -139,7 +161,6 @@ module reg_port (
 
       if (issued && core_ack) begin
         acknowledge <= 1'b1;
-        answer      <= core_rdata;
       end else if (!request_sync) begin
         acknowledge <= 1'b0;
       end
