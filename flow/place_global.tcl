@@ -43,6 +43,14 @@ foreach inst [$block getInsts] {
     }
 }
 set bank_registers {}
+
+# Queue entries and their clock gates are built bank by bank, with the bank in
+# their names, and so are the staging words' gates.
+foreach inst [$block getInsts] {
+    if {[regexp {^u_(arena\.g_bank|drain\.g_stage)\\?\[(\d+)\\?\]} [$inst getName] -> array bank]} {
+        dict lappend bank_registers u_arena_bank$bank $inst
+    }
+}
 dict for {array entries} $bank_bits {
     set width [expr {[llength $entries] / $bank_count}]
     foreach entry $entries {
