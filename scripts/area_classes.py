@@ -73,6 +73,7 @@ MODULES = {
 DRAIN_OUTPUT = re.compile(r"^u_drain\.(wr_data|wr_mask|wr_addr|wr_last|wr_valid|skid_data|skid_mask|skid_addr|skid_last|skid_valid)\b")
 QUEUE = re.compile(r"^u_arena\.(queue_row|queue_data)\[(\d+)\]")
 QUEUE_WIDTH = {"queue_row": 8, "queue_data": 64}
+QUEUE_ENTRY = re.compile(r"^u_arena\.g_bank\[\d+\]\.g_entry\[(\d+)\]\.(row|data)\[")
 GATED_KINDS = ("_DFFE_PP_", "_SDFF_PP0_", "_SDFF_PP1_", "_SDFFE_PP0P_", "_SDFFE_PP1P_", "_SDFFCE_PP0P_", "_SDFFCE_PP1P_")
 WORD_MAP = re.compile(r"^u_arena\.word_map\[")
 
@@ -204,9 +205,14 @@ def classify(cells, sizes, unit_of, entries=4, modules=()):
             elif WORD_MAP.match(name):
                 group = "written-word map"
             queue = QUEUE.match(name)
-            if queue:
+            queue_entry = QUEUE_ENTRY.match(name)
+            if queue or queue_entry:
                 group = "bank queues"
-                entry = result["queue_entries"][(int(queue.group(2)) // QUEUE_WIDTH[queue.group(1)]) % entries]
+                if queue_entry:
+                    index = int(queue_entry.group(1))
+                else:
+                    index = (int(queue.group(2)) // QUEUE_WIDTH[queue.group(1)]) % entries
+                entry = result["queue_entries"][index]
                 entry[0] += 1
                 entry[1] += area
                 entry[2] += gate
