@@ -887,10 +887,12 @@ follow A5. Both are listed in the same form as section 2.
      - The release pointer, which bounds the allocator, moves past an
        errored message only when its walk has finished, so no released word
        is allocated before its map bit is clear. The structure is kept.
-     - a directed case of the project's own bench, an oversized object's
-       error followed at once by a message with unwritten slots over the
-       same words, and its bad case with the release moved to the walk's
-       start.
+     - the release bench (``dser_release_tb``), runs ``whole_arena`` and
+       ``busy_bank``: an errored message over the whole arena is followed
+       with no idle cycle by a message whose unwritten slots lie on its
+       words; ``make release-sim-bad`` moves the release to the walk's start
+       and fails with 1,422 unwritten words drained with stale data (1,430
+       with three lanes).
    * - A4
      - The whole-run power figure is diluted by the table loads over the
        200 MHz register port, so a saving from bank gating shows mostly
@@ -969,7 +971,10 @@ follow A5. Both are listed in the same form as section 2.
      - A lockstep run simulates the release 4.0 RTL and the new RTL side by
        side on the bench's stimulus, comparing control outputs every cycle
        and data outputs while their valid is high.
-     - the lockstep run at both lane counts, and its bad case.
+     - ``make lockstep`` at both lane counts (18 runs of 5 benches, every
+       port compared against the release 4.0 RTL), and ``make lockstep-bad``,
+       a completion one cycle late, which every bench passes and the
+       lockstep fails.
    * - P7
      - Data outputs that may be unknown while their valid is low change what
        the chip may see, and register read data was in neither list.

@@ -59,6 +59,32 @@ set width    [snap [expr {$aspect * $height}] $site_width]
 set notch_x  [snap [expr {(1.0 - $notch_width) * $width}] $site_width]
 set notch_y  [snap [expr {(1.0 - $notch_height) * $height}] [expr {2 * $row_height}]]
 
+# The M5 straps of the grid come in VSS and VDD pairs 5.376 um apart, centred
+# 1.344 and 1.848 um past each multiple. A vertical edge with a strap within a
+# micron of it leaves its pins no free track, so the right edge and the
+# notch's vertical edge move to the nearest site that lies between two pairs.
+proc clear_of_straps {x step} {
+    set pitch 5.376
+    set middle [expr {1.596 + $pitch / 2}]
+    for {set i 0} {$i < 100} {incr i} {
+        foreach candidate [list [expr {$x + $i * $step}] [expr {$x - $i * $step}]] {
+            set offset [expr {fmod($candidate - $middle, $pitch)}]
+            if {$offset < 0} {
+                set offset [expr {$offset + $pitch}]
+            }
+            if {$offset > $pitch / 2} {
+                set offset [expr {$offset - $pitch}]
+            }
+            if {abs($offset) <= 1.2} {
+                return [snap $candidate $step]
+            }
+        }
+    }
+    error "floorplan: no site near $x lies between two strap pairs"
+}
+set width   [clear_of_straps $width $site_width]
+set notch_x [clear_of_straps $notch_x $site_width]
+
 puts [format "floorplan: cells %.1f um2, macros %.1f um2, outline from %.1f and %.1f um2" \
     $cell_area $macro_area $frozen_cell_area $frozen_macro_area]
 puts [format "floorplan: box %.3f x %.3f um, notch from x %.3f y %.3f, L %.1f um2" \
