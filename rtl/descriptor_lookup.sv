@@ -121,10 +121,6 @@ module descriptor_lookup #(
   // Table request
   // --------------------------------------------------------------------------
   logic        table_pending;
-  logic        table_write;
-  logic        table_sel;
-  logic [8:0]  table_index;
-  logic [63:0] table_data;
   logic        table_go;
   logic        table_read_done;
   logic        table_read_sel;
@@ -132,15 +128,15 @@ module descriptor_lookup #(
   logic        ack_next;
 
   // Decoder reads take the macros first; register accesses are served only
-  // while the decoder is idle.
+  // while the decoder is idle. The request's kind, index and data come from
+  // the register file, which keeps them unchanged while the request is
+  // pending.
   assign table_go = table_pending && table_enable
-                 && (table_sel ? !(|lookup_valid) : !type_read);
+                 && (tbl_sel ? !(|lookup_valid) : !type_read);
 
   always_ff @(posedge clk) begin
     if (rst) begin
       table_pending   <= 1'b0;
-      table_write     <= 1'b0;
-      table_sel       <= 1'b0;
       table_read_done <= 1'b0;
       table_read_sel  <= 1'b0;
       table_read_way  <= 1'b0;
@@ -149,34 +145,17 @@ module descriptor_lookup #(
     end else begin
       if (tbl_req) begin
         table_pending <= 1'b1;
-        table_write   <= tbl_write;
-        table_sel     <= tbl_sel;
       end else if (table_go) begin
         table_pending <= 1'b0;
       end
 
-      table_read_done <= table_go && !table_write;
-      table_read_sel  <= table_sel;
-      table_read_way  <= table_index[8];
-      ack_next        <= table_go && table_write;
+      table_read_done <= table_go && !tbl_write;
+      table_read_sel  <= tbl_sel;
+      table_read_way  <= tbl_index[8];
+      ack_next        <= table_go && tbl_write;
 
       tbl_ack <= ack_next || table_read_done;
     end
-  end
-
-  // index and write data, read only while the request is pending
-  logic request_clk;
-
-  clock_gate u_request_gate (
-    .clk         (clk),
-    .enable      (tbl_req || rst),
-    .test_enable (1'b0),
-    .gated_clk   (request_clk)
-  );
-
-  always_ff @(posedge request_clk) begin
-    table_index <= tbl_index;
-    table_data  <= tbl_wdata;
   end
 
   // read data
@@ -206,11 +185,11 @@ module descriptor_lookup #(
     type_ce    = type_read;
     type_we    = 1'b0;
     type_addr  = type_read_index;
-    type_wdata = table_data;
-    if (table_go && !table_sel) begin
+    type_wdata = tbl_wdata;
+    if (table_go && !tbl_sel) begin
       type_ce   = 1'b1;
-      type_we   = table_write;
-      type_addr = table_index[6:0];
+      type_we   = tbl_write;
+      type_addr = tbl_index[6:0];
     end
 
     // A write goes to every lane's copy, and a read comes from lane 0's.
@@ -218,11 +197,11 @@ module descriptor_lookup #(
       desc_ce[b]    = lookup_valid[b / 2];
       desc_we[b]    = 1'b0;
       desc_addr[b]  = set_index[b / 2];
-      desc_wdata[b] = table_data;
-      if (table_go && table_sel && table_index[8] == b[0]) begin
-        desc_ce[b]   = table_write || b < 2;
-        desc_we[b]   = table_write;
-        desc_addr[b] = table_index[7:0];
+      desc_wdata[b] = tbl_wdata;
+      if (table_go && tbl_sel && tbl_index[8] == b[0]) begin
+        desc_ce[b]   = tbl_write || b < 2;
+        desc_we[b]   = tbl_write;
+        desc_addr[b] = tbl_index[7:0];
       end
     end
   end

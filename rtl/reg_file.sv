@@ -170,7 +170,6 @@ module reg_file #(
   logic staging_load;
   logic base_load;
   logic size_load;
-  logic return_load;
 
   assign register_write = core_req && core_write && !table_entry;
   assign table_request  = core_req && table_entry && table_allowed;
@@ -178,9 +177,6 @@ module reg_file #(
   assign staging_load   = (tbl_ack && !tbl_write) || (register_write && is_table);
   assign base_load      = register_write && core_addr == ADDR_DEST_BASE && !ring_locked;
   assign size_load      = register_write && core_addr == ADDR_DEST_SIZE && !ring_locked && size_legal;
-  // Refused returns load too, because the drain reads the bytes only with
-  // ring_return.
-  assign return_load    = register_write && core_addr == ADDR_DEST_RETURN;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -283,8 +279,6 @@ module reg_file #(
   logic staging_clk;
   logic base_clk;
   logic size_clk;
-  logic table_clk;
-  logic return_clk;
 
   clock_gate u_rdata_gate (
     .clk         (clk),
@@ -312,20 +306,6 @@ module reg_file #(
     .enable      (size_load || rst),
     .test_enable (1'b0),
     .gated_clk   (size_clk)
-  );
-
-  clock_gate u_table_gate (
-    .clk         (clk),
-    .enable      (table_request || rst),
-    .test_enable (1'b0),
-    .gated_clk   (table_clk)
-  );
-
-  clock_gate u_return_gate (
-    .clk         (clk),
-    .enable      (return_load || rst),
-    .test_enable (1'b0),
-    .gated_clk   (return_clk)
   );
 
   // Read data
@@ -369,17 +349,29 @@ module reg_file #(
     end
   end
 
-  // Table request and space return data, read only with tbl_req and
-  // ring_return
-  always_ff @(posedge table_clk) begin
-    tbl_write <= core_write;
-    tbl_sel   <= is_descriptor;
-    tbl_index <= is_descriptor ? core_addr[9:1] : {2'd0, core_addr[7:1]};
-    tbl_wdata <= {staging, core_wdata};
+  // ==========================================================================
+  // Table request and space return
+  // ==========================================================================
+
+  // Kind of the open table request, which reaches the macros' enables
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      tbl_write <= 1'b0;
+      tbl_sel   <= 1'b0;
+    end else if (table_request) begin
+      tbl_write <= core_write;
+      tbl_sel   <= is_descriptor;
+    end
   end
 
-  always_ff @(posedge return_clk) begin
-    ring_return_bytes <= return_bytes;
-  end
+  // Index, write data and returned bytes come straight from the port's
+  // core-side registers and the high half, which hold from the issue of a
+  // request to its acknowledge. A port reset reloads the core side, but new
+  // port data arrives two reg_clk cycles after the reset at the earliest, so
+  // with reg_clk at most half of clk the access has passed the macros by then.
+  // The type table reads only the low seven index bits.
+  assign tbl_index         = core_addr[9:1];
+  assign tbl_wdata         = {staging, core_wdata};
+  assign ring_return_bytes = return_bytes;
 
 endmodule
