@@ -43,9 +43,10 @@ proc snap {value step} {
     expr {round($value / $step) * $step}
 }
 
-# The outline was set at RTL freeze from that netlist's 8,714.2 um2 of cells
-# and 11,968.3 um2 of macros, and never grows: a later netlist is placed in it.
-set frozen_cell_area  8714.2
+# The outline is set at the 5.0 RTL freeze from that netlist's 8,139.6 um2 of
+# cells (850 MHz) and 11,968.3 um2 of macros, and never grows: a later netlist
+# and the 1 GHz grade's are placed in it.
+set frozen_cell_area  8139.6
 set frozen_macro_area 11968.3
 
 # The three-lane level's outline comes from its own netlist.

@@ -6,10 +6,9 @@
 # Outline
 # ------------------------------------------------------------------------------
 # Cell and macro areas (um2) of the netlist from which the outline is set: the
-# first three-lane synthesis (79,852 cells), which gives a box of 299.808 x
-# 187.380 um. A later netlist is placed in the same outline.
-
-set level_frozen_areas {11085.9 13372.8}
+# synthesis at the 5.0 RTL freeze (70,503 cells). A later netlist is placed in
+# the same outline.
+set level_frozen_areas {10398.6 13372.8}
 
 # ------------------------------------------------------------------------------
 # Lane 2's descriptor banks

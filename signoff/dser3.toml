@@ -62,10 +62,20 @@ gds   = "build/flow3/dser.gds"
 # Power and area
 # ------------------------------------------------------------------------------
 # The level has no power target of its own, so its power is recorded without
-# a bound. The outline's bound is a goal of the level's limits.
+# a bound. The lock keeps the outline ceiling of release 4.0.
 
 [[goal]]
 figure = "power_mw"
+
+# ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Box of the L set at the 5.0 RTL freeze (295.488 x 184.680 um at 53% starting
+# utilization), which never grows
+
+[[goal]]
+figure = "die_area_um2"
+max    = 54571.0
 
 # ------------------------------------------------------------------------------
 # Faults

@@ -89,6 +89,16 @@ figure = "power_mw"
 max    = 83.0
 
 # ------------------------------------------------------------------------------
+# Outline
+# ------------------------------------------------------------------------------
+# Box of the L set at the 5.0 RTL freeze (272.160 x 170.100 um at 53% starting
+# utilization), which never grows
+
+[[goal]]
+figure = "die_area_um2"
+max    = 46295.0
+
+# ------------------------------------------------------------------------------
 # Faults
 # ------------------------------------------------------------------------------
 # The bench's checker of reg_ack in a register port reset reads the acknowledge
