@@ -627,6 +627,13 @@ open request is abandoned with no acknowledge. A write in service completes
 whole or not at all. Core registers, ``CTRL`` included, tables and traffic
 are not affected.
 
+The table request and the space return are read from the core-side registers
+of the crossing until the request is acknowledged. Those registers reload
+throughout a ``reg_rst_n``, and new port data can reach them two ``reg_clk``
+cycles after its release at the earliest, which is after the access has passed
+the macros while ``reg_clk`` runs at most at half the core clock (200 MHz
+against 850 MHz or 1 GHz).
+
 7 Modes
 =======
 
@@ -1150,8 +1157,9 @@ deepest queue is 4 entries.
 14.3 Classes
 ------------
 
-**Resets (taken).** A data register whose value is read only where a valid
-bit, a count, a state or an enable of the same unit qualifies it has no reset.
+**Resets (taken).** A data register whose every bit is loaded whole before any
+read, and is read only where a valid bit, a count, a state or an enable of the
+same unit qualifies it, has no reset. Accumulators keep theirs.
 Every valid, state, counter and pointer bit, the register map's registers, the
 written-word map and every register that drives a control output (``in_ready``,
 ``wr_valid``, ``done_valid``, ``reg_ack`` and the memory test's status) keep
@@ -1189,20 +1197,54 @@ its map bit is clear. A directed case of the project's own bench runs an
 oversized object's error followed at once by a message with unwritten slots
 over the same words, and checks that those slots drain as zero.
 
-**Write stream output slice (examined; taken only with its measured gain).**
+**Write stream output slice (examined, not taken).**
 The output register and its skid become a two-entry slice whose port data is
 selected by a pointer register. The pointer is replicated, each copy driving
 a group of at most 40 port bits, so that ``wr_ready`` loads only the copies
 and the valid bits. The port multiplexer after the registers is budgeted in
 the write stream's 410 ps (section 10), and the port register arrival check
-covers the entry registers. It is taken only if its saving at synthesis is
-positive at both lane counts and the worst port path of both two-lane grades
-holds the output budget at sign-off.
+covers the entry registers. Measured against the gated
+RTL it saved 43.8 and 10.9 um2 at synthesis, and the synthesis estimate of
+the worst path fell by 53, 73 and 73 ps (850 MHz, 1 GHz, three lanes), to a
+port through a select copy. So it is not taken.
+
+**Synthesis effort (taken).** Synthesis builds at high effort and keeps the
+better of the high and medium builds by its own rating of period and area.
+It gave -160 um2 at both lane counts, and at 1 GHz the medium build stood.
+
+**Register port copies (taken).** The table request and the space return are
+read from the crossing's core-side registers, which hold from a request's
+issue to its acknowledge (section 6.2), in place of copies in the register
+file and the lookup: 180 registers and three clock gates fewer.
 
 Cutting function, lanes, memories, queue depth below the measured need, a
 register of the interface or a test feature is not area recovery.
 
-14.4 Equivalence
+14.4 Result at the 5.0 RTL freeze
+---------------------------------
+
+Run 69 measured each class at synthesis, one commit after the other. The
+area of each level is listed below (um2); synthesis moves a total by some
+tens of um2 between builds of nearly equal logic.
+
+================================  ==========  =============  ==========
+Step                              ``dser``    ``dser_1ghz``  ``dser3``
+================================  ==========  =============  ==========
+Release 4.0                       8,769.3     8,743.5        11,085.9
+Resets                            8,734.3     8,768.4        11,087.0
+Clock gates                       8,360.2     8,403.7        10,896.5
+Synthesis effort                  8,199.9     8,403.7        10,736.5
+Register port copies (freeze)     8,139.6     8,357.9        10,398.6
+Target                            7,892       7,892          9,977
+================================  ==========  =============  ==========
+
+The freeze netlists are 7.2%, 4.4% and 6.2% below release 4.0, and miss the
+targets by 247.6, 465.9 and 421.6 um2 after these three attempts. Registers
+are now 43%, 42% and 40% of the area, and hold multiplexers and reset gates
+together under 5%, so what is left is the decode, steering and select logic
+of the units. The misses stay open (Dunbarton-DSER README, open items).
+
+14.5 Equivalence
 ----------------
 
 Sequential equivalence with release 4.0 no longer holds once resets or

@@ -77,3 +77,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 66_release_4_1_1ghz,signoff,62968,12074,10593.9,11968.3,36.9,36.9,0.0,11.3,0,0,release 4.1 run on the same checkout of 37a20cb: make signoff LEVEL=dser_1ghz --record SIGNOFF PASS dser_1ghz 29 passed 9 of 9 own checks; release bars SIGNOFF PASS dser_1ghz 30 passed; trial round under the lock SIGNOFF PASS dser_1ghz_eco 30 passed 12 of 12 own checks 4 nets rerouted; final DEF e8868e4b as in release 4.0
 67_release_4_1_dser3,signoff,79834,14384,13283,13372.8,72.4,72.4,0.0,6.8,0,0,release 4.1 run on the same checkout of 37a20cb: make signoff LEVEL=dser3 --record SIGNOFF PASS dser3 29 passed 9 of 9 own checks; release bars SIGNOFF PASS dser3 30 passed (control mutants 18 of 20); trial round SIGNOFF PASS dser3_eco 30 passed 12 of 12 own checks 4 nets rerouted; masks M2 M3 V1 V2; spare inverter reach 27.6 um after the round; final DEF 98efea84 as in release 4.0
 68_area_classes,synth,63773,12074,8769.3,11968.3,,,,,,,area of the 4.0 netlists by class and unit (make area-classes at 516e96f): dser 8769.3 / dser_1ghz 8743.5 / dser3 11085.9 um2; hold multiplexers 784.4 / 747.1 / 1056.1; reset gates 52.2 / 46.2 / 63.7; inferred gating bound -539.3 / -842.8; deepest bank queue 3 and 4 with the drain running
+69_area_rtl,synth,55429,11894,8139.6,11968.3,,,,,,,area classes of release 5.0 in the RTL (resets 6fe1d31 / clock gates ba1a7b2 / synthesis effort 8c2f9af / register port copies b458d11): dser 8139.6 / dser_1ghz 8357.9 / dser3 10398.6 um2 at the freeze against 7892 / 7892 / 9977; 92 and 112 clock gates; lockstep with 4.0 passes at both lane counts; output slice measured and not taken
