@@ -120,9 +120,8 @@ ingress side may drop ``in_valid`` at any time. The block may drop
 ``in_valid`` in the same cycle. ``wr_ready`` and ``done_ready`` may change in
 any cycle.
 
-The completion fields (``done_status``, ``done_type``, ``done_seq``,
-``done_length`` and ``done_offset``) are defined only while ``done_valid`` is
-high. From release 5.0 they are not reset and may be unknown in simulation
+The completion fields ``done_status``, ``done_type``, ``done_length`` and
+``done_offset`` are defined only while ``done_valid`` is high. From release 5.0 they are not reset and may be unknown in simulation
 before the first completion, so a receiver or an X check must qualify them
 with ``done_valid``. The write stream's data, address and mask are 0 after
 reset, as before.
