@@ -411,15 +411,17 @@ foreach {leg group} [list lower $lower_only upper $upper_only both $corner] {
     }
 }
 
-# The ends are pulled beside their pins below. In the three-lane level two
-# registers of the decoder's recurrence became tails that way and lost 40 ps,
-# so there a flop with less placed setup slack than chain_end_slack on its
-# data input or output is passed over.
-set end_slack_floor ""
-if {$decode_lanes == 3} {
-    estimate_parasitics -placement
-    set end_slack_floor $chain_end_slack
+# The ends are pulled beside their pins below. Registers of the decoder's
+# recurrence that became ends that way lost 40 ps (three lanes), or were
+# pulled back over 30 um from their pins by timing repair once clock gates
+# left fewer free flops on the ungated root (two lanes). A flop with less
+# placed setup slack than chain_end_slack on its data input or output is
+# therefore passed over.
+if {![info exists chain_end_slack]} {
+    set chain_end_slack 100.0
 }
+estimate_parasitics -placement
+set end_slack_floor $chain_end_slack
 proc end_slack_ok {inst} {
     if {$::end_slack_floor eq ""} {
         return 1
