@@ -21,9 +21,9 @@ the width of ``MBIST_FAIL`` and the field rate.
 Level       Lanes  Core clock Macros  ID           MBIST_FAIL   Fields a     Outline
                                                                 cycle
 =========== ====== ========== ======= ============ ============ ============ ====================
-dser        2      850 MHz    16      0x4453_0002  [15:0]       2            275.616 x 172.260 um
+dser        2      850 MHz    16      0x4453_0002  [15:0]       2            272.160 x 170.100 um
 dser_1ghz   2      1 GHz      16      0x4453_0002  [15:0]       2            the same
-dser3       3      850 MHz    18      0x4453_0003  [17:0]       3            299.808 x 187.380 um
+dser3       3      850 MHz    18      0x4453_0003  [17:0]       3            295.488 x 184.680 um
 =========== ====== ========== ======= ============ ============ ============ ====================
 
 The figures in these notes are those of release 4.0, commit 9fd019b. Each
@@ -244,10 +244,12 @@ handed out.
 7.1 Outline
 -----------
 
-The outline of the two-lane levels is the L frozen at RTL freeze
-(Dunbarton-DSER Block Specification, section 9.1.1). Its bounding box is
-275.616 x 172.260 um, and the notch is the corner above x 165.348 um and y
-94.500 um, 110.268 x 77.760 um. The block has no cells, wires, grid or
+The outline of the two-lane levels is the L set at the 5.0 RTL freeze
+(Dunbarton-DSER Block Specification, sections 9.1.1 and 14). Its bounding box
+is 272.160 x 170.100 um, and the notch is the corner above x 164.376 um and y
+93.420 um, 107.784 x 76.680 um. Release 4.x blocks have the larger box of
+275.616 x 172.260 um, so a chip that takes release 5.0 places the block again
+and meets its pins at the new positions. The block has no cells, wires, grid or
 obstruction there, and the scheduler is placed in it against the two notch
 edges, where the completion and register ports face it.
 
@@ -265,22 +267,22 @@ delivered with the views.
 ============== ========================= ===================================== ======== ======== ======================
 Interface      Edge                      Order                                 Layers   Pitch    Stretch (um)
 ============== ========================= ===================================== ======== ======== ======================
-ingress        left, x 0                 ``in_valid``, ``in_ready``,           M4, M6   0.273    y 48.924 to 123.276
+ingress        left, x 0                 ``in_valid``, ``in_ready``,           M4, M6   0.265    y 48.924 to 121.116
                                          ``in_start``, ``in_end``,
                                          ``in_bytes``, ``in_type``, to
                                          ``in_data[255]``
-write stream   right of the lower leg,   ``wr_valid``, ``wr_ready``,           M4, M6   0.281    y 2.316 to 92.368
-               x 275.616                 ``wr_addr``, ``wr_mask``, to
+write stream   right of the lower leg,   ``wr_valid``, ``wr_ready``,           M4, M6   0.278    y 2.124 to 91.280
+               x 272.160                 ``wr_addr``, ``wr_mask``, to
                                          ``wr_data[255]``
-completion     notch horizontal,         ``done_valid``, ``done_ready``,       M5, M7   1.378    x 168.204 to 272.940
-               y 94.500                  ``done_status``, ``done_type``,
+completion     notch horizontal,         ``done_valid``, ``done_ready``,       M5, M7   1.348    x 167.052 to 269.484
+               y 93.420                  ``done_status``, ``done_type``,
                                          ``done_seq``, ``done_length``, to
                                          ``done_offset[31]``
-register port  notch vertical,           ``reg_clk``, ``reg_rst_n``,           M4, M6   0.458    y 96.732 to 135.228
-               x 165.348                 ``reg_req``, ``reg_write``,
+register port  notch vertical,           ``reg_clk``, ``reg_rst_n``,           M4, M6   0.446    y 95.628 to 133.068
+               x 164.376                 ``reg_req``, ``reg_write``,
                                          ``reg_ack``, ``reg_addr``,
                                          ``reg_wdata``, to ``reg_rdata[31]``
-test           bottom, y 0               ``scan_in[0]`` to ``scan_in[31]``,    M5, M7   0.479    x 35.484 to 67.600
+test           bottom, y 0               ``scan_in[0]`` to ``scan_in[31]``,    M5, M7   0.429    x 35.484 to 64.208
                                          ``scan_en``, ``rst_n``, ``clk``,
                                          ``test_mode``, ``scan_out[0]`` to
                                          ``scan_out[31]``
@@ -396,23 +398,23 @@ block's fixed macro figure is 52 mW against 46 mW.
 
 Its outline is an L of the same form, set from its own area at its RTL freeze
 and never grown (Dunbarton-DSER Block Specification, section 9.4). The
-bounding box is 299.808 x 187.380 um, and the notch is the corner above x
-179.874 um and y 103.140 um, 119.934 x 84.240 um. The chip reserves this
+bounding box is 295.488 x 184.680 um (5.0 RTL freeze), and the notch is the
+corner above x 177.282 um and y 101.520 um, 118.206 x 83.160 um. The chip reserves this
 larger slot for it, with the scheduler again in the notch against both notch
 edges. The pins keep their edges and order, at the positions of the pin order
-listing ``doc/pin_order_dser3.txt``, which the pin stage of run 57 gave
+listing ``doc/pin_order_dser3.txt``, which the pin stage of run 70 gave
 exactly. The stretches and pitches that follow from the larger outline are
 listed below.
 
 ============== ================================ ======== ======== ======================
 Interface      Edge                             Layers   Pitch    Stretch (um)
 ============== ================================ ======== ======== ======================
-ingress        left, x 0                        M4, M6   0.329    y 48.972 to 138.396
-write stream   right of the lower leg,          M4, M6   0.308    y 2.172 to 101.008
-               x 299.808
-completion     notch horizontal, y 103.140      M5, M7   1.508    x 182.604 to 297.228
-register port  notch vertical, x 179.874        M4, M6   0.534    y 105.420 to 150.252
-test           bottom, y 0                      M5, M7   0.835    x 35.676 to 91.600
+ingress        left, x 0                        M4, M6   0.319    y 48.972 to 135.708
+write stream   right of the lower leg,          M4, M6   0.303    y 2.172 to 99.344
+               x 295.488
+completion     notch horizontal, y 101.520      M5, M7   1.484    x 180.012 to 292.764
+register port  notch vertical, x 177.282        M4, M6   0.522    y 103.788 to 147.660
+test           bottom, y 0                      M5, M7   0.771    x 35.628 to 87.312
 ============== ================================ ======== ======== ======================
 
 Its 32 scan chains hold 449 or 450 flops, 17 in the upper leg and 15 in the
