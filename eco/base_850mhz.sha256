@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# base_850mhz.sha256  Final DEF that the 850 MHz patches are written for
+# base_850mhz.sha256  Final DEF that the 850 MHz grade patches are written for
 # ------------------------------------------------------------------------------
 # Written by make eco-trial
-093dc41b07ed9924da8fd2eb60c7a4fd2e5d0028610f7e564087f1c6dab8ed34  build/flow/11_final.def
+5918cea67ecc527a31d7f6a38ae957c2b977b71213479d97efaccad3064ab106  build/flow/11_final.def

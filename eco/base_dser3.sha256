@@ -2,4 +2,4 @@
 # base_dser3.sha256  Final DEF that the three-lane level patches are written for
 # ------------------------------------------------------------------------------
 # Written by make eco-trial
-98efea84f94b6cbe2a575bbc2d6c3b5f7f397472fd023705613671aa9dd4fe67  build/flow3/11_final.def
+5cdf59b3e2dc7c6fb8bccaaf299f4f1d65e8b1265b4421c8e22f0f30c50a7515  build/flow3/11_final.def
