@@ -345,7 +345,9 @@ inverts bit 0 of every read of each macro whose instance path contains
 ``NAME`` (an instance name of section 3). ``+sram_fault_sweep_ns=T`` inverts
 it for the macro with fail bit k while the time lies in [(k+1)T, (k+2)T), for
 k from 0 to 15 with two lanes and to 17 with three. Its fault order is that of
-the fail bits in section 3.
+the fail bits in section 3. A write cycle returns the old word, or its inverse
+with ``+sram_write_inverted``. The test must pass either way, because it does
+not compare the data of a write cycle (section 2.3).
 
 ``make mbist-gate`` runs the test as in section 4.2 on the routed netlist,
 once with good models and once with a fault in each macro in turn (16 or 18

@@ -25,13 +25,14 @@ module fakeram7_64x256 (
   // Array
   // ==========================================================================
 
-  // A write cycle returns the old word, which users must not rely on.
+  // A write cycle returns the old word, or its inverse with
+  // +sram_write_inverted, and users must not rely on either.
   always_ff @(posedge clk) begin
     if (ce_in) begin
       if (we_in) begin
         memory[addr_in] <= wd_in;
       end
-      rd_out <= memory[addr_in] ^ 256'(faulty());
+      rd_out <= (we_in && write_inverted ? ~memory[addr_in] : memory[addr_in]) ^ 256'(faulty());
     end
   end
 

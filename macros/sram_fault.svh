@@ -1,11 +1,12 @@
 // ----------------------------------------------------------------------------
-// sram_fault.svh  Fault injection shared by the macro models
+// sram_fault.svh  Fault injection and write-cycle data of the macro models
 // ----------------------------------------------------------------------------
 
 // Included inside each model, so it has no include guard.
 // +sram_fault=NAME inverts read bit 0 of the instance whose path holds NAME.
 // +sram_fault_sweep_ns=T inverts it while the time lies in [(k+1)T, (k+2)T),
 // where k is the instance's bit in MBIST_FAIL.
+// +sram_write_inverted returns the old word inverted in a write cycle.
 
   function automatic bit path_has(string path, string name);
     for (int i = 0; i + name.len() <= path.len(); i++) begin
@@ -44,12 +45,14 @@
   int    sweep_ns;
   bit    named_fault;
   int    index;
+  bit    write_inverted;
 
   initial begin
-    path        = $sformatf("%m");
-    named_fault = 1'b0;
-    sweep_ns    = 0;
-    index       = test_index(path);
+    path           = $sformatf("%m");
+    named_fault    = 1'b0;
+    sweep_ns       = 0;
+    index          = test_index(path);
+    write_inverted = $test$plusargs("sram_write_inverted");
     if ($value$plusargs("sram_fault=%s", fault_name)) begin
       named_fault = path_has(path, fault_name);
     end

@@ -51,6 +51,17 @@ files    = ["tb/dser_release_tb.sv"]
 plusargs = ["+test=whole_arena", "+test=busy_bank"]
 
 # ------------------------------------------------------------------------------
+# Memory test bench
+# ------------------------------------------------------------------------------
+# Two memory tests with every macro returning the inverted word in its write
+# cycles, which the test must not compare, and table reads after each test
+
+[[extra_bench]]
+top      = "dser_march_tb"
+files    = ["tb/dser_march_tb.sv"]
+plusargs = ["+test=write_cycles +sram_write_inverted"]
+
+# ------------------------------------------------------------------------------
 # Modes
 # ------------------------------------------------------------------------------
 

@@ -11,7 +11,8 @@ design  = "build/flow3/design.json"
 # The level's own design file names the three-lane copy of the specification's
 # bench. The enum kind and window benches read the lane count from ID and
 # place their cases in every lane. The read-back and release benches send the
-# same messages at either lane count.
+# same messages at either lane count, and the memory test bench expects a
+# fail bit of 0 for each of the 18 macros.
 
 [[extra_bench]]
 top      = "dser_enum_tb"
@@ -32,6 +33,11 @@ plusargs = ["+test=chains"]
 top      = "dser_release_tb"
 files    = ["tb/dser_release_tb.sv"]
 plusargs = ["+test=whole_arena", "+test=busy_bank"]
+
+[[extra_bench]]
+top      = "dser_march_tb"
+files    = ["tb/dser_march_tb.sv"]
+plusargs = ["+test=write_cycles +sram_write_inverted"]
 
 # ------------------------------------------------------------------------------
 # Modes
