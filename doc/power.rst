@@ -446,3 +446,51 @@ grade in the window. The fixed figure of its two added macros makes 6.0 mW of
 that, and the macros' Liberty power 3.7 mW (0.26 mW of it leakage). The rest
 is in the logic, flops and clock tree, which are about a quarter larger. Its
 window has no target.
+
+7 Power of release 5.0
+======================
+
+Release 5.0 gates 92 register banks with two lanes and 112 with three
+(Dunbarton-DSER Block Specification, section 14), which is the bank gating of
+section 3.3, and lays every level out on a smaller outline. The sign-off
+power of the workload run by group is listed below for the first 5.0 layouts
+(run 70, commits 0ef5a80 and 8c0e77a), with the totals of release 4.1 (runs
+65 to 67).
+
+==================== ========== ========== ==========
+Group (mW)           850 MHz    1 GHz      three lanes
+==================== ========== ========== ==========
+total                62.20      64.63      69.90
+internal             10.70      12.57      11.65
+switching            3.41       3.92       3.88
+leakage              2.10       2.14       2.38
+clock                3.11       3.78       3.64
+sequential           6.17       7.25       6.63
+combinational        1.48       1.72       1.80
+macro                51.44      51.88      57.83
+fixed macro figure   46.00      46.00      52.00
+total of release 4.1 68.25      71.69      77.39
+==================== ========== ========== ==========
+
+The power of the sustained-rate window of section 6 on the same layouts is
+listed below beside release 4.0 (run 64).
+
+=============================== ========== ========== ==========
+Class (mW)                      850 MHz    1 GHz      three lanes
+=============================== ========== ========== ==========
+macros, Liberty                 20.32      23.54      24.27
+clock-tree buffers              3.48       4.26       4.42
+clock gates                     0.29       0.35       0.35
+flops                           8.71       10.27      10.54
+other logic                     8.23       9.70       11.36
+Liberty power                   41.02      48.11      50.93
+fixed macro figure              46.00      46.00      52.00
+**total**                       **87.02**  **94.11**  **102.93**
+total of release 4.0            92.11      100.17     109.59
+energy per cycle                102.3 pJ   94.1 pJ    121.0 pJ
+=============================== ========== ========== ==========
+
+Both figures fall at every level, so the power targets of the area section
+hold. In the window the flops draw 3.9, 4.6 and 5.0 mW less than in release
+4.0 and the clock tree 1.3, 1.4 and 1.4 mW less, while the macros, the clock
+gates and the other logic stay within 0.6 mW.
