@@ -13,7 +13,8 @@ registers in [Dunbarton-DSER Interface](doc/interface.rst).
 
 <img src="doc/layout.png" width="480" alt="Routed layout of the 850 MHz grade">
 
-The routed layout of the 850 MHz grade (run 53, with the final DEF of runs 54 and 65).
+The routed layout of the 850 MHz grade on the release 5.0 outline (run 70,
+commit 0ef5a80).
 
 ## Levels
 
@@ -21,15 +22,16 @@ The block is built and signed off at three levels from one RTL.
 
 | level | configuration | decode lanes | core clock | macros | outline |
 |---|---|---|---|---|---|
-| `dser` | `signoff/dser.toml` | 2 | 850 MHz | 16 | 275.616 x 172.260 um box, frozen |
+| `dser` | `signoff/dser.toml` | 2 | 850 MHz | 16 | 272.160 x 170.100 um box, set at the 5.0 RTL freeze (release 4.1: 275.616 x 172.260 um) |
 | `dser_1ghz` | `signoff/dser_1ghz.toml` | 2 | 1 GHz | 16 | the same |
-| `dser3` | `signoff/dser3.toml` | 3 | 850 MHz | 18 | 299.808 x 187.380 um box, set at its RTL freeze |
+| `dser3` | `signoff/dser3.toml` | 3 | 850 MHz | 18 | 295.488 x 184.680 um box, set at the 5.0 RTL freeze (release 4.1: 299.808 x 187.380 um) |
 
 ## Targets
 
 The targets of each level are listed below with the figures of release 4.1
-(commit 37a20cb, runs 65 to 67), which equal those of release 4.0 on the same
-final layouts. The memory test select figures and the three-lane pin order
+(commit 37a20cb, runs 65 to 67), the last signed-off release, whose figures
+equal those of release 4.0 on the same final layouts. The figures of the
+release 5.0 work at the head of main are in the Status section. The memory test select figures and the three-lane pin order
 come from run 57 on those layouts (commit 9fd019b). Setup is at SS (0.63 V,
 100 C) with 5% OCV, and hold at FF. SRAM paths, power and drop rest on the
 macros' typical views and are estimates. `runs/` holds the record of every
@@ -135,12 +137,58 @@ run.
 
 ## Status
 
+### Release 5.0 (in progress)
+
+Release 5.0 takes standard-cell area out of the same function and gives each
+level a smaller outline (Dunbarton-DSER Block Specification, section 14). The
+**5.0 RTL freeze** is commit 7dbe45b. Its reason is area: data registers that
+a valid bit qualifies have no reset, 92 register banks with two lanes and 112
+with three load through clock gates in place of hold multiplexers, synthesis
+runs at high effort, and the register port's table request and space return
+are no longer copied. Lanes, memories, clocks, modes, ports, registers and
+rates are those of release 4.0, and every port matches the release 4.0 RTL in
+every cycle of every bench run (`make lockstep`). Sequential equivalence with
+4.0 no longer holds, since registers without reset start unknown. Each outline
+is set from 53% at the freeze and never grows.
+
+The first 5.0 layouts (run 70, commits 0ef5a80 and 8c0e77a, `make signoff`
+without `--record`) pass every check of the sign-off command but `record`,
+whose figures are those of release 4.1, and 9 of 9 own checks at each level.
+The figures are listed below with release 4.1's in parentheses.
+
+| figure | `dser` | `dser_1ghz` | `dser3` |
+|---|---|---|---|
+| cell area at synthesis (target) | 8,139.6 um2 (7,892), 4.0: 8,769.3 | 8,357.9 um2 (7,892), 4.0: 8,743.5 | 10,398.6 um2 (9,977), 4.0: 11,085.9 |
+| box, die area goal | 272.160 x 170.100 um, 46,294 um2 (47,478) | the same | 295.488 x 184.680 um, 54,571 um2 (56,178) |
+| starting utilization | 53.29% | 53.86% | 53.56% |
+| setup at SS (bar) | +61.4 ps (+33.3), 4.1: +51.6 | +54.7 ps (+27.1), 4.1: +36.9 | +71.3 ps (+33.3), 4.1: +72.4 |
+| hold at FF | +9.8 ps (+10.6) | +11.7 ps (+11.3) | +11.6 ps (+6.8) |
+| workload power at TT | 62.20 mW (68.25) | 64.63 mW (71.69) | 69.90 mW (77.39) |
+| sustained-window power | 87.0 mW (92.1) | 94.1 mW (100.2) | 102.9 mW (109.6) |
+| field rate a lane, string bytes, memory test | 1.000, 32, 2,563 cycles | 1.000, 32, 2,563 cycles | 0.970, 32, 2,563 cycles |
+| scan chains, spare reach | 32 of 371 to 373, 16.3 um | 32 of 369 to 374, 16.3 um | 32 of 440 to 448, 16.2 um |
+
+Every port keeps its edge and its place in the edge's order (pin order
+listings in `doc/`), at new positions along the shorter edges.
+
+Open items of release 5.0:
+
+| item | state |
+|---|---|
+| standard-cell area at synthesis | missed at every level after three attempts (the classes of the plan, synthesis effort, register port copies; run 69): 247.6, 465.9 and 421.6 um2 over. Registers are 40 to 43% of the area and hold multiplexers and reset gates under 5%; the rest is the units' decode, steering and select logic. Listed in `signoff/pending`. |
+| release runs | the clean checkout with `make signoff SIGNOFF_ARGS=--record`, `make eco-signoff` and `--release` at each level has not been run, so `record` still holds release 4.1's figures |
+| trial rounds | rewritten for the 5.0 layouts (`eco/`); see run 71 for their sign-off |
+| hand-off views | not yet written from the 5.0 layouts (`make views`) |
+| lane 0 descriptor pin channel, `dser3` | 37.0 um from the nearest decoder register against the plan's 20 um (review finding R1), with +96.8 ps on its read data (run 70) |
+
+### Release 4.1
+
 Release 4.1 is commit 37a20cb, and every level of it is signed off. One clean
 checkout of it ran `make signoff LEVEL=NAME SIGNOFF_ARGS=--record` for the
 three levels one after the other, then `signoff run signoff/NAME.toml
 --release` and the trial round's `make eco-signoff` on each (runs 65 to 67).
-Every final DEF has the digest of release 4.0. `signoff/pending` is empty,
-and no locked limit misstates the requirements.
+Every final DEF has the digest of release 4.0. At release 4.1
+`signoff/pending` was empty, and no locked limit misstates the requirements.
 
 | level | `make signoff` | release bars | trial round, `make eco-signoff` | run |
 |---|---|---|---|---|
@@ -183,8 +231,8 @@ run in five lanes side by side, and each step's log is kept in `build/ci/`.
 | lane | steps |
 |---|---|
 | bench | the sign-off command's lock, design, bench, coverage and mutant checks at 850 MHz, and its lock, design and bench checks of `dser3` |
-| RTL | at both lane counts the assertion run and the enum kind, window, release and memory test benches, the bench copy check, case set regeneration, macro duty, reading of the three ECO configurations, and the bad case of every own check |
-| 850 MHz layout | the RTL four-state run, the flow through global and detailed placement, equivalence of the placed netlist, early sign-off, floorplan, scan, spare and pin order checks, four-state runs of each netlist, scan shift with its fault cases and the memory test on the placed netlist |
+| RTL | at both lane counts the assertion run, the lockstep run against the release 4.0 RTL and the enum kind, window, release and memory test benches, the bench copy check, case set regeneration, macro duty, reading of the three ECO configurations, and the bad case of every own check |
+| 850 MHz layout | the RTL four-state run, the flow through global and detailed placement, the bad cases of the area and clock gate count check, equivalence of the placed netlist, early sign-off, floorplan, scan, spare and pin order checks, four-state runs of each netlist, scan shift with its fault cases and the memory test on the placed netlist |
 | three-lane layout | the flow through placement, equivalence, early sign-off, floorplan, spare and pin order checks |
 | 1 GHz constraints | synthesis at 1 GHz and early sign-off on its netlist |
 
@@ -220,6 +268,7 @@ It took 32 to 36 minutes with up to 12.2 GB (runs 65 to 67).
 | `make equiv-release`, `copy-check`, `cases-check`, `bound-checks`, `mbist-gate` | the two-lane placed netlist (or `EQUIV_RELEASE_NETLIST`) against the RTL of release 3.2, the bench copy against the locked bench, the case sets against `tests/cases/` (each with a `-bad` case), the benches with bound assertions, the memory test on the routed netlist with a fault in each macro (`MBIST_NETLIST`) |
 | `make floorplan-review`, `spares-check`, `spares-picture`, `macro-duty`, `power-groups`, `window-power` | the floorplan review of `dser3`, the spare clusters against the plan and their picture, macro access duty, power by group, power of the sustained-rate window |
 | `make eco-trial`, `eco`, `eco-margin`, `eco-bad`, `eco-views`, `eco-readback`, `eco-masks`, `eco-picture` | trial patch and base digest in `eco/`, the metal-only round (`ECO_PATCH`), slack through a patch's nets (`ECO_NET`, `ECO_MARGIN=round`), bad cases, views in `build/views_eco/` and their read-back, changed mask layers (with `eco-masks-bad`), the picture of the round |
+| `make area-classes`, `lockstep`, `release-sim` | area at synthesis by class and by unit, held to the level's target and to 150 clock gates (each with a `-bad` case); every bench run on the RTL beside the release 4.0 RTL, ports compared each cycle; the release bench (errored release followed by unwritten slots) |
 | `python3 model/gen_cases.py` | the bench's inputs and expected outputs in `tests/cases/` |
 
 `LEVEL` selects `dser` (default), `dser_1ghz` (also `GRADE=1ghz`) or `dser3`,
