@@ -329,3 +329,43 @@ now count flops.
 Routing, the power grid's drop and the sign-off checks are not part of this
 floorplan's runs. The window's route is judged from a global route of the
 placement, not from detailed wires.
+
+12 Outline of release 5.0
+=========================
+
+At the 5.0 RTL freeze (Dunbarton-DSER Block Specification, section 14) the
+outline was set again by the same rule from the freeze netlist, which has
+70,503 cells, 14,204 registers and 10,398.6 um2 of cells.
+
+1. The L area is (10,398.6 + 13,372.8) / 0.53 = 44,852 um2.
+2. The box area is 44,852 / 0.82 = 54,697 um2.
+3. H = sqrt(54,697 / 1.6) = 184.89 um, snapped to two rows, and W = 1.6 H,
+   snapped to the site and moved to the nearest site between two M5 strap
+   pairs, so that the right edge's pins find free tracks.
+
+The outline is listed below.
+
+=================== ===================== =================================
+Part                Size                  Note
+=================== ===================== =================================
+bounding box        295.488 x 184.680 um  54,570.7 um2, 1.600:1
+notch corner        x 177.282, y 101.520  notch 118.206 x 83.160 um
+L area              44,740.7 um2          53.13% from the netlist
+=================== ===================== =================================
+
+The macros keep the places of section 2 relative to the outline, and the
+pins their edges and order. The review of section 3 on the final layout of
+run 70 gives the distances below.
+
+==== =============== ================ ============= ================ ===============
+Lane Channel x (um)  Channel y (um)   Nearest       Read data slack  Slack into pins
+==== =============== ================ ============= ================ ===============
+0    64.0-78.0       142.7-184.7      37.0 um       +96.8 ps         +178.3 ps
+1    113.4-127.4     142.7-184.7      17.6 um       +101.5 ps        +228.1 ps
+2    64.0-78.0       98.7-140.7       2.8 um        +113.3 ps        +251.3 ps
+==== =============== ================ ============= ================ ===============
+
+Lane 0's channel stays beyond the plan's 20 um (review finding R1), further
+than in release 4.0, since lane 2's pair below it leaves decoder cells only
+the channel itself as a way in. Its read data has +96.8 ps against +29.7 ps
+before. No layer of the final layout's global route overflows.
