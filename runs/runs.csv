@@ -79,3 +79,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 68_area_classes,synth,63773,12074,8769.3,11968.3,,,,,,,area of the 4.0 netlists by class and unit (make area-classes at 516e96f): dser 8769.3 / dser_1ghz 8743.5 / dser3 11085.9 um2; hold multiplexers 784.4 / 747.1 / 1056.1; reset gates 52.2 / 46.2 / 63.7; inferred gating bound -539.3 / -842.8; deepest bank queue 3 and 4 with the drain running
 69_area_rtl,synth,55429,11894,8139.6,11968.3,,,,,,,area classes of release 5.0 in the RTL (resets 6fe1d31 / clock gates ba1a7b2 / synthesis effort 8c2f9af / register port copies b458d11): dser 8139.6 / dser_1ghz 8357.9 / dser3 10398.6 um2 at the freeze against 7892 / 7892 / 9977; 92 and 112 clock gates; lockstep with 4.0 passes at both lane counts; output slice measured and not taken
 70_layouts_5_0,signoff,55413,11894,9994.5,11968.3,61.4,61.4,0.0,9.8,0,0,first 5.0 layouts on the new outlines (make signoff without --record; dser and dser3 at 0ef5a80 and dser_1ghz at 8c0e77a): every check of the command passes but record at each level (its figures are those of 4.1) and 9 of 9 own checks; setup +61.4 / +54.7 / +71.3 ps; hold +9.8 / +11.7 / +11.6 ps; workload power 62.20 / 64.63 / 69.90 mW; window 87.0 / 94.1 / 102.9 mW
+71_trial_rounds_5_0,eco,55413,11894,9994.5,11968.3,61.4,61.4,0.0,9.8,0,0,trial metal-only rounds on the 5.0 layouts (make eco-signoff without --record; 0daad0e and 8ab4fb8): every check but record at each level and 12 of 12 own checks; 0 cells changed; nets rerouted 4 / 4 / 5; masks M2-M4 and V1-V3; spare inverter reach after the round 23.4 / 16.3 / 26.0 um

@@ -177,7 +177,7 @@ Open items of release 5.0:
 |---|---|
 | standard-cell area at synthesis | missed at every level after three attempts (the classes of the plan, synthesis effort, register port copies; run 69): 247.6, 465.9 and 421.6 um2 over. Registers are 40 to 43% of the area and hold multiplexers and reset gates under 5%; the rest is the units' decode, steering and select logic. Listed in `signoff/pending`. |
 | release runs | the clean checkout with `make signoff SIGNOFF_ARGS=--record`, `make eco-signoff` and `--release` at each level has not been run, so `record` still holds release 4.1's figures |
-| trial rounds | rewritten for the 5.0 layouts (`eco/`); see run 71 for their sign-off |
+| trial rounds | rewritten for the 5.0 layouts (`eco/`). Each round passes every check of the command but `record` and 12 of 12 own checks, with 0 cells changed and 4, 4 and 5 nets rerouted (run 71). After the round the nearest unused spare inverter is 23.4 um (850 MHz) and 26.0 um (`dser3`) from some logic cells, beyond the plan's 20 um, as listed by the spare check. The patched views were not written. |
 | hand-off views | not yet written from the 5.0 layouts (`make views`) |
 | lane 0 descriptor pin channel, `dser3` | 37.0 um from the nearest decoder register against the plan's 20 um (review finding R1), with +96.8 ps on its read data (run 70) |
 
