@@ -179,6 +179,7 @@ Open items of release 5.0:
 | release runs | the clean checkout with `make signoff SIGNOFF_ARGS=--record`, `make eco-signoff` and `--release` at each level has not been run, so `record` still holds release 4.1's figures |
 | trial rounds | rewritten for the 5.0 layouts (`eco/`). Each round passes every check of the command but `record` and 12 of 12 own checks, with 0 cells changed and 4, 4 and 5 nets rerouted (run 71). After the round the nearest unused spare inverter is 23.4 um (850 MHz) and 26.0 um (`dser3`) from some logic cells, beyond the plan's 20 um, as listed by the spare check. The patched views were not written. |
 | hand-off views | not yet written from the 5.0 layouts (`make views`) |
+| surviving mutants | 19 (reset synchronizer's first stage stuck at 1) and 27 (one bit of the decoder's tag window stuck at 0; 29 in the `dser3` draw) survive as in release 4.x, and their invariants are asserted in the assertion run. Mutant 14 (the memory test's write enable held at 1, new with the 5.0 resets) survived the first 5.0 draw and is now caught by the memory test bench (`tb/dser_march_tb.sv`, Testbench section 10); `make signoff` has not run since. The line references of the testbench notes' older sections date from release 4.x. |
 | lane 0 descriptor pin channel, `dser3` | 37.0 um from the nearest decoder register against the plan's 20 um (review finding R1), with +96.8 ps on its read data (run 70) |
 
 ### Release 4.1
@@ -236,11 +237,10 @@ run in five lanes side by side, and each step's log is kept in `build/ci/`.
 | three-lane layout | the flow through placement, equivalence, early sign-off, floorplan, spare and pin order checks |
 | 1 GHz constraints | synthesis at 1 GHz and early sign-off on its netlist |
 
-On a clean clone of commit 0857180 on an idle machine it gave `50 passed, 0
-failed` in 7.7 minutes, against 25 minutes for the 49 steps of release 4.0 one
-after the other. The longest lane is the three-lane layout, whose early
-sign-off takes about 5 minutes. No check moved from CI to `make signoff` for
-this. As before, routed layouts, the command's layout, timing, power, drop,
+On a clean clone of commit 316ec5f it gave `59 passed, 0 failed` in 9.5
+minutes, beside a trial round's sign-off (0857180 gave 50 steps in 7.7
+minutes on an idle machine). The longest lane is the three-lane layout, whose
+early sign-off takes about 5 minutes. As before, routed layouts, the command's layout, timing, power, drop,
 DRC, LVS and gate-level checks, routed scan and memory test runs, coverage and
 mutants of `dser3` and the metal-only rounds are left to `make signoff` and
 `make eco-signoff`.
