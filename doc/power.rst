@@ -450,8 +450,8 @@ window has no target.
 7 Power of release 5.0
 ======================
 
-Release 5.0 gates 92 register banks with two lanes and 112 with three
-(Dunbarton-DSER Block Specification, section 14), which is the bank gating of
+Release 5.0 gates 67 register banks with two lanes and 84 with three (92 and
+112 clock gates in all, Dunbarton-DSER Block Specification, section 14), which is the bank gating of
 section 3.3, and lays every level out on a smaller outline. The sign-off
 power of the workload run by group is listed below for the first 5.0 layouts
 (run 70, commits 0ef5a80 and 8c0e77a), with the totals of release 4.1 (runs

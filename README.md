@@ -142,8 +142,9 @@ run.
 Release 5.0 takes standard-cell area out of the same function and gives each
 level a smaller outline (Dunbarton-DSER Block Specification, section 14). The
 **5.0 RTL freeze** is commit 7dbe45b. Its reason is area: data registers that
-a valid bit qualifies have no reset, 92 register banks with two lanes and 112
-with three load through clock gates in place of hold multiplexers, synthesis
+a valid bit qualifies have no reset, 67 register banks with two lanes and 84
+with three load through clock gates in place of hold multiplexers (92 and 112
+gates in all), synthesis
 runs at high effort, and the register port's table request and space return
 are no longer copied. Lanes, memories, clocks, modes, ports, registers and
 rates are those of release 4.0, and every port matches the release 4.0 RTL in
