@@ -226,7 +226,8 @@ copy of every lane. Steps 1 and 6 write bit 2 of ``CTRL`` as it stands
 5. If the ring is unset (``STATUS.ring_set`` clear) or is to change, wait for
    ``arena_empty`` and write ``DEST_SIZE`` if needed, then ``DEST_BASE``.
    Because the ``DEST_BASE`` write sets the space from ``DEST_SIZE``, the size
-   is written first.
+   is written first. A served ``DEST_SIZE`` write leaves the ring unset until
+   the ``DEST_BASE`` write.
 6. Write ``CTRL`` with 0x5 (0x1 when the new tables use no kind 6).
 
 All types share the 256 sets of two ways. The seed of each type must be chosen

@@ -144,9 +144,10 @@ byte buffer, decoded, drained and reported as usual.
 ``reg_addr`` and ``reg_wdata`` stable while ``reg_req`` is high. The block
 answers each request with one ``reg_ack`` pulse of one ``reg_clk`` cycle. For
 a read, ``reg_rdata`` holds the data in that cycle, and at other times its
-value is not defined. The requester drops ``reg_req``, or presents a new
-request, in the cycle after it sees ``reg_ack`` high. A ``reg_req`` that is
-high in the cycle after ``reg_ack`` is a new request.
+value is not defined. The requester takes ``reg_ack`` at the rising
+edge of ``reg_clk`` that ends the pulse, and drops ``reg_req``, or presents a
+new request, in the cycle after it. A ``reg_req`` that is high in the cycle
+after ``reg_ack`` is a new request.
 
 Requests are served one at a time and in order. Each takes effect in the core
 before it is acknowledged, so a request sees the effect of all requests
@@ -200,8 +201,9 @@ refusals are listed below.
        section 3.10)
      - ERROR[1]
    * - ``DEST_RETURN`` write
-     - the ring is unset (no ``DEST_BASE`` write since ``rst_n``), or the
-       space would exceed ``DEST_SIZE``
+     - the ring is unset (no ``DEST_BASE`` write since ``rst_n`` or since the
+       last served ``DEST_SIZE`` write), or the space would exceed
+       ``DEST_SIZE``
      - ERROR[1]
 
 A memory test start is accepted only when the written bit 0 is 0,
@@ -241,7 +243,8 @@ STATUS             [3]      completion_empty   RO      completion queue empty
 STATUS             [4]      mbist_running      RO      memory test runs
 STATUS             [5]      mbist_done         RO      memory test finished
 STATUS             [6]      mbist_pass         RO      finished with no fail bit set
-STATUS             [7]      ring_set           RO      ``DEST_BASE`` written since ``rst_n``
+STATUS             [7]      ring_set           RO      ``DEST_BASE`` written since ``rst_n`` and
+                                                       since the last served ``DEST_SIZE`` write
 ERROR              [0]      access_refused     RW1C    a table access, ``CTRL`` write or test start
                                                        was refused
 ERROR              [1]      ring_refused       RW1C    a ``DEST_`` write was refused
@@ -412,17 +415,23 @@ is correct.
        request already served completes with its data. No request is served
        twice, and ``reg_ack`` is not affected by ``rst_n`` itself.
    * - Register access during ``reg_rst_n``
-     - An open request is abandoned with no acknowledge. A write in service
-       completes whole or not at all, because the core side takes the reset
-       through two ``clk`` flops and the held address and data are not reset.
-       Core registers, the staging register, tables and traffic are not
-       affected.
+     - A request open at the assertion gets no acknowledge in the reset. The
+       requester holds it on the port, unchanged, through the reset, or
+       presents it again unchanged as its first request after the reset. It
+       then takes effect exactly once and is acknowledged once after the
+       reset, whether the core served it before the reset or not, and a read
+       returns the data read at its service. A request given up at the reset
+       may or may not have taken effect, so a requester never gives up a
+       write whose second service would differ from the first (``DEST_RETURN``,
+       ``ERROR``, ``PERF_CLEAR``, a ``CTRL`` write that starts the memory
+       test). A write in service completes whole. Core registers, the staging
+       register, tables and traffic are not affected.
    * - Register access during both resets
-     - The request is abandoned as for ``reg_rst_n``, and the core is reset as
-       for ``rst_n``.
+     - The core is reset as for ``rst_n``, and a request held or presented
+       again is served against the reset values, as after ``rst_n``.
    * - Access in the first cycle after a reset ends
-     - After ``reg_rst_n`` a request is held by the requester and served once
-       both sides of the crossing are out of reset. After ``rst_n`` a register
+     - After ``reg_rst_n`` a request is taken once both sides of the crossing
+       are out of reset, as in the row above. After ``rst_n`` a register
        request is served once the core is out of reset, and the ingress port
        takes nothing until ``CTRL.enable`` is written to 1. Kind 6 gives error
        7 until ``CTRL.enum_kind`` is written to 1.

@@ -408,7 +408,9 @@ set and all others are clear. The beat address is given in section 3.10.
 The destination ring is set by ``DEST_BASE`` (32-byte aligned) and
 ``DEST_SIZE`` (bytes, a multiple of 32, at least 32,768). The ring space is 0
 until ``DEST_BASE`` is written. Writing ``DEST_BASE`` sets the write offset to
-0 and the space to ``DEST_SIZE``.
+0 and the space to ``DEST_SIZE``. A served ``DEST_SIZE`` write leaves the ring
+unset, with the space at 0, until the next ``DEST_BASE`` write, so returns are
+refused and no message is drained in between.
 
 A good message needs ``B = 32 * ceil(N/4)`` bytes. Its drain starts only when
 the space is at least ``B``, and the space is then reduced by ``B``. Beat
@@ -620,19 +622,30 @@ ring, because the new ring starts at offset 0 with its whole space free.
 6.2 reg_rst_n alone
 -------------------
 
-``reg_rst_n`` resets the ``reg_clk`` side of the crossing and its core side.
-The core side synchronizes both the assertion and the release of ``reg_rst_n``
-through two ``clk`` flops, and the held address and data are not reset. An
-open request is abandoned with no acknowledge. A write in service completes
-whole or not at all. Core registers, ``CTRL`` included, tables and traffic
-are not affected.
+``reg_rst_n`` resets the ``reg_clk`` side of the crossing. The core side
+synchronizes both the assertion and the release of ``reg_rst_n`` through two
+``clk`` flops and drops a request that it has taken but not yet issued. An
+access already in service completes, and the core side keeps the record of a
+request that it has served and not yet delivered. Core registers, ``CTRL``
+included, tables and traffic are not affected.
 
-The table request and the space return are read from the core-side registers
-of the crossing until the request is acknowledged. Those registers reload
-throughout a ``reg_rst_n``, and new port data can reach them two ``reg_clk``
-cycles after its release at the earliest, which is after the access has passed
-the macros while ``reg_clk`` runs at most at half the core clock (200 MHz
-against 850 MHz or 1 GHz).
+A request is delivered at the ``reg_clk`` edge that ends its ``reg_ack``
+pulse, the edge at which the requester takes the acknowledge. A request open
+at the assertion therefore got no acknowledge, and it takes effect exactly
+once if the requester holds it through the reset or presents it again,
+unchanged, as its first request after it. Such a request, equal in
+``reg_write``, ``reg_addr`` and ``reg_wdata`` to a served and undelivered one,
+is acknowledged without a second service, and a read returns the data read at
+its service. Any other request is served. A request given up at the reset may
+or may not have taken effect (Dunbarton-DSER Interface, section 5).
+
+The table request and the space return are read from the core-side copies of
+the crossing until the request is acknowledged. The copies load only when the
+core side takes a request, never during ``reg_rst_n``, so an access cut by the
+reset stays whole whatever the ratio of the two clocks. The delivery level
+lasts a single ``reg_clk`` cycle when a reset follows it at once, so
+``reg_clk`` must run slower than the core clock for the core side to see it
+(200 MHz against 850 MHz or 1 GHz).
 
 7 Modes
 =======

@@ -25,6 +25,7 @@ module arena_drain (
 
   // Destination ring
   input  logic             ring_base_write,
+  input  logic             ring_size_write,
   input  logic [31:0]      ring_base,
   input  logic [31:0]      ring_size,
   input  logic             ring_return,
@@ -103,6 +104,9 @@ module arena_drain (
     end else if (ring_base_write) begin
       ring_set   <= 1'b1;
       ring_space <= ring_size;
+    end else if (ring_size_write) begin
+      ring_set   <= 1'b0;
+      ring_space <= '0;
     end else begin
       ring_space <= ring_space + return_bytes - take_bytes;
     end

@@ -665,7 +665,7 @@ module arena_writer #(
   always_ff @(posedge clk) begin
     if (rst) begin
       aw_ready    <= 1'b0;
-      arena_empty <= 1'b0;
+      arena_empty <= 1'b1;
     end else begin
       aw_ready    <= (&room_set) && !(pr_next_active && !room_read[pr_next_bank]);
       arena_empty <= (release_ptr == alloc_aligned) && (message_count == 3'd0) && queues_empty && !pr_active

@@ -251,6 +251,7 @@ module dser #(
   logic               tbl_ack;
   logic [63:0]        tbl_rdata;
   logic               ring_base_write;
+  logic               ring_size_write;
   logic [31:0]        ring_base;
   logic [31:0]        ring_size;
   logic               ring_return;
@@ -559,6 +560,7 @@ module dser #(
     .arena_rdata        (arena_rdata),
     .drain_idle         (drain_idle),
     .ring_base_write    (ring_base_write),
+    .ring_size_write    (ring_size_write),
     .ring_base          (ring_base),
     .ring_size          (ring_size),
     .ring_return        (ring_return),
@@ -649,6 +651,7 @@ module dser #(
     .tbl_ack            (tbl_ack),
     .tbl_rdata          (tbl_rdata),
     .ring_base_write    (ring_base_write),
+    .ring_size_write    (ring_size_write),
     .ring_base          (ring_base),
     .ring_size          (ring_size),
     .ring_return        (ring_return),

@@ -31,6 +31,7 @@ module reg_file #(
 
   // Destination ring
   output logic                       ring_base_write,
+  output logic                       ring_size_write,
   output logic [31:0]                ring_base,
   output logic [31:0]                ring_size,
   output logic                       ring_return,
@@ -185,6 +186,7 @@ module reg_file #(
       ctrl_enum_kind  <= 1'b0;
       tbl_req         <= 1'b0;
       ring_base_write <= 1'b0;
+      ring_size_write <= 1'b0;
       ring_return     <= 1'b0;
       perf_clear      <= 1'b0;
       mbist_start     <= 1'b0;
@@ -193,6 +195,7 @@ module reg_file #(
       core_ack        <= 1'b0;
       tbl_req         <= 1'b0;
       ring_base_write <= 1'b0;
+      ring_size_write <= 1'b0;
       ring_return     <= 1'b0;
       perf_clear      <= 1'b0;
       mbist_start     <= 1'b0;
@@ -246,9 +249,13 @@ module reg_file #(
             end
           end
 
+          // A new size leaves the ring unset until the next DEST_BASE write,
+          // since the offset and the space belong to the old size.
           ADDR_DEST_SIZE: begin
             if (ring_locked || !size_legal) begin
               error[1] <= 1'b1;
+            end else begin
+              ring_size_write <= 1'b1;
             end
           end
 
@@ -365,10 +372,9 @@ module reg_file #(
   end
 
   // Index, write data and returned bytes come straight from the port's
-  // core-side registers and the high half, which hold from the issue of a
-  // request to its acknowledge. A port reset reloads the core side, but new
-  // port data arrives two reg_clk cycles after the reset at the earliest, so
-  // with reg_clk at most half of clk the access has passed the macros by then.
+  // core-side copies and the high half, which hold from the issue of a
+  // request to its acknowledge. The copies load only when the port takes a
+  // request, so a port reset leaves an access in service whole.
   // The type table reads only the low seven index bits.
   assign tbl_index         = core_addr[9:1];
   assign tbl_wdata         = {staging, core_wdata};

@@ -34,6 +34,7 @@ module reg_port (
   logic [15:0] port_addr;
   logic [31:0] port_wdata;
   logic        request;
+  logic        delivered;
   logic        acknowledge;
   logic        acknowledge_sync;
   logic [31:0] answer;
@@ -49,24 +50,35 @@ module reg_port (
     end
   end
 
-  // Four-phase handshake
-  // A new request is taken only once the acknowledge has fallen again. That
-  // is at least three reg_clk edges after reg_ack, so port_req by then holds
-  // a sample taken after the requester has seen reg_ack.
+  // Four-phase handshake with a delivery phase
+  // The request stays raised through the reg_ack cycle. Only at the edge that
+  // ends reg_ack, which the requester takes it on, does delivered rise, and
+  // the core side keeps the served request until it sees delivered. A port
+  // reset before that edge keeps delivered low, so a request held
+  // through the reset is acknowledged again rather than served again.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       port_req  <= 1'b0;
       request   <= 1'b0;
+      delivered <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
       port_req <= reg_req;
-      reg_ack  <= request && acknowledge_sync;
+      reg_ack  <= request && acknowledge_sync && !reg_ack;
 
-      if (request && acknowledge_sync) begin
-        request   <= 1'b0;
+      if (request && acknowledge_sync && !reg_ack) begin
         reg_rdata <= answer;
-      end else if (!request && !acknowledge_sync && port_req) begin
+      end
+
+      // reg_ack reaches the port only while reg_reset_n is high, and the
+      // reset register follows it one edge later, so delivery reads it too.
+      if (reg_ack) begin
+        request   <= 1'b0;
+        delivered <= reg_reset_n;
+      end else if (delivered && !acknowledge_sync) begin
+        delivered <= 1'b0;
+      end else if (!request && !delivered && port_req) begin
         request <= 1'b1;
       end
     end
@@ -86,13 +98,17 @@ module reg_port (
   logic side_reset_n;
   logic side_rst;
   logic request_sync;
+  logic delivered_sync;
+  logic taken;
   logic issued;
+  logic served;
+  logic same;
+  logic take;
   logic issue;
+  logic repeated;
 
   // Reset of the crossing from reg_rst_n, synchronized on assertion and
-  // release, so that rst_n never clears a handshake in progress. It asserts
-  // within two clk cycles, before the register side, one reg_clk cycle behind
-  // its own reset register, can drop the request or load new port data.
+  // release, so that rst_n never clears a handshake in progress.
   sync_cell u_reset_sync (
     .clk (clk),
     .rst (1'b0),
@@ -109,61 +125,89 @@ module reg_port (
     .q   (request_sync)
   );
 
-  // Service
-  // The register file drops a request that meets a core reset, so it is
-  // issued again until one is answered after rst falls.
-  assign issue = request_sync && !acknowledge && !issued;
+  // Delivery is followed through a port reset, so that a request delivered
+  // just before the reset is never taken as undelivered.
+  sync_cell u_delivered_sync (
+    .clk (clk),
+    .rst (1'b0),
+    .d   (delivered),
+    .q   (delivered_sync)
+  );
 
-  logic issue_clk;
+  // Take, then serve or repeat
+  // A request is taken into the core-side copies, and compared with the
+  // copies of the request before it. The cycle after, a request equal to a
+  // served but undelivered one is the same request, held through a port
+  // reset, and is acknowledged without a second service. The register file
+  // drops a request that meets a core reset, so it is issued again until one
+  // is answered after rst falls.
+  assign take     = request_sync && !delivered_sync && !acknowledge && !taken && !issued;
+  assign repeated = taken && served && same;
+  assign issue    = taken && !(served && same);
+
+  logic take_clk;
   logic answer_clk;
 
-  clock_gate u_issue_gate (
+  // The copies load only when a request is taken, never in a port reset, so
+  // an access in service keeps its address and data through that reset.
+  clock_gate u_take_gate (
     .clk         (clk),
-    .enable      (issue || side_rst),
+    .enable      (take),
     .test_enable (1'b0),
-    .gated_clk   (issue_clk)
+    .gated_clk   (take_clk)
   );
 
   clock_gate u_answer_gate (
     .clk         (clk),
-    .enable      ((issued && core_ack) || side_rst),
+    .enable      (issued && core_ack),
     .test_enable (1'b0),
     .gated_clk   (answer_clk)
   );
 
-  always_ff @(posedge issue_clk) begin
+  always_ff @(posedge take_clk) begin
+    same       <= port_write == core_write && port_addr == core_addr && port_wdata == core_wdata;
     core_write <= port_write;
     core_addr  <= port_addr;
     core_wdata <= port_wdata;
   end
 
   always_ff @(posedge answer_clk) begin
-    if (side_rst) begin
-      answer <= '0;
-    end else begin
-      answer <= core_rdata;
-    end
+    answer <= core_rdata;
   end
 
   always_ff @(posedge clk) begin
     if (side_rst) begin
       core_req    <= 1'b0;
-      issued      <= 1'b0;
+      taken       <= 1'b0;
       acknowledge <= 1'b0;
     end else begin
       core_req <= issue;
+      taken    <= take;
 
-      if (issue) begin
-        issued <= 1'b1;
-      end else if (core_ack || rst) begin
-        issued <= 1'b0;
-      end
-
-      if (issued && core_ack) begin
+      if ((issued && core_ack) || repeated) begin
         acknowledge <= 1'b1;
-      end else if (!request_sync) begin
+      end else if (delivered_sync) begin
         acknowledge <= 1'b0;
       end
+    end
+  end
+
+  // Service state, kept through a port reset
+  // An access in service completes in the port reset, and served then marks
+  // it as undelivered for the request that comes after the reset.
+  always_ff @(posedge clk) begin
+    if (issue && !side_rst) begin
+      issued <= 1'b1;
+    end else if (core_ack || rst) begin
+      issued <= 1'b0;
+    end
+
+    if (rst) begin
+      served <= 1'b0;
+    end else if (issued && core_ack) begin
+      served <= 1'b1;
+    end else if (delivered_sync || (issue && !side_rst)) begin
+      served <= 1'b0;
     end
   end
 

@@ -431,6 +431,26 @@ release-sim-bad:
 	@patch -s -p1 -d $(RELEASE_BAD_COPY) < $(RELEASE_BAD)/early_release.patch
 	$(call bad_case,release_bad,scripts/release_sim.sh $(RELEASE_BAD_COPY)/rtl $(RELEASE_BAD_COPY)/runs,missed with [1-9][0-9]* unwritten and [0-9]+ written words drained wrong.*: FAIL$$)
 
+# ------------------------------------------------------------------------------
+# Register access bench
+# ------------------------------------------------------------------------------
+# Register requests held through rst_n and through reg_rst_n, and a DEST_SIZE
+# write alone, on the RTL at the level's lane count. The bad copy resets
+# arena_empty to 0 again, so a STATUS read that waits through rst_n must fail.
+
+ACCESS_BAD      := tests/cases/access_bad
+ACCESS_BAD_COPY := $(CHECKS)/access_bad
+
+.PHONY: access-sim access-sim-bad
+
+access-sim:
+	scripts/access_sim.sh rtl $(CHECKS)/access_sim
+
+access-sim-bad:
+	@rm -rf $(ACCESS_BAD_COPY) && mkdir -p $(ACCESS_BAD_COPY) && cp -r rtl $(ACCESS_BAD_COPY)/rtl
+	@patch -s -p1 -d $(ACCESS_BAD_COPY) < $(ACCESS_BAD)/arena_empty_reset.patch
+	$(call bad_case,access_bad,scripts/access_sim.sh $(ACCESS_BAD_COPY)/rtl $(ACCESS_BAD_COPY)/runs,[1-9][0-9]* missed, logs in .*: FAIL$$)
+
 slvt-check-bad:
 	$(call bad_case,slvt_bad,python3 scripts/check_vt.py tests/cases/slvt_bad/cells.def --limit $(SLVT_LIMIT),: 4 of 10 standard cells SLVT .*: FAIL$$)
 

@@ -60,6 +60,18 @@ if ! git archive "$reference" design.json rtl macros | tar -x -C "$tree"; then
     echo "lockstep: no RTL at commit $reference: FAIL"
     exit 1
 fi
+
+# The copy takes the repairs made after the 5.0 RTL freeze: the register
+# crossing with its delivery phase (the module under test, whole), the reset
+# value of arena_empty, and the ring left unset by a DEST_SIZE write.
+cp "$rtl_dir/reg_port.sv" "$tree/rtl/reg_port.sv" || {
+    echo "lockstep: no register crossing in $rtl_dir: FAIL"
+    exit 1
+}
+if ! patch -s -p1 -d "$tree" < tests/cases/lockstep/reference_repairs.patch; then
+    echo "lockstep: the repairs do not apply to the release 4.0 copy: FAIL"
+    exit 1
+fi
 reference_files=$(python3 -c 'import json, sys
 print(" ".join(sys.argv[1] + "/" + name for name in json.load(open(sys.argv[1] + "/design.json"))["files"]))' "$tree") \
     || exit 1

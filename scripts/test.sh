@@ -93,6 +93,8 @@ rtl_lane() {
     step window-sim-rtl3 env DSER_LANES=3 scripts/window_sim.sh rtl build/ci/window_sim_rtl3
     step release-sim-rtl scripts/release_sim.sh rtl build/ci/release_sim_rtl
     step release-sim-rtl3 env DSER_LANES=3 scripts/release_sim.sh rtl build/ci/release_sim_rtl3
+    step access-sim-rtl scripts/access_sim.sh rtl build/ci/access_sim_rtl
+    step access-sim-rtl3 env DSER_LANES=3 scripts/access_sim.sh rtl build/ci/access_sim_rtl3
     if step_passed design-dser3; then
         step bound-checks-rtl3 make bound-checks LEVEL=dser3
     else
@@ -119,6 +121,7 @@ rtl_lane() {
     step bound-checks-bad-dser3 make bound-checks-bad LEVEL=dser3
     step release-sim-bad make release-sim-bad
     step release-sim-bad-dser3 make release-sim-bad LEVEL=dser3
+    step access-sim-bad make access-sim-bad
     step macro-duty-bad make macro-duty-bad
     step copy-check-bad make copy-check-bad
     step cases-check-bad make cases-check-bad

@@ -52,7 +52,12 @@ reason = "register request, a level held until the acknowledge returns"
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_reg_port.acknowledge*"]
-reason = "register acknowledge, a level held until the request falls"
+reason = "register acknowledge, a level held until the delivery returns"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_reg_port.delivered*"]
+reason = "register delivery, a level held until the acknowledge falls, or for one reg_clk cycle before a port reset"
 
 [[crossing]]
 scheme = "synchroniser"
@@ -62,7 +67,7 @@ reason = "register port reset, synchronized into clk for the core side of the cr
 [[crossing]]
 scheme = "qualified"
 from   = ["u_reg_port.port_write*", "u_reg_port.port_addr*", "u_reg_port.port_wdata*"]
-reason = "address, write flag and data, held while the request is raised and loaded after the synchronized request"
+reason = "address, write flag and data, held while the request is raised and loaded, and compared with the request before, after the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
