@@ -671,8 +671,11 @@ follows either change: the first test operation is registered one cycle after
 the select rises, the last one ends two cycles before it falls, and the
 functional side is idle by the start conditions of section 8 on both sides of
 the test. A macro can therefore take the select's new value one cycle late
-without effect, so the paths from the select to the macro pins are two-cycle
-paths (setup 2, hold 1). The select's other paths keep one cycle. A testbench
+without effect, so the paths from the select to the macro pins and to the
+enables of the macros' clock gates are two-cycle paths (setup 2, hold 1). The
+select's other paths keep one cycle, among them the enable of the memory test
+controller's own clock gate, which ``running`` alone holds open after the
+start pulse. A testbench
 assertion checks the rule at every change of the select in every run. The
 func constraints hold the select at 0 by case analysis. The mbist constraints
 leave it free and carry the two-cycle rule, so the select's changes at the
