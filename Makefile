@@ -384,4 +384,7 @@ clean:
 	rm -rf $(BUILD)
 
 # Metal-only ECO round
+# The trial rounds in eco/ are written for the routed layouts of commit
+# 1bfa6c8 and stop on any other layout at their base digest. They are no part
+# of make signoff or make test.
 include scripts/eco.mk

@@ -104,10 +104,6 @@ rtl_lane() {
     step lockstep make lockstep
     step lockstep-dser3 make lockstep LEVEL=dser3
 
-    local config
-    for config in signoff/dser_eco.toml signoff/dser_1ghz_eco.toml signoff/dser3_eco.toml; do
-        step "validate-$(basename "$config" .toml)" signoff validate "$config"
-    done
 
     step floorplan-check-bad make floorplan-check-bad
     step pin-order-check-bad make pin-order-check-bad
