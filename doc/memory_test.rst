@@ -309,7 +309,9 @@ multiplexers to the macro pins and to the enables of the macros' clock gates
 is timed as a two-cycle path (setup two cycles, hold at its usual edge). A
 gate's enable is the macro's chip enable after the multiplexer, so the rule
 below covers it with the macro pins. Its other paths, into the controller and the
-register file, keep one cycle. This holds because every macro enable is idle on both sides of the
+register file, keep one cycle. Among them is the enable of the controller's own
+clock gate, which ``running`` alone holds open after the start pulse, so the
+constraints name the macros' gates by their SRAM wrappers. This holds because every macro enable is idle on both sides of the
 multiplexers in the cycle in which the select changes and in the cycle
 after, that is, at the edge that launches the change and at the next edge.
 No macro takes an operation while the multiplexer outputs settle.
