@@ -52,6 +52,9 @@ both       as above               100 MHz      scan shift, one waveform from the
                                                tester
 ========== ====================== ============ ==================================
 
+``reg_clk`` may stop between requests once ``reg_ack`` has fallen, and runs
+during ``reg_rst_n``.
+
 The block's clock tree starts at each pin. The mean arrival of ``clk`` at the
 registers that the timing views give is 248.6 ps at SS and 149.4 ps at FF,
 and that of ``reg_clk`` is 59.0 ps and 36.0 ps (run 57). The port registers
@@ -229,6 +232,10 @@ copy of every lane. Steps 1 and 6 write bit 2 of ``CTRL`` as it stands
    is written first. A served ``DEST_SIZE`` write leaves the ring unset until
    the ``DEST_BASE`` write.
 6. Write ``CTRL`` with 0x5 (0x1 when the new tables use no kind 6).
+
+``CTRL.enable`` is set only while the ring is set. A good message taken with
+the ring unset waits in the arena, and ``DEST_BASE`` is refused, until
+``rst_n``.
 
 All types share the 256 sets of two ways. The seed of each type must be chosen
 so that no set receives more than two descriptors in all, because a third one

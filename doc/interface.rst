@@ -230,7 +230,11 @@ Register           Bits     Field              Access  Meaning
 ================== ======== ================== ======= ================================================
 ID                 [31:4]   code               RO      block code
 ID                 [3:0]    lanes              RO      ``DECODE_LANES``, 2 or 3
-CTRL               [0]      enable             RW      1 lets ingress take beats
+CTRL               [0]      enable             RW      1 lets ingress take beats. ``CTRL.enable``
+                                                       is set only while the ring is set. A good
+                                                       message taken with the ring unset waits in
+                                                       the arena, and ``DEST_BASE`` is refused,
+                                                       until ``rst_n``.
 CTRL               [1]      mbist_start        W       1 starts the memory test, reads 0
 CTRL               [2]      enum_kind          RW      1 decodes descriptor kind 6 as kind 0
                                                        (Dunbarton-DSER Block Specification,
@@ -238,7 +242,10 @@ CTRL               [2]      enum_kind          RW      1 decodes descriptor kind
 STATUS             [0]      decoder_idle       RO      decoder holds no message
 STATUS             [1]      ingress_empty      RO      skid buffer, byte buffer and message queue
                                                        empty
-STATUS             [2]      arena_empty        RO      no message in the arena
+STATUS             [2]      arena_empty        RO      no message in the arena. After an errored
+                                                       message's completion it sets only once that
+                                                       message's words are cleared, one arena row a
+                                                       cycle in cycles that decode leaves free.
 STATUS             [3]      completion_empty   RO      completion queue empty
 STATUS             [4]      mbist_running      RO      memory test runs
 STATUS             [5]      mbist_done         RO      memory test finished
@@ -260,7 +267,7 @@ DEST_OFFSET        [31:0]   offset             RO      current ring write offset
 MSG_COUNT          [15:0]   completions        RO      completions sent
 MSG_COUNT          [31:16]  errored            RO      errored messages
 PERF_SCALAR_FIELDS [31:0]   count              RO      scalar fields decoded in messages with status
-                                                       0 and no LEN field
+                                                       0 and no LEN field, unknown fields included
 PERF_SCALAR_CYCLES [31:0]   count              RO      for those messages, cycles from the first to
                                                        the last field decode, inclusive, summed
 PERF_STRING_BYTES  [31:0]   count              RO      string bytes copied in good messages
@@ -294,6 +301,7 @@ the low half of the entry and loads its high half into the staging register. A
 read of a hi address returns the staging register. So an entry is written hi
 first, then lo, and read lo first, then hi. Only lo accesses are table
 accesses in the sense of the refusal rules, and hi accesses are always served.
+A refused lo read leaves the staging register as it is.
 A descriptor write goes to the copy of every lane, and a read returns the copy
 of lane 0.
 
@@ -335,7 +343,8 @@ Port      Value
 wr_addr   ``DEST_BASE + ((offset + 32 * i) mod DEST_SIZE)``, where ``offset`` is
           the message's ring offset
 wr_data   region words ``4i`` to ``4i+3``, word ``4i+j`` in
-          ``wr_data[64j+63:64j]``, with words that no field wrote as zero
+          ``wr_data[64j+63:64j]``, with words that no field wrote, and the
+          words from ``N`` up, as zero
 wr_mask   bits ``8j`` to ``8j+7`` set for each word ``4i+j`` below ``N``, all
           others clear
 ========= ========================================================================

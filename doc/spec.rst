@@ -219,7 +219,9 @@ The allocator stalls the decoder while undrained messages hold the words that
 it needs. The stall backs up through the byte buffer to ``in_ready``. The
 drain waits while a message would overrun ring space that the scheduler has
 not yet returned (section 3.10). A completion is sent after the last beat of
-its message is accepted, in message order.
+its message is accepted, in message order. Up to five finished messages wait
+for the drain. A sixth stays in the decoder, so ``decoder_idle`` is clear until
+one drains.
 
 2.5 Register port and tables
 ----------------------------
@@ -326,7 +328,8 @@ Kind   Name             Wire type            Slot value
 
 For kinds 4 and 5, ``offset`` is the byte offset from the region start of the
 string copy or child object, ``L`` is the string length in bytes and ``size``
-is the child object size in bytes.
+is the child object size in bytes. For a string of length 0 the offset is the
+bump position.
 
 Kind 6 holds the enum fields of a schema, which schema compilers map to that
 kind. While ``CTRL.enum_kind`` is set, a kind 6 field is decoded and stored
@@ -512,8 +515,8 @@ One status is reported for each message, chosen by these rules:
 2. Error 9 for the root type is found before any field.
 3. Otherwise the status is that of the first field, in byte order, that has
    an error (section 5.1). The fields after it are not judged.
-4. A frame still open at the message end, with no field error before it,
-   gives error 4.
+4. A nested field whose payload runs past the message end gives error 4 at
+   that field, whatever the fields inside it hold.
 
 Every field, skip and string copy is bounded by its frame end, and also by the
 message end once the ``in_end`` beat has been received. A length that runs
@@ -523,10 +526,11 @@ precomputed lengths, so that no field taken by the recurrence breaks the
 length bound of section 3.1.
 
 After an error the rest of the message up to ``in_end`` is discarded, its
-arena space is released and its written-word map bits are cleared. After error
-10 or 11 the remaining beats of the message are accepted and dropped. An
-``in_start`` inside a message ends the old message with error 12, and the beat
-starts the new message normally. A beat with ``in_start`` clear outside a
+arena space is released and its written-word map bits are cleared. A message
+with error 10 or 11 is completed at the faulty beat. Its later beats up to
+``in_end`` are dropped, and a beat with ``in_start`` starts the next message.
+An ``in_start`` inside a message ends the old message with error 12, and the
+beat starts the new message normally. A beat with ``in_start`` clear outside a
 message is accepted and dropped. A beat with both ``in_start`` and ``in_end``
 is a one-beat message.
 
@@ -554,7 +558,9 @@ A fault counts only when every byte that it rests on lies before the end of
 the field. The status of the field is the lowest code among its counted
 faults. A field with no counted fault is error 4 when its tag and value, or
 its tag, LEN length and payload, run past its end. Otherwise the field has no
-error of its own, and its descriptor is looked up.
+error of its own, and its descriptor is looked up. A field with several faults
+of its descriptor or its push gives the first of 7, 8, 5, 9 and 6, in that
+order.
 
 Some fields and their status are listed below.
 
