@@ -1013,3 +1013,64 @@ follow A5. Both are listed in the same form as section 2.
      - The two classes are committed one after the other and each commit
        gives the saving it adds at synthesis.
      - the RTL commits' area figures.
+
+11 Review of the register access repairs
+========================================
+
+The register crossing gained a delivery phase and a record of a served,
+undelivered request, a served ``DEST_SIZE`` write now leaves the ring unset,
+and ``arena_empty`` resets to 1 (Dunbarton-DSER Block Specification, sections
+3.10 and 6.2, and Dunbarton-DSER Interface, section 5). The changed plan, with
+the RTL of the crossing to work cases cycle by cycle, was reviewed by one
+reviewer who had no part in it. The findings R11 to R13 are listed below in
+the same form as section 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 9 33 18
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason
+     - Covered by
+   * - R11
+     - A ``STATUS`` read is served and given up at a first ``reg_rst_n``. A
+       different request (a ``CTRL`` write of 0x4) is taken after the reset,
+       and a second ``reg_rst_n`` takes the core side in the cycle of its
+       take, so it is never issued, while the copies load it. Held through
+       the second reset, it then equals the copies and the record of the
+       undelivered read, and is acknowledged without service (``CTRL`` reads
+       0, or an ``ID`` read returns the ``STATUS`` data). 23 to 24 of 200
+       delays of the second reset failed at either grade.
+     - serious
+     - The core side takes no request while it is in reset, and a different
+       request ends the record of the undelivered one when it is taken,
+       whether or not a reset drops it before its issue.
+     - the ``double_reset`` run of the register access bench.
+   * - R12
+     - The scheduler changes the ring while objects of the old ring are still
+       held. The new ring starts at offset 0 with all its space free and the
+       drain writes over them, and a late return for the old ring can add
+       space to the new one.
+     - minor
+     - As after ``rst_n``, the ring is changed only once all its space has
+       been returned, and no return for the old ring follows. The
+       specification and the table loading notes say so. No logic can tell
+       an old ring's return from a new one's.
+     - the specification, section 3.10; the integration notes, section 6.2.
+   * - R13
+     - ``DEST_OFFSET`` after a served ``DEST_SIZE`` write was not stated. It
+       keeps the old offset, which may lie beyond the new size.
+     - minor
+     - The specification states that the offset keeps its value until the
+       ``DEST_BASE`` write, which sets it to 0. No beat is formed before that.
+     - the ``size_alone`` run of the register access bench.
+
+The review also worked these cases through and found them to hold: one reset
+at every point of a handshake with the request held, two equal
+``DEST_RETURN`` writes back to back with a reset at every 0.1 ns over 45 ns,
+an access in service across ``reg_rst_n``, ``reg_clk`` stopped after
+``reg_ack`` fell, ``rst_n`` alone and both resets, the ring left unset against
+the drain and returns, and every status and refusal input of the register
+file in the first nine core cycles after ``rst_n``.

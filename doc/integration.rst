@@ -230,7 +230,8 @@ copy of every lane. Steps 1 and 6 write bit 2 of ``CTRL`` as it stands
    ``arena_empty`` and write ``DEST_SIZE`` if needed, then ``DEST_BASE``.
    Because the ``DEST_BASE`` write sets the space from ``DEST_SIZE``, the size
    is written first. A served ``DEST_SIZE`` write leaves the ring unset until
-   the ``DEST_BASE`` write.
+   the ``DEST_BASE`` write. A ring is changed only once all its space has been
+   returned (Dunbarton-DSER Block Specification, section 3.10).
 6. Write ``CTRL`` with 0x5 (0x1 when the new tables use no kind 6).
 
 ``CTRL.enable`` is set only while the ring is set. A good message taken with

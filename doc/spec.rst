@@ -413,7 +413,11 @@ The destination ring is set by ``DEST_BASE`` (32-byte aligned) and
 until ``DEST_BASE`` is written. Writing ``DEST_BASE`` sets the write offset to
 0 and the space to ``DEST_SIZE``. A served ``DEST_SIZE`` write leaves the ring
 unset, with the space at 0, until the next ``DEST_BASE`` write, so returns are
-refused and no message is drained in between.
+refused and no message is drained in between. ``DEST_OFFSET`` keeps its old
+value until that write. Because the new ring starts with its whole space free,
+the scheduler changes the ring only once it has returned all space
+(``DEST_RETURN`` reads ``DEST_SIZE``), and returns nothing for the old ring
+after the change.
 
 A good message needs ``B = 32 * ceil(N/4)`` bytes. Its drain starts only when
 the space is at least ``B``, and the space is then reduced by ``B``. Beat
@@ -635,23 +639,27 @@ access already in service completes, and the core side keeps the record of a
 request that it has served and not yet delivered. Core registers, ``CTRL``
 included, tables and traffic are not affected.
 
-A request is delivered at the ``reg_clk`` edge that ends its ``reg_ack``
-pulse, the edge at which the requester takes the acknowledge. A request open
-at the assertion therefore got no acknowledge, and it takes effect exactly
+A request is delivered when ``reg_rst_n`` is still high at the ``reg_clk``
+edge that ends its ``reg_ack`` pulse, the edge at which the requester takes
+the acknowledge. A request open at the assertion therefore got no
+acknowledge and is not delivered, and it takes effect exactly
 once if the requester holds it through the reset or presents it again,
 unchanged, as its first request after it. Such a request, equal in
 ``reg_write``, ``reg_addr`` and ``reg_wdata`` to a served and undelivered one,
 is acknowledged without a second service, and a read returns the data read at
-its service. Any other request is served. A request given up at the reset may
-or may not have taken effect (Dunbarton-DSER Interface, section 5).
+its service. Any other request is served, and once taken it ends the record
+of the undelivered one, even when a second reset drops it before its service.
+A request given up at the reset may or may not have taken effect
+(Dunbarton-DSER Interface, section 5).
 
 The table request and the space return are read from the core-side copies of
 the crossing until the request is acknowledged. The copies load only when the
 core side takes a request, never during ``reg_rst_n``, so an access cut by the
 reset stays whole whatever the ratio of the two clocks. The delivery level
-lasts a single ``reg_clk`` cycle when a reset follows it at once, so
-``reg_clk`` must run slower than the core clock for the core side to see it
-(200 MHz against 850 MHz or 1 GHz).
+lasts at least two ``reg_clk`` cycles, even when a reset follows it at once,
+because the port's reset register follows ``reg_reset_n`` one edge late. The
+core side therefore sees it while ``reg_clk`` runs below twice the core clock,
+which the rated 200 MHz against 850 MHz or 1 GHz meets with a wide margin.
 
 7 Modes
 =======

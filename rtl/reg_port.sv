@@ -34,6 +34,7 @@ module reg_port (
   logic [15:0] port_addr;
   logic [31:0] port_wdata;
   logic        request;
+  logic        ack_ended;
   logic        delivered;
   logic        acknowledge;
   logic        acknowledge_sync;
@@ -51,34 +52,39 @@ module reg_port (
   end
 
   // Four-phase handshake with a delivery phase
-  // The request stays raised through the reg_ack cycle. Only at the edge that
-  // ends reg_ack, which the requester takes it on, does delivered rise, and
-  // the core side keeps the served request until it sees delivered. A port
-  // reset before that edge keeps delivered low, so a request held
-  // through the reset is acknowledged again rather than served again.
+  // The request stays raised through the reg_ack cycle, and the core side
+  // keeps the served request until it sees delivered. The requester takes
+  // reg_ack at the edge that ends it, and reg_ack reaches the port only while
+  // reg_reset_n is high. The reset register follows reg_reset_n one edge
+  // late, so delivered rises one edge after the end of reg_ack, and only if
+  // that edge found reg_reset_n high. A request held through a port reset
+  // that cut its reg_ack is then acknowledged again, not served again.
   always_ff @(posedge reg_clk) begin
     if (reg_rst) begin
       port_req  <= 1'b0;
       request   <= 1'b0;
+      ack_ended <= 1'b0;
       delivered <= 1'b0;
       reg_ack   <= 1'b0;
       reg_rdata <= '0;
     end else begin
-      port_req <= reg_req;
-      reg_ack  <= request && acknowledge_sync && !reg_ack;
+      port_req  <= reg_req;
+      reg_ack   <= request && acknowledge_sync && !reg_ack;
+      ack_ended <= reg_ack;
 
       if (request && acknowledge_sync && !reg_ack) begin
         reg_rdata <= answer;
       end
 
-      // reg_ack reaches the port only while reg_reset_n is high, and the
-      // reset register follows it one edge later, so delivery reads it too.
       if (reg_ack) begin
-        request   <= 1'b0;
-        delivered <= reg_reset_n;
+        request <= 1'b0;
+      end
+
+      if (ack_ended) begin
+        delivered <= 1'b1;
       end else if (delivered && !acknowledge_sync) begin
         delivered <= 1'b0;
-      end else if (!request && !delivered && port_req) begin
+      end else if (!request && !delivered && !reg_ack && port_req) begin
         request <= 1'b1;
       end
     end
@@ -141,7 +147,7 @@ module reg_port (
   // reset, and is acknowledged without a second service. The register file
   // drops a request that meets a core reset, so it is issued again until one
   // is answered after rst falls.
-  assign take     = request_sync && !delivered_sync && !acknowledge && !taken && !issued;
+  assign take     = request_sync && !delivered_sync && !acknowledge && !taken && !issued && !side_rst;
   assign repeated = taken && served && same;
   assign issue    = taken && !(served && same);
 
@@ -194,7 +200,9 @@ module reg_port (
 
   // Service state, kept through a port reset
   // An access in service completes in the port reset, and served then marks
-  // it as undelivered for the request that comes after the reset.
+  // it as undelivered for the request that comes after the reset. A different
+  // request taken after the reset gives the undelivered one up, even when a
+  // second reset drops it before its issue.
   always_ff @(posedge clk) begin
     if (issue && !side_rst) begin
       issued <= 1'b1;
@@ -206,7 +214,7 @@ module reg_port (
       served <= 1'b0;
     end else if (issued && core_ack) begin
       served <= 1'b1;
-    end else if (delivered_sync || (issue && !side_rst)) begin
+    end else if (delivered_sync || (taken && !same)) begin
       served <= 1'b0;
     end
   end

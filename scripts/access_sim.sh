@@ -69,7 +69,7 @@ period_ns=$(awk "BEGIN { print $period_ps / 1000 }")
 # ------------------------------------------------------------------------------
 
 # Each run ends with a line that starts with its name and gives its count.
-tests=(core_reset_wait reg_reset_hold size_alone)
+tests=(core_reset_wait reg_reset_hold size_alone double_reset)
 misses=0
 printf '%-15s  %-6s  %-5s  %s\n' test result time note
 for test in "${tests[@]}"; do

@@ -434,8 +434,9 @@ release-sim-bad:
 # ------------------------------------------------------------------------------
 # Register access bench
 # ------------------------------------------------------------------------------
-# Register requests held through rst_n and through reg_rst_n, and a DEST_SIZE
-# write alone, on the RTL at the level's lane count. The bad copy resets
+# Register requests held through rst_n and through reg_rst_n, a request held
+# through a second reg_rst_n after another was given up at the first, and a
+# DEST_SIZE write alone, on the RTL at the level's lane count. The bad copy resets
 # arena_empty to 0 again, so a STATUS read that waits through rst_n must fail.
 
 ACCESS_BAD      := tests/cases/access_bad

@@ -43,12 +43,15 @@ plusargs = ["+test=write_cycles +sram_write_inverted"]
 # Register access bench
 # ------------------------------------------------------------------------------
 # Register requests that wait through rst_n, requests held on the port through
-# reg_rst_n in every cycle up to their acknowledge, and a DEST_SIZE write alone
+# reg_rst_n in every cycle up to their acknowledge, a request held through a
+# second reg_rst_n after another was given up at the first, and a DEST_SIZE
+# write alone
 
 [[extra_bench]]
 top      = "dser_access_tb"
 files    = ["tb/dser_access_tb.sv"]
-plusargs = ["+test=core_reset_wait", "+test=reg_reset_hold", "+test=size_alone"]
+plusargs = ["+test=core_reset_wait", "+test=reg_reset_hold", "+test=size_alone",
+            "+test=double_reset"]
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -216,10 +216,14 @@ module dser_access_tb;
   logic [31:0] rdata_sample;
   logic        reg_rst_sample;
   real         last_clk_rise;
+  real         last_reg_clk_rise;
   real         edge_phase;
 
   always @(posedge clk)
     last_clk_rise = $realtime;
+
+  always @(posedge reg_clk)
+    last_reg_clk_rise = $realtime;
 
   // Samples taken 0.01 ns ahead of each rising edge of reg_clk, with the
   // edge's phase after the last rising edge of clk
@@ -1039,7 +1043,9 @@ module dser_access_tb;
       failed_groups++;
   endtask
 
-  task automatic run_reg_reset_hold();
+  // Leaves the block stopped with the ring set and most of its space handed
+  // out, so a return served twice or lost shows in the space.
+  task automatic hold_ring_setup();
     logic [31:0] expected;
     define_type(TYPE_KILO, KILO_WORDS, 8'h50);
     define_field(TYPE_KILO, 1, 1, 0);
@@ -1060,6 +1066,10 @@ module dser_access_tb;
       fail($sformatf("space %0d after %0d messages, expected %0d", space, HOLD_MESSAGES,
                      expected));
     $display("%0d messages drained, space %0d of %0d", HOLD_MESSAGES, space, HOLD_SIZE);
+  endtask
+
+  task automatic run_reg_reset_hold();
+    hold_ring_setup();
 
     // sweeps
     failed_groups = 0;
@@ -1195,6 +1205,280 @@ module dser_access_tb;
   endtask
 
   // --------------------------------------------------------------------------
+  // Run double_reset
+  // --------------------------------------------------------------------------
+  // A first request is given up at a first reg_rst_n. A second request is
+  // then presented as the first one after that reset and held through a
+  // second reg_rst_n, asserted at each point from its presentation until its
+  // acknowledge is taken. The points lie halfway between consecutive rising
+  // edges of clk and reg_clk, so the second reset meets the edges of both
+  // clocks in every order. Both requests are presented at reg_clk edges in
+  // one quarter of the clk period, and each quarter is swept in turn.
+
+  localparam int DOUBLE_CTRL_WRITE  = 0;
+  localparam int DOUBLE_ID_READ     = 1;
+  localparam int DOUBLE_RETURN      = 2;
+  localparam int DOUBLE_SAME_RETURN = 3;
+  localparam int DOUBLE_KINDS       = 4;
+
+  // First reset at the rise of reg_ack, halfway to it, and at the presentation
+  localparam int FIRST_AT_ACK     = 0;
+  localparam int FIRST_HALFWAY    = 1;
+  localparam int FIRST_AT_REQUEST = 2;
+  localparam int FIRST_RESETS     = 3;
+
+  localparam int          DOUBLE_LIMIT  = 200;
+  localparam logic [31:0] FIRST_RETURN  = 32'd32;
+  localparam logic [31:0] SECOND_RETURN = 32'd96;
+  localparam logic [31:0] CTRL_ENUM     = 32'h4;
+
+  typedef struct packed {
+    logic        write;
+    logic [15:0] address;
+    logic [31:0] data;
+  } request_t;
+
+  int double_points;
+  int double_failed;
+  int first_effects;
+  int first_chances;
+
+  function automatic string double_name(int kind);
+    case (kind)
+      DOUBLE_CTRL_WRITE: return "CTRL write after a given-up STATUS read";
+      DOUBLE_ID_READ:    return "ID read after a given-up STATUS read";
+      DOUBLE_RETURN:     return "DEST_RETURN write after a given-up one of another value";
+      default:           return "given-up DEST_RETURN write presented again";
+    endcase
+  endfunction
+
+  function automatic request_t first_request(int kind);
+    if (kind == DOUBLE_CTRL_WRITE || kind == DOUBLE_ID_READ)
+      return '{1'b0, REG_STATUS, 32'd0};
+    return '{1'b1, REG_DEST_RETURN, FIRST_RETURN};
+  endfunction
+
+  function automatic request_t second_request(int kind);
+    case (kind)
+      DOUBLE_CTRL_WRITE: return '{1'b1, REG_CTRL, CTRL_ENUM};
+      DOUBLE_ID_READ:    return '{1'b0, REG_ID, 32'd0};
+      DOUBLE_RETURN:     return '{1'b1, REG_DEST_RETURN, SECOND_RETURN};
+      default:           return '{1'b1, REG_DEST_RETURN, FIRST_RETURN};
+    endcase
+  endfunction
+
+  // First rising edge of clk or reg_clk after the given time. The simulator
+  // rounds the half period of clk to 1 ps, and so does this.
+  function automatic real next_rise(real after);
+    real clk_period;
+    real clk_next;
+    real reg_clk_next;
+    clk_period = 2.0 * $rtoi(period_ns * 500.0 + 0.5) / 1000.0;
+    clk_next = last_clk_rise;
+    while (clk_next < after + 0.0005)
+      clk_next += clk_period;
+    reg_clk_next = last_reg_clk_rise;
+    while (reg_clk_next < after + 0.0005)
+      reg_clk_next += REG_PERIOD_NS;
+    return clk_next < reg_clk_next ? clk_next : reg_clk_next;
+  endfunction
+
+  function automatic int edge_quarter();
+    int quarter;
+    quarter = $rtoi(edge_phase * 4.0 / period_ns);
+    return quarter > 3 ? 3 : quarter;
+  endfunction
+
+  // Stays at the current reg_clk edge if it lies in the quarter
+  task automatic quarter_wait(int quarter);
+    int edges;
+    edges = 0;
+    while (edge_quarter() != quarter && edges < 100) begin
+      reg_edge();
+      edges++;
+    end
+    if (edges >= 100)
+      fail($sformatf("no reg_clk edge in quarter %0d of the clk period", quarter));
+  endtask
+
+  // The first reset comes after first_edges reg_clk edges, or at once when
+  // reg_ack rises. First_effect is 1 when the given-up DEST_RETURN write
+  // shows in a correct space, 0 when it does not and -1 otherwise.
+  task automatic double_point(input int kind, input int quarter, input int first_edges,
+                              input int point, output logic reset_made,
+                              output int first_effect, output int edges);
+    string       what;
+    request_t    first;
+    request_t    second;
+    logic [31:0] data;
+    logic [31:0] after;
+    logic [31:0] once;
+    logic        good;
+    real         phase;
+    real         presented;
+    real         start;
+    real         finish;
+    first = first_request(kind);
+    second = second_request(kind);
+    first_effect = -1;
+
+    // first request, given up at the first reset
+    reg_edge();
+    quarter_wait(quarter);
+    present_now(first.write, first.address, first.data);
+    edges = 0;
+    while (edges < first_edges && reg_ack !== 1'b1 && !request_taken) begin
+      reg_edge();
+      edges++;
+    end
+    what = $sformatf("%s, first reg_rst_n at reg_clk edge %0d%s", double_name(kind), edges,
+                     reg_ack === 1'b1 ? " with reg_ack high" : "");
+    if (request_taken)
+      fail({what, ": the first request was acknowledged before reg_rst_n"});
+    reg_reset_pulse(1'b1);
+
+    // second request, held through the second reset
+    quarter_wait(quarter);
+    present_now(second.write, second.address, second.data);
+    phase = edge_phase;
+    presented = $realtime;
+    start = presented;
+    finish = next_rise(start);
+    for (int k = 0; k < point; k++) begin
+      start = finish;
+      finish = next_rise(start);
+    end
+    #((start + finish) / 2.0 - presented);
+    what = $sformatf("%s, second request at phase %0.3f ns, second reg_rst_n %0.3f ns after it",
+                     what, phase, $realtime - presented);
+    reset_made = !request_taken;
+    if (reset_made)
+      reg_reset_pulse(1'b0);
+    take_ack(what, data);
+    quiet(QUIET_CYCLES);
+
+    // outcome
+    case (kind)
+      DOUBLE_CTRL_WRITE: begin
+        reg_expect(REG_CTRL, CTRL_ENUM, {what, ", CTRL"});
+        reg_write_word(REG_CTRL, 32'h0);
+        reg_expect(REG_CTRL, 32'h0, {what, ", CTRL restored"});
+      end
+      DOUBLE_ID_READ: begin
+        if (data !== id_value)
+          fail($sformatf("%s: read %08h, expected %08h", what, data, id_value));
+      end
+      default: begin
+        once = space + second.data;
+        read_space(after);
+        if (kind == DOUBLE_SAME_RETURN)
+          good = after === once;
+        else begin
+          good = after === once || after === once + FIRST_RETURN;
+          if (good)
+            first_effect = after === once + FIRST_RETURN ? 1 : 0;
+        end
+        if (!good)
+          fail($sformatf("%s: space %0d became %0d, expected %0d%s", what, space, after, once,
+                         kind == DOUBLE_RETURN ? $sformatf(" or %0d", once + FIRST_RETURN) : ""));
+        space = after;
+      end
+    endcase
+  endtask
+
+  // The sweeps of each quarter start at the rise of reg_ack, which gives the
+  // halfway edge of the next sweeps.
+  task automatic double_sweep(int kind);
+    logic  reset_made;
+    int    first_effect;
+    int    first_edges;
+    int    ack_edges;
+    int    edges;
+    int    quarter;
+    int    errors_before;
+    int    window;
+    int    sweeps;
+    int    points;
+    int    fewest;
+    int    most;
+    int    wrong_points;
+    int    effects;
+    int    chances;
+    string note;
+    sweeps = 0;
+    points = 0;
+    fewest = DOUBLE_LIMIT;
+    most = 0;
+    wrong_points = 0;
+    effects = 0;
+    chances = 0;
+    quarter = edge_quarter();
+    for (int p = 0; p < phase_count; p++) begin
+      if (phase_count > 1)
+        quarter = p;
+      ack_edges = 0;
+      for (int position = 0; position < FIRST_RESETS; position++) begin
+        case (position)
+          FIRST_AT_ACK:     first_edges = ACK_LIMIT;
+          FIRST_HALFWAY:    first_edges = ack_edges / 2;
+          FIRST_AT_REQUEST: first_edges = 0;
+        endcase
+        window = 0;
+        for (int point = 0; point < DOUBLE_LIMIT; point++) begin
+          errors_before = error_count;
+          double_point(kind, quarter, first_edges, point, reset_made, first_effect, edges);
+          if (position == FIRST_AT_ACK)
+            ack_edges = edges;
+          if (!reset_made)
+            break;
+          window++;
+          if (error_count != errors_before)
+            wrong_points++;
+          if (first_effect >= 0) begin
+            chances++;
+            effects += first_effect;
+          end
+        end
+        if (window == DOUBLE_LIMIT)
+          fail($sformatf("%s, quarter %0d: the second request was not acknowledged within %0d points",
+                         double_name(kind), quarter, DOUBLE_LIMIT));
+        sweeps++;
+        points += window;
+        if (window < fewest)
+          fewest = window;
+        if (window > most)
+          most = window;
+      end
+    end
+    reg_expect(REG_ERROR, 32'd0, {"ERROR after the ", double_name(kind), " sweeps"});
+    reg_expect(REG_DEST_RETURN, space, {"space after the ", double_name(kind), " sweeps"});
+    note = "";
+    if (kind == DOUBLE_RETURN)
+      note = $sformatf(", given-up write taken at %0d of %0d points", effects, chances);
+    $display("%s: %0d phases, %0d sweeps, %0d points (%0d to %0d a sweep), %0d failed%s",
+             double_name(kind), phase_count, sweeps, points, fewest, most, wrong_points, note);
+    double_points += points;
+    double_failed += wrong_points;
+    first_effects += effects;
+    first_chances += chances;
+  endtask
+
+  task automatic run_double_reset();
+    hold_ring_setup();
+    choose_phases();
+    double_points = 0;
+    double_failed = 0;
+    first_effects = 0;
+    first_chances = 0;
+    for (int kind = 0; kind < DOUBLE_KINDS; kind++)
+      double_sweep(kind);
+    reg_expect(REG_CTRL, 32'h0, "CTRL at the end");
+    reg_expect(REG_ERROR, 32'd0, "ERROR at the end");
+    $display("double_reset: %0d points, %0d failed, given-up write taken at %0d of %0d",
+             double_points, double_failed, first_effects, first_chances);
+  endtask
+
+  // --------------------------------------------------------------------------
   // Main
   // --------------------------------------------------------------------------
 
@@ -1270,6 +1554,7 @@ module dser_access_tb;
       "core_reset_wait": run_core_reset_wait();
       "reg_reset_hold":  run_reg_reset_hold();
       "size_alone":      run_size_alone();
+      "double_reset":    run_double_reset();
       default:           fail($sformatf("unknown test %s", test_name));
     endcase
     quiet(QUIET_CYCLES);
