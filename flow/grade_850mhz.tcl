@@ -6,7 +6,12 @@
 # Global placement
 # ------------------------------------------------------------------------------
 
-set shared_macro_buffers 0
+# The register crossing's copies, which now also feed the compare with the
+# port's registers, stand nearer the register port, and routed repair then
+# drove the table write data of every descriptor bank from buffers east of
+# lane 0 way 1, so that bank's pins no longer faced its logic (run 73). Each
+# macro on such a net gets a buffer of its own in its pin channel, as at 1 GHz.
+set shared_macro_buffers 1
 
 # ------------------------------------------------------------------------------
 # Routing
