@@ -65,10 +65,10 @@ if {[file rootname [file tail $::env(REPORT_SDC)]] eq "mbist"} {
 
     # The controller's own clock gate is no select sink and keeps one cycle.
     set controller_gate [get_pins u_mbist.u_clock_gate.u_cell/ENA]
-    puts "memory test controller clock gate enable, setup at SS"
-    report_checks -path_delay max -scenes ss -to $controller_gate -format full_clock_expanded -digits 1
-    puts "memory test controller clock gate enable, hold at FF"
-    report_checks -path_delay min -scenes ff -to $controller_gate -format end -digits 1
+    puts "memory test select to the controller's clock gate enable, setup at SS"
+    report_checks -path_delay max -scenes ss -from $select_start -to $controller_gate -format full_clock_expanded -digits 1
+    puts "memory test select to the controller's clock gate enable, hold at FF"
+    report_checks -path_delay min -scenes ff -from $select_start -to $controller_gate -format end -digits 1
 }
 
 # ------------------------------------------------------------------------------
