@@ -83,9 +83,13 @@ core register and the ring set-up but keeps the table contents. Messages in
 flight are lost without a completion, and the scheduler must expect
 ``done_seq`` to start again at 0 and must write the ring again before it
 returns space. A register request that is open while the core is in reset
-waits and is served once the core is out of reset. ``reg_rst_n`` alone
-abandons an open register request with no acknowledge and leaves the core,
-the tables and the traffic as they are. From the first moment of its reset
+waits and is served once the core is out of reset. ``reg_rst_n`` alone gives
+an open register request no acknowledge and leaves the core, the tables and
+the traffic as they are. The scheduler then keeps that request on the port,
+or presents it again unchanged as its first request, and it takes effect
+exactly once. It never gives up a ``DEST_RETURN``, ``ERROR``, ``PERF_CLEAR``
+or memory test start this way, since a request given up may or may not have
+taken effect (Dunbarton-DSER Interface, section 5). From the first moment of its reset
 each domain offers and accepts no transfer (Dunbarton-DSER Interface, section
 2.3). The full effect of each reset is given in Dunbarton-DSER Block
 Specification, section 6.
