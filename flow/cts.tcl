@@ -165,6 +165,98 @@ foreach entry $macro_gates {
 }
 
 # ------------------------------------------------------------------------------
+# Port registers near the mean arrival
+# ------------------------------------------------------------------------------
+# The port budgets are taken against the mean clock arrival at the registers,
+# and the chip balances its tree to the pin against that mean, so every port
+# register must be clocked within 30 ps of it. The tree builder's leaves spread
+# over about 55 ps, and a late leaf beside the left edge of the three-lane
+# block took the in_ready register 36 ps past the mean on extracted wires
+# (run 74). A port register on a leaf of the ungated tree that arrives more
+# than 18 ps off the mean is hung on the leaf within reach whose arrival, with
+# the feed wire's 0.3 ps for each um, comes closest to the mean.
+
+set port_window 18.0
+set port_reach  30.0
+
+estimate_parasitics -placement
+
+# Arrivals at every register of clk, macros left out
+set arrivals {}
+foreach pin [all_registers -rise_clock [get_clocks clk] -edge_triggered -clock_pins] {
+    set inst [$block findInst [get_full_name [$pin instance]]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock]} continue
+    set value [clock_arrival $pin]
+    if {$value ne ""} {
+        dict set arrivals [get_full_name $pin] $value
+    }
+}
+set mean_arrival [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+
+# Clock pins of the registers that start or end a path at the data ports
+set port_inputs {}
+set port_outputs {}
+foreach port [get_ports {in_* wr_* done_* scan_in* scan_out*}] {
+    if {[get_property $port direction] eq "input"} {
+        lappend port_inputs $port
+    } else {
+        lappend port_outputs $port
+    }
+}
+set port_pins {}
+foreach pin [concat [get_fanout -from $port_inputs -endpoints_only -flat] [get_fanin -to $port_outputs -startpoints_only -flat]] {
+    if {[get_property $pin is_port]} continue
+    foreach clock_pin [get_pins -of_objects [$pin instance] -filter "direction == input"] {
+        if {[sta::is_clock $clock_pin]} {
+            dict set port_pins [get_full_name $clock_pin] 1
+        }
+    }
+}
+
+set leaves [leaf_buffers clk]
+set moved 0
+foreach pin [dict keys $port_pins] {
+    if {![dict exists $arrivals $pin]} continue
+    set at [dict get $arrivals $pin]
+    if {abs($at - $mean_arrival) <= $port_window} continue
+    regexp {^(.*)/([^/]+)$} $pin -> name term_name
+    set inst [$block findInst $name]
+    set term [$inst findITerm $term_name]
+    set net [$term getNet]
+    if {![regexp {^clknet_leaf_\d+_clk$} [$net getName]]} {
+        puts [format "cts: port register %s at %.1f ps, %.1f ps off the mean, is behind a gate and stays" $name $at [expr {$at - $mean_arrival}]]
+        continue
+    }
+    lassign [$inst getLocation] x0 y0
+    set chosen ""
+    set chosen_cost [expr {abs($at - $mean_arrival)}]
+    foreach leaf $leaves {
+        lassign $leaf x y buffer
+        set distance [expr {(abs($x - $x0) + abs($y - $y0)) / double($dbu)}]
+        if {$distance > $port_reach} continue
+        set leaf_at [clock_arrival [get_pins [$buffer getName]/Y]]
+        if {$leaf_at eq ""} continue
+        set cost [expr {abs($leaf_at + $feed_weight * $distance - $mean_arrival)}]
+        if {$cost < $chosen_cost} {
+            set chosen $buffer
+            set chosen_cost $cost
+            set chosen_at $leaf_at
+            set chosen_distance $distance
+        }
+    }
+    if {$chosen eq ""} {
+        puts [format "cts: port register %s at %.1f ps, %.1f ps off the mean, has no better leaf within %.0f um" $name $at [expr {$at - $mean_arrival}] $port_reach]
+        continue
+    }
+    $term disconnect
+    $term connect [[$chosen findITerm Y] getNet]
+    incr moved
+    puts [format "cts: port register %s from %.1f ps to the leaf %s at %.1f ps, %.1f um away, mean %.1f ps" \
+        $name $at [$chosen getName] $chosen_at $chosen_distance $mean_arrival]
+}
+puts [format "cts: %d port registers moved to leaves nearer the mean arrival of %.1f ps" $moved $mean_arrival]
+
+# ------------------------------------------------------------------------------
 # Port budgets against the built tree
 # ------------------------------------------------------------------------------
 
