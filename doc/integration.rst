@@ -549,11 +549,14 @@ level).
 
 1. Build the final layout with ``make final``. Its DEF must have the digest
    recorded in ``eco/base_850mhz.sha256`` (``eco/base_1ghz.sha256``,
-   ``eco/base_dser3.sha256``), which is that of release 4.0: ``093dc41b...``
-   at 850 MHz, ``e8868e4b...`` at 1 GHz and ``98efea84...`` for ``dser3``.
-   The two-lane digests were recorded from the layouts of run 52 and the
-   three-lane one from run 64, and runs 54 to 56 rebuilt them exactly. The round checks the digest and stops on any
+   ``eco/base_dser3.sha256``). The round checks the digest and stops on any
    other layout, because a patch names cells and nets of one layout only.
+   The digests and trial patches in ``eco/`` are those of the 5.0 layouts of
+   commit 1bfa6c8 (``5918cea6...`` at 850 MHz, ``bbc82e05...`` at 1 GHz and
+   ``5cdf59b3...`` for ``dser3``, run 71). The layouts of the register access
+   repairs (run 75) replace them and have no round of their own, so the
+   rounds run from a checkout of 1bfa6c8, and CI reads none of their
+   configurations.
 2. Choose spares from a cluster next to the logic to change. ``make
    eco-margin ECO_NET=NET`` reports setup and hold through a net at SS and FF
    in func, mbist and shift, on the final layout's extracted wires.
@@ -608,7 +611,10 @@ of one cluster in series into one net. The net's driver then drives the
 first inverter, and the second drives the net's load. The function does not
 change. The trial is not a release. Its figures on the final layouts of
 release 4.0 are listed below, each with the whole chain run by ``make
-eco-signoff SIGNOFF_ARGS=--record`` on the release 4.1 checkout.
+eco-signoff SIGNOFF_ARGS=--record`` on the release 4.1 checkout. The patches
+now in ``eco/`` were written again on the 5.0 layouts of commit 1bfa6c8 and
+passed every check of the command but ``record``, with 12 of 12 own checks
+(run 71).
 
 ====================================== ================== ================== ==================
 Figure                                 850 MHz, run 65    1 GHz, run 66      dser3, run 67

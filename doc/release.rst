@@ -439,8 +439,11 @@ the patch touches and writes the database, DEF, netlist, parasitics and GDS.
 configuration, whose frozen check starts from the base final DEF.
 
 ``make eco-trial`` writes a grade's trial patch, a spare inverter pair in
-series on a net with ample slack, and the digest of its final DEF. Both are
-committed in ``eco/`` whenever a new final layout becomes the base.
+series on a net with ample slack, and the digest of its final DEF. Both were
+committed in ``eco/`` whenever a new final layout became the base, up to the
+5.0 layouts of commit 1bfa6c8 (run 71). The layouts of the register access
+repairs (run 75) have no trial round, and the rounds in ``eco/`` run from a
+checkout of 1bfa6c8.
 
 7.2 Trial round of release 4.0
 ------------------------------
