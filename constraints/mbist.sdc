@@ -29,12 +29,12 @@ set_case_analysis 0 [get_ports scan_en]
 # Input pins of the macros and the enables of their own clock gates
 # A gate's enable is the macro's chip enable after the multiplexer, so the
 # rule that holds both sides of the multiplexer idle covers it too. The gates
-# are named by their SRAM wrappers, because the controller's own gate is also
-# a u_clock_gate and its enable, held by running alone after the start pulse,
-# must settle in one cycle.
+# are named by their SRAM wrappers (lane 2's stand under g_lane2), because the
+# controller's own gate is also a u_clock_gate and its enable, held by running
+# alone after the start pulse, must settle in one cycle.
 set select_sinks [get_pins -filter "direction == input" {*.u_macro/*
     u_buffer_bank*.u_clock_gate.u_cell/ENA u_type_table.u_clock_gate.u_cell/ENA
-    u_descriptor_l*.u_clock_gate.u_cell/ENA u_frame_ram.u_clock_gate.u_cell/ENA
+    *u_descriptor_l*.u_clock_gate.u_cell/ENA u_frame_ram.u_clock_gate.u_cell/ENA
     u_arena_bank*.u_clock_gate.u_cell/ENA}]
 
 # The memory test select (the controller's running register) is left free, so
