@@ -64,6 +64,24 @@ the core side saw a delivery, and the held return was added twice at 17 of
 119 points (850 MHz) and 5 of 39 (1 GHz). Reading ``reg_reset_n`` at that
 edge closed them.
 
+An independent review of the repaired crossing then broke it (Design
+Review, finding R11). A ``STATUS`` read served and given up at a first
+``reg_rst_n`` left its undelivered record, and a different request taken in
+the cycle in which a second ``reg_rst_n`` reached the core side loaded the
+copies but was dropped before its issue. Held through the second reset, it
+equalled the copies and the record, and was acknowledged without service.
+
+    ERROR ... CTRL write after a given-up STATUS read, first reg_rst_n at reg_clk edge 6 with reg_ack high, second request at phase 0.070 ns, second reg_rst_n 14.421 ns after it, CTRL: register 0001 read 00000000, expected 00000004
+    double_reset: 2136 points, 71 failed, given-up write taken at 288 of 539
+
+In 693e919 the core side takes no request while in reset, and a taken request
+that differs from the copies ends the record whether or not it is issued.
+The same commit sets ``delivered`` one edge after the end of ``reg_ack`` from
+the reset register, since the sign-off crossings check failed the first
+version's flop, which read the reset synchronizer's output as data (run 73).
+The ``double_reset`` run then passed at 2,170 points at 850 MHz (two and
+three lanes) and 714 at 1 GHz.
+
 The requester's part is in Interface section 5 and Block Specification
 section 6.2. It holds the request open at the assertion, or presents it
 again unchanged as its first request, and the request then takes effect
@@ -106,19 +124,21 @@ The bench runs on each RTL are listed below (850 MHz, two lanes; 1 GHz and
 three lanes gave the same outcome).
 
 ====================  ===========================  ===========================
-Run                   RTL of 1bfa6c8               Repaired RTL (5b2b85a)
+Run                   RTL before the repair        Repaired RTL (693e919)
 ====================  ===========================  ===========================
 ``core_reset_wait``   22 of 44 cases failed        44 cases, 0 failed
 ``reg_reset_hold``    80 of 114 points twice       119 points, each once
 ``size_alone``        beats to 0x0040_BB80         3,700 beats, 0 outside
+``double_reset``      71 of 2,136 points (5b2b85a) 2,170 points, 0 failed
 ====================  ===========================  ===========================
 
-On the repaired RTL the locked bench (14 of 14 items), the lockstep against
-release 4.0 with the same three repairs applied to its copy (19 of 19 runs,
-803,845 cycles, no mismatch), the four-state run, the bound checks (19
-runs), the memory test runs (17), the release bench, coverage (99.9% lines,
-99.6% branches by the design's bench) and mutants passed at 850 MHz with two
-lanes. ``make access-sim-bad`` puts the old ``arena_empty`` reset back and
+The first three failed on the RTL of 1bfa6c8. On the repaired RTL of
+693e919 the locked bench (14 of 14 items), the lockstep against release 4.0
+with the same three repairs applied to its copy (23 of 23 runs of 7 benches,
+1,920,502 cycles, no mismatch), the four-state run and the access bench at
+both grades and lane counts passed. The bound checks, memory test runs,
+release bench, coverage and mutants passed on 5b2b85a and again within
+run 75. ``make access-sim-bad`` puts the old ``arena_empty`` reset back and
 fails, as it must.
 
 Not covered: an identical write presented again, as a new request, after a

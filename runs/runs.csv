@@ -80,3 +80,7 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 69_area_rtl,synth,55429,11894,8139.6,11968.3,,,,,,,area classes of release 5.0 in the RTL (resets 6fe1d31 / clock gates ba1a7b2 / synthesis effort 8c2f9af / register port copies b458d11): dser 8139.6 / dser_1ghz 8357.9 / dser3 10398.6 um2 at the freeze against 7892 / 7892 / 9977; 92 and 112 clock gates; lockstep with 4.0 passes at both lane counts; output slice measured and not taken
 70_layouts_5_0,signoff,55413,11894,9994.5,11968.3,61.4,61.4,0.0,9.8,0,0,first 5.0 layouts on the new outlines (make signoff without --record; dser and dser3 at 0ef5a80 and dser_1ghz at 8c0e77a): every check of the command passes but record at each level (its figures are those of 4.1) and 9 of 9 own checks; setup +61.4 / +54.7 / +71.3 ps; hold +9.8 / +11.7 / +11.6 ps; workload power 62.20 / 64.63 / 69.90 mW; window 87.0 / 94.1 / 102.9 mW
 71_trial_rounds_5_0,eco,55413,11894,9994.5,11968.3,61.4,61.4,0.0,9.8,0,0,trial metal-only rounds on the 5.0 layouts (make eco-signoff without --record; 0daad0e and 8ab4fb8): every check but record at each level and 12 of 12 own checks; 0 cells changed; nets rerouted 4 / 4 / 5; masks M2-M4 and V1-V3; spare inverter reach after the round 23.4 / 16.3 / 26.0 um
+72_register_access_repairs,rtl,,,,,,,,,,,register access repairs on the RTL (5b2b85a and 693e919): arena_empty resets to 1; crossing with a delivery phase and a record of a served undelivered request; DEST_SIZE alone leaves the ring unset; select exception sinks by wrapper (e7228f8); access bench core_reset_wait / reg_reset_hold / size_alone fail on 1bfa6c8 (22 of 44 / 80 of 114 / beat to 0x0040BB80) and double_reset on 5b2b85a (71 of 2136); all pass on 693e919
+73_layouts_repairs_first,signoff,55297,11901,9934.2,11968.3,50.8,50.8,0.0,6.1,0,0,first layouts of the repaired RTL (eb1da8c; dser and dser3): crossings failed on the delivery flop at both levels; dser 8 of 9 own checks (lane 0 way 1 facing its write data buffers); dser3 setup +40.2 ps hold +11.8 ps
+74_layouts_repairs_second,signoff,55161,11902,10055.1,11968.3,42.3,42.3,0.0,12.3,0,0,second layouts (c292ee0; dser and dser3): dser SIGNOFF PASS and 9 of 9; dser3 SIGNOFF PASS and 8 of 9 own checks (port register clocks 36.0 ps on in_ready); 1 GHz stopped in layout
+75_layouts_repairs,signoff,55161,11902,10064.7,11968.3,74.3,74.3,0.0,12.6,0,0,signed-off layouts of the repaired RTL (f1237af; make signoff --record): SIGNOFF PASS and 9 of 9 own checks at dser / dser_1ghz / dser3; setup +74.3 / +27.1 / +84.4 ps; hold +12.6 / +11.7 / +12.2 ps; power 61.05 / 63.00 / 68.49 mW; controller gate enable at one cycle +614.6 / +221.8 / +688.2 ps
