@@ -79,6 +79,13 @@ no exception of its effective constraints names it, and its worst setup
 there is +425.9 ps (from ``rst_mbist``) and its worst hold +381.4 ps (from
 ``running``).
 
+The exception of this commit named the descriptor wrappers as
+``u_descriptor_l*``, which missed lane 2's under ``g_lane2``, so ``dser3``
+timed the gate enables of its two lane 2 descriptor macros at one cycle,
+stricter than the two-cycle rule, and its hand-off mbist SDC names 16 of its
+18 wrappers' gates. e8530c8 names them too (run 76). The two-lane levels
+keep the same 1,574 select sinks.
+
 Area
 ----
 

@@ -84,3 +84,4 @@ run,stage,netlist_cells,registers,cell_area_um2,macro_area_um2,wns_func_ps,wns_m
 73_layouts_repairs_first,signoff,55297,11901,9934.2,11968.3,50.8,50.8,0.0,6.1,0,0,first layouts of the repaired RTL (eb1da8c; dser and dser3): crossings failed on the delivery flop at both levels; dser 8 of 9 own checks (lane 0 way 1 facing its write data buffers); dser3 setup +40.2 ps hold +11.8 ps
 74_layouts_repairs_second,signoff,55161,11902,10055.1,11968.3,42.3,42.3,0.0,12.3,0,0,second layouts (c292ee0; dser and dser3): dser SIGNOFF PASS and 9 of 9; dser3 SIGNOFF PASS and 8 of 9 own checks (port register clocks 36.0 ps on in_ready); 1 GHz stopped in layout
 75_layouts_repairs,signoff,55161,11902,10064.7,11968.3,74.3,74.3,0.0,12.6,0,0,signed-off layouts of the repaired RTL (f1237af; make signoff --record): SIGNOFF PASS and 9 of 9 own checks at dser / dser_1ghz / dser3; setup +74.3 / +27.1 / +84.4 ps; hold +12.6 / +11.7 / +12.2 ps; power 61.05 / 63.00 / 68.49 mW; controller gate enable at one cycle +614.6 / +221.8 / +688.2 ps
+76_layouts_repairs_final,signoff,55161,11902,10064.7,11968.3,74.3,74.3,0.0,12.6,0,0,layouts with the lane 2 gate enables in the select exception (e8530c8; make signoff --record): SIGNOFF PASS and 9 of 9 own checks at dser / dser_1ghz / dser3; the two-lane layouts repeat run 75 exactly (809e9ba6 / fd6275f1); dser3 setup +81.8 ps hold +9.5 ps power 68.37 mW; controller gate enable at one cycle +614.6 / +221.8 / +460.5 ps

@@ -26,21 +26,21 @@ dser3,bench_mbist_cycles,2563
 dser3,bench_message_gap_cycles,9.169
 dser3,bench_scalar_fields_per_cycle,2.909
 dser3,bench_string_bytes_per_cycle,32
-dser3,cell_area_um2,12651.6
+dser3,cell_area_um2,12609.1
 dser3,core_area_um2,54570.7
 dser3,die_area_um2,54570.7
-dser3,excepted_endpoints,3818
+dser3,excepted_endpoints,3822
 dser3,exceptions,16
 dser3,field_rate_per_lane,0.969667
-dser3,hold_slack_ns,0.012185
+dser3,hold_slack_ns,0.009496
 dser3,max_delays_ns,1.176
 dser3,multicycles,3
 dser3,period_ns,1.176
-dser3,power_mw,68.4929
-dser3,setup_slack_ns,0.084425
-dser3,synth_cells,71341
+dser3,power_mw,68.3724
+dser3,setup_slack_ns,0.081777
+dser3,synth_cells,71020
 dser3,timed_endpoints,91994
-dser3,wire_length_um,936352
+dser3,wire_length_um,928568
 dser3_eco,bench_decode_lanes,3
 dser3_eco,bench_len_overhead_cycles,3
 dser3_eco,bench_mbist_cycles,2563
