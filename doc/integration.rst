@@ -365,8 +365,10 @@ Each SDC names its port budgets against the clock pin of one register of the
 block that stands at the mean arrival. It sources no file and names no
 installed path, so it is used with the netlist and SPEF views as they are.
 The mbist SDC leaves the memory test select free and carries its two-cycle
-paths into the macro pins (Dunbarton-DSER Block Specification, section 7), so
-the start and end of a test are timed with that view, as at sign-off.
+paths into the macro pins and the enables of the macros' clock gates, named
+by their SRAM wrappers, while its path into the memory test controller's own
+gate keeps one cycle (Dunbarton-DSER Block Specification, section 7). The
+start and end of a test are therefore timed with that view, as at sign-off.
 With the Liberty view alone, the chip times the ports with the external delays
 of section 3.
 

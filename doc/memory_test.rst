@@ -324,20 +324,22 @@ before the next two edges. A testbench assertion holds the rule on the RTL
 on both sides of each multiplexer. The memory test runs of section 7 check it
 on the RTL too, and on a netlist at the enable pins of the macros.
 
-The slack of the two-cycle paths from the select into the macro pins on the
-final layouts of release 4.0, from the layout tool on its own extraction, is
-listed below (run 57). The setup slack of the whole block in mbist mode
-comes from the sign-off command. Both rest on the macros' typical views, so
-they are estimates.
+The slack of the select's paths on the final layouts of run 76 (commit
+e8530c8), from the layout tool on its own extraction, is listed below: the
+two-cycle paths into the macro pins and their gates, and the one-cycle path
+into the controller's own gate enable. The setup slack of the whole block in
+mbist mode comes from the sign-off command. All rest on the macros' typical
+views, so they are estimates.
 
-============ ===================== ==================== =====================
-Level        Select, setup at SS   Select, hold at FF   Block in mbist, setup
-                                                        at SS (sign-off)
-============ ===================== ==================== =====================
-dser         +1,031.8 ps           +62.8 ps             +51.6 ps, run 54
-dser_1ghz    +878.2 ps             +39.5 ps             +36.9 ps, run 55
-dser3        +1,059.3 ps           +46.2 ps             +72.4 ps, run 56
-============ ===================== ==================== =====================
+============ ============ ========== ============ ========== =============
+Level        Macros,      Macros,    Controller   Controller Block in
+             setup at SS  hold at FF gate, setup  gate, hold mbist, setup
+                                     at SS        at FF      (sign-off)
+============ ============ ========== ============ ========== =============
+dser         +963.3 ps    +73.2 ps   +614.6 ps    +191.5 ps  +74.3 ps
+dser_1ghz    +791.8 ps    +57.4 ps   +221.8 ps    +277.6 ps  +27.1 ps
+dser3        +1,275.4 ps  +56.8 ps   +460.5 ps    +258.4 ps  +81.8 ps
+============ ============ ========== ============ ========== =============
 
 7 Simulation
 ============

@@ -13,8 +13,8 @@ registers in [Dunbarton-DSER Interface](doc/interface.rst).
 
 <img src="doc/layout.png" width="480" alt="Routed layout of the 850 MHz grade">
 
-The routed layout of the 850 MHz grade on the release 5.0 outline (run 75,
-commit f1237af).
+The routed layout of the 850 MHz grade on the release 5.0 outline (run 76,
+commit e8530c8).
 
 ## Levels
 
@@ -29,7 +29,7 @@ The block is built and signed off at three levels from one RTL.
 ## Targets
 
 The targets of each level are listed below with the figures of commit
-f1237af (run 75), whose layouts one clean checkout built and signed off at
+e8530c8 (run 76), whose layouts one clean checkout built and signed off at
 every level with `make signoff LEVEL=NAME SIGNOFF_ARGS=--record`. They hold
 the register access repairs of the Status section on the outlines of the 5.0
 RTL freeze. Release 4.1 (commit 37a20cb) is the last release, and its
@@ -42,145 +42,147 @@ every run.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup, func and mbist | 850 MHz at SS | +74.3 ps (+51.6 ps in release 4.1, run 65; +33.3 ps in release 3.1, run 43) | run 75, f1237af |
-| memory test select, mbist | two-cycle path into the macros and their gates, one cycle elsewhere | macros and their gates +963.3 ps setup, +73.2 ps hold; the controller's own gate enable at one cycle +614.6 ps setup, +191.5 ps hold (layout tool) | run 75, f1237af |
-| scan shift, setup | 100 MHz | +1,529.7 ps | run 75, f1237af |
-| hold, every mode | at FF, 8 ps uncertainty | +12.6 ps | run 75, f1237af |
-| register port | 200 MHz, asynchronous | crossings (request, acknowledge, delivery and reset synchronizers, qualified data) and 1.176 ns bounds pass | run 75, f1237af |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack), worst port path +88.1 ps | run 75, f1237af |
-| port registers off the mean arrival | within 30 ps | 22.1 ps (own check), 23.8 ps (sign-off) | run 75, f1237af |
-| SLVT share | at most 35% of cells | 1.5% (981 of 66,341) | run 75, f1237af |
-| starting utilization | 53%, spares counted | 53.26% | run 75, f1237af |
-| outline | box at most 47,478 um2 (locked), 46,295 um2 (goal at the 5.0 freeze), never grows | 272.160 x 170.100 um, 46,294.4 um2, frozen | run 75, f1237af |
-| signal layers | M1 to M7 | M2 to M7, none above | run 75, f1237af |
-| static IR drop | 3% per rail | VDD 0.36%, VSS 0.48% | run 75, f1237af |
-| scan chains | 32, within 10 flops, one leg each | 32 of 369 to 375, each in one leg | run 75, f1237af |
-| memory test | all macros within 8,000 cycles | 2,563 cycles, 17 of 17 runs on the routed netlist, through the macro clock gates | run 75, f1237af |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 75, f1237af |
-| string bytes per cycle | at least 32 | 32.0 | run 75, f1237af |
-| cells | planned 50,000, at most 100,000 | 55,161 synthesized, 66,341 placed | run 75, f1237af |
-| spare cells | plan: a spare of each kind within 20 um of every logic cell | 73 clusters, 1,168 cells, largest distance 15.9 um | run 75, f1237af |
+| core clock, setup, func and mbist | 850 MHz at SS | +74.3 ps (+51.6 ps in release 4.1, run 65; +33.3 ps in release 3.1, run 43) | run 76, e8530c8 |
+| memory test select, mbist | two-cycle path into the macros and their gates, one cycle elsewhere | macros and their gates +963.3 ps setup, +73.2 ps hold; the controller's own gate enable at one cycle +614.6 ps setup, +191.5 ps hold (layout tool) | run 76, e8530c8 |
+| scan shift, setup | 100 MHz | +1,529.7 ps | run 76, e8530c8 |
+| hold, every mode | at FF, 8 ps uncertainty | +12.6 ps | run 76, e8530c8 |
+| register port | 200 MHz, asynchronous | crossings (request, acknowledge, delivery and reset synchronizers, qualified data) and 1.176 ns bounds pass | run 76, e8530c8 |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack), worst port path +88.1 ps | run 76, e8530c8 |
+| port registers off the mean arrival | within 30 ps | 22.1 ps (own check), 23.8 ps (sign-off) | run 76, e8530c8 |
+| SLVT share | at most 35% of cells | 1.5% (981 of 66,341) | run 76, e8530c8 |
+| starting utilization | 53%, spares counted | 53.26% | run 76, e8530c8 |
+| outline | box at most 47,478 um2 (locked), 46,295 um2 (goal at the 5.0 freeze), never grows | 272.160 x 170.100 um, 46,294.4 um2, frozen | run 76, e8530c8 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 76, e8530c8 |
+| static IR drop | 3% per rail | VDD 0.36%, VSS 0.48% | run 76, e8530c8 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 369 to 375, each in one leg | run 76, e8530c8 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles, 17 of 17 runs on the routed netlist, through the macro clock gates | run 76, e8530c8 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 76, e8530c8 |
+| string bytes per cycle | at least 32 | 32.0 | run 76, e8530c8 |
+| cells | planned 50,000, at most 100,000 | 55,161 synthesized, 66,341 placed | run 76, e8530c8 |
+| spare cells | plan: a spare of each kind within 20 um of every logic cell | 73 clusters, 1,168 cells, largest distance 15.9 um | run 76, e8530c8 |
 | metal-only trial round | a round on the layout | none on this layout; the round in `eco/` is that of the 5.0 layout of 1bfa6c8 (run 71) and runs from that commit | run 71, 0daad0e |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 75, f1237af |
-| power, workload run at TT | at most 76.0 mW | 61.05 mW (50.70 mW SRAMs, estimate) | run 75, f1237af |
-| locked bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 75, f1237af |
-| coverage | 90% lines and branches | 99.9%, 99.6% | run 75, f1237af |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 75, f1237af |
-| enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 75, f1237af |
-| register access bench | every run passes | 4 of 4 runs on the RTL (rst_n wait, held through reg_rst_n, two resets, DEST_SIZE alone), in coverage and mutants | run 75, f1237af |
-| assertion run | every check holds | 23 of 23 runs of 7 benches, 70 select changes | run 75, f1237af |
-| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 75, f1237af |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 76, e8530c8 |
+| power, workload run at TT | at most 76.0 mW | 61.05 mW (50.70 mW SRAMs, estimate) | run 76, e8530c8 |
+| locked bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 76, e8530c8 |
+| coverage | 90% lines and branches | 99.9%, 99.6% | run 76, e8530c8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 76, e8530c8 |
+| enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 76, e8530c8 |
+| register access bench | every run passes | 4 of 4 runs on the RTL (rst_n wait, held through reg_rst_n, two resets, DEST_SIZE alone), in coverage and mutants | run 76, e8530c8 |
+| assertion run | every check holds | 23 of 23 runs of 7 benches, 70 select changes | run 76, e8530c8 |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 76, e8530c8 |
 
 ### 1 GHz grade `dser_1ghz` (signed off)
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup, func and mbist | 1 GHz at SS | +27.1 ps (+27.08), `wr_ready` into the drain's output register (+36.9 ps in release 4.1, run 66; +27.1 ps in release 3.1, run 42) | run 75, f1237af |
-| memory test select, mbist | two-cycle path into the macros and their gates, one cycle elsewhere | macros and their gates +791.8 ps setup, +57.4 ps hold; the controller's own gate enable at one cycle +221.8 ps setup, +277.6 ps hold (layout tool) | run 75, f1237af |
-| scan shift, setup | 100 MHz | +1,472.6 ps | run 75, f1237af |
-| hold, every mode | at FF, 8 ps uncertainty | +11.7 ps | run 75, f1237af |
-| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 75, f1237af |
-| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack), worst port path +27.1 ps | run 75, f1237af |
-| port registers off the mean arrival | within 30 ps | 16.1 ps (own check), 25.2 ps (sign-off) | run 75, f1237af |
-| SLVT share | at most 35% of cells | 6.1% (4,113 of 67,548) | run 75, f1237af |
-| starting utilization | 53%, spares counted | 53.56% | run 75, f1237af |
-| outline | box at most 47,478 um2 (locked), 46,295 um2 (goal at the 5.0 freeze), never grows | 272.160 x 170.100 um, 46,294.4 um2, frozen | run 75, f1237af |
-| signal layers | M1 to M7 | M2 to M7, none above | run 75, f1237af |
-| static IR drop | 3% per rail | VDD 0.36%, VSS 0.48% | run 75, f1237af |
-| scan chains | 32, within 10 flops, one leg each | 32 of 368 to 376, each in one leg | run 75, f1237af |
-| memory test | all macros within 8,000 cycles | 2,563 cycles, 17 of 17 runs on the routed netlist, through the macro clock gates | run 75, f1237af |
-| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 75, f1237af |
-| string bytes per cycle | at least 32 | 32.0 | run 75, f1237af |
-| cells | planned 50,000, at most 100,000 | 56,287 synthesized, 67,548 placed | run 75, f1237af |
-| spare cells | plan: a spare of each kind within 20 um of every logic cell | 73 clusters, 1,168 cells, largest distance 16.2 um | run 75, f1237af |
+| core clock, setup, func and mbist | 1 GHz at SS | +27.1 ps (+27.08), `wr_ready` into the drain's output register (+36.9 ps in release 4.1, run 66; +27.1 ps in release 3.1, run 42) | run 76, e8530c8 |
+| memory test select, mbist | two-cycle path into the macros and their gates, one cycle elsewhere | macros and their gates +791.8 ps setup, +57.4 ps hold; the controller's own gate enable at one cycle +221.8 ps setup, +277.6 ps hold (layout tool) | run 76, e8530c8 |
+| scan shift, setup | 100 MHz | +1,472.6 ps | run 76, e8530c8 |
+| hold, every mode | at FF, 8 ps uncertainty | +11.7 ps | run 76, e8530c8 |
+| register port | 200 MHz, asynchronous | crossings and 1.000 ns bounds pass | run 76, e8530c8 |
+| port budgets | ingress 400 ps, write 544 ps, completion 451 ps, register port 2.5 ns | met (sdc, constrained, slack), worst port path +27.1 ps | run 76, e8530c8 |
+| port registers off the mean arrival | within 30 ps | 16.1 ps (own check), 25.2 ps (sign-off) | run 76, e8530c8 |
+| SLVT share | at most 35% of cells | 6.1% (4,113 of 67,548) | run 76, e8530c8 |
+| starting utilization | 53%, spares counted | 53.56% | run 76, e8530c8 |
+| outline | box at most 47,478 um2 (locked), 46,295 um2 (goal at the 5.0 freeze), never grows | 272.160 x 170.100 um, 46,294.4 um2, frozen | run 76, e8530c8 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 76, e8530c8 |
+| static IR drop | 3% per rail | VDD 0.36%, VSS 0.48% | run 76, e8530c8 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 368 to 376, each in one leg | run 76, e8530c8 |
+| memory test | all macros within 8,000 cycles | 2,563 cycles, 17 of 17 runs on the routed netlist, through the macro clock gates | run 76, e8530c8 |
+| field rate per lane | at least 1.0 | 1.000 (2.0 fields a cycle, 2 lanes) | run 76, e8530c8 |
+| string bytes per cycle | at least 32 | 32.0 | run 76, e8530c8 |
+| cells | planned 50,000, at most 100,000 | 56,287 synthesized, 67,548 placed | run 76, e8530c8 |
+| spare cells | plan: a spare of each kind within 20 um of every logic cell | 73 clusters, 1,168 cells, largest distance 16.2 um | run 76, e8530c8 |
 | metal-only trial round | a round on the layout | none on this layout; the round in `eco/` is that of the 5.0 layout of 1bfa6c8 (run 71) and runs from that commit | run 71, 8ab4fb8 |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 75, f1237af |
-| power, workload run at TT | at most 83.0 mW | 63.00 mW (50.88 mW SRAMs, estimate) | run 75, f1237af |
-| locked bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 75, f1237af |
-| coverage | 90% lines and branches | 99.9%, 99.6% | run 75, f1237af |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 75, f1237af |
-| enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 75, f1237af |
-| register access bench | every run passes | 4 of 4 runs on the RTL at 1.000 ns, in coverage and mutants | run 75, f1237af |
-| assertion run | every check holds | 23 of 23 runs of 7 benches, 70 select changes | run 75, f1237af |
-| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 75, f1237af |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 76, e8530c8 |
+| power, workload run at TT | at most 83.0 mW | 63.00 mW (50.88 mW SRAMs, estimate) | run 76, e8530c8 |
+| locked bench, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 76, e8530c8 |
+| coverage | 90% lines and branches | 99.9%, 99.6% | run 76, e8530c8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 76, e8530c8 |
+| enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 76, e8530c8 |
+| register access bench | every run passes | 4 of 4 runs on the RTL at 1.000 ns, in coverage and mutants | run 76, e8530c8 |
+| assertion run | every check holds | 23 of 23 runs of 7 benches, 70 select changes | run 76, e8530c8 |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 76, e8530c8 |
 
 ### Three-lane derivative `dser3` (signed off)
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock, setup, func and mbist | 850 MHz at SS | +84.4 ps (+72.4 ps in release 4.1, run 67) | run 75, f1237af |
-| memory test select, mbist | two-cycle path into the macros and their gates, one cycle elsewhere | macros and their gates +1,079.2 ps setup, +46.8 ps hold; the controller's own gate enable at one cycle +688.2 ps setup, +160.0 ps hold (layout tool) | run 75, f1237af |
-| scan shift, setup | 100 MHz | +1,434.9 ps | run 75, f1237af |
-| hold, every mode | at FF, 8 ps uncertainty | +12.2 ps | run 75, f1237af |
-| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 75, f1237af |
-| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack), worst port path +119.6 ps | run 75, f1237af |
-| port registers off the mean arrival | within 30 ps | 16.6 ps (own check), 15.6 ps (sign-off) | run 75, f1237af |
-| SLVT share | at most 35% of cells | 3.5% (2,925 of 83,104) | run 75, f1237af |
-| starting utilization | 53%, spares counted | 53.76% | run 75, f1237af |
-| outline | an L with a 1.6:1 box and the scheduler's corner (40% of the width, 45% of the height), set at the RTL freeze, never grown, box at most 56,178.1 um2 (locked) and 54,571 um2 (goal at the 5.0 freeze) | L in a 295.488 x 184.680 um box, 54,570.7 um2, 36 of 36 floorplan figures | run 75, f1237af |
-| signal layers | M1 to M7 | M2 to M7, none above | run 75, f1237af |
-| static IR drop | 3% per rail | VDD 1.60%, VSS 1.36% | run 75, f1237af |
-| scan chains | 32, within 10 flops, one leg each | 32 of 440 to 448, each in one leg | run 75, f1237af |
-| memory test | all 18 macros within 8,000 cycles | 2,563 cycles, 19 of 19 runs on the routed netlist (a fault in each of the 18 macros), through the macro clock gates | run 75, f1237af |
-| field rate per lane | at least 0.969 (three fields a cycle) | 0.970 (2.909 fields a cycle) | run 75, f1237af |
-| decode lanes reported | 3 | 3 | run 75, f1237af |
-| string bytes per cycle | at least 32 | 32.0 | run 75, f1237af |
-| cells | planned 72,000, at most 144,000 | 71,341 synthesized, 83,104 placed | run 75, f1237af |
-| spare cells | plan: a spare of each kind within 20 um of every logic cell | 90 clusters, 1,440 cells, largest distance 16.6 um | run 75, f1237af |
+| core clock, setup, func and mbist | 850 MHz at SS | +81.8 ps (+72.4 ps in release 4.1, run 67) | run 76, e8530c8 |
+| memory test select, mbist | two-cycle path into the macros and their gates, one cycle elsewhere | macros and their gates +1,275.4 ps setup, +56.8 ps hold; the controller's own gate enable at one cycle +460.5 ps setup, +258.4 ps hold (layout tool) | run 76, e8530c8 |
+| scan shift, setup | 100 MHz | +1,517.4 ps | run 76, e8530c8 |
+| hold, every mode | at FF, 8 ps uncertainty | +9.5 ps | run 76, e8530c8 |
+| register port | 200 MHz, asynchronous | crossings and 1.176 ns bounds pass | run 76, e8530c8 |
+| port budgets | ingress 470 ps, write 640 ps, completion 530 ps, register port 2.5 ns | met (sdc, constrained, slack), worst port path +129.6 ps | run 76, e8530c8 |
+| port registers off the mean arrival | within 30 ps | 20.4 ps (own check), 19.2 ps (sign-off) | run 76, e8530c8 |
+| SLVT share | at most 35% of cells | 4.3% (3,547 of 82,729) | run 76, e8530c8 |
+| starting utilization | 53%, spares counted | 53.71% | run 76, e8530c8 |
+| outline | an L with a 1.6:1 box and the scheduler's corner (40% of the width, 45% of the height), set at the RTL freeze, never grown, box at most 56,178.1 um2 (locked) and 54,571 um2 (goal at the 5.0 freeze) | L in a 295.488 x 184.680 um box, 54,570.7 um2, 36 of 36 floorplan figures | run 76, e8530c8 |
+| signal layers | M1 to M7 | M2 to M7, none above | run 76, e8530c8 |
+| static IR drop | 3% per rail | VDD 1.61%, VSS 1.36% | run 76, e8530c8 |
+| scan chains | 32, within 10 flops, one leg each | 32 of 443 to 445, each in one leg | run 76, e8530c8 |
+| memory test | all 18 macros within 8,000 cycles | 2,563 cycles, 19 of 19 runs on the routed netlist (a fault in each of the 18 macros), through the macro clock gates | run 76, e8530c8 |
+| field rate per lane | at least 0.969 (three fields a cycle) | 0.970 (2.909 fields a cycle) | run 76, e8530c8 |
+| decode lanes reported | 3 | 3 | run 76, e8530c8 |
+| string bytes per cycle | at least 32 | 32.0 | run 76, e8530c8 |
+| cells | planned 72,000, at most 144,000 | 71,020 synthesized, 82,729 placed | run 76, e8530c8 |
+| spare cells | plan: a spare of each kind within 20 um of every logic cell | 90 clusters, 1,440 cells, largest distance 16.2 um | run 76, e8530c8 |
 | metal-only trial round | a round on the layout | none on this layout; the round in `eco/` is that of the 5.0 layout of 1bfa6c8 (run 71) and runs from that commit | run 71, 0daad0e |
-| pin edges and order | the ports of the two-lane levels on the same edges, in the same order | 825 pins, equal to `doc/pin_order_dser3.txt` | run 75, f1237af |
-| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 75, f1237af |
-| power, workload run at TT | no target | 68.49 mW (57.05 mW SRAMs, estimate) | run 75, f1237af |
-| locked bench copy, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 75, f1237af |
-| coverage | 90% lines and branches | 100.0%, 99.7% | run 75, f1237af |
-| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 75, f1237af |
-| enum kind bench | every run passes, kind cases in every lane | 3 of 3 runs on the routed netlist, kind cases in all 3 lanes, 2.909 enum fields a cycle | run 75, f1237af |
-| register access bench | every run passes | 4 of 4 runs on the RTL with three lanes, in coverage and mutants | run 75, f1237af |
-| assertion run | every check holds | 23 of 23 runs of 7 benches, 74 select changes | run 75, f1237af |
-| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 75, f1237af |
+| pin edges and order | the ports of the two-lane levels on the same edges, in the same order | 825 pins, equal to `doc/pin_order_dser3.txt` | run 76, e8530c8 |
+| DRC, LVS | no error beyond a stock block's | 0 beyond stock, 3 of 3 and 7 of 7 | run 76, e8530c8 |
+| power, workload run at TT | no target | 68.37 mW (57.04 mW SRAMs, estimate) | run 76, e8530c8 |
+| locked bench copy, gate-level runs | every run passes | 14 of 14 bench items, 20 of 20 gate-level runs | run 76, e8530c8 |
+| coverage | 90% lines and branches | 100.0%, 99.7% | run 76, e8530c8 |
+| mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 76, e8530c8 |
+| enum kind bench | every run passes, kind cases in every lane | 3 of 3 runs on the routed netlist, kind cases in all 3 lanes, 2.909 enum fields a cycle | run 76, e8530c8 |
+| register access bench | every run passes | 4 of 4 runs on the RTL with three lanes, in coverage and mutants | run 76, e8530c8 |
+| assertion run | every check holds | 23 of 23 runs of 7 benches, 74 select changes | run 76, e8530c8 |
+| planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 76, e8530c8 |
 
 ## Status
 
 ### Register access repairs (head of main)
 
 Four faults of the 5.0 RTL (commit 1bfa6c8) are repaired, and every level was
-laid out again and signed off on commit f1237af (run 75).
+laid out again and signed off on commit e8530c8 (run 76).
 
 | fault | repair | test |
 |---|---|---|
 | a register request that waited through `rst_n` was served while `arena_empty` still held its reset value of 0 (`STATUS` 0x0B, `DEST_SIZE`, `DEST_BASE` and test start refused) | `arena_empty` resets to 1; the other status and refusal inputs reset to the values that they compute | `core_reset_wait`: 22 of 44 cases failed on 1bfa6c8, 0 now |
 | a `DEST_RETURN` held on the port through `reg_rst_n` was added twice | the crossing delivers a request at the `reg_clk` edge that ends `reg_ack` and keeps a served, undelivered request through a port reset; the held request is acknowledged without a second service | `reg_reset_hold`: 80 of 114 points added 2,048 bytes on 1bfa6c8, 0 of 119 now; `double_reset` (after an independent review, finding R11): 0 of 2,170 |
 | a `DEST_SIZE` write alone below the write offset sent beats past the ring's end | the ring stays unset, with the space at 0, until the next `DEST_BASE` write | `size_alone`: a beat to 0x0040_BB80 on 1bfa6c8, 0 of 3,700 beats outside the ring now |
-| the memory test select's two-cycle exception also covered the controller's own clock gate | the mbist and merged constraints name the macros' gates by their SRAM wrappers | the controller's gate enable is timed at one cycle: +614.6 ps (`dser`), +688.2 ps (`dser3`) in the mbist timing report |
+| the memory test select's two-cycle exception also covered the controller's own clock gate | the mbist and merged constraints name the macros' gates by their SRAM wrappers | the controller's gate enable is timed at one cycle: +614.6 ps (`dser`), +221.8 ps (`dser_1ghz`), +460.5 ps (`dser3`) in the mbist timing report |
 
 Interface section 5 and Block Specification section 6.2 say what a requester
 does after `reg_rst_n` (hold the open request or present it again unchanged)
 and what it can rely on (exactly one effect), and section 3.10 what a
 `DEST_SIZE` write alone does. The tests are the register access bench
 (`tb/dser_access_tb.sv`, `make access-sim`), an extra bench of every level.
-Runs 72 to 75 record the causes, the repairs and the figures before and
+Runs 72 to 76 record the causes, the repairs and the figures before and
 after. The first layouts of the repaired RTL (run 73) failed the crossings
 check on the delivery flop and, at 850 MHz, the macro facing check, and the
 second (run 74) the three-lane port register clocks, so the crossing, the
 850 MHz table write data buffers and the clock tree's port register leaves
-changed before run 75.
+changed. Run 75 passed at every level but left the gate enables of the lane
+2 descriptor macros out of the exception, which e8530c8 adds. The two-lane
+layouts of runs 75 and 76 are the same.
 
-| level | `make signoff SIGNOFF_ARGS=--record`, commit f1237af | run |
+| level | `make signoff SIGNOFF_ARGS=--record`, commit e8530c8 | run |
 |---|---|---|
-| `dser` | SIGNOFF PASS dser: 29 passed; 9 of 9 own checks | 75 |
-| `dser_1ghz` | SIGNOFF PASS dser_1ghz: 29 passed; 9 of 9 own checks | 75 |
-| `dser3` | SIGNOFF PASS dser3: 29 passed; 9 of 9 own checks | 75 |
+| `dser` | SIGNOFF PASS dser: 29 passed; 9 of 9 own checks | 76 |
+| `dser_1ghz` | SIGNOFF PASS dser_1ghz: 29 passed; 9 of 9 own checks | 76 |
+| `dser3` | SIGNOFF PASS dser3: 29 passed; 9 of 9 own checks | 76 |
 
 The figures are listed below beside those of the first 5.0 layouts, whose
 RTL had none of the repairs (run 70).
 
 | figure | `dser` | `dser_1ghz` | `dser3` |
 |---|---|---|---|
-| setup at SS | +74.3 ps (+61.4) | +27.1 ps (+54.7) | +84.4 ps (+71.3) |
-| hold at FF | +12.6 ps (+9.8) | +11.7 ps (+11.7) | +12.2 ps (+11.6) |
-| workload power at TT | 61.05 mW (62.20) | 63.00 mW (64.63) | 68.49 mW (69.90) |
-| cells synthesized | 55,161 | 56,287 | 71,341 |
-| port registers off the mean | 22.1 ps | 16.1 ps | 16.6 ps |
+| setup at SS | +74.3 ps (+61.4) | +27.1 ps (+54.7) | +81.8 ps (+71.3) |
+| hold at FF | +12.6 ps (+9.8) | +11.7 ps (+11.7) | +9.5 ps (+11.6) |
+| workload power at TT | 61.05 mW (62.20) | 63.00 mW (64.63) | 68.37 mW (69.90) |
+| cells synthesized | 55,161 | 56,287 | 71,020 |
+| port registers off the mean | 22.1 ps | 16.1 ps | 20.4 ps |
 
 Not run on these layouts: the release bars (`--release`), the power of the
 sustained-rate window and a metal-only round. The hand-off views were written
@@ -194,7 +196,7 @@ outside `make signoff` and CI and run from a checkout of 1bfa6c8.
 Release 5.0 takes standard-cell area out of the same function and gives each
 level a smaller outline (Dunbarton-DSER Block Specification, section 14). Its
 release runs wait for the register access repairs above, which the layouts
-of run 75 already hold. The
+of run 76 already hold. The
 **5.0 RTL freeze** is commit 7dbe45b. Its reason is area: data registers that
 a valid bit qualifies have no reset, 67 register banks with two lanes and 84
 with three load through clock gates in place of hold multiplexers (92 and 112
@@ -231,13 +233,13 @@ Open items of release 5.0:
 
 | item | state |
 |---|---|
-| standard-cell area at synthesis | missed at every level after three attempts (the classes of the plan, synthesis effort, register port copies; run 69): 247.6, 465.9 and 421.6 um2 over at the freeze, and 236.2, 351.9 and 512.0 um2 over with the register access repairs (8,128.2, 8,243.9 and 10,489.0 um2, run 75). Registers are 40 to 43% of the area and hold multiplexers and reset gates under 5%; the rest is the units' decode, steering and select logic. Listed in `signoff/pending`. |
-| release runs | `make signoff SIGNOFF_ARGS=--record` passed at every level on commit f1237af (run 75), which records its figures. The release bars (`--release`) and a metal-only round on those layouts have not been run. |
-| trial rounds | `eco/` holds the rounds of the 5.0 layouts of commit 1bfa6c8 (run 71): each passed every check of the command but `record` and 12 of 12 own checks, with 0 cells changed and 4, 4 and 5 nets rerouted, and the nearest unused spare inverter then 23.4 um (850 MHz) and 26.0 um (`dser3`) from some logic cells, beyond the plan's 20 um. They run from a checkout of 1bfa6c8; the layouts of run 75 have no round. |
-| setup at 1 GHz | +27.08 ps on the layout of run 75 against +54.7 ps in run 70, which meets the +27.1 ps that release 5.0 asks only to the tenth of a ps. The worst paths are `wr_ready` into the drain's output registers, which each layout draws anew (runs 49 and 52). |
-| hand-off views | written from the layouts of run 75 at every level (`make views`, commit f1237af): abstract check PASS, Liberty read-back PASS on 10 arcs at SS and FF. The mbist SDC carries the two-cycle paths into the macros' gates by their wrappers and none into the controller's gate. |
-| surviving mutants | 27 (one bit of the decoder's tag window stuck at 0) survives the draws of run 75 at both lane counts (29 of 30, control 20 of 20), and its invariant is asserted in the assertion run. The line references of the testbench notes' older sections date from release 4.x. |
-| lane 0 descriptor pin channel, `dser3` | 37.0 um from the nearest decoder register against the plan's 20 um (review finding R1), with +96.8 ps on its read data (run 70); not measured again on the layout of run 75 |
+| standard-cell area at synthesis | missed at every level after three attempts (the classes of the plan, synthesis effort, register port copies; run 69): 247.6, 465.9 and 421.6 um2 over at the freeze, and 236.2, 351.9 and 487.7 um2 over with the register access repairs (8,128.2, 8,243.9 and 10,464.7 um2, runs 75 and 76). Registers are 40 to 43% of the area and hold multiplexers and reset gates under 5%; the rest is the units' decode, steering and select logic. Listed in `signoff/pending`. |
+| release runs | `make signoff SIGNOFF_ARGS=--record` passed at every level on commit e8530c8 (run 76), which records its figures. The release bars (`--release`) and a metal-only round on those layouts have not been run. |
+| trial rounds | `eco/` holds the rounds of the 5.0 layouts of commit 1bfa6c8 (run 71): each passed every check of the command but `record` and 12 of 12 own checks, with 0 cells changed and 4, 4 and 5 nets rerouted, and the nearest unused spare inverter then 23.4 um (850 MHz) and 26.0 um (`dser3`) from some logic cells, beyond the plan's 20 um. They run from a checkout of 1bfa6c8; the layouts of run 76 have no round. |
+| setup at 1 GHz | +27.08 ps on the layout of runs 75 and 76 against +54.7 ps in run 70, which meets the +27.1 ps that release 5.0 asks only to the tenth of a ps. The worst paths are `wr_ready` into the drain's output registers, which each layout draws anew (runs 49 and 52). |
+| hand-off views | written from the layouts of run 76 at every level (`make views`, commit e8530c8): abstract check PASS, Liberty read-back PASS on 10 arcs at SS and FF. The mbist SDC carries the two-cycle paths into the macros' gates by their wrappers and none into the controller's gate. |
+| surviving mutants | 27 (one bit of the decoder's tag window stuck at 0) survives the draws of run 76 at both lane counts (29 of 30, control 20 of 20), and its invariant is asserted in the assertion run. The line references of the testbench notes' older sections date from release 4.x. |
+| lane 0 descriptor pin channel, `dser3` | 37.0 um from the nearest decoder register against the plan's 20 um (review finding R1), with +96.8 ps on its read data (run 70); not measured again on the layout of run 76 |
 
 ### Release 4.1
 
