@@ -191,6 +191,13 @@ rounds in `eco/` are written for the 5.0 layouts of commit 1bfa6c8 (run 71)
 and stop on any other layout at their base digest, so they stay in the tree
 outside `make signoff` and CI and run from a checkout of 1bfa6c8.
 
+The register access bench runs on the RTL, not on the netlists. The block
+counts a request as delivered at the rising `reg_clk` edge that ends
+`reg_ack` (Interface section 2.2), so a requester that takes `reg_ack`
+earlier in that cycle, meets a `reg_rst_n` before the edge and then presents
+an equal request as a new one has it acknowledged as the repeat of the first.
+No run covers that case.
+
 ### Release 5.0 (in progress)
 
 Release 5.0 takes standard-cell area out of the same function and gives each
@@ -296,9 +303,9 @@ run in five lanes side by side, and each step's log is kept in `build/ci/`.
 | three-lane layout | the flow through placement, equivalence, early sign-off, floorplan, spare and pin order checks |
 | 1 GHz constraints | synthesis at 1 GHz and early sign-off on its netlist |
 
-On a clean clone of commit 316ec5f it gave `59 passed, 0 failed` in 9.5
-minutes, beside a trial round's sign-off (0857180 gave 50 steps in 7.7
-minutes on an idle machine). The longest lane is the three-lane layout, whose
+On a clean clone of commit e2454c5 it gave `59 passed, 0 failed` in 8.1
+minutes, beside the 1 GHz views of run 76 (316ec5f gave the same count in 9.5
+minutes beside a trial round's sign-off). The longest lane is the three-lane layout, whose
 early sign-off takes about 5 minutes. As before, routed layouts, the command's layout, timing, power, drop,
 DRC, LVS and gate-level checks, routed scan and memory test runs, coverage and
 mutants of `dser3` are left to `make signoff`, and the metal-only rounds, which
