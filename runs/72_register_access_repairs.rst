@@ -123,14 +123,14 @@ Results
 The bench runs on each RTL are listed below (850 MHz, two lanes; 1 GHz and
 three lanes gave the same outcome).
 
-====================  ===========================  ===========================
-Run                   RTL before the repair        Repaired RTL (693e919)
-====================  ===========================  ===========================
-``core_reset_wait``   22 of 44 cases failed        44 cases, 0 failed
-``reg_reset_hold``    80 of 114 points twice       119 points, each once
-``size_alone``        beats to 0x0040_BB80         3,700 beats, 0 outside
-``double_reset``      71 of 2,136 points (5b2b85a) 2,170 points, 0 failed
-====================  ===========================  ===========================
+====================  =============================  ===========================
+Run                   RTL before the repair          Repaired RTL (693e919)
+====================  =============================  ===========================
+``core_reset_wait``   22 of 44 cases failed          44 cases, 0 failed
+``reg_reset_hold``    80 of 114 points twice         119 points, each once
+``size_alone``        beats to 0x0040_BB80           3,700 beats, 0 outside
+``double_reset``      71 of 2,136 points (5b2b85a)   2,170 points, 0 failed
+====================  =============================  ===========================
 
 The first three failed on the RTL of 1bfa6c8. On the repaired RTL of
 693e919 the locked bench (14 of 14 items), the lockstep against release 4.0
