@@ -63,5 +63,10 @@ two-cycle paths into the gate enables of all 16 or 18 SRAM wrappers and none
 into ``u_mbist.u_clock_gate``. The three-lane pin order still equals
 ``doc/pin_order_dser3.txt``.
 
+``scripts/access_sim.sh`` on each routed netlist (zero-delay cells) passed
+all four runs of the register access bench: ``reg_reset_hold`` at 119, 44
+and 119 points and ``double_reset`` at 2,146, 714 and 2,146 points (850 MHz,
+1 GHz, three lanes), with no failure.
+
 Not run: the release bars (``--release``), the power of the sustained-rate
 window and a metal-only round on these layouts.

@@ -67,7 +67,7 @@ every run.
 | coverage | 90% lines and branches | 99.9%, 99.6% | run 76, e8530c8 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 76, e8530c8 |
 | enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 76, e8530c8 |
-| register access bench | every run passes | 4 of 4 runs on the RTL (rst_n wait, held through reg_rst_n, two resets, DEST_SIZE alone), in coverage and mutants | run 76, e8530c8 |
+| register access bench | every run passes | 4 of 4 runs on the RTL (rst_n wait, held through reg_rst_n, two resets, DEST_SIZE alone), in coverage and mutants, and 4 of 4 on the routed netlist | run 76, e8530c8 |
 | assertion run | every check holds | 23 of 23 runs of 7 benches, 70 select changes | run 76, e8530c8 |
 | planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 76, e8530c8 |
 
@@ -100,7 +100,7 @@ every run.
 | coverage | 90% lines and branches | 99.9%, 99.6% | run 76, e8530c8 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 76, e8530c8 |
 | enum kind bench | every run passes on the RTL and the routed netlist | 3 of 3 runs on the routed netlist, 2.000 enum fields a cycle | run 76, e8530c8 |
-| register access bench | every run passes | 4 of 4 runs on the RTL at 1.000 ns, in coverage and mutants | run 76, e8530c8 |
+| register access bench | every run passes | 4 of 4 runs on the RTL at 1.000 ns, in coverage and mutants, and 4 of 4 on the routed netlist | run 76, e8530c8 |
 | assertion run | every check holds | 23 of 23 runs of 7 benches, 70 select changes | run 76, e8530c8 |
 | planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 76, e8530c8 |
 
@@ -135,7 +135,7 @@ every run.
 | coverage | 90% lines and branches | 100.0%, 99.7% | run 76, e8530c8 |
 | mutants | 26 of 30, 14 of 20 | 29 of 30, 20 of 20 | run 76, e8530c8 |
 | enum kind bench | every run passes, kind cases in every lane | 3 of 3 runs on the routed netlist, kind cases in all 3 lanes, 2.909 enum fields a cycle | run 76, e8530c8 |
-| register access bench | every run passes | 4 of 4 runs on the RTL with three lanes, in coverage and mutants | run 76, e8530c8 |
+| register access bench | every run passes | 4 of 4 runs on the RTL with three lanes, in coverage and mutants, and 4 of 4 on the routed netlist | run 76, e8530c8 |
 | assertion run | every check holds | 23 of 23 runs of 7 benches, 74 select changes | run 76, e8530c8 |
 | planted fault of the reset checker | the bench fails on it | caught at 6.420 ns | run 76, e8530c8 |
 
@@ -191,8 +191,9 @@ rounds in `eco/` are written for the 5.0 layouts of commit 1bfa6c8 (run 71)
 and stop on any other layout at their base digest, so they stay in the tree
 outside `make signoff` and CI and run from a checkout of 1bfa6c8.
 
-The register access bench runs on the RTL, not on the netlists. The block
-counts a request as delivered at the rising `reg_clk` edge that ends
+The register access bench passes on the RTL and, run by hand with
+`scripts/access_sim.sh`, on the three routed netlists of run 76 (zero-delay
+cells); it is not part of `make signoff`. The block counts a request as delivered at the rising `reg_clk` edge that ends
 `reg_ack` (Interface section 2.2), so a requester that takes `reg_ack`
 earlier in that cycle, meets a `reg_rst_n` before the edge and then presents
 an equal request as a new one has it acknowledged as the repeat of the first.
