@@ -193,7 +193,7 @@ outside `make signoff` and CI and run from a checkout of 1bfa6c8.
 
 The register access bench passes on the RTL and, run by hand with
 `scripts/access_sim.sh`, on the three routed netlists of run 76 (zero-delay
-cells); it is not part of `make signoff`. The block counts a request as delivered at the rising `reg_clk` edge that ends
+cells). It is not part of `make signoff`. The block counts a request as delivered at the rising `reg_clk` edge that ends
 `reg_ack` (Interface section 2.2), so a requester that takes `reg_ack`
 earlier in that cycle, meets a `reg_rst_n` before the edge and then presents
 an equal request as a new one has it acknowledged as the repeat of the first.
