@@ -47,13 +47,15 @@ clock is divided or generated inside the block.
 Clock      Edge                   Frequency    Relation
 ========== ====================== ============ ==================================
 clk        bottom                 850 MHz      core clock, func and mbist
-reg_clk    notch, vertical edge   200 MHz      any phase relation to ``clk``
+reg_clk    notch, vertical edge   200 MHz      any phase relation to ``clk``,
+                                               at most half its frequency
 both       as above               100 MHz      scan shift, one waveform from the
                                                tester
 ========== ====================== ============ ==================================
 
-``reg_clk`` may stop between requests once ``reg_ack`` has fallen, and runs
-during ``reg_rst_n``.
+``reg_clk`` runs at most at half the frequency of ``clk`` (Dunbarton-DSER
+Block Specification, section 6.2). It may stop between requests once
+``reg_ack`` has fallen, and runs during ``reg_rst_n``.
 
 The block's clock tree starts at each pin. The mean arrival of ``clk`` at the
 registers that the timing views give is 248.6 ps at SS and 149.4 ps at FF,

@@ -15,7 +15,8 @@ memory test. The RPC offload chip carries eight instances, one for each
 receive queue group.
 
 The block is flat, in ASAP7. The data path runs on the core clock ``clk``.
-The register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk``.
+The register port runs on ``reg_clk`` at 200 MHz, asynchronous to ``clk`` and
+at most at half its frequency (section 6.2).
 The ports are listed in Dunbarton-DSER Interface, section 1.
 
 The top parameter ``DECODE_LANES`` sets the number of decode lanes, and takes
@@ -603,8 +604,10 @@ Reset       Domain                    Minimum length    Length covers
 =========== ========================= ================= ============================
 rst_n       core (clk)                16 clk cycles     synchronizer, reset pipeline,
                                                         clock-gated groups
-reg_rst_n   register port crossing,   4 reg_clk cycles  reg_clk synchronizer and the
-            both sides                                  two clk flops of the core side
+reg_rst_n   register port crossing,   4 reg_clk cycles  reg_clk synchronizer, the two
+            both sides                                  clk flops of the core side and
+                                                        a table access in service
+                                                        (section 6.2)
 =========== ========================= ================= ============================
 
 6.1 rst_n alone
@@ -655,11 +658,27 @@ A request given up at the reset may or may not have taken effect
 The table request and the space return are read from the core-side copies of
 the crossing until the request is acknowledged. The copies load only when the
 core side takes a request, never during ``reg_rst_n``, so an access cut by the
-reset stays whole whatever the ratio of the two clocks. The delivery level
-lasts at least two ``reg_clk`` cycles, even when a reset follows it at once,
-because the port's reset register follows ``reg_reset_n`` one edge late. The
-core side therefore sees it while ``reg_clk`` runs below twice the core clock,
-which the rated 200 MHz against 850 MHz or 1 GHz meets with a wide margin.
+reset stays whole.
+
+The crossing needs ``reg_clk`` at most at half the core clock (200 MHz
+against 850 MHz or 1 GHz), for two reasons:
+
+- A ``reg_rst_n`` of the minimum length must outlast an access that the core
+  side has just issued. With the release through the port's reset
+  synchronizer, it holds the core side in reset for about five ``reg_clk``
+  cycles, and a table access ends six ``clk`` cycles after its issue. An
+  access that ends after the core side has left the reset raises the
+  acknowledge, and the port answers the next request with it, unserved.
+- The delivery level lasts a single ``reg_clk`` cycle when ``reg_rst_n``
+  asserts in the cycle after the edge that ends ``reg_ack``, since the port's
+  reset register follows ``reg_reset_n`` one edge late. The core side sees the
+  level only when a ``clk`` edge falls inside that cycle. Otherwise it keeps
+  the record of the served request, and an equal request after the reset is
+  acknowledged as its repeat and never served.
+
+The first reason fails above about five sixths of the core clock and the
+second above the core clock. Half leaves room for the two-flop synchronizers
+on both sides.
 
 7 Modes
 =======

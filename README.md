@@ -198,6 +198,9 @@ cells). It is not part of `make signoff`. The block counts a request as delivere
 earlier in that cycle, meets a `reg_rst_n` before the edge and then presents
 an equal request as a new one has it acknowledged as the repeat of the first.
 No run covers that case.
+The bench runs `reg_clk` at 5 ns (200 MHz) alone, so no run covers the
+clock bound of Block Specification section 6.2 (`reg_clk` at most at half the
+core clock), which is derived from the crossing's cycle counts.
 
 ### Release 5.0 (in progress)
 
